@@ -1,0 +1,147 @@
+=============================
+Sabarmati-XCORR Design Review
+=============================
+
+1 Review Cases
+==============
+
+The plan of Sabarmati-XCORR was reviewed twice before implementation by working concrete cases
+through it step by step. The first review gave cases R1 to R13. The second review of the plan, made
+with the fixes of the first in place, gave cases S1 to S6. Every case is fixed in the
+Sabarmati-XCORR Specification and the Sabarmati-XCORR Interface. The following table gives each
+failing case, its severity, the fix and the test or run that covers it.
+
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| Case | Failing case                       | Severity | Fix                                | Covered by               |
++======+====================================+==========+====================================+==========================+
+| R1   | Refill missed the window budget.   | serious  | Rows are released as the passes    | Bench run workload, with |
+|      | The last pass holds search rows 14 |          | finish with them, and the next     | FIGURE cycles_per_window |
+|      | to 45, the base SRAM takes one     |          | window is written behind them      | against 272,000 / LANES  |
+|      | word per cycle and only 4 bursts   |          | under credits into a ring of       | and the memory model at  |
+|      | were outstanding, so 16 lanes      |          | search slots. At least 16 bursts   | 32 cycles.               |
+|      | needed 17,010 cycles against       |          | are outstanding against an assumed |                          |
+|      | 17,000 and 24 lanes 11,850 against |          | latency of up to 32 cycles. The    |                          |
+|      | 11,333.                            |          | budget, redone at 12, 16 and 24    |                          |
+|      |                                    |          | lanes, has no refill tail left.    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R2   | A row burst crossed a 4 KB         | serious  | A row that crosses a 4 KB boundary | Bench run straddle. The  |
+|      | boundary. With a stride of 1,280   |          | is split into two bursts, counted  | memory model flags any   |
+|      | bytes and a window at x = 240,     |          | in the budget.                     | crossing in every run.   |
+|      | base row 3 covers bytes 4,080 to   |          |                                    |                          |
+|      | 4,111.                             |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R3   | The four separations measured      | serious  | Both tiles are centred on the      | Bench run gradient.      |
+|      | different particles, because only  |          | window at time t. The base tile is |                          |
+|      | the search tile was offset. At 6   |          | offset by minus and the search     |                          |
+|      | pixels per frame and a gradient of |          | tile by plus the rounded product   |                          |
+|      | 0.02 per frame the fit gave 6.40   |          | of k and the predictor, and d_k    |                          |
+|      | for 6.00.                          |          | counts the offset twice.           |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R4   | The predictor was undefined after  | serious  | A valid flag per column in         | Bench run seeded.        |
+|      | reset and spoiled by invalid       |          | flip-flops, cleared by reset and   | Four-state reset         |
+|      | windows. Random SRAM contents made |          | at each frame start, a SEED        | simulation, planned for  |
+|      | the first addresses unknown, a     |          | register, write-back only with a   | the first full pass.     |
+|      | start from zero at 5 pixels per    |          | valid separation, and an empty     |                          |
+|      | frame gave no valid separation,    |          | mask giving validity 0 with the    |                          |
+|      | and an empty mask had no           |          | predictor velocity.                |                          |
+|      | reciprocal.                        |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R5   | The predictor was read before the  | serious  | Offsets are latched once per       | Bench runs narrow,       |
+|      | window above had written it. In a  |          | window before its first request,   | workload, wide and       |
+|      | one-column grid the offset         |          | the window below waits for the     | registers.               |
+|      | depended on read latency, and over |          | window above (completed by S1),    |                          |
+|      | 256 columns an entry could be      |          | and GRID_SIZE takes 1 to 256       |                          |
+|      | overwritten before it was read.    |          | columns with SLVERR otherwise.     |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R6   | A frame change raced the prefetch, | serious  | Pending and active register sets,  | Bench run frames.        |
+|      | so software had no safe moment to  |          | with the pending set adopted at a  |                          |
+|      | rewrite a single set of frame      |          | frame start and shown in STATUS    |                          |
+|      | bases.                             |          | (completed by S5 and S6).          |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R7   | scan_en could cut the last shift   | serious  | Group clocks are the OR of the     | Netlist shift simulation |
+|      | pulse, because u_engine1 clocked   |          | functional and the shift clock,    | with a shift, capture    |
+|      | 22 ns after the single shift clock |          | and scan_en and test_mode change   | and shift sequence at    |
+|      | pin at the slow corner.            |          | only while every clock is stopped  | both corners, planned    |
+|      |                                    |          | low. With S3 the last group's edge | for the first full pass. |
+|      |                                    |          | comes at 16 ns of the tester       |                          |
+|      |                                    |          | cycle.                             |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R8   | The stagger was sized at one       | serious  | Replaced by the fix of S3. The     | Stagger script in flat   |
+|      | corner. Delay cells are 2.3 times  |          | stagger now comes from the tester, | timing, planned for the  |
+|      | slower at the slow corner, and the |          | and the windows are measured with  | first full pass.         |
+|      | 5% derates ate into the 1.5 ns     |          | the sign-off derates at both       |                          |
+|      | gaps.                              |          | corners, the wrap-around pair      |                          |
+|      |                                    |          | included.                          |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R9   | Functional paths between groups    | serious  | Shift-mode false paths from        | Shift-mode sign-off      |
+|      | failed hold in shift, by about 2.4 |          | functional registers to D pins in  | timing at both levels    |
+|      | ns at the fast corner and 22 ns at |          | other groups, with the reason that | and flat timing, with    |
+|      | the slow one into u_engine4,       |          | scan_en selects SI, in the         | functional setup         |
+|      | because the kit's scan flops check |          | sign-off and flow constraints. SI  | compared before and      |
+|      | D unconditionally. Hold repair     |          | links stay timed.                  | after hold repair,       |
+|      | would have broken the 133 MHz      |          |                                    | planned for the first    |
+|      | paths.                             |          |                                    | full pass.               |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R10  | Scan port registers were clocked   | serious  | With S3 each scan port is timed    | Sign-off timing of the   |
+|      | 10 to 22 ns apart, and timing from |          | against the shift clock pin of its | top in shift mode,       |
+|      | the mean arrival hid the race at   |          | own group, scan_in against         | planned for the first    |
+|      | the chain entry.                   |          | scan_clk_engine1 and scan_out      | full pass.               |
+|      |                                    |          | against scan_clk_top, and the      |                          |
+|      |                                    |          | entry delay is sized against that  |                          |
+|      |                                    |          | pin.                               |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R11  | The band's area left out the       | minor    | The band height is the top's       | Floorplan check of       |
+|      | pass-through corridor and came to  |          | synthesized area at 52% plus about | utilization on the first |
+|      | about 74% in a 260 um band after   |          | 60 um of corridor, about 320 um.   | placed database, planned |
+|      | tree and repair.                   |          |                                    | for the first full pass. |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R12  | Search reads reach 0.56 per cycle  | minor    | Even search rows in bank A and odd | Bench run workload at    |
+|      | at 16 lanes and 0.84 at 24, which  |          | rows in bank B.                    | the chosen LANES.        |
+|      | one SRAM cannot serve alongside    |          |                                    |                          |
+|      | the writes.                        |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| R13  | The Gaussian fit on the raw plane  | minor    | The plane minimum is subtracted    | Bench run subpixel.      |
+|      | was biased by the pedestal. With a |          | before the logarithm.              |                          |
+|      | mean intensity of 30 it gave 0.25  |          |                                    |                          |
+|      | for a true fraction of 0.30.       |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| S1   | An invalid window hung the block   | serious  | The fetch of the window below      | Bench run narrow.        |
+|      | on a narrow grid. In a one-column  |          | waits for the fit of the window    |                          |
+|      | grid whose window (0, 0) has no    |          | above to complete, valid or not,   |                          |
+|      | valid separation the entry is      |          | and then reads the flag to choose  |                          |
+|      | never written, and a fetch that    |          | between the entry and the seed.    |                          |
+|      | waits for the entry waits forever. |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| S2   | The divided AXI4-Lite clock could  | serious  | axil_clk is made by a clock gate   | The clock_reset          |
+|      | stop high and block scan shift. A  |          | on core_clk whose enable toggles   | structure, and a shift,  |
+|      | divider flop toggled by a capture  |          | every cycle, so it is low whenever | single-pulse capture and |
+|      | pulse left axil_clk high, and its  |          | core_clk stops.                    | shift sequence in the    |
+|      | OR group clock stuck at 1.         |          |                                    | netlist shift            |
+|      |                                    |          |                                    | simulation, planned for  |
+|      |                                    |          |                                    | the first full pass.     |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| S3   | The stagger through a delay line   | serious  | Five shift clock ports, one per    | Stagger script in flat   |
+|      | was longer than the shift period   |          | group, driven by the tester 4 ns   | timing, planned for the  |
+|      | at the slow corner, four steps of  |          | apart in the order top, u_engine4, | first full pass.         |
+|      | 5.5 ns against 20 ns, so u_engine1 |          | u_engine3, u_engine2, u_engine1.   |                          |
+|      | and the top could clock together.  |          | The 1.5 ns rule applies to the     |                          |
+|      | No single step kept 1.5 ns between |          | wrap-around pair too.              |                          |
+|      | all adjacent groups and the        |          |                                    |                          |
+|      | wrap-around pair at both corners.  |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| S4   | Read data requested before a core  | serious  | core_rst_n must reset the frame    | Bench run resets, with   |
+|      | reset were taken as new tile data  |          | store read port and the path to    | the memory model         |
+|      | when the frame store was not reset |          | it, and its minimum length of 16   | dropping outstanding     |
+|      | with the block.                    |          | core_clk cycles clears both.       | reads at reset.          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| S5   | A frame could start with a         | serious  | A COMMIT register that software    | Bench runs registers and |
+|      | half-written set of frame bases.   |          | writes last, adoption of a         | frames.                  |
+|      |                                    |          | committed set only, and SLVERR for |                          |
+|      |                                    |          | writes to the pending set while it |                          |
+|      |                                    |          | is committed.                      |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| S6   | The last window of a frame could   | serious  | A frame tag travels with each      | Bench run frames.        |
+|      | set a predictor flag after the     |          | window, and a predictor write      |                          |
+|      | next frame had cleared the flags.  |          | whose tag differs from the current |                          |
+|      |                                    |          | frame's is dropped.                |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+

@@ -1,0 +1,771 @@
+=============================
+Sabarmati-XCORR Specification
+=============================
+
+1 Design
+========
+
+Sabarmati-XCORR is the cross-correlation processor of a time-resolved particle image velocimetry
+camera. For every window of a grid it correlates 32x32 windows of 8-bit pixels from frames t-k and
+t+k, for the four separations k = 1 to 4, over 225 lags of up to 7 pixels in x and y. It locates the
+correlation peak of each separation to 1/256 pixel, keeps the separations whose peaks are clear, and
+fuses their displacements into one velocity with a least-squares trajectory fit. Each window gives
+one 64-bit result word on an AXI4-Stream port.
+
+The block is built in IHP SG13G2 as a top level, ``xcorr_top``, and four instances of one hardened
+partition, ``xcorr_engine`` (``u_engine1`` to ``u_engine4``, one per separation). The top fetches
+tiles from the frame store over an AXI4 read master, runs the fit, keeps the predictor table and the
+result queue, and holds the AXI4-Lite register port. It also carries a 256-bit pass-through from the
+sensor receiver to the frame-store writer on its own clock, which has no logical connection to the
+rest of the block.
+
+The main figures are listed in the following table. Figures marked as estimates come from the first
+sizing and will be replaced by those of the first synthesis.
+
+=================  ==================================================================
+Item               Value
+=================  ==================================================================
+core_clk           133 MHz (7.518 ns)
+AXI4-Lite clock    66.5 MHz, gated from core_clk and forwarded on s_axil_aclk
+pix_clk            125 MHz (8.0 ns), asynchronous, pass-through only
+Shift clocks       five ports at 50 MHz, one per scan group
+Lanes per engine   LANES = 16, 12 to 24 accepted
+Throughput goal    cycles per window x LANES at most 272,000 (17,000 at 16 lanes)
+Cycles per window  15,480 at 16 lanes (Section 5, estimate)
+SRAMs              18, four per engine and two at the top
+Cells              about 18,000 per engine and 12,000 of the top's own, 84,000 placed
+                   (estimate)
+Outline            3.0 x 2.0 mm (estimate, fixed at RTL freeze)
+=================  ==================================================================
+
+2 Function
+==========
+
+2.1 Windows and tiles
+---------------------
+
+The grid has COLS x ROWS windows, each count from 1 to 256, and windows are processed in raster
+order with the column c running fastest. Window (c, r) has its origin at the pixel given below.
+
+::
+
+   wx = X0 + c*STEP_X
+   wy = Y0 + r*STEP_Y
+
+Each window has a predictor velocity (vx, vy) in signed Q7.8 pixels per frame (Section 2.6). For
+separation k the predictor gives the tile offset below, where ``>>>`` is an arithmetic shift, so
+halves round toward plus infinity.
+
+::
+
+   ox = (k*vx + 128) >>> 8
+   oy = (k*vy + 128) >>> 8
+
+Engine k correlates a base tile of 32x32 pixels from frame t-k, whose top-left pixel is (wx - ox,
+wy - oy), with a search tile of 46x46 pixels from frame t+k at (wx + ox - 7, wy + oy - 7). Both
+tiles are centred on the particles that lie in the window at time t, so all four separations
+measure the same particles. The base tile is read from frame base PREVk and the search tile from
+NEXTk. Pixel (x, y) of a frame is the byte at FRAME_BASE + y*STRIDE + x when 0 <= x < WIDTH and 0
+<= y < HEIGHT. Any other pixel reads as zero and is not fetched.
+
+2.2 Correlation
+---------------
+
+The base tile is b(x, y) with x, y = 0 to 31 and the search tile is s(i, j) with i, j = 0 to 45. Lag
+n = 0 to 224 stands for the displacement (dx, dy), and the plane holds the sum of products for every
+lag, as follows.
+
+::
+
+   dy(n) = floor(n / 15) - 7
+   dx(n) = (n mod 15) - 7
+   C(n)  = sum over x, y = 0..31 of b(x, y) * s(x + dx(n) + 7, y + dy(n) + 7)
+
+Every C(n) is below 2^27, because 1,024 x 255 x 255 = 66,585,600. The plane SRAM holds C(n) in word
+n.
+
+2.3 Peak finder
+---------------
+
+The peak finder reads the plane twice and derives the following integer results.
+
+- The first scan over n = 0 to 224 gives the maximum M, its lag nM and the minimum m. The maximum is
+  replaced only by a strictly greater value, so nM is the first lag with C(n) = M.
+- The second scan gives the second peak S, the largest C(n) over the lags with abs(dx(n) - dx(nM)) >
+  1 or abs(dy(n) - dy(nM)) > 1, which leaves out the 3x3 neighbourhood of the maximum.
+- peak_ok is 1 when dx(nM) and dy(nM) both lie in -6 to 6, M > m, and each of the four neighbours
+  C(nM - 1), C(nM + 1), C(nM - 15) and C(nM + 15) is greater than m.
+- ratio is 255 if S <= m and otherwise min(255, floor(16*(M - m) / (S - m))), in units of 1/16.
+- range is M - m.
+- peak_dx = dx(nM) and peak_dy = dy(nM), also when peak_ok is 0.
+
+2.4 Sub-pixel fit
+-----------------
+
+The fraction comes from a three-point Gaussian fit on a base-2 logarithm of the plane values less
+the plane minimum. Subtracting m removes the pedestal that a bright background adds to the whole
+plane, which would otherwise pull the fraction toward zero. For v >= 1 the logarithm is defined
+below, where e (0 to 26) is the position of the leading one of v and f holds the six bits below it.
+
+::
+
+   f    = (v >> (e - 6)) & 63     if e >= 6
+   f    = (v << (6 - e)) & 63     if e < 6
+   L(v) = 64*e + T[f]
+   T[f] = floor(64*log2(1 + f/64) + 0.5)     for f = 0..63
+
+When peak_ok is 1 the x fit is computed as follows, with the result in units of 1/256 pixel.
+
+::
+
+   a = L(C(nM - 1) - m)
+   c = L(M - m)
+   b = L(C(nM + 1) - m)
+   N = b - a
+   D = 4*c - 2*a - 2*b
+   frac_x = 0                                 if D = 0
+   frac_x = sign(N) * floor(abs(N) * 256 / D)    otherwise
+
+The y fit is the same with C(nM - 15) and C(nM + 15). Because L is monotonic, D is at least 2*abs(N)
+and both fractions stay within -128 to 128. Both fractions are 0 when peak_ok is 0. One serial
+divider computes ratio, frac_x and frac_y in turn.
+
+2.5 Separation choice and trajectory fit
+----------------------------------------
+
+The top collects the four engine results of a window. Separation k is valid when peak_ok is 1, ratio
+is at least THRESHOLD_PR and range is at least THRESHOLD_DR. Bit k-1 of the 4-bit mask is the
+validity of separation k. For each axis the displacement of separation k over its 2k frames, in
+units of 1/256 pixel, is d_k = 256*(2*o_k + peak_d_k) + frac_k, with o_k the tile offset of Section
+2.1 on that axis.
+
+When the mask is zero the window gets the predictor velocity, and its valid bit, chosen k and
+quality are 0. Otherwise the fit solves d_k = 2*k*v in the least-squares sense, per axis, with the
+integer steps below. Q takes 15 values, one per non-empty mask, so R comes from a table.
+
+::
+
+   Q = sum of k^2 over valid k
+   R = floor(65536 / (2*Q) + 1/2)
+   P = sum of k*d_k over valid k
+   v = (P*R + 32768) >>> 16, saturated to -32768..32767
+
+The chosen separation is the valid k with the largest product ratio_k * range_k, and a tie goes to
+the larger k. The quality is the ratio of the chosen separation. The result word is defined in the
+Sabarmati-XCORR Interface, Section 3.
+
+2.6 Predictor, seed and frame tag
+---------------------------------
+
+The predictor table holds one velocity per window column in a 256x32 SRAM (vx in bits 15:0, vy in
+bits 31:16), with a valid flag per column in flip-flops. Windows of row 0 use the SEED register.
+Window (c, r) with r > 0 waits until the fit of window (c, r-1) of the same frame has completed,
+valid or not, and then uses entry c if flag c is set and SEED otherwise. The offsets of all four
+separations are latched from that predictor once, before the first tile request of the window.
+
+A fit with a non-zero mask writes its velocity to entry c and sets flag c, and only then counts as
+completed. A fit with a zero mask completes without a write, and the window below takes the seed.
+The window below therefore never waits for an entry that will not come, which would hang a
+one-column grid whose top window has no valid separation.
+
+Flags are cleared by reset and at each frame start. Every window carries a one-bit frame tag, the
+value current when the window was started, and the tag toggles at each frame start. A predictor
+write whose tag differs from the current one is dropped. This matters because the last windows of a
+frame can be fitted after the next frame has started, and their writes would otherwise set flags of
+the new frame.
+
+At most four windows are started and not yet fitted. In a one-column grid every window waits for the
+fit of the window before it, which costs time that Section 5 accounts for.
+
+2.7 Frames
+----------
+
+Software writes the frame bases, frame size, stride, grid, seed and thresholds into a pending
+register set and writes COMMIT last. A frame starts when CTRL.ENABLE is 1, a committed set exists,
+no memory test runs and the previous frame has started all its windows. At the start the pending set
+is copied whole to the active set, COMMIT clears, STATUS.FRAME_COUNT increments, STATUS.ADOPTED is
+set, the predictor flags clear and the frame tag toggles. Writes to the pending set are refused
+while COMMIT reads 1, so a frame never starts with a partly written set. Clearing ENABLE stops
+further frames from starting and lets a frame in progress finish. The register map and the outcome
+of colliding accesses are given in the Sabarmati-XCORR Interface, Section 5.
+
+3 Engine
+========
+
+3.1 Lanes and passes
+--------------------
+
+Each engine has LANES multiply-accumulate lanes. Pass p gives lane l the lag n = p*LANES + l, so a
+window takes PASSES = ceil(225 / LANES) passes, which is 19 at 12 lanes, 15 at 16 and 10 at 24.
+Lanes whose lag would exceed 224 are idle in the last pass. In a pass every base pixel is broadcast
+to all lanes in raster order, and lane l multiplies it by the search pixel of its own lag, so a pass
+is 32 base rows of 32 cycles. For base row y, pass p reads search rows y + dymin(p) + 7 to y +
+dymax(p) + 7, with the limits below.
+
+::
+
+   dymin(p) = floor(p*LANES / 15) - 7
+   dymax(p) = floor(min(224, p*LANES + LANES - 1) / 15) - 7
+
+3.2 Row shifter
+---------------
+
+The lanes of one pass span at most ROWS_SHIFT = 1 + ceil((LANES - 1) / 15) search rows, which is two
+at 12 and 16 lanes and three at 24. The shifter has that many registers of LANES bytes. Register r
+serves the lanes whose lag lies in search row dymin(p) + r, and its position l holds the pixel that
+lane l needs if lane l lies in that row. Each lane therefore reads a fixed position through a
+ROWS_SHIFT:1 byte multiplexer whose select is constant for the pass. Every register shifts by one
+byte per cycle and takes a new byte at its end, LANES + 31 bytes per base row. A shadow copy of each
+register is loaded for the next base row while the active copy streams, so a row change costs no
+cycle.
+
+Search SRAM reads reach about 0.56 per cycle at 16 lanes and 0.84 at 24. Even search rows are kept
+in bank A and odd rows in bank B, so each bank sees less than half of that load and has room for the
+tile writes.
+
+3.3 Lane pipeline and unload
+----------------------------
+
+The base pixel path is fixed by the architecture. The base SRAM's output register drives the
+multiplier input register of every lane in one cycle, through a 4:1 byte select, because a word
+holds four pixels and is read once per four cycles. The base SRAM and that register sit at the
+centre of the lane array's edge, and the net is buffered as a balanced tree. The search byte goes
+through the row multiplexer into the other multiplier input register. Behind these registers a lane
+is an 8x8 unsigned multiplier, a 16-bit product register and a 27-bit accumulator. Pass start and
+pipeline fill take 8 cycles per pass (estimate).
+
+At the end of a pass the accumulators are copied into an unload chain, which writes one lag per
+cycle into the plane SRAM while the next pass runs, so the unload takes LANES cycles and no lane
+waits for it.
+
+3.4 Tile buffer
+---------------
+
+The top writes rows as whole SRAM words, in order and without an address, and the engine takes the
+SRAM address from its own write counters. The base SRAM holds one window, with base row y in words
+8y to 8y + 7. A base row is overwritten in place by the same row of the next window.
+
+The two search SRAMs form a ring of 64 row slots of eight words. Search rows are numbered g across
+windows, 46 per window, and row g lives in bank g mod 2 (A for even g, B for odd g) at slot (g / 2)
+mod 32, in words 8*slot to 8*slot + 7. Because 46 is even, the parity of the rows alternates across
+window boundaries and any 64 consecutive rows fill exactly 32 slots of each bank. The word formats
+are given in the Sabarmati-XCORR Interface, Section 9.2.
+
+3.5 Credits and release
+-----------------------
+
+The top starts writing a base row only while it holds a base credit, and a search row only while it
+holds a search credit. After reset it holds 32 base credits and 64 search credits. A row costs one
+credit when it is requested or zero-filled, and each release pulse from the engine returns one, so
+the engine never has to refuse a word.
+
+A pass row (pass p, base row y) starts only when base row y of its window and every search row that
+it reads have been written completely. Otherwise the lanes stall. Rows are released in row order as
+soon as no later pass of their window reads them, by the following rules.
+
+- At the end of a pass p other than the last, search rows 0 to dymin(p+1) + 6 are released.
+- In the last pass, at the end of base row y, base row y is released together with the search rows
+  up to y + 7 + dymin(last), so all 46 search rows are free after base row 31.
+
+Release pulses leave one per cycle from a counter, so several releases can be owed at once. A
+window's run starts when the previous run has ended and takes the next 32 base rows and 46 search
+rows of the two streams.
+
+3.6 Peak finder timing
+----------------------
+
+The peak finder of a window starts when its last pass has been unloaded and runs while the next
+window makes its first pass. It takes about 500 cycles (estimate), which is two scans of 225 reads
+with the two-cycle read latency, the logarithms and three serial divisions. The plane is next
+written by the unload at the end of that first pass, 1,024 cycles after it began, so the lanes do
+not wait. The lanes stall at the end of a pass only if the peak finder has not finished or its
+previous result has not been taken. Results leave through a four-phase handshake (Sabarmati-XCORR
+Interface, Section 9.3).
+
+4 Top Level
+===========
+
+The top level consists of the units in the following table.
+
+=================  ========================================================================
+Unit               Function
+=================  ========================================================================
+axil_registers     AXI4-Lite slave on the AXI4-Lite clock, pending and active register
+                   sets, status, memory test control
+window_sequencer   frame start, raster order, predictor choice, offset latch, at most four
+                   windows in flight
+tile_fetch         AXI4 read master, clipping and zero fill, byte alignment, credits, one
+                   write port per engine through register slices
+predictor_table    256x32 SRAM with a valid flag per column in flip-flops
+trajectory_fit     engine result receivers, validity, separation choice, least-squares fit,
+                   frame tag check
+result_queue       256x64 SRAM queue in front of the AXI4-Stream master
+pixel_passthrough  two pix_clk stages of 256 data bits and valid
+clock_reset        AXI4-Lite clock gate, group clocks, reset synchronizers
+memory_bist        March C- controller for the two top SRAMs, run and status of the engine
+                   controllers
+=================  ========================================================================
+
+For each window and each engine the fetch requests base rows 0 to 31 and search rows 0 to 45, each
+stream in order, as credits allow. The engines take turns row by row. Within an engine the row that
+the engine will consume first goes ahead, search row j going with base rows j-1 and j, and rows of
+an older window always go first. A row with no pixel inside the frame is zero-filled without a read,
+in its place in the order. The fetch accepts a new window while it holds fewer than two unfinished
+ones. The bursts are described in the Sabarmati-XCORR Interface, Section 2.
+
+Results leave in window order through the 256-word result queue. While the stream is held off the
+queue fills, then the fit waits and the engines stall, and no result is lost.
+
+5 Cycle Budget
+==============
+
+A window's run is PASSES passes of 1,024 cycles plus 8 cycles of pass start and pipeline fill each.
+The frame store is assumed to return the first beat of a burst within 32 core_clk cycles of the
+address and then one beat per cycle.
+
+Refill now hides behind the passes. The next window's search rows 0 to 17 take the 18 slots that the
+46 rows of the current window leave free, and each later row follows the release of a row of the
+current window. At 12, 16 and 24 lanes the last pass covers only lags with dy = 7, so for base row y
+it reads search row y + 14 alone, and every 32 cycles it releases one base row and one search row.
+Base row y of the next window is requested when base row y of the last pass ends and is needed when
+the next run reaches base row y, 992 cycles later, against a round trip of about 40 cycles. The next
+run therefore starts directly after the last pass.
+
+In the last pass the four engines ask for 28 beats every 32 cycles, with 3 beats per unaligned base
+row and 4 per search row, and the 128-bit port carries 32. At 32 cycles of latency and about 3.5
+beats per burst this needs about nine bursts in flight, and the fetch keeps at least 16. Over a
+whole window the four engines read at most 1,120 beats, about 7% of the port.
+
+The budget at the three lane counts is given in the following table.
+
+===============================  =============  ============  ============
+Step                             12 lanes       16 lanes      24 lanes
+===============================  =============  ============  ============
+Passes                           19             15            10
+Passes x 1,024                   19,456         15,360        10,240
+Pass start and fill, 8 per pass  152            120           80
+Refill after the last pass       0              0             0
+Cycles per window                19,608         15,480        10,320
+Goal, 272,000 / LANES            22,667         17,000        11,333
+Margin                           3,059 (13.5%)  1,520 (8.9%)  1,013 (8.9%)
+===============================  =============  ============  ============
+
+The peak finder, the fit and the result are hidden under the next window's first pass. A one-column
+grid is the exception, because window (0, r) requests no tile before the fit of window (0, r-1) has
+completed. Each window then adds the peak finder (about 500 cycles), the result handshake and the
+fit (about 20) and the first rows of the next window (about 80). That gives about 20,210, 16,080 and
+10,920 cycles per window at 12, 16 and 24 lanes (estimates), still within the goal. With two or more
+columns the fit of the window above completes during the run of the window before, and the full rate
+holds.
+
+6 Memories
+==========
+
+The block holds 18 single-port SRAMs from the kit, listed in the following table with their LEF
+sizes.
+
+=====================  ===============================  ===============  ========================================
+Instance               Macro                            Size (um)        Contents
+=====================  ===============================  ===============  ========================================
+Engine base            RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  base window, four pixels per word
+Engine search A and B  RM_IHPSG13_1P_256x48_c2_bm_bist  596.48 x 118.78  32 search row slots each, six pixels per
+                                                                         word
+Engine plane           RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  C(n) in word n, 27 bits used
+Top predictor          RM_IHPSG13_1P_256x32_c2_bm_bist  416.64 x 118.78  velocity of each column, vx in bits 15:0
+                                                                         and vy in bits 31:16
+Top result queue       RM_IHPSG13_1P_256x64_c2_bm_bist  784.48 x 118.78  result words
+=====================  ===============================  ===============  ========================================
+
+Kit cells are reached only through the wrappers in the following table.
+
+================  ===========================================================================
+Wrapper           Contents
+================  ===========================================================================
+sram_1p #(WIDTH)  the 256x32, 256x48 or 256x64 macro by WIDTH, A_DLY tied to 1, bit masks all
+                  ones, a functional port (clk, read, write, addr, wdata, rdata) and a BIST
+                  port (bist_en, bist_read, bist_write, bist_addr, bist_wdata) on the same
+                  clock
+clock_gate        sg13g2_slgcp_1 with GATE as the enable and SCE as the test enable (scan_en)
+clock_or          sg13g2_or2_2, the OR of a functional and a shift clock
+reset_sync        two sg13g2_dfrbp_1 with the first D tied high and asynchronous reset, and a
+                  sg13g2_mux2_1 that selects the raw reset when test_mode is 1
+================  ===========================================================================
+
+The macro's clock-to-output is 5.32 ns at the slow corner, which leaves 7.518 - 5.32 - 0.226 = 1.97
+ns for the wire to the next register and its setup. The wrapper therefore registers the output in a
+flop placed at the macro pins, and read data appear two cycles after the address. Register groups
+with a common enable (lane accumulators, unload chain, shifter shadows, tile buffers, pass-through
+data) are clocked through clock_gate with the test enable on scan_en.
+
+The memory test runs March C- through the BIST port of every SRAM, with A_BIST_EN high during the
+test, first with an all-zeros background and then with an all-ones background, in the order up(w0),
+up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). Each read is compared at the registered
+output two cycles after the address. That is 10 operations per word for each background, 5,120
+cycles, and all 18 SRAMs are tested together by one controller per level. The test destroys the
+contents. It is started from MBIST_CTRL and is refused while a frame is busy or about to start, and
+no frame starts while it runs.
+
+7 Clocks and Modes
+==================
+
+The clocks of the block are listed in the following table.
+
+==========  ============================  ===============  ==================================
+Clock       Source                        Period           Use
+==========  ============================  ===============  ==================================
+core_clk    port                          7.518 ns         engines and top core logic
+axil_clk    clock gate on core_clk whose  15.036 ns, high  AXI4-Lite domain, forwarded on
+            enable toggles every core     for 3.759 ns     s_axil_aclk
+            cycle
+pix_clk     port                          8.0 ns           pass-through only, asynchronous to
+                                                           the others
+scan_clk_*  ports scan_clk_top and        20 ns            shift clocks, one per scan group
+            scan_clk_engine1 to
+            scan_clk_engine4
+==========  ============================  ===============  ==================================
+
+Each scan group is clocked by the OR (clock_or) of its functional clock and its own shift clock.
+Engine k takes core_clk OR scan_clk_enginek on its core_clk pin. In the top the core domain takes
+core_clk OR scan_clk_top, the AXI4-Lite domain axil_clk OR scan_clk_top and the pass-through pix_clk
+OR scan_clk_top. The functional clocks are held low in shift and the shift clocks are held low in
+the other modes, so no select signal touches a clock and every partition has one clock pin. Because
+axil_clk is made by a clock gate on core_clk, it is low whenever core_clk is low, whatever the
+enable flop holds. A stopped core_clk therefore never leaves the AXI4-Lite group clock stuck high,
+which would block the shift of the top.
+
+The modes are given in the following table. scan_en and test_mode change only while every clock is
+stopped low.
+
+=======  =========  =======  ============================================================
+Mode     test_mode  scan_en  Clocks
+=======  =========  =======  ============================================================
+func     0          0        core_clk 7.518 ns, axil_clk 15.036 ns, pix_clk 8.0 ns, shift
+                             clocks low
+shift    1          1        five shift clocks at 20 ns, staggered (Section 9), core_clk
+                             and pix_clk low
+capture  1          0        core_clk and pix_clk 20 ns, axil_clk 40 ns, shift clocks low
+=======  =========  =======  ============================================================
+
+Setup closes at the slow corner (1.08 V, 125 C) with OCV, and hold closes at the slow and fast
+corners. The setup uncertainty is 3% of each period (0.226 ns for core_clk, 0.452 ns for axil_clk,
+0.24 ns for pix_clk and 0.6 ns for the 20 ns clocks) and the hold uncertainty is 50 ps. The skew
+within a group stays within 0.6 ns in every mode. Paths between the core and AXI4-Lite domains are
+synchronous, because every rising edge of axil_clk follows a rising edge of core_clk through the
+gate. The pass-through has no path to the other domains.
+
+8 Resets
+========
+
+The block has two active-low reset pins, each asserted asynchronously and released through a
+two-flop synchronizer (reset_sync) in the domain that it resets. In test modes the synchronizers are
+bypassed and the pins act directly. The engines receive the top's synchronized core reset on their
+core_rst_n pin and synchronize it again inside.
+
+A reset of core_rst_n alone resets the core and AXI4-Lite domains of the top and the four engines.
+The frame in progress, outstanding tile reads, queued results, both register sets, STATUS, the
+predictor flags, the frame tag, the credits and any memory test are cleared. SRAM contents are kept
+but are never used, because the flags, queue pointers and credits that make them valid are reset.
+s_axil_aclk stays low during the reset. The pass-through keeps running.
+
+A reset of pix_rst_n alone clears the valid bits of the two pass-through stages, so words in flight
+are dropped, and the core and AXI4-Lite domains keep running. The two resets are independent and can
+overlap in any order.
+
+While a domain is in reset no port behind it accepts or offers a transfer. m_axi_arvalid,
+m_axi_rready and m_axis_tvalid are low, s_axil_awready, s_axil_wready and s_axil_arready are low,
+and pix_out_valid is low. The frame store read port and the interconnect to it must be reset by
+core_rst_n as well, because the block cannot tell data requested before a reset from new tile data.
+Every read accepted before the reset must be dropped, and no beat of it may appear after the reset
+ends.
+
+The minimum lengths and what they cover are given in the following table, in cycles of the clock of
+the reset's own domain with that clock running.
+
+==========  ==================  ================================================================
+Reset       Minimum             Covers
+==========  ==================  ================================================================
+core_rst_n  16 core_clk cycles  the synchronizers of the top and the engines, the closing of the
+                                axil_clk gate, and the frame store read port with its
+                                interconnect
+pix_rst_n   4 pix_clk cycles    the pass-through synchronizer and the two pass-through stages
+==========  ==================  ================================================================
+
+The core reset asserts every flop of the block at once, both synchronizer stages included. Inside
+the block only the axil_clk gate needs a clock edge during the reset, because its latch takes the
+low enable at the next low phase of core_clk. After the release the top core domain needs two
+core_clk edges, the engines two more, and the AXI4-Lite domain two s_axil_aclk edges after its clock
+restarts, about 8 core_clk cycles in all. The length is set by the frame store read port and its
+interconnect, which are given 16 cycles, including their own reset synchronization, to drop their
+outstanding reads.
+
+The pix_rst_n length of 4 cycles is the two synchronizer flops plus the two stages, so the
+synchronizer has settled and no word from before the reset is left in the pipeline when the reset
+ends.
+
+The release sequence of each domain is given in the following table. Edges are counted from the
+release of the pin, with recovery met.
+
+============  ====================================  =======================================
+Domain        Leaves reset                          First transfer
+============  ====================================  =======================================
+top core      second core_clk rising edge           m_axi and m_axis from the third edge
+engines       two core_clk edges after the top      internal only
+              core domain
+AXI4-Lite     second s_axil_aclk rising edge, the   ready signals rise after that edge, and
+              clock starting after the core domain  an access presented earlier waits
+              leaves reset
+pass-through  second pix_clk rising edge            the word sampled at the third edge
+============  ====================================  =======================================
+
+9 Scan
+======
+
+The flops form five scan groups, u_engine1 to u_engine4 and the top, and the camera's tester budget
+for peak shift current requires that they shift one after another. Each group has its own shift
+clock port, and the tester places the rising edges within each 20 ns cycle as in the following
+table. Each pulse is high for 10 ns.
+
+================  ===========  ==============================================
+Port              Rising edge  Group
+================  ===========  ==============================================
+scan_clk_top      0 ns         top (core, AXI4-Lite and pass-through domains)
+scan_clk_engine4  4 ns         u_engine4
+scan_clk_engine3  8 ns         u_engine3
+scan_clk_engine2  12 ns        u_engine2
+scan_clk_engine1  16 ns        u_engine1
+================  ===========  ==============================================
+
+Scan data flow the other way, from scan_in through u_engine1, u_engine2, u_engine3 and u_engine4 to
+the top and scan_out. Every link between groups therefore captures before it launches. A shift clock
+that runs against the direction of the data cannot race, because each stage is clocked while the
+stage that feeds it still holds its old value, as explained in *Hardware Implementation of the
+Double-Tree Scan Architecture*, Section II. The same section shows that the group clocks can be
+plain OR gates when the functional clock is held low in test.
+
+A group's arrival window is the span of its flops' shift clock arrivals with the sign-off derates.
+Adjacent windows in the shift order (top, u_engine4, u_engine3, u_engine2, u_engine1, then the top
+of the next cycle) must stay at least 1.5 ns apart at both corners, and the wrap-around pair is held
+to the same rule. The pins are 4 ns apart in every pair, and because no on-chip delay sets the
+stagger it does not scale with the corner. With each window at most 0.6 ns wide, the rule holds when
+the insertion delays of adjacent groups differ by at most 4 - 1.5 - 0.6 = 1.9 ns at each corner. A
+link then has at least 1.5 ns of hold slack without any delay cell and about 16 ns for setup.
+
+The kit's scan flops check D setup and hold whatever scan_en is. Functional paths between groups are
+therefore false paths in shift mode only, to the D pins, because scan_en selects SI there. The SI
+links between groups stay timed. The flow's constraints carry the same exceptions, so that hold
+repair never delays a functional path for the stagger.
+
+There are SCAN_CHAINS chains (16, set after synthesis), each running through all five groups in the
+data order and placement-ordered within each group. A chain holds at most 1,100 flops, 100 below the
+limit of 1,200, which leaves room for uneven splits after placement ordering and for ECO flops.
+Sixteen chains take up to 17,600 flops, and a load of the longest chain takes at most 22 us at 50
+MHz. Each engine has its scan inputs on its west edge and its scan outputs on its east edge. scan_in
+is timed against scan_clk_engine1 and scan_out against scan_clk_top, 8 ns each, and scan_out is
+gated by test_mode so that it is 0 in func.
+
+The tester applies a pattern in the following steps.
+
+1. With every clock low, test_mode goes to 1 and then scan_en to 1. The reset synchronizers are
+   bypassed and both reset pins are held high.
+2. The chains shift with the five shift clocks as above while core_clk and pix_clk stay low.
+3. After the last pulse of scan_clk_engine1 has fallen, with every clock low, scan_en goes to 0.
+4. One or more capture pulses are applied on core_clk and pix_clk at 20 ns with the shift clocks
+   low. axil_clk follows core_clk at half rate through its gate and stops low with it.
+5. With every clock low, scan_en returns to 1 and the next shift unloads the response.
+6. To leave test, with every clock low, scan_en and test_mode go to 0 and both resets are applied at
+   their minimum length, because the state after a test is arbitrary.
+
+Hold buffers must stay under 8% of the cell area at each level. The links between groups need none,
+as shown above. The chain entries at the scan inputs of the top and of each engine are timed against
+their pins with a minimum input delay of 0 and need a delay per chain, sized to the group's
+insertion delay at both corners. The rest is ordinary functional hold at the fast corner.
+
+10 Floorplan
+============
+
+The outline is a rectangle 1.5 times as wide as it is tall. A band along the north edge holds the
+top's logic and SRAMs, and the four engines stand below it in a row from west to east (u_engine1 to
+u_engine4), all in R0, with plain channels of at most 50 um between them. Every engine's north edge
+faces the band, so the tile and result buses run straight down, and each scan link between engines
+crosses one channel. Long buses along the band get register slices in the RTL.
+
+The pass-through enters on the west edge and leaves on the east edge at the band's height. It runs
+along the band on Metal3 and Metal5 in a reserved corridor, with stage 1 at the west end and stage 2
+at the east end, and never crosses a channel. The pix_clk and core_clk trunks run on separate tracks
+with double spacing. Each stage has 8.0 - 3.6 - 0.24 = 4.16 ns from or to its port, and the 3 mm
+wire between the stages has a full period.
+
+The sizes are derived in the following table. All are estimates from the cell counts and will be
+replaced by the synthesized figures. The outline is fixed at RTL freeze.
+
+=============  ============================================================  =========
+Item           Derivation                                                    Size
+=============  ============================================================  =========
+Engine macros  two 256x32 (416.64 x 118.78 um) and two 256x48 (596.48 x      0.241 mm2
+               118.78 um)
+Engine cells   18,000 cells at about 19 um2 (a scan flop is 63.5 um2)        0.34 mm2
+Engine core    (0.241 + 0.34) / 0.52 at 52% starting utilization             1.12 mm2
+Engine width   search SRAM width of 596.48 um plus side margins of about 52  700 um
+               um for the search read word, the unload chain and the base
+               writes
+Engine height  1.12 mm2 / 700 um                                             1,600 um
+Top macros     256x32 (416.64 x 118.78 um) and 256x64 (784.48 x 118.78 um)   0.143 mm2
+Top cells      12,000 cells at about 19 um2                                  0.23 mm2
+Band logic     (0.143 + 0.23) / 0.52 over a width of 2,950 um                243 um
+Corridor       257 wires on Metal3 and Metal5 at 0.42 um pitch (129 tracks   60 um
+               each, 54 um), with double spacing for pix_clk and room for
+               repeaters
+Band           243 + 60, rounded up                                          320 um
+Width          4 x 700 + 3 channels x 50 + 2 edge margins x 25               3,000 um
+Height         320 (band) + 1,600 (engines) + 80 (south margin for test      2,000 um
+               port buffers and scan entry delays)
+=============  ============================================================  =========
+
+The edge margins are half a channel wide, so the quarter points of the width (750, 1,500 and 2,250
+um) fall on the centres of the three channels, where the supply trunks run (Section 11).
+
+Inside an engine the macros are placed from north to south as follows. The pins, the control, the
+tile write logic, the peak finder and the plane SRAM (MX, pins north) come first. Then follow search
+SRAM A (R0, pins south), a channel with the output registers of both search SRAMs, search SRAM B
+(MX, pins north), the row shifters, the lane array, and the base SRAM (MX, pins north) with the
+broadcast register at the centre of its pins. The side margins carry the search read word, the
+unload chain and the base writes, each pipelined.
+
+The pin sides are given in the following table.
+
+======  =====  ==============================================================
+Level   Edge   Pins
+======  =====  ==============================================================
+top     north  core_clk, core_rst_n, m_axi_*, m_axis_*, s_axil_*, s_axil_aclk
+top     west   pix_clk, pix_rst_n, pix_in_data, pix_in_valid
+top     east   pix_out_data, pix_out_valid
+top     south  scan_clk_top, scan_clk_engine1 to scan_clk_engine4, scan_en,
+               test_mode, scan_in, scan_out
+engine  north  every pin except the scan data pins
+engine  west   scan_in
+engine  east   scan_out
+======  =====  ==============================================================
+
+11 Power Grid
+=============
+
+The engine routes signals on Metal1 to Metal5 and builds its grid on Metal5 and TopMetal1, with its
+supply pins on TopMetal1. The top routes signals up to TopMetal1 and puts its power straps on
+TopMetal2, which cross the engines and connect to their TopMetal1 pins. Supply enters at six taps
+per rail on TopMetal2, three on the north edge and three on the south edge at the quarter points.
+The taps line up with the three channels, and each channel carries wide TopMetal1 trunks for both
+rails from edge to edge.
+
+Static IR drop must stay within 2% per rail at 1.25 times the power of each workload. Static drop
+scales with current, so the limit is 2% / 1.25 = 1.6% at the measured power. The drops of the two
+levels add, and the limit is divided as given in the following table (millivolts at the nominal 1.20
+V).
+
+======  ======================================  =====  =======
+Level   Path                                    Share  Drop
+======  ======================================  =====  =======
+top     taps to the engine supply pins and the  1.0%   12.0 mV
+        band's cells
+engine  TopMetal1 supply pins to the cells      0.6%   7.2 mV
+total   taps to an engine cell                  1.6%   19.2 mV
+======  ======================================  =====  =======
+
+Both workloads are checked. The functional peak has all four engines correlating dense particle
+images with tile refills and the pass-through streaming random data at full rate, using the activity
+of the workload run. The shift workload has every chain shifting random patterns.
+
+12 Verification
+===============
+
+12.1 Reference model
+--------------------
+
+The Python reference model (model/xcorr_model.py) implements Sections 2.1 to 2.6 bit exactly,
+including the frame tag and the wait rule of Section 2.6. The case generator (model/make_cases.py)
+uses it to write the cases in tests/cases, each a folder with three files for ``$readmemh``,
+described in the following table.
+
+============  ============================================================================
+File          Contents
+============  ============================================================================
+frames.hex    the frame store as 128-bit words, with byte address a in word a/16, bits
+              [8*(a%16)+:8], and @WORDADDR lines where the address jumps. All frames lie
+              below 1 MiB and bytes not written read as zero.
+config.hex    32-bit words in triples (op, addr, data). Op 1 writes data to register addr,
+              op 2 polls COMMIT until it reads 0, op 3 waits until data results have
+              arrived, and op 0 ends the list. CTRL.ENABLE is written once first, and each
+              frame is set up by writes to 0x40 to 0x7C followed by a write of 1 to 0x04.
+expected.hex  64-bit words, the count N of expected results followed by the N result words
+              in order
+============  ============================================================================
+
+The cases are listed in the following table.
+
+========  ============================================================================
+Case      Content
+========  ============================================================================
+workload  dense particles, uniform velocity, seed near it, grid 3 x 2, one frame
+gradient  velocity gradient across rows, grid 2 x 2
+seeded    uniform 5 pixels per frame with SEED set, one window without particles, grid
+          2 x 2
+narrow    grid 1 x 3, window (0, 0) featureless so that its fit is invalid
+subpixel  bright background of mean 30, known sub-pixel displacement, grid 2 x 1
+frames    two frames back to back, grid 2 x 2, window (1, 0) of frame 2 featureless
+straddle  STRIDE 1280 with windows whose rows cross 4 KB boundaries, grid 2 x 1
+wide      GRID_SIZE of 256 columns x 1 row, with only the first 3 results expected
+========  ============================================================================
+
+12.2 Testbench
+--------------
+
+The self-checking testbench xcorr_top_tb is written from this specification and the Sabarmati-XCORR
+Interface. It loads a case, drives the register port, serves the AXI4 reads from a memory model and
+checks every result word against the expected file. The memory model answers a read 32 core_clk
+cycles after the AR handshake with the first beat, keeps up to 32 bursts outstanding, flags a burst
+that crosses 4 KB or reads beyond 1 MiB, and drops outstanding reads when core_rst_n is asserted.
+The testbench prints FIGURE cycles_per_window N, the longest interval between consecutive results
+after the first, and FIGURE lanes N, read from the LANES register, and ends with BENCH PASS. The
+goal is cycles_per_window x lanes at most 272,000.
+
+The runs are selected by plusarg and listed in the following table. There are 12 runs, which
+together take under 40 s.
+
+==================  ========================================================================
+Run                 Checks
+==================  ========================================================================
++test=workload      every result of the workload case, the throughput figures, and random
+                    data through the pass-through at full rate, which also gives the
+                    activity for the power analysis
++test=gradient      the centred tiles, with the fused velocity under a gradient matching the
+                    model
++test=seeded        the seed as predictor of row 0 and a window without valid separation
+                    giving validity 0 and the predictor velocity
++test=narrow        the wait for the fit of the window above in a one-column grid whose top
+                    window is invalid, without a hang, and the seed used below it
++test=subpixel      the fraction with the plane minimum subtracted on a bright background
++test=frames        adoption of committed sets, TLAST on each frame's last window, and the
+                    frame tag, since window (1, 1) of frame 2 must use the seed and not a
+                    late write from frame 1
++test=straddle      rows split at 4 KB boundaries, with the memory model flagging any
+                    crossing
++test=wide          a grid of 256 columns accepted and its first 3 results
++test=registers     every register field and reset value, and the colliding and erroneous
+                    accesses of the Sabarmati-XCORR Interface, Section 5.3
++test=resets        each reset alone in mid-traffic and both together, at the minimum
+                    length, from a random start state, in every phase of the core_clk to
+                    axil_clk relation, and an access in the first cycle after each reset
+                    ends
++test=bist          the memory test on all 18 SRAMs, DONE set and no failure
++test=backpressure  stream backpressure, random gaps in the read data, RRESP errors setting
+                    READ_ERROR with the results unchanged, and the pass-through with random
+                    valid
+==================  ========================================================================
+
+12.3 Flow checks
+----------------
+
+Three project checks run at the first full pass of the flow. A shift simulation on the final netlist
+with delays passes every chain with the stagger in place, including a shift, single-pulse capture
+and shift sequence. Flat timing across the hierarchy measures the arrival windows of the five groups
+and their gaps at both corners with the sign-off derates. A four-state simulation checks that no
+control output is unknown after reset.
