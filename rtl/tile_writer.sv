@@ -1,0 +1,114 @@
+// =============================================================================
+// tile_writer.sv : one engine's tile row words and write port
+// =============================================================================
+
+module tile_writer
+  import xcorr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Chunk for this engine
+  input  logic         chunk_valid,
+  input  logic         chunk_kind,
+  input  logic [1:0]   chunk_index,
+  input  logic [127:0] chunk_data,
+  output logic [7:0]   slot_free,
+
+  // Tile stream
+  output logic         tile_valid,
+  output logic         tile_kind,
+  output logic [47:0]  tile_data,
+
+  output logic         busy
+);
+
+  // ===========================================================================
+  // Word slots
+  // ===========================================================================
+  // Slot j holds word j of a row: base pixels 4j..4j+3 with bytes 4 and 5
+  // zero, or search pixels 6j..6j+5. A slot may take the next row's bytes
+  // as soon as its word has gone out, so rows of one engine overlap.
+
+  logic [47:0]         slot_word [WORD_ROW];
+  logic [WORD_ROW-1:0] slot_valid;
+  logic [WORD_ROW-1:0] slot_kind;
+  logic [WORD_ROW-1:0] slot_complete;
+  logic [2:0]          drain_slot;
+  logic                drain;
+
+  assign drain = slot_valid[drain_slot];
+
+  for (genvar slot = 0; slot < WORD_ROW; slot++) begin : g_slot
+    localparam logic [1:0] BASE_CHUNK        = 2'(slot / 4);
+    localparam logic [1:0] SEARCH_LAST_CHUNK = 2'((6 * slot + 5) / 16);
+
+    assign slot_free[slot]     = !slot_valid[slot] || (drain && drain_slot == 3'(slot));
+    assign slot_complete[slot] = chunk_valid && chunk_index == (chunk_kind ? SEARCH_LAST_CHUNK : BASE_CHUNK);
+
+    for (genvar position = 0; position < 6; position++) begin : g_byte
+      localparam int         SEARCH_PIXEL = 6 * slot + position;
+      localparam int         BASE_PIXEL   = 4 * slot + position;
+      localparam logic [1:0] SEARCH_CHUNK = 2'(SEARCH_PIXEL / 16);
+
+      logic       write;
+      logic [7:0] value;
+      logic [7:0] stored;
+
+      assign write = chunk_valid && chunk_index == (chunk_kind ? SEARCH_CHUNK : BASE_CHUNK);
+
+      if (position < 4) begin : g_base
+        assign value = chunk_kind ? chunk_data[8 * (SEARCH_PIXEL % 16) +: 8]
+                                  : chunk_data[8 * (BASE_PIXEL % 16) +: 8];
+      end else begin : g_search
+        assign value = chunk_kind ? chunk_data[8 * (SEARCH_PIXEL % 16) +: 8] : 8'h00;
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= 8'h00;
+        end else if (write) begin
+          stored <= value;
+        end
+      end
+
+      assign slot_word[slot][8 * position +: 8] = stored;
+    end
+
+    // A completing write and the drain of the old word can meet in one cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[slot] <= 1'b0;
+        slot_kind[slot]  <= 1'b0;
+      end else if (slot_complete[slot]) begin
+        slot_valid[slot] <= 1'b1;
+        slot_kind[slot]  <= chunk_kind;
+      end else if (drain && drain_slot == 3'(slot)) begin
+        slot_valid[slot] <= 1'b0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Write port
+  // ===========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_slot <= 3'd0;
+      tile_valid <= 1'b0;
+      tile_kind  <= 1'b0;
+      tile_data  <= 48'd0;
+    end else begin
+      tile_valid <= drain;
+      if (drain) begin
+        drain_slot <= drain_slot + 3'd1;
+        tile_kind  <= slot_kind[drain_slot];
+        tile_data  <= slot_word[drain_slot];
+      end
+    end
+  end
+
+  assign busy = (|slot_valid) || tile_valid;
+
+endmodule
