@@ -65,7 +65,7 @@ module row_shifter #(
   } load_t;
 
   // ---------------------------------------------------------------------------
-  // Row plan
+  // Row geometry
   // ---------------------------------------------------------------------------
 
   // Position p of this register holds search column p + lag_column - 15 * INDEX.

@@ -197,19 +197,27 @@ module tile_buffer #(
   logic [1:0][47:0]        bank_data;
 
   // Fixed priority per bank
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bank_grant[b]        = '0;
-      bank_read_address[b] = '0;
-      bank_taken[b]        = bank_write[b];
+  for (genvar b = 0; b < 2; b++) begin : g_arbiter
+    logic [STREAMS-1:0] grant;
+    logic [7:0]         address;
+    logic               taken;
+
+    always_comb begin
+      grant   = '0;
+      address = '0;
+      taken   = bank_write[b];
       for (int s = 0; s < STREAMS; s++) begin
-        if (read_request[s] && (read_bank[s] == 1'(b)) && !bank_taken[b]) begin
-          bank_grant[b][s]     = 1'b1;
-          bank_read_address[b] = read_address[s];
-          bank_taken[b]        = 1'b1;
+        if (read_request[s] && (read_bank[s] == (b == 1)) && !taken) begin
+          grant[s] = 1'b1;
+          address  = read_address[s];
+          taken    = 1'b1;
         end
       end
     end
+
+    assign bank_grant[b]        = grant;
+    assign bank_read_address[b] = address;
+    assign bank_taken[b]        = taken;
   end
 
   assign read_grant = bank_grant[0] | bank_grant[1];
