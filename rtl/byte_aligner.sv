@@ -85,8 +85,9 @@ module byte_aligner (
   // ===========================================================================
   // Chunk c holds pixels 16c..16c+15. It is cut from beats u-1 and u, where
   // u = c + align, so a chunk takes at most one new beat. A row whose first
-  // pixel sits past its index (align 1) loads beat 0 first. Pixels outside
-  // the row's in-frame span are zero, whatever the beats hold.
+  // in-frame byte lies further into its beat than that pixel's index (align 1)
+  // loads beat 0 first. Pixels outside the row's in-frame span are zero,
+  // whatever the beats hold.
 
   logic         active_valid;
   logic [1:0]   active_engine;
@@ -191,7 +192,7 @@ module byte_aligner (
     logic [5:0] pixel;
     logic       in_frame;
 
-    assign pixel  = {active_chunk, 4'(lane)};
+    assign pixel    = {active_chunk, 4'(lane)};
     assign in_frame = (pixel >= active_first) && (pixel < active_end);
 
     assign chunk_data[8*lane +: 8] = in_frame ? beat_pair_shifted[8*lane +: 8] : 8'h00;

@@ -45,7 +45,7 @@ module row_request
   output logic             busy
 );
 
-  // Stream s = {kind, engine}: streams 0..3 carry base rows, 4..7 search rows.
+  // Stream s is {kind, engine}, so streams 0..3 carry base rows and 4..7 search rows.
   localparam int          STREAMS        = 8;
   localparam logic [6:0]  BASE_ROWS      = 7'(WINDOW);
   localparam logic [6:0]  SEARCH_ROWS    = 7'(SEARCH);
@@ -174,7 +174,7 @@ module row_request
     end
   end
 
-  // Fields of the stream are captured at the start of its setup
+  // Stream fields, captured when its setup starts
   assign setup_pick_engine = setup_pick[1:0];
   assign setup_pick_search = setup_pick[2];
   assign setup_search      = setup_stream[2];
@@ -200,13 +200,14 @@ module row_request
   assign setup_high_sum    = setup_augend[31:16] + setup_addend[31:16];
   assign setup_high_carry  = setup_augend[31:16] + setup_addend[31:16] + 16'd1;
   assign setup_sum         = {setup_low_sum[16] ? setup_high_carry : setup_high_sum, setup_low_sum[15:0]};
+
+  // Clipped spans
   assign setup_first_pixel = clip_first(setup_x, setup_size);
   assign setup_end_pixel   = clip_end(setup_x, window_width, setup_size);
   assign setup_first_row   = clip_first(setup_y, setup_size);
   assign setup_end_row     = clip_end(setup_y, window_height, setup_size);
-  assign all_loaded = &(stream_loaded | (STREAMS'(1) << setup_stream));
-
   // A window is taken when its last stream has been set up.
+  assign all_loaded   = &(stream_loaded | (STREAMS'(1) << setup_stream));
   assign window_taken = setup_last && all_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -440,7 +441,7 @@ module row_request
   assign first_length  = crossing ? ~s2_address[5:4] : s2_last_beat;
   assign second_length = s2_last_beat - first_length - 2'd1;
 
-  // Pixel index to byte offset: delta = byte offset of the first in-frame pixel minus its index.
+  // Byte offset of the first in-frame pixel less its index
   assign delta = {3'b000, s2_address[3:0]} - {1'b0, s2_first};
 
   assign s2_done = s2_valid && (s2_zero   ? row_ready

@@ -60,7 +60,7 @@ module tile_writer
       if (position < 4) begin : g_base
         assign value = chunk_kind ? chunk_data[8 * (SEARCH_PIXEL % 16) +: 8]
                                   : chunk_data[8 * (BASE_PIXEL % 16) +: 8];
-      end else begin : g_search
+      end else begin : g_search_only
         assign value = chunk_kind ? chunk_data[8 * (SEARCH_PIXEL % 16) +: 8] : 8'h00;
       end
 
@@ -75,7 +75,8 @@ module tile_writer
       assign slot_word[slot][8 * position +: 8] = stored;
     end
 
-    // A completing write and the drain of the old word can meet in one cycle.
+    // A completing write wins over the drain of the old word in the same cycle,
+    // because the old word leaves through the port register in that cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[slot] <= 1'b0;
