@@ -24,7 +24,9 @@ module peak_finder (
 
   typedef enum logic [2:0] {
     IDLE,
-    SCAN,
+    FIRST_SCAN,
+    PAUSE,
+    SECOND_SCAN,
     DRAIN,
     RATIO,
     FRACTION_X,
@@ -45,12 +47,28 @@ module peak_finder (
   phase_t             phase;
   logic               accept;
   logic               second_scan;
-  logic [3:0]         read_valid;
-  logic [1:0]         read_second;
-  logic               first_data;
-  logic               second_data;
-  logic signed [3:0]  data_dx;
-  logic signed [3:0]  data_dy;
+  logic [4:0]         read_valid;
+  logic [2:0]         read_second;
+  logic               first_held;
+  logic               second_held;
+  logic [26:0]        sample;
+  logic signed [3:0]  sample_dx;
+  logic signed [3:0]  sample_dy;
+  logic               over_peak_high;
+  logic               same_peak_high;
+  logic               over_peak_low;
+  logic               over_last_high;
+  logic               under_last_high;
+  logic               over_last_low;
+  logic               under_last_low;
+  logic [14:0]        floor_low_difference;
+  logic [13:0]        floor_high_difference;
+  logic               same_floor_high;
+  logic               peak_taken;
+  logic               floor_taken;
+  logic               raise_peak;
+  logic               lower_floor;
+  logic [12:0]        excess_high;
   logic [26:0]        maximum;
   logic [26:0]        minimum;
   logic signed [4:0]  offset_x;
@@ -93,22 +111,22 @@ module peak_finder (
   logic signed [8:0]  fraction;
   logic [7:0]         ratio;
 
-  assign idle       = (phase == IDLE) && !result_valid;
-  assign accept     = start && idle;
-  assign plane_read = (phase == SCAN);
+  assign idle        = (phase == IDLE) && !result_valid;
+  assign accept      = start && idle;
+  assign second_scan = (phase == SECOND_SCAN);
+  assign plane_read  = (phase == FIRST_SCAN) || second_scan;
 
-  // Plane addresses, both scans back to back
+  // Plane addresses
+  // One idle cycle between the scans lets the minimum and the peak position of the
+  // first scan settle before the second scan uses them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      plane_addr  <= 8'd0;
-      second_scan <= 1'b0;
+      plane_addr <= 8'd0;
     end else if (accept) begin
-      plane_addr  <= 8'd0;
-      second_scan <= 1'b0;
+      plane_addr <= 8'd0;
     end else if (plane_read) begin
       if (plane_addr == LAST_LAG) begin
-        plane_addr  <= 8'd0;
-        second_scan <= 1'b1;
+        plane_addr <= 8'd0;
       end else begin
         plane_addr <= plane_addr + 8'd1;
       end
@@ -124,68 +142,116 @@ module peak_finder (
   end
 
   // Read data tracking
-  // Bit 1 of read_valid marks plane_rdata, bits 2 and 3 the two stages behind it.
+  // Bit 1 of read_valid marks plane_rdata, bits 2 to 4 the three stages behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid  <= 4'b0000;
-      read_second <= 2'b00;
+      read_valid  <= 5'b00000;
+      read_second <= 3'b000;
     end else begin
-      read_valid  <= {read_valid[2:0], plane_read};
-      read_second <= {read_second[0], second_scan};
+      read_valid  <= {read_valid[3:0], plane_read};
+      read_second <= {read_second[1:0], second_scan};
     end
   end
 
-  assign first_data  = read_valid[1] && !read_second[1];
-  assign second_data = read_valid[1] && read_second[1];
+  assign first_held  = read_valid[2] && !read_second[2];
+  assign second_held = read_valid[2] && read_second[2];
 
+  // Half-word comparisons and differences
+  // The 27-bit compares and the subtract are split at bit 14 and registered, and the
+  // halves are joined one cycle later, so no full-width carry chain starts at plane_rdata.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_dx <= LAG_MIN;
-      data_dy <= LAG_MIN;
+      sample                <= '0;
+      over_peak_high        <= 1'b0;
+      same_peak_high        <= 1'b0;
+      over_peak_low         <= 1'b0;
+      over_last_high        <= 1'b0;
+      under_last_high       <= 1'b0;
+      over_last_low         <= 1'b0;
+      under_last_low        <= 1'b0;
+      floor_low_difference  <= '0;
+      floor_high_difference <= '0;
+      same_floor_high       <= 1'b0;
+    end else begin
+      sample                <= plane_rdata;
+      over_peak_high        <= plane_rdata[26:14] > maximum[26:14];
+      same_peak_high        <= plane_rdata[26:14] == maximum[26:14];
+      over_peak_low         <= plane_rdata[13:0] > maximum[13:0];
+      over_last_high        <= plane_rdata[26:14] > sample[26:14];
+      under_last_high       <= plane_rdata[26:14] < sample[26:14];
+      over_last_low         <= plane_rdata[13:0] > sample[13:0];
+      under_last_low        <= plane_rdata[13:0] < sample[13:0];
+      floor_low_difference  <= {1'b0, plane_rdata[13:0]} - {1'b0, minimum[13:0]};
+      floor_high_difference <= {1'b0, plane_rdata[26:14]} - {1'b0, minimum[26:14]};
+      same_floor_high       <= plane_rdata[26:14] == minimum[26:14];
+    end
+  end
+
+  // Lag of the held sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_dx <= LAG_MIN;
+      sample_dy <= LAG_MIN;
     end else if (accept) begin
-      data_dx <= LAG_MIN;
-      data_dy <= LAG_MIN;
-    end else if (read_valid[1]) begin
-      if (data_dx == LAG_MAX) begin
-        data_dx <= LAG_MIN;
-        if (data_dy == LAG_MAX) begin
-          data_dy <= LAG_MIN;
+      sample_dx <= LAG_MIN;
+      sample_dy <= LAG_MIN;
+    end else if (read_valid[2]) begin
+      if (sample_dx == LAG_MAX) begin
+        sample_dx <= LAG_MIN;
+        if (sample_dy == LAG_MAX) begin
+          sample_dy <= LAG_MIN;
         end else begin
-          data_dy <= data_dy + 4'sd1;
+          sample_dy <= sample_dy + 4'sd1;
         end
       end else begin
-        data_dx <= data_dx + 4'sd1;
+        sample_dx <= sample_dx + 4'sd1;
       end
     end
   end
 
   // Scan 1, maximum with its first lag and minimum
+  // The comparisons of a word were made before the previous word was taken, so a
+  // previous word that replaced the maximum or minimum is compared directly instead.
+  assign raise_peak  = peak_taken ? (over_last_high || (!under_last_high && over_last_low))
+                                  : (over_peak_high || (same_peak_high && over_peak_low));
+  assign lower_floor = floor_taken ? (under_last_high || (!over_last_high && under_last_low))
+                                   : (floor_high_difference[13] || (same_floor_high && floor_low_difference[14]));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       maximum        <= '0;
       minimum        <= '1;
+      peak_taken     <= 1'b0;
+      floor_taken    <= 1'b0;
       result_peak_dx <= LAG_MIN;
       result_peak_dy <= LAG_MIN;
     end else if (accept) begin
       maximum        <= '0;
       minimum        <= '1;
+      peak_taken     <= 1'b0;
+      floor_taken    <= 1'b0;
       result_peak_dx <= LAG_MIN;
       result_peak_dy <= LAG_MIN;
-    end else if (first_data) begin
-      if (plane_rdata > maximum) begin
-        maximum        <= plane_rdata;
-        result_peak_dx <= data_dx;
-        result_peak_dy <= data_dy;
+    end else if (first_held) begin
+      peak_taken  <= raise_peak;
+      floor_taken <= lower_floor;
+      if (raise_peak) begin
+        maximum        <= sample;
+        result_peak_dx <= sample_dx;
+        result_peak_dy <= sample_dy;
       end
-      if (plane_rdata < minimum) begin
-        minimum <= plane_rdata;
+      if (lower_floor) begin
+        minimum <= sample;
       end
+    end else begin
+      peak_taken  <= 1'b0;
+      floor_taken <= 1'b0;
     end
   end
 
   // Scan 2, position relative to the peak
-  assign offset_x = {data_dx[3], data_dx} - {result_peak_dx[3], result_peak_dx};
-  assign offset_y = {data_dy[3], data_dy} - {result_peak_dy[3], result_peak_dy};
+  assign offset_x = {sample_dx[3], sample_dx} - {result_peak_dx[3], result_peak_dx};
+  assign offset_y = {sample_dy[3], sample_dy} - {result_peak_dy[3], result_peak_dy};
   assign near_x   = (offset_x == 5'sd0) || (offset_x == 5'sd1) || (offset_x == -5'sd1);
   assign near_y   = (offset_y == 5'sd0) || (offset_y == 5'sd1) || (offset_y == -5'sd1);
 
@@ -196,13 +262,15 @@ module peak_finder (
   assign target[DOWN]   = (offset_x == 5'sd0) && (offset_y == 5'sd1);
 
   // Scan 2, height above the minimum
+  assign excess_high = floor_high_difference[12:0] - {12'd0, floor_low_difference[14]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       excess         <= '0;
       excess_outside <= 1'b0;
       excess_target  <= '0;
-    end else if (second_data) begin
-      excess         <= plane_rdata - minimum;
+    end else if (second_held) begin
+      excess         <= {excess_high, floor_low_difference[13:0]};
       excess_outside <= !(near_x && near_y);
       excess_target  <= target;
     end else begin
@@ -310,7 +378,7 @@ module peak_finder (
   // Divider
   // Ratio first, then x and y. A zero divisor returns all ones, which saturates the
   // ratio to 255 as S = m requires.
-  assign divider_start = ((phase == DRAIN) && (read_valid == 4'b0000))
+  assign divider_start = ((phase == DRAIN) && (read_valid == 5'b00000))
                       || ((phase == RATIO) && divider_done)
                       || ((phase == FRACTION_X) && divider_done);
 
@@ -356,11 +424,19 @@ module peak_finder (
       case (phase)
         IDLE: begin
           if (accept) begin
-            phase <= SCAN;
+            phase <= FIRST_SCAN;
           end
         end
-        SCAN: begin
-          if (second_scan && plane_addr == LAST_LAG) begin
+        FIRST_SCAN: begin
+          if (plane_addr == LAST_LAG) begin
+            phase <= PAUSE;
+          end
+        end
+        PAUSE: begin
+          phase <= SECOND_SCAN;
+        end
+        SECOND_SCAN: begin
+          if (plane_addr == LAST_LAG) begin
             phase <= DRAIN;
           end
         end
@@ -386,9 +462,6 @@ module peak_finder (
             result_frac_y <= fraction;
             phase         <= IDLE;
           end
-        end
-        default: begin
-          phase <= IDLE;
         end
       endcase
 

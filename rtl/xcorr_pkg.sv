@@ -5,7 +5,7 @@
 package xcorr_pkg;
 
   // Sizing
-  localparam int LANES       = 16;
+  localparam int LANES       = 12;
   localparam int SCAN_CHAINS = 16;
 
   // Window geometry
