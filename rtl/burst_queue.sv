@@ -8,6 +8,7 @@ module burst_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -45,14 +46,29 @@ module burst_queue #(
   end
 
   // Storage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        entry[index] <= '0;
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic             entry_write;
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    assign entry_write = push && write_pointer == ADDRESS_BITS'(index);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= push_data;
       end
-    end else if (push) begin
-      entry[write_pointer] <= push_data;
     end
+
+    assign entry[index] = stored;
   end
 
 endmodule

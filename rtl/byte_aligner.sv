@@ -5,6 +5,7 @@
 module byte_aligner (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // AXI4 read data
   input  logic [127:0]    m_axi_rdata,
@@ -59,8 +60,6 @@ module byte_aligner (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_entry[0]   <= 128'd0;
-      beat_entry[1]   <= 128'd0;
       beat_write_slot <= 1'b0;
       beat_read_slot  <= 1'b0;
       beat_count      <= 2'd0;
@@ -68,8 +67,7 @@ module byte_aligner (
       read_error      <= 1'b0;
     end else begin
       if (beat_accept) begin
-        beat_entry[beat_write_slot] <= m_axi_rdata;
-        beat_write_slot             <= !beat_write_slot;
+        beat_write_slot <= !beat_write_slot;
       end
       if (beat_pop) begin
         beat_read_slot <= !beat_read_slot;
@@ -78,6 +76,31 @@ module byte_aligner (
       m_axi_rready <= beat_count_next != 2'd2;
       read_error   <= beat_accept && (m_axi_rresp != 2'b00);
     end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_beat
+    logic         slot_write;
+    logic         slot_clk;
+    logic [127:0] stored;
+
+    assign slot_write = beat_accept && beat_write_slot == 1'(slot);
+
+    clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= 128'd0;
+      end else begin
+        stored <= m_axi_rdata;
+      end
+    end
+
+    assign beat_entry[slot] = stored;
   end
 
   // ===========================================================================
@@ -109,6 +132,8 @@ module byte_aligner (
   logic         emit;
   logic         preload_pop;
   logic         row_finish;
+  logic         row_clk;
+  logic         carry_clk;
 
   assign upper       = {2'b00, active_chunk} + {{2{active_align[1]}}, active_align};
   assign take_beat   = !upper[3] && (upper[2:0] < active_beats);
@@ -136,24 +161,10 @@ module byte_aligner (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_valid   <= 1'b0;
-      active_engine  <= 2'd0;
-      active_kind    <= 1'b0;
-      active_beats   <= 3'd0;
-      active_align   <= 2'd0;
-      active_shift   <= 4'd0;
-      active_first   <= 6'd0;
-      active_end     <= 6'd0;
       active_chunk   <= 2'd0;
       active_preload <= 1'b0;
     end else if (queue_pop) begin
       active_valid   <= 1'b1;
-      active_engine  <= queue_engine;
-      active_kind    <= queue_kind;
-      active_beats   <= queue_beats;
-      active_align   <= queue_align;
-      active_shift   <= queue_shift;
-      active_first   <= queue_first;
-      active_end     <= queue_end;
       active_chunk   <= 2'd0;
       active_preload <= queue_align == 2'd1;
     end else if (row_finish) begin
@@ -168,10 +179,46 @@ module byte_aligner (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Row fields
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_engine <= 2'd0;
+      active_kind   <= 1'b0;
+      active_beats  <= 3'd0;
+      active_align  <= 2'd0;
+      active_shift  <= 4'd0;
+      active_first  <= 6'd0;
+      active_end    <= 6'd0;
+    end else begin
+      active_engine <= queue_engine;
+      active_kind   <= queue_kind;
+      active_beats  <= queue_beats;
+      active_align  <= queue_align;
+      active_shift  <= queue_shift;
+      active_first  <= queue_first;
+      active_end    <= queue_end;
+    end
+  end
+
+  // Carry beat
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (beat_pop),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk or negedge rst_n) begin
     if (!rst_n) begin
       carry <= 128'd0;
-    end else if (beat_pop) begin
+    end else begin
       carry <= beat_head;
     end
   end

@@ -7,6 +7,7 @@ module row_request
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Held window
   input  logic             window_held,
@@ -153,6 +154,11 @@ module row_request
   logic [5:0]         setup_first_row;
   logic [5:0]         setup_end_row;
   logic               all_loaded;
+  logic               setup_start;
+  logic               setup_advance;
+  logic               setup_clk;
+  logic               walk_clk;
+  logic               stride_clk;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_setup_request
     assign setup_request[s] = window_held && !stream_loaded[s] && stream_done[s]
@@ -210,42 +216,84 @@ module row_request
   assign all_loaded   = &(stream_loaded | (STREAMS'(1) << setup_stream));
   assign window_taken = setup_last && all_loaded;
 
+  assign setup_start   = !setup_busy && setup_found;
+  assign setup_advance = setup_start || (setup_busy && !setup_last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      setup_busy    <= 1'b0;
-      setup_stream  <= 3'd0;
-      setup_step    <= 5'd0;
-      setup_address <= 32'd0;
-      setup_frame   <= 32'd0;
-      setup_x       <= 18'd0;
-      setup_y       <= 18'd0;
+      setup_busy <= 1'b0;
     end else if (!setup_busy) begin
-      if (setup_found) begin
-        setup_busy    <= 1'b1;
-        setup_stream  <= setup_pick;
-        setup_step    <= 5'd0;
-        setup_address <= 32'd0;
-        setup_frame   <= setup_pick_search ? window_search_address[setup_pick_engine] : window_base_address[setup_pick_engine];
-        setup_x       <= setup_pick_search ? window_search_x[setup_pick_engine] : window_base_x[setup_pick_engine];
-        setup_y       <= setup_pick_search ? window_search_y[setup_pick_engine] : window_base_y[setup_pick_engine];
-      end
+      setup_busy <= setup_found;
     end else if (setup_last) begin
       setup_busy <= 1'b0;
+    end
+  end
+
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (setup_start),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_stream <= 3'd0;
+      setup_frame  <= 32'd0;
+      setup_x      <= 18'd0;
+      setup_y      <= 18'd0;
     end else begin
-      setup_address <= setup_sum;
+      setup_stream <= setup_pick;
+      setup_frame  <= setup_pick_search ? window_search_address[setup_pick_engine] : window_base_address[setup_pick_engine];
+      setup_x      <= setup_pick_search ? window_search_x[setup_pick_engine] : window_base_x[setup_pick_engine];
+      setup_y      <= setup_pick_search ? window_search_y[setup_pick_engine] : window_base_y[setup_pick_engine];
+    end
+  end
+
+  // Address walk
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (setup_advance),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_step    <= 5'd0;
+      setup_address <= 32'd0;
+    end else if (!setup_busy) begin
+      setup_step    <= 5'd0;
+      setup_address <= 32'd0;
+    end else begin
       setup_step    <= setup_step + 5'd1;
+      setup_address <= setup_sum;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stream_loaded  <= '0;
-      current_stride <= 16'd0;
+      stream_loaded <= '0;
     end else if (window_taken) begin
-      stream_loaded  <= '0;
-      current_stride <= window_stride;
+      stream_loaded <= '0;
     end else if (setup_last) begin
       stream_loaded[setup_stream] <= 1'b1;
+    end
+  end
+
+  // Stride of the window in progress
+  clock_gate u_stride_gate (
+    .clk         (clk),
+    .enable      (window_taken),
+    .test_enable (scan_en),
+    .gated_clk   (stride_clk)
+  );
+
+  always_ff @(posedge stride_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_stride <= 16'd0;
+    end else begin
+      current_stride <= window_stride;
     end
   end
 
@@ -315,8 +363,12 @@ module row_request
     localparam logic [6:0] ROWS    = (s >= 4) ? SEARCH_ROWS : BASE_ROWS;
     localparam logic [6:0] CREDITS = (s >= 4) ? SEARCH_CREDITS : BASE_CREDITS;
 
-    logic setup_write;
-    logic step_write;
+    logic        setup_write;
+    logic        step_write;
+    logic        address_clk;
+    logic        span_clk;
+    logic [31:0] address;
+    logic [23:0] span;
 
     assign setup_write = setup_last && setup_stream == 3'(s);
     assign step_write  = s2_done && s2_stream == 3'(s);
@@ -332,28 +384,50 @@ module row_request
     // Rows are counted at selection, addresses step when a row leaves stage 3.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        row_index[s]   <= ROWS[5:0];
-        row_address[s] <= 32'd0;
-        first_pixel[s] <= 6'd0;
-        end_pixel[s]   <= 6'd0;
-        first_row[s]   <= 6'd0;
-        end_row[s]     <= 6'd0;
+        row_index[s] <= ROWS[5:0];
       end else if (setup_write) begin
-        row_index[s]   <= 6'd0;
-        row_address[s] <= setup_address;
-        first_pixel[s] <= setup_first_pixel;
-        end_pixel[s]   <= setup_end_pixel;
-        first_row[s]   <= setup_first_row;
-        end_row[s]     <= setup_end_row;
-      end else begin
-        if (spend[s]) begin
-          row_index[s] <= row_index[s] + 6'd1;
-        end
-        if (step_write) begin
-          row_address[s] <= s2_next_address;
-        end
+        row_index[s] <= 6'd0;
+      end else if (spend[s]) begin
+        row_index[s] <= row_index[s] + 6'd1;
       end
     end
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (setup_write || step_write),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= 32'd0;
+      end else if (setup_write) begin
+        address <= setup_address;
+      end else begin
+        address <= s2_next_address;
+      end
+    end
+
+    assign row_address[s] = address;
+
+    // Clipped spans
+    clock_gate u_span_gate (
+      .clk         (clk),
+      .enable      (setup_write),
+      .test_enable (scan_en),
+      .gated_clk   (span_clk)
+    );
+
+    always_ff @(posedge span_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        span <= 24'd0;
+      end else begin
+        span <= {setup_first_pixel, setup_end_pixel, setup_first_row, setup_end_row};
+      end
+    end
+
+    assign {first_pixel[s], end_pixel[s], first_row[s], end_row[s]} = span;
   end
 
   // ===========================================================================
@@ -361,6 +435,8 @@ module row_request
   // ===========================================================================
 
   logic        s2_ready;
+  logic        s2_load;
+  logic        s2_clk;
   logic        s2_second;
   logic [15:0] s2_stride;
   logic [16:0] s2_low_sum;
@@ -390,9 +466,25 @@ module row_request
   assign span_last_beat    = 2'(span_last_byte >> 4);
   assign s1_advance        = s1_valid && s2_ready;
 
+  assign s2_load = s2_ready && s1_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid     <= 1'b0;
+      s2_valid <= 1'b0;
+    end else if (s2_ready) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (s2_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       s2_stride    <= 16'd0;
       s2_engine    <= 2'd0;
       s2_kind      <= 1'b0;
@@ -401,18 +493,15 @@ module row_request
       s2_first     <= 6'd0;
       s2_end       <= 6'd0;
       s2_last_beat <= 2'd0;
-    end else if (s2_ready) begin
-      s2_valid     <= s1_valid;
-      if (s1_valid) begin
-        s2_stride    <= stream_loaded[s1_stream] ? window_stride : current_stride;
-        s2_engine    <= s1_stream[1:0];
-        s2_kind      <= s1_stream[2];
-        s2_zero      <= span_zero;
-        s2_address   <= span_address;
-        s2_first     <= span_first;
-        s2_end       <= span_end;
-        s2_last_beat <= span_last_beat;
-      end
+    end else begin
+      s2_stride    <= stream_loaded[s1_stream] ? window_stride : current_stride;
+      s2_engine    <= s1_stream[1:0];
+      s2_kind      <= s1_stream[2];
+      s2_zero      <= span_zero;
+      s2_address   <= span_address;
+      s2_first     <= span_first;
+      s2_end       <= span_end;
+      s2_last_beat <= span_last_beat;
     end
   end
 
@@ -482,32 +571,57 @@ module row_request
   logic        ar_skid_valid;
   logic [27:0] ar_skid_address;
   logic [1:0]  ar_skid_length;
+  logic        ar_open;
+  logic        ar_main_clk;
+  logic        ar_skid_clk;
 
   assign ar_ready = !ar_skid_valid;
+  assign ar_open  = !ar_main_valid || m_axi_arready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ar_main_valid   <= 1'b0;
+      ar_main_valid <= 1'b0;
+      ar_skid_valid <= 1'b0;
+    end else if (ar_open) begin
+      ar_main_valid <= ar_skid_valid || ar_push;
+      ar_skid_valid <= 1'b0;
+    end else if (ar_push) begin
+      ar_skid_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (ar_open && (ar_skid_valid || ar_push)),
+    .test_enable (scan_en),
+    .gated_clk   (ar_main_clk)
+  );
+
+  always_ff @(posedge ar_main_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ar_main_address <= 28'd0;
       ar_main_length  <= 2'd0;
-      ar_skid_valid   <= 1'b0;
+    end else if (ar_skid_valid) begin
+      ar_main_address <= ar_skid_address;
+      ar_main_length  <= ar_skid_length;
+    end else begin
+      ar_main_address <= ar_push_address;
+      ar_main_length  <= ar_push_length;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!ar_open && ar_push),
+    .test_enable (scan_en),
+    .gated_clk   (ar_skid_clk)
+  );
+
+  always_ff @(posedge ar_skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ar_skid_address <= 28'd0;
       ar_skid_length  <= 2'd0;
-    end else if (!ar_main_valid || m_axi_arready) begin
-      if (ar_skid_valid) begin
-        ar_main_valid   <= 1'b1;
-        ar_main_address <= ar_skid_address;
-        ar_main_length  <= ar_skid_length;
-        ar_skid_valid   <= 1'b0;
-      end else begin
-        ar_main_valid <= ar_push;
-        if (ar_push) begin
-          ar_main_address <= ar_push_address;
-          ar_main_length  <= ar_push_length;
-        end
-      end
-    end else if (ar_push) begin
-      ar_skid_valid   <= 1'b1;
+    end else begin
       ar_skid_address <= ar_push_address;
       ar_skid_length  <= ar_push_length;
     end

@@ -5,6 +5,7 @@
 module tile_fetch (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Window request
   input  logic                window_valid,
@@ -61,19 +62,39 @@ module tile_fetch (
   logic [3:0][17:0]    held_search_x;
   logic [3:0][17:0]    held_search_y;
   logic                window_taken;
+  logic                window_accept;
+  logic                held_clk;
+
+  assign window_accept = window_valid && window_ready;
 
   // Ready is a flop, so that it stays low in reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_ready <= 1'b0;
     end else begin
-      window_ready <= !((window_valid && window_ready) || (held_valid && !window_taken));
+      window_ready <= !(window_accept || (held_valid && !window_taken));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_valid          <= 1'b0;
+      held_valid <= 1'b0;
+    end else if (window_accept) begin
+      held_valid <= 1'b1;
+    end else if (window_taken) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (window_accept),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
       held_width          <= '0;
       held_height         <= '0;
       held_stride         <= '0;
@@ -83,8 +104,7 @@ module tile_fetch (
       held_base_y         <= '0;
       held_search_x       <= '0;
       held_search_y       <= '0;
-    end else if (window_valid && window_ready) begin
-      held_valid          <= 1'b1;
+    end else begin
       held_width          <= window_width;
       held_height         <= window_height;
       held_stride         <= window_stride;
@@ -94,8 +114,6 @@ module tile_fetch (
       held_base_y         <= window_base_y;
       held_search_x       <= window_search_x;
       held_search_y       <= window_search_y;
-    end else if (window_taken) begin
-      held_valid <= 1'b0;
     end
   end
 
@@ -117,6 +135,7 @@ module tile_fetch (
   row_request u_request (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .window_held           (held_valid),
     .window_width          (held_width),
     .window_height         (held_height),
@@ -163,6 +182,7 @@ module tile_fetch (
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (row_valid && row_ready),
     .push_data ({row_engine, row_kind, row_beats, row_align, row_shift, row_first, row_end}),
     .pop       (queue_pop),
@@ -186,6 +206,7 @@ module tile_fetch (
   byte_aligner u_aligner (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .m_axi_rdata  (m_axi_rdata),
     .m_axi_rresp  (m_axi_rresp),
     .m_axi_rvalid (m_axi_rvalid),
@@ -219,6 +240,7 @@ module tile_fetch (
     tile_writer u_writer (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .chunk_valid (chunk_valid && chunk_engine == 2'(engine)),
       .chunk_kind  (chunk_kind),
       .chunk_index (chunk_index),

@@ -307,6 +307,7 @@ module xcorr_top
   tile_fetch u_tile_fetch (
     .clk                   (top_core_clk),
     .rst_n                 (core_rst_n_sync),
+    .scan_en               (scan_en),
     .window_valid          (window_valid),
     .window_ready          (window_ready),
     .window_width          (window_width),
