@@ -43,6 +43,7 @@ module trajectory_fit (
   typedef enum logic [3:0] {
     IDLE,
     LOAD,
+    SELECT,
     OFFSET,
     DISPLACE,
     WEIGHT,
@@ -195,14 +196,24 @@ module trajectory_fit (
   logic [7:0]        quality;
   logic              valid;
 
-  assign peak_dx = result_peak_dx[index];
-  assign peak_dy = result_peak_dy[index];
-  assign frac_x  = result_frac_x[index];
-  assign frac_y  = result_frac_y[index];
-  assign ratio   = result_ratio[index];
-  assign range   = result_range[index];
+  logic              peak_ok;
 
-  assign valid = result_peak_ok[index] && (ratio >= threshold_ratio) && (range >= threshold_range);
+  // Selected separation
+  // The fields are held for the whole separation, so the index multiplexers stay
+  // out of the validity compare and the ratio*range adder.
+  always_ff @(posedge clk) begin
+    if (state == SELECT) begin
+      peak_dx <= result_peak_dx[index];
+      peak_dy <= result_peak_dy[index];
+      frac_x  <= result_frac_x[index];
+      frac_y  <= result_frac_y[index];
+      ratio   <= result_ratio[index];
+      range   <= result_range[index];
+      peak_ok <= result_peak_ok[index];
+    end
+  end
+
+  assign valid = peak_ok && (ratio >= threshold_ratio) && (range >= threshold_range);
 
   // k*v and k*d by shifts, k = index + 1
   always_comb begin
@@ -339,13 +350,16 @@ module trajectory_fit (
           end
         end
         LOAD: begin
-          state   <= OFFSET;
+          state   <= SELECT;
           mask    <= 4'd0;
           sum_x   <= 23'd0;
           sum_y   <= 23'd0;
           best    <= 35'd0;
           chosen  <= 3'd0;
           quality <= 8'd0;
+        end
+        SELECT: begin
+          state <= OFFSET;
         end
         OFFSET: begin
           state       <= DISPLACE;
@@ -384,7 +398,7 @@ module trajectory_fit (
           if (index == 2'd3) begin
             state <= SOLVE;
           end else begin
-            state <= OFFSET;
+            state <= SELECT;
           end
         end
         SOLVE: begin

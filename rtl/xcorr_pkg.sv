@@ -6,7 +6,7 @@ package xcorr_pkg;
 
   // Sizing
   localparam int LANES       = 12;
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 18;
 
   // Window geometry
   localparam int WINDOW      = 32;

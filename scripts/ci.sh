@@ -47,10 +47,12 @@ step function_engine signoff_partial signoff/xcorr_engine.toml --only lock,desig
 
 # Flow through global placement of the engine
 step flow_engine make ci-flow
-step floorplan_engine python3 scripts/check_floorplan.py xcorr_engine
+step floorplan_check_fault make check-floorplan-fault
 step early_engine signoff_partial signoff/xcorr_engine.toml --early build/xcorr_engine/3_place.odb --out build/ci/early_engine
-step synth_top make synth-xcorr_top
-step early_top signoff_partial signoff/xcorr_top.toml --early build/xcorr_top/1_synth.v --out build/ci/early_top
+
+# Top placed on the engine's abstract
+step flow_top make place-xcorr_top check-floorplan-xcorr_top
+step early_top signoff_partial signoff/xcorr_top.toml --early build/xcorr_top/3_place.odb --out build/ci/early_top
 
 # Summary
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"

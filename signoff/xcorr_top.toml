@@ -14,15 +14,22 @@ gds   = "build/xcorr_top/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/xcorr_top/func.sdc"]
+sdc  = ["constraints/xcorr_top/func.sdc", "constraints/xcorr_top/scan_links.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/xcorr_top/shift.sdc"]
+sdc  = ["constraints/xcorr_top/shift.sdc", "constraints/xcorr_top/scan_links.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/xcorr_top/capture.sdc"]
+sdc  = ["constraints/xcorr_top/capture.sdc", "constraints/xcorr_top/scan_links.sdc"]
+
+# Test ports in functional mode
+# The board holds the chain inputs steady; the read port's budget stands in.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 3.0]
 
 # Memories
 [[macro]]
@@ -40,3 +47,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Engine abstract
+[[macro]]
+name = "xcorr_engine"
+lef  = "build/xcorr_engine/abstract/xcorr_engine.lef"
+gds  = "build/xcorr_engine/6_final.gds"
+lib  = { slow = "build/xcorr_engine/abstract/xcorr_engine_slow.lib", typical = "build/xcorr_engine/abstract/xcorr_engine_typ.lib", fast = "build/xcorr_engine/abstract/xcorr_engine_fast.lib" }

@@ -1,0 +1,208 @@
+# =============================================================================
+# Makefile : synthesis, layout and checks of both levels
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+THREADS   := 4
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+BUILD     := build
+FLOW_DIR  := $(CURDIR)/flow
+export FLOW_HOME PDK_ROOT FLOW_DIR
+
+LEVELS    := xcorr_engine xcorr_top
+RTL       := rtl/xcorr_pkg.sv $(filter-out rtl/xcorr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PERIOD_NS := 7.518
+
+OPENROAD  := openroad -no_splash -no_init -threads $(THREADS) -exit
+# Yosys's ABC hangs with a long TMPDIR.
+YOSYS     := TMPDIR=/tmp yosys
+SIGNOFF   := signoff
+
+# Stage database of the engine that the top reads as an abstract
+ABSTRACT_FROM := 3_place
+
+# -----------------------------------------------------------------------------
+# Content keys
+# -----------------------------------------------------------------------------
+
+# A key holds the checksums of a stage's inputs and is rewritten only when they
+# change, so a stage reruns when the content of an input changes and never on
+# a date alone.
+define write_key
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Inputs of each stage
+FLOW_CORE        := flow/lib/kit.tcl flow/lib/stage.tcl
+level_setup       = flow/$(1)/setup.tcl $(wildcard constraints/$(1)/*.sdc) \
+                    $(if $(filter xcorr_top,$(1)),$(ENGINE_VIEWS))
+synth_inputs      = $(RTL) flow/synth.tcl flow/lib/kit.tcl
+floorplan_inputs  = $(BUILD)/$(1)/1_synth.v $(FLOW_CORE) flow/lib/run_floorplan.tcl \
+                    $(call level_setup,$(1)) flow/$(1)/floorplan.tcl
+place_inputs      = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_CORE) flow/lib/run_place.tcl flow/lib/scan.tcl \
+                    $(call level_setup,$(1))
+cts_inputs        = $(BUILD)/$(1)/3_place.odb $(FLOW_CORE) flow/lib/run_cts.tcl \
+                    $(call level_setup,$(1)) flow/$(1)/clock.tcl
+route_inputs      = $(BUILD)/$(1)/4_cts.odb $(FLOW_CORE) flow/lib/run_route.tcl \
+                    $(call level_setup,$(1)) flow/$(1)/eco.tcl
+finish_inputs     = $(BUILD)/$(1)/5_route.odb $(FLOW_CORE) flow/lib/run_finish.tcl $(call level_setup,$(1))
+
+ENGINE_VIEWS := $(BUILD)/xcorr_engine/abstract/xcorr_engine.lef \
+                $(foreach corner,slow fast typ,$(BUILD)/xcorr_engine/abstract/xcorr_engine_$(corner).lib)
+
+FORCE:
+
+$(BUILD)/%/synth.key:     $$(call synth_inputs,$$*) FORCE
+	$(write_key)
+
+$(BUILD)/%/floorplan.key: $$(call floorplan_inputs,$$*) FORCE
+	$(write_key)
+
+$(BUILD)/%/place.key:     $$(call place_inputs,$$*) FORCE
+	$(write_key)
+
+$(BUILD)/%/cts.key:       $$(call cts_inputs,$$*) FORCE
+	$(write_key)
+
+$(BUILD)/%/route.key:     $$(call route_inputs,$$*) FORCE
+	$(write_key)
+
+$(BUILD)/%/finish.key:    $$(call finish_inputs,$$*) FORCE
+	$(write_key)
+
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+# Each run leaves its log and time beside its database.
+run_openroad = cd $(CURDIR) && /usr/bin/time -f "%e s %M kB" -o $(BUILD)/$(1)/$(2).time \
+  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/run_$(3).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log
+
+# The engine stays a black box in the top's netlist, and each lane is mapped
+# on its own so that its base pixel register is not merged with its copies.
+blackboxes   = $(if $(filter xcorr_top,$(1)),xcorr_engine)
+keep_modules = $(if $(filter xcorr_engine,$(1)),lane)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.key
+	/usr/bin/time -f "%e s %M kB" -o $(BUILD)/$*/1_synth.time \
+	  env DESIGN=$* OUT_DIR=$(BUILD)/$* PERIOD_NS=$(PERIOD_NS) BLACKBOXES="$(call blackboxes,$*)" KEEP_MODULES="$(call keep_modules,$*)" \
+	  RTL_FILES="$(RTL)" $(YOSYS) -c flow/synth.tcl > $(BUILD)/$*/1_synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/1_synth.log; exit 1; }
+	ln -sf 1_synth.v $(BUILD)/$*/synth.v
+	cat $(BUILD)/$*/synth_summary.txt
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.key
+	$(call run_openroad,$*,2_floorplan,floorplan)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.key
+	$(call run_openroad,$*,3_place,place)
+	cat $(BUILD)/$*/3_place_timing.txt $(BUILD)/$*/3_place_utilization.txt
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.key
+	$(call run_openroad,$*,4_cts,cts)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.key
+	$(call run_openroad,$*,5_route,route)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/finish.key
+	$(call run_openroad,$*,6_final,finish)
+
+# Engine abstract: one LEF, and each corner's timing view in a session of its own
+ABSTRACT_DB := $(BUILD)/xcorr_engine/$(ABSTRACT_FROM).odb
+
+$(BUILD)/xcorr_engine/abstract/views.key: $(ABSTRACT_DB) $(FLOW_CORE) flow/lib/run_abstract.tcl \
+    $(call level_setup,xcorr_engine) FORCE
+	$(write_key)
+
+$(BUILD)/xcorr_engine/abstract/xcorr_engine.lef: $(BUILD)/xcorr_engine/abstract/views.key
+	cd $(CURDIR) && env LEVEL=xcorr_engine BUILD_DIR=$(BUILD)/xcorr_engine SOURCE_DB=$(ABSTRACT_DB) VIEW=lef \
+	  $(OPENROAD) flow/lib/run_abstract.tcl 2>&1 | tee $(@D)/lef.log
+
+$(BUILD)/xcorr_engine/abstract/xcorr_engine_%.lib: $(BUILD)/xcorr_engine/abstract/views.key
+	cd $(CURDIR) && env LEVEL=xcorr_engine BUILD_DIR=$(BUILD)/xcorr_engine SOURCE_DB=$(ABSTRACT_DB) VIEW=$* \
+	  $(OPENROAD) flow/lib/run_abstract.tcl 2>&1 | tee $(@D)/$*.log
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: all abstract-xcorr_engine ci-flow check-floorplan-fault clean-% \
+        $(foreach stage,synth floorplan place cts route final early,$(addprefix $(stage)-,$(LEVELS)))
+
+all: place-xcorr_top
+
+$(addprefix synth-,$(LEVELS)):     synth-%:     $(BUILD)/%/1_synth.v
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/2_floorplan.odb
+$(addprefix place-,$(LEVELS)):     place-%:     $(BUILD)/%/3_place.odb
+$(addprefix cts-,$(LEVELS)):       cts-%:       $(BUILD)/%/4_cts.odb
+$(addprefix route-,$(LEVELS)):     route-%:     $(BUILD)/%/5_route.odb
+$(addprefix final-,$(LEVELS)):     final-%:     $(BUILD)/%/6_final.odb
+
+abstract-xcorr_engine: $(ENGINE_VIEWS)
+
+# Early sign-off of the constraints, on the synthesized netlist unless
+# EARLY_FROM names a stage database (3_place, say).
+EARLY_FROM ?=
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/$$(if $$(EARLY_FROM),$$(EARLY_FROM).odb,1_synth.v)
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/$(if $(EARLY_FROM),$(EARLY_FROM).odb,synth.v)
+
+check-floorplan-%: $(BUILD)/%/3_place.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py $* $(BUILD)/$*/3_place.odb
+
+# The check must fail on a placed engine whose search SRAM A is mirrored and
+# whose scan_in[0] pin sits on the north edge, and on a database it can't read.
+FAULT_DIR := $(BUILD)/xcorr_engine/fault
+check-floorplan-fault: $(BUILD)/xcorr_engine/3_place.odb
+	mkdir -p $(FAULT_DIR)
+	printf '%s\n' \
+	  'source flow/lib/kit.tcl' \
+	  'read_views [sram_lefs] {}' \
+	  'read_db $(BUILD)/xcorr_engine/3_place.odb' \
+	  'set block [ord::get_db_block]' \
+	  'foreach inst [$$block getInsts] { if {[string match {*g_bank?\[0?\]*u_macro} [$$inst getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient MX; $$inst setPlacementStatus FIRM } }' \
+	  'set pin [lindex [[$$block findBTerm {scan_in[0]}] getBPins] 0]' \
+	  'set box [lindex [$$pin getBoxes] 0]' \
+	  'set die [$$block getDieArea]' \
+	  'odb::dbBox_destroy $$box' \
+	  'odb::dbBox_create $$pin [[ord::get_db_tech] findLayer Metal4] 100000 [expr {[$$die yMax] - 400}] 100400 [$$die yMax]' \
+	  'write_db $(FAULT_DIR)/3_place.odb' > $(FAULT_DIR)/make_fault.tcl
+	$(OPENROAD) $(FAULT_DIR)/make_fault.tcl > $(FAULT_DIR)/make_fault.log 2>&1
+	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/3_place.odb
+	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/missing.odb
+
+# Flow through placement of the engine; the place stage stops on an
+# unconstrained endpoint, a query that matches nothing, an illegal macro or an
+# unconnected supply.
+ci-flow: place-xcorr_engine check-floorplan-xcorr_engine
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+# -----------------------------------------------------------------------------
+# Documents and landing checks
+# -----------------------------------------------------------------------------
+
+.PHONY: docs ci cases
+
+DOCS := $(wildcard doc/*.rst)
+
+docs: $(DOCS)
+	mkdir -p $(BUILD)/doc
+	for file in $(DOCS); do \
+	  python3 -m docutils --halt=warning $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
+	done
+
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,97 @@
+# =============================================================================
+# kit.tcl : IHP SG13G2 views, corners and routing setup
+# =============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Views
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
+set corners   {slow fast typ}
+array set corner_suffix {
+  slow  slow_1p08V_125C
+  fast  fast_1p32V_m40C
+  typ   typ_1p20V_25C
+}
+# The SRAM views of the fast corner are characterised at -55 C.
+array set sram_suffix {
+  slow  slow_1p08V_125C
+  fast  fast_1p32V_m55C
+  typ   typ_1p20V_25C
+}
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+proc cell_lib {corner} {
+  return $::platform_dir/lib/sg13g2_stdcell_$::corner_suffix($corner).lib
+}
+
+proc sram_libs {corner} {
+  set files {}
+  foreach master $::sram_masters {
+    lappend files $::sram_dir/lib/${master}_$::sram_suffix($corner).lib
+  }
+  return $files
+}
+
+proc sram_lefs {} {
+  set files {}
+  foreach master $::sram_masters {
+    lappend files $::sram_dir/lef/$master.lef
+  }
+  return $files
+}
+
+# Cells kept out of synthesis and repair
+# Scan flops come only from scan_replace, clock gates only from the RTL wrappers.
+set dont_use_cells {
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_dlygate4sd1_1 sg13g2_antennanp
+}
+
+# Views into an OpenROAD session
+# Corners are read together for the flow's repairs; timing views for another
+# level are written with one corner loaded.
+proc read_views {macro_lefs macro_libs {corner_list {slow fast}}} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach file $macro_lefs {
+    read_lef $file
+  }
+  define_corners {*}$corner_list
+  foreach corner $corner_list {
+    read_liberty -corner $corner [cell_lib $corner]
+    foreach file [sram_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+    if {[dict exists $macro_libs $corner]} {
+      foreach file [dict get $macro_libs $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  }
+}
+
+# Routing layers, tracks and wire RC
+# Tracks follow the cells' 0.48 um site and 0.42 um pin rows.
+proc set_kit_routing {min_layer max_layer} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+  set_signal_layers $min_layer $max_layer
+}
+
+proc set_signal_layers {min_layer max_layer} {
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+}
+
+proc set_kit_rc {} {
+  source $::platform_dir/setRC.tcl
+}

@@ -1,0 +1,33 @@
+# =============================================================================
+# run_cts.tcl : clock tree, then timing repair against the built tree
+# =============================================================================
+
+source $::env(FLOW_DIR)/lib/stage.tcl
+
+open_stage $build_dir/3_place.odb
+set_signal_layers $min_signal_layer $max_signal_layer
+estimate_parasitics -placement
+
+# Tree
+source $level_dir/clock.tcl
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints [concat $flow_sdc $scan_sdc]
+estimate_parasitics -placement
+
+# Repair
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+
+check_supplies 1
+check_constrained
+save_stage 4_cts
+
+estimate_parasitics -placement
+report_clock_slack $build_dir/4_cts_timing.txt
+report_clock_skew > $build_dir/4_cts_skew.txt

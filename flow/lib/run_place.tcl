@@ -1,0 +1,60 @@
+# =============================================================================
+# run_place.tcl : global placement, electrical repair, legal placement
+# =============================================================================
+
+source $::env(FLOW_DIR)/lib/stage.tcl
+
+open_stage $build_dir/2_floorplan.odb 0
+set_signal_layers $min_signal_layer $max_signal_layer
+
+# Global placement
+# Timing-driven placement stays off, as scan insertion on this kit requires.
+global_placement -skip_io -density $place_density
+
+# Scan chains, ordered by the first placement
+source $::env(FLOW_DIR)/lib/scan.tcl
+lassign [scan_ends] heads tails
+set chains [stitch_scan_chains $heads $tails [[ord::get_db_block] findNet scan_en]]
+write_scan_report $build_dir/3_place_scan.txt $chains
+read_constraints $scan_sdc
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_distance
+global_placement -density $place_density -routability_driven
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair strings rebuffer chains on side paths of the fit's multiplexers
+# (up to 40 in a row at the top); take them out and repair by sizing alone.
+set rebuffers [lmap inst [get_cells -quiet rebuffer*] {get_name $inst}]
+if {[llength $rebuffers]} {
+  remove_buffers {*}$rebuffers
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the repair buffers
+global_connect
+
+# Checks
+check_macros $macro_orientations
+check_supplies 1
+check_constrained
+
+save_stage 3_place
+
+# Reports
+estimate_parasitics -placement
+report_clock_slack    $build_dir/3_place_timing.txt
+report_utilization    $build_dir/3_place_utilization.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+  > $build_dir/3_place_paths.txt
+save_picture          $build_dir/3_place.png

@@ -1,0 +1,54 @@
+# =============================================================================
+# setup.tcl : xcorr_engine flow settings
+# =============================================================================
+
+# Design
+set design                xcorr_engine
+set macro_lefs            [sram_lefs]
+set macro_libs            {}
+set flow_sdc              {constraints/xcorr_engine/func.sdc}
+set scan_sdc              {}
+
+# Floorplan
+set core_utilization      0.52
+set core_width            700.0
+set core_margin_x         4.80
+set core_margin_y         3.78
+set macro_halo            10.0
+set macro_orientations    {R0 MX}
+
+# Power grid
+set strap_width           2.20
+set strap_pitch           37.80
+set sram_strap_width      1.80
+set sram_strap_pitch      9.00
+
+# Pins
+set pin_layers_vertical   Metal4
+set pin_layers_horizontal Metal3
+set pin_distance          2.0
+
+# Placement
+set place_density         0.62
+set setup_margin          0.10
+
+# Clock tree and repair
+set hold_margin           0.05
+
+# Routing
+set min_signal_layer      Metal2
+set max_signal_layer      Metal5
+
+# Scan
+# Chain i runs from port scan_in[i] to port scan_out[i].
+proc scan_ends {} {
+  set block [ord::get_db_block]
+  set heads {}
+  set tails {}
+  foreach name [lsort -dictionary [port_names {^scan_in}]] {
+    regexp {\[(\d+)\]} $name -> chain
+    lappend heads [[$block findBTerm $name] getNet]
+    lappend tails [list [$block findBTerm "scan_out\[$chain\]"]]
+  }
+  return [list $heads $tails]
+}

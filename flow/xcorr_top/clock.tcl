@@ -1,0 +1,16 @@
+# =============================================================================
+# clock.tcl : xcorr_top clock trees
+# =============================================================================
+
+# Trees of core_clk, axil_clk and pix_clk behind the group OR gates. The
+# engines' clock pins are sinks whose insertion delay comes from their timing
+# views. Leaves take eight sinks at most, because the kit's fanout limit of
+# eight binds the tree too.
+clock_tree_synthesis \
+  -root_buf                     sg13g2_buf_16 \
+  -buf_list                     {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable \
+  -sink_clustering_size         8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers     150 \
+  -apply_ndr                    none

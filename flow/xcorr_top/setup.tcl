@@ -1,0 +1,77 @@
+# =============================================================================
+# setup.tcl : xcorr_top flow settings
+# =============================================================================
+
+# Design
+set design                xcorr_top
+set engine_dir            build/xcorr_engine/abstract
+set macro_lefs            [concat [sram_lefs] [list $engine_dir/xcorr_engine.lef]]
+set macro_libs            [dict create \
+  slow [list $engine_dir/xcorr_engine_slow.lib] \
+  fast [list $engine_dir/xcorr_engine_fast.lib] \
+  typ  [list $engine_dir/xcorr_engine_typ.lib]]
+set flow_sdc              {constraints/xcorr_top/func.sdc}
+set scan_sdc              {constraints/xcorr_top/scan_links.sdc}
+
+# Floorplan
+set aspect_ratio          1.5
+set band_utilization      0.52
+set corridor_height       60.0
+set channel_width         40.32
+set core_margin_x         20.16
+set core_margin_y         22.68
+set band_gap              20.0
+set macro_halo            10.0
+set macro_orientations    {R0 MX}
+
+# Power grid
+set rail_strap_width      2.20
+set rail_strap_pitch      75.60
+set mesh_width            8.00
+set mesh_pitch            60.00
+set trunk_width           12.00
+set trunk_spacing         4.00
+set tap_width             10.00
+
+# Pins
+set pin_layers_vertical   Metal4
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_distance          1.0
+
+# Placement
+set place_density         0.62
+set setup_margin          0.10
+
+# Clock tree and repair
+set hold_margin           0.05
+
+# Routing
+set min_signal_layer      Metal2
+set max_signal_layer      TopMetal1
+
+# Scan
+# The top's own segment of chain i is stitched between u_engine4's scan_out[i]
+# and the test_mode gate that drives port scan_out[i].
+proc scan_ends {} {
+  set block [ord::get_db_block]
+  set engine [$block findInst u_engine4]
+  set heads {}
+  set tails {}
+  foreach iterm [$engine getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^scan_out\[(\d+)\]$} $name -> chain]} continue
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    dict set ends $chain [list $net $loads]
+  }
+  foreach chain [lsort -integer [dict keys $ends]] {
+    lappend heads [lindex [dict get $ends $chain] 0]
+    lappend tails [lindex [dict get $ends $chain] 1]
+  }
+  return [list $heads $tails]
+}
