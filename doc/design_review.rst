@@ -91,9 +91,9 @@ failing case, its severity, the fix and the test or run that covers it.
 |      |                                    |          | pin.                               |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | R11  | The band's area left out the       | minor    | The band height is the top's       | Floorplan check of       |
-|      | pass-through corridor and came to  |          | synthesized area at 52% plus about | utilization on the first |
-|      | about 74% in a 260 um band after   |          | 60 um of corridor, about 320 um.   | placed database, planned |
-|      | tree and repair.                   |          |                                    | for the first full pass. |
+|      | pass-through corridor and came to  |          | synthesized area at 52% plus 60 um | utilization on the first |
+|      | about 74% in a 260 um band after   |          | of corridor, 535.66 um at the      | placed database, planned |
+|      | tree and repair.                   |          | first placement.                   | for the first full pass. |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | R12  | Search reads reach 0.56 per cycle  | minor    | Even search rows in bank A and odd | Bench run workload at    |
 |      | at 16 lanes and 0.84 at 24, which  |          | rows in bank B.                    | the chosen LANES.        |
@@ -140,8 +140,13 @@ failing case, its severity, the fix and the test or run that covers it.
 |      |                                    |          | writes to the pending set while it |                          |
 |      |                                    |          | is committed.                      |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
-| S6   | The last window of a frame could   | serious  | A frame tag travels with each      | Bench run frames.        |
-|      | set a predictor flag after the     |          | window, and a predictor write      |                          |
-|      | next frame had cleared the flags.  |          | whose tag differs from the current |                          |
-|      |                                    |          | frame's is dropped.                |                          |
+| S6   | The last window of a frame could   | serious  | A 3-bit frame counter serves as    | Bench run frames.        |
+|      | set a predictor flag after the     |          | the frame tag and travels with     |                          |
+|      | next frame had cleared the flags.  |          | each window, and a predictor write |                          |
+|      |                                    |          | whose tag differs from the current |                          |
+|      |                                    |          | count is dropped. A single toggle  |                          |
+|      |                                    |          | is not enough, because with four   |                          |
+|      |                                    |          | windows in flight and frames of    |                          |
+|      |                                    |          | one to three windows a window from |                          |
+|      |                                    |          | two frames back would match it.    |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+

@@ -36,8 +36,9 @@ The AXI4 read master is listed in the following table. Every signal is on core_c
 =============  ===  =====  =========================================================
 Port           Dir  Width  Meaning
 =============  ===  =====  =========================================================
-m_axi_araddr   out  32     byte address of the first beat, 16-byte aligned
-m_axi_arlen    out  8      beats minus one, 0 to 3
+m_axi_araddr   out  32     byte address of the first beat, 16-byte aligned, bits 3:0
+                           always 0
+m_axi_arlen    out  8      beats minus one, 0 to 3, bits 7:2 always 0
 m_axi_arvalid  out  1      address valid
 m_axi_arready  in   1      address ready
 m_axi_rdata    in   128    read data, the byte at address a in bits [8*(a%16)+:8]
@@ -73,14 +74,14 @@ s_axil_wdata    in   32     write data
 s_axil_wstrb    in   4      byte strobes, bytes with strobe 0 keep their value
 s_axil_wvalid   in   1      write data valid
 s_axil_wready   out  1      write data ready
-s_axil_bresp    out  2      write response, OKAY (0) or SLVERR (2)
+s_axil_bresp    out  2      write response, OKAY (0) or SLVERR (2), bit 0 always 0
 s_axil_bvalid   out  1      write response valid
 s_axil_bready   in   1      write response ready
 s_axil_araddr   in   8      read byte address
 s_axil_arvalid  in   1      read address valid
 s_axil_arready  out  1      read address ready
 s_axil_rdata    out  32     read data
-s_axil_rresp    out  2      read response, OKAY (0) or SLVERR (2)
+s_axil_rresp    out  2      read response, OKAY (0) or SLVERR (2), bit 0 always 0
 s_axil_rvalid   out  1      read data valid
 s_axil_rready   in   1      read data ready
 ==============  ===  =====  =========================================================
@@ -162,9 +163,9 @@ core_rst_n and by everything on core_clk.
 5.1 Register map
 ----------------
 
-The AXI4-Lite slave holds 32-bit registers at the byte addresses in the following table. Only word
-addresses are mapped. The pending set (0x40 to 0x7C) is adopted whole at a frame start, and its
-registers read back the pending values.
+The AXI4-Lite slave holds 32-bit registers at the byte addresses in the following table. The
+pending set (0x40 to 0x7C) is adopted whole at a frame start, and its registers read back the
+pending values.
 
 ============  ==============  ==========  ==========  ===================================
 Address       Register        Access      Reset       Purpose
@@ -172,7 +173,7 @@ Address       Register        Access      Reset       Purpose
 0x00          CTRL            RW          0x00000000  enable
 0x04          COMMIT          RW          0x00000000  commit of the pending set
 0x08          STATUS          RO, RC      0x00000000  state, errors and frame count
-0x0C          LANES           RO          0x00000010  lanes per engine
+0x0C          LANES           RO          0x0000000C  lanes per engine
 0x10          MBIST_CTRL      RW          0x00000000  memory test start
 0x14          MBIST_STATUS    RO          0x00000000  memory test result
 0x40 to 0x4C  PREV1 to PREV4  RW pending  0x00000000  frame base of t-1 to t-4
@@ -190,7 +191,7 @@ Address       Register        Access      Reset       Purpose
 ============  ==============  ==========  ==========  ===================================
 
 Every other address is unmapped, including any address whose bits 1:0 are not zero. The LANES reset
-value shown is for LANES = 16.
+value shown is for LANES = 12.
 
 5.2 Fields
 ----------
@@ -266,12 +267,12 @@ on one register or resource is given in the following table.
 | one cycle                               | the write.                                               |
 +-----------------------------------------+----------------------------------------------------------+
 | Write to the pending set while COMMIT   | SLVERR, and the register keeps its value. This includes  |
-| reads 1                                 | the cycle of an adoption, because COMMIT still reads 1   |
-|                                         | in it.                                                   |
+| reads 1                                 | the AXI4-Lite cycle that reports an adoption, because    |
+|                                         | COMMIT still reads 1 in it.                              |
 +-----------------------------------------+----------------------------------------------------------+
-| Write of 1 to COMMIT while it reads 1   | OKAY and no effect, except in the cycle in which the set |
-|                                         | is adopted, where the write commits the pending set      |
-|                                         | again.                                                   |
+| Write of 1 to COMMIT while it reads 1   | OKAY and no effect, except in the AXI4-Lite cycle that   |
+|                                         | reports an adoption, where the write commits the pending |
+|                                         | set again.                                               |
 +-----------------------------------------+----------------------------------------------------------+
 | Write of 1 to COMMIT in the cycle in    | The commit is seen at the next look and is never lost.   |
 | which the sequencer looks for a         |                                                          |
@@ -287,8 +288,8 @@ on one register or resource is given in the following table.
 | which a frame would start               | until ENABLE is set again.                               |
 +-----------------------------------------+----------------------------------------------------------+
 | Write of 1 to MBIST_CTRL.START while    | SLVERR, and the write is ignored. The last case keeps a  |
-| STATUS.BUSY is 1, a test runs, or a     | test from meeting a frame start.                         |
-| committed set waits with ENABLE at 1    |                                                          |
+| STATUS.BUSY is 1, START reads 1, or     | test from meeting a frame start.                         |
+| ENABLE and COMMIT both read 1           |                                                          |
 +-----------------------------------------+----------------------------------------------------------+
 | Committed set while a test runs         | The frame starts after the test has ended.               |
 +-----------------------------------------+----------------------------------------------------------+
@@ -298,8 +299,8 @@ on one register or resource is given in the following table.
 +-----------------------------------------+----------------------------------------------------------+
 | Write to STATUS, LANES or MBIST_STATUS  | OKAY, and the write is ignored.                          |
 +-----------------------------------------+----------------------------------------------------------+
-| Write with strobe 0 on byte 0 to COMMIT | OKAY and no action.                                      |
-| or MBIST_CTRL                           |                                                          |
+| Write to COMMIT or MBIST_CTRL with      | OKAY and no action.                                      |
+| s_axil_wstrb[0] or s_axil_wdata[0] at 0 |                                                          |
 +-----------------------------------------+----------------------------------------------------------+
 | Read or write of an unmapped address    | SLVERR. Writes are ignored and reads return 0.           |
 +-----------------------------------------+----------------------------------------------------------+
@@ -347,12 +348,15 @@ AXI4 read master  m_axi_*              core_clk              3.0 ns   7.518 - 3.
 AXI4-Stream       m_axis_*             core_clk              2.6 ns   7.518 - 2.6 - 0.226 = 4.69 ns
 AXI4-Lite         s_axil_*             s_axil_aclk           6.75 ns  15.036 - 6.75 - 0.452 = 7.83 ns
 Pass-through      pix_in_*, pix_out_*  pix_clk               3.6 ns   8.0 - 3.6 - 0.24 = 4.16 ns
+Scan input, func  scan_in              core_clk              3.0 ns   7.518 - 3.0 - 0.226 = 4.29 ns
 Scan input        scan_in              scan_clk_engine1 pin  8 ns     20 - 8 - 0.6 = 11.4 ns
 Scan output       scan_out             scan_clk_top pin      8 ns     20 - 8 - 0.6 = 11.4 ns
 ================  ===================  ====================  =======  ===============================
 
 The AXI4-Lite ports are timed against the forwarded clock at its port, because the master runs on
-that clock. In capture mode every port has 8 ns against its clock.
+that clock. scan_in is timed in func mode as well, because the kit's Liberty times the SI pins
+whatever scan_en is. The other scan rows apply in shift mode. In capture mode every port has 8 ns
+against its clock.
 
 9 Engine Ports
 ==============

@@ -19,8 +19,8 @@ result queue, and holds the AXI4-Lite register port. It also carries a 256-bit p
 sensor receiver to the frame-store writer on its own clock, which has no logical connection to the
 rest of the block.
 
-The main figures are listed in the following table. Figures marked as estimates come from the first
-sizing and will be replaced by those of the first synthesis.
+The main figures are listed in the following table. Cell counts are those of synthesis, and the
+outline is that of the first placement.
 
 =================  ==================================================================
 Item               Value
@@ -29,13 +29,13 @@ core_clk           133 MHz (7.518 ns)
 AXI4-Lite clock    66.5 MHz, gated from core_clk and forwarded on s_axil_aclk
 pix_clk            125 MHz (8.0 ns), asynchronous, pass-through only
 Shift clocks       five ports at 50 MHz, one per scan group
-Lanes per engine   LANES = 16, 12 to 24 accepted
-Throughput goal    cycles per window x LANES at most 272,000 (17,000 at 16 lanes)
-Cycles per window  15,480 at 16 lanes (Section 5, estimate)
+Lanes per engine   LANES = 12, 12 to 24 accepted (Section 5)
+Throughput goal    cycles per window x LANES at most 272,000 (22,667 at 12 lanes)
+Cycles per window  19,459 at 12 lanes, measured (Section 5)
 SRAMs              18, four per engine and two at the top
-Cells              about 18,000 per engine and 12,000 of the top's own, 84,000 placed
-                   (estimate)
-Outline            3.0 x 2.0 mm (estimate, fixed at RTL freeze)
+Cells              15,727 logic cells per engine and 25,386 of the top's own (Sections 4, 5)
+Scan chains        SCAN_CHAINS = 18 (Section 9)
+Outline            3,243.36 x 2,162.16 um (Section 10, fixed at RTL freeze)
 =================  ==================================================================
 
 2 Function
@@ -168,11 +168,12 @@ completed. A fit with a zero mask completes without a write, and the window belo
 The window below therefore never waits for an entry that will not come, which would hang a
 one-column grid whose top window has no valid separation.
 
-Flags are cleared by reset and at each frame start. Every window carries a one-bit frame tag, the
-value current when the window was started, and the tag toggles at each frame start. A predictor
-write whose tag differs from the current one is dropped. This matters because the last windows of a
-frame can be fitted after the next frame has started, and their writes would otherwise set flags of
-the new frame.
+Flags are cleared by reset and at each frame start. The frame tag is a 3-bit frame counter that
+advances at each frame start, and every window carries the value current when it was started. A
+predictor write whose tag differs from the current one is dropped. This matters because the last
+windows of a frame can be fitted after the next frame has started, and their writes would otherwise
+set flags of the new frame. A single toggle bit is not enough, because with four windows in flight
+and frames of one to three windows, a window from two frames back would carry the current value.
 
 At most four windows are started and not yet fitted. In a one-column grid every window waits for the
 fit of the window before it, which costs time that Section 5 accounts for.
@@ -184,7 +185,7 @@ Software writes the frame bases, frame size, stride, grid, seed and thresholds i
 register set and writes COMMIT last. A frame starts when CTRL.ENABLE is 1, a committed set exists,
 no memory test runs and the previous frame has started all its windows. At the start the pending set
 is copied whole to the active set, COMMIT clears, STATUS.FRAME_COUNT increments, STATUS.ADOPTED is
-set, the predictor flags clear and the frame tag toggles. Writes to the pending set are refused
+set, the predictor flags clear and the frame tag advances. Writes to the pending set are refused
 while COMMIT reads 1, so a frame never starts with a partly written set. Clearing ENABLE stops
 further frames from starting and lets a frame in progress finish. The register map and the outcome
 of colliding accesses are given in the Sabarmati-XCORR Interface, Section 5.
@@ -231,8 +232,14 @@ multiplier input register of every lane in one cycle, through a 4:1 byte select,
 holds four pixels and is read once per four cycles. The base SRAM and that register sit at the
 centre of the lane array's edge, and the net is buffered as a balanced tree. The search byte goes
 through the row multiplexer into the other multiplier input register. Behind these registers a lane
-is an 8x8 unsigned multiplier, a 16-bit product register and a 27-bit accumulator. Pass start and
-pipeline fill take 8 cycles per pass (estimate).
+is an 8x8 unsigned multiplier, a 16-bit product register and a 27-bit accumulator. Every lane has
+its own base pixel input register. Synthesis maps each lane on its own, because merging these equal
+registers would leave one flop driving the whole array.
+
+Passes follow one another without a gap. The last step of a window does not copy the shifter
+shadows, which lets the last window of a stream finish without data of the next. Each window
+therefore opens with one step that only copies the shadows for its first row, and a window takes
+exactly PASSES x 1,024 + 1 cycles when its data are present.
 
 At the end of a pass the accumulators are copied into an unload chain, which writes one lag per
 cycle into the plane SRAM while the next pass runs, so the unload takes LANES cycles and no lane
@@ -243,7 +250,9 @@ waits for it.
 
 The top writes rows as whole SRAM words, in order and without an address, and the engine takes the
 SRAM address from its own write counters. The base SRAM holds one window, with base row y in words
-8y to 8y + 7. A base row is overwritten in place by the same row of the next window.
+8y to 8y + 7. A base row is overwritten in place by the same row of the next window. A base read is
+tied to a lane step and cannot move, so base words wait in a 3-entry queue for a free port cycle.
+A step that reads the base SRAM waits while the queue is full.
 
 The two search SRAMs form a ring of 64 row slots of eight words. Search rows are numbered g across
 windows, 46 per window, and row g lives in bank g mod 2 (A for even g, B for odd g) at slot (g / 2)
@@ -275,12 +284,13 @@ rows of the two streams.
 ----------------------
 
 The peak finder of a window starts when its last pass has been unloaded and runs while the next
-window makes its first pass. It takes about 500 cycles (estimate), which is two scans of 225 reads
-with the two-cycle read latency, the logarithms and three serial divisions. The plane is next
-written by the unload at the end of that first pass, 1,024 cycles after it began, so the lanes do
-not wait. The lanes stall at the end of a pass only if the peak finder has not finished or its
-previous result has not been taken. Results leave through a four-phase handshake (Sabarmati-XCORR
-Interface, Section 9.3).
+window makes its first pass. It takes 647 cycles from start to result: the first scan of 225 reads,
+a pause cycle, the second scan and three divisions at two cycles per quotient bit. Its 27-bit
+compares and the subtraction of the minimum are split at bit 14 over two stages to meet the slow
+corner. The peak finder must finish within the 1,024 cycles of the next window's first pass, whose
+unload writes the plane next. The lanes stall at the end of a pass only if the peak finder has not
+finished or its previous result has not been taken. Results leave through a four-phase handshake
+(Sabarmati-XCORR Interface, Section 9.3).
 
 4 Top Level
 ===========
@@ -296,9 +306,9 @@ window_sequencer   frame start, raster order, predictor choice, offset latch, at
                    windows in flight
 tile_fetch         AXI4 read master, clipping and zero fill, byte alignment, credits, one
                    write port per engine through register slices
-predictor_table    256x32 SRAM with a valid flag per column in flip-flops
-trajectory_fit     engine result receivers, validity, separation choice, least-squares fit,
-                   frame tag check
+predictor_table    256x32 SRAM with a valid flag per column in flip-flops, frame tag and the
+                   check of each write against it
+trajectory_fit     engine result receivers, validity, separation choice, least-squares fit
 result_queue       256x64 SRAM queue in front of the AXI4-Stream master
 pixel_passthrough  two pix_clk stages of 256 data bits and valid
 clock_reset        AXI4-Lite clock gate, group clocks, reset synchronizers
@@ -316,14 +326,20 @@ ones. The bursts are described in the Sabarmati-XCORR Interface, Section 2.
 Results leave in window order through the 256-word result queue. While the stream is held off the
 queue fills, then the fit waits and the engines stall, and no result is lost.
 
+With the engines as black boxes the top synthesizes to 25,386 logic cells (7,528 flops) plus two
+SRAMs (runs/synthesis.rst). The tile fetch alone takes about 11,000 cells after clock gating of its
+wide registers (87 clock gates). The top is therefore about twice the requirements' estimate of
+12,000 cells of its own. Its locked planned size is 24,000 cells, and the synthesized logic cells
+may reach 1.5 times that.
+
 5 Cycle Budget
 ==============
 
-A window's run is PASSES passes of 1,024 cycles plus 8 cycles of pass start and pipeline fill each.
-The frame store is assumed to return the first beat of a burst within 32 core_clk cycles of the
-address and then one beat per cycle.
+A window's run is PASSES passes of 1,024 cycles plus the opening step of Section 3.3. The frame
+store is assumed to return the first beat of a burst within 32 core_clk cycles of the address and
+then one beat per cycle.
 
-Refill now hides behind the passes. The next window's search rows 0 to 17 take the 18 slots that the
+Refill hides behind the passes. The next window's search rows 0 to 17 take the 18 slots that the
 46 rows of the current window leave free, and each later row follows the release of a row of the
 current window. At 12, 16 and 24 lanes the last pass covers only lags with dy = 7, so for base row y
 it reads search row y + 14 alone, and every 32 cycles it releases one base row and one search row.
@@ -343,18 +359,25 @@ Step                             12 lanes       16 lanes      24 lanes
 ===============================  =============  ============  ============
 Passes                           19             15            10
 Passes x 1,024                   19,456         15,360        10,240
-Pass start and fill, 8 per pass  152            120           80
+Opening step                     1              1             1
 Refill after the last pass       0              0             0
-Cycles per window                19,608         15,480        10,320
+Cycles per window                19,457         15,361        10,241
+Measured in the workload run     19,459         15,361        not run
 Goal, 272,000 / LANES            22,667         17,000        11,333
-Margin                           3,059 (13.5%)  1,520 (8.9%)  1,013 (8.9%)
+Margin                           3,210 (14.2%)  1,639 (9.6%)  1,092 (9.6%)
 ===============================  =============  ============  ============
+
+At LANES = 12 the measured cycles per window x LANES is 233,508 against the goal of 272,000. LANES
+was set from the first synthesis and placement. At 16 lanes the placed engine held 23,018
+cells against the requirements' estimate of about 18,000. A lane costs about 510 synthesized cells,
+so 12, the lowest accepted value, is the setting nearest 18,000. At 12 lanes the engine synthesizes
+to 15,727 logic cells (2,955 flops) plus four SRAMs (runs/synthesis.rst).
 
 The peak finder, the fit and the result are hidden under the next window's first pass. A one-column
 grid is the exception, because window (0, r) requests no tile before the fit of window (0, r-1) has
-completed. Each window then adds the peak finder (about 500 cycles), the result handshake and the
-fit (about 20) and the first rows of the next window (about 80). That gives about 20,210, 16,080 and
-10,920 cycles per window at 12, 16 and 24 lanes (estimates), still within the goal. With two or more
+completed. Each window then adds the peak finder (647 cycles), the result handshake and the fit
+(about 20) and the first rows of the next window (about 80). That gives about 20,200, 16,110 and
+10,990 cycles per window at 12, 16 and 24 lanes (estimates), still within the goal. With two or more
 columns the fit of the window above completes during the run of the window before, and the full rate
 holds.
 
@@ -394,8 +417,9 @@ reset_sync        two sg13g2_dfrbp_1 with the first D tied high and asynchronous
 The macro's clock-to-output is 5.32 ns at the slow corner, which leaves 7.518 - 5.32 - 0.226 = 1.97
 ns for the wire to the next register and its setup. The wrapper therefore registers the output in a
 flop placed at the macro pins, and read data appear two cycles after the address. Register groups
-with a common enable (lane accumulators, unload chain, shifter shadows, tile buffers, pass-through
-data) are clocked through clock_gate with the test enable on scan_en.
+with a common enable (lane accumulators, unload chain, shifter shadows, tile buffers, the wide
+registers of the tile fetch, pass-through data) are clocked through clock_gate with the test enable
+on scan_en.
 
 The memory test runs March C- through the BIST port of every SRAM, with A_BIST_EN high during the
 test, first with an all-zeros background and then with an all-ones background, in the order up(w0),
@@ -555,13 +579,15 @@ therefore false paths in shift mode only, to the D pins, because scan_en selects
 links between groups stay timed. The flow's constraints carry the same exceptions, so that hold
 repair never delays a functional path for the stagger.
 
-There are SCAN_CHAINS chains (16, set after synthesis), each running through all five groups in the
-data order and placement-ordered within each group. A chain holds at most 1,100 flops, 100 below the
-limit of 1,200, which leaves room for uneven splits after placement ordering and for ECO flops.
-Sixteen chains take up to 17,600 flops, and a load of the longest chain takes at most 22 us at 50
-MHz. Each engine has its scan inputs on its west edge and its scan outputs on its east edge. scan_in
-is timed against scan_clk_engine1 and scan_out against scan_clk_top, 8 ns each, and scan_out is
-gated by test_mode so that it is 0 in func.
+There are SCAN_CHAINS = 18 chains, each running through all five groups in the data order. A chain
+holds at most 1,100 flops, 100 below the limit of 1,200, which leaves room for uneven splits after
+placement ordering and for ECO flops. At 12 lanes the block has 19,348 flops (4 x 2,955 in the
+engines and about 7,528 at the top), and 18 is the least count that keeps every chain at or under
+1,100 flops, about 1,075 each when balanced. A load of the longest chain takes at most 22 us at 50
+MHz. Within each group the flops are stitched in placement order by flow/lib/scan.tcl after the
+first global placement. Each engine has its scan inputs on its west edge and its scan outputs on its
+east edge. scan_in is timed against scan_clk_engine1 and scan_out against scan_clk_top, 8 ns each,
+and scan_out is gated by test_mode so that it is 0 in func.
 
 The tester applies a pattern in the following steps.
 
@@ -585,44 +611,46 @@ insertion delay at both corners. The rest is ordinary functional hold at the fas
 
 The outline is a rectangle 1.5 times as wide as it is tall. A band along the north edge holds the
 top's logic and SRAMs, and the four engines stand below it in a row from west to east (u_engine1 to
-u_engine4), all in R0, with plain channels of at most 50 um between them. Every engine's north edge
-faces the band, so the tile and result buses run straight down, and each scan link between engines
-crosses one channel. Long buses along the band get register slices in the RTL.
+u_engine4), all in R0, on the south edge of the core. The channels between them are 40.32 um wide,
+within the limit of 50 um, and are kept free of cells. Every engine's north edge faces the band, so
+the tile and result buses run straight down, and each scan link between engines crosses one channel.
+Long buses along the band get register slices in the RTL.
 
 The pass-through enters on the west edge and leaves on the east edge at the band's height. It runs
 along the band on Metal3 and Metal5 in a reserved corridor, with stage 1 at the west end and stage 2
 at the east end, and never crosses a channel. The pix_clk and core_clk trunks run on separate tracks
-with double spacing. Each stage has 8.0 - 3.6 - 0.24 = 4.16 ns from or to its port, and the 3 mm
-wire between the stages has a full period.
+with double spacing. Each stage has 8.0 - 3.6 - 0.24 = 4.16 ns from or to its port, and the wire of
+about 3.2 mm between the stages has a full period.
 
-The sizes are derived in the following table. All are estimates from the cell counts and will be
-replaced by the synthesized figures. The outline is fixed at RTL freeze.
+The sizes are derived from the synthesized netlists in the following table. They are the figures
+of the first placement. The outline is fixed at RTL freeze, which has not been declared.
 
-=============  ============================================================  =========
+=============  ============================================================  ===========
 Item           Derivation                                                    Size
-=============  ============================================================  =========
+=============  ============================================================  ===========
 Engine macros  two 256x32 (416.64 x 118.78 um) and two 256x48 (596.48 x      0.241 mm2
                118.78 um)
-Engine cells   18,000 cells at about 19 um2 (a scan flop is 63.5 um2)        0.34 mm2
-Engine core    (0.241 + 0.34) / 0.52 at 52% starting utilization             1.12 mm2
-Engine width   search SRAM width of 596.48 um plus side margins of about 52  700 um
+Engine cells   synthesized cells with scan flops                             0.324 mm2
+Engine core    (0.241 + 0.324) / 0.52 at 52% starting utilization            1.086 mm2
+Engine width   search SRAM width of 596.48 um plus logic margins of 51.68    709.44 um
                um for the search read word, the unload chain and the base
-               writes
-Engine height  1.12 mm2 / 700 um                                             1,600 um
+               writes, plus edges of 4.80 um
+Engine height  1.086 mm2 / 699.84 um in whole rows, plus edges of 3.78 um    1,561.14 um
 Top macros     256x32 (416.64 x 118.78 um) and 256x64 (784.48 x 118.78 um)   0.143 mm2
-Top cells      12,000 cells at about 19 um2                                  0.23 mm2
-Band logic     (0.143 + 0.23) / 0.52 over a width of 2,950 um                243 um
+Top cells      synthesized cells of the top with scan flops                  0.655 mm2
 Corridor       257 wires on Metal3 and Metal5 at 0.42 um pitch (129 tracks   60 um
                each, 54 um), with double spacing for pix_clk and room for
                repeaters
-Band           243 + 60, rounded up                                          320 um
-Width          4 x 700 + 3 channels x 50 + 2 edge margins x 25               3,000 um
-Height         320 (band) + 1,600 (engines) + 80 (south margin for test      2,000 um
-               port buffers and scan entry delays)
-=============  ============================================================  =========
-
-The edge margins are half a channel wide, so the quarter points of the width (750, 1,500 and 2,250
-um) fall on the centres of the three channels, where the supply trunks run (Section 11).
+Height         H = c + A / (0.52 x 1.5 x H) in whole rows, with A = 0.798    2,162.16 um
+               mm2 of top cells and SRAMs and c = 1,686.5 um for the
+               engines, a 20 um gap, the corridor and edges of 22.68 um
+Width          1.5 x height on the site grid, a ratio of 1.500               3,243.36 um
+Band           height less the engines, the gap and the edges, corridor      535.66 um
+               included
+Engine row     4 x 709.44 + 3 channels x 40.32                               2,958.72 um
+Side strips    (3,243.36 - 2,958.72) / 2 less an edge of 20.16 um, left      122.16 um
+               empty beside the engine row
+=============  ============================================================  ===========
 
 Inside an engine the macros are placed from north to south as follows. The pins, the control, the
 tile write logic, the peak finder and the plane SRAM (MX, pins north) come first. Then follow search
@@ -651,10 +679,12 @@ engine  east   scan_out
 
 The engine routes signals on Metal1 to Metal5 and builds its grid on Metal5 and TopMetal1, with its
 supply pins on TopMetal1. The top routes signals up to TopMetal1 and puts its power straps on
-TopMetal2, which cross the engines and connect to their TopMetal1 pins. Supply enters at six taps
-per rail on TopMetal2, three on the north edge and three on the south edge at the quarter points.
-The taps line up with the three channels, and each channel carries wide TopMetal1 trunks for both
-rails from edge to edge.
+TopMetal2, which cross the engines and connect to their TopMetal1 pins. Each channel carries a
+TopMetal1 trunk for each rail from edge to edge. Supply enters at six taps per rail on TopMetal2,
+three on the north edge and three on the south edge at the quarter points of the width. In the
+first placement only the middle quarter point falls on a channel, so the outer taps join the
+TopMetal2 mesh along the edge. The outer quarter points would meet the channels only on a die about
+3.0 mm wide, which the top's area does not allow.
 
 Static IR drop must stay within 2% per rail at 1.25 times the power of each workload. Static drop
 scales with current, so the limit is 2% / 1.25 = 1.6% at the measured power. The drops of the two
@@ -681,7 +711,8 @@ of the workload run. The shift workload has every chain shifting random patterns
 --------------------
 
 The Python reference model (model/xcorr_model.py) implements Sections 2.1 to 2.6 bit exactly,
-including the frame tag and the wait rule of Section 2.6. The case generator (model/make_cases.py)
+including the wait rule of Section 2.6. Its frame tag is a single toggle, which gives the same
+results as the 3-bit tag for every case in tests/cases. The case generator (model/make_cases.py)
 uses it to write the cases in tests/cases, each a folder with three files for ``$readmemh``,
 described in the following table.
 
@@ -713,6 +744,9 @@ subpixel  bright background of mean 30, known sub-pixel displacement, grid 2 x 1
 frames    two frames back to back, grid 2 x 2, window (1, 0) of frame 2 featureless
 straddle  STRIDE 1280 with windows whose rows cross 4 KB boundaries, grid 2 x 1
 wide      GRID_SIZE of 256 columns x 1 row, with only the first 3 results expected
+faint     few particles, which keep the plane below 2^17, a seed 7/8 pixel per frame
+          ahead of the flow, which puts the peak of k = 4 on the left edge of the plane
+          to be refused, low thresholds, grid 2 x 1
 ========  ============================================================================
 
 12.2 Testbench
@@ -755,7 +789,8 @@ Run                 Checks
                     length, from a random start state, in every phase of the core_clk to
                     axil_clk relation, and an access in the first cycle after each reset
                     ends
-+test=bist          the memory test on all 18 SRAMs, DONE set and no failure
++test=bist          the memory test on all 18 SRAMs, DONE set and no failure, a test
+                    cleared by a core reset, and a frame of the faint case after the test
 +test=backpressure  stream backpressure, random gaps in the read data, RRESP errors setting
                     READ_ERROR with the results unchanged, and the pass-through with random
                     valid
@@ -764,8 +799,16 @@ Run                 Checks
 12.3 Flow checks
 ----------------
 
-Three project checks run at the first full pass of the flow. A shift simulation on the final netlist
-with delays passes every chain with the stagger in place, including a shift, single-pulse capture
-and shift sequence. Flat timing across the hierarchy measures the arrival windows of the five groups
-and their gaps at both corners with the sign-off derates. A four-state simulation checks that no
-control output is unknown after reset.
+Three project checks are planned for the first full pass of the flow. A shift simulation on the
+final netlist with delays passes every chain with the stagger in place, including a shift,
+single-pulse capture and shift sequence. Flat timing across the hierarchy measures the arrival
+windows of the five groups and their gaps at both corners with the sign-off derates. A four-state
+simulation checks that no control output is unknown after reset.
+
+12.4 Results
+------------
+
+Every bench run passes on the RTL at both levels, run through ``signoff run --only bench`` (at the
+engine level with u_engine1 as the design under test). Coverage and mutants pass their bars at both
+levels. The surviving mutants are listed in runs/ and get better tests. The netlist simulations
+and the flow checks of Section 12.3 have not been run.

@@ -261,6 +261,20 @@ def frame(flow, density, background, random_seed, seed, empty_windows=()):
                      THRESHOLD_PR, THRESHOLD_DR)
 
 
+# Faint frame
+# A few particles keep the plane values below 2^17, where the logarithm works on its low
+# exponents. The seed runs 7/8 px/frame ahead of the flow, so the peak of k = 4 lies
+# on the plane's left edge (dx = -7) and must be refused, and the thresholds are low
+# enough for every other separation to count.
+FAINT = 0.0025
+FAINT_PR = 16
+FAINT_DR = 2000
+
+
+def faint_frame():
+    return FrameSpec(Recording(uniform_flow(0.125, 0.0), FAINT, DARK, 902, []), (1.0, 0.0), FAINT_PR, FAINT_DR)
+
+
 def case_list():
     return [
         #                         width height stride  x0  y0 step_x step_y cols rows
@@ -281,6 +295,7 @@ def case_list():
             frame(uniform_flow(1.00, 0.50), NORMAL, DARK, 707, (1.00, 0.50))], layout="straddle"),
         Case("wide",     Geometry(   86,    46,    96,  8, 10,    16,     0, 256,   1), [
             frame(uniform_flow(1.80, -0.90), NORMAL, DARK, 808, (1.75, -1.00))], wait=3),
+        Case("faint",    Geometry(   88,    56,    96, 12, 12,    32,     0,   2,   1), [faint_frame()]),
     ]
 
 

@@ -48,6 +48,10 @@ module xcorr_top_tb;
 
   localparam logic [31:0] GRID_RESET  = 32'h0001_0001;
 
+  // every COLS and ROWS bit at 0 and at 1, all counts legal
+  localparam logic [31:0] GRID_PATTERNS [5] = '{32'h0100_0100, 32'h00FF_00FF, 32'h0055_00AA,
+                                                32'h00AA_0055, 32'h0001_0001};
+
   // stream ready policies
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
@@ -1460,6 +1464,44 @@ module xcorr_top_tb;
     end
   endtask
 
+  // Each byte is set alone on a cleared register and then cleared alone, so every stored
+  // bit is seen at 0 and 1 and every strobe keeps the other three bytes.
+  task automatic check_register_bits(inout logic [31:0] model [0:63]);
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [7:0]  address;
+    for (int a = 0; a < 256; a += 4) begin
+      address = 8'(a);
+      if (!(address == CTRL || register_pending(address)) || address == GRID_SIZE) continue;
+      mask  = register_mask(address);
+      value = 32'h0;
+      reg_write(address, 32'h0, 4'hF, OKAY, "bits cleared");
+      expect_register(address, 32'h0, "bits cleared");
+      for (int b = 0; b < 4; b++) begin
+        value[8*b +: 8] = 8'hFF;
+        reg_write(address, 32'hFFFF_FFFF, 4'(1 << b), OKAY, $sformatf("byte %0d set", b));
+        expect_register(address, value & mask, $sformatf("byte %0d set", b));
+      end
+      for (int b = 0; b < 4; b++) begin
+        value[8*b +: 8] = 8'h00;
+        reg_write(address, 32'h0, 4'(1 << b), OKAY, $sformatf("byte %0d cleared", b));
+        expect_register(address, value & mask, $sformatf("byte %0d cleared", b));
+      end
+      reg_write(address, 32'h5555_5555, 4'hF, OKAY, "odd bits");
+      expect_register(address, 32'h5555_5555 & mask, "odd bits");
+      reg_write(address, 32'hAAAA_AAAA, 4'hF, OKAY, "even bits");
+      expect_register(address, 32'hAAAA_AAAA & mask, "even bits");
+      model[a / 4] = 32'hAAAA_AAAA & mask;
+    end
+
+    // GRID_SIZE takes legal counts only
+    foreach (GRID_PATTERNS[i]) begin
+      reg_write(GRID_SIZE, GRID_PATTERNS[i], 4'hF, OKAY, "grid bits");
+      expect_register(GRID_SIZE, GRID_PATTERNS[i], "grid bits");
+    end
+    model[GRID_SIZE[7:2]] = GRID_PATTERNS[$size(GRID_PATTERNS) - 1];
+  endtask
+
   // AW, W and AR on one register, all raised in the same cycle: the read is served first.
   task automatic collide(input logic [7:0] address, input logic [31:0] old_value, input logic [31:0] data,
                          inout int same_cycle, inout int read_first);
@@ -1514,6 +1556,10 @@ module xcorr_top_tb;
         expect_register(address, model[a / 4], "read back");
       end
     end
+
+    // every stored bit
+    phase = "register bits";
+    check_register_bits(model);
 
     // unmapped addresses
     phase = "unmapped";
@@ -1829,6 +1875,14 @@ module xcorr_top_tb;
     expect_register(MBIST_STATUS, 32'h0, "not started while busy");
     core_reset_at(random_offset());
 
+    // a core reset clears a running test, which then starts afresh
+    phase = "reset during memory test";
+    reg_write(MBIST_CTRL, 32'h1, 4'hF, OKAY, "START before reset");
+    core_cycles($urandom_range(200, 2400));
+    core_reset_at(random_offset());
+    expect_register(MBIST_CTRL, 32'h0, "test cleared by reset");
+    expect_register(MBIST_STATUS, 32'h0, "test cleared by reset");
+
     // a set committed during the test waits for its end
     phase = "memory test";
     reg_write(MBIST_CTRL, 32'h1, 4'hF, OKAY, "START");
@@ -1864,7 +1918,8 @@ module xcorr_top_tb;
 
   function automatic string case_for_test(input string name);
     case (name)
-      "registers", "resets", "bist": return "subpixel";
+      "registers", "resets":         return "subpixel";
+      "bist":                        return "faint";
       "backpressure":                return "seeded";
       default:                       return name;
     endcase
