@@ -155,6 +155,7 @@ module row_request
   logic [5:0]         setup_end_row;
   logic               all_loaded;
   logic               setup_start;
+  logic [15:0]        stride_bits;
   logic               setup_advance;
   logic               setup_clk;
   logic               walk_clk;
@@ -191,7 +192,7 @@ module row_request
   always_comb begin
     if (setup_step < SETUP_FRAME) begin
       setup_augend = {setup_address[30:0], 1'b0};
-      setup_addend = window_stride[4'd15 - setup_step[3:0]] ? {{14{setup_y[17]}}, setup_y} : 32'd0;
+      setup_addend = stride_bits[15] ? {{14{setup_y[17]}}, setup_y} : 32'd0;
     end else if (setup_step == SETUP_FRAME) begin
       setup_augend = setup_address;
       setup_addend = setup_frame;
@@ -262,12 +263,15 @@ module row_request
     if (!rst_n) begin
       setup_step    <= 5'd0;
       setup_address <= 32'd0;
+      stride_bits   <= 16'd0;
     end else if (!setup_busy) begin
       setup_step    <= 5'd0;
       setup_address <= 32'd0;
+      stride_bits   <= window_stride;
     end else begin
       setup_step    <= setup_step + 5'd1;
       setup_address <= setup_sum;
+      stride_bits   <= {stride_bits[14:0], 1'b0};
     end
   end
 

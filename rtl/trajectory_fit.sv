@@ -245,8 +245,16 @@ module trajectory_fit (
     endcase
   end
 
-  // Offset (k*v + 128) >>> 8, then d = 256*(2*o + peak) + frac
+  logic [21:0]       weighted_x_held;
+  logic [21:0]       weighted_y_held;
+
+  // Offset (k*v + 128) >>> 8, then d = 256*(2*o + peak) + frac, then k*d held
+  // for the accumulation in the first product step
   always_ff @(posedge clk) begin
+    if (state == WEIGHT) begin
+      weighted_x_held <= weighted_x;
+      weighted_y_held <= weighted_y;
+    end
     if (state == OFFSET) begin
       offset_x <= 11'(($signed({scaled_x[17], scaled_x}) + 19'sd128) >>> 8);
       offset_y <= 11'(($signed({scaled_y[17], scaled_y}) + 19'sd128) >>> 8);
@@ -373,12 +381,12 @@ module trajectory_fit (
           step       <= 4'd7;
           product_high <= 27'd0;
           multiplier   <= {8'd0, ratio};
-          if (mask[index]) begin
-            sum_x <= sum_x + {weighted_x[21], weighted_x};
-            sum_y <= sum_y + {weighted_y[21], weighted_y};
-          end
         end
         PRODUCT: begin
+          if (step == 4'd7 && mask[index]) begin
+            sum_x <= sum_x + {weighted_x_held[21], weighted_x_held};
+            sum_y <= sum_y + {weighted_y_held[21], weighted_y_held};
+          end
           // ratio * range
           product_high <= product_sum[27:1];
           multiplier   <= {product_sum[0], multiplier[15:1]};

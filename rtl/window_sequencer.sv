@@ -111,8 +111,19 @@ module window_sequencer (
   assign start        = (state == IDLE) && enable && commit_valid && !mbist_active;
   assign issue        = window_valid && window_ready;
   assign frame_start  = start;
-  assign last_column  = ({1'b0, column} + 9'd1) == cols;
-  assign last_row     = ({1'b0, row} + 9'd1) == rows;
+
+  // Grid end flags
+  // Registered to keep the count compares off the issue path; column and row move
+  // only in ISSUE, and ISSUE comes at least eight cycles after the last move.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_column <= 1'b0;
+      last_row    <= 1'b0;
+    end else begin
+      last_column <= ({1'b0, column} + 9'd1) == cols;
+      last_row    <= ({1'b0, row} + 9'd1) == rows;
+    end
+  end
 
   // Fits complete in window order and the window above was issued exactly cols
   // windows ago, so it has been fitted once fewer than cols windows are in flight.

@@ -19,7 +19,11 @@ write_scan_report $build_dir/3_place_scan.txt $chains
 read_constraints $scan_sdc
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_distance
-global_placement -density $place_density -routability_driven
+set placement_modes {-routability_driven}
+if {$place_timing_driven} {
+  lappend placement_modes -timing_driven
+}
+global_placement -density $place_density {*}$placement_modes
 
 # Electrical repair
 estimate_parasitics -placement
@@ -27,10 +31,10 @@ buffer_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Setup repair strings rebuffer chains on side paths of the fit's multiplexers
-# (up to 40 in a row at the top); take them out and repair by sizing alone.
+# Setup repair can string rebuffer chains on side paths (40 in a row at the
+# top); where the level asks, take them out and repair by sizing alone.
 set rebuffers [lmap inst [get_cells -quiet rebuffer*] {get_name $inst}]
-if {[llength $rebuffers]} {
+if {$remove_rebuffers && [llength $rebuffers]} {
   remove_buffers {*}$rebuffers
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -skip_buffering

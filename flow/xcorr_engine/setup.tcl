@@ -31,6 +31,8 @@ set pin_distance          2.0
 # Placement
 set place_density         0.62
 set setup_margin          0.10
+set place_timing_driven   0
+set remove_rebuffers      0
 
 # Clock tree and repair
 set hold_margin           0.05

@@ -41,6 +41,10 @@ set pin_distance          1.0
 # Placement
 set place_density         0.62
 set setup_margin          0.10
+# The band is 3.2 mm wide, so the second placement, after the chains are
+# stitched, weighs the nets of failing paths.
+set place_timing_driven   1
+set remove_rebuffers      1
 
 # Clock tree and repair
 set hold_margin           0.05
