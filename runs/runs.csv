@@ -1,0 +1,9 @@
+run,commit,level,lanes,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,utilization_pct
+engine_place_1,f7183b5,xcorr_engine,16,place,-0.645,-21.137,not run,not run,not run,23018,386295,53.0
+engine_place_2,before 0d756a1,xcorr_engine,12,place,-0.098,-0.098,not run,not run,not run,,,52.9
+engine_place_3,83cc619,xcorr_engine,12,place,0.374,0.000,not run,not run,not run,19715,334724,52.9
+top_place_1,before 0d756a1,xcorr_top,12,place,-8.473,-2193.309,not run,not run,not run,,,47.3
+top_place_2,before 0d756a1,xcorr_top,12,place,-2.520,-68.224,not run,not run,not run,33156,705373,77.8
+top_place_3,0d756a1,xcorr_top,12,place,-0.927,-21.919,not run,not run,not run,,,77.6
+top_place_4,0d756a1 + registered grid ends,xcorr_top,12,place,-1.130,-42.330,not run,not run,not run,33017,709107,77.6
+top_place_5,83cc619,xcorr_top,12,place,0.047,0.000,not run,not run,not run,33667,713990,77.7
