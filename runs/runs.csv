@@ -7,3 +7,6 @@ top_place_2,before 0d756a1,xcorr_top,12,place,-2.520,-68.224,not run,not run,not
 top_place_3,0d756a1,xcorr_top,12,place,-0.927,-21.919,not run,not run,not run,,,77.6
 top_place_4,0d756a1 + registered grid ends,xcorr_top,12,place,-1.130,-42.330,not run,not run,not run,33017,709107,77.6
 top_place_5,83cc619,xcorr_top,12,place,0.047,0.000,not run,not run,not run,33667,713990,77.7
+engine_cts_1,3e2039c,xcorr_engine,12,cts,0.159,0.000,repaired (531 buffers),not run,not run,,,
+engine_route_1,3e2039c,xcorr_engine,12,global route (failed),not run,not run,not run,2034,not run,,,
+engine_route_trial_800um,3e2039c + core width 800 um,xcorr_engine,12,global route (failed),0.191,0.000,repaired,2004,not run,19687,334287,52.8
