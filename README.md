@@ -20,7 +20,8 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 mission's clocks; clock trees, routing, GDS and the whole sign-off run have not been made yet.
 RTL freeze has not been declared, so the outline below is the first placement's.
 
-Figures come from commit 83cc619 unless a row names another; the run records are in `runs/`.
+Figures come from commit 83cc619 unless a row names another; the run records are in `runs/`,
+with one line a run in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +46,9 @@ AXI4-Lite clock, commit bit, frame tag, wait for the fit above), the self-checki
 and the scan chain count, per-mode constraints, and floorplan, power grid and placement of both
 levels within timing.
 
-What is open: scan chain order hand-off files, clock trees, routing, fill and GDS of both levels,
+What is open: the engine's first global route overflows over its search SRAMs (2,034 after a
+tree that meets setup at +0.159 ns; `runs/route_engine.rst`), so no level is routed yet. Also open:
+scan chain order hand-off files, clock trees, routing, fill and GDS of both levels,
 the engine's routed views, flat timing, the stagger and skew scripts, the netlist shift and
 four-state simulations, IR drop of both workloads, and the whole sign-off run. The outer
 TopMetal2 supply taps do not fall on a channel on this die. The top is about twice the
