@@ -40,10 +40,20 @@ overflowed as much as before::
 The report of that trial puts the overflowing gcells over the bodies of both search SRAMs
 (y from 741 to 1,019 um, with no overflow in the side strips), as horizontal congestion with a
 capacity of 0, on nets such as the search data (``bank_a_data[35]``) and a clock delay net.
-So the side strips were not the cause, and the width stays at 700 um. The next step is to find
-why Metal5 reads no horizontal capacity over the SRAMs (the macro grid's Metal5 straps at a
-9 um pitch, and the halo with ``-grid_over_boundary``, are the first suspects) and whether the
-40 um register channel between the search SRAMs is too narrow for the 96 read registers and
-bank multiplexers that the floorplan puts there.
+So wider side strips alone were not enough, and the width stays at 700 um.
+
+Two more readings settle the cause. Removing every Metal5 strap of the power grid before global
+routing (a scratch session on the same database, nothing saved) left the overflow at 2,086, so the
+macro grid is not it. The SRAM's LEF obstructs Metal4 with one rectangle across its full
+596.48 um width, besides the supply pins, and obstructs Metal1 to Metal3 whole. With signals
+limited to Metal5, no net can cross a search SRAM in the vertical direction, and only Metal5 is
+left horizontally over it. The engine's stack of three SRAMs across the width (plane, search A,
+search B) therefore sends every net between the north pins, the register channel and the lanes
+through the side strips, and around the SRAMs' edges.
+
+The next step is a change to the engine's floorplan: the SRAMs flush against one side with a
+logic corridor on the other, or the search SRAMs turned so that corridors run between them. Either
+changes the plan's engine floorplan (macro order and orientation), so it gets the same review as
+any change of the architecture before it is made.
 
 Not run yet: detailed routing, antenna repair, fill and GDS.
