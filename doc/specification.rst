@@ -422,10 +422,10 @@ registers of the tile fetch, pass-through data) are clocked through clock_gate w
 on scan_en.
 
 The memory test runs March C- through the BIST port of every SRAM, with A_BIST_EN high during the
-test, first with an all-zeros background and then with an all-ones background, in the order up(w0),
-up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0). Each read is compared at the registered
-output two cycles after the address. That is 10 operations per word for each background, 5,120
-cycles, and all 18 SRAMs are tested together by one controller per level. The test destroys the
+test, in the order up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), where 0 and 1
+stand for a word of all zeros and a word of all ones. Each read is compared at the registered
+output two cycles after the address. That is 10 operations per word, 2,560 cycles plus the last
+compares, and all 18 SRAMs are tested together by one controller per level. The test destroys the
 contents. It is started from MBIST_CTRL and is refused while a frame is busy or about to start, and
 no frame starts while it runs.
 
