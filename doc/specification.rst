@@ -604,7 +604,9 @@ The tester applies a pattern in the following steps.
 Hold buffers must stay under 8% of the cell area at each level. The links between groups need none,
 as shown above. The chain entries at the scan inputs of the top and of each engine are timed against
 their pins with a minimum input delay of 0 and need a delay per chain, sized to the group's
-insertion delay at both corners. The rest is ordinary functional hold at the fast corner.
+insertion delay at both corners. At the top the flow sizes them against core_clk's pin edge, 0.5 ns
+early, whose path to u_engine1 is longer than scan_clk_engine1's, so the delay is larger than shift
+mode needs at both corners. The rest is ordinary functional hold at the fast corner.
 
 10 Floorplan
 ============
@@ -679,16 +681,23 @@ engine  west   scan_in
 engine  east   scan_out
 ======  =====  ==============================================================
 
+The engine's layout view blocks every layer that the engine uses over its whole area, so top wires
+run only in the channels, the side strips and the edges. The south pins therefore stand at the
+mouths of the channels: scan_in and scan_clk_engine1 in the first, scan_en, test_mode,
+scan_clk_engine2 and scan_clk_engine3 in the second, and scan_out, scan_clk_engine4 and
+scan_clk_top in the third.
+
 11 Power Grid
 =============
 
 The engine routes signals on Metal1 to Metal5 and builds its grid on Metal5 and TopMetal1, with its
 supply pins on TopMetal1. The top routes signals up to TopMetal1 and puts its power straps on
-TopMetal2, which cross the engines and connect to their TopMetal1 pins. Each channel carries a
-TopMetal1 trunk for each rail from edge to edge. Supply enters at six taps per rail on TopMetal2,
-three on the north edge and three on the south edge at the quarter points of the width. With the
-engine row filling the width, each quarter point falls on a channel: the outer ones lie 1.08 um
-from the centres of the outer channels.
+TopMetal2, which cross the engines and connect to their TopMetal1 pins. The straps are 14 um wide in
+pairs at a pitch of about 60 um. Each channel carries a TopMetal1 trunk 14 um wide for each rail
+from edge to edge, 4 um apart, and the band's 2.2 um TopMetal1 straps are left out where they would
+crowd a trunk. Supply enters at six taps per rail on TopMetal2, three on the north edge and three on
+the south edge at the quarter points of the width. With the engine row filling the width, each
+quarter point falls on a channel: the outer ones lie 1.08 um from the centres of the outer channels.
 
 Static IR drop must stay within 2% per rail at 1.25 times the power of each workload. Static drop
 scales with current, so the limit is 2% / 1.25 = 1.6% at the measured power. The drops of the two

@@ -11,7 +11,10 @@ set view_dir $build_dir/abstract
 if {$view eq "lef"} {
   read_views $macro_lefs $macro_libs {slow}
   read_db $::env(SOURCE_DB)
-  write_abstract_lef $view_dir/$design.lef
+  # Every layer that the engine uses is blocked whole. With its shapes alone
+  # the top's router threaded 27 nets through gaps in the engine, one of
+  # which shorted, and sign-off checks the engine as a black box.
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   exit
 }
 

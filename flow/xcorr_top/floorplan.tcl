@@ -97,9 +97,24 @@ set south_pins [port_names {^(scan_|test_mode$)}]
 # The pass-through enters and leaves at the corridor's height.
 set side_region [list [expr {$corridor_bottom - $corridor_height}] [expr {$corridor_top + $corridor_height}]]
 set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
 set_io_pin_constraint -pin_names $west_pins  -region left:[join $side_region -]
 set_io_pin_constraint -pin_names $east_pins  -region right:[join $side_region -]
+
+# South pins stand at the channels' mouths, since the engines are blocked on
+# every layer they use: chain inputs in the first channel, test controls in
+# the second, chain outputs in the third.
+set channel_pins [list \
+  [port_names {^(scan_in\[|scan_clk_engine1$)}] \
+  [port_names {^(scan_en$|test_mode$|scan_clk_engine2$|scan_clk_engine3$)}] \
+  [port_names {^(scan_out\[|scan_clk_engine4$|scan_clk_top$)}]]
+if {[lsort [concat {*}$channel_pins]] ne [lsort $south_pins]} {
+  error "floorplan: the channel groups do not hold the south pins"
+}
+foreach pins $channel_pins channel {1 2 3} {
+  set east [expr {$row_left + $channel * ($engine_width + $channel_width)}]
+  set west [expr {$east - $channel_width}]
+  set_io_pin_constraint -pin_names $pins -region bottom:[expr {$west + 2.0}]-[expr {$east - 2.0}]
+}
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_distance
 
 # -----------------------------------------------------------------------------
@@ -114,8 +129,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Cell rows, TopMetal1 straps and the TopMetal2 mesh, whose first and last
-# pairs lie along the north and south edges
+# Cell rows, channel trunks and straps on TopMetal1, and the TopMetal2 mesh,
+# whose first and last pairs lie along the north and south edges
 set core_height [expr {$die_height - 2 * $core_margin_y}]
 set pair_height [expr {2 * $mesh_width + $trunk_spacing}]
 set mesh_pairs  [expr {int(($core_height - $pair_height) / $mesh_pitch)}]
@@ -123,14 +138,24 @@ set mesh_step   [expr {floor(($core_height - $pair_height - 2.0) / $mesh_pairs *
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# Channel trunks from edge to edge, a VDD and a VSS one in each channel. They
+# are laid ahead of the band's straps, which pdngen then drops where they
+# would crowd a trunk: laid after them, with both nets in one stripe, the
+# three channels got one trunk each, VSS only one in all, and VSS dropped
+# twice as much as VDD. A stripe's offset gives its centre line.
+set trunk_half [expr {($trunk_width + $trunk_spacing) / 2}]
+foreach channel {1 2 3} {
+  set middle [expr {$row_left + $channel * ($engine_width + $channel_width) - $channel_width / 2 - $core_margin_x}]
+  add_pdn_stripe -grid core -layer TopMetal1 -nets VDD -width $trunk_width -pitch $die_width \
+    -offset [expr {$middle - $trunk_half}] -number_of_straps 1
+  add_pdn_stripe -grid core -layer TopMetal1 -nets VSS -width $trunk_width -pitch $die_width \
+    -offset [expr {$middle + $trunk_half}] -number_of_straps 1
+}
+
 add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width -pitch $rail_strap_pitch -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width $mesh_width -spacing $trunk_spacing \
   -pitch $mesh_step -offset 1.0
-
-# Channel trunks from edge to edge, one VDD and one VSS in each channel
-set trunk_offset [expr {$row_left + $engine_width + ($channel_width - 2 * $trunk_width - $trunk_spacing) / 2 - $core_margin_x}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $trunk_spacing \
-  -pitch [expr {$engine_width + $channel_width}] -offset $trunk_offset -number_of_straps 3
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -145,6 +170,22 @@ define_pdn_grid -name engine -macro -cells xcorr_engine -grid_over_boundary
 add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Each channel must hold both trunks the whole height.
+foreach net_name {VDD VSS} {
+  set found 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {abs([$box getDX] - round($trunk_width * $dbu)) > 1} continue
+      if {[$box yMin] > round(($core_margin_y + 30.0) * $dbu) || [$box yMax] < round(($die_height - $core_margin_y - 30.0) * $dbu)} continue
+      incr found
+    }
+  }
+  if {$found != 3} {
+    error "floorplan: $found full-height $net_name trunks, not 3"
+  }
+}
 
 # Supply taps
 # Six per rail, on the mesh pairs along the north and south edges at the

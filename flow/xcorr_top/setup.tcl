@@ -27,9 +27,9 @@ set macro_orientations    {R0 MX}
 # Power grid
 set rail_strap_width      2.20
 set rail_strap_pitch      75.60
-set mesh_width            8.00
+set mesh_width            14.00
 set mesh_pitch            60.00
-set trunk_width           12.00
+set trunk_width           14.00
 set trunk_spacing         4.00
 set tap_width             10.00
 
