@@ -67,14 +67,24 @@ puts $handle "# flat timing, mode $mode, corner $corner"
 
 # Worst slack over the hierarchy
 foreach {kind delay} {setup max hold min} {
+  # One path comes from each group; the worst of them is the figure.
   set paths [find_timing_paths -path_delay $delay -group_path_count 1]
   if {![llength $paths]} {
     error "flat_timing: no $kind path"
   }
   set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
+  }
   puts $handle [format "slack %-5s %8.3f %s -> %s" $kind [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# Worst paths of each group, for reading beside the figures
+report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded -fields {cap slew} \
+  > [file rootname $out].paths
 
 # Clock windows of the groups: the rising arrival at every register clock
 # pin, edge times of the mode's waveforms included

@@ -22,6 +22,15 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 set_output_delay {*}$core -max 0.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
+# In shift mode the tester drives scan_in against its clock's pin edge, and
+# u_engine1's clock comes from its own pin through one OR gate. Here the
+# earliest scan_in stands 0.5 ns before core_clk's pin edge, whose way to the
+# engine is longer at both corners, so that hold repair sizes the chain
+# entries' delay with room to spare. The 0.5 ns cover what the engine's
+# timing view leaves out: flat timing read its hold at scan_in 0.46 ns above
+# the view's at the slow corner.
+set_input_delay -clock core_clk -min -0.5 -add_delay [get_ports scan_in*]
+
 # Sign-off holds clock pins to 150 ps at the typical corner. Here the slow
 # corner is loaded, whose slews are about 1.4 times the typical ones, so the
 # clock trees' nets are repaired to 200 ps.

@@ -166,17 +166,18 @@ proc insert_driver_chain {pin_name cell count tag} {
 set ::clock_chain_serial 0
 
 # Bring the mean arrival of a branch's sinks to a target by a chain that the
-# insert command puts in; one buffer measures the stage delay.
-proc balance_branch {label insert sinks reference cell tag} {
+# insert command puts in; one buffer measures the stage delay. With origin
+# pins, each side's arrival counts from its own origin.
+proc balance_branch {label insert sinks reference cell tag {sink_origin ""} {reference_origin ""}} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set target [mean_arrival $reference]
-  set gap [expr {$target - [mean_arrival $sinks]}]
+  set target [expr {[mean_arrival $reference] - [origin_arrival $reference_origin]}]
+  set gap [expr {$target - [mean_arrival $sinks] + [origin_arrival $sink_origin]}]
   set stages 0
   if {$gap > 0.0} {
     {*}$insert $cell 1 $tag
     estimate_parasitics -placement
-    set left [expr {$target - [mean_arrival $sinks]}]
+    set left [expr {$target - [mean_arrival $sinks] + [origin_arrival $sink_origin]}]
     set stage [expr {$gap - $left}]
     if {$stage <= 0.01} {
       error "balance_branch: a $cell stage adds [format %.3f $stage] ns at $label"
@@ -187,7 +188,18 @@ proc balance_branch {label insert sinks reference cell tag} {
     estimate_parasitics -placement
   }
   puts [format "balance_branch: %s %.3f ns early without a chain, %d stages of %s, %.3f ns early now" \
-    $label $gap $stages $cell [expr {$target - [mean_arrival $sinks]}]]
+    $label $gap $stages $cell [expr {$target - [mean_arrival $sinks] + [origin_arrival $sink_origin]}]]
+}
+
+proc origin_arrival {pin} {
+  if {$pin eq ""} {
+    return 0.0
+  }
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "origin_arrival: $pin has no arrival"
+  }
+  return $arrival
 }
 
 set core_sinks [clock_sinks u_clock_reset.u_top_core_or.u_cell]
@@ -217,6 +229,97 @@ set port_buffer [get_full_name [get_cells -of_objects $port_driver]]
 detach_branch $port_buffer/A
 balance_branch "in front of $port_buffer/A" \
   [list insert_clock_chain $port_buffer/A] $port_driver $axil_sinks sg13g2_buf_4 axil_port_balance
+
+# -----------------------------------------------------------------------------
+# Shift clock ports
+# -----------------------------------------------------------------------------
+
+# Placement buffers no input under case analysis, which leaves each shift
+# clock port wired straight to its OR gates. Each gets a buffer beside them.
+foreach port [lsort [port_names {^scan_clk_}]] {
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend loads $pin
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $loads]} {
+    error "clock.tcl: $port drives nothing"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $port] -load_pins $loads -location [list $x $y] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# -----------------------------------------------------------------------------
+# Engine clock pins
+# -----------------------------------------------------------------------------
+
+# The engine's timing view gives its clock pin 32.5 fF, but behind the pin
+# the engine's own net to its first buffer carries about 180 fF more. Flat
+# timing found the group OR gate's edge at the pin 0.71 ns slow, which made
+# the engine's registers 0.56 ns later than the view's clock tree path. Each
+# engine's clock pin gets its own strong buffer beside the OR gate.
+foreach engine {u_engine1 u_engine2 u_engine3 u_engine4} {
+  set pin [get_pins $engine/core_clk]
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  lassign [[sta::sta_to_db_inst $driver] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${engine}_clock_driver -net_name ${engine}_clock
+}
+
+# -----------------------------------------------------------------------------
+# The pass-through branch, balanced for shift mode
+# -----------------------------------------------------------------------------
+
+# In shift mode scan_clk_top reaches the top's group through the core and pix
+# OR gates alike, but the pix tree behind its gate is about 0.6 ns shorter at
+# the slow corner than the core tree behind its own, which put the
+# pass-through's registers 0.678 ns before the group's mean (limit 0.6 ns).
+# A chain behind the pix OR gate evens the two trees from gate to register;
+# in functional mode pix_clk's port budgets follow its tree.
+set pix_sinks [clock_sinks u_clock_reset.u_top_pix_or.u_cell]
+puts "clock sinks: [llength $pix_sinks] behind the top's pix OR gate"
+balance_branch "behind u_clock_reset.u_top_pix_or.u_cell" \
+  [list insert_driver_chain u_clock_reset.u_top_pix_or.u_cell/X] $pix_sinks $core_sinks sg13g2_buf_4 pix_balance \
+  u_clock_reset.u_top_pix_or.u_cell/X u_clock_reset.u_top_core_or.u_cell/X
+
+# -----------------------------------------------------------------------------
+# Reset port
+# -----------------------------------------------------------------------------
+
+# Capture mode times core_rst_n against core_clk at its registers' mean
+# arrival, which the functional constraints leave without hold: the
+# synchronizers' reset pins missed removal by 8 ps at the fast corner in
+# sign-off run 1. The port's input buffer drives them through a delay cell,
+# put in here since insert_buffer crashed in the route stage.
+set port_net   [[[ord::get_db_block] findBTerm core_rst_n] getNet]
+set port_loads {}
+foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "sg13g2_antennanp"} {
+    lappend port_loads $pin
+  }
+}
+if {[llength $port_loads] != 1} {
+  error "clock.tcl: core_rst_n drives [lmap pin $port_loads {get_full_name $pin}], not its input buffer alone"
+}
+set reset_net  [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $port_loads] -filter "direction == output"]]
+set reset_loads [get_pins -of_objects $reset_net -filter "direction == input"]
+lassign [[sta::sta_to_db_inst [get_cells -of_objects $port_loads]] getLocation] x y
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $reset_net -load_pins $reset_loads \
+  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  -buffer_name reset_removal_delay -net_name reset_removal_net
 
 # -----------------------------------------------------------------------------
 # Antenna diodes at the engines' edges

@@ -6,23 +6,119 @@
 # corner; only new and resized cells move. The margins cover the sign-off
 # extraction at its slow and fast RC, about 11% from the nominal that the
 # flow estimates.
+# The ECO stage's load and transition limits (run_eco.tcl) hold from the
+# route stage on, where the global route follows every buffer that repair
+# puts in. In sign-off run 1 they came only at the ECO, whose repair put 800
+# buffers on nets that then had no parasitics.
+set_max_capacitance 0.250 [current_design]
+set_max_transition 1.0 [current_design]
+
+# On the routed database a net that repair makes has no parasitics, so a new
+# buffer is sized for its pins alone: a sg13g2_buf_1 so chosen drove 375 fF
+# at sign-off. In the ECO stage each new buffer is sized again for its net's
+# half-perimeter at the kit's wire capacitance.
+proc size_new_buffers {} {
+  if {![array exists ::before]} {
+    return
+  }
+  set wire_cap 0.173e-3
+  set pin_cap  5.0e-3
+  set limits   {1 0.050 2 0.100 4 0.200}
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[info exists ::before([$inst getName])]} continue
+    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size] || $size > 4} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+      incr loads
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load [expr {1.2 * $span * $wire_cap + ($loads - 1) * $pin_cap}]
+    set needed 8
+    foreach {strength limit} $limits {
+      if {$load <= $limit} {
+        set needed $strength
+        break
+      }
+    }
+    if {$needed > $size} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_$needed
+      incr count
+    }
+  }
+  puts "size_new_buffers: $count buffers sized up"
+}
+
+# In shift mode scan_clk_top clocks the pass-through's registers and the
+# core ones alike, but the functional constraints keep pix_clk and core_clk
+# apart, so no repair sees hold on the chain links from a pass-through
+# register into a core or AXI4-Lite one. The netlist shift simulation of the
+# database of sign-off run 1 caught such links taking the new bit. In the ECO
+# stage each of them gets a delay cell in front of its scan input.
+proc delay_pix_scan_links {} {
+  if {![array exists ::before]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pin [get_pins -hierarchical */SCD] {
+    set clocks [lmap clock [get_property [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK] clocks] {get_name $clock}]
+    if {![llength $clocks] || "pix_clk" in $clocks} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $driver]]/CLK]
+    if {![llength $clock_pin]} continue
+    if {"pix_clk" ni [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} continue
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name pix_scan_delay_$count -net_name pix_scan_delay_net_$count
+    incr count
+  }
+  puts "delay_pix_scan_links: $count links delayed"
+}
+
 repair_design -slew_margin 20 -cap_margin 20
+size_new_buffers
 upsize_clock_drivers 0.200
 repair_timing -setup -setup_margin $route_setup_margin
+size_new_buffers
+delay_pix_scan_links
 repair_timing -hold -hold_margin $hold_margin
 
 # A hold buffer's input gate is small enough that some 170 um of Metal2
 # breaks the antenna ratio, and a diode that the router's repair places
 # later can land where it does not help: one net of 296 um kept a ratio of
 # 341 against 200 through five rounds. Hold buffers whose input net spans
-# more than 100 um get a diode beside them here, ahead of legalization.
+# more than 100 um get a diode beside them here, ahead of legalization, and
+# so do the ECO stage's new repair buffers.
 proc place_hold_buffer_diodes {span} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    # In the ECO stage a new repair buffer counts too: the one that took
+    # engine_scan_out[54] up the east strip kept a Metal2 ratio of 669
+    # through five rounds of the router's repair.
+    set fresh [expr {[array exists ::before] && ![info exists ::before([$inst getName])]}]
+    if {![string match sg13g2_dlygate* $master] && !($fresh && [string match sg13g2_buf_* $master])} continue
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} continue
     set xs {}
