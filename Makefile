@@ -272,6 +272,8 @@ signoff: final-xcorr_engine abstract-xcorr_engine final-xcorr_top
 	$(MAKE) ir-shift-xcorr_engine || status=1; \
 	$(MAKE) ir-shift-xcorr_top || status=1; \
 	$(MAKE) ir-shift-fault || status=1; \
+	$(MAKE) netsim || status=1; \
+	$(MAKE) netsim-fault || status=1; \
 	exit $$status
 
 clean-%:
@@ -279,6 +281,9 @@ clean-%:
 
 # Static IR drop of the shift workload
 include scripts/ir_shift.mk
+
+# Netlist simulations
+include scripts/netsim.mk
 
 # -----------------------------------------------------------------------------
 # Documents and landing checks

@@ -1,0 +1,179 @@
+===================================
+Run record: netlist simulations
+===================================
+
+Both levels were simulated in Icarus 13 on their final netlists: the engine from its sign-off run 8
+database, the top from the top build of the run-11 database, each with the engine's final netlist
+in its four places. The databases were copied to a build folder of their own first, because the
+top's was being rebuilt, and the checks were run on the copies with ``make -f scripts/netsim.mk``
+and ``BUILD`` set to that folder. Every simulation ran single-threaded, at most two at once, and
+OpenROAD ran on four threads.
+
+The engine passes both checks. The top passes the four-state check and fails the shift check at
+both corners on hold races in its own scan chains, which flat timing of the same files confirms.
+
+1 Checks
+========
+
+``tests/netsim/netsim.py`` runs each check and prints one ``NETSIM`` line with PASS or FAIL. The
+make targets are given in the following table.
+
+==================================  ==========================================================
+Target                              Run
+==================================  ==========================================================
+``netsim-xstate-LEVEL``             four-state run from reset, 600 core_clk cycles after release
+``netsim-shift-LEVEL``              load, capture and unload with flop delays only (the
+                                    reference), then with slow and fast delays
+``netsim-fault``                    each check on bad inputs of the engine, all of which must fail
+``netsim``                          both checks at both levels, one after another
+==================================  ==========================================================
+
+The shift check writes the SDF of each level from its final database and parasitics in shift mode
+(``tests/netsim/write_sdf.tcl``), with the max values at the slow corner and the min values at
+the fast one. The testbench applies the five shift clocks at their tester phases (scan_clk_top at
+0 ns, u_engine4 to u_engine1 at 4 to 16 ns of the 20 ns cycle) and follows the tester steps of
+the Sabarmati-XCORR Specification, Section 9: a load of the longest chain plus 256 cycles, one
+capture pulse on core_clk and pix_clk, and an unload of the longest chain plus 64 cycles.
+
+A run passes when every chain's stream is exact during the load and the unload, every scan flop
+holds its loaded bit after the load, and the unloaded response equals what the flops captured.
+The delayed runs must also give the same capture response as the reference run. The flops
+are read in the order of the hand-off files ``6_final_scan_order.txt``, so every flop of every
+chain is checked by name. At the slow corner scan_in changes at the late end of its input window
+(8 ns after the scan_clk_engine1 pin at the top, 12 ns after the engine's mean clock arrival), and
+at the fast corner at the early end (0 ns). scan_out is strobed where its output budget ends.
+
+The four-state check holds the handshake inputs known and every data input at X, and checks every
+control output before each clock edge: known throughout, low while its reset is asserted, and
+scan_out at 0 in functional mode.
+
+2 Results
+=========
+
+The results on the two levels are given in the following table. Times are wall-clock times on a
+machine shared with flow runs.
+
+=================  ==========================  =============  ===========  ==============  ========
+Level              Chains                      Cycles         Run          Result          Time
+=================  ==========================  =============  ===========  ==============  ========
+xcorr_engine       18 of 164 to 165 flops,     421 + 229      reference    pass            48 s
+                   2,955 flops                                slow         pass            164 s
+                                                              fast         pass            162 s
+xcorr_engine       four-state                  600            flop delays  pass, 4,928     11 s
+                                                                           checks
+xcorr_top          18 of 1,080 to 1,085        1,341 + 1,149  reference    pass            984 s
+                   flops, 19,466 flops                        slow         10 chains fail  2,177 s
+                                                              fast         18 chains fail  2,030 s
+xcorr_top          four-state                  600            flop delays  pass, 66,948    92 s
+                                                                           checks
+=================  ==========================  =============  ===========  ==============  ========
+
+The four-state runs and the reference shift runs give every flop a clock-to-output delay of 0.1 ns
+and no other delay, so that no flop takes a bit launched at its own edge. The engine's capture
+response at both corners equals the reference in all 2,955 bits, and scan_out settles 3.08 to
+3.33 ns after the clock edge at the slow corner and 1.31 to 1.46 ns at the fast one. The whole
+engine shift check takes 4 minutes. The top's four-state run reads LANES back as 12 over the
+AXI4-Lite port.
+
+The top's shift check takes 52 minutes with two simulations at once. A delayed run of the top
+simulates 0.87 s per shift cycle (2,490 cycles in 2,177 s at the slow corner), so a full load and
+unload stays well inside an hour and no shorter sequence is needed.
+
+3 Top shift misses
+==================
+
+The failing runs report the following figures.
+
+======  ===========  ==============  ===================  =================  ====================
+Run     Chains       Stream misses   Flops wrong after    Captured bits      Response bits unlike
+        failing      (of 5,924)      the load             unloaded wrong     the reference
+======  ===========  ==============  ===================  =================  ====================
+slow    10           1,621           1,568                3,958              5,451
+fast    18           2,860           9,691                4,203              9,577
+======  ===========  ==============  ===================  =================  ====================
+
+At the slow corner every failing chain first goes wrong in the top's own segment, 15 to 248 flops
+after the chain enters the top, at or just behind a link from a pass-through flop. The first wrong
+flop can lie a place or two behind the race, where the raced bits happened to be equal::
+
+    netsim: slow: 197 flops of chain 14 wrong after the load, the first at chain 14 position 694
+    (dut.u_predictor_flags_49_$_DFFE_PN0P_)
+
+The pass-through flops take pix_clk OR scan_clk_top, whose branch reaches them ahead of the core
+branch (2.33 against 3.19 ns at the slow corner on the path below, with the sign-off derates), and
+placement ordering stitches them between core flops. Where a pass-through flop feeds a core flop's
+SI pin through little delay, the core flop takes the new bit at the same edge and the chain loses
+a flop. Flat timing in sta on the same netlists,
+parasitics and shift constraints gives these SI hold misses, 46 at the slow corner and 69 at
+the fast one, besides the 18 chain entries::
+
+    scdhold   -0.518 u_passthrough.west_data[24]$_DFF_P_/Q -> u_tile_fetch.g_writer[0].u_writer.g_slot[4].tail_stored[31]$_DFF_PN0_/SCD
+    scdhold   -0.181 pix_out_data[230]$_DFF_P_/Q -> u_predictor.flags[49]$_DFFE_PN0P_/SCD
+
+A slow run traced on this pair shows the race within the cycle of scan_clk_top:
+pix_out_data[230] is clocked at 2.457 ns and its Q changes at 2.779 ns, the SI pin of
+u_predictor.flags[49] follows at 2.992 ns, and that flop is clocked at 3.044 ns, so it takes the
+new bit.
+
+At the fast corner every chain also goes wrong at its first flops in u_engine1. scan_in changes
+at the scan_clk_engine1 pin edge, the minimum input delay of 0 ns, and the chain entries have no
+delay against the engine's insertion delay, so the first flop takes the new bit. sta gives
+-0.825 ns at the fast corner and -1.643 ns at the slow one on these paths, the same misses that
+flat timing and the top's sign-off run 1 list.
+
+The remedy is in the top's flow: hold repair of the SI links in shift mode inside the top's group
+and a delay on each chain entry sized to u_engine1's insertion delay at both corners. The check
+stays failing with the figures above until a rebuilt top passes it.
+
+4 Fault cases
+=============
+
+``netsim-fault`` passes: each bad input of the following table failed its check with its own
+message.
+
+==============================================  ======  ==================================================
+Bad input                                       Check   Message
+==============================================  ======  ==================================================
+result_valid driven to X                        xstate  1,232 unknown or wrong control outputs in 4,928
+                                                        checks
+one SI pin tied low (reference run only)        shift   159 shift misses, 74 flops wrong after the load
+missing netlist                                 xstate  missing input
+missing parasitics                              shift   missing input
+garbled scan order line                         shift   unparsed line 3
+scan order without chain 17                     shift   holds chains 0 to 16, not 0 to 17
+time-out of 1 s                                 xstate  time-out after 1 s: iverilog
+iverilog not on the path                        xstate  missing tool iverilog
+truncated database                              shift   write_sdf exited with -11
+==============================================  ======  ==================================================
+
+5 What Icarus leaves out
+========================
+
+Icarus cannot read the SDF as OpenSTA writes it, so the check rewrites it with plain names and one
+value per delay, and counts what it drops in ``annotation.json``. The following table gives the
+counts of the top's slow SDF.
+
+=========================  ==========  =====================================================
+Item                       Count       Effect
+=========================  ==========  =====================================================
+COND IOPATHs               46,646      each arc takes its default delay, at most 0.303 ns
+                                       off (sg13g2_a21oi_1, slow) and 0.121 ns (fast)
+TIMINGCHECK entries        133,812     no setup or hold check fires. A miss shows only as a
+                                       wrong bit, never as X
+SRAM macro IOPATHs         448         the functional SRAM model has no clock-to-output
+                                       delay. The wires to its pins keep theirs
+engine abstract arcs       4 cells     replaced by the engine netlist with its own SDF
+wires to antenna diodes    1,053       a diode has no output, so its load stays in the
+                                       driver's delay only
+wires to assigned ports    12          output ports tied to constants
+=========================  ==========  =====================================================
+
+Because no timing check fires, the D-pin hold misses that flat timing shows in shift mode (at
+least 400 endpoints at each corner) cannot appear here. scan_en selects SI, so they do not change
+the shifted data, and they are left to the timing checks. The capture response carries 32 unknown
+bits on the engine and 144 at the top in the reference run. They are compared as X against the
+reference and not checked for a value.
+
+At the chain entries the slow run checks only the setup end of the input window and the fast run
+only the hold end. scan_out is strobed at the end of its output budget, so its hold end is not
+sampled.

@@ -1,0 +1,88 @@
+# =============================================================================
+# netsim.mk : netlist simulations in Icarus and their fault cases
+# =============================================================================
+
+BUILD     ?= build
+OPENROAD  ?= openroad -no_splash -no_init -threads 4 -exit
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+NETSIM        := python3 tests/netsim/netsim.py
+NETSIM_DIR    := $(BUILD)/netsim
+NETSIM_LEVELS := xcorr_engine xcorr_top
+NETSIM_SEED   ?= 1
+
+# Time-out of each tool run in seconds. A delayed shift run of the top takes
+# about half an hour, and no more than two simulations run at once.
+NETSIM_TIMEOUT_xcorr_engine ?= 1800
+NETSIM_TIMEOUT_xcorr_top    ?= 7200
+
+.PHONY: netsim netsim-fault $(addprefix netsim-xstate-,$(NETSIM_LEVELS)) \
+        $(addprefix netsim-shift-,$(NETSIM_LEVELS))
+
+# Four-state run of the final netlists from reset
+$(addprefix netsim-xstate-,$(NETSIM_LEVELS)): netsim-xstate-%:
+	$(NETSIM) xstate --level $* --build $(BUILD) --out $(NETSIM_DIR) --seed $(NETSIM_SEED) \
+	  --timeout $(NETSIM_TIMEOUT_$*)
+
+# Load, capture and unload with flop delays only, then slow and fast delays
+$(addprefix netsim-shift-,$(NETSIM_LEVELS)): netsim-shift-%:
+	$(NETSIM) shift --level $* --build $(BUILD) --out $(NETSIM_DIR) --seed $(NETSIM_SEED) \
+	  --openroad "$(OPENROAD)" --jobs 2 --timeout $(NETSIM_TIMEOUT_$*)
+
+# Run one after another, since each shift check runs two simulations at once.
+netsim:
+	status=0; \
+	for level in $(NETSIM_LEVELS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) netsim-xstate-$$level || status=1; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) netsim-shift-$$level || status=1; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Fault cases
+# -----------------------------------------------------------------------------
+
+# Each check must fail on a bad engine netlist: result_valid driven to X,
+# and one scan flop's SI pin tied low. The shift fault runs the reference alone,
+# because the tied pin no longer matches the parasitics. Both checks must
+# also fail, each with its own message, when an input file, a chain of the
+# scan order or a tool is missing, on an unparsed line, a time-out and a
+# database that OpenROAD cannot read.
+NETSIM_FAULT := $(NETSIM_DIR)/fault
+ENGINE_FINAL := $(BUILD)/xcorr_engine/6_final
+NETSIM_FAULT_RUN = $(NETSIM) $(1) --level xcorr_engine --build $(BUILD) --out $(NETSIM_FAULT) --tag _fault
+
+# Case: the command, which must fail, its log and the message it must give
+netsim_case = $(call netsim_expect,$(1),$(NETSIM_FAULT)/$(strip $(2)).log,$(strip $(3)))
+netsim_expect = if $(1) > $(2) 2>&1; then echo "netsim-fault: $(2) shows a pass"; exit 1; fi; \
+  grep "^NETSIM" $(2) | tail -1; \
+  grep -q -- "$(3)" $(2) || { echo "netsim-fault: $(2) lacks the message"; exit 1; }
+
+netsim-fault:
+	mkdir -p $(NETSIM_FAULT)/bin
+	$(NETSIM) damage --kind output-x --port result_valid --source $(ENGINE_FINAL).v \
+	  --target $(NETSIM_FAULT)/output_x/6_final.v
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,xstate) --engine-netlist $(NETSIM_FAULT)/output_x/6_final.v \
+	  --timeout 600,xstate_output_x,FAIL: [0-9]* unknown or wrong control outputs)
+	$(NETSIM) damage --kind scan-tie --source $(ENGINE_FINAL).v --target $(NETSIM_FAULT)/scan_tie/6_final.v
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,shift) --reference-only \
+	  --engine-netlist $(NETSIM_FAULT)/scan_tie/6_final.v --timeout 1800,shift_scan_tie,FAIL: reference: [1-9][0-9]* shift misses)
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,xstate) --engine-netlist $(NETSIM_FAULT)/missing.v,\
+	  xstate_missing,FAIL: missing input)
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,shift) --openroad "$(OPENROAD)" --engine-spef $(NETSIM_FAULT)/missing.spef,\
+	  shift_missing,FAIL: missing input)
+	sed '3s/ [0-9]* / x /' $(ENGINE_FINAL)_scan_order.txt > $(NETSIM_FAULT)/unparsed_order.txt
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,shift) --reference-only --engine-order $(NETSIM_FAULT)/unparsed_order.txt,\
+	  shift_unparsed,FAIL: unparsed line 3)
+	grep -v '^scan_in\[17\] ' $(ENGINE_FINAL)_scan_order.txt > $(NETSIM_FAULT)/short_order.txt
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,shift) --reference-only --engine-order $(NETSIM_FAULT)/short_order.txt,\
+	  shift_chain_missing,not 0 to 17)
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,xstate) --timeout 1,xstate_timeout,FAIL: time-out after 1 s)
+	$(call netsim_case,env PATH=$(abspath $(NETSIM_FAULT)/bin) $$(python3 -c 'import sys; print(sys.executable)') tests/netsim/netsim.py \
+	  xstate --level xcorr_engine --build $(BUILD) --out $(NETSIM_FAULT) --tag _fault,xstate_no_tool,FAIL: missing tool iverilog)
+	head -c 100000 $(ENGINE_FINAL).odb > $(NETSIM_FAULT)/truncated.odb
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,shift) --openroad "$(OPENROAD)" --engine-db $(NETSIM_FAULT)/truncated.odb,\
+	  shift_bad_database,FAIL: write_sdf exited with)
+	@echo "NETSIM fault PASS: each check failed on each bad input"

@@ -1,0 +1,919 @@
+# =============================================================================
+# netsim.py : four-state and scan shift netlist simulations in Icarus
+# =============================================================================
+
+# Icarus and the SDF
+#
+# Icarus 13 applies IOPATH delays to the kit models' specify paths and, with
+# -ginterconnect, INTERCONNECT delays to each load pin. Read as OpenSTA writes
+# it, the SDF breaks Icarus in three ways: its parser stops for good at the
+# "&" of a COND expression, every instance path is split at its dots, escaped
+# or not, so no cell or wire of a flattened hierarchy (u_lanes.g_lane[9]...)
+# is found, and a min::max triple without a typical value selects nothing.
+# The netlist and its SDF are therefore given plain names, one value is kept
+# of each triple (max at the slow corner, min at the fast one), and what
+# Icarus cannot use is left out and counted in each run's log:
+#   COND IOPATHs        Icarus ignores them, so each arc has the delay of its
+#                       default (unconditioned) arc; the log gives the largest
+#                       difference.
+#   TIMINGCHECK         Icarus has no timing checks. A setup or hold miss
+#                       shows only as a wrong bit in the streams, never as X.
+#   SRAM macro IOPATHs  The functional SRAM model has no specify block, so its
+#                       clock-to-output is zero. The wires to and from its pins
+#                       keep their delays.
+#   xcorr_engine arcs   At the top the engine's abstract arcs give way to the
+#                       engine netlist, annotated with its own SDF.
+#   assigned ports      Icarus puts no wire delay across an assign, which the
+#                       netlists use only to tie output ports to constants.
+#   antenna diodes      Wires into a diode, which has no output, find no path
+#                       in Icarus; the diode's load stays in its driver's delay.
+# Every annotated delay is rounded to 1 ps. Icarus must report nothing about
+# the rewritten SDF; any message fails the run.
+
+import argparse
+import collections
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELL_MODEL = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+CELL_PRIMITIVES = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"
+SRAM_DIR = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+SRAM_MODELS = [f"{SRAM_DIR}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [
+    f"{SRAM_DIR}/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x32", "256x48", "256x64")]
+CHAINS = 18
+ENGINES = ("u_engine1", "u_engine2", "u_engine3", "u_engine4")
+PERIOD_PS = 20000
+
+# Clock-to-output of every flop in the reference run. A run with no delay at
+# all races: a flop whose clock passes more buffers than its neighbour's
+# takes the value that the neighbour has just launched.
+UNIT_DELAY_NS = 0.1
+
+# Antenna diodes, loads without a function
+DIODE_TYPES = ("sg13g2_antennanp",)
+
+# Cell types whose delays the kit's functional models cannot carry
+MACRO_TYPES = re.compile(r"^(RM_IHPSG13_\w+|xcorr_engine)$")
+
+
+class Failure(Exception):
+    pass
+
+
+def need(path):
+    if not os.path.isfile(path):
+        raise Failure(f"missing input {path}")
+    return path
+
+
+def need_tools(*tools):
+    for tool in tools:
+        if not shutil.which(tool):
+            raise Failure(f"missing tool {tool}")
+
+
+def log_tail(path, lines=15):
+    try:
+        with open(path, errors="replace") as handle:
+            return "".join(handle.readlines()[-lines:])
+    except OSError:
+        return ""
+
+
+def run(command, log, timeout):
+    """Runs a command into its log; a time-out or a non-zero exit fails."""
+    start = time.time()
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"time-out after {timeout} s: {os.path.basename(command[0])}, log {log}")
+    seconds = time.time() - start
+    if result.returncode != 0:
+        sys.stdout.write(log_tail(log))
+        raise Failure(f"{os.path.basename(command[0])} exited with {result.returncode}, log {log}")
+    return seconds
+
+
+# -----------------------------------------------------------------------------
+# Kit cell models
+# -----------------------------------------------------------------------------
+
+def kit_cells(out_dir):
+    """The kit's cell models without their ifnone edge-sensitive paths, which
+    Icarus refuses ("sorry: ifnone with an edge-sensitive path is not
+    supported"). The conditional paths that they complete stay, and the SDF
+    annotates them all alike, so no delay is lost. The models' 10 ps precision
+    becomes 1 ps, because Icarus rounds every annotated delay to it and most
+    wire delays are a few ps."""
+    os.makedirs(out_dir, exist_ok=True)
+    out = os.path.join(out_dir, "sg13g2_stdcell.v")
+    with open(need(CELL_MODEL)) as handle:
+        lines = handle.read().split("\n")
+    kept = []
+    removed = 0
+    skip = False
+    for line in lines:
+        if "`timescale" in line:
+            if line.strip() != "`timescale 1ns/10ps":
+                raise Failure(f"unexpected time scale in {CELL_MODEL}: {line.strip()}")
+            line = "`timescale 1ns/1ps"
+        if skip:
+            if not line.strip().startswith("("):
+                raise Failure(f"unexpected line after ifnone in {CELL_MODEL}: {line.strip()}")
+            skip = False
+            removed += 1
+            continue
+        if line.strip() == "ifnone":
+            skip = True
+            continue
+        kept.append(line)
+    if removed == 0:
+        raise Failure(f"no ifnone path found in {CELL_MODEL}")
+    with open(out, "w") as handle:
+        handle.write("\n".join(kept))
+    return [out, need(CELL_PRIMITIVES)], removed
+
+
+# -----------------------------------------------------------------------------
+# Netlist names
+# -----------------------------------------------------------------------------
+
+ESCAPED = re.compile(r"\\(\S+)")
+PLAIN = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
+
+
+def plain_names(source, target):
+    """Copy of a netlist with every escaped identifier made plain. Icarus
+    splits SDF instance paths at every dot, escaped or not, so a cell named
+    u_lanes.g_lane[9]... could never be annotated."""
+    with open(need(source)) as handle:
+        text = handle.read()
+    taken = set(PLAIN.findall(ESCAPED.sub(" ", text)))
+    names = {}
+    for raw in sorted(set(ESCAPED.findall(text))):
+        plain = re.sub(r"[^A-Za-z0-9_$]", "_", raw)
+        if not re.match(r"[A-Za-z_]", plain):
+            plain = "n_" + plain
+        candidate = plain
+        suffix = 0
+        while candidate in taken:
+            suffix += 1
+            candidate = f"{plain}_{suffix}"
+        taken.add(candidate)
+        names[raw] = candidate
+    with open(target, "w") as handle:
+        handle.write(ESCAPED.sub(lambda match: names[match.group(1)], text))
+    return names
+
+
+def instances(netlist):
+    """Instance names of a plain netlist, by cell type, and the ports that an
+    assign statement drives"""
+    found = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+([A-Za-z_][A-Za-z0-9_$]*)\s*\(", re.M)
+    with open(netlist) as handle:
+        text = handle.read()
+    for cell, name in pattern.findall(text):
+        if cell not in ("module", "input", "output", "wire", "assign"):
+            found[name] = cell
+    assigned = set(re.findall(r"^\s*assign\s+(\S+)\s*=", text, re.M))
+    return found, assigned
+
+
+# -----------------------------------------------------------------------------
+# SDF
+# -----------------------------------------------------------------------------
+
+def sdf_tokens(text):
+    token = re.compile(r'\s*(\(|\)|"[^"]*"|(?:\\.|[^\s()\\])+)')
+    position = 0
+    length = len(text)
+    while True:
+        match = token.match(text, position)
+        if not match:
+            if text[position:].strip():
+                raise Failure(f"SDF: cannot read at character {position}")
+            return
+        position = match.end()
+        yield match.group(1)
+        if position >= length:
+            return
+
+
+def sdf_tree(text):
+    stack = [[]]
+    for token in sdf_tokens(text):
+        if token == "(":
+            stack.append([])
+        elif token == ")":
+            if len(stack) < 2:
+                raise Failure("SDF: unbalanced parentheses")
+            item = stack.pop()
+            stack[-1].append(item)
+        else:
+            stack[-1].append(token)
+    if len(stack) != 1 or len(stack[0]) != 1:
+        raise Failure("SDF: unbalanced parentheses")
+    return stack[0][0]
+
+
+def sdf_text(item, indent=0):
+    """An item on one line when it holds no nested list beyond a leaf, else
+    one nested item a line"""
+    if isinstance(item, str):
+        return item
+    leaf = all(isinstance(part, str) or all(isinstance(inner, str) for inner in part) for part in item)
+    if leaf:
+        return "(" + " ".join(sdf_text(part) for part in item) + ")"
+    text = "("
+    for part in item:
+        if isinstance(part, str):
+            text += ("" if text == "(" else " ") + part
+        else:
+            text += "\n" + " " * (indent + 1) + sdf_text(part, indent + 1)
+    return text + ")"
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def split_path(name):
+    """An SDF path split at its unescaped dots"""
+    return [unescape(part) for part in re.split(r"(?<!\\)\.", name)]
+
+
+def pick_delay(value, pick):
+    """One number from a min:typ:max triple, or () where the arc has none"""
+    if not value:
+        return []
+    if len(value) != 1 or not isinstance(value[0], str):
+        raise Failure(f"SDF: unexpected delay value {value}")
+    parts = value[0].split(":")
+    if len(parts) == 1:
+        return [parts[0]]
+    if len(parts) != 3:
+        raise Failure(f"SDF: unexpected delay value {value[0]}")
+    chosen = parts[0] if pick == "min" else parts[2]
+    if chosen == "":
+        chosen = parts[1] or parts[2] or parts[0]
+    return [chosen] if chosen else []
+
+
+def icarus_sdf(source, target, names, netlist_cells, pick):
+    """The SDF in the form that Icarus reads: one value per delay, names made
+    plain, and without the constructs that Icarus drops anyway or on which its
+    parser stops. Returns the counts of what was kept and what was left out."""
+    with open(need(source)) as handle:
+        tree = sdf_tree(handle.read())
+    if not tree or tree[0] != "DELAYFILE":
+        raise Failure(f"SDF: {source} is no DELAYFILE")
+    cells, assigned = netlist_cells
+    counts = collections.Counter()
+    left_out_types = collections.Counter()
+    spreads = {}
+
+    def plain(raw):
+        if raw in names:
+            return names[raw]
+        if PLAIN.fullmatch(raw):
+            return raw
+        raise Failure(f"SDF: instance {raw} has no plain name")
+
+    def endpoint(name):
+        parts = re.split(r"(?<!\\)\.", name)
+        if len(parts) == 1:
+            return name
+        if len(parts) != 2:
+            raise Failure(f"SDF: unexpected INTERCONNECT end {name}")
+        instance = plain(unescape(parts[0]))
+        if instance not in cells:
+            raise Failure(f"SDF: INTERCONNECT to {instance}, which the netlist lacks")
+        return f"{instance}.{parts[1]}"
+
+    kept = ["DELAYFILE"]
+    for item in tree[1:]:
+        if isinstance(item, list) and item and item[0] in ("VOLTAGE", "TEMPERATURE"):
+            kept.append([item[0]] + pick_delay(item[1:], pick))
+            continue
+        if not isinstance(item, list) or not item or item[0] != "CELL":
+            kept.append(item)
+            continue
+        celltype = next(part[1].strip('"') for part in item if isinstance(part, list) and part[0] == "CELLTYPE")
+        instance_item = next(part for part in item if isinstance(part, list) and part[0] == "INSTANCE")
+        delays = [part for part in item if isinstance(part, list) and part[0] == "DELAY"]
+        checks = [part for part in item if isinstance(part, list) and part[0] == "TIMINGCHECK"]
+        counts["timing_checks_left_out"] += sum(len(check) - 1 for check in checks)
+        iopaths = sum(1 for delay in delays for block in delay[1:] for entry in block[1:]
+                      if entry[0] in ("IOPATH", "COND", "CONDELSE"))
+        if MACRO_TYPES.match(celltype) and len(instance_item) > 1:
+            left_out_types[celltype] += 1
+            counts["macro_iopaths_left_out"] += iopaths
+            continue
+        if len(instance_item) > 1:
+            raw = split_path(instance_item[1])
+            if len(raw) != 1:
+                raise Failure(f"SDF: hierarchical instance {instance_item[1]}")
+            instance = plain(raw[0])
+            if instance not in cells:
+                if iopaths:
+                    raise Failure(f"SDF: delays for {instance}, which the netlist lacks")
+                counts["cells_absent_without_delays"] += 1
+                continue
+            instance_item = ["INSTANCE", instance]
+        cell = ["CELL", ["CELLTYPE", f'"{celltype}"'], instance_item]
+        for delay in delays:
+            blocks = []
+            for block in delay[1:]:
+                if block[0] not in ("ABSOLUTE", "INCREMENT"):
+                    raise Failure(f"SDF: unexpected delay block {block[0]}")
+                entries = []
+                defaults = {}
+                for entry in block[1:]:
+                    if entry[0] == "IOPATH":
+                        defaults[(str(entry[1]), entry[2])] = [pick_delay(value, pick) for value in entry[3:]]
+                for entry in block[1:]:
+                    kind = entry[0]
+                    if kind in ("COND", "CONDELSE"):
+                        counts["cond_iopaths_left_out"] += 1
+                        path = entry[-1]
+                        default = defaults.get((str(path[1]), path[2]))
+                        if default is None:
+                            raise Failure(f"SDF: {celltype} has a conditional arc {path[1]} -> {path[2]} "
+                                          f"without a default one")
+                        for value, base in zip([pick_delay(value, pick) for value in path[3:]], default):
+                            if value and base:
+                                spread = abs(float(value[0]) - float(base[0]))
+                                spreads[celltype] = max(spreads.get(celltype, 0.0), spread)
+                    elif kind == "IOPATH":
+                        values = [pick_delay(value, pick) for value in entry[3:]]
+                        entries.append(["IOPATH", entry[1], entry[2]] + values)
+                        counts["iopaths"] += 1
+                    elif kind == "INTERCONNECT":
+                        # Icarus places no wire delay across an assign; the
+                        # netlist assigns only tie nets to output ports.
+                        if entry[2] in assigned:
+                            counts["interconnects_to_assigned_ports_left_out"] += 1
+                            continue
+                        # An antenna diode has no output, so Icarus finds no
+                        # path to put the wire delay on; it only loads the net.
+                        load = re.split(r"(?<!\\)\.", entry[2])
+                        if len(load) == 2 and cells.get(plain(unescape(load[0]))) in DIODE_TYPES:
+                            counts["interconnects_to_antenna_diodes_left_out"] += 1
+                            continue
+                        values = [pick_delay(value, pick) for value in entry[3:]]
+                        entries.append(["INTERCONNECT", endpoint(entry[1]), endpoint(entry[2])] + values)
+                        counts["interconnects"] += 1
+                    else:
+                        raise Failure(f"SDF: unexpected delay entry {kind}")
+                if entries:
+                    blocks.append([block[0]] + entries)
+            if blocks:
+                cell.append(["DELAY"] + blocks)
+        if len(cell) > 3:
+            kept.append(cell)
+            counts["cells"] += 1
+    with open(target, "w") as handle:
+        handle.write(sdf_text(kept) + "\n")
+    summary = dict(counts)
+    summary["macro_cells_left_out"] = dict(left_out_types)
+    if spreads:
+        worst = max(spreads, key=spreads.get)
+        summary["cond_largest_difference_ns"] = f"{spreads[worst]:.4f} ({worst})"
+    return summary
+
+
+def unit_sdf(target, netlist_cells):
+    """Reference delays: a clock-to-output on every flop, nothing else"""
+    cells = netlist_cells[0]
+    flops = sorted(name for name, cell in cells.items() if re.match(r"sg13g2_s?df", cell))
+    if not flops:
+        raise Failure("no flop in the netlist for the reference delays")
+    with open(target, "w") as handle:
+        handle.write('(DELAYFILE\n (SDFVERSION "3.0")\n (DIVIDER .)\n (TIMESCALE 1ns)\n')
+        for name in flops:
+            handle.write(f' (CELL (CELLTYPE "{cells[name]}") (INSTANCE {name})\n'
+                         f'  (DELAY (ABSOLUTE (IOPATH (posedge CLK) Q ({UNIT_DELAY_NS}) ({UNIT_DELAY_NS})))))\n')
+        handle.write(")\n")
+    return len(flops)
+
+
+def annotation_messages(log):
+    """Icarus's own lines about the SDF, by kind, and its errors"""
+    kinds = collections.Counter()
+    errors = []
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if not re.search(r"SDF|VPI|^ERROR|^Error", line):
+                continue
+            text = re.sub(r"\S+\.sdf:\d+:\s*", "", line.strip())
+            if re.search(r"error", line, re.I):
+                errors.append(line.strip())
+            kinds[re.sub(r"\d+", "N", text)[:120]] += 1
+    return kinds, errors
+
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+def scan_order(path):
+    """Flop names of each chain in shift order, from a hand-off scan order
+    file (chain input, position, flop)"""
+    chains = collections.defaultdict(dict)
+    with open(need(path)) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            match = re.search(r"\[(\d+)\]$", fields[0]) if len(fields) == 3 else None
+            if not match or not fields[1].isdigit():
+                raise Failure(f"unparsed line {number} of {path}: {line.strip()}")
+            chain = chains[int(match.group(1))]
+            position = int(fields[1])
+            if position in chain:
+                raise Failure(f"position {position} twice in chain {match.group(1)} of {path}")
+            chain[position] = unescape(fields[2])
+    if sorted(chains) != list(range(CHAINS)):
+        raise Failure(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+    order = []
+    for index in range(CHAINS):
+        if sorted(chains[index]) != list(range(len(chains[index]))):
+            raise Failure(f"chain {index} of {path} has gaps in its positions")
+        order.append([chains[index][position] for position in range(len(chains[index]))])
+    return order
+
+
+def level_order(order_file, netlist, names, cells):
+    """A level's segment of each chain as plain instance names. Every scan
+    flop of the netlist must stand in the order exactly once."""
+    order = scan_order(order_file)
+    flops = {name for name, cell in cells.items() if cell.startswith("sg13g2_sdf")}
+    placed = set()
+    for chain in order:
+        for position, raw in enumerate(chain):
+            plain = names.get(raw, raw)
+            if plain not in flops:
+                raise Failure(f"{raw} of {order_file} is no scan flop of {netlist}")
+            if plain in placed:
+                raise Failure(f"{raw} stands twice in {order_file}")
+            placed.add(plain)
+            chain[position] = plain
+    if placed != flops:
+        raise Failure(f"{len(flops - placed)} scan flops of {netlist} are missing from {order_file}")
+    print(f"netsim: chains of {os.path.basename(netlist)} from {order_file}, {len(flops)} flops")
+    return order
+
+
+def probe_include(target, chains):
+    """A task that samples every scan flop into flops[position][chain], the
+    position counted from scan_in"""
+    with open(target, "w") as handle:
+        handle.write("task automatic sample_flops();\n")
+        for index, chain in enumerate(chains):
+            for position, path in enumerate(chain):
+                handle.write(f"  flops[{position}][{index}] = {path}.Q;\n")
+        handle.write("endtask\n")
+
+
+# -----------------------------------------------------------------------------
+# Icarus
+# -----------------------------------------------------------------------------
+
+def compile_bench(out, bench, sources, defines, options, log, timeout):
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", out, "-s", os.path.basename(bench).split(".")[0]]
+    command += [f"-D{define}" for define in defines] + options + [bench] + sources
+    seconds = run(command, log, timeout)
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    if re.search(r"\berror\b|sorry", text, re.I):
+        raise Failure(f"compile messages in {log}")
+    return seconds
+
+
+def result_line(log, prefix, keys):
+    """The one result line of a run, with every key that the check reads"""
+    with open(log, errors="replace") as handle:
+        lines = [line.strip() for line in handle if line.startswith(prefix)]
+    if len(lines) != 1:
+        raise Failure(f"{len(lines)} result lines in {log}")
+    result = dict(re.findall(r"(\w+) (\S+)", lines[0][len(prefix):]))
+    missing = [key for key in keys if key not in result]
+    if missing:
+        raise Failure(f"result line of {log} lacks {' '.join(missing)}")
+    return result
+
+
+def start_fresh(*paths):
+    """Outputs of an earlier run are removed, so that none is read as new."""
+    for path in paths:
+        if os.path.isfile(path):
+            os.remove(path)
+
+
+# -----------------------------------------------------------------------------
+# Four-state check
+# -----------------------------------------------------------------------------
+
+def xstate(arguments):
+    level = arguments.level
+    build = arguments.build
+    top = level == "xcorr_top"
+    need_tools("iverilog", "vvp")
+    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "xstate" + arguments.tag)
+    os.makedirs(work, exist_ok=True)
+    bench = need(os.path.join(HERE, f"xstate_{level.split('_')[1]}_tb.sv"))
+    netlists = [need(arguments.engine_netlist or os.path.join(build, "xcorr_engine", "6_final.v"))]
+    if top:
+        netlists.append(need(arguments.netlist or os.path.join(build, "xcorr_top", "6_final.v")))
+    program = os.path.join(work, "bench.vvp")
+    log = os.path.join(work, "run.log")
+    start_fresh(program, log)
+
+    # Netlists with plain names and the reference delays, as in the shift runs
+    sources = []
+    plusargs = [f"+cycles={arguments.cycles}", f"+seed={arguments.seed}"]
+    for name, netlist in zip(("xcorr_engine", "xcorr_top"), netlists):
+        plain = os.path.join(work, f"{name}.v")
+        plain_names(netlist, plain)
+        sources.append(plain)
+        unit = os.path.join(work, f"{name}_unit.sdf")
+        unit_sdf(unit, instances(plain))
+        plusargs.append(f"+sdf_{name.split('_')[1]}={unit}")
+    cells, removed = kit_cells(work)
+    sources += cells + [need(model) for model in SRAM_MODELS]
+    print(f"netsim: netlists {' '.join(netlists)}, kit cell models without {removed} ifnone paths")
+
+    seconds = compile_bench(program, bench, sources, [], ["-gspecify"], os.path.join(work, "compile.log"),
+                            arguments.timeout)
+    print(f"netsim: compiled in {seconds:.0f} s")
+    seconds = run(["vvp", "-n", program, "-sdf-warn"] + plusargs, log, arguments.timeout)
+    kinds, errors = annotation_messages(log)
+    if kinds:
+        raise Failure(f"{sum(kinds.values())} annotation messages, first: {next(iter(kinds))}")
+    result = result_line(log, "NETSIM xstate result", ("checks", "misses", "cycles"))
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if line.startswith("NETSIM xstate miss"):
+                print(line.rstrip())
+    print(f"netsim: {result['cycles']} core_clk cycles after release simulated in {seconds:.0f} s "
+          f"({' '.join(f'{key} {value}' for key, value in result.items())})")
+    if int(result["misses"]) != 0 or int(result["checks"]) == 0:
+        raise Failure(f"{result['misses']} unknown or wrong control outputs in {result['checks']} checks")
+    return f"{result['checks']} checks over {result['cycles']} core_clk cycles, no unknown control output"
+
+
+# -----------------------------------------------------------------------------
+# Shift check
+# -----------------------------------------------------------------------------
+
+def write_sdf(arguments, level, db, spef, corner, out, engine_views):
+    command = shlex.split(arguments.openroad) + [os.path.join(HERE, "write_sdf.tcl")]
+    environment = dict(os.environ, LEVEL=level, BUILD_DIR=os.path.dirname(out), CORNER=corner,
+                       SOURCE_DB=db, SOURCE_SPEF=spef, ENGINE_VIEWS=engine_views, OUT=out,
+                       FLOW_DIR=os.path.join(ROOT, "flow"))
+    log = out + ".log"
+    start_fresh(out, out + ".arrival")
+    start = time.time()
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                                    env=environment, timeout=arguments.timeout)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"time-out after {arguments.timeout} s writing {out}, log {log}")
+    if result.returncode != 0 or not os.path.isfile(out) or not os.path.isfile(out + ".arrival"):
+        sys.stdout.write(log_tail(log))
+        raise Failure(f"write_sdf exited with {result.returncode} for {out}, log {log}")
+    return time.time() - start
+
+
+def mean_arrival(path, clock):
+    """A clock's mean arrival at its registers in ps, as the SDF session wrote it"""
+    with open(need(path)) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 2 or not re.fullmatch(r"-?\d+\.\d+", fields[1]):
+                raise Failure(f"unparsed line {number} of {path}: {line.strip()}")
+            if fields[0] == clock:
+                return int(round(float(fields[1]) * 1000))
+    raise Failure(f"no arrival of {clock} in {path}")
+
+
+def simulate(runs, jobs, timeout):
+    """Runs the simulations, at most jobs of them at once. Returns each run's
+    exit code (None after a time-out) and its time."""
+    waiting = list(runs)
+    active = []
+    finished = {}
+    try:
+        while waiting or active:
+            while waiting and len(active) < jobs:
+                name, command, log = waiting.pop(0)
+                handle = open(log, "w")
+                process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT)
+                active.append((name, process, handle, time.time()))
+            time.sleep(2)
+            for entry in list(active):
+                name, process, handle, start = entry
+                seconds = time.time() - start
+                code = process.poll()
+                if code is None:
+                    if seconds <= timeout:
+                        continue
+                    process.kill()
+                    process.wait()
+                handle.close()
+                active.remove(entry)
+                finished[name] = (code, seconds)
+    finally:
+        for name, process, handle, start in active:
+            process.kill()
+            process.wait()
+            handle.close()
+    return finished
+
+
+def shift(arguments):
+    level = arguments.level
+    build = arguments.build
+    top = level == "xcorr_top"
+    corners = [] if arguments.reference_only else ["slow", "fast"]
+    need_tools("iverilog", "vvp", *(shlex.split(arguments.openroad)[:1] if corners else []))
+    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "shift" + arguments.tag)
+    os.makedirs(work, exist_ok=True)
+    bench = need(os.path.join(HERE, "shift_tb.sv"))
+
+    # Inputs
+    engine_dir = os.path.join(build, "xcorr_engine")
+    engine_netlist = need(arguments.engine_netlist or os.path.join(engine_dir, "6_final.v"))
+    engine_order = need(arguments.engine_order or os.path.join(engine_dir, "6_final_scan_order.txt"))
+    if top:
+        top_dir = os.path.join(build, "xcorr_top")
+        top_netlist = need(arguments.netlist or os.path.join(top_dir, "6_final.v"))
+        top_order = need(arguments.top_order or os.path.join(top_dir, "6_final_scan_order.txt"))
+    if corners:
+        engine_db = need(arguments.engine_db or os.path.join(engine_dir, "6_final.odb"))
+        engine_spef = need(arguments.engine_spef or os.path.join(engine_dir, "6_final.spef"))
+        engine_views = os.path.join(engine_dir, "abstract")
+        if top:
+            top_db = need(arguments.db or os.path.join(top_dir, "6_final.odb"))
+            top_spef = need(arguments.spef or os.path.join(top_dir, "6_final.spef"))
+            for corner in corners:
+                need(os.path.join(engine_views, f"xcorr_engine_{corner}.lib"))
+            need(os.path.join(engine_views, "xcorr_engine.lef"))
+
+    # Netlists with plain names, their chains, and the reference delays
+    engine_plain = os.path.join(work, "xcorr_engine.v")
+    engine_names = plain_names(engine_netlist, engine_plain)
+    engine_cells = instances(engine_plain)
+    engine_chains = level_order(engine_order, engine_netlist, engine_names, engine_cells[0])
+    sources = [engine_plain]
+    engine_unit = os.path.join(work, "xcorr_engine_unit.sdf")
+    unit_sdf(engine_unit, engine_cells)
+    if top:
+        top_plain = os.path.join(work, "xcorr_top.v")
+        top_names = plain_names(top_netlist, top_plain)
+        top_cells = instances(top_plain)
+        for engine in ENGINES:
+            if top_cells[0].get(engine) != "xcorr_engine":
+                raise Failure(f"{engine} is no xcorr_engine instance in {top_netlist}")
+        top_chains = level_order(top_order, top_netlist, top_names, top_cells[0])
+        sources.append(top_plain)
+        top_unit = os.path.join(work, "xcorr_top_unit.sdf")
+        unit_sdf(top_unit, top_cells)
+
+    # Whole chains in shift order: u_engine1 to u_engine4, then the top
+    if top:
+        chains = [[f"dut.{engine}.{name}" for engine in ENGINES for name in engine_chains[index]]
+                  + [f"dut.{name}" for name in top_chains[index]] for index in range(CHAINS)]
+    else:
+        chains = [[f"dut.{name}" for name in engine_chains[index]] for index in range(CHAINS)]
+    lengths = [len(chain) for chain in chains]
+    with open(os.path.join(work, "lengths.hex"), "w") as handle:
+        handle.write("".join(f"{length:x}\n" for length in lengths))
+    probe_include(os.path.join(work, "netsim_probe.svh"), chains)
+    print(f"netsim: {sum(lengths)} scan flops, chains of {min(lengths)} to {max(lengths)}")
+
+    # Delays of each corner
+    summaries = {}
+    arrivals = {}
+    for corner in corners:
+        pick = "max" if corner == "slow" else "min"
+        jobs = [("xcorr_engine", engine_db, engine_spef, engine_names, engine_cells)]
+        if top:
+            jobs.append(("xcorr_top", top_db, top_spef, top_names, top_cells))
+        for name, db, spef, names, cells in jobs:
+            raw = os.path.join(work, f"{name}_{corner}.sdf")
+            seconds = write_sdf(arguments, name, db, spef, corner, raw, engine_views)
+            summary = icarus_sdf(raw, os.path.join(work, f"{name}_{corner}_icarus.sdf"), names, cells, pick)
+            summaries[f"{name} {corner}"] = summary
+            if name == "xcorr_engine":
+                arrivals[corner] = mean_arrival(raw + ".arrival", "core_clk")
+            print(f"netsim: {name} {corner} SDF in {seconds:.0f} s, {pick} delays: {json.dumps(summary)}")
+    if summaries:
+        with open(os.path.join(work, "annotation.json"), "w") as handle:
+            json.dump(summaries, handle, indent=1)
+
+    # One program serves every run, since the delays come from SDF alone.
+    cells, removed = kit_cells(work)
+    sources += cells + [need(model) for model in SRAM_MODELS]
+    program = os.path.join(work, "bench.vvp")
+    start_fresh(program)
+    defines = ["LEVEL_TOP"] if top else []
+    seconds = compile_bench(program, bench, sources, defines, ["-gspecify", "-ginterconnect", f"-I{work}"],
+                            os.path.join(work, "compile.log"), arguments.timeout)
+    print(f"netsim: compiled in {seconds:.0f} s (kit models without {removed} ifnone paths)")
+
+    # Runs: the reference, and each corner with scan_in launched at one end of
+    # the port's window, the late end at the slow corner and the early end at
+    # the fast one. scan_out is strobed where the output budget ends. The top's
+    # scan budgets count from the clock pins, the engine's from the mean clock
+    # arrival at its registers, as their constraints set them.
+    input_delay, output_delay = (8000, 8000) if top else (12000, 12000)
+    settings = [("reference", PERIOD_PS // 2, PERIOD_PS - output_delay, engine_unit, top_unit if top else None)]
+    for corner in corners:
+        arrival = 0 if top else arrivals[corner]
+        drive = arrival + (input_delay if corner == "slow" else 0)
+        settings.append((corner, drive, arrival + PERIOD_PS - output_delay,
+                         os.path.join(work, f"xcorr_engine_{corner}_icarus.sdf"),
+                         os.path.join(work, f"xcorr_top_{corner}_icarus.sdf") if top else None))
+    runs = []
+    for name, drive, strobe, engine_sdf, top_sdf in settings:
+        log = os.path.join(work, f"{name}.log")
+        response = os.path.join(work, name + "_response.txt")
+        start_fresh(log, response)
+        print(f"netsim: {name}: scan_in {drive} ps after the {'scan_clk_engine1' if top else 'core_clk'} edge, "
+              f"scan_out strobed {strobe} ps after the {'scan_clk_top' if top else 'core_clk'} edge")
+        plusargs = [f"+lengths={os.path.join(work, 'lengths.hex')}", f"+response={response}",
+                    f"+seed={arguments.seed}", f"+drive_ps={drive}", f"+strobe_ps={strobe}",
+                    f"+sdf_engine={engine_sdf}"]
+        if top_sdf:
+            plusargs.append(f"+sdf_top={top_sdf}")
+        if arguments.load_cycles:
+            plusargs.append(f"+load_cycles={arguments.load_cycles}")
+        if arguments.unload_cycles:
+            plusargs.append(f"+unload_cycles={arguments.unload_cycles}")
+        runs.append((name, ["vvp", "-n", program, "-sdf-warn"] + plusargs, log))
+    finished = simulate(runs, arguments.jobs, arguments.timeout)
+
+    outcome = {}
+    problems = []
+    keys = ("checked", "misses", "load_flops_wrong", "response_flops_wrong", "response_unknown", "load",
+            "unload", "settle_min_ns", "settle_max_ns")
+    for name, command, log in runs:
+        code, seconds = finished[name]
+        if code is None:
+            problems.append(f"{name}: time-out after {arguments.timeout} s, log {log}")
+            continue
+        if code != 0:
+            sys.stdout.write(log_tail(log))
+            problems.append(f"{name}: vvp exited with {code}, log {log}")
+            continue
+        kinds, errors = annotation_messages(log)
+        for kind, count in sorted(kinds.items()):
+            print(f"netsim: {name} Icarus on the SDF: {count} x {kind}")
+        if kinds:
+            problems.append(f"{name}: {sum(kinds.values())} annotation messages, {len(errors)} errors")
+        try:
+            result = result_line(log, "NETSIM shift result", keys)
+        except Failure as failure:
+            problems.append(f"{name}: {failure}")
+            continue
+        with open(log, errors="replace") as log_handle:
+            for line in log_handle:
+                match = re.match(r"NETSIM shift (miss|flop): (.*)", line)
+                if not match:
+                    continue
+                text = match.group(2).strip()
+                flop = re.search(r"chain (\d+) position (\d+)", text)
+                if flop:
+                    text += f" ({chains[int(flop.group(1))][int(flop.group(2))]})"
+                print(f"netsim: {name}: {text}")
+        print(f"netsim: {name}: {result['load']} load and {result['unload']} unload cycles, "
+              f"{result['checked']} shifted bits checked, {result['misses']} misses, "
+              f"{result['load_flops_wrong']} flops wrong after the load, "
+              f"{result['response_flops_wrong']} captured bits unloaded wrong, "
+              f"{result['response_unknown']} unknown response bits, scan_out settles "
+              f"{result['settle_min_ns']} to {result['settle_max_ns']} ns after its edge, {seconds:.0f} s")
+        wrong = [int(result[key]) for key in ("misses", "load_flops_wrong", "response_flops_wrong")]
+        if any(wrong) or int(result["checked"]) == 0:
+            problems.append(f"{name}: {wrong[0]} shift misses, {wrong[1]} flops wrong after the load, "
+                            f"{wrong[2]} captured bits unloaded wrong")
+        outcome[name] = os.path.join(work, name + "_response.txt")
+
+    # Capture responses against the reference
+    if "reference" in outcome:
+        with open(need(outcome["reference"])) as handle:
+            reference = handle.read().split("\n")
+        for corner in corners:
+            if corner not in outcome:
+                continue
+            with open(need(outcome[corner])) as handle:
+                response = handle.read().split("\n")
+            differing = [(chain, position)
+                         for chain, (ref_line, line) in enumerate(zip(reference, response))
+                         for position, (ref_bit, bit) in enumerate(zip(ref_line, line)) if ref_bit != bit]
+            if len(reference) != len(response) or differing:
+                first = differing[0] if differing else None
+                problems.append(f"{corner}: capture response differs from the reference in "
+                                f"{len(differing)} bits, first at chain, column {first}")
+            else:
+                print(f"netsim: {corner}: capture response equals the reference, {sum(lengths)} bits")
+    if problems:
+        raise Failure("; ".join(problems))
+    return (f"{len(runs)} runs ({', '.join(run[0] for run in runs)}), {CHAINS} chains of {min(lengths)} to "
+            f"{max(lengths)} flops shifted, loaded and unloaded, and the capture response matched")
+
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+def damage(arguments):
+    """A netlist copy with one fault: an output port driven to X, or one scan
+    flop's SI pin tied low."""
+    with open(need(arguments.source)) as handle:
+        text = handle.read()
+    if arguments.kind == "output-x":
+        port = re.escape(arguments.port)
+        pattern = re.compile(r"\.(X|Y|Q)\(" + port + r"\)")
+        if len(pattern.findall(text)) != 1:
+            raise Failure(f"no single driver of {arguments.port} in {arguments.source}")
+        text = pattern.sub(r".\1(netsim_fault_open)", text)
+        text = re.sub(r"(\n\s*output\s+" + port + r";)",
+                      r"\1\n wire netsim_fault_open;\n assign " + arguments.port + " = 1'bx;", text, count=1)
+    else:
+        pattern = re.compile(r"\.SCD\(([^)]*)\)")
+        matches = list(pattern.finditer(text))
+        if len(matches) < 2:
+            raise Failure(f"no scan flop in {arguments.source}")
+        middle = matches[len(matches) // 2]
+        text = text[:middle.start()] + ".SCD(1'b0)" + text[middle.end():]
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.target)), exist_ok=True)
+    with open(arguments.target, "w") as handle:
+        handle.write(text)
+    return f"{arguments.kind} fault written to {arguments.target}"
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(prog="netsim.py")
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name in ("xstate", "shift"):
+        command = commands.add_parser(name)
+        command.add_argument("--level", required=True, choices=("xcorr_engine", "xcorr_top"))
+        command.add_argument("--build", default="build")
+        command.add_argument("--out")
+        command.add_argument("--tag", default="")
+        command.add_argument("--seed", type=int, default=1)
+        command.add_argument("--timeout", type=int, default=3600)
+        command.add_argument("--netlist")
+        command.add_argument("--engine-netlist")
+    commands.choices["xstate"].add_argument("--cycles", type=int, default=600)
+    shift_command = commands.choices["shift"]
+    shift_command.add_argument("--openroad", default="openroad -no_splash -no_init -threads 4 -exit")
+    shift_command.add_argument("--reference-only", action="store_true")
+    shift_command.add_argument("--jobs", type=int, default=2)
+    shift_command.add_argument("--load-cycles", type=int)
+    shift_command.add_argument("--unload-cycles", type=int)
+    for option in ("--db", "--spef", "--engine-db", "--engine-spef", "--engine-order", "--top-order"):
+        shift_command.add_argument(option)
+    fault = commands.add_parser("damage")
+    fault.add_argument("--kind", required=True, choices=("output-x", "scan-tie"))
+    fault.add_argument("--source", required=True)
+    fault.add_argument("--target", required=True)
+    fault.add_argument("--port", default="result_valid")
+    arguments = parser.parse_args()
+
+    check = {"xstate": "xstate", "shift": "shift", "damage": "damage"}[arguments.command]
+    label = f"NETSIM {check} {getattr(arguments, 'level', '')}".replace("  ", " ").strip()
+    start = time.time()
+    try:
+        message = {"xstate": xstate, "shift": shift, "damage": damage}[arguments.command](arguments)
+    except Failure as failure:
+        print(f"{label} FAIL: {failure} ({time.time() - start:.0f} s)")
+        sys.exit(1)
+    except Exception as error:
+        print(f"{label} FAIL: {type(error).__name__}: {error} ({time.time() - start:.0f} s)")
+        sys.exit(1)
+    if arguments.command == "damage":
+        print(f"netsim: {message}")
+    else:
+        print(f"{label} PASS: {message} ({time.time() - start:.0f} s)")
+
+
+if __name__ == "__main__":
+    main()
