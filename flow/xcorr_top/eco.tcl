@@ -113,12 +113,12 @@ proc place_hold_buffer_diodes {span} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
+    set cell_name [[$inst getMaster] getName]
     # In the ECO stage a new repair buffer counts too: the one that took
     # engine_scan_out[54] up the east strip kept a Metal2 ratio of 669
     # through five rounds of the router's repair.
     set fresh [expr {[array exists ::before] && ![info exists ::before([$inst getName])]}]
-    if {![string match sg13g2_dlygate* $master] && !($fresh && [string match sg13g2_buf_* $master])} continue
+    if {![string match sg13g2_dlygate* $cell_name] && !($fresh && [string match sg13g2_buf_* $cell_name])} continue
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} continue
     set xs {}
