@@ -114,13 +114,25 @@ proc place_hold_buffer_diodes {span} {
   set count 0
   foreach inst [$block getInsts] {
     set cell_name [[$inst getMaster] getName]
-    # In the ECO stage a new repair buffer counts too: the one that took
-    # engine_scan_out[54] up the east strip kept a Metal2 ratio of 669
-    # through five rounds of the router's repair.
+    # In the ECO stage a new repair buffer on a net that an engine drives
+    # counts too, since the engine's abstract has no diffusion on its
+    # outputs: the one that took engine_scan_out[54] up the east strip kept
+    # a Metal2 ratio of 669 through five rounds of the router's repair. A
+    # diode beside every new repair buffer stopped the ECO's global route on
+    # congestion.
     set fresh [expr {[array exists ::before] && ![info exists ::before([$inst getName])]}]
     if {![string match sg13g2_dlygate* $cell_name] && !($fresh && [string match sg13g2_buf_* $cell_name])} continue
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} continue
+    if {![string match sg13g2_dlygate* $cell_name]} {
+      set from_engine 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "xcorr_engine"} {
+          set from_engine 1
+        }
+      }
+      if {!$from_engine} continue
+    }
     set xs {}
     set ys {}
     set guarded 0
