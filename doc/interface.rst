@@ -348,14 +348,15 @@ AXI4 read master  m_axi_*              core_clk              3.0 ns   7.518 - 3.
 AXI4-Stream       m_axis_*             core_clk              2.6 ns   7.518 - 2.6 - 0.226 = 4.69 ns
 AXI4-Lite         s_axil_*             s_axil_aclk           6.75 ns  15.036 - 6.75 - 0.452 = 7.83 ns
 Pass-through      pix_in_*, pix_out_*  pix_clk               3.6 ns   8.0 - 3.6 - 0.24 = 4.16 ns
-Scan input, func  scan_in              core_clk              0 ns     7.518 - 0 - 0.226 = 7.29 ns   
+Scan input, func  scan_in              core_clk              1.0 ns   7.518 - 1.0 - 0.226 = 6.29 ns
 Scan input        scan_in              scan_clk_engine1 pin  8 ns     20 - 8 - 0.6 = 11.4 ns
 Scan output       scan_out             scan_clk_top pin      8 ns     20 - 8 - 0.6 = 11.4 ns
 ================  ===================  ====================  =======  ===============================
 
 The AXI4-Lite ports are timed against the forwarded clock at its port, because the master runs on
 that clock. scan_in is timed in func mode as well, because the kit's Liberty times the SI pins
-whatever scan_en is. The board holds it steady in func mode, so it has the whole period there. The other scan rows apply in shift mode. In capture mode every port has 8 ns
+whatever scan_en is. The board holds it steady in func mode, so its budget there is small and leaves room for the hold
+delay at the chain entries. The other scan rows apply in shift mode. In capture mode every port has 8 ns
 against its clock.
 
 9 Engine Ports

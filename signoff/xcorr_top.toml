@@ -25,11 +25,13 @@ name = "capture"
 sdc  = ["constraints/xcorr_top/capture.sdc", "constraints/xcorr_top/scan_links.sdc"]
 
 # Test ports in functional mode
-# The board holds the chain inputs steady; the read port's budget stands in.
+# The board holds the chain inputs steady; 1.0 ns stands in, less than the
+# read port's 3.0 ns, since the chain entries carry the hold delay that shift
+# mode needs.
 [[timing.port]]
 name     = ["scan_in*"]
 modes    = ["func"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 1.0]
 
 # Memories
 [[macro]]

@@ -72,10 +72,10 @@ set_output_delay {*}$pix -min 0.0 [get_ports {pix_out_data* pix_out_valid}]
 # -----------------------------------------------------------------------------
 
 # The board holds the chains' inputs steady in functional mode, but the kit's
-# Liberty times the SI pins whatever scan_en is. Like scan_en and test_mode
-# they get the whole period, since the chain entries carry the hold delay
-# that shift mode needs.
-set_input_delay  {*}$core -max 0.0 [get_ports scan_in*]
+# Liberty times the SI pins whatever scan_en is. They get 1.0 ns, less than
+# the read port's 3.0 ns, since the chain entries carry the hold delay that
+# shift mode needs.
+set_input_delay  {*}$core -max 1.0 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0.0 [get_ports scan_in*]
 
 # -----------------------------------------------------------------------------
