@@ -32,3 +32,34 @@ so in the top's group it takes in the pass-through's registers on pix_clk beside
 AXI4-Lite ones, and in each engine its gated branches; the engine's own sign-off reads a clock
 skew of 0.496 ns. Whether the spread or the skew between launching and capturing registers is
 the figure meant by the specification's 0.6 ns has not been settled here.
+
+Build of commit 1fff574
+=======================
+
+The script was run again on the top's build of commit 1fff574 with the engine of sign-off run 8.
+It now takes the worst slack over all path groups, where it took the first group's before, so
+the figures of the first run can be too good (its func setup of +1.234 ns stood where sign-off read
+-2.194 ns), and it writes the worst path of each group beside the figures.
+
+======================  ========  ========  ============================================
+Mode, corner            Setup     Hold      Group spread of clock arrival (top, engines)
+======================  ========  ========  ============================================
+func, slow              -1.254    +0.219    2.057, 0.809 to 0.839 ns
+func, fast              +2.732    +0.001    0.979, 0.478 to 0.490 ns
+shift, slow             -1.487    -2.726    1.098, 0.703 to 0.717 ns
+shift, fast             +1.349    -1.322    0.525, 0.428 to 0.442 ns
+capture, slow           +2.624    +0.219    2.057, 0.809 to 0.839 ns
+capture, fast           +7.777    +0.001    0.979, 0.478 to 0.490 ns
+======================  ========  ========  ============================================
+
+The stagger gaps in shift mode are 3.169 to 3.356 ns at the slow corner and 3.517 to 3.560 ns at
+the fast one between the engines, 2.385 and 3.250 ns from the top to u_engine4, and 3.920 and
+3.861 ns on the wrap-around pair, all above 1.5 ns. The check reports 21 misses. The func setup
+miss is the chain entry (scan_in[15] into u_engine1), as at sign-off. The shift hold misses run
+from the functional inputs into D pins (pix_in_data[248] into u_passthrough.west_data[248]), as
+at sign-off. The shift setup miss at the slow corner (mbist_run into u_engine4) is a top-to-engine
+data path that sign-off bounds by one shift period at the engine's pin; flat, the exception finds
+no endpoint inside the engine, so the path is timed against the 4 ns stagger. Every group still
+spreads over 0.6 ns. The top's SPEF names some engine pins that the flat link does not have
+(STA-1652 for some tile_data and result_ack nets), so those nets are timed without their wires
+into the engine.

@@ -73,3 +73,75 @@ incremental global route then ended with GRT-0232 (congestion too high). The bar
 buffers was taken back out, so the flow again builds the database of sign-off run 1; the next step
 is to size the ECO's repeaters against the routed loads (a second extraction after the repair, or
 repeaters chosen by load) rather than to bar the small buffers.
+
+4 Build of commit 1fff574
+=========================
+
+Sign-off run 1 and the netlist shift simulation of its database pointed at five causes, each
+fixed in the flow as follows.
+
+- Repair buffers without parasitics. The ECO stage was the first to hold loads to 250 fF and
+  transitions to 1.0 ns, so its repair put in 800 buffers on the routed database, where a new net
+  has no parasitics, and chose ``sg13g2_buf_1`` for nets of up to 375 fF. The limits now hold from
+  the route stage on, whose repair the global route follows (244 buffers there), and the ECO
+  sizes each new buffer again for its net's half-perimeter (593 of 662 sized up).
+- Flow reports. With the slow and fast corners loaded, the in-session extraction left the slow
+  scene without wires: the finish stage read a 325 fF net as 10 fF and the top's setup 3.8 ns
+  too good, which is why the flow showed +1.019 ns where sign-off found -2.194 ns. The finish
+  stage now reads its SPEF back. The route stage's own extracted report has the same fault and is
+  not used; the ECO stage's report before repair reads the SPEF and stands for it.
+- Chain entries and shift links. The flow times scan_in against core_clk's pin edge, 0.5 ns early,
+  so that hold repair sizes the entry delays (-2.041 ns before repair at the tree). The pix branch
+  behind its OR gate got a chain of three buffers, which evens it with the core branch from gate to
+  register for shift mode, and each of the 69 chain links from a pass-through flop into a core
+  flop got a delay cell, since the functional constraints keep the two clocks apart.
+- Engine edges. The engine's LEF now blocks every layer that it uses over its whole area, so no
+  top wire passes through it (27 did, one of them shorted), and the south pins stand at the
+  channels' mouths. The engine's clock pins and the five shift clock ports got buffers.
+- Grid. pdngen had left one trunk in each channel, two of VDD and one of VSS, which is why VSS
+  dropped twice as much as VDD. The trunks now come ahead of the band's straps, one per rail in
+  every channel, and the mesh straps are 14 um wide. In a trial on the placed database (14 um
+  straps, 12 um trunks, the engines at 26.7 mW each and default activity elsewhere), the drop fell
+  from 0.83% (VDD) and 1.46% (VSS) to 0.67% and 0.68% (estimate).
+
+The build ran floorplan to GDS in about 90 minutes. Two ECO attempts stopped before this one: a
+diode beside every new repair buffer stopped the incremental global route (GRT-0232), and the
+attempt before it ended with one antenna net (``engine_scan_out[54]``, Metal2 ratio 669) that the
+diodes on engine-driven nets now cover. The route stage was not run again for the ECO edits,
+which act only in the ECO stage (``make -o build/xcorr_top/5_route.odb``).
+
+======================  =======================  ======================================
+Stage                   Setup WNS, slow          Other
+======================  =======================  ======================================
+Placement               +0.035 ns                35,193 cells, 78.2% with macros
+Clock tree              -0.180 ns (9 endpoints)  hold +0.038 ns, 2,181 hold buffers
+Global route, repaired  +0.167 ns                0 overflow; 244 repair buffers
+ECO, SPEF before        -0.016 ns (1 endpoint)   hold -0.063 ns (3 endpoints)
+ECO and final           -0.066 ns (2 endpoints)  hold +0.062 ns; 662 repair buffers (593
+                                                 sized up), 337 hold buffers, 69 link
+                                                 delays, 0 router violations, 0 antennas
+======================  =======================  ======================================
+
+``make check-final-xcorr_top`` passes: 18 chains of at most 1,085 flops, hold buffers 5.76% of
+the cell area. The shift-workload IR check of the top passes: VDD 0.83%, VSS 0.86% against 1.0%,
+232 mW with the engines (estimate, set activities), where run 1's database read 1.03% and 2.00%.
+
+5 Sign-off run 2
+================
+
+``signoff run signoff/xcorr_top.toml`` on that database with the constraints of commit 8df7ebb,
+every check but drc in one run (``--record``) and drc in a run of its own.
+
+- clocks, sdc and routing pass: the shift port skew, the shift port delays and the short are
+  gone, and no top wire crosses an engine.
+- slack (open): func setup -1.414 ns at the chain entries (48 endpoints). The flow sized their
+  hold delay against core_clk's pin edge 0.5 ns early with the whole period for setup, which
+  leaves too little of sign-off's 1.0 ns budget. Shift hold -2.836 ns at the slow corner on
+  1,236 endpoints from the functional inputs, which shift mode times against the scan_clk_top pin
+  edge into D pins that scan_en deselects; they need an exception with its proof or a constraint
+  of their own. The repair buffers of run 1 (-2.194 ns) and the pix_out outputs (-1.249 ns) pass.
+- electrical (open): three output pins of the result queue's SRAM drive up to 75.72 fF against
+  their 64 fF limit.
+- levels, lvs, power and ir: the engine's GDS was streamed again when its finish stage reran
+  (the same database), so the top's run found no engine run on that GDS, counted the engines'
+  power as zero (44.6 mW) and failed lvs. The engine's sign-off was run again on it.

@@ -39,3 +39,8 @@ top_route_11,cd08a5d,xcorr_top,12,route (extracted),-0.017,-0.036,0.120,0,0,4144
 top_signoff_1,cd08a5d,xcorr_top,12,signoff: SIGNOFF FAIL (24 passed),-2.194,,-0.691,0,0 (1 router short),41449,867930,80.0
 flat_timing_1,cd08a5d,both,12,flat timing in sta (shift hold at chain entries),1.234,,-1.643,,,,,
 top_build_12,dd3fcb4,xcorr_top,12,route then eco (eco stopped: GRT-0232 congestion after 800 repair buffers),-0.017,-0.036,0.120,0,0,,,
+top_place_13,1fff574,xcorr_top,12,place (channel-mouth pins; trunks in every channel),0.035,0.000,-0.406,,,35193,727150,78.2
+top_cts_13,1fff574,xcorr_top,12,cts (pix branch evened; entry hold sized),-0.180,-0.807,0.038,,,,,
+top_route_13,1fff574,xcorr_top,12,route (global route after repair),0.167,0.000,-0.146,0,0,41431,851474,80.0
+top_eco_13,1fff574,xcorr_top,12,eco and final (SPEF read back),-0.066,-0.120,0.062,0,0 (0 antennas),,,
+top_signoff_2,1fff574,xcorr_top,12,signoff without drc: FAIL (slack and electrical open; levels lvs power ir need the engine's run again),-1.414,,-2.836,0,0,,872260,

@@ -110,3 +110,11 @@ The IR figures are sign-off's, of the functional workload. The shift workload's 
 project's own check (``make ir-shift-xcorr_engine``): 40.0 mW estimated at the typical corner
 with set activities, 0.069% on VSS against the limit of 0.6%. Run 8 wrote the engine's rows of
 ``runs/signoff.csv``; its database is the one the flow of its commit rebuilds.
+
+Sign-off run 9
+==============
+
+The engine's finish stage ran again when it began to read its SPEF back (commit 45c16bf), which
+left the database as it was but streamed the GDS anew, and the top's sign-off then found no
+engine run on that GDS. Run 9 of ``signoff run signoff/xcorr_engine.toml`` on it reads SIGNOFF
+PASS with 29 checks passed (the record check among them, whose figures lie within 2% of run 8's).

@@ -19,44 +19,42 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 ## Status
 
 The design is **not signed off** as a whole. The engine `xcorr_engine` is signed off: sign-off
-run 8 reads SIGNOFF PASS (28 checks passed, `runs/signoff_engine.rst`). The top `xcorr_top` is
-routed to GDS on the engine's final views and has had its first sign-off run, which fails slack,
-electrical, clocks, sdc, routing, ir and record (`runs/route_top.rst`, each miss in
-`signoff/pending`) and passes the other 24 checks, drc and lvs among them.
+run 9 reads SIGNOFF PASS (29 checks passed) on the database of run 8, whose GDS was streamed again
+(`runs/signoff_engine.rst`). The top `xcorr_top` is routed to GDS on the engine's final views. Its
+sign-off run 2 passes clocks, sdc and routing, which failed in run 1, and leaves slack and
+electrical open (`runs/route_top.rst`, each miss in `signoff/pending`).
 
 Engine figures come from commit 42bf40d (its ECO and sign-off run 8; later commits rebuild the
-same database). Top figures come from the build of commit cd08a5d and its sign-off run 1. Commit
-dd3fcb4 put the top's shift-mode port constraints back against the pin edge, which changes no
-layout; the bar on small repair buffers that it also made stopped the top's ECO on global-route
-congestion and was taken back out, so the flow builds the database of sign-off run 1 again
-(`runs/route_top.rst`). The run records are in `runs/`, with one line a run in `runs/runs.csv`.
+same database). Top figures come from the build of commit 1fff574 and its sign-off run 2 with the
+constraints of commit 8df7ebb, whose flow view of the database is the same. The run records are in
+`runs/`, with one line a run in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (19,715 placed cells, commit 83cc619) | `runs/sizing.rst` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off run 8, `runs/signoff_engine.rst` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off runs 8 and 9, `runs/signoff_engine.rst` |
 | Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.259 ns (func, slow), hold +0.016 ns (fast) | engine run 8 |
 | Engine clock | clock pins <= 150 ps at typical | 146.3 ps at most; latency 2.071 ns, skew 0.496 ns (slow) | engine run 8 |
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | engine run 8 |
 | Engine IR drop, functional workload | <= 0.6% | 0.082% (0.98 mV), 26.70 mW | engine run 8 |
 | Engine IR drop, shift workload | <= 0.6% | 0.069% on VSS, 40.0 mW (estimate: set activities) | `make ir-shift-xcorr_engine` |
 | Engine utilization | 52% start | 53.3% placed, 57.8% routed | engine run 8 |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, sdc, routing, ir, record; 24 passed | top run 1, `runs/route_top.rst` |
-| Top timing, sign-off extraction | slack >= 0 | setup -2.194 ns (252 endpoints, func, slow) behind ECO repeaters of `sg13g2_buf_1`; shift hold -0.691 ns at the chain entries | top run 1 |
-| Top routing | no overflow, no router violation | 0 overflow; 1 short into `u_engine1` on its west edge; antennas repaired | top run 1 |
-| Top IR drop, functional workload | <= 1.0% | VSS 1.325% (15.9 mV), VDD within | top run 1 |
-| Top IR drop, shift workload | <= 1.0% | VDD 1.03%, VSS 2.00% (24.0 mV), 232 mW with the engines (estimate: set activities) | `make ir-shift-xcorr_top` on the database of top run 1 |
+| Top sign-off | SIGNOFF PASS | FAIL: slack and electrical open; levels, lvs, power and ir run again on the engine's new run | top run 2, `runs/route_top.rst` |
+| Top timing, sign-off extraction | slack >= 0 | func setup -1.414 ns at the chain entries (48 endpoints, slow); shift hold -2.836 ns from functional inputs into D pins (1,236 endpoints) | top run 2 |
+| Top routing | no overflow, no router violation | 0 overflow, 0 router violations, 0 antennas; routing check passes | top run 2 |
+| Top IR drop, functional workload | <= 1.0% | see `runs/route_top.rst` (run 2 counted the engines without power; run again) | top run 2 |
+| Top IR drop, shift workload | <= 1.0% | VDD 0.83%, VSS 0.86% (10.3 mV), 232 mW with the engines (estimate: set activities) | `make ir-shift-xcorr_top` on the build of 1fff574 |
 | Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean (engine from its own sign-off), gatesim 24 of 24, equiv pass | top run 1 |
-| Hold buffers | under 8% of cell area | engine 5.14%, top 6.44% | `make check-final-LEVEL` |
+| Hold buffers | under 8% of cell area | engine 5.14%, top 5.76% | `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | `doc/specification.rst` |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | `make check-final-LEVEL`; order in `6_final_scan_order.txt` of each level |
-| Flat timing, stagger, group skew | gaps >= 1.5 ns, skew <= 0.6 ns | gaps 2.80 to 3.67 ns; shift hold -1.643 ns at the chain entries; every group spreads over 0.6 ns | `runs/flat_timing.rst` |
+| Flat timing, stagger, group skew | gaps >= 1.5 ns, skew <= 0.6 ns | gaps 2.39 to 3.92 ns; 21 misses (chain entries, shift hold at D pins, group spreads) | `runs/flat_timing.rst` |
 | Bench on the RTL | every run passes | 12 of 12 at both levels | `signoff run --only bench` |
 | Coverage | 90% lines and branches | engine 100% / 100% (sign-off run 8); top 98.8% / 97.6% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control (sign-off run 8); top passes (run 1) | `runs/mutants.rst` |
 | Memory BIST on the netlists | all 18 SRAMs | the bench's BIST run passes in sign-off's gatesim on each level's final netlist (the engines as RTL at the top) | engine run 8, top run 1 |
-| Netlist shift and four-state simulations | every chain; no unknown control output | not run in this commit | |
+| Netlist shift and four-state simulations | every chain; no unknown control output | engine passes both; top passes four-state and failed shift on the database of run 1 | `runs/netsim.rst` |
 | SIGNOFF at every level | SIGNOFF PASS | engine PASS; top FAIL | `signoff/pending` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since, the engine's
@@ -67,13 +65,13 @@ CI runs coverage at both levels (`runs/rtl_freeze.rst`).
 What is closed: the specification and interface documents, the reference model and its cases,
 the full-size RTL of both levels with the second review's fixes, the self-checking bench, LANES
 and the scan chain count, per-mode constraints, the engine's floorplan (case P1 of the design
-review), and the engine from clock tree to GDS, its views and its sign-off.
+review), the engine from clock tree to GDS, its views and its sign-off, the top's grid (both
+workloads within 1.0%), its routing and clocks, and the netlist simulations of the engine.
 
-What is open: the top's sign-off misses (ECO repeaters too weak for their real loads, the chain
-entries' hold delays, shift-mode skew of the top's group, one short at `u_engine1`'s west edge,
-VSS drop of the top's grid); the flat check's group spreads; the netlist
-shift and four-state simulations; the top's grid under the shift workload (2.00% on VSS against 1.0%, an estimate). The top is about
-twice the requirements' cell estimate.
+What is open: the top's slack (the chain entries' hold delay against the 1.0 ns functional
+budget, and shift-mode hold from the functional inputs into D pins, which needs an exception with
+its proof) and its SRAM output loads; the flat check's misses and group spreads; the top's netlist
+shift simulation on the new database. The top is about twice the requirements' cell estimate.
 
 ## Tools
 
@@ -96,6 +94,7 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's checks (outside CI) |
 | `make check-final-xcorr_engine` | holds a routed level to the floorplan targets and the hold buffers' share |
 | `make ir-shift-xcorr_engine` | static IR drop of the shift workload against the level's limit (`ir-shift-fault` shows it failing) |
+| `make netsim` | netlist shift simulation with slow and fast SDF, and the four-state simulation, at both levels (`netsim-fault` shows them failing) |
 | `make flat-timing` | both levels timed flat in every mode at both corners, with the stagger and skew limits |
 | `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases` from `model/make_cases.py` |
