@@ -144,4 +144,7 @@ every check but drc in one run (``--record``) and drc in a run of its own.
   their 64 fF limit.
 - levels, lvs, power and ir: the engine's GDS was streamed again when its finish stage reran
   (the same database), so the top's run found no engine run on that GDS, counted the engines'
-  power as zero (44.6 mW) and failed lvs. The engine's sign-off was run again on it.
+  power as zero (44.6 mW) and failed lvs. The engine's sign-off was run again on it (run 9,
+  SIGNOFF PASS), and levels, lvs, power and ir of the top then passed: 151.37 mW, static drop
+  0.575% on VSS (6.9 mV at u_engine1) and 0.552% on VDD against 1.0%, where run 1 read 1.325% on
+  VSS.

@@ -24,7 +24,7 @@ xcorr_top,hold_slack_ns,-2.83559
 xcorr_top,lane_cycles_per_window,233508
 xcorr_top,max_delays_ns,35.518
 xcorr_top,period_ns,7.518
-xcorr_top,power_mw,44.5671
+xcorr_top,power_mw,151.375
 xcorr_top,setup_slack_ns,-1.41378
 xcorr_top,synth_cells,27836
 xcorr_top,timed_endpoints,59203

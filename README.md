@@ -40,10 +40,10 @@ constraints of commit 8df7ebb, whose flow view of the database is the same. The 
 | Engine IR drop, functional workload | <= 0.6% | 0.082% (0.98 mV), 26.70 mW | engine run 8 |
 | Engine IR drop, shift workload | <= 0.6% | 0.069% on VSS, 40.0 mW (estimate: set activities) | `make ir-shift-xcorr_engine` |
 | Engine utilization | 52% start | 53.3% placed, 57.8% routed | engine run 8 |
-| Top sign-off | SIGNOFF PASS | FAIL: slack and electrical open; levels, lvs, power and ir run again on the engine's new run | top run 2, `runs/route_top.rst` |
+| Top sign-off | SIGNOFF PASS | FAIL: slack and electrical open; 27 other checks pass, drc in its own run | top run 2, `runs/route_top.rst` |
 | Top timing, sign-off extraction | slack >= 0 | func setup -1.414 ns at the chain entries (48 endpoints, slow); shift hold -2.836 ns from functional inputs into D pins (1,236 endpoints) | top run 2 |
 | Top routing | no overflow, no router violation | 0 overflow, 0 router violations, 0 antennas; routing check passes | top run 2 |
-| Top IR drop, functional workload | <= 1.0% | see `runs/route_top.rst` (run 2 counted the engines without power; run again) | top run 2 |
+| Top IR drop, functional workload | <= 1.0% | VSS 0.575% (6.9 mV), VDD 0.552%, 151.37 mW with the engines | top run 2 (levels, lvs, power and ir run again) |
 | Top IR drop, shift workload | <= 1.0% | VDD 0.83%, VSS 0.86% (10.3 mV), 232 mW with the engines (estimate: set activities) | `make ir-shift-xcorr_top` on the build of 1fff574 |
 | Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean (engine from its own sign-off), gatesim 24 of 24, equiv pass | top run 1 |
 | Hold buffers | under 8% of cell area | engine 5.14%, top 5.76% | `make check-final-LEVEL` |
