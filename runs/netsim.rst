@@ -177,3 +177,15 @@ reference and not checked for a value.
 At the chain entries the slow run checks only the setup end of the input window and the fast run
 only the hold end. scan_out is strobed at the end of its output budget, so its hold end is not
 sampled.
+
+6 Build of commit 1fff574
+=========================
+
+``make netsim-shift-xcorr_top`` was run on the top's build of commit 1fff574, which evens the pix
+branch for shift mode, delays the 69 links from pass-through flops into core flops and sizes the
+chain entries' hold delay. The shift itself is now clean at both corners: every chain's stream is
+exact and no flop is wrong after the load (0 misses of 5,924 shifted bits, where run 1's database
+had 1,621 at the slow corner and 2,860 at the fast one). The check still fails, because the
+capture response differs from the reference run's in 24 bits at the slow corner and 53 at the
+fast one (the first at chain 14, position 538). The cause of these capture differences has not
+been traced.

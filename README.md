@@ -45,7 +45,7 @@ constraints of commit 8df7ebb, whose flow view of the database is the same. The 
 | Top routing | no overflow, no router violation | 0 overflow, 0 router violations, 0 antennas; routing check passes | top run 2 |
 | Top IR drop, functional workload | <= 1.0% | VSS 0.575% (6.9 mV), VDD 0.552%, 151.37 mW with the engines | top run 2 (levels, lvs, power and ir run again) |
 | Top IR drop, shift workload | <= 1.0% | VDD 0.83%, VSS 0.86% (10.3 mV), 232 mW with the engines (estimate: set activities) | `make ir-shift-xcorr_top` on the build of 1fff574 |
-| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean (engine from its own sign-off), gatesim 24 of 24, equiv pass | top run 1 |
+| Top DRC, LVS, gatesim, equivalence | clean, every run passes | LVS clean (engine from its own sign-off), gatesim 24 of 24, equiv pass (run 2); DRC 0 markers in run 1, run 2's drc not finished | top runs 1 and 2 |
 | Hold buffers | under 8% of cell area | engine 5.14%, top 5.76% | `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | `doc/specification.rst` |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | `make check-final-LEVEL`; order in `6_final_scan_order.txt` of each level |
@@ -54,7 +54,7 @@ constraints of commit 8df7ebb, whose flow view of the database is the same. The 
 | Coverage | 90% lines and branches | engine 100% / 100% (sign-off run 8); top 98.8% / 97.6% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control (sign-off run 8); top passes (run 1) | `runs/mutants.rst` |
 | Memory BIST on the netlists | all 18 SRAMs | the bench's BIST run passes in sign-off's gatesim on each level's final netlist (the engines as RTL at the top) | engine run 8, top run 1 |
-| Netlist shift and four-state simulations | every chain; no unknown control output | engine passes both; top passes four-state and failed shift on the database of run 1 | `runs/netsim.rst` |
+| Netlist shift and four-state simulations | every chain; no unknown control output | engine passes both; top passes four-state; top shift clean at both corners but its capture response differs in 24 (slow) and 53 (fast) bits | `runs/netsim.rst`, build of 1fff574 |
 | SIGNOFF at every level | SIGNOFF PASS | engine PASS; top FAIL | `signoff/pending` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since, the engine's
@@ -70,8 +70,8 @@ workloads within 1.0%), its routing and clocks, and the netlist simulations of t
 
 What is open: the top's slack (the chain entries' hold delay against the 1.0 ns functional
 budget, and shift-mode hold from the functional inputs into D pins, which needs an exception with
-its proof) and its SRAM output loads; the flat check's misses and group spreads; the top's netlist
-shift simulation on the new database. The top is about twice the requirements' cell estimate.
+its proof) and its SRAM output loads; the flat check's misses and group spreads; the capture
+response of the top's netlist shift simulation. The top is about twice the requirements' cell estimate.
 
 ## Tools
 
