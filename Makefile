@@ -168,6 +168,7 @@ $(BUILD)/xcorr_engine/abstract/xcorr_engine_%.lib: $(BUILD)/xcorr_engine/abstrac
 # -----------------------------------------------------------------------------
 
 .PHONY: all signoff abstract-xcorr_engine ci-flow check-floorplan-fault check-final-fault check-flat-fault flat-timing clean-% \
+        check-scan-select check-scan-select-fault \
         $(foreach stage,synth floorplan place cts route final early,$(addprefix $(stage)-,$(LEVELS)))
 
 all: place-xcorr_top
@@ -230,6 +231,36 @@ check-final-fault: $(BUILD)/xcorr_engine/6_final.odb
 	$(OPENROAD) $(FAULT_DIR)/make_final_fault.tcl > $(FAULT_DIR)/make_final_fault.log 2>&1
 	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/6_final.odb --final
 
+# What the exceptions on scan_in in functional mode and on the functional
+# inputs' D pins in shift mode rest on: every scan enable follows scan_en,
+# and scan_in reaches only SCD pins.
+SCAN_SELECT_FROM ?= 6_final
+check-scan-select: $(BUILD)/xcorr_engine/$(SCAN_SELECT_FROM).odb $(BUILD)/xcorr_top/$(SCAN_SELECT_FROM).odb
+	openroad -python -no_splash -exit scripts/check_scan_select.py $^
+
+# The check must fail on an engine with one SCE pin on a data net, on one with
+# a D pin on a chain entry, and on a database it can't read.
+check-scan-select-fault: $(BUILD)/xcorr_engine/3_place.odb $(BUILD)/xcorr_top/3_place.odb
+	mkdir -p $(FAULT_DIR)
+	for fault in enable entry; do \
+	  printf '%s\n' \
+	    'source flow/lib/kit.tcl' \
+	    'read_views [sram_lefs] {}' \
+	    'read_db $(BUILD)/xcorr_engine/3_place.odb' \
+	    'set block [ord::get_db_block]' \
+	    'foreach inst [$$block getInsts] { if {[$$inst findITerm SCE] ne "NULL"} { set flop $$inst; break } }' \
+	    'if {"'$$fault'" eq "enable"} { set pin SCE; set net [[$$flop findITerm D] getNet] }' \
+	    'if {"'$$fault'" eq "entry"} { set pin D; set net [[$$block findBTerm {scan_in[0]}] getNet] }' \
+	    '[$$flop findITerm $$pin] disconnect' \
+	    '[$$flop findITerm $$pin] connect $$net' \
+	    'write_db $(FAULT_DIR)/scan_'$$fault'.odb' > $(FAULT_DIR)/make_scan_$$fault.tcl; \
+	  $(OPENROAD) $(FAULT_DIR)/make_scan_$$fault.tcl > $(FAULT_DIR)/make_scan_$$fault.log 2>&1 || exit 1; \
+	  ! openroad -python -no_splash -exit scripts/check_scan_select.py $(FAULT_DIR)/scan_$$fault.odb \
+	    $(BUILD)/xcorr_top/3_place.odb || exit 1; \
+	done
+	! openroad -python -no_splash -exit scripts/check_scan_select.py $(FAULT_DIR)/missing.odb \
+	  $(BUILD)/xcorr_top/3_place.odb
+
 # Flat timing of both levels in every mode at both corners, each run in a
 # session of its own, with the group windows, the skew within each group and
 # the stagger gaps, held to the specification's limits
@@ -267,6 +298,7 @@ signoff: final-xcorr_engine abstract-xcorr_engine final-xcorr_top
 	$(MAKE) check-final-xcorr_engine || status=1; \
 	$(MAKE) check-final-fault || status=1; \
 	$(MAKE) check-final-xcorr_top || status=1; \
+	$(MAKE) check-scan-select || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) check-flat-fault || status=1; \
 	$(MAKE) ir-shift-xcorr_engine || status=1; \

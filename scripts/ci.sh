@@ -55,6 +55,10 @@ step early_engine signoff_partial signoff/xcorr_engine.toml --early build/xcorr_
 step flow_top make place-xcorr_top check-floorplan-xcorr_top ABSTRACT_FROM=3_place
 step early_top signoff_partial signoff/xcorr_top.toml --early build/xcorr_top/3_place.odb --out build/ci/early_top
 
+# Scan enables and chain entries behind the mode exceptions
+step scan_select make check-scan-select SCAN_SELECT_FROM=3_place ABSTRACT_FROM=3_place
+step scan_select_fault make check-scan-select-fault ABSTRACT_FROM=3_place
+
 # Summary
 [ "$failed" -eq 0 ] || echo "failed steps: ${failures[*]}"
 echo "$passed passed, $failed failed"

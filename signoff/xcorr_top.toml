@@ -91,3 +91,10 @@ scheme = "other"
 from   = ["core_rst_n", "pix_rst_n"]
 modes  = ["capture"]
 reason = "test_mode bypasses the synchronisers, and the tester holds both resets released while it captures"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_engine1.scan_in"]
+modes  = ["func"]
+reason = "scan_en is held low, so the chain entries reach only SCD pins that no flop selects, and the board holds scan_in steady"

@@ -30,9 +30,6 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 # timing view leaves out: flat timing read its hold at scan_in 0.46 ns above
 # the view's at the slow corner.
 set_input_delay -clock core_clk -min -0.5 -add_delay [get_ports scan_in*]
-# Setup repair leaves the entries alone: the flow gives scan_in the whole
-# period, and sign-off's 1.0 ns leaves them some 6 ns.
-set_input_delay {*}$core -max 0.0 [get_ports scan_in*]
 
 # Sign-off holds clock pins to 150 ps at the typical corner. Here the slow
 # corner is loaded, whose slews are about 1.4 times the typical ones, so the

@@ -72,11 +72,13 @@ set_output_delay {*}$pix -min 0.0 [get_ports {pix_out_data* pix_out_valid}]
 # -----------------------------------------------------------------------------
 
 # The board holds the chains' inputs steady in functional mode, but the kit's
-# Liberty times the SI pins whatever scan_en is. They get 1.0 ns, less than
-# the read port's 3.0 ns, since the chain entries carry the hold delay that
-# shift mode needs.
+# Liberty times the SI pins whatever scan_en is.
 set_input_delay  {*}$core -max 1.0 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0.0 [get_ports scan_in*]
+# scan_en is held low, so every scan flop takes D and no register captures
+# scan_in; the chain entries carry the hold delay that shift mode needs.
+# scripts/check_scan_select.py proves the structure on both netlists.
+set_false_path -setup -from [get_ports scan_in*]
 
 # -----------------------------------------------------------------------------
 # Resets
