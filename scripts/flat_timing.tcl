@@ -12,8 +12,11 @@
 # It writes to OUT:
 #   slack    the worst setup and hold slack over the whole hierarchy,
 #   window   for each clock group (top, u_engine1 to u_engine4), the earliest
-#            and latest rising clock arrival at its registers, and their
-#            spread, which is the group's skew,
+#            rising clock arrival at its registers (early, with the derates)
+#            and the latest (late), and the group's skew: the spread of the
+#            late arrivals over its registers, or of the early ones where
+#            that is wider, within each functional clock (axil_clk counts
+#            with core_clk, from which it is gated),
 #   gap      in shift mode, the gap between the windows of each adjacent
 #            pair of groups in the shift order, the wrap-around pair too.
 # Any file it cannot read, or a group with no register, stops it with an
@@ -102,6 +105,7 @@ foreach group [concat top $engines] {
   set early($group) {}
   set late($group) {}
 }
+set masters {axil_clk core_clk}
 foreach pin [all_registers -clock_pins] {
   set arrival_min [get_property $pin arrival_min_rise]
   set arrival_max [get_property $pin arrival_max_rise]
@@ -109,7 +113,18 @@ foreach pin [all_registers -clock_pins] {
   set group [group_of $pin]
   lappend early($group) $arrival_min
   lappend late($group) $arrival_max
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  if {[dict exists $masters $clock]} {
+    set clock [dict get $masters $clock]
+  }
+  lappend domain_early($group,$clock) $arrival_min
+  lappend domain_late($group,$clock) $arrival_max
 }
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
 foreach group [concat top $engines] {
   if {![llength $early($group)]} {
     if {$mode eq "shift" || $mode eq "capture" || $group eq "top"} {
@@ -119,8 +134,12 @@ foreach group [concat top $engines] {
   }
   set first($group) [tcl::mathfunc::min {*}$early($group)]
   set last($group)  [tcl::mathfunc::max {*}$late($group)]
+  set skew 0.0
+  foreach key [array names domain_late $group,*] {
+    set skew [tcl::mathfunc::max $skew [spread $domain_late($key)] [spread $domain_early($key)]]
+  }
   puts $handle [format "window %-10s %8.3f %8.3f skew %6.3f registers %d" $group \
-    $first($group) $last($group) [expr {$last($group) - $first($group)}] [llength $early($group)]]
+    $first($group) $last($group) $skew [llength $early($group)]]
 }
 
 # Shift order: the top's group clocks first, u_engine1 last, and the top
