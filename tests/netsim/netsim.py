@@ -19,8 +19,10 @@
 #   TIMINGCHECK         Icarus has no timing checks. A setup or hold miss
 #                       shows only as a wrong bit in the streams, never as X.
 #   SRAM macro IOPATHs  The functional SRAM model has no specify block, so its
-#                       clock-to-output is zero. The wires to and from its pins
-#                       keep their delays.
+#                       clock-to-output would be zero, and a flop clocked after
+#                       the SRAM would take the new word at the capture edge.
+#                       Each A_CLK to A_DOUT arc is added to the wires from that
+#                       output instead; the other arcs are left out.
 #   xcorr_engine arcs   At the top the engine's abstract arcs give way to the
 #                       engine netlist, annotated with its own SDF.
 #   assigned ports      Icarus puts no wire delay across an assign, which the
@@ -63,6 +65,9 @@ DIODE_TYPES = ("sg13g2_antennanp",)
 
 # Cell types whose delays the kit's functional models cannot carry
 MACRO_TYPES = re.compile(r"^(RM_IHPSG13_\w+|xcorr_engine)$")
+SRAM_TYPES = re.compile(r"^RM_IHPSG13_\w+$")
+SRAM_CLOCK = "A_CLK"
+
 
 
 class Failure(Exception):
@@ -301,6 +306,27 @@ def icarus_sdf(source, target, names, netlist_cells, pick):
             raise Failure(f"SDF: INTERCONNECT to {instance}, which the netlist lacks")
         return f"{instance}.{parts[1]}"
 
+    # The SRAMs' clock-to-output arcs, which go onto the wires from their
+    # outputs, since the functional model has none
+    sram_arcs = {}
+    for item in tree[1:]:
+        if not isinstance(item, list) or not item or item[0] != "CELL":
+            continue
+        celltype = next(part[1].strip('"') for part in item if isinstance(part, list) and part[0] == "CELLTYPE")
+        instance_item = next(part for part in item if isinstance(part, list) and part[0] == "INSTANCE")
+        if not SRAM_TYPES.match(celltype) or len(instance_item) < 2:
+            continue
+        raw = split_path(instance_item[1])
+        if len(raw) != 1:
+            raise Failure(f"SDF: hierarchical instance {instance_item[1]}")
+        instance = plain(raw[0])
+        for delay in (part for part in item if isinstance(part, list) and part[0] == "DELAY"):
+            for block in delay[1:]:
+                for entry in block[1:]:
+                    if entry[0] == "IOPATH" and str(entry[1]) == SRAM_CLOCK:
+                        sram_arcs[(instance, entry[2])] = [pick_delay(value, pick) for value in entry[3:]]
+    folded = set()
+
     kept = ["DELAYFILE"]
     for item in tree[1:]:
         if isinstance(item, list) and item and item[0] in ("VOLTAGE", "TEMPERATURE"):
@@ -372,7 +398,15 @@ def icarus_sdf(source, target, names, netlist_cells, pick):
                             counts["interconnects_to_antenna_diodes_left_out"] += 1
                             continue
                         values = [pick_delay(value, pick) for value in entry[3:]]
-                        entries.append(["INTERCONNECT", endpoint(entry[1]), endpoint(entry[2])] + values)
+                        source_pin = endpoint(entry[1])
+                        arc = sram_arcs.get(tuple(source_pin.rsplit(".", 1)))
+                        if arc is not None:
+                            if len(arc) != len(values) or not all(arc) or not all(values):
+                                raise Failure(f"SDF: SRAM arc and wire of {source_pin} do not pair")
+                            values = [[f"{float(wire[0]) + float(edge[0]):.4f}"] for wire, edge in zip(values, arc)]
+                            folded.add(source_pin)
+                            counts["interconnects_with_sram_clock_to_output"] += 1
+                        entries.append(["INTERCONNECT", source_pin, endpoint(entry[2])] + values)
                         counts["interconnects"] += 1
                     else:
                         raise Failure(f"SDF: unexpected delay entry {kind}")
@@ -385,6 +419,9 @@ def icarus_sdf(source, target, names, netlist_cells, pick):
             counts["cells"] += 1
     with open(target, "w") as handle:
         handle.write(sdf_text(kept) + "\n")
+    unfolded = sorted(f"{instance}.{pin}" for instance, pin in sram_arcs if f"{instance}.{pin}" not in folded)
+    counts["sram_outputs_delayed"] = len(folded)
+    counts["sram_outputs_without_wires"] = len(unfolded)
     summary = dict(counts)
     summary["macro_cells_left_out"] = dict(left_out_types)
     if spreads:
