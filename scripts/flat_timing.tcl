@@ -65,6 +65,15 @@ source constraints/xcorr_top/$mode.sdc
 source constraints/xcorr_top/scan_links.sdc
 set_propagated_clock [all_clocks]
 
+# Linked flat, an engine's input pins are hierarchical, so the shift
+# exceptions that end at them find no endpoint; they are given again
+# through those pins to the registers behind them.
+if {$mode eq "shift"} {
+  set shift_period [get_property [get_clocks scan_clk_top] period]
+  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks scan_clk_top] -through $engine_inputs
+  set_false_path -hold -from [get_clocks scan_clk_top] -through $engine_inputs
+}
+
 set handle [open $out w]
 puts $handle "# flat timing, mode $mode, corner $corner"
 
