@@ -44,3 +44,4 @@ top_cts_13,1fff574,xcorr_top,12,cts (pix branch evened; entry hold sized),-0.180
 top_route_13,1fff574,xcorr_top,12,route (global route after repair),0.167,0.000,-0.146,0,0,41431,851474,80.0
 top_eco_13,1fff574,xcorr_top,12,eco and final (SPEF read back),-0.066,-0.120,0.062,0,0 (0 antennas),,,
 top_signoff_2,1fff574,xcorr_top,12,signoff without drc: FAIL (slack and electrical open; levels lvs power ir need the engine's run again),-1.414,,-2.836,0,0,,872260,
+engine_signoff_10,aafd57d,xcorr_engine,12,signoff on the rebuild (new machine): SIGNOFF PASS,0.259,0.000,0.016,0,0,22896,388062,57.8

@@ -118,3 +118,12 @@ The engine's finish stage ran again when it began to read its SPEF back (commit 
 left the database as it was but streamed the GDS anew, and the top's sign-off then found no
 engine run on that GDS. Run 9 of ``signoff run signoff/xcorr_engine.toml`` on it reads SIGNOFF
 PASS with 29 checks passed (the record check among them, whose figures lie within 2% of run 8's).
+
+Sign-off run 10
+===============
+
+The engine was built again from commit aafd57d on a new machine, from synthesis to GDS, in about
+30 minutes (route 589 s, ECO 785 s). The flow's final report reads setup +0.424 ns at the slow
+corner. Run 10 of ``signoff run signoff/xcorr_engine.toml`` on that build reads SIGNOFF PASS with
+29 checks passed in 14 minutes (drc 815 s of it), and its record check finds every figure within
+2% of run 8's, so the rebuilt database is the one that was signed off.
