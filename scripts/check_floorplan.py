@@ -14,11 +14,8 @@ import os
 import re
 import sys
 
-import odb
-
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
-SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from level_db import ROOT, Report, load  # noqa: E402
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Targets
@@ -39,30 +36,6 @@ def settings(level):
             if found:
                 values[found.group(1)] = found.group(2)
     return values
-
-
-def load(path, level):
-    if not os.path.isfile(path):
-        raise SystemExit(f"FAIL cannot read {path}")
-    database = odb.dbDatabase.create()
-    odb.read_lef(database, os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"))
-    odb.read_lef(database, os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"))
-    for size in ("256x32", "256x48", "256x64"):
-        odb.read_lef(database, os.path.join(SRAM_LEF, f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef"))
-    if level == "xcorr_top":
-        odb.read_lef(database, os.path.join(ROOT, "build", "xcorr_engine", "abstract", "xcorr_engine.lef"))
-    if odb.read_db(database, path) is None or database.getChip() is None:
-        raise SystemExit(f"FAIL cannot read {path}")
-    return database.getChip().getBlock()
-
-
-class Report:
-    def __init__(self):
-        self.misses = 0
-
-    def check(self, ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
-        self.misses += 0 if ok else 1
 
 
 def microns(block, value):

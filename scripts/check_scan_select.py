@@ -19,42 +19,12 @@ import os
 import re
 import sys
 
-import odb
-
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
-SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-ENGINE_LEF = os.path.join(ROOT, "build", "xcorr_engine", "abstract", "xcorr_engine.lef")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from level_db import Report, load  # noqa: E402
 
 PASSING = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTING = re.compile(r"sg13g2_inv_\d+$")
 DIODE = "sg13g2_antennanp"
-
-
-def load(path, with_engine):
-    if not os.path.isfile(path):
-        raise SystemExit(f"FAIL cannot read {path}")
-    database = odb.dbDatabase.create()
-    odb.read_lef(database, os.path.join(PLATFORM, "lef", "sg13g2_tech.lef"))
-    odb.read_lef(database, os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef"))
-    for size in ("256x32", "256x48", "256x64"):
-        odb.read_lef(database, os.path.join(SRAM_LEF, f"RM_IHPSG13_1P_{size}_c2_bm_bist.lef"))
-    if with_engine:
-        if not os.path.isfile(ENGINE_LEF):
-            raise SystemExit(f"FAIL cannot read {ENGINE_LEF}")
-        odb.read_lef(database, ENGINE_LEF)
-    if odb.read_db(database, path) is None or database.getChip() is None:
-        raise SystemExit(f"FAIL cannot read {path}")
-    return database.getChip().getBlock()
-
-
-class Report:
-    def __init__(self):
-        self.misses = 0
-
-    def check(self, ok, text):
-        print(("pass  " if ok else "FAIL  ") + text)
-        self.misses += 0 if ok else 1
 
 
 def is_scan_flop(inst):
@@ -169,8 +139,8 @@ def scan_ports(block):
 def main():
     if len(sys.argv) != 3:
         raise SystemExit(__doc__)
-    engine = load(sys.argv[1], False)
-    top = load(sys.argv[2], True)
+    engine = load(sys.argv[1], "xcorr_engine")
+    top = load(sys.argv[2], "xcorr_top")
     report = Report()
 
     for label, block in (("xcorr_engine", engine), ("xcorr_top", top)):
