@@ -8,9 +8,10 @@ Holds the two netlists to what the exceptions on scan_in in functional mode
 and on the functional inputs' D pins in shift mode rest on, and exits 1 on
 any miss or on a database it cannot read:
 
-- every scan flop's SCE pin, and each engine instance's scan_en pin, is
-  driven from the scan_en port through buffers and an even number of
-  inverters, so that scan_en held low selects D and held high selects SCD;
+- every scan flop's SCE pin, every clock gate's SCE pin and each engine
+  instance's scan_en pin is driven from the scan_en port through buffers
+  and an even number of inverters, so that scan_en held low selects D, and
+  held high selects SCD and opens every clock gate;
 - from each scan_in port, through buffers, delay cells and the engines'
   scan_in pins, nothing but SCD pins of scan flops is reached.
 """
@@ -146,6 +147,9 @@ def main():
     for label, block in (("xcorr_engine", engine), ("xcorr_top", top)):
         pins = [(f"{inst.getName()}/SCE", inst.findITerm("SCE")) for inst in block.getInsts() if is_scan_flop(inst)]
         check_enables(report, block, f"{label} scan flop SCE pins", pins)
+        gates = [(f"{inst.getName()}/SCE", inst.findITerm("SCE")) for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("sg13g2_slgcp")]
+        check_enables(report, block, f"{label} clock gate SCE pins", gates)
         named = [inst.getName() for inst in block.getInsts()
                  if inst.getMaster().getName().startswith("sg13g2_sdf") and not is_scan_flop(inst)]
         report.check(not named, f"{label}: {len(named)} sg13g2_sdf* cells without SCD and SCE")

@@ -49,12 +49,15 @@ set_input_delay  -clock scan_clk_top -min 0.0 $inputs
 set_output_delay -clock scan_clk_top -max 8.0 $outputs
 set_output_delay -clock scan_clk_top -min 0.0 $outputs
 
-# scan_en is held high, so no scan flop takes its D pin, and the functional
-# inputs reach the D pins as asynchronous inputs: bounded by one shift
-# period, with no hold relation. scripts/check_scan_select.py proves the
-# structure on both netlists.
-set scan_flops [get_cells -filter {ref_name =~ sg13g2_sdf*}]
-set data_pins  [get_pins -of_objects $scan_flops -filter {lib_pin_name == D}]
+# scan_en is held high, so no scan flop takes its D pin and every clock gate
+# passes the clock whatever its GATE pin holds. The functional inputs reach
+# those pins as asynchronous inputs: bounded by one shift period, with no
+# hold relation. scripts/check_scan_select.py proves the structure on both
+# netlists.
+set scan_flops  [get_cells -filter {ref_name =~ sg13g2_sdf*}]
+set clock_gates [get_cells -filter {ref_name =~ sg13g2_slgcp*}]
+set data_pins   [concat [get_pins -of_objects $scan_flops -filter {lib_pin_name == D}] \
+  [get_pins -of_objects $clock_gates -filter {lib_pin_name == GATE}]]
 set_max_delay 20.0 -ignore_clock_latency -from $inputs -to $data_pins
-# The same paths have no hold relation while SI is selected.
+# The same paths have no hold relation while scan_en is high.
 set_false_path -hold -from $inputs -to $data_pins
