@@ -63,3 +63,38 @@ no endpoint inside the engine, so the path is timed against the 4 ns stagger. Ev
 spreads over 0.6 ns. The top's SPEF names some engine pins that the flat link does not have
 (STA-1652 for some tile_data and result_ack nets), so those nets are timed without their wires
 into the engine.
+
+Build of commit 8d88719
+=======================
+
+The script was run on the top's build of commit 8d88719 with the engine of sign-off run 10, with
+two changes. The group skew is now the spread of the late clock arrivals over a group's
+registers, or of the early ones where that is wider, within each functional clock of the group
+(axil_clk counts with core_clk, from which it is gated). The spread from the earliest early to
+the latest late arrival, which the two runs above reported as skew, adds the derates of both
+ends (about 0.2 ns at the slow corner) and, in the top's group in functional mode, the offset
+between pix_clk and core_clk. That spread still gives the window for the stagger gaps. Linked
+flat, the shift exceptions that end at the engines' input pins find no endpoint, so the script
+gives them again through those pins, and the top-to-engine path of mbist_run no longer misses.
+
+======================  ========  ========  ==================================
+Mode, corner            Setup     Hold      Group skew (top, engines)
+======================  ========  ========  ==================================
+func, slow              +0.170    +0.219    0.550, 0.473
+func, fast              +2.590    +0.001    0.281, 0.315 to 0.328
+shift, slow             +4.934    -1.432    0.662, 0.473
+shift, fast             +8.294    -0.774    0.368, 0.315 to 0.328
+capture, slow           +2.697    +0.219    0.550, 0.473
+capture, fast           +7.809    +0.001    0.281, 0.315 to 0.328
+======================  ========  ========  ==================================
+
+The stagger gaps in shift mode are 3.227 to 3.358 ns between the engines at the slow corner, 2.534
+ns from the top to u_engine4 and 3.770 ns on the wrap-around pair; at the fast corner 3.320 to
+3.735 ns. All are above 1.5 ns. The check reports 3 misses. The shift hold misses run from
+functional inputs into the GATE pins of clock gates (m_axi_arready into
+``u_tile_fetch.u_request.u_skid_gate``), which scan_en opens in shift mode. Sign-off run 3 shows
+the same paths, and the shift constraints now except them with the D pins. The top's group skew
+in shift mode is 0.662 ns at the slow corner, where scan_clk_top reaches the pass-through's
+registers through the pix branch and the core and AXI4-Lite registers through the core branch.
+The func setup of +0.170 ns rests on the flow's own extraction, which sign-off's slow corner
+exceeds by 12% in capacitance (sign-off run 3 reads -0.183 ns).

@@ -148,3 +148,59 @@ every check but drc in one run (``--record``) and drc in a run of its own.
   SIGNOFF PASS), and levels, lvs, power and ir of the top then passed: 151.37 mW, static drop
   0.575% on VSS (6.9 mV at u_engine1) and 0.552% on VDD against 1.0%, where run 1 read 1.325% on
   VSS.
+
+6 Build of commit 8d88719 and sign-off run 3
+============================================
+
+Both levels were built again on a new machine: the engine from synthesis to its views (sign-off
+run 10, SIGNOFF PASS), then the top from synthesis to GDS in about 100 minutes (route 1,933 s,
+ECO 2,996 s). Two changes of the flow and constraints came in, each for a miss of run 2.
+
+- The scan mux inputs that a mode deselects. In functional mode scan_en is held low, so scan_in
+  reaches only SCD pins that no flop selects, and its setup is a false path. In shift mode scan_en
+  is held high, so the functional inputs reach D pins that no flop selects; they are bounded by
+  one shift period with no hold relation, like any asynchronous input (sign-off's constrained
+  check keeps the hold check of a port that is clocked). ``scripts/check_scan_select.py`` proves
+  what both rest on, on both levels: every SCE pin and each engine's scan_en pin follows the
+  scan_en port through buffers, and scan_in reaches nothing but SCD pins. A [[crossing]] entry
+  names scan_in, which the false path makes an asynchronous input in functional mode.
+- SRAM output loads. In the ECO stage each SRAM output whose net estimate exceeds 40 fF gets a
+  buffer beside its pin (39 at the top).
+
+The flow's figures up to the route stage equal those of the build of 1fff574.
+
+======================  =======================  ======================================
+Stage                   Setup WNS, slow          Other
+======================  =======================  ======================================
+Placement               +0.035 ns                35,193 cells, 78.2% with macros
+Clock tree              -0.180 ns (9 endpoints)  hold +0.038 ns
+Global route, repaired  +0.167 ns                0 overflow
+ECO, SPEF before        -0.016 ns (1 endpoint)   hold -0.063 ns (3 endpoints)
+ECO and final           +0.164 ns                hold +0.082 ns; 39 SRAM output buffers,
+                                                 69 link delays, 0 router violations,
+                                                 0 antennas
+======================  =======================  ======================================
+
+``make check-final-xcorr_top`` passes (18 chains of at most 1,085 flops, hold buffers 5.75% of
+the cell area), and so does ``make check-scan-select``. The shift-workload IR check passes with
+VDD 0.83% and VSS 0.86% against 1.0% (232 mW with the engines, estimate).
+
+Sign-off run 3 (``--record``, every check in one run, drc 2,828 s of it) reads SIGNOFF FAIL with
+28 checks passed. electrical passes on every item and fails only because the pending row of run
+2 had nothing left under it; the row is removed. slack is open:
+
+- func setup at the slow corner -0.183 ns on 29 endpoints, from the fit's queue select
+  (``u_fit.queue_read[1]`` to ``u_fit.offset_x[8]``, ``u_fit.queue_read[0]`` into
+  ``u_predictor.flags``). The flow read +0.164 ns. Sign-off extracts with the same rules and
+  writes the slow corner's SPEF with a capacitance unit of 1.12 pF and the fast one's with
+  0.88 pF, while the flow repaired at the nominal values.
+- shift hold -1.499 ns at the slow corner and -0.735 ns at the fast one on the GATE pins of five
+  clock gates, from the functional inputs (m_axi_arready, m_axi_rvalid, pix_in_valid). scan_en
+  opens every clock gate while shifting, so these checks are no more real than the D pins'; the
+  shift constraints now except the GATE pins with the D pins, and check_scan_select.py also holds
+  every clock gate's SCE pin to scan_en.
+- shift hold -0.011 ns at the fast corner on one chain link,
+  ``s_axil_awready`` to ``u_registers.adopt_toggle/SCD``.
+
+func and capture hold, every setup in shift and capture, clocks, sdc, constrained, exceptions,
+crossings, routing, drc, lvs, levels, power (151.49 mW) and ir pass.

@@ -45,3 +45,7 @@ top_route_13,1fff574,xcorr_top,12,route (global route after repair),0.167,0.000,
 top_eco_13,1fff574,xcorr_top,12,eco and final (SPEF read back),-0.066,-0.120,0.062,0,0 (0 antennas),,,
 top_signoff_2,1fff574,xcorr_top,12,signoff without drc: FAIL (slack and electrical open; levels lvs power ir need the engine's run again),-1.414,,-2.836,0,0,,872260,
 engine_signoff_10,aafd57d,xcorr_engine,12,signoff on the rebuild (new machine): SIGNOFF PASS,0.259,0.000,0.016,0,0,22896,388062,57.8
+top_build_14,8d88719,xcorr_top,12,place to GDS on a new machine (SRAM output buffers; scan mode exceptions),0.164,0.000,0.082,0,0 (0 antennas),,,
+top_signoff_3,8d88719,xcorr_top,12,signoff whole run --record: FAIL (slack open; electrical only its stale pending row),-0.183,,-1.499,0,0,,872872,
+top_slack_3b,8d88719,xcorr_top,12,signoff --only slack with the GATE pins excepted in shift,-0.183,,-0.011,,,,,
+flat_timing_3,8d88719,both,12,flat timing (group skew per clock; GATE pins excepted),0.170,,-0.018,,,,,

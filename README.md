@@ -19,37 +19,39 @@ The documents are in `doc/`: the specification (`doc/specification.rst`), the po
 ## Status
 
 The design is **not signed off** as a whole. The engine `xcorr_engine` is signed off: sign-off
-run 9 reads SIGNOFF PASS (29 checks passed) on the database of run 8, whose GDS was streamed again
-(`runs/signoff_engine.rst`). The top `xcorr_top` is routed to GDS on the engine's final views. Its
-sign-off run 2 passes clocks, sdc and routing, which failed in run 1, and leaves slack and
-electrical open (`runs/route_top.rst`, each miss in `signoff/pending`).
+run 10 reads SIGNOFF PASS (29 checks passed) on its rebuild from commit aafd57d, with every figure
+within 2% of run 8's (`runs/signoff_engine.rst`). The top `xcorr_top` is routed to GDS on the
+engine's final views. Its whole sign-off run 3 passes 28 checks, drc and lvs among them, and
+leaves slack open (`runs/route_top.rst`, each miss in `signoff/pending`).
 
-Engine figures come from commit 42bf40d (its ECO and sign-off run 8; later commits rebuild the
-same database). Top figures come from the build of commit 1fff574 and its sign-off run 2 with the
-constraints of commit 8df7ebb, whose flow view of the database is the same. The run records are in
-`runs/`, with one line a run in `runs/runs.csv`.
+Engine figures come from sign-off runs 8 and 10 (the build of commit aafd57d repeats run 8's
+database). Top figures come from the build of commit 8d88719 and its sign-off run 3; the shift
+constraints of the commit after it except the clock gates' GATE pins too, and a sign-off run of
+slack on the same database with them leaves two misses. The run records are in `runs/`, with one
+line a run in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (19,715 placed cells, commit 83cc619) | `runs/sizing.rst` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off runs 8 and 9, `runs/signoff_engine.rst` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off runs 8 and 10, `runs/signoff_engine.rst` |
 | Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.259 ns (func, slow), hold +0.016 ns (fast) | engine run 8 |
 | Engine clock | clock pins <= 150 ps at typical | 146.3 ps at most; latency 2.071 ns, skew 0.496 ns (slow) | engine run 8 |
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | engine run 8 |
 | Engine IR drop, functional workload | <= 0.6% | 0.082% (0.98 mV), 26.70 mW | engine run 8 |
 | Engine IR drop, shift workload | <= 0.6% | 0.069% on VSS, 40.0 mW (estimate: set activities) | `make ir-shift-xcorr_engine` |
 | Engine utilization | 52% start | 53.3% placed, 57.8% routed | engine run 8 |
-| Top sign-off | SIGNOFF PASS | FAIL: slack and electrical open; 27 other checks pass, drc in its own run | top run 2, `runs/route_top.rst` |
-| Top timing, sign-off extraction | slack >= 0 | func setup -1.414 ns at the chain entries (48 endpoints, slow); shift hold -2.836 ns from functional inputs into D pins (1,236 endpoints) | top run 2 |
-| Top routing | no overflow, no router violation | 0 overflow, 0 router violations, 0 antennas; routing check passes | top run 2 |
-| Top IR drop, functional workload | <= 1.0% | VSS 0.575% (6.9 mV), VDD 0.552%, 151.37 mW with the engines | top run 2 (levels, lvs, power and ir run again) |
-| Top IR drop, shift workload | <= 1.0% | VDD 0.83%, VSS 0.86% (10.3 mV), 232 mW with the engines (estimate: set activities) | `make ir-shift-xcorr_top` on the build of 1fff574 |
-| Top DRC, LVS, gatesim, equivalence | clean, every run passes | LVS clean (engine from its own sign-off), gatesim 24 of 24, equiv pass (run 2); DRC 0 markers in run 1, run 2's drc not finished | top runs 1 and 2 |
-| Hold buffers | under 8% of cell area | engine 5.14%, top 5.76% | `make check-final-LEVEL` |
+| Top sign-off | SIGNOFF PASS | FAIL: slack open, 28 other checks pass (drc and lvs included) | top run 3, `runs/route_top.rst` |
+| Top timing, sign-off extraction | slack >= 0 | func setup -0.183 ns (29 endpoints, slow; the flow repaired at nominal capacitance); shift hold -0.011 ns on one chain link (fast) once the GATE pins are excepted | top run 3 and its slack run with the later shift constraints |
+| Top routing | no overflow, no router violation | 0 overflow, 0 router violations, 0 antennas; routing check passes | top run 3 |
+| Top IR drop, functional workload | <= 1.0% | VSS 0.575% (6.9 mV), 151.49 mW with the engines | top run 3 |
+| Top IR drop, shift workload | <= 1.0% | VDD 0.83%, VSS 0.86% (10.3 mV), 232 mW with the engines (estimate: set activities) | `make ir-shift-xcorr_top` on the build of 8d88719 |
+| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equiv pass | top run 3 |
+| Hold buffers | under 8% of cell area | engine 5.14%, top 5.75% | `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | `doc/specification.rst` |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | `make check-final-LEVEL`; order in `6_final_scan_order.txt` of each level |
-| Flat timing, stagger, group skew | gaps >= 1.5 ns, skew <= 0.6 ns | gaps 2.39 to 3.92 ns; 21 misses (chain entries, shift hold at D pins, group spreads) | `runs/flat_timing.rst` |
+| Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | `make check-scan-select` (CI on the placed levels) |
+| Flat timing, stagger, group skew | gaps >= 1.5 ns, skew <= 0.6 ns | gaps 2.53 to 3.77 ns; engines' skew 0.473 ns; 2 misses: the top's group skew 0.662 ns in shift (slow) and the same chain link's hold, -0.018 ns (fast) | `runs/flat_timing.rst`, build of 8d88719 |
 | Bench on the RTL | every run passes | 12 of 12 at both levels | `signoff run --only bench` |
 | Coverage | 90% lines and branches | engine 100% / 100% (sign-off run 8); top 98.8% / 97.6% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control (sign-off run 8); top passes (run 1) | `runs/mutants.rst` |
@@ -64,14 +66,16 @@ CI runs coverage at both levels (`runs/rtl_freeze.rst`).
 
 What is closed: the specification and interface documents, the reference model and its cases,
 the full-size RTL of both levels with the second review's fixes, the self-checking bench, LANES
-and the scan chain count, per-mode constraints, the engine's floorplan (case P1 of the design
-review), the engine from clock tree to GDS, its views and its sign-off, the top's grid (both
-workloads within 1.0%), its routing and clocks, and the netlist simulations of the engine.
+and the scan chain count, per-mode constraints with the scan mode exceptions and their proof, the
+engine's floorplan (case P1 of the design review), the engine from clock tree to GDS, its views
+and its sign-off, the top's grid (both workloads within 1.0%), its routing, clocks, SRAM output
+loads, drc and lvs, and the netlist simulations of the engine.
 
-What is open: the top's slack (the chain entries' hold delay against the 1.0 ns functional
-budget, and shift-mode hold from the functional inputs into D pins, which needs an exception with
-its proof) and its SRAM output loads; the flat check's misses and group spreads; the capture
-response of the top's netlist shift simulation. The top is about twice the requirements' cell estimate.
+What is open: the top's func setup at the slow corner (-0.183 ns, since the flow repairs at the
+nominal extraction while sign-off's slow corner has 12% more capacitance) and one shift chain
+link's hold at the fast corner (-0.011 ns); the top's group skew in shift mode in flat timing
+(0.662 ns at the slow corner); the capture response of the top's netlist shift simulation. The
+top is about twice the requirements' cell estimate.
 
 ## Tools
 
@@ -96,12 +100,14 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make ir-shift-xcorr_engine` | static IR drop of the shift workload against the level's limit (`ir-shift-fault` shows it failing) |
 | `make netsim` | netlist shift simulation with slow and fast SDF, and the four-state simulation, at both levels (`netsim-fault` shows them failing) |
 | `make flat-timing` | both levels timed flat in every mode at both corners, with the stagger and skew limits |
+| `make check-scan-select` | the scan enable structure that the mode exceptions rest on, at both levels (`check-scan-select-fault` shows it failing) |
 | `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases` from `model/make_cases.py` |
 | `make docs` | builds the documents and fails on any warning |
 | `signoff run signoff/xcorr_top.toml --only bench` | the bench on the RTL |
 
 `make ci` checks the lock, the generated cases and the documents, runs
-`signoff run --only lock,design,bench,mutants` at both levels, places the engine and the top,
-holds both to the floorplan checks (and shows the check failing on a damaged database), and runs
-`signoff run --early` on both placed databases. It ends with a line `N passed, N failed`.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, places the engine and the top,
+holds both to the floorplan checks (and shows the check failing on a damaged database), runs
+`signoff run --early` on both placed databases, and holds both placed levels to the scan enable
+check (with its fault cases). It ends with a line `N passed, N failed`.
