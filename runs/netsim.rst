@@ -189,3 +189,21 @@ had 1,621 at the slow corner and 2,860 at the fast one). The check still fails, 
 capture response differs from the reference run's in 24 bits at the slow corner and 53 at the
 fast one (the first at chain 14, position 538). The cause of these capture differences has not
 been traced.
+
+7 Build of commit 8d88719
+=========================
+
+Two things changed before this run. The check now puts each SRAM's A_CLK to A_DOUT delay from
+the SDF onto the wires from that output (160 outputs in each engine, 96 at the top), since the
+functional SRAM model switches its outputs at the clock edge, and a flop clocked later than its
+SRAM then takes the new word at the capture edge. The top's ECO also put a buffer on 39 SRAM
+outputs. Which of the two removed the capture differences of the build of 1fff574 was not
+separated.
+
+``make netsim-shift-xcorr_top`` passes at both corners: 0 misses of 5,924 shifted bits, no flop
+wrong after the load, and the capture response equals the reference in all 19,466 bits (144
+unknown in each run, compared as X). The three runs took 1,270 s (reference), 2,548 s (slow) and
+2,406 s (fast), two at once; scan_out settles 4.87 to 5.25 ns after its clock edge at the slow
+corner and 2.18 to 2.33 ns at the fast one. The engine passes its shift check with the SRAM arcs
+too (both corners, 2,955 bits), and both four-state checks pass (66,948 checks at the top, 4,928
+at the engine).

@@ -56,7 +56,7 @@ line a run in `runs/runs.csv`.
 | Coverage | 90% lines and branches | engine 100% / 100% (sign-off run 8); top 98.8% / 97.6% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control (sign-off run 8); top passes (run 1) | `runs/mutants.rst` |
 | Memory BIST on the netlists | all 18 SRAMs | the bench's BIST run passes in sign-off's gatesim on each level's final netlist (the engines as RTL at the top) | engine run 8, top run 1 |
-| Netlist shift and four-state simulations | every chain; no unknown control output | engine passes both; top passes four-state; top shift clean at both corners but its capture response differs in 24 (slow) and 53 (fast) bits | `runs/netsim.rst`, build of 1fff574 |
+| Netlist shift and four-state simulations | every chain; no unknown control output | both pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top) | `runs/netsim.rst`, build of 8d88719 |
 | SIGNOFF at every level | SIGNOFF PASS | engine PASS; top FAIL | `signoff/pending` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since, the engine's
@@ -69,13 +69,12 @@ the full-size RTL of both levels with the second review's fixes, the self-checki
 and the scan chain count, per-mode constraints with the scan mode exceptions and their proof, the
 engine's floorplan (case P1 of the design review), the engine from clock tree to GDS, its views
 and its sign-off, the top's grid (both workloads within 1.0%), its routing, clocks, SRAM output
-loads, drc and lvs, and the netlist simulations of the engine.
+loads, drc and lvs, and the netlist shift and four-state simulations of both levels.
 
 What is open: the top's func setup at the slow corner (-0.183 ns, since the flow repairs at the
 nominal extraction while sign-off's slow corner has 12% more capacitance) and one shift chain
 link's hold at the fast corner (-0.011 ns); the top's group skew in shift mode in flat timing
-(0.662 ns at the slow corner); the capture response of the top's netlist shift simulation. The
-top is about twice the requirements' cell estimate.
+(0.662 ns at the slow corner). The top is about twice the requirements' cell estimate.
 
 ## Tools
 
