@@ -93,7 +93,9 @@ ns from the top to u_engine4 and 3.770 ns on the wrap-around pair; at the fast c
 3.735 ns. All are above 1.5 ns. The check reports 3 misses. The shift hold misses run from
 functional inputs into the GATE pins of clock gates (m_axi_arready into
 ``u_tile_fetch.u_request.u_skid_gate``), which scan_en opens in shift mode. Sign-off run 3 shows
-the same paths, and the shift constraints now except them with the D pins. The top's group skew
+the same paths, and the shift constraints now except them with the D pins. Run again with those
+constraints, shift hold reads +0.085 ns at the slow corner and -0.018 ns at the fast one, on the
+chain link ``s_axil_awready`` to ``u_registers.adopt_toggle/SCD``, and the check reports 2 misses. The top's group skew
 in shift mode is 0.662 ns at the slow corner, where scan_clk_top reaches the pass-through's
 registers through the pix branch and the core and AXI4-Lite registers through the core branch.
 The func setup of +0.170 ns rests on the flow's own extraction, which sign-off's slow corner

@@ -204,3 +204,26 @@ Sign-off run 3 (``--record``, every check in one run, drc 2,828 s of it) reads S
 
 func and capture hold, every setup in shift and capture, clocks, sdc, constrained, exceptions,
 crossings, routing, drc, lvs, levels, power (151.49 mW) and ir pass.
+
+7 ECO trial at sign-off's capacitance (not kept)
+================================================
+
+The func setup miss of run 3 comes from the gap between the flow's nominal extraction and
+sign-off's slow corner, whose SPEF carries a capacitance unit of 1.12 pF (0.88 pF at the fast
+corner). A trial of the ECO stage, in a copy of the build of 8d88719 from its routed database,
+read the route stage's SPEF at those units, one corner each. Before repair it read -0.409 ns
+where the nominal values gave -0.016 ns. With the 20% margins of repair_design kept, repair put
+in 762 buffers (653 at nominal) and the incremental global route stopped on congestion
+(GRT-0232). With the margins at 10%, since the scaled parasitics already hold the gap, it put in
+534, the ECO routed with 0 router violations and 0 antennas, and the flow's final read +0.250 ns.
+
+Sign-off's slack check on that database then read func setup -0.071 ns on 3 endpoints at the
+slow corner (-0.183 ns on 29 before), but shift hold failed on more chain links: -0.033 ns on 96
+endpoints at the fast corner, -0.045 ns on 40 at typical and -0.023 ns on 5 at the slow one
+(``pending_next_base[57]`` to ``u_tile_fetch.held_base_address[38]/SCD``). The flow times only
+functional mode, so the chain links between the top's clock branches in shift mode are not
+repaired, and the ECO's changes moved enough of them into a miss. Flat timing on it read shift
+hold -0.054 ns and the top's group skew 0.703 ns. The trial was not kept, since it leaves more
+endpoints failing; its drc and netlist simulation were stopped unfinished. The next step is hold
+repair of the chain links with shift mode's clocks in the ECO stage, together with the scaled
+parasitics.

@@ -49,3 +49,4 @@ top_build_14,8d88719,xcorr_top,12,place to GDS on a new machine (SRAM output buf
 top_signoff_3,8d88719,xcorr_top,12,signoff whole run --record: FAIL (slack open; electrical only its stale pending row),-0.183,,-1.499,0,0,,872872,
 top_slack_3b,8d88719,xcorr_top,12,signoff --only slack with the GATE pins excepted in shift,-0.183,,-0.011,,,,,
 flat_timing_3,8d88719,both,12,flat timing (group skew per clock; GATE pins excepted),0.170,,-0.018,,,,,
+top_eco_trial_15,8d88719 + trial,xcorr_top,12,eco at sign-off capacitance (1.12/0.88; repair margins 10%): not kept,-0.071,,-0.033,0,0 (0 antennas),,,

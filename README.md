@@ -74,7 +74,9 @@ loads, drc and lvs, and the netlist shift and four-state simulations of both lev
 What is open: the top's func setup at the slow corner (-0.183 ns, since the flow repairs at the
 nominal extraction while sign-off's slow corner has 12% more capacitance) and one shift chain
 link's hold at the fast corner (-0.011 ns); the top's group skew in shift mode in flat timing
-(0.662 ns at the slow corner). The top is about twice the requirements' cell estimate.
+(0.662 ns at the slow corner). An ECO trial at sign-off's capacitance took func setup to -0.071 ns
+but left hold misses on 96 shift chain links and was not kept (`runs/route_top.rst`, section 7).
+The top is about twice the requirements' cell estimate.
 
 ## Tools
 
