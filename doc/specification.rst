@@ -33,7 +33,7 @@ Lanes per engine   LANES = 12, 12 to 24 accepted (Section 5)
 Throughput goal    cycles per window x LANES at most 272,000 (22,667 at 12 lanes)
 Cycles per window  19,459 at 12 lanes, measured (Section 5)
 SRAMs              18, four per engine and two at the top
-Cells              15,727 logic cells per engine and 25,386 of the top's own (Sections 4, 5)
+Cells              15,727 logic cells per engine and 25,510 of the top's own (Sections 4.1, 5)
 Scan chains        SCAN_CHAINS = 18 (Section 9)
 Outline            3,243.36 x 2,162.16 um (Section 10, fixed at RTL freeze)
 =================  ==================================================================
@@ -326,11 +326,41 @@ ones. The bursts are described in the Sabarmati-XCORR Interface, Section 2.
 Results leave in window order through the 256-word result queue. While the stream is held off the
 queue fills, then the fit waits and the engines stall, and no result is lost.
 
-With the engines as black boxes the top synthesizes to 25,386 logic cells (7,528 flops) plus two
-SRAMs (runs/synthesis.rst). The tile fetch alone takes about 11,000 cells after clock gating of its
-wide registers (87 clock gates). The top is therefore about twice the requirements' estimate of
-12,000 cells of its own. Its locked planned size is 24,000 cells, and the synthesized logic cells
-may reach 1.5 times that.
+4.1 Planned size
+----------------
+
+With the engines as black boxes the top synthesizes to 25,510 logic cells (7,647 flops) plus two
+SRAMs, ABC's buffers and ties left out. That is about twice the requirements' estimate of 12,000
+cells of the top's own. The engine synthesizes to 15,727 logic cells at 12 lanes (Section 5), about
+0.9 times the estimate of 18,000 cells per partition, and places at about 19,700 cells. The
+planned sizes in the sign-off limits are 36,000 cells per engine and 24,000 for the top. Each is
+set at twice its level's estimate, because synthesis settings alone move a count by about half,
+so they bound no figure that this section derives.
+
+The top's cells are given by unit in the following table. The counts come from a synthesis in
+which each unit is kept whole and counted before it is flattened (``make unit-cells``), so they
+add up to 4% more than the flat synthesis, which optimizes across the unit boundaries.
+
+===================  ======  ======  =====  ====================================================
+Unit                 Cells   Flops   Share  Main content
+===================  ======  ======  =====  ====================================================
+Tile fetch           13,173  4,032   49.6%  AXI4 row requests, burst queue, byte aligner and one
+                                            tile writer per engine (87 clock gates)
+Trajectory fit       4,428   765     16.7%  separation choice and fused velocity per window
+Registers            2,489   474     9.4%   AXI4-Lite register file, pending set, core handshakes
+Window sequencer     2,054   777     7.7%   frame adoption, window order and tile offsets
+Predictor            1,633   291     6.2%   fused velocity per window column, with flags
+Result queue         1,609   354     6.1%   result word FIFO to the AXI4-Stream master
+Pass-through         516     514     1.9%   pixel pass-through registers
+Memory BIST          122     20      0.5%   march controller of the top's two SRAMs
+Clocking             19      7       0.1%   clock gate, group OR gates, reset synchronizers
+Top level            500     464     1.9%   tile and result registers between the units
+All                  26,543  7,698   100%
+===================  ======  ======  =====  ====================================================
+
+Half of the top is the tile fetch. Its tile writers hold each engine's tile row words in wide
+registers behind clock gates, and its flops alone come to 15% of the top's cells. The trajectory
+fit comes second. These two units account for the difference from the estimate of 12,000 cells.
 
 5 Cycle Budget
 ==============
@@ -371,7 +401,7 @@ At LANES = 12 the measured cycles per window x LANES is 233,508 against the goal
 was set from the first synthesis and placement. At 16 lanes the placed engine held 23,018
 cells against the requirements' estimate of about 18,000. A lane costs about 510 synthesized cells,
 so 12, the lowest accepted value, is the setting nearest 18,000. At 12 lanes the engine synthesizes
-to 15,727 logic cells (2,955 flops) plus four SRAMs (runs/synthesis.rst).
+to 15,727 logic cells (2,955 flops) plus four SRAMs (run record of the first synthesis).
 
 The peak finder, the fit and the result are hidden under the next window's first pass. A one-column
 grid is the exception, because window (0, r) requests no tile before the fit of window (0, r-1) has

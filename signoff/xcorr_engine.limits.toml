@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift", "capture"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
+
+# Outline 769.44 x 1,440.18 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1108200

@@ -90,3 +90,8 @@ load_ff = 20
 figure = "lane_cycles_per_window"
 value = "bench_cycles_per_window * bench_lanes"
 max = 272000
+
+# Outline 3,243.36 x 2,162.16 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7013000
