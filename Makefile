@@ -45,9 +45,9 @@ define write_key
 endef
 
 # Inputs of each stage
-FLOW_CORE        := flow/lib/kit.tcl flow/lib/stage.tcl
+FLOW_CORE        := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/modes.tcl flow/lib/run_mode_check.tcl
 level_setup       = flow/$(1)/setup.tcl $(wildcard constraints/$(1)/*.sdc) \
-                    $(if $(filter xcorr_top,$(1)),$(ENGINE_VIEWS))
+                    $(if $(filter xcorr_top,$(1)),$(ENGINE_VIEWS) flow/lib/clocks.tcl)
 synth_inputs      = $(RTL) flow/synth.tcl flow/lib/kit.tcl
 floorplan_inputs  = $(BUILD)/$(1)/1_synth.v $(FLOW_CORE) flow/lib/run_floorplan.tcl \
                     $(call level_setup,$(1)) flow/$(1)/floorplan.tcl
@@ -313,11 +313,29 @@ signoff: final-xcorr_engine abstract-xcorr_engine final-xcorr_top
 clean-%:
 	rm -rf $(BUILD)/$*
 
+# The top's own cells by unit for the specification's size table: synthesis
+# with each unit kept whole, counted before the units are flattened
+UNIT_MODULES := clock_reset axil_registers window_sequencer predictor_table tile_fetch \
+                trajectory_fit result_queue memory_bist pixel_passthrough
+
+$(BUILD)/units/synth_modules.json: $(RTL) flow/synth.tcl flow/lib/kit.tcl
+	mkdir -p $(@D)
+	env DESIGN=xcorr_top OUT_DIR=$(@D) PERIOD_NS=$(PERIOD_NS) BLACKBOXES=xcorr_engine \
+	  KEEP_MODULES="$(UNIT_MODULES)" RTL_FILES="$(RTL)" $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: unit-cells
+unit-cells: $(BUILD)/units/synth_modules.json
+	python3 scripts/unit_cells.py $<
+
 # Static IR drop of the shift workload
 include scripts/ir_shift.mk
 
 # Netlist simulations
 include scripts/netsim.mk
+
+# Hand-off views
+include scripts/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Documents and landing checks

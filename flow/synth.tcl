@@ -71,6 +71,8 @@ puts $handle "set_load 6.0"
 close $handle
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $liberty {*}$dont_use \
   -constr $constraint_file -D $period_ps
+# Cells of each kept module, before they are flattened
+tee -q -o $out/synth_modules.json stat -json
 setattr -mod -unset keep_hierarchy
 flatten
 splitnets

@@ -6,8 +6,9 @@
 
 Each REPORT is written by scripts/flat_timing.tcl for one mode and corner.
 Checks, in each report: setup and hold slack at least 0; the skew within
-each clock group at most 0.6 ns; and in shift mode each gap between the
-windows of adjacent groups, the wrap-around pair included, at least 1.5 ns.
+each clock group at most 0.6 ns; in shift mode each gap between the
+windows of adjacent groups, the wrap-around pair included, at least 1.5 ns;
+and no driver whose net the parasitics leave wholly or partly without wires.
 A report that is missing, has no slack or window lines, or has a line that
 does not parse fails. Exits 1 on any miss.
 """
@@ -30,7 +31,7 @@ def check(path):
     if not header:
         return [f"{path}: no header"]
     mode, corner = header.groups()
-    slacks, windows, gaps = {}, {}, []
+    slacks, windows, gaps, annotation = {}, {}, [], None
     for line in lines[1:]:
         fields = line.split()
         try:
@@ -40,6 +41,8 @@ def check(path):
                 windows[fields[1]] = float(fields[5])
             elif fields[0] == "gap":
                 gaps.append((fields[1], fields[2], float(fields[3])))
+            elif fields[0] == "annotation" and fields[1:6:2] == ["unannotated", "partial", "unloaded"]:
+                annotation = (int(fields[2]), int(fields[4]))
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -50,6 +53,10 @@ def check(path):
             misses.append(f"{where}: no {kind} slack")
         elif slacks[kind] < 0.0:
             misses.append(f"{where}: {kind} slack {slacks[kind]:.3f} ns")
+    if annotation is None:
+        misses.append(f"{where}: no annotation line")
+    elif sum(annotation):
+        misses.append(f"{where}: {annotation[0]} drivers without parasitics, {annotation[1]} partly without")
     expected = GROUPS if mode != "func" else {"top"} | (GROUPS & set(windows))
     for group in sorted(expected):
         if group not in windows:

@@ -54,10 +54,13 @@ read_verilog $build/xcorr_engine/6_final.v
 read_verilog $build/xcorr_top/6_final.v
 link_design xcorr_top
 
-read_spef $build/xcorr_top/6_final.spef
+# Each level's extraction is read at the corner's scale, as sign-off reads
+# it (kit.tcl).
+set spef_dir [file rootname $out]_parasitics
+read_corner_spef $build/xcorr_top/6_final.spef $spef_dir/xcorr_top [list $corner]
 set engines {u_engine1 u_engine2 u_engine3 u_engine4}
 foreach engine $engines {
-  read_spef -path $engine $build/xcorr_engine/6_final.spef
+  read_corner_spef $build/xcorr_engine/6_final.spef $spef_dir/xcorr_engine [list $corner] -path $engine
 }
 
 set ::clock_tree_built 1
@@ -76,6 +79,42 @@ if {$mode eq "shift"} {
 
 set handle [open $out w]
 puts $handle "# flat timing, mode $mode, corner $corner"
+
+# Drivers whose nets the SPEF files leave without wires. An output that
+# drives nothing (a tree's dummy load, an unused Q_N, an unread input port)
+# has no wire to annotate and is counted apart.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "flat_timing: no annotation counts in '$annotation'"
+}
+set unannotated {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "flat_timing: unannotated driver $name is neither pin nor port"
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] + [llength $outputs]} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+if {$unloaded + [llength $unannotated] != $listed} {
+  error "flat_timing: $listed unannotated drivers reported, [expr {$unloaded + [llength $unannotated]}] read"
+}
+puts $handle [format "annotation unannotated %d partial %d unloaded %d %s" [llength $unannotated] $partial \
+  $unloaded [join [lrange $unannotated 0 4] ,]]
 
 # Worst slack over the hierarchy
 foreach {kind delay} {setup max hold min} {

@@ -38,7 +38,7 @@ rename ::flow_set_driving_cell ::set_driving_cell
 # while the engine is not yet routed, gets the placement estimate.
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_routed
+  extract_routed $view_dir/${design}_$view.spef
 } else {
   estimate_parasitics -placement
 }

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/lib/stage.tcl
+set stage 4_cts
 
 open_stage $build_dir/3_place.odb
 set_signal_layers $min_signal_layer $max_signal_layer
@@ -20,10 +21,11 @@ set ::clock_tree_built 1
 read_constraints [concat $flow_sdc $scan_sdc]
 estimate_parasitics -placement
 
-# Repair: slew and fanout, setup, then hold
+# Repair: slew and fanout, setup, hold, then hold in the test modes
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_test_modes $test_mode_hold_margin 0.0 2
 detailed_placement
 global_connect
 check_placement -verbose

@@ -8,6 +8,7 @@
 # wires and are routed again. Fill and the antenna check follow.
 
 source $::env(FLOW_DIR)/lib/stage.tcl
+set stage 5_eco
 source $::env(FLOW_DIR)/lib/antenna.tcl
 
 # Register clock pins over limit ns at the slow corner whose net comes a long
@@ -80,7 +81,9 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints [concat $flow_sdc $scan_sdc]
 set_signal_layers $min_signal_layer $max_signal_layer
-read_spef $build_dir/5_route.spef
+read_corner_spef $build_dir/5_route.spef $build_dir/parasitics
+# The test modes' sessions read the same extraction (modes.tcl).
+set mode_spef $build_dir/5_route.spef
 report_clock_slack $build_dir/5_eco_before_timing.txt
 
 # Cells as routed
@@ -92,8 +95,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Sign-off's slow RC is about 11% above the extraction read here, so the
-# repair holds output loads to 250 fF against the kit's 300 fF.
+# The repair holds output loads to 250 fF against the kit's 300 fF, for the
+# nets that it routes again, whose wires it sees only as estimates.
 set_max_capacitance 0.250 [current_design]
 # Transitions are held to 1.0 ns against the kit's 2.507 ns at the slow
 # corner: in sign-off run 5 a 1.39 ns transition at a register's D pin cost
@@ -112,7 +115,6 @@ buffer_far_clock_sinks 0.160
 upsize_macro_pin_drivers 0.400
 
 source $level_dir/eco.tcl
-
 
 # Nets whose pins were added, moved or resized lose their wires.
 set touched {}

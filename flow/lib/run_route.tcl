@@ -3,6 +3,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/lib/stage.tcl
+set stage 5_route
 source $::env(FLOW_DIR)/lib/antenna.tcl
 
 open_stage $build_dir/4_cts.odb
@@ -46,8 +47,8 @@ repair_antenna_rounds 5_route {30 30 45 60 75}
 check_supplies 1
 save_stage 5_route
 
-# Reports, on extracted parasitics
-extract_routed
+# Reports, on extracted parasitics at each corner's scale
+extract_routed $build_dir/5_route_report.spef
 report_clock_slack $build_dir/5_route_timing.txt
 report_utilization $build_dir/5_route_utilization.txt
 save_picture       $build_dir/5_route.png

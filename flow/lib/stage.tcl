@@ -3,6 +3,7 @@
 # =============================================================================
 
 source $::env(FLOW_DIR)/lib/kit.tcl
+source $::env(FLOW_DIR)/lib/modes.tcl
 
 set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -82,10 +83,17 @@ proc routed_nets {} {
   return $count
 }
 
-# Parasitics of a routed database, by the kit's extraction rules
-proc extract_routed {} {
+# Parasitics of a routed database, by the kit's extraction rules. With a
+# file named, the nominal extraction is written there and read back at each
+# loaded corner's scale (kit.tcl): in the session itself the slow scene read
+# a net of 325 fF as 10 fF after extraction with two corners loaded.
+proc extract_routed {{spef ""}} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  if {$spef ne ""} {
+    write_spef $spef
+    read_corner_spef $spef [file join $::build_dir parasitics]
+  }
 }
 
 proc save_stage {name} {

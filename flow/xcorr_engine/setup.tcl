@@ -8,6 +8,10 @@ set macro_lefs            [sram_lefs]
 set macro_libs            {}
 set flow_sdc              {constraints/xcorr_engine/flow.sdc}
 set scan_sdc              {}
+# The test modes' constraints, as sign-off reads them (modes.tcl)
+set test_mode_sdc         [dict create \
+  shift   {constraints/xcorr_engine/shift.sdc} \
+  capture {constraints/xcorr_engine/capture.sdc}]
 
 # Floorplan
 set core_utilization      0.52
@@ -39,6 +43,8 @@ set remove_rebuffers      0
 # Sign-off's extraction at slow and fast RC left 0.08 ns of setup and hold
 # below the flow's nominal figures on the first routed engine.
 set hold_margin           0.12
+# Hold in the test modes is repaired by delay cells alone (modes.tcl).
+set test_mode_hold_margin 0.05
 set route_setup_margin    0.15
 
 # Routing

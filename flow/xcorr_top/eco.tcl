@@ -2,10 +2,10 @@
 # eco.tcl : xcorr_top repair on the global route's parasitics
 # =============================================================================
 
-# Slew, capacitance and fanout first, then setup, then hold at the fast
-# corner; only new and resized cells move. The margins cover the sign-off
-# extraction at its slow and fast RC, about 11% from the nominal that the
-# flow estimates.
+# Slew, capacitance and fanout first, then setup, hold, and hold in the test
+# modes (modes.tcl); only new and resized cells move. Every corner
+# carries sign-off's capacitance scaling (kit.tcl), so the margins cover
+# only what the router's detours add.
 # The ECO stage's load and transition limits (run_eco.tcl) hold from the
 # route stage on, where the global route follows every buffer that repair
 # puts in. In sign-off run 1 they came only at the ECO, whose repair put 800
@@ -140,13 +140,17 @@ proc buffer_sram_outputs {limit} {
 }
 
 buffer_sram_outputs 0.040
-repair_design -slew_margin 20 -cap_margin 20
+# At 20% with the scaled parasitics, the ECO trial's repair_design put in
+# 110 more buffers than at the nominal values, and the incremental global
+# route stopped on congestion (GRT-0232, runs/route_top.rst section 7).
+repair_design -slew_margin 10 -cap_margin 10
 size_new_buffers
 upsize_clock_drivers 0.200
 repair_timing -setup -setup_margin $route_setup_margin
 size_new_buffers
 delay_pix_scan_links
 repair_timing -hold -hold_margin $hold_margin
+repair_test_modes $test_mode_hold_margin $route_setup_margin [expr {[array exists ::before] ? 3 : 2}]
 
 # A hold buffer's input gate is small enough that some 170 um of Metal2
 # breaks the antenna ratio, and a diode that the router's repair places

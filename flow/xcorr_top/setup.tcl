@@ -12,6 +12,21 @@ set macro_libs            [dict create \
   typ  [list $engine_dir/xcorr_engine_typ.lib]]
 set flow_sdc              {constraints/xcorr_top/flow.sdc}
 set scan_sdc              {constraints/xcorr_top/scan_links.sdc}
+# The test modes' constraints, as sign-off reads them (modes.tcl)
+set test_mode_sdc         [dict create \
+  shift   {constraints/xcorr_top/shift.sdc constraints/xcorr_top/scan_links.sdc} \
+  capture {constraints/xcorr_top/capture.sdc constraints/xcorr_top/scan_links.sdc}]
+# In shift mode scan_clk_top enters the group OR gates at their second
+# input. The AXI4-Lite registers then miss the clock gate's delay that the
+# tree stage balanced them with in functional mode, and the pass-through
+# branch was balanced at the placement estimate: on the build of commit
+# 8d88719 they stood 0.32 and 0.23 ns before the core registers at the slow
+# corner, for a shift group skew of 0.662 ns against 0.6 ns. Clock buffers in
+# front of those second inputs, which only shift mode uses, even the branches
+# (modes.tcl).
+set shift_branches        [dict create port scan_clk_top \
+  reference u_clock_reset.u_top_core_or.u_cell \
+  gates {u_clock_reset.u_top_pix_or.u_cell u_clock_reset.u_top_axil_or.u_cell}]
 
 # Floorplan
 set aspect_ratio          1.5
@@ -47,11 +62,17 @@ set place_timing_driven   1
 set remove_rebuffers      1
 
 # Clock tree and repair
-# Sign-off's extraction at slow and fast RC left 0.08 ns of setup and hold
-# below the flow's nominal figures on the first routed engine. On the top's
-# first route, whose nets run up to 3 mm, a path that the flow put at +0.013
-# ns read -0.649 ns at sign-off, so setup repair after routing keeps more.
-set hold_margin           0.12
+# The flow's corners carry sign-off's capacitance scaling (kit.tcl), which
+# the hold margin of 0.12 ns covered while the flow read the nominal values;
+# 0.08 ns is left for the flat link's differences (4 to 6 ps) and the ECO's
+# unrouted nets. On the top's first route, whose nets run up to 3 mm, a path
+# that the flow put at +0.013 ns read -0.649 ns at sign-off, so setup repair
+# after routing keeps more.
+set hold_margin           0.08
+# Hold in the test modes is repaired by delay cells alone (modes.tcl), to a
+# smaller margin: at the tree stage of the build of commit 8d88719, 536 chain
+# links stood within 0.08 ns in shift mode at the fast corner.
+set test_mode_hold_margin 0.05
 set route_setup_margin    0.25
 
 # Routing

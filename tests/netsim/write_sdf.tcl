@@ -30,7 +30,8 @@ foreach file $inputs {
 # Views of one corner
 read_views $macro_lefs $macro_libs [list $corner]
 read_db $::env(SOURCE_DB)
-read_spef $::env(SOURCE_SPEF)
+# At the corner's scale, as sign-off reads it (kit.tcl)
+read_corner_spef $::env(SOURCE_SPEF) $::env(OUT)_parasitics [list $corner]
 
 # Shift mode
 set ::clock_tree_built 1
