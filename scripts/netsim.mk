@@ -19,7 +19,7 @@ NETSIM_TIMEOUT_xcorr_engine ?= 1800
 NETSIM_TIMEOUT_xcorr_top    ?= 7200
 
 .PHONY: netsim netsim-fault $(addprefix netsim-xstate-,$(NETSIM_LEVELS)) \
-        $(addprefix netsim-shift-,$(NETSIM_LEVELS))
+        $(addprefix netsim-shift-,$(NETSIM_LEVELS)) $(addprefix netsim-bist-,$(NETSIM_LEVELS))
 
 # Four-state run of the final netlists from reset
 $(addprefix netsim-xstate-,$(NETSIM_LEVELS)): netsim-xstate-%:
@@ -31,12 +31,18 @@ $(addprefix netsim-shift-,$(NETSIM_LEVELS)): netsim-shift-%:
 	$(NETSIM) shift --level $* --build $(BUILD) --out $(NETSIM_DIR) --seed $(NETSIM_SEED) \
 	  --openroad "$(OPENROAD)" --jobs 2 --timeout $(NETSIM_TIMEOUT_$*)
 
+# March C- through every SRAM from the level's own start, flop delays only.
+# The top runs on the engine netlist in all four instances.
+$(addprefix netsim-bist-,$(NETSIM_LEVELS)): netsim-bist-%:
+	$(NETSIM) bist --level $* --build $(BUILD) --out $(NETSIM_DIR) --timeout $(NETSIM_TIMEOUT_$*)
+
 # Run one after another, since each shift check runs two simulations at once.
 netsim:
 	status=0; \
 	for level in $(NETSIM_LEVELS); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) netsim-xstate-$$level || status=1; \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) netsim-shift-$$level || status=1; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) netsim-bist-$$level || status=1; \
 	done; \
 	exit $$status
 
@@ -49,7 +55,12 @@ netsim:
 # because the tied pin no longer matches the parasitics. Both checks must
 # also fail, each with its own message, when an input file, a chain of the
 # scan order or a tool is missing, on an unparsed line, a time-out and a
-# database that OpenROAD cannot read.
+# database that OpenROAD cannot read. The memory test must fail when a
+# patched copy of the kit's SRAM model reads one cell as a fixed value, and
+# must name that SRAM alone: search B of the engine, and at the top the result
+# queue and u_engine3's search B, whose FAIL_SRAM bits are 9 and 20. It must
+# also fail when mbist_done is driven to X, on a missing netlist and on a
+# time-out.
 NETSIM_FAULT := $(NETSIM_DIR)/fault
 ENGINE_FINAL := $(BUILD)/xcorr_engine/6_final
 NETSIM_FAULT_RUN = $(NETSIM) $(1) --level xcorr_engine --build $(BUILD) --out $(NETSIM_FAULT) --tag _fault
@@ -85,4 +96,16 @@ netsim-fault:
 	head -c 100000 $(ENGINE_FINAL).odb > $(NETSIM_FAULT)/truncated.odb
 	$(call netsim_case,$(call NETSIM_FAULT_RUN,shift) --openroad "$(OPENROAD)" --engine-db $(NETSIM_FAULT)/truncated.odb,\
 	  shift_bad_database,FAIL: write_sdf exited with)
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,bist) --stuck search_b:167:17:1 --timeout 600,\
+	  bist_stuck_cell,FAIL: 1 of 4 SRAMs failing: search_b)
+	$(call netsim_case,$(NETSIM) bist --level xcorr_top --build $(BUILD) --out $(NETSIM_FAULT) --tag _fault \
+	  --stuck result_queue:3:63:0 --stuck u_engine3.search_b:200:5:1 --timeout 1800,\
+	  bist_top_stuck_cells,FAIL: 2 of 18 SRAMs failing: result_queue u_engine3.search_b)
+	$(NETSIM) damage --kind output-x --port mbist_done --source $(ENGINE_FINAL).v \
+	  --target $(NETSIM_FAULT)/done_x/6_final.v
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,bist) --engine-netlist $(NETSIM_FAULT)/done_x/6_final.v \
+	  --timeout 600,bist_done_x,FAIL: done did not rise)
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,bist) --engine-netlist $(NETSIM_FAULT)/missing.v,\
+	  bist_missing,FAIL: missing input)
+	$(call netsim_case,$(call NETSIM_FAULT_RUN,bist) --timeout 1,bist_timeout,FAIL: time-out after 1 s)
 	@echo "NETSIM fault PASS: each check failed on each bad input"

@@ -1,5 +1,5 @@
 # =============================================================================
-# netsim.py : four-state and scan shift netlist simulations in Icarus
+# netsim.py : four-state, shift and memory test runs in Icarus
 # =============================================================================
 
 # Icarus and the SDF
@@ -873,6 +873,236 @@ def shift(arguments):
 
 
 # -----------------------------------------------------------------------------
+# Memory test
+# -----------------------------------------------------------------------------
+
+# SRAMs in the order of their FAIL bits (Sabarmati-XCORR Interface, Sections
+# 5 and 9.1), each found by the start of its instance name
+ENGINE_SRAMS = (("base", "u_tile_buffer.u_base."),
+                ("search_a", "u_tile_buffer.g_bank[0].u_search."),
+                ("search_b", "u_tile_buffer.g_bank[1].u_search."),
+                ("plane", "u_unload.u_plane."))
+TOP_SRAMS = (("predictor", "u_predictor.u_sram."),
+             ("result_queue", "u_result_queue.u_sram."))
+
+# March C- takes 10 operations on each of the 256 words. The margin covers the
+# engine's pin register, the controller's start cycle and the last compare,
+# and at the top also the AXI4-Lite clock, the drain of the done bits and the
+# interval between status polls.
+MARCH_CYCLES = 10 * 256
+MARCH_WRITES = 5 * 256
+MARCH_READS = 5 * 256
+BIST_MARGIN = {"xcorr_engine": 8, "xcorr_top": 64}
+
+STUCK_READ = "dr_r<=memory[ADDR_MUX];"
+STUCK_ANCHOR = "reg [P_DATA_WIDTH-1:0]    dr_r;"
+STUCK_FUNCTION = """
+parameter integer NETSIM_STUCK_WORD = -1;
+parameter integer NETSIM_STUCK_BIT = 0;
+parameter NETSIM_STUCK_VALUE = 1'b0;
+
+function [P_DATA_WIDTH-1:0] netsim_stuck(input [P_DATA_WIDTH-1:0] word, input [P_ADDR_WIDTH-1:0] address);
+  begin
+    netsim_stuck = word;
+    if (address == NETSIM_STUCK_WORD) netsim_stuck[NETSIM_STUCK_BIT] = NETSIM_STUCK_VALUE;
+  end
+endfunction
+"""
+
+
+def level_srams(names, cells, roles, netlist):
+    """The plain instance name and width of the SRAM behind each FAIL bit.
+    Every SRAM of the netlist must stand for exactly one bit."""
+    raw_names = {plain: raw for raw, plain in names.items()}
+    found = {}
+    for instance, cell in sorted(cells.items()):
+        if not SRAM_TYPES.match(cell):
+            continue
+        raw = raw_names.get(instance, instance)
+        labels = [label for label, prefix in roles if raw.startswith(prefix)]
+        if len(labels) != 1:
+            raise Failure(f"SRAM {raw} of {netlist} matches {len(labels)} FAIL bits")
+        if labels[0] in found:
+            raise Failure(f"two SRAMs of {netlist} for {labels[0]}")
+        width = re.match(r"RM_IHPSG13_1P_\d+x(\d+)_", cell)
+        if not width:
+            raise Failure(f"SRAM {raw} of {netlist} is a {cell}, not a single-port macro")
+        found[labels[0]] = (instance, int(width.group(1)))
+    missing = [label for label, prefix in roles if label not in found]
+    if missing:
+        raise Failure(f"no SRAM for {' '.join(missing)} in {netlist}")
+    return [(label,) + found[label] for label, prefix in roles]
+
+
+def parse_stuck(text, srams):
+    """A stuck cell given as SRAM:WORD:BIT:VALUE"""
+    fields = text.split(":")
+    labels = {sram[0]: sram for sram in srams}
+    if len(fields) != 4 or fields[0] not in labels or not all(field.isdigit() for field in fields[1:]):
+        raise Failure(f"stuck cell {text} is not SRAM:WORD:BIT:VALUE with an SRAM of {' '.join(labels)}")
+    word, bit, value = (int(field) for field in fields[1:])
+    if word > 255 or bit >= labels[fields[0]][2] or value > 1:
+        raise Failure(f"stuck cell {text} lies outside its SRAM")
+    return fields[0], word, bit, value
+
+
+def stuck_model(target):
+    """A copy of the kit's SRAM core model in which the instances given a
+    stuck word read one bit of it as a fixed value"""
+    source = need(SRAM_MODELS[0])
+    with open(source) as handle:
+        text = handle.read()
+    if text.count(STUCK_READ) != 1 or text.count(STUCK_ANCHOR) != 1:
+        raise Failure(f"{source} has no single read of the memory array to patch")
+    text = text.replace(STUCK_ANCHOR, STUCK_ANCHOR + "\n" + STUCK_FUNCTION)
+    text = text.replace(STUCK_READ, "dr_r<=netsim_stuck(memory[ADDR_MUX], ADDR_MUX);")
+    with open(target, "w") as handle:
+        handle.write(text)
+    return target
+
+
+def bist_include(target, srams, stuck):
+    """Names and counters of the BIST writes and reads of every SRAM, in
+    FAIL bit order, and the parameters of any stuck cell"""
+    with open(target, "w") as handle:
+        handle.write(f"localparam int SRAMS = {len(srams)};\n"
+                     "string  sram_names [SRAMS];\n"
+                     "integer sram_writes [SRAMS];\n"
+                     "integer sram_reads [SRAMS];\n"
+                     "initial begin\n")
+        for index, (label, path, width) in enumerate(srams):
+            handle.write(f'  sram_names[{index}] = "{label}";\n'
+                         f"  sram_writes[{index}] = 0;\n"
+                         f"  sram_reads[{index}] = 0;\n")
+        handle.write("end\n")
+        for index, (label, path, width) in enumerate(srams):
+            handle.write(f"always @(posedge {path}.A_BIST_CLK) begin\n"
+                         f"  if ({path}.A_BIST_EN === 1'b1 && {path}.A_BIST_MEN === 1'b1) begin\n"
+                         f"    if ({path}.A_BIST_WEN === 1'b1) sram_writes[{index}]++;\n"
+                         f"    else if ({path}.A_BIST_REN === 1'b1) sram_reads[{index}]++;\n"
+                         "  end\n"
+                         "end\n")
+        paths = {label: path for label, path, width in srams}
+        for label, word, bit, value in stuck:
+            core = f"{paths[label]}.i_SRAM_1P_behavioral_bm_bist"
+            handle.write(f"defparam {core}.NETSIM_STUCK_WORD = {word};\n"
+                         f"defparam {core}.NETSIM_STUCK_BIT = {bit};\n"
+                         f"defparam {core}.NETSIM_STUCK_VALUE = 1'b{value};\n")
+
+
+def bist(arguments):
+    level = arguments.level
+    build = arguments.build
+    top = level == "xcorr_top"
+    need_tools("iverilog", "vvp")
+    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "bist" + arguments.tag)
+    os.makedirs(work, exist_ok=True)
+    bench = need(os.path.join(HERE, f"bist_{level.split('_')[1]}_tb.sv"))
+    netlists = [need(arguments.engine_netlist or os.path.join(build, "xcorr_engine", "6_final.v"))]
+    if top:
+        netlists.append(need(arguments.netlist or os.path.join(build, "xcorr_top", "6_final.v")))
+    program = os.path.join(work, "bench.vvp")
+    log = os.path.join(work, "run.log")
+    start_fresh(program, log)
+
+    # Netlists with plain names and flop delays only
+    sources = []
+    plusargs = [f"+wait_cycles={2 * MARCH_CYCLES}"]
+    found = {}
+    for name, netlist in zip(("xcorr_engine", "xcorr_top"), netlists):
+        plain = os.path.join(work, f"{name}.v")
+        names = plain_names(netlist, plain)
+        cells = instances(plain)
+        sources.append(plain)
+        unit = os.path.join(work, f"{name}_unit.sdf")
+        unit_sdf(unit, cells)
+        plusargs.append(f"+sdf_{name.split('_')[1]}={unit}")
+        found[name] = level_srams(names, cells[0], TOP_SRAMS if name == "xcorr_top" else ENGINE_SRAMS, netlist)
+        if name == "xcorr_top":
+            for engine in ENGINES:
+                if cells[0].get(engine) != "xcorr_engine":
+                    raise Failure(f"{engine} is no xcorr_engine instance in {netlist}")
+
+    # SRAMs in FAIL bit order, the one engine netlist standing in all four instances
+    if top:
+        srams = [(label, f"dut.{instance}", width) for label, instance, width in found["xcorr_top"]]
+        srams += [(f"{engine}.{label}", f"dut.{engine}.{instance}", width)
+                  for engine in ENGINES for label, instance, width in found["xcorr_engine"]]
+    else:
+        srams = [(label, f"dut.{instance}", width) for label, instance, width in found["xcorr_engine"]]
+    stuck = [parse_stuck(text, srams) for text in arguments.stuck]
+    bist_include(os.path.join(work, "netsim_bist.svh"), srams, stuck)
+    print(f"netsim: netlists {' '.join(netlists)}, {len(srams)} SRAMs: {' '.join(sram[0] for sram in srams)}")
+
+    # The kit's SRAM models, or a patched copy for a stuck cell
+    cells, removed = kit_cells(work)
+    models = [need(model) for model in SRAM_MODELS]
+    if stuck:
+        models[0] = stuck_model(os.path.join(work, "stuck_" + os.path.basename(SRAM_MODELS[0])))
+        for label, word, bit, value in stuck:
+            print(f"netsim: {label} reads bit {bit} of word {word} as {value}")
+    sources += cells + models
+
+    seconds = compile_bench(program, bench, sources, [], ["-gspecify", f"-I{work}"],
+                            os.path.join(work, "compile.log"), arguments.timeout)
+    print(f"netsim: compiled in {seconds:.0f} s (kit models without {removed} ifnone paths)")
+    seconds = run(["vvp", "-n", program, "-sdf-warn"] + plusargs, log, arguments.timeout)
+    kinds, errors = annotation_messages(log)
+    if kinds:
+        raise Failure(f"{sum(kinds.values())} annotation messages, first: {next(iter(kinds))}")
+    keys = ("done", "cycles", "fail", "misses") + (() if top else ("held", "cleared"))
+    result = result_line(log, "NETSIM bist result", keys)
+
+    # Per SRAM: its FAIL bit and the operations that reached its BIST port
+    rows = {}
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if line.startswith("NETSIM bist miss"):
+                print(line.rstrip())
+            if not line.startswith("NETSIM bist sram"):
+                continue
+            match = re.fullmatch(r"NETSIM bist sram (\d+) (\S+) fail (\S) writes (\d+) reads (\d+)", line.strip())
+            if not match:
+                raise Failure(f"unparsed line of {log}: {line.strip()}")
+            rows[int(match.group(1))] = match.groups()[1:]
+    if sorted(rows) != list(range(len(srams))):
+        raise Failure(f"{log} reports SRAMs {sorted(rows)}, not 0 to {len(srams) - 1}")
+    problems = []
+    failing = []
+    for index, (label, path, width) in enumerate(srams):
+        name, fail, writes, reads = rows[index]
+        print(f"netsim: {label:24s} fail {fail}  BIST writes {writes:>5s}  reads {reads:>5s}")
+        if name != label:
+            problems.append(f"SRAM {index} reported as {name}, not {label}")
+        if fail != "0":
+            failing.append(label)
+        if int(writes) != MARCH_WRITES or int(reads) != MARCH_READS:
+            problems.append(f"{label} took {writes} BIST writes and {reads} reads, not {MARCH_WRITES} and "
+                            f"{MARCH_READS}")
+    if failing:
+        problems.append(f"{len(failing)} of {len(srams)} SRAMs failing: {' '.join(failing)}")
+
+    # Done and its time against March C-
+    cycles = int(result["cycles"])
+    bound = MARCH_CYCLES + BIST_MARGIN[level]
+    print(f"netsim: {' '.join(f'{key} {value}' for key, value in result.items())}, {seconds:.0f} s")
+    if result["done"] != "1":
+        problems.append(f"done did not rise within {cycles} core_clk cycles")
+    elif not MARCH_CYCLES <= cycles <= bound:
+        problems.append(f"done after {cycles} core_clk cycles, outside {MARCH_CYCLES} to {bound}")
+    if top and result["fail"] != ("1" if failing else "0"):
+        problems.append(f"MBIST_STATUS.FAIL is {result['fail']} with {len(failing)} SRAMs failing")
+    if not top and (result["held"] != "1" or result["cleared"] != "1"):
+        problems.append(f"status held {result['held']}, done cleared {result['cleared']} after mbist_run fell")
+    if int(result["misses"]) != 0:
+        problems.append(f"{result['misses']} misses")
+    if problems:
+        raise Failure("; ".join(problems))
+    return (f"done after {cycles} core_clk cycles (bound {MARCH_CYCLES} to {bound}), every FAIL bit clear, "
+            f"{len(srams)} SRAMs with {MARCH_WRITES} BIST writes and {MARCH_READS} reads each")
+
+
+# -----------------------------------------------------------------------------
 # Faults
 # -----------------------------------------------------------------------------
 
@@ -909,7 +1139,7 @@ def damage(arguments):
 def main():
     parser = argparse.ArgumentParser(prog="netsim.py")
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("xstate", "shift"):
+    for name in ("xstate", "shift", "bist"):
         command = commands.add_parser(name)
         command.add_argument("--level", required=True, choices=("xcorr_engine", "xcorr_top"))
         command.add_argument("--build", default="build")
@@ -920,6 +1150,7 @@ def main():
         command.add_argument("--netlist")
         command.add_argument("--engine-netlist")
     commands.choices["xstate"].add_argument("--cycles", type=int, default=600)
+    commands.choices["bist"].add_argument("--stuck", action="append", default=[], metavar="SRAM:WORD:BIT:VALUE")
     shift_command = commands.choices["shift"]
     shift_command.add_argument("--openroad", default="openroad -no_splash -no_init -threads 4 -exit")
     shift_command.add_argument("--reference-only", action="store_true")
@@ -935,11 +1166,11 @@ def main():
     fault.add_argument("--port", default="result_valid")
     arguments = parser.parse_args()
 
-    check = {"xstate": "xstate", "shift": "shift", "damage": "damage"}[arguments.command]
+    check = {"xstate": "xstate", "shift": "shift", "bist": "bist", "damage": "damage"}[arguments.command]
     label = f"NETSIM {check} {getattr(arguments, 'level', '')}".replace("  ", " ").strip()
     start = time.time()
     try:
-        message = {"xstate": xstate, "shift": shift, "damage": damage}[arguments.command](arguments)
+        message = {"xstate": xstate, "shift": shift, "bist": bist, "damage": damage}[arguments.command](arguments)
     except Failure as failure:
         print(f"{label} FAIL: {failure} ({time.time() - start:.0f} s)")
         sys.exit(1)
