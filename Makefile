@@ -57,7 +57,10 @@ cts_inputs        = $(BUILD)/$(1)/3_place.odb $(FLOW_CORE) flow/lib/run_cts.tcl 
                     $(call level_setup,$(1)) flow/$(1)/clock.tcl
 route_inputs      = $(BUILD)/$(1)/4_cts.odb $(FLOW_CORE) flow/lib/run_route.tcl flow/lib/antenna.tcl \
                     $(call level_setup,$(1)) flow/$(1)/eco.tcl
-eco_inputs        = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_CORE) flow/lib/run_eco.tcl flow/lib/antenna.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
+# eco_buffers.tcl acts only in the ECO stage, though the top's route stage
+# reads it with the top's eco.tcl.
+eco_inputs        = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_CORE) flow/lib/run_eco.tcl flow/lib/antenna.tcl \
+                    flow/lib/eco_buffers.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
 finish_inputs     = $(BUILD)/$(1)/5_eco.odb $(FLOW_CORE) flow/lib/run_finish.tcl $(call level_setup,$(1))
 
 ENGINE_VIEWS := $(BUILD)/xcorr_engine/abstract/xcorr_engine.lef \
@@ -308,6 +311,9 @@ signoff: final-xcorr_engine abstract-xcorr_engine final-xcorr_top
 	$(MAKE) ir-shift-fault || status=1; \
 	$(MAKE) netsim || status=1; \
 	$(MAKE) netsim-fault || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff || status=1; \
+	$(MAKE) check-handoff-fault || status=1; \
 	exit $$status
 
 clean-%:

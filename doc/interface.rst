@@ -433,7 +433,8 @@ when all four have arrived.
 ---------------
 
 While mbist_run is high the engine runs March C- once on its four SRAMs and then raises mbist_done
-with mbist_fail valid. Both hold until mbist_run falls, which clears them. The test destroys the
+with mbist_fail valid. mbist_done holds until mbist_run falls, which clears it. mbist_fail holds
+until the next rising edge of mbist_run, which clears it as the new test starts. The test destroys the
 SRAM contents and is run only while the engine holds no window.
 
 9.5 Engine port budgets

@@ -727,7 +727,8 @@ pairs at a pitch of about 60 um. Each channel carries a TopMetal1 trunk 14 um wi
 from edge to edge, 4 um apart, and the band's 2.2 um TopMetal1 straps are left out where they would
 crowd a trunk. Supply enters at six taps per rail on TopMetal2, three on the north edge and three on
 the south edge at the quarter points of the width. With the engine row filling the width, each
-quarter point falls on a channel: the outer ones lie 1.08 um from the centres of the outer channels.
+quarter point falls on a channel: in the final database the outer ones lie 0.84 um (west) and 1.32 um
+(east) from the centres of the outer channels, because the engine row sits 0.24 um off the centre.
 
 Static IR drop must stay within 2% per rail at 1.25 times the power of each workload. Static drop
 scales with current, so the limit is 2% / 1.25 = 1.6% at the measured power. The drops of the two
@@ -842,16 +843,17 @@ Run                 Checks
 12.3 Flow checks
 ----------------
 
-Three project checks are planned for the first full pass of the flow. A shift simulation on the
-final netlist with delays passes every chain with the stagger in place, including a shift,
-single-pulse capture and shift sequence. Flat timing across the hierarchy measures the arrival
-windows of the five groups and their gaps at both corners with the sign-off derates. A four-state
-simulation checks that no control output is unknown after reset.
+The project's own checks run on the final databases. A shift simulation on the final netlist with
+delays passes every chain with the stagger in place, including a shift, single-pulse capture and
+shift sequence. Flat timing across the hierarchy measures the arrival windows of the five groups and
+their gaps at both corners with the sign-off derates and parasitics. A four-state simulation checks
+that no control output is unknown after reset. The memory BIST runs March C- on all 18 SRAMs of the
+final netlists, the engine's four on its own netlist, which serves all four instances.
 
 12.4 Results
 ------------
 
 Every bench run passes on the RTL at both levels, run through ``signoff run --only bench`` (at the
 engine level with u_engine1 as the design under test). Coverage and mutants pass their bars at both
-levels. The surviving mutants are listed in runs/ and get better tests. The netlist simulations
-and the flow checks of Section 12.3 have not been run.
+levels. The surviving mutants are listed in runs/ and get better tests. The results of the checks
+of Section 12.3 are kept in the run records and in the README's status table.

@@ -114,7 +114,18 @@ set_max_transition 1.0 [current_design]
 buffer_far_clock_sinks 0.160
 upsize_macro_pin_drivers 0.400
 
+# SRAM outputs over their load limit get a buffer ahead of the repairs. On
+# the engine's build of commit 46110a0, the first with sign-off's scaled
+# capacitance in the flow, a search SRAM output drove 69 fF against 64.
+source $::env(FLOW_DIR)/lib/eco_buffers.tcl
+buffer_sram_outputs 0.040
+
 source $level_dir/eco.tcl
+
+# Every buffer that the repairs put in, sized for its net's half-perimeter:
+# on the same build a sg13g2_buf_1 on the engine's mbist_run input drove
+# 255 fF with a 1.6 ns transition once routed, and the path read -0.001 ns.
+size_new_buffers
 
 # Nets whose pins were added, moved or resized lose their wires.
 set touched {}
