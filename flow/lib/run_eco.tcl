@@ -126,6 +126,8 @@ source $level_dir/eco.tcl
 # on the same build a sg13g2_buf_1 on the engine's mbist_run input drove
 # 255 fF with a 1.6 ns transition once routed, and the path read -0.001 ns.
 size_new_buffers
+detailed_placement
+global_connect
 
 # Nets whose pins were added, moved or resized lose their wires.
 set touched {}
