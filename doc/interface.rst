@@ -144,8 +144,35 @@ Bits   Field    Meaning
 =====  =======  ===============================================================
 
 An invalid window carries the predictor velocity that was used for its tiles. m_axis_tlast is 1 on
-the word of window (COLS-1, ROWS-1) of each frame and 0 otherwise. While m_axis_tready is low,
-results wait in the 256-word result queue and then hold the engines, and none is lost.
+the word of window (COLS-1, ROWS-1) of each frame and 0 otherwise.
+
+While m_axis_tready is low, results collect in the result queue. It holds 256 words in its SRAM
+and up to four more in its output register and read buffer, 260 in all. The SRAM has a single
+port, which a result entering the queue shares with the reads toward the stream.
+
+The outcome wherever requests meet on the stream or the queue is given in the following table. The
+bench run is named as in Section 5.3.
+
++------------------------------+------------------------------------------------+--------------------------------------+
+| Situation                    | Outcome                                        | Bench run                            |
++==============================+================================================+======================================+
+| m_axis_tvalid high while     | m_axis_tvalid stays high, and m_axis_tdata and | test=backpressure holds              |
+| m_axis_tready is low         | m_axis_tlast hold, until a core_clk edge at    | m_axis_tready low for 20,000         |
+|                              | which m_axis_tready is high.                   | core_clk cycles with a word offered  |
+|                              |                                                | and then toggles it at random. Every |
+|                              |                                                | run checks the three signals at each |
+|                              |                                                | edge.                                |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Queue full while             | The fit holds its finished result and starts   | None. No run holds back more than a  |
+| m_axis_tready is low         | no other. The engines hold their results and   | few results, so the queue never      |
+|                              | then stall at the end of a pass. No result is  | fills.                               |
+|                              | lost, STATUS.BUSY stays 1, and the flow        |                                      |
+|                              | resumes at the first accepted word.            |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Result ready to enter the    | The read goes first. The result enters in the  | None. In every run the SRAM is empty |
+| queue while the queue SRAM   | next cycle without a read, and the order of    | again one cycle after a word enters, |
+| is read                      | the words is kept.                             | so a write never meets a read.       |
++------------------------------+------------------------------------------------+--------------------------------------+
 
 4 Pass-Through
 ==============
@@ -255,55 +282,113 @@ Bit       SRAM
 5.3 Access rules and collisions
 -------------------------------
 
-The slave accepts one write and one read at a time. AWREADY equals WREADY, so the write address and
-data are accepted together, in the cycle in which both are valid. A register read returns the value
-that the register held before any update in the same cycle. The outcome wherever two requests meet
-on one register or resource is given in the following table.
+The slave serves one write and one read at a time, on independent channels. AWREADY and WREADY are
+one signal. It is high for one cycle after an s_axil_aclk edge at which AWVALID and WVALID are both
+high and no write response waits, so the address and data are accepted together at the following
+edge. ARREADY is high while no read is in progress, so a read is accepted at the first edge at which
+ARVALID is high. A read and a write raised in the same cycle are therefore accepted one edge apart,
+the read first. BVALID or RVALID is raised at the accepting edge and holds until the response is
+taken.
 
-+-----------------------------------------+----------------------------------------------------------+
-| Situation                               | Outcome                                                  |
-+=========================================+==========================================================+
-| Write and read of the same register in  | The read is served first and returns the value before    |
-| one cycle                               | the write.                                               |
-+-----------------------------------------+----------------------------------------------------------+
-| Write to the pending set while COMMIT   | SLVERR, and the register keeps its value. This includes  |
-| reads 1                                 | the AXI4-Lite cycle that reports an adoption, because    |
-|                                         | COMMIT still reads 1 in it.                              |
-+-----------------------------------------+----------------------------------------------------------+
-| Write of 1 to COMMIT while it reads 1   | OKAY and no effect, except in the AXI4-Lite cycle that   |
-|                                         | reports an adoption, where the write commits the pending |
-|                                         | set again.                                               |
-+-----------------------------------------+----------------------------------------------------------+
-| Write of 1 to COMMIT in the cycle in    | The commit is seen at the next look and is never lost.   |
-| which the sequencer looks for a         |                                                          |
-| committed set                           |                                                          |
-+-----------------------------------------+----------------------------------------------------------+
-| Frame start                             | The pending set is adopted whole, never in part.         |
-+-----------------------------------------+----------------------------------------------------------+
-| Read of STATUS in the cycle of a        | The read returns the value before the event, and the bit |
-| READ_ERROR or ADOPTED event             | is set again after the clearing read, so the event is    |
-|                                         | not lost.                                                |
-+-----------------------------------------+----------------------------------------------------------+
-| CTRL.ENABLE cleared in the cycle in     | Order is free. The frame starts in that cycle or waits   |
-| which a frame would start               | until ENABLE is set again.                               |
-+-----------------------------------------+----------------------------------------------------------+
-| Write of 1 to MBIST_CTRL.START while    | SLVERR, and the write is ignored. The last case keeps a  |
-| STATUS.BUSY is 1, START reads 1, or     | test from meeting a frame start.                         |
-| ENABLE and COMMIT both read 1           |                                                          |
-+-----------------------------------------+----------------------------------------------------------+
-| Committed set while a test runs         | The frame starts after the test has ended.               |
-+-----------------------------------------+----------------------------------------------------------+
-| Write to GRID_SIZE that leaves COLS or  | SLVERR, and the register keeps its value.                |
-| ROWS outside 1 to 256 after the byte    |                                                          |
-| strobes                                 |                                                          |
-+-----------------------------------------+----------------------------------------------------------+
-| Write to STATUS, LANES or MBIST_STATUS  | OKAY, and the write is ignored.                          |
-+-----------------------------------------+----------------------------------------------------------+
-| Write to COMMIT or MBIST_CTRL with      | OKAY and no action.                                      |
-| s_axil_wstrb[0] or s_axil_wdata[0] at 0 |                                                          |
-+-----------------------------------------+----------------------------------------------------------+
-| Read or write of an unmapped address    | SLVERR. Writes are ignored and reads return 0.           |
-+-----------------------------------------+----------------------------------------------------------+
+A write takes effect at its accepting edge, and an event at the edge that reports it. A read returns
+the value that the register held before its accepting edge, so it does not see an update made at
+that edge.
+
+The outcome wherever two requests meet on one register or on the pending set is given in the
+following table. An edge is a rising edge of s_axil_aclk unless core_clk is named. The last column
+names the testbench run that exercises the case (Sabarmati-XCORR Specification, Section 12.2) as
+test=NAME after its plusarg, with the phase that the run reports. None marks a case that no run
+exercises, which is a gap in verification.
+
++------------------------------+------------------------------------------------+--------------------------------------+
+| Situation                    | Outcome                                        | Bench run                            |
++==============================+================================================+======================================+
+| Read and write of one        | The read returns the value before the write,   | None. test=registers (phase          |
+| register accepted at the     | and the write takes effect at that edge.       | collisions) raises AR, AW and W      |
+| same edge                    |                                                | together on 28 registers, so every   |
+|                              |                                                | read is accepted one edge before its |
+|                              |                                                | write. The run reports 0 accepted    |
+|                              |                                                | together and 28 read first.          |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write to STATUS accepted at  | The write is ignored with OKAY. The read       | None. test=registers (phase          |
+| the same edge as a read of   | returns STATUS and clears READ_ERROR and       | read-only) writes STATUS with no     |
+| STATUS                       | ADOPTED as a read alone does.                  | read in progress.                    |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Read of STATUS accepted at   | The read returns the value before the event.   | test=registers (phase read error).   |
+| the edge at which READ_ERROR | The bit is set after the clearing read and is  | STATUS is read back to back while 12 |
+| is set                       | seen by the next read.                         | isolated error beats arrive, some    |
+|                              |                                                | reads fall on the setting edge, and  |
+|                              |                                                | exactly 12 reads must show the bit.  |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Read of STATUS accepted at   | The read returns PENDING, ADOPTED and          | None. The adoption sweep of          |
+| the edge that reports an     | FRAME_COUNT from before the adoption. The next | test=registers starts its reads      |
+| adoption                     | read shows ADOPTED at 1 and the new count.     | after the reporting edge. It checks  |
+|                              |                                                | that ADOPTED reads 1 once per        |
+|                              |                                                | adoption.                            |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write of 1 to COMMIT while   | COMMIT reads 1 from the accepting edge. The    | test=registers (phase adoption       |
+| COMMIT reads 0, with ENABLE  | frame starts at the second core_clk edge after | sweep, even offsets) and every run   |
+| at 1, no test running and no | it, where the pending set is copied to the     | on a model case. They check the      |
+| frame being issued           | active set. The following s_axil_aclk edge     | adoption and its status, not its     |
+|                              | reports the adoption, which clears COMMIT,     | cycle.                               |
+|                              | sets ADOPTED and increments FRAME_COUNT.       |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write of 1 to CTRL.ENABLE    | The frame starts at the first core_clk edge    | test=registers (phase adoption, and  |
+| while a committed set waits  | after the accepting edge, and the next         | phase adoption sweep at odd          |
+|                              | s_axil_aclk edge reports the adoption.         | offsets).                            |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write of 1 to COMMIT while a | The set waits with COMMIT at 1. The frame      | test=frames commits its second set   |
+| frame is still being issued  | starts at the first core_clk edge after the    | while the first frame is being       |
+| or a memory test runs        | previous frame has issued its last window and  | issued. test=bist (phase memory      |
+|                              | MBIST_CTRL.START reads 0.                      | test) commits during the test and    |
+|                              |                                                | checks that COMMIT reads 1 while     |
+|                              |                                                | START does.                          |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write of 1 to COMMIT while   | OKAY and no effect. This includes the edge at  | test=registers (phase commit), with  |
+| COMMIT reads 1, accepted     | which the frame starts, so the set is adopted  | ENABLE at 0. None at a frame start.  |
+| before the edge that reports | once.                                          |                                      |
+| the adoption                 |                                                |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write of 1 to COMMIT         | OKAY. The write commits the pending set again, | None.                                |
+| accepted at the edge that    | COMMIT stays 1, and a second frame with the    |                                      |
+| reports an adoption          | same set follows.                              |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| CTRL.ENABLE cleared at the   | Order is free. The frame starts at that edge   | None.                                |
+| core_clk edge at which a     | or waits until ENABLE is set again.            |                                      |
+| frame would start            |                                                |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write to the pending set     | SLVERR, and the register keeps its value.      | test=registers (phase commit) writes |
+| while COMMIT reads 1         | COMMIT reads 1 from the accepting edge of the  | all 16 pending registers with ENABLE |
+|                              | COMMIT write up to and including the edge that | at 0. None during an adoption.       |
+|                              | reports the adoption, so no write meets the    |                                      |
+|                              | copy and the set is adopted whole.             |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write to the pending set     | OKAY. The write changes the pending set only,  | test=registers (phase collisions),   |
+| after the adoption has been  | and the running frame keeps its active set.    | whose frame must still give the      |
+| reported                     |                                                | adopted seed, and test=frames.       |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write of 1 to                | SLVERR, and the write is ignored. The last     | test=bist (phases start while busy   |
+| MBIST_CTRL.START while       | case keeps a test from meeting a frame start.  | and memory test). The refusal while  |
+| STATUS.BUSY is 1, START      |                                                | a set waits with ENABLE at 1 is      |
+| reads 1, or ENABLE and       |                                                | tested only while a test also runs.  |
+| COMMIT both read 1           |                                                |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write to GRID_SIZE that      | SLVERR, and the register keeps its value.      | test=registers (phase grid limits)   |
+| leaves COLS or ROWS outside  |                                                | and test=wide (phase grid limits).   |
+| 1 to 256 after the byte      |                                                |                                      |
+| strobes                      |                                                |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write to STATUS, LANES or    | OKAY, and the write is ignored.                | test=registers (phase read-only).    |
+| MBIST_STATUS                 |                                                |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Write to COMMIT or           | OKAY and no action.                            | test=registers (phase strobes on     |
+| MBIST_CTRL with              |                                                | commands), with s_axil_wstrb[0] at   |
+| s_axil_wstrb[0] or           |                                                | 0. None with s_axil_wdata[0] at 0.   |
+| s_axil_wdata[0] at 0         |                                                |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Read or write of an unmapped | SLVERR. Writes are ignored and reads return 0. | test=registers (phases unmapped and  |
+| address                      |                                                | reset values).                       |
++------------------------------+------------------------------------------------+--------------------------------------+
 
 6 Resets at the Ports
 =====================
@@ -315,6 +400,56 @@ minimum lengths, the effect of each reset alone and the release sequence are giv
 Sabarmati-XCORR Specification, Section 8. A transfer that the master starts in the first s_axil_aclk
 cycle after the reset waits on its ready signal until the AXI4-Lite domain leaves reset and is then
 served normally.
+
+The outcome of a reset that meets a transfer is given in the following table. The bench run is named
+as in Section 5.3.
+
++------------------------------+------------------------------------------------+--------------------------------------+
+| Transfer at the assertion    | Outcome                                        | Bench run                            |
++==============================+================================================+======================================+
+| AXI4-Lite write with AWVALID | AWREADY, WREADY and BVALID fall                | test=resets (phases core reset at    |
+| and WVALID waiting, or       | asynchronously, and s_axil_aclk stops low      | phase 1, 3, 5 and 7 of the AXI4-Lite |
+| accepted with its response   | after its current high phase. The write is     | cycle) meets writes with AWVALID and |
+| not yet taken                | dropped without a response, and the register   | WVALID high. None meets BVALID high. |
+|                              | file returns to its reset values, including    |                                      |
+|                              | any write accepted before the reset. The       |                                      |
+|                              | master must treat the transfer as ended.       |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| AXI4-Lite read with ARVALID  | ARREADY and RVALID fall asynchronously, and    | test=resets (phase both resets from  |
+| waiting, or accepted with    | the read is dropped without data.              | random start) meets ARVALID and      |
+| RVALID high                  |                                                | RVALID high after random traffic.    |
+|                              |                                                | The reads of phases 0, 2, 4 and 6    |
+|                              |                                                | have not raised ARVALID when the     |
+|                              |                                                | reset comes.                         |
++------------------------------+------------------------------------------------+--------------------------------------+
+| AXI4 read address with       | m_axi_arvalid falls asynchronously, and the    | None. The testbench's memory model   |
+| m_axi_arvalid high and       | address is withdrawn without a handshake.      | raises m_axi_arready whenever it has |
+| m_axi_arready low            |                                                | room, and no reset meets a waiting   |
+|                              |                                                | address.                             |
++------------------------------+------------------------------------------------+--------------------------------------+
+| AXI4 read bursts outstanding | m_axi_rready falls asynchronously, and no beat | test=resets (phases core reset       |
+|                              | is taken until the core domain has left reset. | during tile fetch and both resets    |
+|                              | The frame store and its interconnect must drop | during tile fetch), with bursts      |
+|                              | the outstanding bursts (Section 2).            | outstanding and a beat offered. The  |
+|                              |                                                | memory model drops its reads at the  |
+|                              |                                                | reset.                               |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Result word offered on the   | m_axis_tvalid falls asynchronously, and the    | test=resets (phase core reset during |
+| stream, with m_axis_tready   | word is withdrawn without a handshake. The     | result output) resets with           |
+| high or low                  | words in the queue and the results in the fit  | m_axis_tvalid high and m_axis_tready |
+|                              | and the engines are lost, so a frame in        | low, and checks that no word follows |
+|                              | progress ends without its m_axis_tlast word    | until a set is committed again.      |
+|                              | and the receiver must discard its words.       |                                      |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Pass-through words in the    | pix_out_valid falls asynchronously with        | test=resets (phases pix reset 0 to 4 |
+| two stages                   | pix_rst_n, and the words in flight are         | alone and pix resets during a        |
+|                              | dropped. pix_out_data keeps its last word, and | frame), with words in flight,        |
+|                              | the core domain is not affected.               | checking pix_out_valid at every      |
+|                              |                                                | pix_clk edge.                        |
++------------------------------+------------------------------------------------+--------------------------------------+
+| Memory test running          | core_rst_n ends the test. MBIST_CTRL and       | test=bist (phase reset during memory |
+|                              | MBIST_STATUS read 0 afterwards.                | test).                               |
++------------------------------+------------------------------------------------+--------------------------------------+
 
 7 Test Ports and Modes
 ======================

@@ -50,3 +50,5 @@ top_signoff_3,8d88719,xcorr_top,12,signoff whole run --record: FAIL (slack open;
 top_slack_3b,8d88719,xcorr_top,12,signoff --only slack with the GATE pins excepted in shift,-0.183,,-0.011,,,,,
 flat_timing_3,8d88719,both,12,flat timing (group skew per clock; GATE pins excepted),0.170,,-0.018,,,,,
 top_eco_trial_15,8d88719 + trial,xcorr_top,12,eco at sign-off capacitance (1.12/0.88; repair margins 10%): not kept,-0.071,,-0.033,0,0 (0 antennas),,,
+engine_build_16,0eff683,xcorr_engine,12,synthesis to GDS at sign-off's capacitance with test-mode hold repair (SRAM output buffers; new-buffer sizing),0.314,0.000,0.099,0,0,22872,388873,57.8
+engine_signoff_11,0eff683,xcorr_engine,12,signoff --record: SIGNOFF PASS,0.314,0.000,0.099,0,0,22872,388873,57.8

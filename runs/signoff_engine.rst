@@ -127,3 +127,48 @@ The engine was built again from commit aafd57d on a new machine, from synthesis 
 corner. Run 10 of ``signoff run signoff/xcorr_engine.toml`` on that build reads SIGNOFF PASS with
 29 checks passed in 14 minutes (drc 815 s of it), and its record check finds every figure within
 2% of run 8's, so the rebuilt database is the one that was signed off.
+
+Sign-off run 11
+===============
+
+From commit 040bbf5 every corner that the flow loads carries sign-off's capacitance scale (1.12 at
+the slow corner, 0.88 at the fast one), the engine's timing views are written from an extraction
+read back at that scale, and hold in the shift and capture modes is timed and repaired in
+sessions of their own. The first engine build on that flow stopped short of sign-off in two
+items, which a sign-off run on it showed::
+
+    fail capacitance/capture/slow_1p08V_125C: 1 pins over; worst
+         u_tile_buffer.g_bank[0].u_search.g_256x48.u_macro/A_DOUT[33] 68.97 fF (at most 64)
+
+and the flow's own final report read setup -0.001 ns at the slow corner, on the mbist_run input,
+where a sg13g2_buf_1 that the ECO's repair had put in drove 255 fF with a 1.6 ns transition once
+routed. The ECO stage now buffers SRAM outputs whose estimated load passes 40 fF ahead of the
+repairs (25 in the engine) and sizes every new buffer for its net's half-perimeter after them
+(50 sized up), as the top's ECO already did. Run 11 on the engine rebuilt from commit 0eff683 reads SIGNOFF PASS with
+29 checks passed, in 12 minutes (drc 686 s), and wrote the engine's rows of ``runs/signoff.csv``.
+
+The build's stages took 11 s (synthesis), 45 s (placement), 50 s (clock tree and repair, with
+one round of test-mode timing), 500 s (route) and 535 s (ECO). The test modes read no hold miss
+within 0.05 ns after the tree and after the global route, and two capture and shift endpoints at
++0.029 ns in the ECO, which got delay cells.
+
+====================================  ======================  ======================
+Figure                                Run 10                  Run 11 (current)
+====================================  ======================  ======================
+Placed cells, cell area               22,896, 388,062 um2     22,872, 388,873 um2
+Wire length                           1,160,938 um            1,158,949 um
+Setup slack, func, slow               +0.259 ns               +0.314 ns
+Setup slack, shift and capture, slow  +1.82 ns                +2.238 ns
+Hold slack, fast                      +0.016 ns               +0.099 ns
+Clock latency / skew, slow            2.071 / 0.496 ns        2.056 / 0.477 ns
+Clock slew at typical                 146.3 ps at most        126.2 ps at most
+Power, functional workload, typical   26.70 mW                26.75 mW
+IR drop, functional workload          0.082% (0.98 mV)        0.098% (1.17 mV)
+DRC markers, LVS                      0, clean                0, clean
+====================================  ======================  ======================
+
+The project's checks on the same build pass: the netlist shift simulation (every chain at both
+corners, the capture response equal to the reference in 2,955 bits), the four-state run (4,928
+checks), the memory BIST on the final netlist (done after 2,564 cycles, every fail bit clear),
+the shift-workload IR drop (0.069% on VSS, an estimate from set activities) and the final layout
+check (hold buffers 5.25% of cell area against 8%).
