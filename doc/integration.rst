@@ -439,32 +439,37 @@ GDS                 ``<level>.gds``                       6_final.gds, streamed 
                                                           DEF with the kit's cell and SRAM layouts, and at
                                                           the top with the engine's own GDS
 LEF                 ``<level>.lef``                       OpenROAD's write_abstract_lef on 6_final.odb,
-                                                          with every used layer blocked over the outline,
-                                                          as for the engine's abstract
-Liberty             ``<level>_slow.lib``,                 OpenROAD's write_timing_model on 6_final.odb
-                    ``<level>_typ.lib``,                  with its routed extraction, one corner a
-                    ``<level>_fast.lib``                  session, constraints read without driving
-                                                          cells. Timing only, no power
-Netlist             ``<level>.v``                         6_final.v, without supply pins and fill cells
-Netlist, supplies   ``<level>.pg.v``                      the sign-off layout export of 6_final.odb, with
-                                                          supply pins
-SPEF                ``<level>_slow.spef``,                sign-off's extraction at each corner, whose slow
-                    ``<level>_typ.spef``,                 and fast files scale the nominal capacitance by
-                    ``<level>_fast.spef``                 1.12 and 0.88
-SDC                 ``<level>_func.sdc``,                 each mode's constraints as sign-off reads them,
-                    ``<level>_shift.sdc``,                the mode's file with the scan link exceptions and
-                    ``<level>_capture.sdc``               the shared margins
-Scan chain order    ``<level>_scan_order.txt``            6_final_scan_order.txt, written by
-                                                          ``make check-final-<level>``
-IR results          ``<level>_ir_func_<rail>.csv``,       sign-off's ir check for the functional workload,
-                    ``<level>_ir_shift_<rail>.csv``       and ``make ir-shift-<level>`` for the shift
+                                                          with every used layer blocked over the outline
+Liberty             ``<level>_slow.lib``,                 OpenROAD's write_timing_model on 6_final.odb,
+                    ``<level>_typ.lib``,                  extracted and read back at the corner's
+                    ``<level>_fast.lib``                  capacitance scale, one corner a session, from
+                                                          the functional flow constraints without driving
+                                                          cells; the top's with the engine's views of the
+                                                          same corner. Timing only, no power
+Netlist             ``<level>.v``                         the final database, without supply pins and
+                                                          fill cells
+Netlist, supplies   ``<level>.pg.v``                      the final database with supply pins, fill cells
+                                                          left out
+SPEF                ``<level>_slow.spef``,                the nominal extraction of 6_final.odb with the
+                    ``<level>_typ.spef``,                 capacitance unit of each sign-off corner (1.12,
+                    ``<level>_fast.spef``                 1.0 and 0.88 pF)
+SDC                 ``<level>_func.sdc``,                 each mode's committed constraints read into STA
+                    ``<level>_shift.sdc``,                with the netlist and the SPEF of every corner,
+                    ``<level>_capture.sdc``               one mode a session, and written back whole, with
+                                                          the port budgets resolved against one reference
+                                                          register
+Scan chain order    ``<level>_scan_order.txt``            traced on the final netlist, each flop with its
+                                                          group and shift clock
+IR results          ``<level>_ir.txt``,                   sign-off's ir check for the functional workload,
+                    ``<level>_ir_<workload>_<rail>.csv``  and ``make ir-shift-<level>`` for the shift
                                                           workload (estimate)
 ==================  ====================================  ==============================================
 
-The port budgets in the SDC call at_mean_arrival, a procedure of the sign-off command that
-margins.sdc sources, so the hand-off SDC must either carry that procedure or have the budgets
-resolved to fixed values. The top's functional IR maps of sign-off run 3 are no longer in the
-build folder, so sign-off's ir check must run again on the database of 8d88719 to write them.
+``make check-handoff`` reads each view back once against its source: the LEF's outline, pins,
+layers and obstructions against the database, the netlist's instance count, each SDC read into STA
+without a warning, the Liberty views' corners and pins, the SPEF against the extraction, the scan
+order against the flow's, and the presence of every IR table and map. ``make check-handoff-fault``
+shows the check failing on a moved LEF pin and on a missing netlist.
 
 9 Open Items
 ============
