@@ -243,10 +243,11 @@ check-scan-select: $(BUILD)/xcorr_engine/$(SCAN_SELECT_FROM).odb $(BUILD)/xcorr_
 
 # The check must fail on an engine with one scan flop's SCE pin on a data net,
 # on one with a D pin on a chain entry, on one with a clock gate's SCE pin on
-# its enable, and on a database it can't read.
+# its enable, on one with a scan flop's RESET_B on the core_rst_n port, and
+# on a database it can't read.
 check-scan-select-fault: $(BUILD)/xcorr_engine/3_place.odb $(BUILD)/xcorr_top/3_place.odb
 	mkdir -p $(FAULT_DIR)
-	for fault in enable entry gate; do \
+	for fault in enable entry gate reset; do \
 	  printf '%s\n' \
 	    'source flow/lib/kit.tcl' \
 	    'read_views [sram_lefs] {}' \
@@ -256,6 +257,7 @@ check-scan-select-fault: $(BUILD)/xcorr_engine/3_place.odb $(BUILD)/xcorr_top/3_
 	    'if {"'$$fault'" eq "enable"} { set pin SCE; set net [[$$flop findITerm D] getNet] }' \
 	    'if {"'$$fault'" eq "entry"} { set pin D; set net [[$$block findBTerm {scan_in[0]}] getNet] }' \
 	    'if {"'$$fault'" eq "gate"} { foreach inst [$$block getInsts] { if {[string match sg13g2_slgcp* [[$$inst getMaster] getName]]} { set flop $$inst; break } }; set pin SCE; set net [[$$flop findITerm GATE] getNet] }' \
+	    'if {"'$$fault'" eq "reset"} { set pin RESET_B; set net [[$$block findBTerm core_rst_n] getNet] }' \
 	    '[$$flop findITerm $$pin] disconnect' \
 	    '[$$flop findITerm $$pin] connect $$net' \
 	    'write_db $(FAULT_DIR)/scan_'$$fault'.odb' > $(FAULT_DIR)/make_scan_$$fault.tcl; \

@@ -13,7 +13,11 @@ any miss or on a database it cannot read:
   and an even number of inverters, so that scan_en held low selects D, and
   held high selects SCD and opens every clock gate;
 - from each scan_in port, through buffers, delay cells and the engines'
-  scan_in pins, nothing but SCD pins of scan flops is reached.
+  scan_in pins, nothing but SCD pins of scan flops is reached;
+- the engine's core_rst_n port reaches, through buffers, only the RESET_B
+  pins of its reset synchronizer and the bypass multiplexer's A1 input,
+  whose select follows the test_mode port, so that test_mode held low
+  leaves the port nothing but the synchronizer's asynchronous clears.
 """
 
 import os
@@ -133,6 +137,45 @@ def check_scan_inputs(report, block, label, ports, engines):
     return reached
 
 
+# Engine reset, traced forward
+def check_engine_reset(report, block):
+    bterm = block.findBTerm("core_rst_n")
+    if bterm is None or bterm.getNet() is None:
+        report.check(False, "xcorr_engine core_rst_n: no port")
+        return
+    clears, selected, wrong = [], [], []
+    pending = [bterm.getNet()]
+    while pending:
+        current = pending.pop()
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            name = inst.getName()
+            if master == DIODE:
+                continue
+            if PASSING.match(master):
+                output = inst.findITerm("X")
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+            elif pin == "RESET_B" and re.match(r"u_reset_sync\.u_stage[12]$", name):
+                clears.append(name)
+            elif pin == "A1" and name == "u_reset_sync.u_bypass" and master.startswith("sg13g2_mux2"):
+                port, inversions = enable_source(inst.findITerm("S").getNet(), {})
+                if port == "test_mode" and inversions is not None and inversions % 2 == 0:
+                    selected.append(name)
+                else:
+                    wrong.append(f"{name}/S from {port}")
+            else:
+                wrong.append(f"{name}/{pin} ({master})")
+    report.check(len(clears) == 2 and len(selected) == 1 and not wrong,
+                 f"xcorr_engine core_rst_n: reaches {len(clears)} synchronizer clears and "
+                 f"{len(selected)} bypass input selected by test_mode, nothing else" +
+                 (f"; {wrong[:3]}" if wrong else ""))
+
+
 def scan_ports(block):
     return sorted(bterm.getName() for bterm in block.getBTerms() if re.match(r"scan_in\[\d+\]$", bterm.getName()))
 
@@ -164,6 +207,7 @@ def main():
     report.check(len(reached) == len(scan_ports(top)),
                  f"xcorr_top: {len(reached)} chain entries into engines for {len(scan_ports(top))} scan_in ports")
     check_scan_inputs(report, engine, "xcorr_engine scan_in ports", entered, set())
+    check_engine_reset(report, engine)
 
     print(f"check_scan_select: {report.misses} misses")
     sys.exit(1 if report.misses else 0)

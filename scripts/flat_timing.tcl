@@ -102,8 +102,12 @@ foreach line [split $annotation \n] {
   } else {
     error "flat_timing: unannotated driver $name is neither pin nor port"
   }
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  set loads {}
+  set outputs {}
+  if {[llength $net] && $net ne "NULL"} {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+  }
   if {[llength $loads] + [llength $outputs]} {
     lappend unannotated $name
   } else {

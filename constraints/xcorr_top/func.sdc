@@ -93,3 +93,15 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports pix_rst_n]
 # No hold relation exists to an asynchronous reset.
 set_false_path -hold -from [get_ports pix_rst_n]
+
+# Each engine releases its reset through a synchronizer of its own. With
+# test_mode held low an engine's core_rst_n pin reaches nothing but that
+# synchronizer's clears (scripts/check_scan_select.py), while the engine's
+# timing view, written with test_mode free, times the pin through the bypass
+# to every register: -0.348 ns in sign-off run 4, where flat timing through
+# the engine's netlist found every path met. The release into the
+# synchronizer is bounded by one period.
+set engine_resets [get_pins u_engine*/core_rst_n]
+set_max_delay 7.518 -ignore_clock_latency -to $engine_resets
+# No hold relation exists to an asynchronous reset.
+set_false_path -hold -to $engine_resets
