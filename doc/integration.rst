@@ -10,8 +10,8 @@ holds the top level's logic, its two SRAMs and the pass-through corridor, and th
 of the hardened partition xcorr_engine stand in a row below the band. Signals are routed on Metal2
 to TopMetal1 and the supply mesh on TopMetal2, and the LEF view blocks every layer that the block
 uses over its whole outline, so chip wiring goes around the block. The figures in these notes come
-from the top's build of commit 8d88719 on the engine's build of commit aafd57d unless a row names
-another source. The engine is signed off and the top is not (Section 9).
+from the top's build of commit 0e76af2 on the engine's build of the same flow (sign-off run 11)
+unless a row names another source. The engine is signed off and the top is not (Section 9).
 
 The main figures are listed in the following table.
 
@@ -192,9 +192,9 @@ scan_clk_engine1  16 ns        26 ns         u_engine1                          
 Scan data flow the other way, from u_engine1 to the top, so each link between groups captures
 before the group that feeds it launches. The specification's rule is a gap of at least 1.5 ns
 between the arrival windows of adjacent groups, the wrap-around pair included. Flat timing of the
-build of 8d88719 measured 2.534 to 3.770 ns at the slow corner and 3.320 to 3.735 ns at the fast
-one (Run record: flat timing). The smallest gap leaves about 1.0 ns above the rule for the
-tester's own skew between adjacent shift clock pins.
+build of 0e76af2 measured 2.092 to 4.326 ns at the slow corner and 3.217 to 4.023 ns at the fast
+one (Run record: flat timing). The smallest gap, from the top to u_engine4, leaves about 0.6 ns
+above the rule for the tester's own skew between adjacent shift clock pins.
 
 3.3 Mode changes
 ----------------
@@ -306,9 +306,9 @@ Section 3.2.
    brings the next. The tester strobes scan_out from 12 ns after the rising edge of scan_clk_top
    until the next one, which is the 8 ns output budget with a hold of 0.
 
-The netlist shift simulation on the final netlists of the build of 8d88719 saw scan_out settle
-4.87 to 5.25 ns after the scan_clk_top edge at the slow corner and 2.18 to 2.33 ns at the fast
-one, and every chain shifted clean at both corners (Run record: netlist simulations, section 7).
+The netlist shift simulation on the final netlists of the build of 0e76af2 saw scan_out settle
+5.36 to 6.49 ns after the scan_clk_top edge at the slow corner and 2.26 to 2.63 ns at the fast
+one, and every chain shifted clean at both corners (Run record: netlist simulations, section 9).
 
 6 Memory Test
 =============
@@ -407,29 +407,27 @@ own check.
 ==========  ============  ===================  ===================  =====  ==========================
 Workload    Level         Power                Worst static drop    Limit  Run
 ==========  ============  ===================  ===================  =====  ==========================
-functional  xcorr_engine  26.70 mW             0.082% (0.98 mV)     0.6%   engine sign-off run 8,
-                                                                           repeated within 2% by
-                                                                           run 10
-functional  xcorr_top     151.49 mW, of which  VSS 0.575% (6.9 mV)  1.0%   top sign-off runs 2 and 3
-                          106.80 mW in the
+functional  xcorr_engine  26.75 mW             0.098% (1.17 mV)     0.6%   engine sign-off run 11
+functional  xcorr_top     151.58 mW, of which  0.576% (6.9 mV)      1.0%   top sign-off run 5
+                          107.0 mW in the
                           four engines
 shift       xcorr_engine  40.0 mW (estimate)   VSS 0.069%           0.6%   ``make
                                                (estimate)                  ir-shift-xcorr_engine``
 shift       xcorr_top     232 mW, of which     VDD 0.83%, VSS       1.0%   ``make ir-shift-xcorr_top``
-                          160 mW in the four   0.86% (10.3 mV)             on the build of 8d88719
+                          160 mW in the four   0.86% (10.3 mV)             on the build of 0e76af2
                           engines (estimate)   (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
 The shift workload draws about 1.5 times the functional power, about 190 mA at 1.20 V (estimate).
-The top's figures are recorded in the Run record: top routing, ECO and sign-off, sections 5 and 6,
-and the engine's in the Run records: engine sign-off, section 3.
+The top's figures are recorded in the Run record: top routing, ECO and sign-off, section 10,
+and the engine's in the Run records: engine sign-off, run 11.
 
 8 Hand-off Views
 ================
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
-xcorr_top. The views of the engine come from its build of commit aafd57d (sign-off run 10, SIGNOFF
-PASS), and those of the top from its build of commit 8d88719 (sign-off run 3, not signed off). The
+xcorr_top. The views of the engine come from its build of sign-off run 11, and those of the top
+from its build of commit 0e76af2 (sign-off run 5), both SIGNOFF PASS. The
 views are listed in the following table.
 
 ==================  ====================================  ==============================================
@@ -474,29 +472,19 @@ shows the check failing on a moved LEF pin and on a missing netlist.
 9 Open Items
 ============
 
-The top is routed to GDS, and its whole sign-off run 3 passes 28 checks, drc and lvs among them,
-with slack open. The open items are given in the following table, with the figures of the build of
-8d88719.
+Both levels read SIGNOFF PASS (engine run 11, top run 5). The design is not signed off as a whole,
+because the project's flat timing still misses one figure, given in the following table with the
+figures of the build of 0e76af2.
 
 ==================  ===============================================  ==========  =======================
 Item                Figure                                           Limit       Source
 ==================  ===============================================  ==========  =======================
-Top func setup      -0.183 ns on 29 endpoints at the slow corner,    slack >= 0  top sign-off run 3
-                    in the fit's queue select. The flow repairs at
-                    the nominal extraction, while sign-off's slow
-                    corner has 12% more capacitance
-Top shift hold      -0.011 ns at the fast corner on the chain link   slack >= 0  slack run with the
-                    s_axil_awready to u_registers.adopt_toggle/SCD               shift constraints of
-                                                                                 94f46c9
-Top group skew,     0.662 ns at the slow corner, the pix branch      0.6 ns      Run record: flat
-shift               against the core branch behind scan_clk_top                  timing
-Flat shift hold     -0.018 ns at the fast corner on the same link    slack >= 0  Run record: flat
-                                                                                 timing
+Top group skew      0.719 ns at the slow corner in every mode, the   0.6 ns      Run record: flat
+                    spread of the top's own core tree (4.243 to                  timing
+                    4.962 ns over 6,662 registers)
 ==================  ===============================================  ==========  =======================
 
-An ECO trial at sign-off's capacitance took func setup to -0.071 ns on 3 endpoints but left hold
-misses on 96 shift chain links, and was not kept (Run record: top routing, ECO and sign-off,
-section 7). Until the top passes, its views come from a database that misses func setup at
-sign-off's slow corner. The pending list also notes that the top synthesizes to about 25,500
-logic cells, about twice the requirements' estimate of 12,000 and within 1.5 times its planned
-24,000.
+Every slack passes in flat timing, and the stagger gaps between the groups' shift windows hold
+(2.092 ns at the least). The shift workload's power and drop rest on set activities and are
+estimates. The top synthesizes to about 25,500 logic cells, about twice the requirements' estimate
+of 12,000 (Sabarmati-XCORR Specification, Section 4.1).

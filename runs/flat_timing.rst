@@ -100,3 +100,44 @@ in shift mode is 0.662 ns at the slow corner, where scan_clk_top reaches the pas
 registers through the pix branch and the core and AXI4-Lite registers through the core branch.
 The func setup of +0.170 ns rests on the flow's own extraction, which sign-off's slow corner
 exceeds by 12% in capacitance (sign-off run 3 reads -0.183 ns).
+
+Build of commit 0e76af2
+=======================
+
+From commit 46110a0 the script reads each level's extraction at the corner's capacitance unit, as
+sign-off does (1.12 pF at the slow corner, 0.88 pF at the fast one), and writes the number of
+drivers whose nets the SPEF files leave without wires. On the build of 8d88719 that alone moved
+func setup at the slow corner from +0.170 ns to -0.183 ns, the figure of sign-off run 3, on the
+same path (``u_fit.queue_read[1]`` to ``u_fit.offset_x[8]``). The annotation count found 1,316
+such drivers there, all of them outputs that drive nothing (the clock tree's dummy loads, unused
+Q_N pins of the synchronizers, the unread m_axi_rlast), so the check now counts loaded drivers
+alone and fails on any. The top's SPEF names no engine pin that the flat link lacks; the STA-1652
+messages of the earlier runs are gone, and every top net into an engine is timed with its wire.
+
+On the top's build of commit 0e76af2 with the engine of sign-off run 11 the figures are as
+follows.
+
+======================  ========  ========  ==================================
+Mode, corner            Setup     Hold      Group skew (top, engines)
+======================  ========  ========  ==================================
+func, slow              +0.133    +0.115    0.719, 0.482 to 0.496
+func, fast              +2.964    +0.000    0.331, 0.268 to 0.282
+shift, slow             +4.242    +0.087    0.719, 0.482 to 0.496
+shift, fast             +8.456    +0.019    0.331, 0.268 to 0.282
+capture, slow           +3.325    +0.115    0.719, 0.482 to 0.496
+capture, fast           +8.223    +0.000    0.331, 0.268 to 0.282
+======================  ========  ========  ==================================
+
+Every slack now passes, the chain link of the earlier runs included, and no loaded driver is
+without parasitics. The stagger gaps are 3.057 to 3.337 ns between the engines at the slow
+corner, 2.092 ns from the top to u_engine4 and 4.326 ns on the wrap-around pair, and 3.217 to
+4.023 ns at the fast corner. The check reports 3 misses, the top's group skew of 0.719 ns at the
+slow corner in each mode against 0.6 ns.
+
+In shift mode the branches behind scan_clk_top now meet: the pix and AXI4-Lite registers' shift
+arrivals have their midpoints 0.034 and 0.088 ns after the core registers', so the top's shift
+skew equals its functional one. The spread is that of the core tree itself, 4.243 to 4.962 ns at
+the slow corner over 6,662 registers (a flop of ``u_tile_fetch.u_request`` latest), where the
+build of 8d88719 had 3.380 to 3.916 ns. The engines' views now give their clock pins the load
+and latency of their own trees, about 0.4 ns more, and the tree builder deepened the top's tree
+to meet them, which widened its spread.

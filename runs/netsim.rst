@@ -207,3 +207,43 @@ unknown in each run, compared as X). The three runs took 1,270 s (reference), 2,
 corner and 2.18 to 2.33 ns at the fast one. The engine passes its shift check with the SRAM arcs
 too (both corners, 2,955 bits), and both four-state checks pass (66,948 checks at the top, 4,928
 at the engine).
+
+8 Memory BIST on the final netlists
+===================================
+
+``make netsim-bist-LEVEL`` runs March C- on the final netlist of a level with the kit's SRAM
+models, at unit delay (0.1 ns from clock to output on every flop, no SDF). The engine is started
+on its mbist_run pin, and one engine netlist serves all four instances at the top. The top is
+started by a write of MBIST_CTRL.START over AXI4-Lite, with the four engines as that same
+netlist, and MBIST_STATUS is polled until DONE. Probes count the BIST writes and reads at every
+SRAM, each SRAM must map to exactly one fail bit, and the check fails on no done, a cycle count
+outside its bound, a wrong access count, a fail bit set or unknown, or a time-out.
+
+On the build of commit 8d88719 both runs pass: the engine's done rises after 2,564 core_clk
+cycles (bound 2,560 to 2,568) with mbist_fail at 0000, and the top's after 2,576 (bound 2,560 to
+2,624) with MBIST_STATUS at 0x00000001, all 18 SRAMs with 1,280 writes and 1,280 reads each. The
+top's run takes 196 s. ``netsim-fault`` adds five cases, each of which fails as it must: a stuck
+cell in one engine SRAM (1 of 4 failing), stuck cells in the top's result queue and in
+u_engine3's search B (2 of 18 failing, FAIL_SRAM bits 9 and 20), mbist_done driven unknown, a
+missing netlist and a time-out. The runs show function, not timing. Every word holds one value
+within a March element, so data one cycle late would still pass, and solid words find no
+coupling between bits of a word. A_CLK and A_BIST_CLK of the search SRAMs and of the result
+queue are on different clock nets, and the kit's Liberty times reads from A_CLK alone.
+
+The engine's run on its build of commit 0eff683 passes the same way (2,564 cycles, every fail
+bit clear), as do its shift check at both corners (2,955 bits equal the reference) and its
+four-state check (4,928 checks).
+
+9 Build of commit 0e76af2
+=========================
+
+The project's netlist simulations pass on the top's build of commit 0e76af2 with the engine of
+sign-off run 11. The SDF of each corner is now written from the extraction at that corner's
+capacitance scale, as sign-off reads it. ``make netsim-shift-xcorr_top`` passes at both corners:
+0 misses of 5,924 shifted bits, no flop wrong after the load, and the capture response equal to
+the reference in all 19,466 bits (144 unknown in each run). The three runs took 1,286 s
+(reference), 2,806 s (slow) and 2,452 s (fast), two at once; scan_out settles 5.36 to 6.49 ns
+after its clock edge at the slow corner and 2.26 to 2.63 ns at the fast one, within the tester's
+strobe at 12 ns. The four-state run of the top passes (66,948 checks over 600 core_clk cycles),
+and so does the memory BIST with the engines as netlists (done after 2,576 cycles, 18 SRAMs with
+1,280 writes and 1,280 reads each, every fail bit clear).

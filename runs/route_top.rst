@@ -227,3 +227,126 @@ hold -0.054 ns and the top's group skew 0.703 ns. The trial was not kept, since 
 endpoints failing; its drc and netlist simulation were stopped unfinished. The next step is hold
 repair of the chain links with shift mode's clocks in the ECO stage, together with the scaled
 parasitics.
+
+8 Flow at sign-off's parasitics and in every mode
+=================================================
+
+Sign-off run 3 left three classes open, each with a cause in the flow rather than in the design.
+The flow repaired at its nominal extraction, where sign-off's SPEF carries a capacitance unit of
+1.12 pF at the slow corner and 0.88 pF at the fast one. The flow timed functional mode alone, so
+no repair saw the shift clocks. And the tree stage balanced the top's branches in functional mode,
+where the AXI4-Lite branch passes its clock gate, which scan_clk_top bypasses.
+
+From commit 46110a0 the flow carries sign-off's scale at every corner it loads: the platform's
+layer and wire values are given to each corner with the capacitance scaled, and every extraction
+the flow reads (the route stage's report, the ECO's SPEF, the final report, the engine's timing
+views) is written at nominal and read back with each corner's unit. Hold in the shift and capture
+modes is timed after each stage's functional repair, on a copy of the database, each mode at each
+corner in an OpenROAD session of its own as sign-off times it (``flow/lib/modes.tcl``). A scan
+input that misses by more than the margin of 0.05 ns gets delay cells in front of it, and so does
+a data pin whose functional setup slack can take them; functional setup is repaired again and the
+round repeats. Loading a test mode beside the functional one in the stage's own session was tried
+first and dropped: this OpenROAD aborted in the timer on the top's reference-pin input delays
+(enqueueRefPinInputDelays, ORD-2018). The first round also reads the midpoint of the registers'
+shift arrivals behind each of the three group OR gates and puts clock buffers in front of the pix
+and AXI4-Lite gates' shift inputs, which only shift mode uses, to meet the core branch.
+
+The engine's views changed with the first point. Written from an extraction read back at the
+corner's scale, its slow view gives the core_clk pin 219 fF, where the view of the engine's
+earlier build, written from the session's own extraction, gave 32.5 fF and left the wire behind
+the pin out of the engine's clock latency.
+
+The first top build on that flow (commit e89f673) stopped in its ECO. The ECO's repairs touched
+7,779 nets (528 buffers from repair_design at the scaled parasitics, 42 SRAM output buffers, 471
+new buffers sized up, 87 hold buffers and 58 pass-through link delays), and after 25 minutes the
+incremental global route of those nets stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The route stage's full global route of the same band had no overflow, so the ECO now ends the
+incremental mode before its repairs and closes with a full global route of every net with the
+route stage's layer adjustments (commit 0e76af2), after which detailed routing rebuilds every
+net. That run (from the routed database of the same build) routed globally without overflow,
+detailed routing ended with 0 violations, and four rounds of antenna repair took the 159 nets that
+broke the ratio to 0 (3, then 1, then 0). The ECO stage took 2,707 s. Its global route carries no
+antenna repair of its own, which the rounds then had to make up.
+
+9 Build of commit 0e76af2
+=========================
+
+The stages of the build, with the engine of sign-off run 11, are given in the following table.
+Flow figures are on the flow's own extraction at sign-off's capacitance scale.
+
+=================================  =====================================================
+Stage                              Figures
+=================================  =====================================================
+Placement (505 s)                  setup -0.240 ns at the slow corner, 35,483 cells,
+                                   78.3% of the band
+Clock tree and repair (582 s)      1,670 hold buffers; the test modes read 94 shift hold
+                                   misses at the slow corner (-0.277 ns) and 578 at the
+                                   fast one (-0.173 ns); 3 and 4 clock buffers in front of
+                                   the pix and AXI4-Lite OR gates' shift inputs took them
+                                   to 18 and 48, which got delay cells
+Route stage (1,893 s)              0 overflow, 0 router violations, 0 antennas; 9 test-mode
+                                   endpoints given delay cells; 80.1% of the band
+ECO (2,707 s)                      full global and detailed route as above; 2 test-mode
+                                   endpoints given delay cells, none left in the margin
+                                   but two pass-through reset pins at +0.021 ns
+Final report                       setup +0.24 ns on every register endpoint at the slow
+                                   corner, hold +0.005 ns at the fast corner
+=================================  =====================================================
+
+The final report's worst setup figure is -0.348 ns, on the engines' core_rst_n pins. The flow's
+constraints leave test_mode free, so the engine's timing view times core_rst_n through the reset
+bypass to every register of the engine against the functional period. Sign-off holds test_mode at
+0 in functional mode and at 1 in capture mode, whose period is 20 ns, so the path is not timed
+against 7.518 ns there. The final layout check passes: hold buffers 2,544 cells, 4.49% of cell
+area against 8%, chains of 424 to 425 flops at the top and 1,085 at most over all groups.
+
+10 Sign-off runs 4 and 5
+========================
+
+Sign-off run 4 on the build of commit 0e76af2 passed every check that it reached (electrical,
+clocks, routing, ir, lvs and gatesim among them) but slack::
+
+    fail setup/func/slow_1p08V_125C: -0.3483 ns (at least 0), u_clock_reset.u_core_reset.u_stage2/Q
+         to u_engine4/core_rst_n; 3 of 15894 endpoints miss, by 0.9357 ns in all
+
+The engine's timing view is written from the flow's constraints, which leave test_mode free, so
+the view times core_rst_n through the reset bypass to every register of the engine. In functional
+mode test_mode is held low, and the pin reaches only the clears of the engine's own reset
+synchronizer. The views of the earlier builds, whose extraction left the wires out, had hidden
+the arc. Flat timing, which links the engine's netlist, found every path met (+0.133 ns at the
+slow corner). The functional constraints now bound the release into the engines' pins by one
+period with no hold relation, as for the core_rst_n port, and ``make check-scan-select`` proves on
+the engine's netlist that the pin reaches nothing but the two synchronizer clears and the bypass
+input that test_mode selects (with a fault case that puts a scan flop's RESET_B on the port). The
+run was stopped in its drc check, and run 5 was started on the same database with those
+constraints (commit 42f64d0).
+
+Run 5 reads **SIGNOFF PASS** with 30 checks passed in 46 minutes (drc 2,641 s of it) and wrote
+the top's rows of ``runs/signoff.csv``. Its figures against those of run 3 are given in the
+following table.
+
+==============================  ===========================  ===========================
+Figure                          Run 3 (build of 8d88719)     Run 5 (build of 0e76af2)
+==============================  ===========================  ===========================
+Setup, func, slow               -0.183 ns (29 endpoints)     +0.133 ns
+Hold, fast                      -1.499 ns (GATE pins),       +0.005 ns (func, capture),
+                                -0.011 ns with them          +0.019 ns (shift)
+                                excepted (chain link)
+Setup, shift and capture, slow  not met in shift             +4.242 ns, +3.129 ns
+Cell area                       872,872 um2                  869,036 um2 (42,506 cells)
+Utilization                     not recorded                 80.3%
+Clock latency, skew (slow)      not recorded                 4.489 ns, 0.685 ns
+Port skew, clock slew           passed, not recorded         0.427 ns, 105.7 ps
+Power, functional workload      151.49 mW                    151.58 mW
+IR drop, functional workload    0.575%                       0.576% (6.9 mV)
+DRC, LVS, router violations     0, clean, 0                  0, clean, 0
+==============================  ===========================  ===========================
+
+The project's checks on the same databases pass but one: the final layout check (hold buffers
+4.49% of cell area), the scan select proof, the netlist shift, four-state and memory test
+simulations, the shift-workload IR drop (VDD 0.83%, VSS 0.86%, an estimate from set activities)
+and the fault cases of each. Flat timing passes every slack but misses the top's group skew,
+0.719 ns at the slow corner against 0.6 ns (Run record: flat timing).

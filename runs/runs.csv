@@ -52,3 +52,8 @@ flat_timing_3,8d88719,both,12,flat timing (group skew per clock; GATE pins excep
 top_eco_trial_15,8d88719 + trial,xcorr_top,12,eco at sign-off capacitance (1.12/0.88; repair margins 10%): not kept,-0.071,,-0.033,0,0 (0 antennas),,,
 engine_build_16,0eff683,xcorr_engine,12,synthesis to GDS at sign-off's capacitance with test-mode hold repair (SRAM output buffers; new-buffer sizing),0.314,0.000,0.099,0,0,22872,388873,57.8
 engine_signoff_11,0eff683,xcorr_engine,12,signoff --record: SIGNOFF PASS,0.314,0.000,0.099,0,0,22872,388873,57.8
+top_build_17,e89f673,xcorr_top,12,synthesis to ECO at sign-off's capacitance with test-mode hold repair: ECO stopped on GRT-0232 (incremental global route of 7779 nets),-0.421,-2.072,-0.052,0,0,41462,854368,80.1
+top_eco_17b,0e76af2,xcorr_top,12,ECO with a full global route of every net; to GDS,-0.348 (engine core_rst_n pins; registers +0.24),-0.936,0.005,0,0 (0 antennas),,,
+top_signoff_4,0e76af2,xcorr_top,12,signoff whole run: stopped in drc; slack open on the engines' core_rst_n pins (view arc through the bypass),-0.348,,0.005,0,not run,42506,869036,80.3
+top_signoff_5,0e76af2 with 42f64d0 constraints,xcorr_top,12,signoff --record: SIGNOFF PASS,0.133,0.000,0.005,0,0,42506,869036,80.3
+flat_timing_4,0e76af2 with 42f64d0 constraints,both,12,flat timing at sign-off's parasitics: every slack met; top group skew 0.719 ns (miss),0.133,,0.000,,,,,
