@@ -418,6 +418,12 @@ shift       xcorr_top     232 mW, of which     VDD 0.83%, VSS       1.0%   ``mak
                           engines (estimate)   (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
+At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.72%
+plus 0.12% (0.84%) in the functional workload and to 1.07% plus 0.09% (1.16%) in the shift
+workload, on the worse rail, against 2% per rail (the shift figures being estimates). The top's
+share alone at that power is over its 1.0% in the shift workload (1.07% on VSS), while at the
+measured power it is 0.86%.
+
 The shift workload draws about 1.5 times the functional power, about 190 mA at 1.20 V (estimate).
 The top's figures are recorded in the Run record: top routing, ECO and sign-off, section 10,
 and the engine's in the Run records: engine sign-off, run 11.

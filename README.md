@@ -63,7 +63,7 @@ stage on, and from its floorplan on for the constraint change of 42f64d0. The ru
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top passes | `runs/mutants.rst` |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | `make netsim-bist-LEVEL`, `runs/netsim.rst` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top); no unknown control output | `runs/netsim.rst` |
-| Hand-off views | every view built and read back | HANDOFF_RESULT | `make handoff check-handoff` |
+| Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault case fails as it must | `make handoff check-handoff` |
 | SIGNOFF at every level | SIGNOFF PASS | engine PASS, top PASS; design not signed off while flat timing misses | `signoff/pending` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since have called
