@@ -17,6 +17,12 @@ set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 
+# The functional constraints bound the engines' reset pins by one period
+# with test_mode held low. Here test_mode is free, and from its input delay
+# at the registers' mean arrival the bound is 2.7 ns short through the reset
+# bypass at the tree stage, which repair would chase on a static pin.
+set_false_path -from [get_ports test_mode] -to [get_pins u_engine*/core_rst_n]
+
 # With test_mode free the chains reach the scan_out ports, which sign-off
 # times in shift mode against scan_clk_top. Here they get the whole period.
 set_output_delay {*}$core -max 0.0 [get_ports scan_out*]

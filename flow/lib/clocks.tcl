@@ -114,8 +114,10 @@ proc detach_branch {pin_name} {
 # Put count buffers of a cell in a chain in front of a pin, at the pin's cell.
 proc insert_clock_chain {pin_name cell count tag} {
   set block [ord::get_db_block]
-  lassign [split $pin_name /] inst_name term_name
-  lassign [[$block findInst $inst_name] getLocation] x y
+  # The database keeps bus brackets escaped in flattened names, so the cell
+  # is found through the timer.
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+  lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   for {set i 0} {$i < $count} {incr i} {
     set net [get_nets -of_objects [get_pins $pin_name]]
@@ -218,4 +220,131 @@ proc input_from_port {inst_name port} {
     }
   }
   error "input_from_port: $port reaches no input of $inst_name"
+}
+
+# -----------------------------------------------------------------------------
+# Gated branches
+# -----------------------------------------------------------------------------
+
+# The clock gate nearest in front of a register clock pin, through buffers
+# alone; empty where the pin hangs on the free tree.
+proc nearest_gate {pin} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master]} {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+    } elseif {[string match sg13g2_slgcp* $master]} {
+      return [get_full_name $cell]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Late arrivals of pins, as a list of finite values
+proc late_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[finite_time $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  return $arrivals
+}
+
+# The tree builder balances a clock gate's branch against the free tree
+# from an estimate of the branch's own depth, which it misses by up to a few
+# tenths of a nanosecond. Each gate whose registers start earlier than
+# window ns before the latest register of the group, by more than 40 ps
+# since one stage adds about 0.1 ns, gets a chain of clock buffers in front
+# of its clock pin, as long as the latest register of the
+# gate's branch stays at or before the group's latest. Gates behind a gate
+# that gets a chain in the same pass wait for the next pass.
+proc balance_gated_branches {sinks window cell tag report} {
+  set handle [open $report w]
+  puts $handle "# Gated branches of the core tree at the slow corner: registers, earliest and latest late arrival (ns)"
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set by_gate {}
+    foreach pin $sinks {
+      dict lappend by_gate [nearest_gate $pin] $pin
+    }
+    set all [late_arrivals $sinks]
+    set latest [tcl::mathfunc::max {*}$all]
+    set floor [expr {$latest - $window}]
+    puts $handle [format "pass %d: %d registers from %.3f to %.3f ns, aiming at %.3f ns and later" \
+      $pass [llength $all] [tcl::mathfunc::min {*}$all] $latest $floor]
+    set chosen {}
+    dict for {gate pins} $by_gate {
+      if {$gate eq ""} continue
+      set arrivals [late_arrivals $pins]
+      if {![llength $arrivals]} {
+        error "balance_gated_branches: no arrival behind $gate"
+      }
+      set first [tcl::mathfunc::min {*}$arrivals]
+      set last  [tcl::mathfunc::max {*}$arrivals]
+      puts $handle [format "  %-60s %5d %.3f %.3f" $gate [llength $arrivals] $first $last]
+      if {$first < $floor - 0.04} {
+        dict set chosen $gate [list [expr {$floor - $first}] [expr {$latest - $last}]]
+      }
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    # A gate behind another chosen gate waits.
+    set outer {}
+    dict for {gate need} $chosen {
+      set behind 0
+      set pin [get_pins $gate/CLK]
+      set upper [nearest_gate $pin]
+      while {$upper ne ""} {
+        if {[dict exists $chosen $upper]} {
+          set behind 1
+          break
+        }
+        set upper [nearest_gate [get_pins $upper/CLK]]
+      }
+      if {!$behind} {
+        dict set outer $gate $need
+      }
+    }
+    dict for {gate need} $outer {
+      lassign $need short room
+      set pin $gate/CLK
+      set before [origin_arrival $pin]
+      insert_clock_chain $pin $cell 1 $tag
+      estimate_parasitics -placement
+      set stage [expr {[origin_arrival $pin] - $before}]
+      if {$stage <= 0.01} {
+        error "balance_gated_branches: a $cell stage adds [format %.3f $stage] ns in front of $pin"
+      }
+      # Enough stages to reach the floor, fewer where the branch's latest
+      # register would pass the group's latest.
+      set count [expr {max(1, int(ceil($short / $stage - 0.25)))}]
+      while {$count > 1 && $count * $stage > $room} {
+        incr count -1
+      }
+      if {$count > 1} {
+        insert_clock_chain $pin $cell [expr {$count - 1}] $tag
+      }
+      puts $handle [format "  %s: %.3f ns short, %.3f ns of room, %d stages of %.3f ns" \
+        $gate $short $room $count $stage]
+      puts [format "balance_gated_branches: %s %.3f ns short, %d stages of %s" $gate $short $count $cell]
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set all [late_arrivals $sinks]
+  puts $handle [format "result: %d registers from %.3f to %.3f ns, a spread of %.3f ns" \
+    [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  close $handle
 }

@@ -38,6 +38,17 @@ set core_sinks [clock_sinks u_clock_reset.u_top_core_or.u_cell]
 set axil_sinks [clock_sinks u_clock_reset.u_top_axil_or.u_cell]
 puts "clock sinks: [llength $core_sinks] behind the top's core OR gate, [llength $axil_sinks] behind its AXI4-Lite OR gate"
 
+# The builder's gated branches spread the core registers over 0.72 ns at
+# sign-off's slow corner on the build of commit 0e76af2 (flat timing, limit
+# 0.6 ns): the branches behind u_tile_fetch.held_clk and
+# u_sequencer.adopt_clk started 0.72 and 0.62 ns before the latest register,
+# those of some queue entries and request streams ended with it, and the free
+# tree spread over 0.31 ns alone. The early gates get chains in front of
+# their clock pins, which bring their registers within 0.46 ns of the
+# latest; the AXI4-Lite and pass-through branches below are then balanced
+# against the evened core tree.
+balance_gated_branches $core_sinks 0.42 sg13g2_buf_2 gated_balance $build_dir/4_cts_gated.txt
+
 # The gate takes its clock from the net that feeds the core OR gate's
 # functional input, so that the two OR gates see core_clk at one time, and
 # the AXI4-Lite chain goes behind its OR gate. In shift mode scan_clk_top
