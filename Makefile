@@ -298,10 +298,12 @@ ci-flow: place-xcorr_engine check-floorplan-xcorr_engine
 # Every level from the synthesized netlist to GDS, the sign-off command on
 # each, then the project's own checks; every step runs, and the target fails
 # if any of them failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
 signoff: final-xcorr_engine abstract-xcorr_engine final-xcorr_top
 	status=0; \
-	$(SIGNOFF) run signoff/xcorr_engine.toml --out $(BUILD)/signoff/xcorr_engine || status=1; \
-	$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top || status=1; \
+	$(SIGNOFF) run signoff/xcorr_engine.toml --out $(BUILD)/signoff/xcorr_engine $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-final-xcorr_engine || status=1; \
 	$(MAKE) check-final-fault || status=1; \
 	$(MAKE) check-final-xcorr_top || status=1; \
