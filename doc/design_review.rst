@@ -38,11 +38,11 @@ gives each failing case, its severity, the fix and the test or run that covers i
 |      | 0.02 per frame the fit gave 6.40   |          | of k and the predictor, and d_k    |                          |
 |      | for 6.00.                          |          | counts the offset twice.           |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
-| R4   | The predictor was undefined after  | serious  | A valid flag per column in         | Bench run seeded.        |
-|      | reset and spoiled by invalid       |          | flip-flops, cleared by reset and   | Four-state reset         |
-|      | windows. Random SRAM contents made |          | at each frame start, a SEED        | simulation, planned for  |
-|      | the first addresses unknown, a     |          | register, write-back only with a   | the first full pass.     |
-|      | start from zero at 5 pixels per    |          | valid separation, and an empty     |                          |
+| R4   | The predictor was undefined after  | serious  | A valid flag per column in         | Bench run seeded. Four-  |
+|      | reset and spoiled by invalid       |          | flip-flops, cleared by reset and   | state simulation of both |
+|      | windows. Random SRAM contents made |          | at each frame start, a SEED        | final netlists from      |
+|      | the first addresses unknown, a     |          | register, write-back only with a   | reset, which passes      |
+|      | start from zero at 5 pixels per    |          | valid separation, and an empty     | (runs/netsim.rst).       |
 |      | frame gave no valid separation,    |          | mask giving validity 0 with the    |                          |
 |      | and an empty mask had no           |          | predictor velocity.                |                          |
 |      | reciprocal.                        |          |                                    |                          |
@@ -62,39 +62,40 @@ gives each failing case, its severity, the fix and the test or run that covers i
 | R7   | scan_en could cut the last shift   | serious  | Group clocks are the OR of the     | Netlist shift simulation |
 |      | pulse, because u_engine1 clocked   |          | functional and the shift clock,    | with a shift, capture    |
 |      | 22 ns after the single shift clock |          | and scan_en and test_mode change   | and shift sequence at    |
-|      | pin at the slow corner.            |          | only while every clock is stopped  | both corners, planned    |
-|      |                                    |          | low. With S3 the last group's edge | for the first full pass. |
-|      |                                    |          | comes at 16 ns of the tester       |                          |
+|      | pin at the slow corner.            |          | only while every clock is stopped  | both corners, which      |
+|      |                                    |          | low. With S3 the last group's edge | passes at both levels    |
+|      |                                    |          | comes at 16 ns of the tester       | (runs/netsim.rst).       |
 |      |                                    |          | cycle.                             |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
-| R8   | The stagger was sized at one       | serious  | Replaced by the fix of S3. The     | Stagger script in flat   |
-|      | corner. Delay cells are 2.3 times  |          | stagger now comes from the tester, | timing, planned for the  |
-|      | slower at the slow corner, and the |          | and the windows are measured with  | first full pass.         |
+| R8   | The stagger was sized at one       | serious  | Replaced by the fix of S3. The     | Stagger check of flat    |
+|      | corner. Delay cells are 2.3 times  |          | stagger now comes from the tester, | timing at both corners   |
+|      | slower at the slow corner, and the |          | and the windows are measured with  | (runs/flat_timing.rst).  |
 |      | 5% derates ate into the 1.5 ns     |          | the sign-off derates at both       |                          |
 |      | gaps.                              |          | corners, the wrap-around pair      |                          |
 |      |                                    |          | included.                          |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | R9   | Functional paths between groups    | serious  | Shift-mode false paths from        | Shift-mode sign-off      |
 |      | failed hold in shift, by about 2.4 |          | functional registers to D pins in  | timing at both levels    |
-|      | ns at the fast corner and 22 ns at |          | other groups, with the reason that | and flat timing, with    |
-|      | the slow one into u_engine4,       |          | scan_en selects SI, in the         | functional setup         |
-|      | because the kit's scan flops check |          | sign-off and flow constraints. SI  | compared before and      |
-|      | D unconditionally. Hold repair     |          | links stay timed.                  | after hold repair,       |
-|      | would have broken the 133 MHz      |          |                                    | planned for the first    |
-|      | paths.                             |          |                                    | full pass.               |
+|      | ns at the fast corner and 22 ns at |          | other groups, with the reason that | and flat timing. The     |
+|      | the slow one into u_engine4,       |          | scan_en selects SI, in the         | flow times functional    |
+|      | because the kit's scan flops check |          | sign-off and flow constraints. SI  | setup again after each   |
+|      | D unconditionally. Hold repair     |          | links stay timed.                  | test-mode hold repair    |
+|      | would have broken the 133 MHz      |          |                                    | (flow/lib/modes.tcl).    |
+|      | paths.                             |          |                                    |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | R10  | Scan port registers were clocked   | serious  | With S3 each scan port is timed    | Sign-off timing of the   |
-|      | 10 to 22 ns apart, and timing from |          | against the shift clock pin of its | top in shift mode,       |
-|      | the mean arrival hid the race at   |          | own group, scan_in against         | planned for the first    |
-|      | the chain entry.                   |          | scan_clk_engine1 and scan_out      | full pass.               |
+|      | 10 to 22 ns apart, and timing from |          | against the shift clock pin of its | top in shift mode.       |
+|      | the mean arrival hid the race at   |          | own group, scan_in against         |                          |
+|      | the chain entry.                   |          | scan_clk_engine1 and scan_out      |                          |
 |      |                                    |          | against scan_clk_top, and the      |                          |
 |      |                                    |          | entry delay is sized against that  |                          |
 |      |                                    |          | pin.                               |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | R11  | The band's area left out the       | minor    | The band height is the top's       | Floorplan check of       |
-|      | pass-through corridor and came to  |          | synthesized area at 52% plus 60 um | utilization on the first |
-|      | about 74% in a 260 um band after   |          | of corridor, 535.66 um at the      | placed database, planned |
-|      | tree and repair.                   |          | first placement.                   | for the first full pass. |
+|      | pass-through corridor and came to  |          | synthesized area at 52% plus 60 um | utilization, and the     |
+|      | about 74% in a 260 um band after   |          | of corridor, 535.66 um at the      | placed databases of the  |
+|      | tree and repair.                   |          | first placement.                   | top                      |
+|      |                                    |          |                                    | (runs/place_top.rst).    |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | R12  | Search reads reach 0.56 per cycle  | minor    | Even search rows in bank A and odd | Bench run workload at    |
 |      | at 16 lanes and 0.84 at 24, which  |          | rows in bank B.                    | the chosen LANES.        |
@@ -118,12 +119,13 @@ gives each failing case, its severity, the fix and the test or run that covers i
 |      | divider flop toggled by a capture  |          | every cycle, so it is low whenever | single-pulse capture and |
 |      | pulse left axil_clk high, and its  |          | core_clk stops.                    | shift sequence in the    |
 |      | OR group clock stuck at 1.         |          |                                    | netlist shift            |
-|      |                                    |          |                                    | simulation, planned for  |
-|      |                                    |          |                                    | the first full pass.     |
+|      |                                    |          |                                    | simulation, which passes |
+|      |                                    |          |                                    | at both levels           |
+|      |                                    |          |                                    | (runs/netsim.rst).       |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
-| S3   | The stagger through a delay line   | serious  | Five shift clock ports, one per    | Stagger script in flat   |
-|      | was longer than the shift period   |          | group, driven by the tester 4 ns   | timing, planned for the  |
-|      | at the slow corner, four steps of  |          | apart in the order top, u_engine4, | first full pass.         |
+| S3   | The stagger through a delay line   | serious  | Five shift clock ports, one per    | Stagger check of flat    |
+|      | was longer than the shift period   |          | group, driven by the tester 4 ns   | timing at both corners   |
+|      | at the slow corner, four steps of  |          | apart in the order top, u_engine4, | (runs/flat_timing.rst).  |
 |      | 5.5 ns against 20 ns, so u_engine1 |          | u_engine3, u_engine2, u_engine1.   |                          |
 |      | and the top could clock together.  |          | The 1.5 ns rule applies to the     |                          |
 |      | No single step kept 1.5 ns between |          | wrap-around pair too.              |                          |

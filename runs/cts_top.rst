@@ -101,3 +101,57 @@ The 10 setup endpoints stand after hold repair and legalization; routing repairs
 flow's margins. Hold repair started from 3,141 endpoints, most of them scan-in pins on shift
 paths that the flow times on core_clk. The setup repair started at -2.92 ns on the pass-through's
 scan-enable pins, which scan_en reaches from the core_clk budget.
+
+6 Gated branches
+================
+
+Flat timing of the build of commit 0e76af2 read the top's group skew at 0.719 ns at the slow corner
+in every mode, against 0.6 ns. Listed by the clock gate in front of each register, the late
+arrivals showed where the spread came from:
+
+=========================================  =========  ==================
+Branch                                      Registers  Late arrival (ns)
+=========================================  =========  ==================
+behind ``u_tile_fetch.u_held_gate``          548        4.243 to 4.468
+behind ``u_sequencer.u_adopt_gate``          373        4.340 to 4.543
+free tree (``top_core_clk_regs``)            1,874      4.637 to 4.945
+behind ``u_tile_fetch.u_request`` streams    24 each    up to 4.962
+=========================================  =========  ==================
+
+The builder balances a gate's branch against the free tree from an estimate of the branch's own
+depth, and it missed by up to 0.3 ns in both directions. Since the latest registers sit on the
+free tree and behind several gates at once, the early branches are the ones to move.
+
+``balance_gated_branches`` (``flow/lib/clocks.tcl``), called by the top's ``clock.tcl`` right after
+the builder, groups the core registers by the nearest clock gate in front of them and reads their
+late arrivals at the placement estimate. Each gate whose first register is more than 0.42 ns
+(plus 40 ps) before the group's latest gets a chain of ``sg13g2_buf_2`` in front of its clock pin.
+One stage is measured first, and the chain is kept short enough that the branch's last register
+does not pass the group's latest. Gates behind a chosen gate wait for the next of three passes.
+The stage writes each pass to ``4_cts_gated.txt``.
+
+The clock stage was run on the placed database of 0e76af2 with this step, in a form that also gave
+single stages to gates less than 40 ps short, which the committed form leaves alone. From its
+report::
+
+    pass 1: 6662 registers from 4.683 to 5.451 ns, aiming at 5.001 ns and later
+      u_tile_fetch.u_held_gate.u_cell: 0.318 ns short, 0.552 ns of room, 2 stages of 0.143 ns
+      u_sequencer.u_adopt_gate.u_cell: 0.239 ns short, 0.521 ns of room, 2 stages of 0.115 ns
+    result: 6662 registers from 4.989 to 5.451 ns, a spread of 0.461 ns
+
+After the stage's repairs the core registers spread as follows, both databases read in one
+session at the placement estimate with the flow constraints of commit 42f64d0.
+
+===========================================  ===========  ============
+Core registers after the clock stage          Build 0e76af2  With the step
+===========================================  ===========  ============
+Earliest and latest late arrival (ns)         4.493, 5.267   4.800, 5.268
+Spread (ns)                                   0.774          0.468
+Worst register-to-register setup (ns)         -0.505         -0.469
+===========================================  ===========  ============
+
+The same session showed the reset bound of the functional constraints acting in the flow, where
+test_mode is free: from test_mode's input delay the engines' core_rst_n pins stood 2.7 ns short,
+and the stage's setup repair started from them. The flow's constraints now leave those paths out,
+since test_mode is static and sign-off holds it by case analysis in every mode. The figures after
+routing are those of the clean build (``runs/flat_timing.rst``).
