@@ -398,11 +398,14 @@ comes on top of it.
 The power and static drop of both workloads are given in the following table, at the typical
 corner (1.20 V, 25 C). The functional workload is the bench run workload, in which four engines
 correlate dense particle images, with tile refills and the pass-through streaming random data at
-full rate. The shift workload is every chain shifting random patterns, with activities set per
-shift cycle rather than simulated. At the top each engine counts with its own level's power. The
-shift figures are estimates, because their activities are set, and because the engine's abstract
-Liberty holds no power, so the top's analysis takes each engine's shift power from the engine's
-own check.
+full rate. The shift workload is every chain shifting random patterns. Its activity comes from
+the netlist shift simulation with unit flop delays, over 256 shift cycles after a load that fills
+the longest chain, dumped on the level's own nets and read per pin. At the engine level the
+functional inputs change at random every cycle, as the top's scan flops behind them do. At the top
+each engine counts with its own level's power, because the engine's abstract Liberty holds no
+power, so the top's shift figures are estimates. OpenSTA does not carry activity across the
+clock-to-output arcs of the SRAMs and the engine macros, so their data outputs and the pins they
+feed count no toggles (384 pins at the engine, 2,352 at the top), which each report lists.
 
 ==========  ============  ===================  ===================  =====  ==========================
 Workload    Level         Power                Worst static drop    Limit  Run
@@ -411,20 +414,24 @@ functional  xcorr_engine  26.75 mW             0.098% (1.17 mV)     0.6%   engin
 functional  xcorr_top     151.58 mW, of which  0.576% (6.9 mV)      1.0%   top sign-off run 5
                           107.0 mW in the
                           four engines
-shift       xcorr_engine  40.0 mW (estimate)   VSS 0.069%           0.6%   ``make
-                                               (estimate)                  ir-shift-xcorr_engine``
-shift       xcorr_top     232 mW, of which     VDD 0.83%, VSS       1.0%   ``make ir-shift-xcorr_top``
-                          160 mW in the four   0.86% (10.3 mV)             on the build of 0e76af2
+shift       xcorr_engine  31.0 mW              VDD 0.052%           0.6%   ``make
+                                               (0.62 mV)                   ir-shift-xcorr_engine``
+shift       xcorr_top     189 mW, of which     VSS 0.67% (8.0 mV),  1.0%   ``make ir-shift-xcorr_top``
+                          124 mW in the four   VDD 0.64%                   on the build of 0e76af2
                           engines (estimate)   (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
 At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.72%
-plus 0.12% (0.84%) in the functional workload and to 1.07% plus 0.09% (1.16%) in the shift
-workload, on the worse rail, against 2% per rail (the shift figures being estimates). The top's
-share alone at that power is over its 1.0% in the shift workload (1.07% on VSS), while at the
-measured power it is 0.86%.
+plus 0.12% (0.84%) in the functional workload and to 0.84% plus 0.06% (0.90%) in the shift
+workload, on the worse rail, against 2% per rail. The top's share alone at that power is 0.84% on
+VSS in the shift workload, within its 1.0%.
 
-The shift workload draws about 1.5 times the functional power, about 190 mA at 1.20 V (estimate).
+The shift workload draws about 1.25 times the functional power, about 158 mA at 1.20 V (estimate).
+Set activities gave 40.0 mW at the engine and 232 mW at the top. The simulated figures are lower
+mainly in the combinational logic (engine 11.5 to 5.0 mW, top 16.2 to 11.0 mW), because the
+propagated densities add up through the xor and adder trees. Near the base-window SRAM, where the
+engine's old VSS worst node lay (0.83 mV), 136 such cells were priced at 0.30 mW with set
+activities and draw 0.030 mW as simulated, so the engine's worst node moves to the clock spine.
 The top's figures are recorded in the Run record: top routing, ECO and sign-off, section 10,
 and the engine's in the Run records: engine sign-off, run 11.
 
@@ -466,7 +473,7 @@ Scan chain order    ``<level>_scan_order.txt``            traced on the final ne
                                                           group and shift clock
 IR results          ``<level>_ir.txt``,                   sign-off's ir check for the functional workload,
                     ``<level>_ir_<workload>_<rail>.csv``  and ``make ir-shift-<level>`` for the shift
-                                                          workload (estimate)
+                                                          workload (top: estimate)
 ==================  ====================================  ==============================================
 
 ``make check-handoff`` reads each view back once against its source: the LEF's outline, pins,

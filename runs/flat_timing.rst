@@ -141,3 +141,28 @@ the slow corner over 6,662 registers (a flop of ``u_tile_fetch.u_request`` lates
 build of 8d88719 had 3.380 to 3.916 ns. The engines' views now give their clock pins the load
 and latency of their own trees, about 0.4 ns more, and the tree builder deepened the top's tree
 to meet them, which widened its spread.
+
+Clean build of commit 8b3e059
+=============================
+
+One ``make signoff`` from a fresh clone of commit 8b3e059 rebuilt both levels, with the clock
+stage's gated-branch balancing (``runs/cts_top.rst``, section 6), and ran this script on them.
+
+======================  ========  ========  ==================================
+Mode, corner            Setup     Hold      Group skew (top, engines)
+======================  ========  ========  ==================================
+func, slow              -0.078    +0.030    0.504, 0.482 to 0.494
+func, fast              +2.971    -0.014    0.220, 0.268 to 0.281
+shift, slow             +4.026    +0.213    0.504, 0.482 to 0.494
+shift, fast             +8.412    +0.065    0.220, 0.268 to 0.281
+capture, slow           +2.697    +0.030    0.504, 0.482 to 0.494
+capture, fast           +8.137    -0.014    0.220, 0.268 to 0.281
+======================  ========  ========  ==================================
+
+The top's group skew fell from 0.719 to 0.504 ns at the slow corner and passes in every mode, as
+do the stagger gaps and the annotation count (0 loaded drivers without parasitics). The check
+reports 3 misses. Func setup at the slow corner is the path that sign-off reads too
+(``u_fit.multiplier[0]`` to ``u_fit.high_x[0]``, -0.078 ns). Func and capture hold at the fast
+corner miss by 14 ps from m_axi_rvalid into ``u_tile_fetch.u_aligner.beat_count[0]``, where
+sign-off reads the top's hold at +0.022 ns at the slow corner and +0.037 ns at the fast one. The
+difference between the two hold figures on this input path was not traced.

@@ -11,27 +11,59 @@ export FLOW_HOME PDK_ROOT
 IR_SHIFT_DIR     := $(BUILD)/ir_shift
 IR_SHIFT_TIMEOUT ?= 1800
 
-# One session: level, its build folder, limits file, report
+# One session: level, its build folder, limits file, report, activity file
 ir_shift = cd $(CURDIR) && env LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$(CURDIR)/flow IR_LIMITS=$(3) IR_REPORT=$(4) \
-  timeout -k 60 $(IR_SHIFT_TIMEOUT) $(OPENROAD) scripts/ir_shift.tcl > $(basename $(4)).log 2>&1
+  IR_VCD=$(5) timeout -k 60 $(IR_SHIFT_TIMEOUT) $(OPENROAD) scripts/ir_shift.tcl > $(basename $(4)).log 2>&1
 
 .PHONY: ir-shift-xcorr_engine ir-shift-xcorr_top ir-shift-fault
+
+# -----------------------------------------------------------------------------
+# Shift activity
+# -----------------------------------------------------------------------------
+
+# Random patterns through every chain of the final netlists, a window of
+# 256 shift cycles after the load, dumped on the level's own nets. The
+# engine takes about a minute and the top about eleven, so the time-outs
+# leave room for a busy machine. The final databases are no prerequisites
+# here, because their own rules would rebuild them, so every session
+# simulates afresh.
+IR_ACTIVITY_DIR                  := $(BUILD)/netsim
+IR_ACTIVITY_TIMEOUT_xcorr_engine ?= 1200
+IR_ACTIVITY_TIMEOUT_xcorr_top    ?= 3600
+IR_VCD_xcorr_engine              := $(IR_ACTIVITY_DIR)/xcorr_engine/activity/xcorr_engine.vcd
+IR_VCD_xcorr_top                 := $(IR_ACTIVITY_DIR)/xcorr_top/activity/xcorr_top.vcd
+
+ir_activity = cd $(CURDIR) && timeout -k 60 $(IR_ACTIVITY_TIMEOUT_$(1)) python3 tests/netsim/netsim.py activity \
+  --level $(1) --build $(BUILD) --out $(IR_ACTIVITY_DIR) --timeout $(IR_ACTIVITY_TIMEOUT_$(1)) \
+  || { status=$$?; [ $$status -ne 124 ] || echo "activity $(1): timed out"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# IR drop
+# -----------------------------------------------------------------------------
 
 # Each level reads its own final database and parasitics. The top reads the
 # engine's report for the engines' power, so the engine goes first.
 ir-shift-xcorr_engine ir-shift-xcorr_top: ir-shift-%:
 	mkdir -p $(IR_SHIFT_DIR)
-	$(call ir_shift,$*,$(BUILD)/$*,signoff/$*.limits.toml,$(IR_SHIFT_DIR)/$*.txt) \
+	$(call ir_activity,$*)
+	$(call ir_shift,$*,$(BUILD)/$*,signoff/$*.limits.toml,$(IR_SHIFT_DIR)/$*.txt,$(IR_VCD_$*)) \
 	  || { status=$$?; tail -20 $(IR_SHIFT_DIR)/$*.log; [ $$status -ne 124 ] || echo "ir_shift $*: timed out"; exit 1; }
 	cat $(IR_SHIFT_DIR)/$*.txt
 
+# -----------------------------------------------------------------------------
+# Fault cases
+# -----------------------------------------------------------------------------
+
 # The check must fail on a limit below the engine's drop, on a limits file
 # without the value, and on an engine whose VDD has lost its supply pins,
-# where the tool would make up sources of its own.
+# where the tool would make up sources of its own. It must also fail on a
+# bad activity file: one that is missing, one cut short, and one whose
+# design scope is renamed, so that read_vcd annotates no pin.
 IR_FAULT_DIR := $(IR_SHIFT_DIR)/fault
 
 ir-shift-fault:
 	mkdir -p $(IR_FAULT_DIR)/xcorr_engine
+	$(call ir_activity,xcorr_engine)
 	sed 's/^ir_drop_pct.*/ir_drop_pct = 0.001/' signoff/xcorr_engine.limits.toml > $(IR_FAULT_DIR)/low.limits.toml
 	sed '/^ir_drop_pct/d' signoff/xcorr_engine.limits.toml > $(IR_FAULT_DIR)/missing.limits.toml
 	printf '%s\n' \
@@ -42,10 +74,19 @@ ir-shift-fault:
 	  'write_db $(IR_FAULT_DIR)/xcorr_engine/6_final.odb' > $(IR_FAULT_DIR)/make_fault.tcl
 	cd $(CURDIR) && env FLOW_DIR=$(CURDIR)/flow $(OPENROAD) $(IR_FAULT_DIR)/make_fault.tcl > $(IR_FAULT_DIR)/make_fault.log 2>&1
 	cp $(BUILD)/xcorr_engine/6_final.spef $(IR_FAULT_DIR)/xcorr_engine/6_final.spef
-	! ( $(call ir_shift,xcorr_engine,$(BUILD)/xcorr_engine,$(IR_FAULT_DIR)/low.limits.toml,$(IR_FAULT_DIR)/low.txt) )
+	cp $(IR_VCD_xcorr_engine) $(IR_FAULT_DIR)/xcorr_engine/activity.vcd
+	! ( $(call ir_shift,xcorr_engine,$(BUILD)/xcorr_engine,$(IR_FAULT_DIR)/low.limits.toml,$(IR_FAULT_DIR)/low.txt,$(IR_VCD_xcorr_engine)) )
 	grep -q '^result  *FAIL$$' $(IR_FAULT_DIR)/low.txt
-	! ( $(call ir_shift,xcorr_engine,$(BUILD)/xcorr_engine,$(IR_FAULT_DIR)/missing.limits.toml,$(IR_FAULT_DIR)/missing.txt) )
+	! ( $(call ir_shift,xcorr_engine,$(BUILD)/xcorr_engine,$(IR_FAULT_DIR)/missing.limits.toml,$(IR_FAULT_DIR)/missing.txt,$(IR_VCD_xcorr_engine)) )
 	grep -q 'expected one positive ir_drop_pct' $(IR_FAULT_DIR)/missing.log
-	! ( $(call ir_shift,xcorr_engine,$(IR_FAULT_DIR)/xcorr_engine,signoff/xcorr_engine.limits.toml,$(IR_FAULT_DIR)/pins.txt) )
+	! ( $(call ir_shift,xcorr_engine,$(IR_FAULT_DIR)/xcorr_engine,signoff/xcorr_engine.limits.toml,$(IR_FAULT_DIR)/pins.txt,$(IR_FAULT_DIR)/xcorr_engine/activity.vcd) )
 	grep -q 'VDD has no supply pins' $(IR_FAULT_DIR)/pins.log
+	! ( $(call ir_shift,xcorr_engine,$(BUILD)/xcorr_engine,signoff/xcorr_engine.limits.toml,$(IR_FAULT_DIR)/no_vcd.txt,$(IR_FAULT_DIR)/absent.vcd) )
+	grep -q 'activity file .* is missing or empty' $(IR_FAULT_DIR)/no_vcd.log
+	head -c $$(( $$(stat -c %s $(IR_VCD_xcorr_engine)) / 2 )) $(IR_VCD_xcorr_engine) > $(IR_FAULT_DIR)/truncated.vcd
+	! ( $(call ir_shift,xcorr_engine,$(BUILD)/xcorr_engine,signoff/xcorr_engine.limits.toml,$(IR_FAULT_DIR)/truncated.txt,$(IR_FAULT_DIR)/truncated.vcd) )
+	grep -q 'before its window.s end' $(IR_FAULT_DIR)/truncated.log
+	sed 's/^\$$scope module dut \$$end$$/$$scope module core $$end/' $(IR_VCD_xcorr_engine) > $(IR_FAULT_DIR)/scope.vcd
+	! ( $(call ir_shift,xcorr_engine,$(BUILD)/xcorr_engine,signoff/xcorr_engine.limits.toml,$(IR_FAULT_DIR)/scope.txt,$(IR_FAULT_DIR)/scope.vcd) )
+	grep -q 'read_vcd annotated 0 of [0-9]* pins' $(IR_FAULT_DIR)/scope.log
 	@echo "ir-shift-fault: each bad input failed the check"

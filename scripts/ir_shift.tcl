@@ -31,6 +31,37 @@ if {[llength $limits] != 1 || ![string is double -strict $limit_pct] || $limit_p
 }
 
 # -----------------------------------------------------------------------------
+# Activity file
+# -----------------------------------------------------------------------------
+
+# The netlist shift simulation writes one variable per pin of the level's
+# own nets (tests/netsim/netsim.py activity). Its first line names the level
+# and the window, and its last line is the window's end time, so a file cut
+# short is caught here before read_vcd takes what is left of it.
+set vcd $::env(IR_VCD)
+if {![file isfile $vcd] || [file size $vcd] == 0} {
+  error "activity file $vcd is missing or empty"
+}
+if {[file mtime $vcd] < [file mtime $build_dir/6_final.odb]} {
+  error "activity file $vcd is older than $build_dir/6_final.odb"
+}
+set handle [open $vcd]
+gets $handle header
+seek $handle [expr {max(0, [file size $vcd] - 64)}] start
+set tail [lindex [split [string trimright [read $handle] \n] \n] end]
+close $handle
+if {![regexp {^\$comment netsim activity (\S+) window (\d+) cycles of (\d+) ps ending at (\d+) ps \$end$} \
+        $header -> vcd_level window_cycles window_period window_ps]} {
+  error "activity file $vcd has no activity header"
+}
+if {$vcd_level ne $level || $window_period != 20000 || $window_ps != $window_cycles * $window_period} {
+  error "activity file $vcd holds $vcd_level, $window_cycles cycles of $window_period ps, not $level shift cycles of 20000 ps"
+}
+if {$tail ne "#$window_ps"} {
+  error "activity file $vcd ends with '$tail' before its window's end at $window_ps ps"
+}
+
+# -----------------------------------------------------------------------------
 # Design
 # -----------------------------------------------------------------------------
 
@@ -59,57 +90,33 @@ odb::dbDatabase_destroy $lef_db
 # Shift workload
 # -----------------------------------------------------------------------------
 
-# Random patterns change a scan flop with probability one half per shift
-# cycle. Clock pins take two edges a cycle from the clock definitions.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *]
-set_power_activity -pins [get_pins -of_objects $scan_flops -filter "direction == output"] \
-  -activity 0.5 -duty 0.5
 
-# Clock gates
-# OpenSTA weighs a gated clock by the functional enable alone, which would
-# run the branches at about 0.9 edges a cycle. Each gate whose clock input
-# carries a shift clock is set to pass every pulse, and a gate on a stopped
-# clock passes nothing.
-set open_gates {}
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *] {
-  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-  if {[llength [get_property $clock_pin clocks]]} {
-    lappend open_gates $gate
-  }
+# Simulated activity
+# Every pin of the level's nets takes its toggles and duty from the VCD:
+# scan flops, clock trees and gates, SRAMs, ties and ports alike. Nothing
+# is set by hand, and read_vcd must report no trouble with the clocks.
+utl::teeStringBegin
+set failed [catch {read_vcd -scope shift_tb/dut $vcd} message options]
+set text [utl::teeStringEnd]
+if {$failed} {
+  return -options $options $message
 }
-set_power_activity -pins [get_pins -of_objects $open_gates -filter "direction == output"] \
-  -activity 2.0 -duty 0.5
-
-# SRAM outputs
-# The macros are clocked in shift and their enables come from random flop
-# data, so their outputs carry random words. Liberty gives them no function.
-set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
-set_power_activity -pins [get_pins -of_objects $memories -filter "direction == output"] \
-  -activity 0.5 -duty 0.5
-
-# Ports
-# Engine inputs come from the top's scan flops, so they toggle like them.
-# The tester holds the top's functional inputs still and the stopped
-# functional clocks low.
-if {$level eq "xcorr_engine"} {
-  set_power_activity -input -activity 0.5 -duty 0.5
-} else {
-  set_power_activity -input -activity 0.0 -duty 0.5
-  set_power_activity -input_ports [get_ports {core_clk pix_clk}] -activity 0.0 -duty 0.0
-  set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5
+if {![regexp -line {^Annotated (\d+) pin activities} $text -> vcd_pins]} {
+  error "read_vcd gave no count of annotated pins for $vcd"
 }
-set_power_activity -input_ports [get_ports {scan_en test_mode *rst_n}] -activity 0.0 -duty 1.0
+if {[regexp -line {^\[WARNING STA-(1450|1451|1452|1453)\].*$} $text warning]} {
+  error "read_vcd on $vcd: $warning"
+}
 
 # Engine macros
-# An engine's outputs leave its own scan flops. Its abstract Liberty holds no
-# power, so analyze_power_grid would see only what the timing view gives it:
-# each engine draws the engine-level shift power instead, which the tool
-# feeds into one node tied to every TopMetal1 supply pin of the engine.
+# The VCD covers the engines' pins, not their insides. Their abstract
+# Liberty holds no power, so analyze_power_grid would see only what the
+# timing view gives it: each engine draws the engine-level shift power
+# instead, which the tool feeds into one node tied to every TopMetal1 supply
+# pin of the engine.
 set engines [get_cells -quiet -filter "ref_name == xcorr_engine" *]
 if {[llength $engines]} {
-  set_power_activity -pins [get_pins -of_objects $engines -filter "direction == output"] \
-    -activity 0.5 -duty 0.5
-
   set engine_report $report_dir/xcorr_engine.txt
   set engine_odb [file dirname $build_dir]/xcorr_engine/6_final.odb
   if {![file exists $engine_report] || [file mtime $engine_report] < [file mtime $engine_odb]} {
@@ -155,6 +162,39 @@ if {[llength $engines]} {
     }
   }
   set power_mw [expr {$power_mw + [llength $engines] * $engine_mw}]
+}
+
+# Annotation
+# Every pin on a signal net and every port must come from the VCD: the file
+# is written from this netlist, so a single pin short means a stale or
+# foreign file or a wrong scope. Pins without a net take what the tool
+# propagates. The origins show what the power figures used: clock network
+# pins are priced from the clock definitions, and a pin that the tool's
+# propagation never reaches counts zero whatever the VCD says.
+set min_annotated_pct 100.0
+set net_pins 0
+set origins [dict create vcd 0 clock 0 constant 0 propagated 0 unknown 0]
+set zero_pins [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "internal"} continue
+  # An unconnected pin gives the string NULL, not an empty list.
+  set on_net [expr {[get_nets -quiet -of_objects $pin] ni {{} NULL}}]
+  set origin [lindex [get_property $pin activity] 2]
+  incr net_pins $on_net
+  dict incr origins $origin
+  if {$on_net && $origin eq "unknown"} {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    dict incr zero_pins $cell/[regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]
+  }
+}
+foreach port [get_ports -filter "direction != power && direction != ground" *] {
+  incr net_pins
+  dict incr origins [lindex [get_property $port activity] 2]
+}
+set annotated_pct [expr {$net_pins ? 100.0 * $vcd_pins / $net_pins : 0.0}]
+if {$annotated_pct < $min_annotated_pct} {
+  error [format "read_vcd annotated %d of %d pins on the nets of %s (%.2f %%, at least %.1f %% needed) from %s" \
+    $vcd_pins $net_pins $level $annotated_pct $min_annotated_pct $vcd]
 }
 
 # -----------------------------------------------------------------------------
@@ -207,8 +247,13 @@ puts $handle [format "%-12s %s" database $build_dir/6_final.odb]
 puts $handle [format "%-12s %s" parasitics $build_dir/6_final.spef]
 puts $handle [format "%-12s %s" constraints constraints/$level/shift.sdc]
 puts $handle [format "%-12s %s" limits $limits_file]
+puts $handle [format "%-12s %s" activity $vcd]
 puts $handle ""
 puts $handle [format "%-12s %10d" scan_flops [llength $scan_flops]]
+puts $handle [format "%-12s %10d   shift cycles of 20 ns" window $window_cycles]
+puts $handle [format "%-12s %10d   pins on signal nets and ports" net_pins $net_pins]
+puts $handle [format "%-12s %10d   from the VCD (%.2f %%, at least %.1f %%)" vcd_pins $vcd_pins \
+  $annotated_pct $min_annotated_pct]
 if {[llength $engines]} {
   puts $handle [format "%-12s %10.3f" cells_mw [expr {1e3 * $cells_w}]]
   puts $handle [format "%-12s %10.3f   (%d x %.3f)" engines_mw \
@@ -220,10 +265,30 @@ foreach net {VDD VSS} {
 }
 puts $handle [format "%-12s %10s    %8.4f %%" limit "" $limit_pct]
 puts $handle ""
-puts $handle "Activity is set, not simulated, per 20 ns shift cycle: 0.5 at scan flop"
-puts $handle "and SRAM outputs (duty 0.5), 2 on the shift clock trees and open clock"
-puts $handle "gates, none on scan_en, test_mode, the resets and the stopped clocks, and"
-puts $handle "the rest propagated from the flops."
+puts $handle "Activity comes from the netlist shift simulation of random patterns"
+puts $handle "through every chain, over a window that opens once the load has filled"
+puts $handle "the longest chain, with unit flop delays. No activity is set by hand."
+puts $handle "The power calculation used these activities, per pin:"
+puts $handle ""
+puts $handle [format "  %-12s %8d   toggles and duty from the VCD" vcd [dict get $origins vcd]]
+puts $handle [format "  %-12s %8d   clock network, two edges per 20 ns as simulated" clock [dict get $origins clock]]
+puts $handle [format "  %-12s %8d   constant under the shift constraints" constant [dict get $origins constant]]
+puts $handle [format "  %-12s %8d   pins without a net, from the cell functions" propagated \
+  [dict get $origins propagated]]
+puts $handle [format "  %-12s %8d   in the VCD, but never reached by the tool's propagation" zero \
+  [dict get $origins unknown]]
+dict for {kind count} $zero_pins {
+  puts $handle [format "  %-12s %8d   %s" "" $count $kind]
+}
+dict for {origin count} $origins {
+  if {$origin ni {vcd clock constant propagated unknown}} {
+    puts $handle [format "  %-12s %8d" $origin $count]
+  }
+}
+puts $handle ""
+puts $handle "OpenSTA propagates activity from the inputs and the flops and crosses no"
+puts $handle "clock-to-output arc of a cell without a flop model, so the pins listed as"
+puts $handle "zero (macro outputs and the pins they feed) count no toggles."
 if {[llength $engines]} {
   puts $handle ""
   puts $handle "Engines are macros here. analyze_power_grid takes each instance's power"

@@ -42,6 +42,7 @@ import shutil
 import subprocess
 import sys
 import time
+import types
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -680,6 +681,49 @@ def simulate(runs, jobs, timeout):
     return finished
 
 
+def scan_netlists(arguments, work, top):
+    """The level's netlists with plain names and the reference delays, and
+    the whole chains in shift order: u_engine1 to u_engine4, then the top.
+    Writes lengths.hex and netsim_probe.svh for the shift testbench."""
+    build = arguments.build
+    scan = types.SimpleNamespace(netlists={}, names={}, cells={}, units={}, sources=[])
+    levels = ("xcorr_engine", "xcorr_top") if top else ("xcorr_engine",)
+    given = {"xcorr_engine": (arguments.engine_netlist, arguments.engine_order),
+             "xcorr_top": (arguments.netlist, arguments.top_order)}
+    level_chains = {}
+    for name in levels:
+        netlist_option, order_option = given[name]
+        netlist = need(netlist_option or os.path.join(build, name, "6_final.v"))
+        order = need(order_option or os.path.join(build, name, "6_final_scan_order.txt"))
+        plain = os.path.join(work, f"{name}.v")
+        names = plain_names(netlist, plain)
+        cells = instances(plain)
+        if name == "xcorr_top":
+            for engine in ENGINES:
+                if cells[0].get(engine) != "xcorr_engine":
+                    raise Failure(f"{engine} is no xcorr_engine instance in {netlist}")
+        level_chains[name] = level_order(order, netlist, names, cells[0])
+        unit = os.path.join(work, f"{name}_unit.sdf")
+        unit_sdf(unit, cells)
+        scan.netlists[name] = netlist
+        scan.names[name] = names
+        scan.cells[name] = cells
+        scan.units[name] = unit
+        scan.sources.append(plain)
+
+    if top:
+        scan.chains = [[f"dut.{engine}.{name}" for engine in ENGINES for name in level_chains["xcorr_engine"][index]]
+                       + [f"dut.{name}" for name in level_chains["xcorr_top"][index]] for index in range(CHAINS)]
+    else:
+        scan.chains = [[f"dut.{name}" for name in level_chains["xcorr_engine"][index]] for index in range(CHAINS)]
+    scan.lengths = [len(chain) for chain in scan.chains]
+    with open(os.path.join(work, "lengths.hex"), "w") as handle:
+        handle.write("".join(f"{length:x}\n" for length in scan.lengths))
+    probe_include(os.path.join(work, "netsim_probe.svh"), scan.chains)
+    print(f"netsim: {sum(scan.lengths)} scan flops, chains of {min(scan.lengths)} to {max(scan.lengths)}")
+    return scan
+
+
 def shift(arguments):
     level = arguments.level
     build = arguments.build
@@ -691,13 +735,9 @@ def shift(arguments):
     bench = need(os.path.join(HERE, "shift_tb.sv"))
 
     # Inputs
+    scan = scan_netlists(arguments, work, top)
     engine_dir = os.path.join(build, "xcorr_engine")
-    engine_netlist = need(arguments.engine_netlist or os.path.join(engine_dir, "6_final.v"))
-    engine_order = need(arguments.engine_order or os.path.join(engine_dir, "6_final_scan_order.txt"))
-    if top:
-        top_dir = os.path.join(build, "xcorr_top")
-        top_netlist = need(arguments.netlist or os.path.join(top_dir, "6_final.v"))
-        top_order = need(arguments.top_order or os.path.join(top_dir, "6_final_scan_order.txt"))
+    top_dir = os.path.join(build, "xcorr_top")
     if corners:
         engine_db = need(arguments.engine_db or os.path.join(engine_dir, "6_final.odb"))
         engine_spef = need(arguments.engine_spef or os.path.join(engine_dir, "6_final.spef"))
@@ -708,38 +748,14 @@ def shift(arguments):
             for corner in corners:
                 need(os.path.join(engine_views, f"xcorr_engine_{corner}.lib"))
             need(os.path.join(engine_views, "xcorr_engine.lef"))
-
-    # Netlists with plain names, their chains, and the reference delays
-    engine_plain = os.path.join(work, "xcorr_engine.v")
-    engine_names = plain_names(engine_netlist, engine_plain)
-    engine_cells = instances(engine_plain)
-    engine_chains = level_order(engine_order, engine_netlist, engine_names, engine_cells[0])
-    sources = [engine_plain]
-    engine_unit = os.path.join(work, "xcorr_engine_unit.sdf")
-    unit_sdf(engine_unit, engine_cells)
+    engine_names, engine_cells = scan.names["xcorr_engine"], scan.cells["xcorr_engine"]
+    engine_unit = scan.units["xcorr_engine"]
     if top:
-        top_plain = os.path.join(work, "xcorr_top.v")
-        top_names = plain_names(top_netlist, top_plain)
-        top_cells = instances(top_plain)
-        for engine in ENGINES:
-            if top_cells[0].get(engine) != "xcorr_engine":
-                raise Failure(f"{engine} is no xcorr_engine instance in {top_netlist}")
-        top_chains = level_order(top_order, top_netlist, top_names, top_cells[0])
-        sources.append(top_plain)
-        top_unit = os.path.join(work, "xcorr_top_unit.sdf")
-        unit_sdf(top_unit, top_cells)
-
-    # Whole chains in shift order: u_engine1 to u_engine4, then the top
-    if top:
-        chains = [[f"dut.{engine}.{name}" for engine in ENGINES for name in engine_chains[index]]
-                  + [f"dut.{name}" for name in top_chains[index]] for index in range(CHAINS)]
-    else:
-        chains = [[f"dut.{name}" for name in engine_chains[index]] for index in range(CHAINS)]
-    lengths = [len(chain) for chain in chains]
-    with open(os.path.join(work, "lengths.hex"), "w") as handle:
-        handle.write("".join(f"{length:x}\n" for length in lengths))
-    probe_include(os.path.join(work, "netsim_probe.svh"), chains)
-    print(f"netsim: {sum(lengths)} scan flops, chains of {min(lengths)} to {max(lengths)}")
+        top_names, top_cells = scan.names["xcorr_top"], scan.cells["xcorr_top"]
+        top_unit = scan.units["xcorr_top"]
+    sources = list(scan.sources)
+    chains = scan.chains
+    lengths = scan.lengths
 
     # Delays of each corner
     summaries = {}
@@ -870,6 +886,454 @@ def shift(arguments):
         raise Failure("; ".join(problems))
     return (f"{len(runs)} runs ({', '.join(run[0] for run in runs)}), {CHAINS} chains of {min(lengths)} to "
             f"{max(lengths)} flops shifted, loaded and unloaded, and the capture response matched")
+
+
+# -----------------------------------------------------------------------------
+# Shift activity
+# -----------------------------------------------------------------------------
+
+# Shift cycles in the dumped window. At 256 cycles a scan flop output, which
+# toggles with probability one half, is counted to within about 3% (one
+# sigma), and the VCD of the top stays in the tens of megabytes.
+WINDOW_CYCLES = 256
+VCD_SCOPE = ("shift_tb", "dut")
+
+NETLIST_TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}.,;:=])")
+
+
+def netlist_tokens(path):
+    with open(need(path)) as handle:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", handle.read(), flags=re.S)
+    position = 0
+    tokens = []
+    while True:
+        match = NETLIST_TOKEN.match(text, position)
+        if not match:
+            if text[position:].strip():
+                raise Failure(f"{path}: cannot read at character {position}: {text[position:position + 40]!r}")
+            return tokens
+        tokens.append(match.group(1))
+        position = match.end()
+
+
+def netlist_pins(path):
+    """Ports and instance pins of a flat netlist. Each pin bit is given as
+    (instance, pin, net), where net is (name, bit) with name as written,
+    escapes removed, and bit None for a scalar net; a constant gives None."""
+    tokens = netlist_tokens(path)
+    index = 0
+
+    def take(expected=None):
+        nonlocal index
+        if index >= len(tokens):
+            raise Failure(f"{path}: unexpected end")
+        token = tokens[index]
+        if expected is not None and token != expected:
+            raise Failure(f"{path}: expected {expected!r}, found {token!r} at token {index}")
+        index += 1
+        return token
+
+    def name(token):
+        return token[1:] if token.startswith("\\") else token
+
+    def reference():
+        token = take()
+        if re.fullmatch(r"\d+'[bBhHdD][0-9a-fA-FxXzZ_]+", token):
+            return [None]
+        if not re.fullmatch(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*", token):
+            raise Failure(f"{path}: unexpected net {token!r} at token {index}")
+        if tokens[index] == "[":
+            take("[")
+            bit = int(take())
+            take("]")
+            return [(name(token), bit)]
+        if name(token) in buses:
+            raise Failure(f"{path}: whole bus {token} on a pin at token {index}")
+        return [(name(token), None)]
+
+    ports = {}
+    buses = set()
+    pins = []
+    assigns = []
+    while index < len(tokens):
+        keyword = take()
+        if keyword == "module":
+            while take() != ";":
+                pass
+        elif keyword == "endmodule":
+            continue
+        elif keyword in ("input", "output", "inout", "wire"):
+            width = None
+            if tokens[index] == "[":
+                take("[")
+                msb = int(take())
+                take(":")
+                lsb = int(take())
+                take("]")
+                width = (msb, lsb)
+            while True:
+                declared = name(take())
+                if width:
+                    buses.add(declared)
+                if keyword != "wire":
+                    ports[declared] = (keyword, width)
+                if take() == ";":
+                    break
+        elif keyword == "assign":
+            left = reference()
+            take("=")
+            right = reference()
+            take(";")
+            assigns.append((left[0], right[0]))
+        else:
+            instance = name(take())
+            take("(")
+            while tokens[index] != ")":
+                take(".")
+                pin = take()
+                take("(")
+                if tokens[index] == ")":
+                    bits = []
+                elif tokens[index] == "{":
+                    take("{")
+                    items = reference()
+                    while take() == ",":
+                        items += reference()
+                    index -= 1
+                    take("}")
+                    bits = [(f"{pin}[{len(items) - 1 - position}]", item) for position, item in enumerate(items)]
+                else:
+                    bits = [(pin, reference()[0])]
+                take(")")
+                for pin_name, net in bits:
+                    pins.append((instance, keyword, pin_name, net))
+                if tokens[index] == ",":
+                    take(",")
+            take(")")
+            take(";")
+    return ports, pins, assigns
+
+
+def sta_name(raw):
+    """An instance name as OpenSTA spells it in a path"""
+    return re.sub(r"([\[\]/\\])", r"\\\1", raw)
+
+
+def vcd_id(number):
+    text = ""
+    while True:
+        text += chr(33 + number % 94)
+        number //= 94
+        if number == 0:
+            return text
+
+
+def read_vcd_header(handle, path):
+    """Variables of the dut scope: name to (id, msb, lsb), and the time
+    unit in ps"""
+    scope = []
+    variables = {}
+    unit_ps = None
+    statement = []
+    for line in handle:
+        statement += line.split()
+        if not statement or statement[-1] != "$end":
+            continue
+        keyword = statement[0]
+        if keyword == "$scope":
+            scope.append(statement[2])
+        elif keyword == "$upscope":
+            scope.pop()
+        elif keyword == "$timescale":
+            match = re.fullmatch(r"(1|10|100)(fs|ps|ns)", "".join(statement[1:-1]))
+            if not match:
+                raise Failure(f"{path}: unexpected time scale {' '.join(statement[1:-1])}")
+            unit_ps = int(match.group(1)) * {"fs": 1e-3, "ps": 1, "ns": 1e3}[match.group(2)]
+        elif keyword == "$var":
+            if tuple(scope) != VCD_SCOPE:
+                raise Failure(f"{path}: variable {statement[4]} outside {'.'.join(VCD_SCOPE)}")
+            width = int(statement[2])
+            msb, lsb = 0, 0
+            if len(statement) == 7:
+                match = re.fullmatch(r"\[(\d+):(\d+)\]", statement[5])
+                if not match:
+                    raise Failure(f"{path}: unparsed variable {' '.join(statement)}")
+                msb, lsb = int(match.group(1)), int(match.group(2))
+            elif len(statement) != 6 or width != 1:
+                raise Failure(f"{path}: unparsed variable {' '.join(statement)}")
+            if abs(msb - lsb) + 1 != width:
+                raise Failure(f"{path}: width of {statement[4]} does not match its range")
+            variables[statement[4]] = (statement[3], msb, lsb)
+        elif keyword == "$enddefinitions":
+            if unit_ps is None or not variables:
+                raise Failure(f"{path}: no time scale or no variable of {'.'.join(VCD_SCOPE)}")
+            return variables, unit_ps
+        statement = []
+    raise Failure(f"{path}: no $enddefinitions")
+
+
+def pin_vcd(raw_path, target, netlist, names, level, start_ps, end_ps, cycles):
+    """Rewrites the net VCD of the window as one that read_vcd can take.
+    OpenSTA's read_vcd and read_saif annotate pins, never nets: a variable
+    must name a top-level port or a pin below an instance scope. Every net
+    therefore becomes one variable per connected pin, all under the net's
+    identifier code, and every port bit a variable of its own. Values are
+    kept at the end of each time step, so the zero-width pulses of the unit
+    delay run do not count as toggles. Times start at the window's start."""
+    ports, pins, _ = netlist_pins(netlist)
+
+    def plain(net):
+        return names.get(net[0], net[0]), net[1]
+
+    with open(need(raw_path)) as handle:
+        variables, unit_ps = read_vcd_header(handle, raw_path)
+
+        # Identifier code and value position of each net bit
+        def locate(net):
+            variable, bit = plain(net)
+            if variable not in variables:
+                raise Failure(f"net {net[0]} of {netlist} is not in {raw_path}")
+            code, msb, lsb = variables[variable]
+            if bit is None:
+                if msb != lsb:
+                    raise Failure(f"{variable} is a bus in {raw_path}")
+                return code, 0
+            if not min(msb, lsb) <= bit <= max(msb, lsb):
+                raise Failure(f"bit {bit} of {variable} outside its range in {raw_path}")
+            return code, (msb - bit if msb >= lsb else bit - msb)
+
+        codes = {}
+        declarations = collections.defaultdict(list)
+        tied = 0
+        for instance, cell, pin, net in pins:
+            if net is None:
+                tied += 1
+                continue
+            key = locate(net)
+            codes.setdefault(key, vcd_id(len(codes)))
+            declarations[instance].append((pin, codes[key]))
+        port_bits = []
+        for port, (direction, width) in sorted(ports.items()):
+            bits = [None] if width is None else range(min(width), max(width) + 1)
+            for bit in bits:
+                key = locate((port, bit))
+                codes.setdefault(key, vcd_id(len(codes)))
+                port_bits.append((port if bit is None else f"{port}[{bit}]", codes[key]))
+        width_of = {code: abs(msb - lsb) + 1 for code, msb, lsb in variables.values()}
+        used = collections.defaultdict(list)
+        for (code, position), out in codes.items():
+            used[code].append((position, out))
+
+        # Value changes, last value of each time step
+        start = round(start_ps / unit_ps)
+        end = round(end_ps / unit_ps)
+        values = {}
+        toggles = collections.Counter()
+        unknown = set()
+        pending = {}
+        collapsed = 0
+        time = None
+
+        def flush():
+            changes = []
+            for out, value in pending.items():
+                previous = values.get(out)
+                if value != previous:
+                    if previous is not None:
+                        toggles[out] += 1
+                    values[out] = value
+                    changes.append(f"{value}{out}")
+                    if value in "xz":
+                        unknown.add(out)
+            pending.clear()
+            return changes
+
+        def assign(code, value):
+            nonlocal collapsed
+            for position, out in used.get(code, ()):
+                bit = value[position]
+                if out in pending:
+                    collapsed += 1
+                pending[out] = bit
+
+        with open(target + ".body", "w") as out_handle:
+            for line in handle:
+                line = line.strip()
+                if not line or line in ("$dumpvars", "$dumpall", "$end") or line.startswith("$comment"):
+                    continue
+                if line.startswith("#"):
+                    now = int(line[1:])
+                    if time is None and now != start:
+                        raise Failure(f"{raw_path} starts at {now * unit_ps:.0f} ps, not at the window's "
+                                      f"{start_ps} ps")
+                    if time is not None:
+                        changes = flush()
+                        if changes:
+                            out_handle.write(f"#{round((time - start) * unit_ps)}\n" + "\n".join(changes) + "\n")
+                    if now > end:
+                        raise Failure(f"{raw_path} runs past the window's end at {end_ps} ps")
+                    time = now
+                    continue
+                if time is None:
+                    raise Failure(f"{raw_path}: value before the first time")
+                if line[0] in "bB":
+                    bits, code = line[1:].split()
+                    width = width_of.get(code)
+                    if width is None:
+                        raise Failure(f"{raw_path}: unknown identifier {code}")
+                    bits = bits.lower()
+                    if len(bits) < width:
+                        bits = (bits[0] if bits[0] in "xz" else "0") * (width - len(bits)) + bits
+                    assign(code, bits)
+                elif line[0] in "01xzXZ":
+                    code = line[1:]
+                    if code not in width_of:
+                        raise Failure(f"{raw_path}: unknown identifier {code}")
+                    assign(code, line[0].lower())
+                elif line.startswith("$dump"):
+                    raise Failure(f"{raw_path}: unexpected {line}")
+                else:
+                    raise Failure(f"{raw_path}: unparsed line {line}")
+            if time is None:
+                raise Failure(f"{raw_path} holds no value change")
+            changes = flush()
+            if changes:
+                out_handle.write(f"#{round((time - start) * unit_ps)}\n" + "\n".join(changes) + "\n")
+            out_handle.write(f"#{end_ps - start_ps}\n")
+
+    # The first time step holds every initial value; its toggles are none.
+    missing = [out for out in codes.values() if out not in values]
+    if missing:
+        raise Failure(f"{len(missing)} net bits of {netlist} have no initial value in {raw_path}")
+
+    # Written under a temporary name, so that make never takes a file cut
+    # short by a failure for a finished one
+    partial = target + ".part"
+    with open(partial, "w") as handle:
+        handle.write(f"$comment netsim activity {level} window {cycles} cycles of {PERIOD_PS} ps "
+                     f"ending at {end_ps - start_ps} ps $end\n")
+        handle.write("$timescale 1ps $end\n")
+        for part in VCD_SCOPE:
+            handle.write(f"$scope module {part} $end\n")
+        for port, code in port_bits:
+            handle.write(f"$var wire 1 {code} {port} $end\n")
+        for instance in sorted(declarations):
+            handle.write(f"$scope module {sta_name(instance)} $end\n")
+            for pin, code in declarations[instance]:
+                handle.write(f"$var wire 1 {code} {pin} $end\n")
+            handle.write("$upscope $end\n")
+        for part in VCD_SCOPE:
+            handle.write("$upscope $end\n")
+        handle.write("$enddefinitions $end\n")
+    first = True
+    with open(partial, "a") as handle, open(target + ".body") as body_handle:
+        for line in body_handle:
+            handle.write(line)
+            if first:
+                first = False
+                if line.strip() != "#0":
+                    raise Failure(f"{raw_path} holds no values at the window's start")
+                handle.write("$dumpvars\n")
+                for row in body_handle:
+                    if row.startswith("#"):
+                        handle.write("$end\n" + row)
+                        break
+                    handle.write(row)
+    os.remove(target + ".body")
+    os.replace(partial, target)
+
+    # Toggles per cycle, over all net bits, the scan flop outputs and the
+    # shift clock pins
+    flop_outputs = {codes[locate(net)] for instance, cell, pin, net in pins
+                    if cell.startswith("sg13g2_sdf") and pin == "Q" and net is not None}
+    clocks = {codes[locate((port, None))] for port in ports if port.startswith("scan_clk") or port == "core_clk"}
+    clocks = {code for code in clocks if toggles[code]}
+
+    def rate(group):
+        return sum(toggles[code] for code in group) / max(len(group), 1) / cycles
+
+    return {"pins": sum(len(rows) for rows in declarations.values()) + len(port_bits),
+            "instances": len(declarations), "port_bits": len(port_bits), "pins_tied": tied,
+            "net_bits": len(codes), "net_bits_unknown": len(unknown), "same_time_changes_collapsed": collapsed,
+            "toggles_per_cycle_all": round(rate(codes.values()), 4),
+            "toggles_per_cycle_scan_flop_outputs": round(rate(flop_outputs), 4),
+            "scan_flop_outputs": len(flop_outputs),
+            "toggles_per_cycle_clock_ports": round(rate(clocks), 4), "clock_ports": len(clocks)}
+
+
+def activity(arguments):
+    level = arguments.level
+    build = arguments.build
+    top = level == "xcorr_top"
+    need_tools("iverilog", "vvp")
+    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "activity" + arguments.tag)
+    os.makedirs(work, exist_ok=True)
+    bench = need(os.path.join(HERE, "shift_tb.sv"))
+    raw_vcd = os.path.join(work, "window.vcd")
+    pin_vcd_path = os.path.join(work, f"{level}.vcd")
+    log = os.path.join(work, "run.log")
+    program = os.path.join(work, "bench.vvp")
+    start_fresh(raw_vcd, pin_vcd_path, pin_vcd_path + ".part", pin_vcd_path + ".body", log, program,
+                os.path.join(work, "activity.json"))
+
+    scan = scan_netlists(arguments, work, top)
+    cells, removed = kit_cells(work)
+    sources = scan.sources + cells + [need(model) for model in SRAM_MODELS]
+    defines = ["LEVEL_TOP"] if top else []
+    seconds = compile_bench(program, bench, sources, defines, ["-gspecify", f"-I{work}"],
+                            os.path.join(work, "compile.log"), arguments.timeout)
+    print(f"netsim: compiled in {seconds:.0f} s (kit models without {removed} ifnone paths)")
+
+    # Reference delays and port timing, a load that just fills the longest
+    # chain, then the window
+    longest = max(scan.lengths)
+    output_delay = 8000 if top else 12000
+    plusargs = [f"+lengths={os.path.join(work, 'lengths.hex')}", f"+seed={arguments.seed}",
+                f"+drive_ps={PERIOD_PS // 2}", f"+strobe_ps={PERIOD_PS - output_delay}",
+                f"+sdf_engine={scan.units['xcorr_engine']}", f"+load_cycles={longest}",
+                f"+activity={raw_vcd}", f"+window_cycles={arguments.window}"]
+    if top:
+        plusargs.append(f"+sdf_top={scan.units['xcorr_top']}")
+    else:
+        plusargs.append("+toggle_inputs")
+    seconds = run(["vvp", "-n", program, "-sdf-warn"] + plusargs, log, arguments.timeout)
+    kinds, errors = annotation_messages(log)
+    if kinds:
+        raise Failure(f"{sum(kinds.values())} annotation messages, first: {next(iter(kinds))}")
+    result = result_line(log, "NETSIM activity result",
+                         ("load", "checked", "misses", "load_flops_wrong", "window", "start_ps", "end_ps"))
+    with open(log, errors="replace") as handle:
+        for line in handle:
+            if re.match(r"NETSIM shift (miss|flop): ", line):
+                print(line.rstrip())
+    start_ps, end_ps = int(result["start_ps"]), int(result["end_ps"])
+    problems = []
+    if int(result["misses"]) or int(result["load_flops_wrong"]) or int(result["checked"]) == 0:
+        problems.append(f"{result['misses']} shift misses and {result['load_flops_wrong']} flops wrong after the "
+                        f"{result['load']} cycle load")
+    if int(result["window"]) != arguments.window or end_ps - start_ps != arguments.window * PERIOD_PS:
+        problems.append(f"window of {result['window']} cycles from {start_ps} to {end_ps} ps")
+    if problems:
+        raise Failure("; ".join(problems))
+    print(f"netsim: load of {result['load']} cycles and window of {result['window']} cycles simulated in "
+          f"{seconds:.0f} s, {os.path.getsize(need(raw_vcd)) / 1e6:.1f} MB of VCD")
+
+    # Pin VCD of the level's own nets
+    begin = time.time()
+    summary = pin_vcd(raw_vcd, pin_vcd_path, scan.netlists[level], scan.names[level], level, start_ps, end_ps,
+                      arguments.window)
+    summary.update({"level": level, "netlist": scan.netlists[level], "window_cycles": arguments.window,
+                    "load_cycles": int(result["load"]), "simulation_s": round(seconds),
+                    "conversion_s": round(time.time() - begin),
+                    "vcd_mb": round(os.path.getsize(pin_vcd_path) / 1e6, 1)})
+    with open(os.path.join(work, "activity.json"), "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print(f"netsim: {pin_vcd_path}: {json.dumps(summary)}")
+    if not arguments.keep_net_vcd:
+        os.remove(raw_vcd)
+    return (f"{summary['pins']} pins on {summary['net_bits']} net bits over {arguments.window} shift cycles, "
+            f"scan flop outputs {summary['toggles_per_cycle_scan_flop_outputs']} and shift clock pins "
+            f"{summary['toggles_per_cycle_clock_ports']} toggles per cycle")
 
 
 # -----------------------------------------------------------------------------
@@ -1139,7 +1603,7 @@ def damage(arguments):
 def main():
     parser = argparse.ArgumentParser(prog="netsim.py")
     commands = parser.add_subparsers(dest="command", required=True)
-    for name in ("xstate", "shift", "bist"):
+    for name in ("xstate", "shift", "bist", "activity"):
         command = commands.add_parser(name)
         command.add_argument("--level", required=True, choices=("xcorr_engine", "xcorr_top"))
         command.add_argument("--build", default="build")
@@ -1151,6 +1615,10 @@ def main():
         command.add_argument("--engine-netlist")
     commands.choices["xstate"].add_argument("--cycles", type=int, default=600)
     commands.choices["bist"].add_argument("--stuck", action="append", default=[], metavar="SRAM:WORD:BIT:VALUE")
+    commands.choices["activity"].add_argument("--window", type=int, default=WINDOW_CYCLES)
+    commands.choices["activity"].add_argument("--keep-net-vcd", action="store_true")
+    for option in ("--engine-order", "--top-order"):
+        commands.choices["activity"].add_argument(option)
     shift_command = commands.choices["shift"]
     shift_command.add_argument("--openroad", default="openroad -no_splash -no_init -threads 4 -exit")
     shift_command.add_argument("--reference-only", action="store_true")
@@ -1166,11 +1634,13 @@ def main():
     fault.add_argument("--port", default="result_valid")
     arguments = parser.parse_args()
 
-    check = {"xstate": "xstate", "shift": "shift", "bist": "bist", "damage": "damage"}[arguments.command]
+    check = {"xstate": "xstate", "shift": "shift", "bist": "bist", "activity": "activity",
+             "damage": "damage"}[arguments.command]
     label = f"NETSIM {check} {getattr(arguments, 'level', '')}".replace("  ", " ").strip()
     start = time.time()
     try:
-        message = {"xstate": xstate, "shift": shift, "bist": bist, "damage": damage}[arguments.command](arguments)
+        message = {"xstate": xstate, "shift": shift, "bist": bist, "activity": activity,
+                   "damage": damage}[arguments.command](arguments)
     except Failure as failure:
         print(f"{label} FAIL: {failure} ({time.time() - start:.0f} s)")
         sys.exit(1)

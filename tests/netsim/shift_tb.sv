@@ -29,6 +29,7 @@ module shift_tb;
 
   string   lengths_file;
   string   response_file;
+  string   activity_file;
   string   sdf_top;
   string   sdf_engine;
   integer  seed;
@@ -36,8 +37,15 @@ module shift_tb;
   integer  strobe_ps;
   integer  lengths [0:CHAINS-1];
   integer  longest;
+  integer  window_cycles;
+  bit      toggle_inputs;
   realtime drive;
   realtime strobe;
+
+  // Each 20 ns cycle starts with this event; a clock process returns to wait
+  // for the next one before it comes, because every rising edge lies inside
+  // the cycle.
+  event cycle_start;
 
   // ---------------------------------------------------------------------------
   // Pins
@@ -254,16 +262,18 @@ module shift_tb;
   task automatic stop_shift_clocks();
     clk_e1 = 1'b0;
   endtask
+
+  // In the activity run the engine's functional inputs take new random
+  // values as the top's own group launches, because at the top they leave
+  // top scan flops that shift with the rest.
+  always @(cycle_start) begin
+    if (toggle_inputs) drive_functional_inputs();
+  end
 `endif
 
   // ---------------------------------------------------------------------------
   // Shift clocks
   // ---------------------------------------------------------------------------
-
-  // Each 20 ns cycle starts with this event; a clock process returns to wait
-  // for the next one before it comes, because every rising edge lies inside
-  // the cycle.
-  event cycle_start;
 
   always @(cycle_start) begin
     #(RISE_E1) clk_e1 = 1'b1;
@@ -449,6 +459,36 @@ module shift_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Activity window
+  // ---------------------------------------------------------------------------
+
+  // The dump opens and closes 1 ns into a cycle, where no clock edge, flop
+  // output or driven input falls, so the window holds exactly one launch of
+  // every group per cycle. It opens one cycle after the shift restarts, so
+  // the fall of scan_clk_engine1 that belongs to the cycle before is there.
+  // Only the level's own nets are dumped: kit cell internals and, at the
+  // top, the engines' internals stay out.
+  localparam realtime QUIET = 1.0;
+
+  realtime window_start;
+  realtime window_end;
+
+  task automatic run_window(input integer count);
+    fork
+      run_shift(count + 2);
+      begin
+        #(PERIOD + QUIET);
+        $dumpfile(activity_file);
+        $dumpvars(1, dut);
+        window_start = $realtime;
+        #(count * PERIOD);
+        window_end = $realtime;
+        $dumpflush;
+      end
+    join_any
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -459,7 +499,9 @@ module shift_tb;
 
   initial begin
     if (!$value$plusargs("lengths=%s", lengths_file)) $fatal(1, "NETSIM no +lengths");
-    if (!$value$plusargs("response=%s", response_file)) $fatal(1, "NETSIM no +response");
+    if (!$value$plusargs("activity=%s", activity_file)) activity_file = "";
+    if (activity_file == "" && !$value$plusargs("response=%s", response_file)) $fatal(1, "NETSIM no +response");
+    toggle_inputs = 1'b0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("drive_ps=%d", drive_ps)) $fatal(1, "NETSIM no +drive_ps");
     if (!$value$plusargs("strobe_ps=%d", strobe_ps)) $fatal(1, "NETSIM no +strobe_ps");
@@ -505,6 +547,20 @@ module shift_tb;
     check_shift("load");
     sample_flops();
     check_load();
+
+    // Activity: a window of shift cycles after the load has filled every chain
+    if (activity_file != "") begin
+      if (!$value$plusargs("window_cycles=%d", window_cycles)) $fatal(1, "NETSIM no +window_cycles");
+      if (window_cycles < 1 || window_cycles + 2 > MAX_CYCLES) $fatal(1, "NETSIM window outside the testbench's arrays");
+`ifndef LEVEL_TOP
+      toggle_inputs = $test$plusargs("toggle_inputs");
+`endif
+      run_window(window_cycles);
+      $display("NETSIM activity result chains %0d longest %0d load %0d checked %0d misses %0d load_flops_wrong %0d window %0d start_ps %0d end_ps %0d toggle_inputs %0d",
+               CHAINS, longest, load_cycles, checked, misses, load_flops_wrong, window_cycles,
+               $rtoi(window_start * 1000.0), $rtoi(window_end * 1000.0), toggle_inputs);
+      $finish;
+    end
 
     // Capture: one pulse of the functional clocks, shift clocks low
     scan_en = 1'b0;

@@ -19,21 +19,27 @@ review table (`doc/design_review.rst`).
 
 ## Status
 
-The sign-off command reads **SIGNOFF PASS at both levels**: the engine `xcorr_engine` in sign-off
-run 11 (29 checks) and the top `xcorr_top` in sign-off run 5 (30 checks, drc and lvs among them),
-both recorded in `runs/signoff.csv`. The design is **not signed off** as a whole, because one of
-the project's own checks still misses: flat timing reads the top's group skew at 0.719 ns at the
-slow corner against the specification's 0.6 ns (`signoff/pending`, `runs/flat_timing.rst`).
-Every other project check passes on the same databases.
+One clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 8b3e059 (build/
+a link to an empty folder) rebuilt both levels from synthesis to GDS and ran the sign-off
+command and every project check on them. The engine reads **SIGNOFF PASS** (28 checks), the
+same database as engine sign-off run 11. The top reads **SIGNOFF FAIL on slack alone** (28 checks
+pass): func setup at the slow corner is -0.078 ns on 2 of 15,891 endpoints, from
+`u_fit.multiplier[0]` to `u_fit.high_x[0]`. The design is therefore **not signed off**. Both rows
+of `runs/signoff.csv` come from this run.
 
-Figures come from the build of commit 0e76af2: the engine rebuilt from synthesis and signed off
-by sign-off run 11 (`--record`), and the top built on it from synthesis to GDS with the ECO of that
-commit. Sign-off run 5 of the top read that database with the functional constraints of commit
-42f64d0, which bound the engines' reset pins, and wrote the top's rows of `runs/signoff.csv`. The
-top's route stage ran with the ECO file of the commit before 0e76af2, which differs only in the
-part that acts in the ECO stage; make's content keys therefore rebuild the top from its route
-stage on, and from its floorplan on for the constraint change of 42f64d0. The run records are in
-`runs/`, with one line a run in `runs/runs.csv`.
+The top's group skew, the miss of the build before, is closed: the clock stage now balances the
+gated branches (`runs/cts_top.rst`, section 6), and flat timing reads the top's group skew at
+0.504 ns at the slow corner (0.719 ns before). Flat timing still misses on two slacks, the same
+func setup of -0.078 ns and a func and capture hold of -0.014 ns at the fast corner from
+m_axi_rvalid into `u_tile_fetch.u_aligner.beat_count[0]` (sign-off reads top hold at +0.022 ns).
+The netlist shift, four-state and BIST simulations, the shift-workload IR, the final, scan-select
+and hand-off checks and every fault case pass on the same databases. The make run took 3 h 48 min
+and ended with a failure because flat timing missed.
+
+Figures in the table come from that run unless the row names another. The shift-workload IR
+figures come from the new activity-based script run on the build of commit 0e76af2; the clean
+run still used the set-activity script of its commit (VDD 0.83%, VSS 0.86% at the top, 232 mW).
+The run records are in `runs/`, with one line a run in `runs/runs.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,26 +51,26 @@ stage on, and from its floorplan on for the constraint change of 42f64d0. The ru
 | Engine clock | clock pins <= 150 ps at typical | 126.2 ps at most; latency 2.056 ns, skew 0.477 ns (slow) | engine run 11 |
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | engine run 11 |
 | Engine IR drop, functional workload | <= 0.6% | 0.098% (1.17 mV), 26.75 mW | engine run 11 |
-| Engine IR drop, shift workload | <= 0.6% | 0.069% on VSS, 40.0 mW (estimate: set activities) | `make ir-shift-xcorr_engine` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | top run 5, `runs/route_top.rst` |
-| Top timing, sign-off extraction | slack >= 0 | setup +0.133 ns (func, slow), hold +0.005 ns (func and capture, fast), shift hold +0.019 ns; port skew 0.427 ns | top run 5 |
-| Top routing | no overflow, no router violation | 0 overflow, 0 router violations, 0 antennas | top run 5 |
-| Top IR drop, functional workload | <= 1.0% | 0.576% (6.9 mV), 151.58 mW with the engines | top run 5 |
-| Top IR drop, shift workload | <= 1.0% | VDD 0.83%, VSS 0.86% (10.3 mV), 232 mW with the engines (estimate: set activities) | `make ir-shift-xcorr_top` |
-| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | top run 5 |
-| Hold buffers | under 8% of cell area | engine 5.25%, top 4.49% | `make check-final-LEVEL` |
+| Engine IR drop, shift workload | <= 0.6% | 0.052% on VDD, 31.0 mW (simulated activity) | `make ir-shift-xcorr_engine` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack (28 checks pass) | clean run of 8b3e059 |
+| Top timing, sign-off extraction | slack >= 0 | setup -0.078 ns (func, slow, 2 endpoints, miss), hold +0.022 ns (func and capture, slow), shift hold +0.065 ns (fast); port skew 0.240 ns | clean run of 8b3e059 |
+| Top routing | no overflow, no router violation | routing check passes, DRC 0 markers | clean run of 8b3e059 |
+| Top IR drop, functional workload | <= 1.0% | 0.576% (6.9 mV), 151.74 mW with the engines | clean run of 8b3e059 |
+| Top IR drop, shift workload | <= 1.0% | VDD 0.64%, VSS 0.67% (8.0 mV), 189 mW with the engines (estimate: engine abstract) | `make ir-shift-xcorr_top` |
+| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | clean run of 8b3e059 |
+| Hold buffers | under 8% of cell area | engine 5.25%, top 4.87% | clean run of 8b3e059, `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | specification |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | `make check-final-LEVEL` |
 | Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | `make check-scan-select` |
-| Flat timing, slack | >= 0 in every mode at both corners | func setup +0.133 ns (slow), shift hold +0.019 ns (fast), every net annotated | `runs/flat_timing.rst` |
-| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | gaps 2.09 to 4.33 ns; engines 0.482 to 0.496 ns; top 0.719 ns at the slow corner in every mode (miss) | `runs/flat_timing.rst` |
+| Flat timing, slack | >= 0 in every mode at both corners | func setup -0.078 ns (slow), func and capture hold -0.014 ns (fast), both misses; every net annotated | clean run of 8b3e059, `runs/flat_timing.rst` |
+| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | top 0.504 ns (slow), 0.220 ns (fast); engines 0.482 to 0.494 ns; every gap passes | clean run of 8b3e059 |
 | Bench on the RTL | every run passes | 12 of 12 at both levels | `signoff run --only bench` |
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top passes | `runs/mutants.rst` |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | `make netsim-bist-LEVEL`, `runs/netsim.rst` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top); no unknown control output | `runs/netsim.rst` |
 | Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault case fails as it must | `make handoff check-handoff` |
-| SIGNOFF at every level | SIGNOFF PASS | engine PASS, top PASS; design not signed off while flat timing misses | `signoff/pending` |
+| SIGNOFF at every level | SIGNOFF PASS | engine PASS, top FAIL on func setup (-0.078 ns); not signed off | `signoff/pending` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since have called
 for no RTL change, and the outline in the specification is the die-area goal of both levels'
@@ -74,19 +80,18 @@ coverage at both levels (`runs/rtl_freeze.rst`).
 What is closed: the specification, interface and integration documents, the reference model and
 its cases, the full-size RTL of both levels, the self-checking bench, LANES and the scan chain
 count, per-mode constraints with the scan mode exceptions and their proof, the engine from
-synthesis to GDS and its sign-off, the flow at sign-off's parasitics at every corner (the top's
-func setup at the slow corner, -0.183 ns in run 3, passes), hold repair in the shift and capture
+synthesis to GDS and its sign-off, the flow at sign-off's parasitics at every corner, hold repair in the shift and capture
 modes (the chain link misses of run 3 and of the ECO trial are gone), the top's shift branches
-behind scan_clk_top, flat timing at sign-off's parasitics with every net annotated, the memory
+behind scan_clk_top, the top's group skew, flat timing at sign-off's parasitics with every net annotated, the shift-workload IR from simulated activity, the memory
 BIST on the final netlists, and the hand-off views with their read-back check.
 
-What is open: the top's group skew of 0.719 ns at the slow corner in every mode (limit
-0.6 ns). It is the spread of the top's own core tree, 4.243 to 4.962 ns over 6,662 registers,
-which the tree builder deepened to meet the engines' clock latency once the engine's views gave
-their clock pins their true load; the shift branches behind scan_clk_top now meet the core branch.
-The next step is to balance the core tree's early leaves in the clock stage. The shift workload's
-IR figures rest on set activities and are estimates. The top is about twice the requirements'
-cell estimate (specification, section 4.1).
+What is open: the top's func setup at the slow corner (-0.078 ns on two endpoints inside the
+trajectory fit's multiplier, which the ECO did not reach in this build) and, in flat timing only,
+a hold of -0.014 ns at the fast corner on the m_axi_rvalid input path. Both stand in
+`signoff/pending`. The next step is an ECO round on the routed database for these paths. Release
+1.0 is not made while they are open. The top's shift-workload IR figures are estimates, since
+each engine draws its own level's power through its abstract. The top is about twice the
+requirements' cell estimate (specification, section 4.1).
 
 ## Tools
 
