@@ -166,3 +166,26 @@ reports 3 misses. Func setup at the slow corner is the path that sign-off reads 
 corner miss by 14 ps from m_axi_rvalid into ``u_tile_fetch.u_aligner.beat_count[0]``, where
 sign-off reads the top's hold at +0.022 ns at the slow corner and +0.037 ns at the fast one. The
 difference between the two hold figures on this input path was not traced.
+
+ECO run again on the clean build
+================================
+
+The top's ECO stage was run again on the clean build's routed database with the rebuffer-chain
+removal (``runs/route_top.rst``, section 11), and the script was run on the new database with the
+same engine.
+
+======================  ========  ========  ==================================
+Mode, corner            Setup     Hold      Group skew (top, engines)
+======================  ========  ========  ==================================
+func, slow              +0.072    +0.110    0.561, 0.482 to 0.495
+func, fast              +2.947    +0.002    0.220, 0.268 to 0.281
+shift, slow             +4.071    +0.181    0.561, 0.482 to 0.495
+shift, fast             +8.448    +0.065    0.220, 0.268 to 0.281
+capture, slow           +2.657    +0.110    0.561, 0.482 to 0.495
+capture, fast           +8.109    +0.002    0.220, 0.268 to 0.281
+======================  ========  ========  ==================================
+
+The check reports 0 misses. The stagger gaps are 1.982 ns (top to u_engine4) to 4.610 ns at the
+slow corner and 3.196 to 4.163 ns at the fast one. The top's group skew rose from 0.504 to 0.561
+ns at the slow corner and stays under 0.6 ns; the cause of that change was not traced. The fast-corner hold of +0.002 ns is at ``u_result_queue.buffered[0]`` from
+m_axis_tready.

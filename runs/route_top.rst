@@ -350,3 +350,42 @@ The project's checks on the same databases pass but one: the final layout check 
 simulations, the shift-workload IR drop (VDD 0.83%, VSS 0.86%, an estimate from set activities)
 and the fault cases of each. Flat timing passes every slack but misses the top's group skew,
 0.719 ns at the slow corner against 0.6 ns (Run record: flat timing).
+
+11 Clean build and the rebuffer chains
+======================================
+
+One ``make signoff`` from a fresh clone of commit 8b3e059 rebuilt both levels with the clock
+stage's gated-branch balancing. The top read SIGNOFF FAIL on slack alone: func setup at the slow
+corner -0.078 ns on 2 of 15,891 endpoints. The path from ``u_fit.multiplier[0]`` to
+``u_fit.high_x[0]`` ran through a chain of 43 ``sg13g2_buf_1`` cells of fanout one
+(``rebuffer26348`` to ``rebuffer26390``), which added 4.9 ns to it::
+
+     1    4.9029    0.0469    0.1277    6.4880 ^ rebuffer26389/X (sg13g2_buf_1)
+     ...
+     1    5.1189    0.0474    0.1125   11.2944 ^ rebuffer26348/X (sg13g2_buf_1)
+                                       11.7817   data arrival time
+                                       -0.0776   slack (VIOLATED)
+
+Setup repair had strung the chain and then failed on it. The top's ``eco.tcl`` now removes every
+chain of six or more rebuffer cells of fanout one after the ECO's setup repair and repairs setup
+again without new buffers (``remove_rebuffer_chains``). On the routed database of the clean build
+the ECO stage was run again with that step (``make`` from the ECO stage, 2,149 s), and it removed
+66 cells::
+
+    remove_rebuffer_chains: 66 cells in chains of 6 and more
+    [INFO RSZ-0026] Removed 66 buffers.
+    [INFO RSZ-0098] No setup violations found
+
+======================================  ==============  ==============
+Top, flow's final report                 Clean build     ECO again
+======================================  ==============  ==============
+core_clk setup WNS (ns)                  -0.078          +0.049
+core_clk hold WNS (ns)                   +0.037          +0.036
+Flat timing misses                       3               0
+Flat func setup, slow (ns)               -0.078          +0.072
+Flat func hold, fast (ns)                -0.014          +0.002
+Flat group skew, top, slow (ns)          0.504           0.561
+======================================  ==============  ==============
+
+The final, scan-select, four-state, BIST and netlist shift checks were run again on the new
+database; the results are in the README. The IR and hand-off checks were not run again on it.

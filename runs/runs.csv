@@ -58,3 +58,4 @@ top_signoff_4,0e76af2,xcorr_top,12,signoff whole run: stopped in drc; slack open
 top_signoff_5,0e76af2 with 42f64d0 constraints,xcorr_top,12,signoff --record: SIGNOFF PASS,0.133,0.000,0.005,0,0,42506,869036,80.3
 flat_timing_4,0e76af2 with 42f64d0 constraints,both,12,flat timing at sign-off's parasitics: every slack met; top group skew 0.719 ns (miss),0.133,,0.000,,,,,
 clean_signoff_1,8b3e059,both,12,"one make signoff SIGNOFF_FLAGS=--record from a fresh clone: engine SIGNOFF PASS; top SIGNOFF FAIL on func setup; flat timing misses setup and fast hold, group skew 0.504 ns; netsim, BIST, IR, final, hand-off checks pass",-0.078,,0.022,0,0,42876,876005,80.4
+eco_rerun_1,8b3e059 with remove_rebuffer_chains,xcorr_top,12,"ECO stage run again on the clean build's routed database with rebuffer-chain removal (66 cells); to GDS; flat timing 0 misses",0.049,0.000,0.036,0,0,,,

@@ -85,6 +85,52 @@ proc delay_pix_scan_links {} {
 }
 
 
+# Setup repair can string dozens of rebuffer cells of one fanout along a
+# side path and then fail on it: in the clean build of commit 8b3e059 a chain
+# of 43 sg13g2_buf_1 added 4.9 ns to u_fit.multiplier[0] to u_fit.high_x[0],
+# the only setup miss at sign-off. Chains of six and more go, and setup is
+# repaired again without new buffers.
+proc remove_rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} {
+      dict set next $name [lindex $loads 0]
+      dict set has_previous [lindex $loads 0] 1
+    }
+  }
+  set doomed {}
+  dict for {head follower} $next {
+    if {[dict exists $has_previous $head]} continue
+    set chain [list $head]
+    set current $head
+    while {[dict exists $next $current]} {
+      set current [dict get $next $current]
+      lappend chain $current
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend doomed {*}$chain
+    }
+  }
+  puts "remove_rebuffer_chains: [llength $doomed] cells in chains of $min_length and more"
+  if {[llength $doomed]} {
+    remove_buffers {*}$doomed
+    return 1
+  }
+  return 0
+}
+
 # At 20% with the scaled parasitics, the ECO trial's repair_design put in
 # 110 more buffers than at the nominal values, and the incremental global
 # route stopped on congestion (GRT-0232, runs/route_top.rst section 7).
@@ -92,6 +138,9 @@ repair_design -slew_margin 10 -cap_margin 10
 size_new_buffers
 upsize_clock_drivers 0.200
 repair_timing -setup -setup_margin $route_setup_margin
+if {[remove_rebuffer_chains 6]} {
+  repair_timing -setup -setup_margin $route_setup_margin -skip_buffering
+}
 size_new_buffers
 delay_pix_scan_links
 repair_timing -hold -hold_margin $hold_margin
