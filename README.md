@@ -11,7 +11,7 @@ clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
 ![Routed engine: plane SRAM, the two search SRAMs back to back with their corridors, lanes, base SRAM](runs/xcorr_engine_route.png)
 
-![Routed top: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
+![Routed top, route stage of the clean build of 8b3e059: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the integration notes for the chip (`doc/integration.rst`) and the design
