@@ -303,16 +303,21 @@ exercises, which is a gap in verification.
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Situation                    | Outcome                                        | Bench run                            |
 +==============================+================================================+======================================+
-| Read and write of one        | The read returns the value before the write,   | None. test=registers (phase          |
-| register accepted at the     | and the write takes effect at that edge.       | collisions) raises AR, AW and W      |
-| same edge                    |                                                | together on 28 registers, so every   |
-|                              |                                                | read is accepted one edge before its |
-|                              |                                                | write. The run reports 0 accepted    |
-|                              |                                                | together and 28 read first.          |
+| Read and write of one        | The read returns the value before the write,   | test=registers (phase collisions)    |
+| register accepted at the     | and the write takes effect at that edge.       | raises AW and W on 28 registers with |
+| same edge                    |                                                | AR in the same cycle or one cycle    |
+|                              |                                                | later, checks the value read and the |
+|                              |                                                | value written, and reports 14 read   |
+|                              |                                                | and write accepted together and 14   |
+|                              |                                                | read first.                          |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Write to STATUS accepted at  | The write is ignored with OKAY. The read       | None. test=registers (phase          |
-| the same edge as a read of   | returns STATUS and clears READ_ERROR and       | read-only) writes STATUS with no     |
-| STATUS                       | ADOPTED as a read alone does.                  | read in progress.                    |
+| Write to STATUS accepted at  | The write is ignored with OKAY. The read       | test=registers (phases adoption and  |
+| the same edge as a read of   | returns STATUS and clears READ_ERROR and       | read error) raises AR one cycle      |
+| STATUS                       | ADOPTED as a read alone does.                  | after a STATUS write, once with      |
+|                              |                                                | ADOPTED set and then on every other  |
+|                              |                                                | read while READ_ERROR is counted,    |
+|                              |                                                | and reports 37 writes accepted with  |
+|                              |                                                | a read.                              |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Read of STATUS accepted at   | The read returns the value before the event.   | test=registers (phase read error).   |
 | the edge at which READ_ERROR | The bit is set after the clearing read and is  | STATUS is read back to back while 12 |
@@ -320,18 +325,22 @@ exercises, which is a gap in verification.
 |                              |                                                | reads fall on the setting edge, and  |
 |                              |                                                | exactly 12 reads must show the bit.  |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Read of STATUS accepted at   | The read returns PENDING, ADOPTED and          | None. The adoption sweep of          |
-| the edge that reports an     | FRAME_COUNT from before the adoption. The next | test=registers starts its reads      |
-| adoption                     | read shows ADOPTED at 1 and the new count.     | after the reporting edge. It checks  |
-|                              |                                                | that ADOPTED reads 1 once per        |
-|                              |                                                | adoption.                            |
+| Read of STATUS accepted at   | The read returns PENDING, ADOPTED and          | test=registers (phase adoption edge) |
+| the edge that reports an     | FRAME_COUNT from before the adoption. The next | sweeps a STATUS read from one edge   |
+| adoption                     | read shows ADOPTED at 1 and the new count.     | before to four edges after a COMMIT  |
+|                              |                                                | write with ENABLE at 1 and reports 2 |
+|                              |                                                | of 12 reads at the reporting edge.   |
+|                              |                                                | Phase frame start edge reports 4     |
+|                              |                                                | more for sets that waited for a      |
+|                              |                                                | frame.                               |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Write of 1 to COMMIT while   | COMMIT reads 1 from the accepting edge. The    | test=registers (phase adoption       |
-| COMMIT reads 0, with ENABLE  | frame starts at the second core_clk edge after | sweep, even offsets) and every run   |
-| at 1, no test running and no | it, where the pending set is copied to the     | on a model case. They check the      |
-| frame being issued           | active set. The following s_axil_aclk edge     | adoption and its status, not its     |
-|                              | reports the adoption, which clears COMMIT,     | cycle.                               |
-|                              | sets ADOPTED and increments FRAME_COUNT.       |                                      |
+| Write of 1 to COMMIT while   | COMMIT reads 1 from the accepting edge. The    | test=registers (phases adoption      |
+| COMMIT reads 0, with ENABLE  | frame starts at the second core_clk edge after | sweep at even offsets and adoption   |
+| at 1, no test running and no | it, where the pending set is copied to the     | edge) and every run on a model case. |
+| frame being issued           | active set. The following s_axil_aclk edge     | Phase adoption edge checks the edge  |
+|                              | reports the adoption, which clears COMMIT,     | that reports the adoption, and the   |
+|                              | sets ADOPTED and increments FRAME_COUNT.       | others check the adoption and its    |
+|                              |                                                | status.                              |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Write of 1 to CTRL.ENABLE    | The frame starts at the first core_clk edge    | test=registers (phase adoption, and  |
 | while a committed set waits  | after the accepting edge, and the next         | phase adoption sweep at odd          |
@@ -344,34 +353,52 @@ exercises, which is a gap in verification.
 |                              |                                                | checks that COMMIT reads 1 while     |
 |                              |                                                | START does.                          |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Write of 1 to COMMIT while   | OKAY and no effect. This includes the edge at  | test=registers (phase commit), with  |
-| COMMIT reads 1, accepted     | which the frame starts, so the set is adopted  | ENABLE at 0. None at a frame start.  |
-| before the edge that reports | once.                                          |                                      |
-| the adoption                 |                                                |                                      |
+| Write of 1 to COMMIT while   | OKAY and no effect. This includes the edge at  | test=registers (phase commit) with   |
+| COMMIT reads 1, accepted     | which the frame starts, so the set is adopted  | ENABLE at 0, and phase frame start   |
+| before the edge that reports | once.                                          | edge with 2 writes at the core_clk   |
+| the adoption                 |                                                | edge where a waiting set starts,     |
+|                              |                                                | which must be adopted once.          |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Write of 1 to COMMIT         | OKAY. The write commits the pending set again, | None.                                |
-| accepted at the edge that    | COMMIT stays 1, and a second frame with the    |                                      |
-| reports an adoption          | same set follows.                              |                                      |
+| Write of 1 to COMMIT         | OKAY. The write commits the pending set again, | test=bist (phase test end edge)      |
+| accepted at the edge that    | COMMIT stays 1, and a second frame with the    | writes COMMIT at the edge that       |
+| reports an adoption          | same set follows.                              | reports a set adopted after a memory |
+|                              |                                                | test, checks that COMMIT reads 1 at  |
+|                              |                                                | the next edge and that the set is    |
+|                              |                                                | adopted again, and reports 1 write.  |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| CTRL.ENABLE cleared at the   | Order is free. The frame starts at that edge   | None.                                |
-| core_clk edge at which a     | or waits until ENABLE is set again.            |                                      |
-| frame would start            |                                                |                                      |
+| CTRL.ENABLE cleared at the   | Order is free. The frame starts at that edge   | test=registers (phase frame start    |
+| core_clk edge at which a     | or waits until ENABLE is set again.            | edge) clears ENABLE 3 times at the   |
+| frame would start            |                                                | edge where a waiting set starts,     |
+|                              |                                                | requires the same outcome each time  |
+|                              |                                                | and reports it. The set started and  |
+|                              |                                                | was adopted once. Clearing one edge  |
+|                              |                                                | earlier must hold the set and one    |
+|                              |                                                | edge later must not.                 |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Write to the pending set     | SLVERR, and the register keeps its value.      | test=registers (phase commit) writes |
 | while COMMIT reads 1         | COMMIT reads 1 from the accepting edge of the  | all 16 pending registers with ENABLE |
-|                              | COMMIT write up to and including the edge that | at 0. None during an adoption.       |
-|                              | reports the adoption, so no write meets the    |                                      |
-|                              | copy and the set is adopted whole.             |                                      |
+|                              | COMMIT write up to and including the edge that | at 0. Phase frame start edge writes  |
+|                              | reports the adoption, so no write meets the    | SEED at the start and reporting      |
+|                              | copy and the set is adopted whole.             | edges of a waiting set, and          |
+|                              |                                                | test=bist (phase test end edge)      |
+|                              |                                                | writes PREV1 at the reporting edge   |
+|                              |                                                | after a memory test and checks the   |
+|                              |                                                | fetch against the set. They report 2 |
+|                              |                                                | and 1 writes.                        |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Write to the pending set     | OKAY. The write changes the pending set only,  | test=registers (phase collisions),   |
 | after the adoption has been  | and the running frame keeps its active set.    | whose frame must still give the      |
 | reported                     |                                                | adopted seed, and test=frames.       |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Write of 1 to                | SLVERR, and the write is ignored. The last     | test=bist (phases start while busy   |
-| MBIST_CTRL.START while       | case keeps a test from meeting a frame start.  | and memory test). The refusal while  |
-| STATUS.BUSY is 1, START      |                                                | a set waits with ENABLE at 1 is      |
-| reads 1, or ENABLE and       |                                                | tested only while a test also runs.  |
-| COMMIT both read 1           |                                                |                                      |
+| Write of 1 to                | SLVERR, and the write is ignored. The last     | test=bist (phases start while busy,  |
+| MBIST_CTRL.START while       | case keeps a test from meeting a frame start.  | memory test and test end edge).      |
+| STATUS.BUSY is 1, START      |                                                | Phase test end edge writes START 2   |
+| reads 1, or ENABLE and       |                                                | times at the edge that reports a set |
+| COMMIT both read 1           |                                                | adopted after a memory test, with    |
+|                              |                                                | BUSY and START at 0. test=registers  |
+|                              |                                                | (phase frame start edge) writes it 6 |
+|                              |                                                | times while a frame is issued and a  |
+|                              |                                                | set waits.                           |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Write to GRID_SIZE that      | SLVERR, and the register keeps its value.      | test=registers (phase grid limits)   |
 | leaves COLS or ROWS outside  |                                                | and test=wide (phase grid limits).   |
@@ -381,10 +408,15 @@ exercises, which is a gap in verification.
 | Write to STATUS, LANES or    | OKAY, and the write is ignored.                | test=registers (phase read-only).    |
 | MBIST_STATUS                 |                                                |                                      |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Write to COMMIT or           | OKAY and no action.                            | test=registers (phase strobes on     |
-| MBIST_CTRL with              |                                                | commands), with s_axil_wstrb[0] at   |
-| s_axil_wstrb[0] or           |                                                | 0. None with s_axil_wdata[0] at 0.   |
-| s_axil_wdata[0] at 0         |                                                |                                      |
+| Write to COMMIT or           | OKAY and no action.                            | test=registers (phases strobes on    |
+| MBIST_CTRL with              |                                                | commands, zero data on commands and  |
+| s_axil_wstrb[0] or           |                                                | commit) with s_axil_wstrb[0] at 0    |
+| s_axil_wdata[0] at 0         |                                                | and with s_axil_wdata[0] at 0, while |
+|                              |                                                | ENABLE is 1 and while COMMIT reads   |
+|                              |                                                | 1. test=bist (phase test end edge)   |
+|                              |                                                | writes MBIST_CTRL with bit 0 at 0    |
+|                              |                                                | during and after a test. They report |
+|                              |                                                | 5 and 2 writes.                      |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Read or write of an unmapped | SLVERR. Writes are ignored and reads return 0. | test=registers (phases unmapped and  |
 | address                      |                                                | reset values).                       |
@@ -410,10 +442,14 @@ as in Section 5.3.
 | AXI4-Lite write with AWVALID | AWREADY, WREADY and BVALID fall                | test=resets (phases core reset at    |
 | and WVALID waiting, or       | asynchronously, and s_axil_aclk stops low      | phase 1, 3, 5 and 7 of the AXI4-Lite |
 | accepted with its response   | after its current high phase. The write is     | cycle) meets writes with AWVALID and |
-| not yet taken                | dropped without a response, and the register   | WVALID high. None meets BVALID high. |
-|                              | file returns to its reset values, including    |                                      |
-|                              | any write accepted before the reset. The       |                                      |
-|                              | master must treat the transfer as ended.       |                                      |
+| not yet taken                | dropped without a response, and the register   | WVALID high. Phases core reset with  |
+|                              | file returns to its reset values, including    | a write response waiting 0 to 3 meet |
+|                              | any write accepted before the reset. The       | BVALID high and BREADY low at four   |
+|                              | master must treat the transfer as ended.       | points of the cycle, check the       |
+|                              |                                                | outputs low 0.1 ns after the         |
+|                              |                                                | assertion and the written register   |
+|                              |                                                | at its reset value, and report 4     |
+|                              |                                                | resets.                              |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | AXI4-Lite read with ARVALID  | ARREADY and RVALID fall asynchronously, and    | test=resets (phase both resets from  |
 | waiting, or accepted with    | the read is dropped without data.              | random start) meets ARVALID and      |
@@ -422,10 +458,14 @@ as in Section 5.3.
 |                              |                                                | have not raised ARVALID when the     |
 |                              |                                                | reset comes.                         |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| AXI4 read address with       | m_axi_arvalid falls asynchronously, and the    | None. The testbench's memory model   |
-| m_axi_arvalid high and       | address is withdrawn without a handshake.      | raises m_axi_arready whenever it has |
-| m_axi_arready low            |                                                | room, and no reset meets a waiting   |
-|                              |                                                | address.                             |
+| AXI4 read address with       | m_axi_arvalid falls asynchronously, and the    | test=resets (phases core reset with  |
+| m_axi_arvalid high and       | address is withdrawn without a handshake.      | a read address waiting 0 to 2), in   |
+| m_axi_arready low            |                                                | which the memory model holds         |
+|                              |                                                | m_axi_arready low, checks            |
+|                              |                                                | m_axi_arvalid low 0.1 ns after the   |
+|                              |                                                | assertion and that no address is     |
+|                              |                                                | taken after the reset, and reports 3 |
+|                              |                                                | resets.                              |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | AXI4 read bursts outstanding | m_axi_rready falls asynchronously, and no beat | test=resets (phases core reset       |
 |                              | is taken until the core domain has left reset. | during tile fetch and both resets    |

@@ -801,6 +801,7 @@ Interface. It loads a case, drives the register port, serves the AXI4 reads from
 checks every result word against the expected file. The memory model answers a read 32 core_clk
 cycles after the AR handshake with the first beat, keeps up to 32 bursts outstanding, flags a burst
 that crosses 4 KB or reads beyond 1 MiB, and drops outstanding reads when core_rst_n is asserted.
+The resets run also has it hold ARREADY low, so that a core reset meets a waiting address.
 The testbench prints FIGURE cycles_per_window N, the longest interval between consecutive results
 after the first, and FIGURE lanes N, read from the LANES register, and ends with BENCH PASS. The
 goal is cycles_per_window x lanes at most 272,000.
@@ -834,7 +835,8 @@ Run                 Checks
                     axil_clk relation, and an access in the first cycle after each reset
                     ends
 +test=bist          the memory test on all 18 SRAMs, DONE set and no failure, a test
-                    cleared by a core reset, and a frame of the faint case after the test
+                    cleared by a core reset, a frame of the faint case after the test,
+                    and writes at the edge that reports the adoption after a test
 +test=backpressure  stream backpressure, random gaps in the read data, RRESP errors setting
                     READ_ERROR with the results unchanged, and the pass-through with random
                     valid

@@ -30,6 +30,7 @@ module xcorr_top_tb;
   localparam int  MAX_SETS          = 16;
   localparam int  MAX_FRAMES        = 64;
   localparam int  ERROR_SPACING     = 64;
+  localparam int  COMMIT_REPORT     = 2;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -202,6 +203,7 @@ module xcorr_top_tb;
   int           ready_policy         = READY_HIGH;
   int           error_policy         = ERRORS_NONE;
   bit           memory_gaps          = 1'b0;
+  bit           address_hold         = 1'b0;
   bit           allow_extra_results  = 1'b0;
   int           pix_policy           = PIX_RANDOM;
   bit           core_reset_seen      = 1'b0;
@@ -226,6 +228,7 @@ module xcorr_top_tb;
   int           beat_index           = 0;
   int           bursts_accepted      = 0;
   int           error_events         = 0;
+  longint       arvalid_wait_cycles  = 0;
   longint       last_error_cycle     = 0;
   bit           error_beat_pending   = 1'b0;
 
@@ -639,6 +642,7 @@ module xcorr_top_tb;
         error_beat_pending = 1'b0;
         ar_waiting         = 1'b0;
         t_waiting          = 1'b0;
+        arvalid_wait_cycles = 0;
         #(core_drive_ns);
         if ((high_before || reset_edges >= 2) && s_axil_aclk !== 1'b0) fail("s_axil_aclk pulses during core reset");
         aclk_seen            = 1'b1;
@@ -695,6 +699,7 @@ module xcorr_top_tb;
       ar_waiting         = (m_axi_arvalid === 1'b1) && !m_axi_arready;
       ar_waiting_address = m_axi_araddr;
       ar_waiting_length  = m_axi_arlen;
+      arvalid_wait_cycles = ar_waiting ? arvalid_wait_cycles + 1 : 0;
       if (ar_fire) accept_burst(m_axi_araddr, m_axi_arlen);
 
       // read data channel
@@ -748,7 +753,7 @@ module xcorr_top_tb;
       end
 
       // drive the frame store
-      m_axi_arready = (burst_count < MAX_OUTSTANDING) && !(memory_gaps && $urandom_range(0, 3) == 0);
+      m_axi_arready = !address_hold && (burst_count < MAX_OUTSTANDING) && !(memory_gaps && $urandom_range(0, 3) == 0);
       if (!(m_axi_rvalid && !r_fire)) begin
         if (burst_count > 0 && burst_ready[burst_head] <= core_cycle + 1 && !(memory_gaps && $urandom_range(0, 2) == 0)) begin
           word_address = 16'(burst_address[burst_head] >> 4) + 16'(beat_index);
@@ -946,6 +951,7 @@ module xcorr_top_tb;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   int          write_style;
+  int          write_response_delay = -1;
   logic [1:0]  write_response;
   bit          write_aborted;
   bit          write_check;
@@ -993,7 +999,7 @@ module xcorr_top_tb;
       if (write_style < 0) write_style = $urandom_range(0, 2);
       address_delay  = (write_style == 2) ? $urandom_range(1, 3) : 0;
       data_delay     = (write_style == 1) ? $urandom_range(1, 3) : 0;
-      response_delay = $urandom_range(0, 3);
+      response_delay = (write_response_delay >= 0) ? write_response_delay : $urandom_range(0, 3);
       write_response = 2'bxx;
       address_done   = 1'b0;
       data_done      = 1'b0;
@@ -1286,6 +1292,24 @@ module xcorr_top_tb;
     note_progress();
   endtask
 
+  // The same, with every handshake output checked low before the next clock edge
+  task automatic core_reset_now_checked();
+    core_rst_n = 1'b0;
+    clear_core_state();
+    #(0.1);
+    if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0) begin
+      fail($sformatf("0.1 ns after core_rst_n fell awready %b wready %b bvalid %b arready %b rvalid %b, want all low",
+                     s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+    end
+    if ({m_axi_arvalid, m_axi_rready, m_axis_tvalid} !== 3'b0) begin
+      fail($sformatf("0.1 ns after core_rst_n fell arvalid %b rready %b tvalid %b, want all low",
+                     m_axi_arvalid, m_axi_rready, m_axis_tvalid));
+    end
+    #(CORE_RESET_CYCLES * core_period_ns - 0.1);
+    core_rst_n = 1'b1;
+    note_progress();
+  endtask
+
   task automatic pix_reset_now();
     pix_rst_n = 1'b0;
     #(PIX_RESET_CYCLES * PIX_PERIOD_NS);
@@ -1315,11 +1339,27 @@ module xcorr_top_tb;
     core_reset_now();
   endtask
 
+  // s_axil_aclk edges from one accepting edge to another
+  function automatic int edges_after(input realtime anchor, input realtime moment);
+    return int'((moment - anchor) / (2.0 * core_period_ns));
+  endfunction
+
+  // Returns just after edge (offset - lead) from the anchor. A write requested then is
+  // accepted at the edge with a lead of 3, and a read with no address delay with a lead of 2.
+  task automatic wait_for_edge(input realtime anchor, input int offset, input int lead, input string what);
+    realtime target;
+    target = anchor + (offset - lead) * 2.0 * core_period_ns + AXIL_DRIVE_NS;
+    if ($realtime > target) fail($sformatf("%s: edge %0d after the anchor has already passed", what, offset));
+    else #(target - $realtime);
+  endtask
+
   task automatic wait_results(input int count);
     string saved;
     saved = phase;
     phase = $sformatf("%s, waiting for result %0d", saved, count);
-    wait (result_count >= count);
+    // Polled, because Verilator evaluates a wait on a task argument at every time step,
+    // once for each place the task is called from.
+    while (result_count < count) @(posedge core_clk);
     phase = saved;
   endtask
 
@@ -1502,9 +1542,10 @@ module xcorr_top_tb;
     model[GRID_SIZE[7:2]] = GRID_PATTERNS[$size(GRID_PATTERNS) - 1];
   endtask
 
-  // AW, W and AR on one register, all raised in the same cycle: the read is served first.
+  // AW, W and AR on one register. AR raised with AW and W is served first, and AR raised
+  // one cycle later is accepted at the edge that accepts the write.
   task automatic collide(input logic [7:0] address, input logic [31:0] old_value, input logic [31:0] data,
-                         inout int same_cycle, inout int read_first);
+                         input int read_delay, inout int same_cycle, inout int read_first);
     logic [31:0] read_data;
     logic [1:0]  read_response;
     logic [1:0]  write_response;
@@ -1512,7 +1553,7 @@ module xcorr_top_tb;
     bit          write_aborted;
     fork
       axil_write(address, data, 4'hF, 0, write_response, write_aborted);
-      axil_read(address, 0, $urandom_range(0, 2), read_data, read_response, read_aborted);
+      axil_read(address, read_delay, $urandom_range(0, 2), read_data, read_response, read_aborted);
     join
     if (write_response !== OKAY || read_response !== OKAY) begin
       fail($sformatf("colliding access to %s: BRESP %b RRESP %b", register_name(address), write_response, read_response));
@@ -1524,6 +1565,269 @@ module xcorr_top_tb;
                      register_name(address), read_data, old_value, data & register_mask(address), read_accept_time, write_accept_time));
     end
     note_register_write(address, data, 4'hF);
+    if (read_accept_time == write_accept_time) begin
+      expect_register(address, address == CTRL ? data & 32'h1 : pending_shadow[address[6:2]], "write accepted with a read");
+    end
+  endtask
+
+  // A STATUS write at the accepting edge of a STATUS read
+  task automatic collide_status(output logic [31:0] value, inout int same_edge);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit         write_aborted;
+    bit         read_aborted;
+    fork
+      axil_write(STATUS, $urandom, 4'hF, 0, write_response, write_aborted);
+      axil_read(STATUS, 1, 0, value, read_response, read_aborted);
+    join
+    if (write_response !== OKAY || read_response !== OKAY) begin
+      fail($sformatf("STATUS written and read together: BRESP %b RRESP %b, want OKAY", write_response, read_response));
+    end
+    if (read_accept_time == write_accept_time) same_edge++;
+  endtask
+
+  // ===========================================================================
+  // Adoption edges
+  // ===========================================================================
+
+  // A STATUS read against a COMMIT write with ENABLE at 1, at read offsets -1 to 4. The
+  // frame starts at the second core_clk edge after the COMMIT edge, and the next
+  // s_axil_aclk edge, COMMIT_REPORT edges after the COMMIT edge, reports the adoption.
+  task automatic sweep_adoption_edge(inout int on_report);
+    int          offset;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] want;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_aborted;
+    bit          read_aborted;
+    for (int trial = 0; trial < 12; trial++) begin
+      core_reset_at(random_offset());
+      reg_write(CTRL, 32'h1, 4'hF, OKAY, "enable");
+      fork
+        axil_write(COMMIT, 32'h1, 4'hF, 0, write_response, write_aborted);
+        axil_read(STATUS, trial % 6, 0, first, read_response, read_aborted);
+      join
+      if (write_response !== OKAY) fail($sformatf("COMMIT with ENABLE at 1 gave BRESP %b", write_response));
+      offset = edges_after(write_accept_time, read_accept_time);
+      if (offset < 1)                   want = 32'h0000_0000;
+      else if (offset <= COMMIT_REPORT) want = 32'h0000_0002;
+      else                              want = 32'h0001_0008;
+      if ((first & 32'hFFFF_000E) !== want) begin
+        fail($sformatf("STATUS read %0d edges after the COMMIT edge reads %08h, want %08h in bits FFFF000E", offset, first, want));
+      end
+      read_status(second);
+      want = (offset <= COMMIT_REPORT) ? 32'h0001_0008 : 32'h0001_0000;
+      if ((second & 32'hFFFF_000E) !== want) begin
+        fail($sformatf("STATUS after a read %0d edges after the COMMIT edge reads %08h, want %08h in bits FFFF000E", offset, second, want));
+      end
+      if (offset == COMMIT_REPORT) on_report++;
+    end
+  endtask
+
+  // Frame A of three windows without pixels starts on a trigger, and its set is committed
+  // again as set B while A is still being issued. B starts at the core_clk edge after A
+  // has issued its last window, a fixed number of cycles after A starts. Trigger 0 writes
+  // COMMIT with ENABLE at 1, and A starts at the second core_clk edge after the COMMIT
+  // edge. Trigger 1 writes ENABLE with COMMIT at 1, and A starts at the first. The anchor
+  // is the trigger's accepting edge.
+  task automatic start_frame_pair(input int trigger, input logic [31:0] seed_value, output realtime anchor);
+    logic [1:0] response;
+    bit         aborted;
+    core_reset_at(random_offset());
+    reg_write(GRID_SIZE, 32'h0001_0003, 4'hF, OKAY, "three windows");
+    reg_write(SEED, seed_value, 4'hF, OKAY, "seed");
+    if (trigger == 0) reg_write(CTRL, 32'h1, 4'hF, OKAY, "enable");
+    else              reg_write(COMMIT, 32'h1, 4'hF, OKAY, "commit of set A");
+    axil_write(trigger == 0 ? COMMIT : CTRL, 32'h1, 4'hF, 0, response, aborted);
+    anchor = write_accept_time;
+    if (response !== OKAY) fail($sformatf("trigger %0d of frame A gave BRESP %b", trigger, response));
+    axil_write(COMMIT, 32'h1, 4'hF, 0, response, aborted);
+    if (response !== OKAY) fail($sformatf("commit of set B gave BRESP %b", response));
+  endtask
+
+  // STATUS reads every third edge, at each of the three phases in turn, find the
+  // edge that reports the adoption of B as the last at which FRAME_COUNT still reads 1.
+  // The reads start a few edges before the estimate, once there is one. Each trial also
+  // writes START while B waits and A is issued, which must be refused.
+  task automatic find_report_edge(input int trigger, input int estimate, output int report, inout int refusals,
+                                  inout int latest_start);
+    realtime     anchor;
+    int          last_before;
+    int          first_after;
+    int          offset;
+    longint      deadline;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          aborted;
+    last_before = -1;
+    first_after = 1 << 20;
+    for (int shift = 0; shift < 3; shift++) begin
+      start_frame_pair(trigger, $urandom, anchor);
+      axil_write(MBIST_CTRL, 32'h1, 4'hF, 0, response, aborted);
+      if (response !== SLVERR) fail($sformatf("START while set B waits with ENABLE at 1 gave BRESP %b, want SLVERR", response));
+      else                     refusals++;
+      offset = edges_after(anchor, write_accept_time);
+      if (offset > latest_start) latest_start = offset;
+      if (last_before > 0) estimate = last_before;
+      offset  = edges_after(anchor, $realtime) + 3;
+      if (estimate - 6 > offset) offset = estimate - 6;
+      offset += (shift + 3 - offset % 3) % 3;
+      wait_for_edge(anchor, offset, 2, "STATUS reads");
+      value    = 32'h0;
+      deadline = core_cycle + 20000;
+      while (value[31:16] != 16'd2 && core_cycle < deadline) begin
+        axil_read(STATUS, 0, 0, value, response, aborted);
+        offset = edges_after(anchor, read_accept_time);
+        if (value[31:16] == 16'd1 && offset > last_before) last_before = offset;
+        if (value[31:16] == 16'd2 && offset < first_after) first_after = offset;
+      end
+      if (value[31:16] != 16'd2) fail($sformatf("set B not adopted after frame A (FRAME_COUNT %0d)", value[31:16]));
+      expect_register(MBIST_CTRL, 32'h0, "after START refused while B waited");
+      expect_register(MBIST_STATUS, 32'h0, "after START refused while B waited");
+    end
+    if (first_after != last_before + 1) begin
+      fail($sformatf("trigger %0d: FRAME_COUNT last read 1 at edge %0d and first read 2 at edge %0d", trigger, last_before, first_after));
+    end
+    report = last_before;
+  endtask
+
+  // One write at an edge near the start of B. Kind 0 clears ENABLE, kind 1 writes COMMIT and
+  // kind 2 writes SEED. For kinds 1 and 2 a STATUS read lands on the report edge. started
+  // tells whether B started before ENABLE was set again.
+  task automatic probe_frame_start(input int trigger, input int report, input int kind, input int offset,
+                                   output bit started, inout int landed, inout int status_on_report);
+    realtime     anchor;
+    logic [31:0] seed_value;
+    logic [31:0] value;
+    logic [31:0] status_value;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_aborted;
+    bit          read_aborted;
+    longint      deadline;
+    string       what;
+    seed_value = $urandom;
+    start_frame_pair(trigger, seed_value, anchor);
+    read_status(value);
+    case (kind)
+      0:       what = "ENABLE cleared";
+      1:       what = "COMMIT written";
+      default: what = "SEED written";
+    endcase
+    fork
+      begin
+        wait_for_edge(anchor, offset, 3, what);
+        case (kind)
+          0:       axil_write(CTRL, 32'h0, 4'hF, 0, write_response, write_aborted);
+          1:       axil_write(COMMIT, 32'h1, 4'hF, 0, write_response, write_aborted);
+          default: axil_write(SEED, ~seed_value, 4'hF, 0, write_response, write_aborted);
+        endcase
+      end
+      if (kind != 0) begin
+        wait_for_edge(anchor, report, 2, "STATUS read");
+        axil_read(STATUS, 0, 0, status_value, read_response, read_aborted);
+      end
+    join
+    if (edges_after(anchor, write_accept_time) != offset) begin
+      fail($sformatf("%s at edge %0d after the trigger, want %0d", what, edges_after(anchor, write_accept_time), offset));
+    end else begin
+      landed++;
+    end
+    if (write_response !== (kind == 2 ? SLVERR : OKAY)) fail($sformatf("%s at edge %0d gave BRESP %b", what, offset, write_response));
+    if (kind != 0) begin
+      if (edges_after(anchor, read_accept_time) != report) begin
+        fail($sformatf("STATUS read at edge %0d after the trigger, want %0d", edges_after(anchor, read_accept_time), report));
+      end else if ((status_value & 32'hFFFF_000E) !== 32'h0001_0002) begin
+        fail($sformatf("STATUS read at the edge reporting set B reads %08h, want 00010002 in bits FFFF000E", status_value));
+      end else begin
+        status_on_report++;
+      end
+    end
+
+    // outcome four edges after the report edge
+    wait_for_edge(anchor, report + 4, 0, "outcome");
+    read_status(value);
+    started = (value[31:16] == 16'd2);
+    if (!started && value[31:16] != 16'd1) fail($sformatf("FRAME_COUNT %0d after %s, want 1 or 2", value[31:16], what));
+    if (!started && kind != 0) fail($sformatf("set B did not start after %s at edge %0d", what, offset));
+    expect_register(COMMIT, started ? 32'h0 : 32'h1, $sformatf("after %s at edge %0d", what, offset));
+    if (kind == 2) expect_register(SEED, seed_value, "SEED refused during the adoption");
+    if (kind == 0) begin
+      reg_write(CTRL, 32'h1, 4'hF, OKAY, "enable again");
+      deadline = core_cycle + 200;
+      while (value[31:16] != 16'd2 && core_cycle < deadline) read_status(value);
+    end
+    core_cycles(100);
+    expect_register_fields(STATUS, 32'hFFFF_000E, 32'h0002_0000, $sformatf("set B adopted once after %s", what));
+    expect_register(COMMIT, 32'h0, $sformatf("set B adopted once after %s", what));
+  endtask
+
+  task automatic run_frame_start_edges();
+    int    report [2];
+    int    trigger;
+    int    start;
+    int    refusals;
+    int    latest_start;
+    int    on_report;
+    int    clears;
+    int    commits;
+    int    pending_writes;
+    int    neighbours;
+    bit    started;
+    bit    first_outcome;
+    string outcome;
+
+    refusals       = 0;
+    latest_start   = 0;
+    on_report      = 0;
+    clears         = 0;
+    commits        = 0;
+    pending_writes = 0;
+    neighbours     = 0;
+    find_report_edge(0, 0, report[0], refusals, latest_start);
+    find_report_edge(1, report[0], report[1], refusals, latest_start);
+
+    // B starts at an s_axil_aclk edge after exactly one of the two triggers
+    if (report[0] == report[1] + 1) begin
+      trigger = 0;
+    end else begin
+      trigger = 1;
+      if (report[0] != report[1]) fail($sformatf("set B reported %0d and %0d edges after triggers 0 and 1", report[0], report[1]));
+    end
+    start = report[trigger] - 1;
+    $display("frame start edge: set B reported %0d and %0d edges after triggers 0 and 1, so it starts at edge %0d after trigger %0d",
+             report[0], report[1], start, trigger);
+    if (latest_start >= report[1] - 1) fail($sformatf("START written at edge %0d, after set B had started", latest_start));
+    $display("start refused: %0d START writes refused while frame A was issued and set B waited with ENABLE at 1", refusals);
+    if (refusals == 0) fail("no START written while a set waited with ENABLE at 1");
+
+    // ENABLE cleared at the start edge: either outcome, the same every time
+    for (int i = 0; i < 3; i++) begin
+      probe_frame_start(trigger, report[trigger], 0, start, started, clears, on_report);
+      if (i == 0) first_outcome = started;
+      else if (started != first_outcome) fail("ENABLE cleared at the start edge gave both outcomes");
+    end
+    if (first_outcome) outcome = "started and was adopted once";
+    else               outcome = "waited and started after ENABLE was set again";
+    $display("enable at start: ENABLE cleared %0d times at the edge where set B starts, and B %s each time", clears, outcome);
+    if (clears == 0) fail("ENABLE never cleared at the edge where a frame starts");
+    probe_frame_start(trigger, report[trigger], 0, start - 1, started, neighbours, on_report);
+    if (started) fail("set B started although ENABLE was cleared one edge before its start");
+    probe_frame_start(trigger, report[trigger], 0, start + 1, started, neighbours, on_report);
+    if (!started) fail("set B waited although ENABLE was cleared one edge after its start");
+
+    // COMMIT while committed at the start edge, and SEED at the start and report edges
+    for (int i = 0; i < 2; i++) probe_frame_start(trigger, report[trigger], 1, start, started, commits, on_report);
+    probe_frame_start(trigger, report[trigger], 2, start, started, pending_writes, on_report);
+    probe_frame_start(trigger, report[trigger], 2, start + 1, started, pending_writes, on_report);
+    $display("commit at start: %0d COMMIT writes with COMMIT at 1 at the edge where set B starts, set adopted once", commits);
+    $display("pending during adoption: %0d SEED writes refused at the start and report edges of set B, SEED kept", pending_writes);
+    $display("report edge: %0d STATUS reads at the edge that reports set B", on_report);
+    if (commits == 0) fail("no COMMIT written at the edge where a frame starts");
+    if (pending_writes == 0) fail("no pending write during an adoption");
+    if (on_report == 0) fail("no STATUS read at the edge that reports set B");
   endtask
 
   task automatic run_registers_test();
@@ -1535,6 +1839,9 @@ module xcorr_top_tb;
     logic [7:0]  address;
     int          same_cycle;
     int          read_first;
+    int          status_collisions;
+    int          status_on_report;
+    int          zero_data_writes;
     logic [1:0]  response;
     bit          aborted;
 
@@ -1614,6 +1921,21 @@ module xcorr_top_tb;
     expect_register(MBIST_STATUS, 32'h0, "MBIST_STATUS after writes");
     check_model(model, "after read-only writes");
 
+    // byte 0 written with bit 0 at 0, while ENABLE is 1 so that a commit would start a frame
+    phase = "zero data on commands";
+    zero_data_writes = 0;
+    reg_write(CTRL, 32'h1, 4'hF, OKAY, "enable");
+    for (int i = 0; i < 2; i++) begin
+      reg_write(COMMIT, 32'hFFFF_FFFE, 4'hF, OKAY, "COMMIT with bit 0 at 0");
+      reg_write(MBIST_CTRL, 32'hFFFF_FFFE, 4'hF, OKAY, "MBIST_CTRL with bit 0 at 0");
+      zero_data_writes += 2;
+    end
+    expect_register(COMMIT, 32'h0, "COMMIT after writes with bit 0 at 0");
+    expect_register(MBIST_CTRL, 32'h0, "MBIST_CTRL after writes with bit 0 at 0");
+    expect_register(MBIST_STATUS, 32'h0, "MBIST_STATUS after writes with bit 0 at 0");
+    expect_register(STATUS, 32'h0, "no frame after writes with bit 0 at 0");
+    reg_write(CTRL, model[CTRL[7:2]], 4'hF, OKAY, "CTRL restored");
+
     // a reset of minimum length restores every value
     phase = "reset after writes";
     core_reset_at(random_offset());
@@ -1637,6 +1959,11 @@ module xcorr_top_tb;
     axil_write(COMMIT, 32'h1, 4'hF, -1, response, aborted);
     if (response !== OKAY) fail($sformatf("second COMMIT while committed gave BRESP %b, want OKAY", response));
     expect_register(COMMIT, 32'h1, "after a second commit");
+    reg_write(COMMIT, 32'hFFFF_FFFE, 4'hF, OKAY, "COMMIT with bit 0 at 0 while committed");
+    expect_register(COMMIT, 32'h1, "COMMIT kept by a write with bit 0 at 0");
+    zero_data_writes++;
+    $display("zero data on commands: %0d writes to COMMIT and MBIST_CTRL with bit 0 at 0, OKAY and no action", zero_data_writes);
+    if (zero_data_writes == 0) fail("no command written with bit 0 at 0");
 
     // adoption of a frame with no pixel inside: one result, the seed velocity
     phase = "adoption";
@@ -1645,7 +1972,11 @@ module xcorr_top_tb;
     expected_words[1] = {32'h0, seed_value};
     reg_write(CTRL, 32'h1, 4'hF, OKAY, "enable");
     poll_commit_clear();
-    expect_register_fields(STATUS, 32'hFFFF_000B, 32'h0001_0009, "after adoption");
+    status_collisions = 0;
+    collide_status(value, status_collisions);
+    if ((value & 32'hFFFF_000B) !== 32'h0001_0009) begin
+      fail($sformatf("STATUS read with a STATUS write after adoption reads %08h, want 00010009 in bits FFFF000B", value));
+    end
     expect_register_fields(STATUS, 32'hFFFF_000B, 32'h0001_0001, "ADOPTED cleared by read");
 
     // collisions and pending writes while the frame runs; neither may reach the active set
@@ -1655,14 +1986,16 @@ module xcorr_top_tb;
     for (int i = 0; i < 24; i++) begin
       address = 8'h40 + 8'(4 * $urandom_range(0, 15));
       data    = (address == GRID_SIZE) ? random_grid() : $urandom;
-      collide(address, pending_shadow[address[6:2]], data, same_cycle, read_first);
+      collide(address, pending_shadow[address[6:2]], data, i % 2, same_cycle, read_first);
     end
     for (int i = 0; i < 4; i++) begin
       reg_read(CTRL, value, OKAY, "ctrl");
-      collide(CTRL, value, 32'(i % 2 == 0 ? 0 : 1), same_cycle, read_first);
+      collide(CTRL, value, 32'(i % 2 == 0 ? 0 : 1), i % 2, same_cycle, read_first);
     end
     reg_write(CTRL, 32'h1, 4'hF, OKAY, "enable");
-    $display("28 colliding accesses: %0d accepted together, %0d read first", same_cycle, read_first);
+    $display("collisions: %0d read and write accepted together, %0d read first", same_cycle, read_first);
+    if (same_cycle == 0) fail("no read and write of one register accepted at the same edge");
+    if (read_first == 0) fail("no read accepted one edge before a write of its register");
 
     phase = "zero frame";
     wait_results(1);
@@ -1695,6 +2028,17 @@ module xcorr_top_tb;
       expect_register(COMMIT, 32'h0, "commit after adoption");
     end
 
+    // STATUS read against the adoption of a set committed with ENABLE at 1
+    phase = "adoption edge";
+    status_on_report = 0;
+    sweep_adoption_edge(status_on_report);
+    $display("adoption edge: %0d of 12 STATUS reads accepted at the edge that reports the adoption", status_on_report);
+    if (status_on_report == 0) fail("no STATUS read accepted at the edge that reports an adoption");
+
+    // accesses at the edge where a waiting set starts, and at the edge that reports it
+    phase = "frame start edge";
+    run_frame_start_edges();
+
     // READ_ERROR: each isolated error response is seen by exactly one STATUS read
     phase = "read error";
     core_reset_at(0.37);
@@ -1704,15 +2048,24 @@ module xcorr_top_tb;
     error_events       = 0;
     last_error_cycle   = core_cycle;
     error_policy       = ERRORS_ISOLATED;
+    // every other read meets a STATUS write, which must not change how the bit clears
     begin
       longint deadline;
+      int     reads;
+      reads    = 0;
       deadline = core_cycle + 30000;
-      while (core_cycle < deadline && error_events < 12) read_status(value);
+      while (core_cycle < deadline && error_events < 12) begin
+        if (reads % 2 == 1) collide_status(value, status_collisions);
+        else                read_status(value);
+        reads++;
+      end
       error_policy = ERRORS_NONE;
       deadline = core_cycle + 400;
       while (core_cycle < deadline) read_status(value);
     end
     $display("%0d isolated SLVERR beats, %0d STATUS reads with bit 2 set", error_events, status_error_reads);
+    $display("status collisions: %0d STATUS writes accepted at the edge of a STATUS read", status_collisions);
+    if (status_collisions == 0) fail("no STATUS write accepted at the edge of a STATUS read");
     if (error_events < 3) fail($sformatf("only %0d read response errors could be injected", error_events));
     if (status_error_reads != error_events) begin
       fail($sformatf("READ_ERROR read as 1 %0d times for %0d isolated errors", status_error_reads, error_events));
@@ -1730,6 +2083,8 @@ module xcorr_top_tb;
   task automatic run_resets_test();
     logic [31:0] seed_value;
     logic [31:0] value;
+    int          response_waits;
+    int          address_waits;
 
     // random start: inputs toggle with both resets high
     phase = "random start";
@@ -1786,6 +2141,51 @@ module xcorr_top_tb;
         expect_register(SEED, 32'h0, "first access after reset");
       end
     end
+
+    // core reset while a write response waits with BREADY low, at four points of the cycle
+    response_waits = 0;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] response;
+      bit         aborted;
+      phase = $sformatf("core reset with a write response waiting %0d", i);
+      seed_value = $urandom;
+      reg_write(SEED, seed_value, 4'hF, OKAY, "seed before reset");
+      write_response_delay = AXIL_TIMEOUT / 2;
+      fork
+        axil_write(SEED, ~seed_value, 4'hF, -1, response, aborted);
+        begin
+          do @(posedge s_axil_aclk); while (s_axil_bvalid !== 1'b1);
+          #((0.03 + 0.5 * i) * core_period_ns);
+          if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b0) response_waits++;
+          core_reset_now_checked();
+        end
+      join
+      write_response_delay = -1;
+      if (!aborted) fail("a write whose response waited was not ended by the reset");
+      expect_register(SEED, 32'h0, "both writes before the reset");
+    end
+    $display("reset with response waiting: %0d core resets with BVALID high and BREADY low", response_waits);
+    if (response_waits == 0) fail("no core reset met a waiting write response");
+
+    // core reset while the fetch holds an address that the frame store does not take
+    address_waits = 0;
+    for (int i = 0; i < 3; i++) begin
+      int accepted;
+      phase = $sformatf("core reset with a read address waiting %0d", i);
+      address_hold = 1'b1;
+      run_config(1'b1);
+      while (arvalid_wait_cycles <= 2 + 8 * i) @(posedge core_clk);
+      #(0.01 * $urandom_range(5, 95) * core_period_ns);
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b0) address_waits++;
+      accepted = bursts_accepted;
+      core_reset_now_checked();
+      address_hold = 1'b0;
+      expect_register(STATUS, 32'h0, "first access after reset with an address waiting");
+      core_cycles(100);
+      if (bursts_accepted != accepted) fail("a read address was taken after the reset with no set committed");
+    end
+    $display("reset with address waiting: %0d core resets with m_axi_arvalid high and m_axi_arready low", address_waits);
+    if (address_waits == 0) fail("no core reset met a waiting read address");
 
     // pix reset alone at several phases of pix_clk
     reg_write(SEED, seed_value, 4'hF, OKAY, "seed");
@@ -1857,6 +2257,177 @@ module xcorr_top_tb;
   // BIST run
   // ===========================================================================
 
+  task automatic check_pending_set(input string what);
+    for (int a = 8'h40; a <= 8'h7C; a += 4) expect_register(8'(a), pending_shadow[a[6:2]], what);
+  endtask
+
+  // A memory test starts at the anchor edge, and the case's set is committed with ENABLE at 1
+  // while it runs. The set starts at the core_clk edge after START reads 0, and the next
+  // s_axil_aclk edge reports the adoption.
+  task automatic start_test_with_set(output realtime anchor);
+    logic [1:0] response;
+    bit         aborted;
+    core_reset_at(random_offset());
+    axil_write(MBIST_CTRL, 32'h1, 4'hF, 0, response, aborted);
+    anchor = write_accept_time;
+    if (response !== OKAY) fail($sformatf("START gave BRESP %b", response));
+    run_config(1'b1);
+  endtask
+
+  // STATUS reads every third edge, at each of the three phases in turn, find the edge
+  // that reports the adoption after the test as the last at which FRAME_COUNT reads 0. The
+  // second and third trials start reading a few edges before the first one's result.
+  task automatic find_test_report_edge(output int report, inout int zero_data_writes);
+    realtime     anchor;
+    int          last_before;
+    int          first_after;
+    int          offset;
+    longint      deadline;
+    logic [31:0] value;
+    logic [1:0]  response;
+    bit          aborted;
+    last_before = -1;
+    first_after = 1 << 20;
+    for (int shift = 0; shift < 3; shift++) begin
+      start_test_with_set(anchor);
+      if (shift == 0) begin
+        axil_write(MBIST_CTRL, 32'hFFFF_FFFE, 4'hF, 0, response, aborted);
+        if (response !== OKAY) fail($sformatf("MBIST_CTRL with bit 0 at 0 during the test gave BRESP %b", response));
+        expect_register(MBIST_CTRL, 32'h1, "test kept by a write with bit 0 at 0");
+        zero_data_writes++;
+      end
+      offset  = edges_after(anchor, $realtime) + 3;
+      if (last_before - 6 > offset) offset = last_before - 6;
+      offset += (shift + 3 - offset % 3) % 3;
+      wait_for_edge(anchor, offset, 2, "STATUS reads");
+      value    = 32'h0;
+      deadline = core_cycle + 8000;
+      while (value[31:16] == 16'd0 && core_cycle < deadline) begin
+        axil_read(STATUS, 0, 0, value, response, aborted);
+        offset = edges_after(anchor, read_accept_time);
+        if (value[31:16] == 16'd0 && offset > last_before) last_before = offset;
+        if (value[31:16] == 16'd1 && offset < first_after) first_after = offset;
+      end
+      if (value[31:16] != 16'd1) fail($sformatf("set not adopted after the memory test (FRAME_COUNT %0d)", value[31:16]));
+    end
+    if (first_after != last_before + 1) begin
+      fail($sformatf("FRAME_COUNT last read 0 at edge %0d and first read 1 at edge %0d", last_before, first_after));
+    end
+    report = last_before;
+  endtask
+
+  // One write at the report edge, with one read at read_offset. Kind 0 writes COMMIT, kind 1
+  // writes PREV1 and kind 2 writes START.
+  task automatic probe_test_end(input int report, input int kind, input logic [7:0] read_address, input int read_offset,
+                                output logic [31:0] read_value, inout int landed);
+    realtime     anchor;
+    logic [1:0]  write_response;
+    logic [1:0]  read_response;
+    bit          write_aborted;
+    bit          read_aborted;
+    logic [7:0]  address;
+    logic [31:0] data;
+    case (kind)
+      0:       begin address = COMMIT;     data = 32'h1;         end
+      1:       begin address = PREV1;      data = 32'h000F_0000; end
+      default: begin address = MBIST_CTRL; data = 32'h1;         end
+    endcase
+    start_test_with_set(anchor);
+    fork
+      begin
+        wait_for_edge(anchor, report, 3, register_name(address));
+        axil_write(address, data, 4'hF, 0, write_response, write_aborted);
+      end
+      begin
+        wait_for_edge(anchor, read_offset, 2, register_name(read_address));
+        axil_read(read_address, 0, 0, read_value, read_response, read_aborted);
+      end
+    join
+    if (edges_after(anchor, write_accept_time) != report || edges_after(anchor, read_accept_time) != read_offset) begin
+      fail($sformatf("%s written at edge %0d and %s read at edge %0d, want %0d and %0d", register_name(address),
+                     edges_after(anchor, write_accept_time), register_name(read_address),
+                     edges_after(anchor, read_accept_time), report, read_offset));
+    end else begin
+      landed++;
+    end
+    if (write_response !== (kind == 0 ? OKAY : SLVERR)) begin
+      fail($sformatf("%s written at the report edge gave BRESP %b", register_name(address), write_response));
+    end
+  endtask
+
+  task automatic run_test_end_edges();
+    int          report;
+    int          commits;
+    int          pending_writes;
+    int          starts;
+    int          zero_data_writes;
+    int          target;
+    longint      deadline;
+    logic [31:0] value;
+    logic [31:0] prev_value;
+    logic [1:0]  response;
+    bit          aborted;
+
+    commits          = 0;
+    pending_writes   = 0;
+    starts           = 0;
+    zero_data_writes = 0;
+    find_test_report_edge(report, zero_data_writes);
+    $display("test end edge: the set committed during the test is reported %0d edges after START", report);
+
+    // COMMIT at the report edge commits the same set again
+    probe_test_end(report, 0, COMMIT, report + 1, value, commits);
+    if (value !== 32'h1) fail($sformatf("COMMIT reads %08h one edge after a commit at the report edge, want 1", value));
+    value    = 32'h0;
+    deadline = core_cycle + 4000;
+    while (value[31:16] != 16'd2 && core_cycle < deadline) read_status(value);
+    if (value[31:16] != 16'd2) fail($sformatf("no second frame after a commit at the report edge (FRAME_COUNT %0d)", value[31:16]));
+    expect_register(COMMIT, 32'h0, "after the second adoption");
+    check_pending_set("second frame");
+    $display("commit at report: %0d COMMIT writes at the edge that reports an adoption, OKAY, COMMIT kept at 1 and a second frame", commits);
+
+    // a pending write at the report edge is refused and the fetch follows the committed set
+    prev_value = pending_shadow[PREV1[6:2]];
+    probe_test_end(report, 1, STATUS, report, value, pending_writes);
+    if ((value & 32'hFFFF_000E) !== 32'h0000_0002) begin
+      fail($sformatf("STATUS read at the report edge reads %08h, want 00000002 in bits FFFF000E", value));
+    end
+    expect_register(PREV1, prev_value, "PREV1 refused at the report edge");
+    expect_register_fields(STATUS, 32'hFFFF_0002, 32'h0001_0000, "after a refused write at the report edge");
+    target = bursts_accepted + 16;
+    deadline = core_cycle + 4000;
+    while (bursts_accepted < target && core_cycle < deadline) core_cycles(16);
+    if (bursts_accepted < target) fail("the frame adopted after the test fetched fewer than 16 bursts");
+    $display("pending at report: %0d PREV1 writes refused at the edge that reports an adoption, set adopted whole", pending_writes);
+
+    // START at the report edge, with no test running and BUSY still 0
+    probe_test_end(report, 2, MBIST_CTRL, report, value, starts);
+    if (value !== 32'h0) fail($sformatf("MBIST_CTRL reads %08h at the report edge, want 0", value));
+    expect_register(MBIST_CTRL, 32'h0, "START refused at the report edge");
+    expect_register_fields(MBIST_STATUS, 32'h03FF_FF03, 32'h0000_0001, "START refused at the report edge");
+    probe_test_end(report, 2, STATUS, report, value, starts);
+    if ((value & 32'h0000_000F) !== 32'h0000_0002) begin
+      fail($sformatf("STATUS read with START at the report edge reads %08h, want BUSY 0 and PENDING 1", value));
+    end
+    expect_register(MBIST_CTRL, 32'h0, "START refused at the report edge");
+    expect_register_fields(MBIST_STATUS, 32'h03FF_FF03, 32'h0000_0001, "START refused at the report edge");
+    expect_register_fields(STATUS, 32'hFFFF_0002, 32'h0001_0000, "frame after a refused START");
+    $display("start refused: %0d START writes with ENABLE and COMMIT at 1, BUSY 0 and no test running, SLVERR and ignored", starts);
+
+    // a write of 0 to START with no test running leaves DONE set
+    axil_write(MBIST_CTRL, 32'hFFFF_FFFE, 4'hF, 0, response, aborted);
+    if (response !== OKAY) fail($sformatf("MBIST_CTRL with bit 0 at 0 gave BRESP %b", response));
+    expect_register(MBIST_CTRL, 32'h0, "after a write with bit 0 at 0");
+    expect_register_fields(MBIST_STATUS, 32'h03FF_FF03, 32'h0000_0001, "DONE kept by a write with bit 0 at 0");
+    zero_data_writes++;
+    $display("zero data on commands: %0d MBIST_CTRL writes with bit 0 at 0, OKAY and no action", zero_data_writes);
+
+    if (commits == 0) fail("no COMMIT written at the edge that reports an adoption");
+    if (pending_writes == 0) fail("no pending write at the edge that reports an adoption");
+    if (starts == 0) fail("no START written with ENABLE and COMMIT at 1 and no test running");
+    if (zero_data_writes == 0) fail("no MBIST_CTRL written with bit 0 at 0");
+  endtask
+
   task automatic run_bist_test();
     logic [31:0] value;
     longint      started;
@@ -1910,6 +2481,9 @@ module xcorr_top_tb;
 
     phase = "frame after memory test";
     finish_frames(1'b0);
+
+    phase = "test end edge";
+    run_test_end_edges();
   endtask
 
   // ===========================================================================
