@@ -15,17 +15,17 @@ xcorr_engine,timed_endpoints,21345
 xcorr_engine,wire_length_um,1.15895e+06
 xcorr_top,bench_cycles_per_window,19459
 xcorr_top,bench_lanes,12
-xcorr_top,cell_area_um2,875437
+xcorr_top,cell_area_um2,875809
 xcorr_top,core_area_um2,6.7802e+06
 xcorr_top,die_area_um2,7.01266e+06
 xcorr_top,excepted_endpoints,4528
 xcorr_top,exceptions,26
-xcorr_top,hold_slack_ns,0.035969
+xcorr_top,hold_slack_ns,0.041367
 xcorr_top,lane_cycles_per_window,233508
 xcorr_top,max_delays_ns,35.518
 xcorr_top,period_ns,7.518
-xcorr_top,power_mw,151.739
-xcorr_top,setup_slack_ns,0.071807
+xcorr_top,power_mw,151.752
+xcorr_top,setup_slack_ns,0.142815
 xcorr_top,synth_cells,27836
 xcorr_top,timed_endpoints,59186
-xcorr_top,wire_length_um,4.02334e+06
+xcorr_top,wire_length_um,4.02425e+06
