@@ -10,8 +10,8 @@ holds the top level's logic, its two SRAMs and the pass-through corridor, and th
 of the hardened partition xcorr_engine stand in a row below the band. Signals are routed on Metal2
 to TopMetal1 and the supply mesh on TopMetal2, and the LEF view blocks every layer that the block
 uses over its whole outline, so chip wiring goes around the block. The figures in these notes come
-from the top's build of commit 0e76af2 on the engine's build of the same flow (sign-off run 11)
-unless a row names another source. The engine is signed off and the top is not (Section 9).
+from one clean build of both levels at commit bf6be01, the build of release 1.0, unless a row
+names another source. Both levels are signed off (Section 9).
 
 The main figures are listed in the following table.
 
@@ -192,8 +192,8 @@ scan_clk_engine1  16 ns        26 ns         u_engine1                          
 Scan data flow the other way, from u_engine1 to the top, so each link between groups captures
 before the group that feeds it launches. The specification's rule is a gap of at least 1.5 ns
 between the arrival windows of adjacent groups, the wrap-around pair included. Flat timing of the
-build of 0e76af2 measured 2.092 to 4.326 ns at the slow corner and 3.217 to 4.023 ns at the fast
-one (Run record: flat timing). The smallest gap, from the top to u_engine4, leaves about 0.6 ns
+build of bf6be01 measured 1.960 to 4.677 ns at the slow corner and 3.184 to 4.187 ns at the fast
+one (Run record: flat timing). The smallest gap, from the top to u_engine4, leaves about 0.46 ns
 above the rule for the tester's own skew between adjacent shift clock pins.
 
 3.3 Mode changes
@@ -306,9 +306,9 @@ Section 3.2.
    brings the next. The tester strobes scan_out from 12 ns after the rising edge of scan_clk_top
    until the next one, which is the 8 ns output budget with a hold of 0.
 
-The netlist shift simulation on the final netlists of the build of 0e76af2 saw scan_out settle
-5.36 to 6.49 ns after the scan_clk_top edge at the slow corner and 2.26 to 2.63 ns at the fast
-one, and every chain shifted clean at both corners (Run record: netlist simulations, section 9).
+The netlist shift simulation on the final netlists of the build of bf6be01 saw scan_out settle
+5.81 to 6.85 ns after the scan_clk_top edge at the slow corner and 2.41 to 2.74 ns at the fast
+one, and every chain shifted clean at both corners (Run record: netlist simulations, section 10).
 
 6 Memory Test
 =============
@@ -405,20 +405,25 @@ functional inputs change at random every cycle, as the top's scan flops behind t
 each engine counts with its own level's power, because the engine's abstract Liberty holds no
 power, so the top's shift figures are estimates. OpenSTA does not carry activity across the
 clock-to-output arcs of the SRAMs and the engine macros, so their data outputs and the pins they
-feed count no toggles (384 pins at the engine, 2,352 at the top), which each report lists.
+feed count no toggles (384 pins at the engine, 2,342 at the top), which each report lists.
 
 ==========  ============  ===================  ===================  =====  ==========================
 Workload    Level         Power                Worst static drop    Limit  Run
 ==========  ============  ===================  ===================  =====  ==========================
-functional  xcorr_engine  26.75 mW             0.098% (1.17 mV)     0.6%   engine sign-off run 11
-functional  xcorr_top     151.58 mW, of which  0.576% (6.9 mV)      1.0%   top sign-off run 5
+functional  xcorr_engine  26.75 mW             0.098% (1.17 mV)     0.6%   sign-off of the clean
+                                                                           build of bf6be01
+functional  xcorr_top     151.75 mW, of which  0.576% (6.9 mV)      1.0%   sign-off of the clean
+                                                                           build of bf6be01
                           107.0 mW in the
                           four engines
 shift       xcorr_engine  31.0 mW              VDD 0.052%           0.6%   ``make
                                                (0.62 mV)                   ir-shift-xcorr_engine``
-shift       xcorr_top     189 mW, of which     VSS 0.67% (8.0 mV),  1.0%   ``make ir-shift-xcorr_top``
-                          124 mW in the four   VDD 0.64%                   on the build of 0e76af2
-                          engines (estimate)   (estimate)
+                                                                           on the clean build of
+                                                                           bf6be01
+shift       xcorr_top     189.9 mW, of which   VSS 0.67% (8.0 mV),  1.0%   ``make ir-shift-xcorr_top``
+                          124.2 mW in the      VDD 0.64%                   on the clean build of
+                          four engines         (estimate)                  bf6be01
+                          (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
 At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.72%
@@ -439,9 +444,9 @@ and the engine's in the Run records: engine sign-off, run 11.
 ================
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
-xcorr_top. The views of the engine come from its build of sign-off run 11, and those of the top
-from its build of commit 0e76af2 (sign-off run 5), both SIGNOFF PASS. The
-views are listed in the following table.
+xcorr_top. The views of both levels come from the clean build of commit bf6be01, on which both
+levels read SIGNOFF PASS and release 1.0 was signed off. The views are listed in the following
+table.
 
 ==================  ====================================  ==============================================
 View                File                                  Made from
@@ -485,19 +490,22 @@ shows the check failing on a moved LEF pin and on a missing netlist.
 9 Open Items
 ============
 
-Both levels read SIGNOFF PASS (engine run 11, top run 5). The design is not signed off as a whole,
-because the project's flat timing still misses one figure, given in the following table with the
-figures of the build of 0e76af2.
+Both levels are signed off. They read SIGNOFF PASS in one clean build of commit bf6be01 and in
+the release run of version 1.0, and every project check passes on that build, flat timing
+included. The items that remain are listed in the following table.
 
-==================  ===============================================  ==========  =======================
-Item                Figure                                           Limit       Source
-==================  ===============================================  ==========  =======================
-Top group skew      0.719 ns at the slow corner in every mode, the   0.6 ns      Run record: flat
-                    spread of the top's own core tree (4.243 to                  timing
-                    4.962 ns over 6,662 registers)
-==================  ===============================================  ==========  =======================
-
-Every slack passes in flat timing, and the stagger gaps between the groups' shift windows hold
-(2.092 ns at the least). The shift workload's power and drop rest on set activities and are
-estimates. The top synthesizes to about 25,500 logic cells, about twice the requirements' estimate
-of 12,000 (Sabarmati-XCORR Specification, Section 4.1).
+==============================  ==================================================================
+Item                            State
+==============================  ==================================================================
+Result queue full               No testbench run holds back the 260 results that fill the queue.
+                                Such a run needs about 5 million core_clk cycles (260 results at
+                                19,459 cycles each), which has not been fitted into the bench's
+                                40 s budget for all its runs (Sabarmati-XCORR Interface, Section 3)
+Queue write meeting a read      No testbench run makes a result enter the queue in the cycle of a
+                                read toward the stream (Sabarmati-XCORR Interface, Section 3)
+Top shift-workload power        An estimate, because each engine counts with its own level's
+                                power, and OpenSTA carries no simulated toggles across the SRAM
+                                and engine outputs (Section 7.2)
+Top size                        About 25,500 logic cells, twice the requirements' estimate of
+                                12,000 (Sabarmati-XCORR Specification, Section 4.1)
+==============================  ==================================================================

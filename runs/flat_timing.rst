@@ -189,3 +189,28 @@ The check reports 0 misses. The stagger gaps are 1.982 ns (top to u_engine4) to 
 slow corner and 3.196 to 4.163 ns at the fast one. The top's group skew rose from 0.504 to 0.561
 ns at the slow corner and stays under 0.6 ns; the cause of that change was not traced. The fast-corner hold of +0.002 ns is at ``u_result_queue.buffered[0]`` from
 m_axis_tready.
+
+Clean build of commit bf6be01
+=============================
+
+One ``make signoff`` from a fresh clone of commit bf6be01, the build of release 1.0
+(``runs/route_top.rst``, section 12), ran the script on its final databases.
+
+======================  ========  ========  ==================================
+Mode, corner            Setup     Hold      Group skew (top, engines)
+======================  ========  ========  ==================================
+func, slow              +0.145    +0.099    0.519, 0.482 to 0.495
+func, fast              +2.953    +0.008    0.208, 0.268 to 0.281
+shift, slow             +4.208    +0.224    0.519, 0.482 to 0.495
+shift, fast             +8.485    +0.062    0.208, 0.268 to 0.281
+capture, slow           +2.627    +0.099    0.519, 0.482 to 0.495
+capture, fast           +8.097    +0.008    0.208, 0.268 to 0.281
+======================  ========  ========  ==================================
+
+The check reports 0 misses, with every net annotated. The stagger gaps are 1.960 ns (top to
+u_engine4) to 4.677 ns at the slow corner and 3.184 to 4.187 ns at the fast one. The worst func
+setup path, from ``u_tile_fetch.g_writer[0].u_writer.drain_slot[2]`` to
+``u_tile_fetch.u_queue.count[3]`` (+0.145 ns), is sign-off's second worst at the same slack.
+Sign-off's worst, +0.143 ns from m_axi_arready into the enable of a clock gate in
+``u_tile_fetch.u_request``, is not the worst in this script's report, and the 2 ps between the
+two was not traced.

@@ -247,3 +247,27 @@ after its clock edge at the slow corner and 2.26 to 2.63 ns at the fast one, wit
 strobe at 12 ns. The four-state run of the top passes (66,948 checks over 600 core_clk cycles),
 and so does the memory BIST with the engines as netlists (done after 2,576 cycles, 18 SRAMs with
 1,280 writes and 1,280 reads each, every fail bit clear).
+
+10 Clean build of commit bf6be01
+================================
+
+One ``make signoff`` from a fresh clone of commit bf6be01 ran every netlist simulation on its final
+netlists, the build of release 1.0 (``runs/route_top.rst``, section 12). All pass:
+
+=======================  ==============================================================  ========
+Run                      Result                                                          Time
+=======================  ==============================================================  ========
+shift, xcorr_engine      5,826 shifted bits, 0 misses, capture response equal; scan_out  224 s
+                         settles 2.89 to 3.36 ns (slow), 1.14 to 1.38 ns (fast)
+shift, xcorr_top         5,924 shifted bits, 0 misses, capture response equal in 19,466   3,938 s
+                         bits (144 unknown); scan_out settles 5.81 to 6.85 ns (slow),
+                         2.41 to 2.74 ns (fast)
+four-state, engine       4,928 checks over 600 core_clk cycles, no unknown control       13 s
+four-state, top          66,948 checks over 600 core_clk cycles, no unknown control      143 s
+BIST, xcorr_engine       done after 2,564 cycles, 4 SRAMs, every fail bit clear          13 s
+BIST, xcorr_top          done after 2,576 cycles, 18 SRAMs with the engines as           201 s
+                         netlists, every fail bit clear
+=======================  ==============================================================  ========
+
+The fault cases of ``make netsim-fault`` failed as they must, among them a truncated engine
+database and stuck SRAM cells at both levels.

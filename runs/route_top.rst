@@ -389,3 +389,60 @@ Flat group skew, top, slow (ns)          0.504           0.561
 
 The final, scan-select, four-state, BIST and netlist shift checks were run again on the new
 database; the results are in the README. The IR and hand-off checks were not run again on it.
+
+12 Clean build of bf6be01 and release 1.0
+=========================================
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit bf6be01, with build/ a
+link to an empty folder, rebuilt both levels to GDS with the rebuffer-chain removal in the top's
+ECO stage and ran every project check on the result. Synthesis, placement and the clock tree
+gave databases identical to those of the clean build of 8b3e059, and the engine's final database
+was identical to that of engine sign-off run 11. The top's routed database was not: detailed
+routing at eight threads gave a different result from the same clock-stage database, so the
+route stage does not repeat exactly even at a fixed thread count. The flow's route-stage report
+read::
+
+    clock                wns_ns       tns_ns    failing  hold_wns_ns  hold_fail
+    core_clk             -0.318       -1.778          7       -0.081          4
+
+The ECO's hold pass in the test modes gave delay cells to 3 endpoints of shift mode at the fast
+corner and then found nothing more. Setup repair strung no chain this time::
+
+    remove_rebuffer_chains: 0 cells in chains of 6 and more
+
+Both levels read SIGNOFF PASS, every project check and fault case passed (the hand-off check
+66 of 66), and the target ended with status 0 after 4 h 34 min. The figures below come from that
+run; the two right-hand columns
+are the earlier clean build and the ECO run again on it (section 11).
+
+================================  ==============  ==============  ==============
+Top                               Clean 8b3e059   ECO again       Clean bf6be01
+================================  ==============  ==============  ==============
+Sign-off verdict                  FAIL (slack)    PASS            PASS
+Func setup, slow (ns)             -0.078          +0.072          +0.143
+Hold, fast (ns)                   +0.022          +0.036          +0.041
+Shift hold, fast (ns)             not recorded    +0.065          +0.062
+Power, functional workload (mW)   not recorded    151.74          151.75
+IR drop, functional workload      not recorded    0.576%          0.576%
+Hold buffers, share of cell area  4.87%           4.87%           4.92%
+Flat timing misses                3               0               0
+Flat func setup, slow (ns)        -0.078          +0.072          +0.145
+Flat func hold, fast (ns)         -0.014          +0.002          +0.008
+Flat group skew, top, slow (ns)   0.504           0.561           0.519
+Flat stagger gaps (ns)            not recorded    1.982 to 4.610  1.960 to 4.677
+================================  ==============  ==============  ==============
+
+The shift-workload IR of the same run, from the netlist shift simulation's activity with every pin
+annotated, is 31.05 mW and VDD 0.052% at the engine, and 189.9 mW, VDD 0.643% and VSS 0.670% at
+the top (an estimate, since each engine counts with its own level's power).
+
+``signoff run --release`` then ran at both levels on the databases of this build, at commit
+fc7ff51, which adds the bench's collision and reset phases and this run's ``runs/signoff.csv``.
+It ran the new bench on the RTL and on the final netlists, the mutants and coverage, and held the
+figures to the record::
+
+    SIGNOFF PASS xcorr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xcorr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+At a release of over 10,000 cells the DRC leaves out the kit's extra rules. The ``make signoff``
+run before it ran them at both levels, and they passed there.

@@ -59,3 +59,6 @@ top_signoff_5,0e76af2 with 42f64d0 constraints,xcorr_top,12,signoff --record: SI
 flat_timing_4,0e76af2 with 42f64d0 constraints,both,12,flat timing at sign-off's parasitics: every slack met; top group skew 0.719 ns (miss),0.133,,0.000,,,,,
 clean_signoff_1,8b3e059,both,12,"one make signoff SIGNOFF_FLAGS=--record from a fresh clone: engine SIGNOFF PASS; top SIGNOFF FAIL on func setup; flat timing misses setup and fast hold, group skew 0.504 ns; netsim, BIST, IR, final, hand-off checks pass",-0.078,,0.022,0,0,42876,876005,80.4
 eco_rerun_1,8b3e059 with remove_rebuffer_chains,xcorr_top,12,"ECO stage run again on the clean build's routed database with rebuffer-chain removal (66 cells); to GDS; flat timing 0 misses",0.049,0.000,0.036,0,0,,,
+clean_signoff_2,bf6be01,both,12,"one make signoff SIGNOFF_FLAGS=--record from a fresh clone: engine and top SIGNOFF PASS; flat timing 0 misses (top group skew 0.519 ns); final, scan-select, IR of both workloads, netlist shift, four-state, BIST and hand-off checks pass",0.143,0.000,0.041,0,0,42834,875809,80.4
+release_engine_1,fc7ff51,xcorr_engine,12,"signoff run --release on the clean build of bf6be01: SIGNOFF PASS, 30 checks",0.314,0.000,0.099,0,0,22872,388873,57.8
+release_top_1,fc7ff51,xcorr_top,12,"signoff run --release on the clean build of bf6be01: SIGNOFF PASS, 31 checks, record within 2%",0.143,0.000,0.041,0,0,42834,875809,80.4

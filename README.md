@@ -11,7 +11,7 @@ clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
 ![Routed engine: plane SRAM, the two search SRAMs back to back with their corridors, lanes, base SRAM](runs/xcorr_engine_route.png)
 
-![Routed top, route stage of the clean build of 8b3e059: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
+![Routed top, route stage of the clean build of bf6be01: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the integration notes for the chip (`doc/integration.rst`) and the design
@@ -19,60 +19,49 @@ review table (`doc/design_review.rst`).
 
 ## Status
 
-Both levels read **SIGNOFF PASS**, and the project's flat timing passes at both corners in every
-mode. The results come from one clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone
-of commit 8b3e059 (build/ a link to an empty folder, 3 h 48 min), followed by the top's ECO stage
-run again on that build's routed database with the rebuffer-chain removal of the commit that
-carries this README (`runs/route_top.rst`, section 11). They are therefore not from one single
-clean run.
+Release 1.0 is tagged v1.0. Both levels read **SIGNOFF PASS** with `signoff run --release` at
+commit fc7ff51 (engine 30 checks, top 31 checks, nothing open), on the databases of one clean
+`make signoff SIGNOFF_FLAGS=--record` of commit bf6be01 from a fresh clone (build/ a link to an
+empty folder, 4 h 34 min). In that run both levels read SIGNOFF PASS, every project check passed
+and the make target ended with status 0. Commit fc7ff51 adds to bf6be01 the bench's collision and
+reset phases, which the release ran on the RTL and on the final netlists, and that run's
+`runs/signoff.csv`. The commits after it change only this README, `doc/integration.rst` and the
+records and pictures in `runs/`, none of which a sign-off check reads. The run and the release are
+recorded in `runs/route_top.rst`, section 12, with one line a run in `runs/runs.csv`.
 
-- The engine reads SIGNOFF PASS (28 checks) in the clean run, on a database identical to that
-  of engine sign-off run 11.
-- The top read SIGNOFF FAIL on slack alone in the clean run (func setup -0.078 ns on 2 endpoints,
-  a chain of 43 rebuffer cells in the trajectory fit). With the ECO run again the top reads
-  **SIGNOFF PASS** (29 checks), recorded.
-- Flat timing on the ECO's database reports 0 misses: func setup +0.072 ns, hold +0.002 ns,
-  top group skew 0.561 ns at the slow corner (limit 0.6 ns), stagger gaps 1.98 ns and more.
-- On the ECO's database the final, scan-select, four-state and BIST checks of the top pass. The
-  netlist shift simulation, the shift-workload IR and the hand-off views and checks were run on
-  the clean build's database, where all of them passed. After the ECO they were not run again,
-  apart from the netlist shift simulation, which had not finished when these figures were
-  written.
-
-`runs/signoff.csv` holds the engine's rows from the clean run and the top's from the ECO's
-database. The shift-workload IR figures come from the activity-based script run on the build of
-commit 0e76af2. The run records are in `runs/`, with one line a run in `runs/runs.csv`.
+The figures below come from the clean run of bf6be01 unless the last column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
-| Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 22,872 placed) | `runs/sizing.rst`, engine run 11 |
-| Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,510 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | engine run 11, `runs/signoff_engine.rst` |
-| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.314 ns (func, slow), hold +0.099 ns (fast) | engine run 11 |
-| Engine clock | clock pins <= 150 ps at typical | 126.2 ps at most; latency 2.056 ns, skew 0.477 ns (slow) | engine run 11 |
-| Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | engine run 11 |
-| Engine IR drop, functional workload | <= 0.6% | 0.098% (1.17 mV), 26.75 mW | engine run 11 |
-| Engine IR drop, shift workload | <= 0.6% | 0.052% on VDD, 31.0 mW (simulated activity) | `make ir-shift-xcorr_engine` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | ECO run again on the clean build, `runs/route_top.rst` |
-| Top timing, sign-off extraction | slack >= 0 | setup +0.072 ns (func, slow), hold +0.036 ns; shift hold +0.065 ns (fast); port skew 0.260 ns | ECO run again on the clean build |
-| Top routing | no overflow, no router violation | routing check passes, DRC 0 markers | clean run of 8b3e059 |
-| Top IR drop, functional workload | <= 1.0% | 0.576% (6.9 mV), 151.74 mW with the engines | ECO run again on the clean build |
-| Top IR drop, shift workload | <= 1.0% | VDD 0.64%, VSS 0.67% (8.0 mV), 189 mW with the engines (estimate: engine abstract) | `make ir-shift-xcorr_top` |
-| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | ECO run again on the clean build |
-| Hold buffers | under 8% of cell area | engine 5.25%, top 4.87% | clean run of 8b3e059, `make check-final-LEVEL` |
+| Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 22,872 placed) | `runs/sizing.rst` |
+| Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,509 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks; 30 at the release) | clean run; release at fc7ff51 |
+| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.314 ns (func, slow), hold +0.099 ns (fast) | clean run |
+| Engine clock | clock pins <= 150 ps at typical | 126.2 ps at most; latency 2.056 ns, skew 0.477 ns (slow) | clean run |
+| Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | clean run |
+| Engine IR drop, functional workload | <= 0.6% | 0.098% (1.17 mV), 26.75 mW | clean run |
+| Engine IR drop, shift workload | <= 0.6% | VDD 0.052%, VSS 0.036%, 31.0 mW (simulated activity) | clean run, `make ir-shift-xcorr_engine` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; 31 at the release) | clean run; release at fc7ff51 |
+| Top timing, sign-off extraction | slack >= 0 | setup +0.143 ns (func, slow), hold +0.041 ns (fast); shift hold +0.062 ns (fast); port skew 0.250 ns | clean run |
+| Top clock | clock pins <= 150 ps at typical | 116.6 ps at most; latency 4.596 ns, skew 0.494 ns (slow) | clean run |
+| Top routing | no overflow, no router violation | routing check passes, 0 router violations | clean run |
+| Top IR drop, functional workload | <= 1.0% | 0.576% (6.9 mV), 151.75 mW with the engines | clean run |
+| Top IR drop, shift workload | <= 1.0% | VDD 0.643%, VSS 0.670% (8.0 mV), 189.9 mW with the engines (estimate: engine abstract) | clean run, `make ir-shift-xcorr_top` |
+| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | clean run; gatesim of the new bench at the release |
+| Hold buffers | under 8% of cell area | engine 5.25%, top 4.92% | clean run, `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | specification |
-| Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | `make check-final-LEVEL` |
-| Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | `make check-scan-select` |
-| Flat timing, slack | >= 0 in every mode at both corners | func setup +0.072 ns (slow), hold +0.002 ns (func and capture, fast); every net annotated | ECO run again on the clean build, `runs/flat_timing.rst` |
-| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | top 0.561 ns (slow), 0.220 ns (fast); engines 0.482 to 0.495 ns; gaps 1.98 to 4.61 ns | ECO run again on the clean build |
-| Bench on the RTL | every run passes | 12 of 12 at both levels | `signoff run --only bench` |
-| Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top passes | `runs/mutants.rst` |
-| Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | `make netsim-bist-LEVEL`, `runs/netsim.rst` |
-| Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top); no unknown control output | `runs/netsim.rst` |
-| Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault case fails as it must | `make handoff check-handoff` |
-| SIGNOFF at every level | SIGNOFF PASS | engine PASS (clean run), top PASS (ECO run again) | `runs/signoff.csv` |
+| Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | clean run, `make check-final-LEVEL` |
+| Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | clean run, `make check-scan-select` |
+| Flat timing, slack | >= 0 in every mode at both corners | func setup +0.145 ns (slow), hold +0.008 ns (func and capture, fast); every net annotated | clean run, `runs/flat_timing.rst` |
+| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | top 0.519 ns (slow), 0.208 ns (fast); engines 0.482 to 0.495 ns; gaps 1.960 to 4.677 ns | clean run |
+| Bench on the RTL | every run passes | 12 of 12 at both levels | release at fc7ff51 |
+| Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | release at fc7ff51 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | release at fc7ff51, `runs/mutants.rst` |
+| Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | clean run, `make netsim-bist-LEVEL` |
+| Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output | clean run, `runs/netsim.rst` |
+| Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault cases fail as they must | clean run, `make handoff check-handoff` |
+| SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release PASS at both levels | `runs/signoff.csv` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since have called
 for no RTL change, and the outline in the specification is the die-area goal of both levels'
@@ -80,19 +69,21 @@ limits. A later RTL change needs a reason from a report, a review or a failing t
 coverage at both levels (`runs/rtl_freeze.rst`).
 
 What is closed: the specification, interface and integration documents, the reference model and
-its cases, the full-size RTL of both levels, the self-checking bench, LANES and the scan chain
-count, per-mode constraints with the scan mode exceptions and their proof, the engine from
-synthesis to GDS and its sign-off, the flow at sign-off's parasitics at every corner, hold repair in the shift and capture
-modes (the chain link misses of run 3 and of the ECO trial are gone), the top's shift branches
-behind scan_clk_top, the top's group skew, flat timing at sign-off's parasitics with every net annotated, the shift-workload IR from simulated activity, the memory
-BIST on the final netlists, and the hand-off views with their read-back check.
+its cases, the full-size RTL of both levels, the self-checking bench with a run for every
+collision and reset case of the interface but two, per-mode constraints with the scan mode
+exceptions and their proof, both levels from synthesis to GDS with their sign-off in one clean
+run, the flow at sign-off's parasitics at every corner, hold repair in the shift and capture
+modes, the top's group skew, flat timing with every net annotated, the shift-workload IR from
+simulated activity, the memory BIST on the final netlists, the hand-off views with their
+read-back check, and release 1.0.
 
-What is open: no sign-off item and no project check. Not done: one single clean `make signoff`
-that passes as a whole (the top's pass needed the ECO run again after the clean run), the
-netlist shift simulation, IR and hand-off checks on the ECO's database, and release 1.0 with its
-tag. The top's shift-workload IR figures are estimates, since each engine draws its own level's
-power through its abstract. The top is about twice the requirements' cell estimate
-(specification, section 4.1).
+What is open: no sign-off item and no project check. The bench has no run that fills the result
+queue (260 held results, about 5 million core_clk cycles, not fitted into the bench's 40 s budget) or that makes a result meet a queue
+read (`doc/interface.rst`, section 3). The top's shift-workload IR figures are estimates, since
+each engine draws its own level's power through its abstract, and OpenSTA carries no simulated
+toggles across the SRAM and engine outputs. The top's route stage does not repeat exactly at a
+fixed thread count (`runs/route_top.rst`, section 12). The top is about twice the requirements'
+cell estimate (specification, section 4.1).
 
 ## Tools
 
