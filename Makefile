@@ -351,7 +351,11 @@ include scripts/handoff.mk
 # Documents and landing checks
 # -----------------------------------------------------------------------------
 
-.PHONY: docs ci cases
+.PHONY: docs ci cases long-run
+
+# The bench's long run, test=queue_full, and its fault run (tests/longrun)
+long-run:
+	python3 tests/longrun/long_run.py --out $(BUILD)/longrun
 
 DOCS := $(wildcard doc/*.rst)
 

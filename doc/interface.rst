@@ -151,7 +151,11 @@ and up to four more in its output register and read buffer, 260 in all. The SRAM
 port, which a result entering the queue shares with the reads toward the stream.
 
 The outcome wherever requests meet on the stream or the queue is given in the following table. The
-bench run is named as in Section 5.3.
+bench run is named as in Section 5.3. test=queue_full is the bench's long run: it needs about 5.2
+million core_clk cycles, beyond the time that the twelve runs of the sign-off bench may take
+together, so it is started by 'make long-run' and runs in continuous integration, on the RTL only.
+A second run releases the stream after 2,000 idle cycles instead, before the queue has filled,
+and must fail on the drain check.
 
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Situation                    | Outcome                                        | Bench run                            |
@@ -163,15 +167,27 @@ bench run is named as in Section 5.3.
 |                              |                                                | run checks the three signals at each |
 |                              |                                                | edge.                                |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Queue full while             | The fit holds its finished result and starts   | None. No run holds back more than a  |
-| m_axis_tready is low         | no other. The engines hold their results and   | few results, so the queue never      |
-|                              | then stall at the end of a pass. No result is  | fills.                               |
-|                              | lost, STATUS.BUSY stays 1, and the flow        |                                      |
-|                              | resumes at the first accepted word.            |                                      |
+| Queue full while             | The fit holds its finished result and starts   | test=queue_full, the long run, on    |
+| m_axis_tready is low         | no other. The engines hold their results and   | 266 windows. m_axis_tready stays low |
+|                              | then stall at the end of a pass. No result is  | until a word is offered and the      |
+|                              | lost, STATUS.BUSY stays 1, and the flow        | frame store has seen no read for     |
+|                              | resumes at the first accepted word.            | 60,000 cycles (5,157,007 cycles of   |
+|                              |                                                | stall). STATUS.BUSY must read 1 and  |
+|                              |                                                | no read may be accepted; then        |
+|                              |                                                | m_axis_tready is held high, the 260  |
+|                              |                                                | words and the fit's result must      |
+|                              |                                                | leave within 600 cycles (263 in the  |
+|                              |                                                | run), and all 266 words must equal   |
+|                              |                                                | the model's in order.                |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Result ready to enter the    | The read goes first. The result enters in the  | None. In every run the SRAM is empty |
-| queue while the queue SRAM   | next cycle without a read, and the order of    | again one cycle after a word enters, |
-| is read                      | the words is kept.                             | so a write never meets a read.       |
+| Result ready to enter the    | The read goes first. The result enters in the  | test=queue_full. At the release the  |
+| queue while the queue SRAM   | next cycle without a read, and the order of    | fit holds a finished result, and the |
+| is read                      | the words is kept.                             | SRAM is read for the stream in each  |
+|                              |                                                | of the next 256 cycles. The bench    |
+|                              |                                                | sees only the ports: it checks that  |
+|                              |                                                | this result leaves as word 261,      |
+|                              |                                                | directly after the 260 and in order, |
+|                              |                                                | which the run shows.                 |
 +------------------------------+------------------------------------------------+--------------------------------------+
 
 4 Pass-Through

@@ -791,6 +791,8 @@ wide      GRID_SIZE of 256 columns x 1 row, with only the first 3 results expect
 faint     few particles, which keep the plane below 2^17, a seed 7/8 pixel per frame
           ahead of the flow, which puts the peak of k = 4 on the left edge of the plane
           to be refused, low thresholds, grid 2 x 1
+queue     normal particle density, uniform velocity, grid 19 x 14 at a step of 4 pixels:
+          266 windows, more than the 260 words of the result queue, for the long run
 ========  ============================================================================
 
 12.2 Testbench
@@ -841,6 +843,14 @@ Run                 Checks
                     READ_ERROR with the results unchanged, and the pass-through with random
                     valid
 ==================  ========================================================================
+
+A 13th run, the long run +test=queue_full on the queue case, holds m_axis_tready low until the
+result queue is full and the engines have stopped, then checks that the 260 queued words and the
+fit's held result leave at once and in order (Sabarmati-XCORR Interface, Section 3). It takes about
+5.2 million core_clk cycles, about two minutes, which the 40 s of the 12 runs cannot hold, so it is
+not one of the sign-off bench's runs: ``make long-run`` builds the same testbench and RTL with
+Verilator and runs it, followed by a fault run that releases the stream early and must fail. It
+runs on the RTL only, and continuous integration runs it at each landing.
 
 12.3 Flow checks
 ----------------

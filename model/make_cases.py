@@ -296,6 +296,10 @@ def case_list():
         Case("wide",     Geometry(   86,    46,    96,  8, 10,    16,     0, 256,   1), [
             frame(uniform_flow(1.80, -0.90), NORMAL, DARK, 808, (1.75, -1.00))], wait=3),
         Case("faint",    Geometry(   88,    56,    96, 12, 12,    32,     0,   2,   1), [faint_frame()]),
+        # 266 windows, more than the 260 words that the result queue holds, for the long run
+        # that stalls the stream until the engines stop.
+        Case("queue",    Geometry(  124,   112,   128,  8,  8,     4,     4,  19,  14), [
+            frame(uniform_flow(1.30, 0.70), NORMAL, DARK, 909, (1.25, 0.75))]),
     ]
 
 

@@ -31,6 +31,9 @@ module xcorr_top_tb;
   localparam int  MAX_FRAMES        = 64;
   localparam int  ERROR_SPACING     = 64;
   localparam int  COMMIT_REPORT     = 2;
+  localparam int  QUEUE_WORDS       = 260;
+  localparam int  QUEUE_STALL_IDLE  = 60000;
+  localparam int  QUEUE_DRAIN_LIMIT = 600;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -227,6 +230,7 @@ module xcorr_top_tb;
   int           burst_count          = 0;
   int           beat_index           = 0;
   int           bursts_accepted      = 0;
+  longint       last_burst_cycle     = 0;
   int           error_events         = 0;
   longint       arvalid_wait_cycles  = 0;
   longint       last_error_cycle     = 0;
@@ -538,6 +542,7 @@ module xcorr_top_tb;
     burst_tail  = (burst_tail + 1) % QUEUE_SLOTS;
     burst_count++;
     bursts_accepted++;
+    last_burst_cycle = core_cycle;
     note_progress();
   endfunction
 
@@ -1480,6 +1485,59 @@ module xcorr_top_tb;
     ready_policy = READY_HIGH;
     $display("%0d responses with SLVERR", error_events);
     finish_frames(error_events > 0);
+  endtask
+
+  // The long run (not one of the sign-off bench's twelve; 'make long-run' starts it).
+  // The stream stays stalled until a word is offered and the frame store has seen no
+  // read for stall_idle core cycles, which at full rate (one window every 19,459
+  // cycles, with reads in every window) means that the engines have stopped. All
+  // QUEUE_WORDS words of the queue and the result that the fit holds must then leave
+  // within QUEUE_DRAIN_LIMIT cycles of the release; the fit's result is ready while the
+  // queue's SRAM is read for the stream, and must follow the 260 in order. Every word
+  // is compared with the model, and STATUS.BUSY must read 1 during the stall.
+  task automatic run_queue_full_test();
+    logic [31:0] value;
+    int          stall_idle;
+    longint      stall_cycles;
+    longint      idle_cycles;
+    longint      release_cycle;
+    longint      drained_cycle;
+    int          bursts_before;
+    if (!$value$plusargs("stall_idle=%d", stall_idle)) stall_idle = QUEUE_STALL_IDLE;
+    phase = "reset";
+    power_on_reset();
+    memory_gaps  = 1'b0;
+    ready_policy = READY_LOW;
+    phase = "configuration";
+    run_config(1'b1);
+
+    phase = "stall";
+    while (!(m_axis_tvalid === 1'b1 && core_cycle - last_burst_cycle >= stall_idle)) @(posedge core_clk);
+    bursts_before = bursts_accepted;
+    read_status(value);
+    if (value[0] !== 1'b1) fail($sformatf("STATUS.BUSY is 0 while results wait (STATUS %08h)", value));
+    if (bursts_accepted != bursts_before) fail("a read was accepted while the engines should stand still");
+    if (result_count != 0) fail($sformatf("%0d words taken while m_axis_tready was low", result_count));
+    stall_cycles = tvalid_wait_cycles;
+    idle_cycles  = core_cycle - last_burst_cycle;
+
+    phase = "release";
+    @(posedge core_clk);
+    release_cycle = core_cycle;
+    ready_policy  = READY_HIGH;
+    while (result_count < QUEUE_WORDS + 1 && core_cycle - release_cycle < QUEUE_DRAIN_LIMIT) @(posedge core_clk);
+    drained_cycle = core_cycle;
+    $display("QUEUE words %0d drained_in %0d limit %0d stalled %0d idle %0d busy %0b",
+             result_count, drained_cycle - release_cycle, QUEUE_DRAIN_LIMIT, stall_cycles, idle_cycles, value[0]);
+    if (result_count < QUEUE_WORDS + 1) begin
+      fail($sformatf("%0d words left within %0d core cycles of the release, want the queue's %0d and the fit's one",
+                     result_count, QUEUE_DRAIN_LIMIT, QUEUE_WORDS));
+      return;
+    end
+
+    phase = "results";
+    finish_frames(1'b0);
+    $display("longest interval between results %0d core cycles", max_result_interval);
   endtask
 
   // ===========================================================================
@@ -2495,6 +2553,7 @@ module xcorr_top_tb;
       "registers", "resets":         return "subpixel";
       "bist":                        return "faint";
       "backpressure":                return "seeded";
+      "queue_full":                  return "queue";
       default:                       return name;
     endcase
   endfunction
@@ -2524,6 +2583,7 @@ module xcorr_top_tb;
       "resets":       run_resets_test();
       "bist":         run_bist_test();
       "backpressure": run_backpressure_test();
+      "queue_full":   run_queue_full_test();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
