@@ -10,8 +10,8 @@ holds the top level's logic, its two SRAMs and the pass-through corridor, and th
 of the hardened partition xcorr_engine stand in a row below the band. Signals are routed on Metal2
 to TopMetal1 and the supply mesh on TopMetal2, and the LEF view blocks every layer that the block
 uses over its whole outline, so chip wiring goes around the block. The figures in these notes come
-from one clean build of both levels at commit bf6be01, the build of release 1.0, unless a row
-names another source. Both levels are signed off (Section 9).
+from one clean build of both levels at commit bf6be01, the build of releases 1.0 and 1.1, unless a
+row names another source. Both levels are signed off (Section 9).
 
 The main figures are listed in the following table.
 
@@ -445,7 +445,7 @@ and the engine's in the Run records: engine sign-off, run 11.
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
 xcorr_top. The views of both levels come from the clean build of commit bf6be01, on which both
-levels read SIGNOFF PASS and release 1.0 was signed off. The views are listed in the following
+levels read SIGNOFF PASS and releases 1.0 and 1.1 were signed off. The views are listed in the following
 table.
 
 ==================  ====================================  ==============================================
@@ -491,18 +491,16 @@ shows the check failing on a moved LEF pin and on a missing netlist.
 ============
 
 Both levels are signed off. They read SIGNOFF PASS in one clean build of commit bf6be01 and in
-the release run of version 1.0, and every project check passes on that build, flat timing
-included. The items that remain are listed in the following table.
+the release runs of versions 1.0 (commit fc7ff51) and 1.1 (commit eba8784) on that build, and
+every project check passes on that build, flat timing included. Every collision of the
+Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full result queue and a
+result meeting a queue read are shown by the long run test=queue_full, on the RTL only
+(Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in the following
+table.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-Result queue full               No testbench run holds back the 260 results that fill the queue.
-                                Such a run needs about 5 million core_clk cycles (260 results at
-                                19,459 cycles each), which has not been fitted into the bench's
-                                40 s budget for all its runs (Sabarmati-XCORR Interface, Section 3)
-Queue write meeting a read      No testbench run makes a result enter the queue in the cycle of a
-                                read toward the stream (Sabarmati-XCORR Interface, Section 3)
 Top shift-workload power        An estimate, because each engine counts with its own level's
                                 power, and OpenSTA carries no simulated toggles across the SRAM
                                 and engine outputs (Section 7.2)

@@ -35,8 +35,13 @@ The survivors that remain, and why no port shows them:
   inputs are themselves in reset, so they clear at the first edge of the reset.
 - Serial divider ``busy`` never clearing: the peak finder starts each division anew and takes the
   quotient before the extra shift.
-- Result clock-gate enable inverted: it shows only when the 256-word result queue is full and the
-  stream is held off for about 257 windows (about five million cycles), beyond the 40 s budget.
+- Result clock-gate enable inverted (the engine's ``u_result_gate``, survivor 11 of the engine's
+  draw at the release at eba8784): it shows only when the result queue is full and the stream is
+  held off for about 260 windows (about five million cycles), beyond the 40 s budget. The bench's
+  long run ``+test=queue_full`` (``runs/long_run.rst``) catches it: on a copy of commit eba8784
+  with that enable inverted by hand, result 261 came out as an invalid window, against the
+  model's valid one, and the run failed. The sign-off command's mutant check runs only the twelve
+  runs, so there it stays a survivor.
 - A row shifter's tail read before its row is written: seen once at 16 lanes right after reset,
   where the plane value that changed never decided a result; no stimulus found at 12 lanes.
 

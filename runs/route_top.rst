@@ -446,3 +446,21 @@ figures to the record::
 
 At a release of over 10,000 cells the DRC leaves out the kit's extra rules. The ``make signoff``
 run before it ran them at both levels, and they passed there.
+
+13 Release 1.1
+==============
+
+Commit eba8784 adds the bench's long run ``+test=queue_full`` (``runs/long_run.rst``): a new task
+in the testbench that none of the twelve sign-off runs reaches, its case, its script and the
+documents. Nothing that a database is built from changed. ``signoff run --release`` ran again at
+both levels at that commit, on the databases of the clean build of bf6be01 (section 12), each
+into a folder of its own::
+
+    SIGNOFF PASS xcorr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xcorr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure equals that of the release at fc7ff51: top setup +0.143 ns, hold +0.041 ns, power
+151.75 mW; bench 12 of 12 and gatesim 24 of 24 at both levels; coverage engine 100% / 100% and
+top 98.8% / 97.6%; mutants engine 26 of 30 and 18 of 20, top 28 of 30 and 18 of 20. As before,
+the DRC of a release of over 10,000 cells leaves out the kit's extra rules, which the clean
+build's ``make signoff`` ran and passed.

@@ -62,3 +62,6 @@ eco_rerun_1,8b3e059 with remove_rebuffer_chains,xcorr_top,12,"ECO stage run agai
 clean_signoff_2,bf6be01,both,12,"one make signoff SIGNOFF_FLAGS=--record from a fresh clone: engine and top SIGNOFF PASS; flat timing 0 misses (top group skew 0.519 ns); final, scan-select, IR of both workloads, netlist shift, four-state, BIST and hand-off checks pass",0.143,0.000,0.041,0,0,42834,875809,80.4
 release_engine_1,fc7ff51,xcorr_engine,12,"signoff run --release on the clean build of bf6be01: SIGNOFF PASS, 30 checks",0.314,0.000,0.099,0,0,22872,388873,57.8
 release_top_1,fc7ff51,xcorr_top,12,"signoff run --release on the clean build of bf6be01: SIGNOFF PASS, 31 checks, record within 2%",0.143,0.000,0.041,0,0,42834,875809,80.4
+long_run_1,eba8784,xcorr_top,12,"make long-run: test=queue_full passes on the RTL (stall 5,157,007 cycles, 261 words in 263 cycles after the release, 266 words equal the model's); its fault run fails on the drain check as it must",,,,,,,,
+release_engine_2,eba8784,xcorr_engine,12,"signoff run --release on the clean build of bf6be01: SIGNOFF PASS, 30 checks",0.314,0.000,0.099,0,0,22872,388873,57.8
+release_top_2,eba8784,xcorr_top,12,"signoff run --release on the clean build of bf6be01: SIGNOFF PASS, 31 checks, record within 2%",0.143,0.000,0.041,0,0,42834,875809,80.4

@@ -19,15 +19,19 @@ review table (`doc/design_review.rst`).
 
 ## Status
 
-Release 1.0 is tagged v1.0. Both levels read **SIGNOFF PASS** with `signoff run --release` at
-commit fc7ff51 (engine 30 checks, top 31 checks, nothing open), on the databases of one clean
+Release 1.1 was signed off at commit eba8784; tag v1.1 is on the commit after it that records the
+release in this README, `doc/integration.rst` and `runs/`. Both levels read **SIGNOFF PASS** with `signoff run --release` at commit eba8784 (engine 30
+checks, top 31 checks, nothing open), on the databases of one clean
 `make signoff SIGNOFF_FLAGS=--record` of commit bf6be01 from a fresh clone (build/ a link to an
 empty folder, 4 h 34 min). In that run both levels read SIGNOFF PASS, every project check passed
-and the make target ended with status 0. Commit fc7ff51 adds to bf6be01 the bench's collision and
-reset phases, which the release ran on the RTL and on the final netlists, and that run's
-`runs/signoff.csv`. The commits after it change only this README, `doc/integration.rst` and the
-records and pictures in `runs/`, none of which a sign-off check reads. The run and the release are
-recorded in `runs/route_top.rst`, section 12, with one line a run in `runs/runs.csv`.
+and the make target ended with status 0. Release 1.0 (tag v1.0) was signed off the same way at
+commit fc7ff51, which added the bench's collision and reset phases and that run's
+`runs/signoff.csv` to bf6be01. Commit eba8784 adds the bench's long run `+test=queue_full` (a test
+task that none of the twelve sign-off runs reaches, its case, `make long-run` and the documents);
+nothing that a database is built from changed, and every release figure equals that of 1.0. The
+commits after eba8784 change only this README, `doc/integration.rst` and the records in `runs/`,
+none of which a sign-off check reads. The runs and releases are recorded in `runs/route_top.rst`,
+sections 12 and 13, and `runs/long_run.rst`, with one line a run in `runs/runs.csv`.
 
 The figures below come from the clean run of bf6be01 unless the last column says otherwise.
 
@@ -36,28 +40,29 @@ The figures below come from the clean run of bf6be01 unless the last column says
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 22,872 placed) | `runs/sizing.rst` |
 | Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,509 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks; 30 at the release) | clean run; release at fc7ff51 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks; 30 at the release) | clean run; releases at fc7ff51 and eba8784 |
 | Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.314 ns (func, slow), hold +0.099 ns (fast) | clean run |
 | Engine clock | clock pins <= 150 ps at typical | 126.2 ps at most; latency 2.056 ns, skew 0.477 ns (slow) | clean run |
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | clean run |
 | Engine IR drop, functional workload | <= 0.6% | 0.098% (1.17 mV), 26.75 mW | clean run |
 | Engine IR drop, shift workload | <= 0.6% | VDD 0.052%, VSS 0.036%, 31.0 mW (simulated activity) | clean run, `make ir-shift-xcorr_engine` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; 31 at the release) | clean run; release at fc7ff51 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks; 31 at the release) | clean run; releases at fc7ff51 and eba8784 |
 | Top timing, sign-off extraction | slack >= 0 | setup +0.143 ns (func, slow), hold +0.041 ns (fast); shift hold +0.062 ns (fast); port skew 0.250 ns | clean run |
 | Top clock | clock pins <= 150 ps at typical | 116.6 ps at most; latency 4.596 ns, skew 0.494 ns (slow) | clean run |
 | Top routing | no overflow, no router violation | routing check passes, 0 router violations | clean run |
 | Top IR drop, functional workload | <= 1.0% | 0.576% (6.9 mV), 151.75 mW with the engines | clean run |
 | Top IR drop, shift workload | <= 1.0% | VDD 0.643%, VSS 0.670% (8.0 mV), 189.9 mW with the engines (estimate: engine abstract) | clean run, `make ir-shift-xcorr_top` |
-| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | clean run; gatesim of the new bench at the release |
+| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | clean run; gatesim 24 of 24 at the release at eba8784 |
 | Hold buffers | under 8% of cell area | engine 5.25%, top 4.92% | clean run, `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | specification |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | clean run, `make check-final-LEVEL` |
 | Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | clean run, `make check-scan-select` |
 | Flat timing, slack | >= 0 in every mode at both corners | func setup +0.145 ns (slow), hold +0.008 ns (func and capture, fast); every net annotated | clean run, `runs/flat_timing.rst` |
 | Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | top 0.519 ns (slow), 0.208 ns (fast); engines 0.482 to 0.495 ns; gaps 1.960 to 4.677 ns | clean run |
-| Bench on the RTL | every run passes | 12 of 12 at both levels | release at fc7ff51 |
-| Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | release at fc7ff51 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | release at fc7ff51, `runs/mutants.rst` |
+| Bench on the RTL | every run passes | 12 of 12 at both levels | release at eba8784 |
+| Bench long run, full result queue | the interface's queue collisions shown | test=queue_full passes: 5,157,007 cycles of stall, 261 words in 263 cycles after the release, all 266 equal the model's; its fault run fails as it must (RTL only) | `make long-run` at eba8784, `runs/long_run.rst` |
+| Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | release at eba8784 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | release at eba8784, `runs/mutants.rst` |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | clean run, `make netsim-bist-LEVEL` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output | clean run, `runs/netsim.rst` |
 | Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault cases fail as they must | clean run, `make handoff check-handoff` |
@@ -70,16 +75,16 @@ coverage at both levels (`runs/rtl_freeze.rst`).
 
 What is closed: the specification, interface and integration documents, the reference model and
 its cases, the full-size RTL of both levels, the self-checking bench with a run for every
-collision and reset case of the interface but two, per-mode constraints with the scan mode
+collision and reset case of the interface (the full result queue in its long run, on the RTL only), per-mode constraints with the scan mode
 exceptions and their proof, both levels from synthesis to GDS with their sign-off in one clean
 run, the flow at sign-off's parasitics at every corner, hold repair in the shift and capture
 modes, the top's group skew, flat timing with every net annotated, the shift-workload IR from
 simulated activity, the memory BIST on the final netlists, the hand-off views with their
-read-back check, and release 1.0.
+read-back check, and releases 1.0 and 1.1.
 
-What is open: no sign-off item and no project check. The bench has no run that fills the result
-queue (260 held results, about 5 million core_clk cycles, not fitted into the bench's 40 s budget) or that makes a result meet a queue
-read (`doc/interface.rst`, section 3). The top's shift-workload IR figures are estimates, since
+What is open: no sign-off item and no project check. The long run that fills the result queue
+runs on the RTL only: the sign-off command's netlist runs, coverage and mutants count only the
+twelve runs of its bench. The top's shift-workload IR figures are estimates, since
 each engine draws its own level's power through its abstract, and OpenSTA carries no simulated
 toggles across the SRAM and engine outputs. The top's route stage does not repeat exactly at a
 fixed thread count (`runs/route_top.rst`, section 12). The top is about twice the requirements'
@@ -113,11 +118,12 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make check-scan-select` | the scan enable and engine reset structure that the mode exceptions rest on, at both levels (`check-scan-select-fault` shows it failing) |
 | `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases` from `model/make_cases.py` |
+| `make long-run` | the bench's long run `+test=queue_full` on the RTL in Verilator (about 2 minutes of simulation), then its fault run, which must fail |
 | `make docs` | builds the documents and fails on any warning |
 | `signoff run signoff/xcorr_top.toml --only bench` | the bench on the RTL |
 
 `make ci` checks the lock, the generated cases and the documents, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, places the engine and the top,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs `make long-run`, places the engine and the top,
 holds both to the floorplan checks (and shows the check failing on a damaged database), runs
 `signoff run --early` on both placed databases, and holds both placed levels to the scan enable
 check (with its fault cases). It ends with a line `N passed, N failed`.
