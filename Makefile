@@ -351,11 +351,15 @@ include scripts/handoff.mk
 # Documents and landing checks
 # -----------------------------------------------------------------------------
 
-.PHONY: docs ci cases long-run
+.PHONY: docs ci cases long-run long-run-coverage
 
 # The bench's long run, test=queue_full, and its fault run (tests/longrun)
 long-run:
 	python3 tests/longrun/long_run.py --out $(BUILD)/longrun
+
+# The long run once with line and branch coverage of the RTL (outside CI)
+long-run-coverage:
+	python3 tests/longrun/long_run.py --coverage --out $(BUILD)/longrun_coverage
 
 DOCS := $(wildcard doc/*.rst)
 

@@ -155,7 +155,8 @@ bench run is named as in Section 5.3. test=queue_full is the bench's long run: i
 million core_clk cycles, beyond the time that the twelve runs of the sign-off bench may take
 together, so it is started by 'make long-run' and runs in continuous integration, on the RTL only.
 A second run releases the stream after 2,000 idle cycles instead, before the queue has filled,
-and must fail on the drain check.
+and must fail on the drain check. With line coverage of the RTL, the run writes every slot of the
+read buffer (Run record: the bench's long run, Section 4).
 
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Situation                    | Outcome                                        | Bench run                            |

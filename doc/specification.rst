@@ -852,6 +852,12 @@ not one of the sign-off bench's runs: ``make long-run`` builds the same testbenc
 Verilator and runs it, followed by a fault run that releases the stream early and must fail. It
 runs on the RTL only, and continuous integration runs it at each landing.
 
+The coverage of the 12 runs leaves two branches of the result queue unreached, the writes into
+read-buffer slots 1 and 2. The long run reaches both. ``make long-run-coverage`` runs it once with
+Verilator's line coverage of the RTL, outside continuous integration, and fails unless both writes
+are counted. In its run each slot was written once (Run record: the bench's long run, Section 4).
+The sign-off coverage figures do not include this run.
+
 12.3 Flow checks
 ----------------
 

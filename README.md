@@ -29,8 +29,11 @@ commit fc7ff51, which added the bench's collision and reset phases and that run'
 `runs/signoff.csv` to bf6be01. Commit eba8784 adds the bench's long run `+test=queue_full` (a test
 task that none of the twelve sign-off runs reaches, its case, `make long-run` and the documents);
 nothing that a database is built from changed, and every release figure equals that of 1.0. The
-commits after eba8784 change only this README, `doc/integration.rst` and the records in `runs/`,
-none of which a sign-off check reads. The runs and releases are recorded in `runs/route_top.rst`,
+commits after eba8784 up to 6f4d700 change only this README, `doc/integration.rst` and the records
+in `runs/`, none of which a sign-off check reads. The change after 6f4d700 adds
+`make long-run-coverage` to the long-run script and the Makefile, with its record and a paragraph
+in the specification and the interface document; nothing that a database or a sign-off bench run
+is built from changed. The runs and releases are recorded in `runs/route_top.rst`,
 sections 12 and 13, and `runs/long_run.rst`, with one line a run in `runs/runs.csv`.
 
 The figures below come from the clean run of bf6be01 unless the last column says otherwise.
@@ -84,11 +87,14 @@ read-back check, and releases 1.0 and 1.1.
 
 What is open: no sign-off item and no project check. The long run that fills the result queue
 runs on the RTL only: the sign-off command's netlist runs, coverage and mutants count only the
-twelve runs of its bench. The top's shift-workload IR figures are estimates, since
-each engine draws its own level's power through its abstract, and OpenSTA carries no simulated
-toggles across the SRAM and engine outputs. The top's route stage does not repeat exactly at a
-fixed thread count (`runs/route_top.rst`, section 12). The top is about twice the requirements'
-cell estimate (specification, section 4.1).
+twelve runs of its bench. Sign-off's coverage leaves two branches of `rtl/result_queue.sv`
+unreached, the writes into read-buffer slots 1 and 2 (lines 153 and 158). The long run reaches
+them: `make long-run-coverage` counted one write into each slot on the RTL of commit 6f4d700
+(`runs/long_run.rst`, section 4), a run that sign-off's coverage does not count. The top's
+shift-workload IR figures are estimates, since each engine draws its own level's power through its
+abstract, and OpenSTA carries no simulated toggles across the SRAM and engine outputs. The top's
+route stage does not repeat exactly at a fixed thread count (`runs/route_top.rst`, section 12).
+The top is about twice the requirements' cell estimate (specification, section 4.1).
 
 ## Tools
 
@@ -119,6 +125,7 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan and scan targets |
 | `make cases` | regenerates `tests/cases` from `model/make_cases.py` |
 | `make long-run` | the bench's long run `+test=queue_full` on the RTL in Verilator (about 2 minutes of simulation), then its fault run, which must fail |
+| `make long-run-coverage` | the long run once with Verilator's line and branch coverage of the RTL, annotated in `build/longrun_coverage/annotated/`; fails unless read-buffer slots 1 and 2 of the result queue are written (outside CI) |
 | `make docs` | builds the documents and fails on any warning |
 | `signoff run signoff/xcorr_top.toml --only bench` | the bench on the RTL |
 
