@@ -37,7 +37,9 @@ ABSTRACT_FROM := 6_final
 
 # A key holds the checksums of a stage's inputs and is rewritten only when they
 # change, so a stage reruns when the content of an input changes and never on
-# a date alone.
+# a date alone. Make rewrites a key even for a database held with -o, as when
+# the ECO stage is run again on a kept routed database, so each run copies the
+# key it was built from beside its database (5_route.inputs, for example).
 define write_key
 	@mkdir -p $(@D)
 	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
@@ -94,9 +96,10 @@ $(BUILD)/%/finish.key:    $$(call finish_inputs,$$*) FORCE
 # Stages
 # -----------------------------------------------------------------------------
 
-# Each run leaves its log and time beside its database.
+# Each run leaves its log, time and inputs beside its database.
 run_openroad = cd $(CURDIR) && /usr/bin/time -f "%e s %M kB" -o $(BUILD)/$(1)/$(2).time \
-  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(or $(4),$(OPENROAD)) flow/lib/run_$(3).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log
+  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) QT_QPA_PLATFORM=offscreen $(or $(4),$(OPENROAD)) flow/lib/run_$(3).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log \
+  && cp $< $(BUILD)/$(1)/$(2).inputs
 
 # The engine stays a black box in the top's netlist, and each lane is mapped
 # on its own so that its base pixel register is not merged with its copies.
@@ -109,6 +112,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.key
 	  RTL_FILES="$(RTL)" $(YOSYS) -c flow/synth.tcl > $(BUILD)/$*/1_synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/1_synth.log; exit 1; }
 	ln -sf 1_synth.v $(BUILD)/$*/synth.v
+	cp $< $(BUILD)/$*/1_synth.inputs
 	cat $(BUILD)/$*/synth_summary.txt
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.key

@@ -397,16 +397,17 @@ One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of commit bf6be01
 link to an empty folder, rebuilt both levels to GDS with the rebuffer-chain removal in the top's
 ECO stage and ran every project check on the result. Synthesis, placement and the clock tree
 gave databases identical to those of the clean build of 8b3e059, and the engine's final database
-was identical to that of engine sign-off run 11. The top's routed database was not: detailed
-routing at eight threads gave a different result from the same clock-stage database, so the
-route stage does not repeat exactly even at a fixed thread count. The flow's route-stage report
-read::
+was identical to that of engine sign-off run 11. The top's routed database was not, because the
+route stage's repair sources the top's ``eco.tcl``, which at bf6be01 holds the rebuffer-chain
+removal of section 11. The route stage itself removed the 66 chain cells and then routed a
+different netlist (section 14). The flow's route-stage report read::
 
     clock                wns_ns       tns_ns    failing  hold_wns_ns  hold_fail
     core_clk             -0.318       -1.778          7       -0.081          4
 
 The ECO's hold pass in the test modes gave delay cells to 3 endpoints of shift mode at the fast
-corner and then found nothing more. Setup repair strung no chain this time::
+corner and then found nothing more. The ECO's setup repair found no chain, since the route stage
+had removed them::
 
     remove_rebuffer_chains: 0 cells in chains of 6 and more
 
@@ -464,3 +465,57 @@ Every figure equals that of the release at fc7ff51: top setup +0.143 ns, hold +0
 top 98.8% / 97.6%; mutants engine 26 of 30 and 18 of 20, top 28 of 30 and 18 of 20. As before,
 the DRC of a release of over 10,000 cells leaves out the kit's extra rules, which the clean
 build's ``make signoff`` ran and passed.
+
+14 Route stage inputs of the clean builds
+=========================================
+
+The clean builds of 8b3e059 (section 11) and bf6be01 (section 12) gave byte-identical databases
+from synthesis through the clock stage at both levels, and identical engine views. At the engine
+the routed, ECO and final databases are identical too, while ``5_route.spef`` differs only in its
+``*DATE`` line and the GDS only in its library and structure dates. The engine's detailed route
+at eight threads therefore repeated exactly. Only the top's routed database differs, at -0.299 ns
+against -0.318 ns.
+
+The cause is an input of the route stage. The route stage runs the top's repair on the global
+route's parasitics from ``flow/xcorr_top/eco.tcl``, and that file gained the rebuffer-chain
+removal between the two commits. Both route logs are identical through the first setup repair,
+and the later build then continues::
+
+    remove_rebuffer_chains: 66 cells in chains of 6 and more
+    [INFO RSZ-0026] Removed 66 buffers.
+
+The routed database of 8b3e059 still holds all 43 cells from ``rebuffer26348`` to
+``rebuffer26390`` (356 rebuffer cells in all), while that of bf6be01 holds none of them (290).
+
+The route key of the 8b3e059 build hid the change, because it names the ``eco.tcl`` of bf6be01.
+It was rewritten when the ECO stage was run again on that build's kept routed database (section
+11) with the earlier stages' databases held by ``make -o``. GNU Make 4.4.1 still remakes the
+prerequisites of a target held with ``-o``, so the key was updated while ``5_route.odb`` stayed
+as it was. Each stage's run now copies the key it was built from beside its database (for
+example ``5_route.inputs``), and a database's inputs are read from that copy.
+
+Three trials ran the route stage's own commands in an OpenROAD session at four threads, from
+the shared clock-stage database to the end of setup repair (and chain removal, where present).
+Each wrote its global route with ``write_guides`` and its database after repair. Two used the
+``eco.tcl`` of 8b3e059 and of bf6be01, and the third repeated the second. The results are listed
+in the following table.
+
+==========================  =======  ===============  ============  ================================
+Run                         Threads  Guides (sha256)  Chain cells   Log and database
+                                                      removed
+==========================  =======  ===============  ============  ================================
+Clean build of 8b3e059      8        not written      none          reference
+Clean build of bf6be01      8        not written      66            reference
+Trial, 8b3e059              4        5d28c96f         none          log equal to that build's,
+                                                                    40,797 cells
+Trial, bf6be01              4        5d28c96f         66            log equal to that build's,
+                                                                    40,731 cells
+Trial, bf6be01 again        4        5d28c96f         66            log and database identical
+                                                                    to the trial above
+==========================  =======  ===============  ============  ================================
+
+The global route and repair therefore repeat exactly, and give the same result at four threads
+as at eight. The
+antenna repair, fill and detailed route of the top were not run again, so the top's detailed
+route at eight threads has not been shown to repeat from one database. The engine's result
+above is the only evidence for it.

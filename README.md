@@ -92,8 +92,9 @@ unreached, the writes into read-buffer slots 1 and 2 (lines 153 and 158). The lo
 them: `make long-run-coverage` counted one write into each slot on the RTL of commit 6f4d700
 (`runs/long_run.rst`, section 4), a run that sign-off's coverage does not count. The top's
 shift-workload IR figures are estimates, since each engine draws its own level's power through its
-abstract, and OpenSTA carries no simulated toggles across the SRAM and engine outputs. The top's
-route stage does not repeat exactly at a fixed thread count (`runs/route_top.rst`, section 12).
+abstract, and OpenSTA carries no simulated toggles across the SRAM and engine outputs. The top's routed databases of the two clean builds
+differ because the route stage's repair changed between them (Run record: top routing, ECO and
+sign-off, section 14), and the top's detailed route has not been run twice from one database.
 The top is about twice the requirements' cell estimate (specification, section 4.1).
 
 ## Tools
