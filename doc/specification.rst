@@ -858,6 +858,15 @@ Verilator's line coverage of the RTL, outside continuous integration, and fails 
 are counted. In its run each slot was written once (Run record: the bench's long run, Section 4).
 The sign-off coverage figures do not include this run.
 
+The memory test with faulty cells is run on the RTL outside the sign-off bench, because the 12 runs
+can hold no further run and the bench may not reach inside the design. ``make bist-stuck-rtl`` runs
+March C- through all 18 SRAMs of the top in Icarus, with the kit's SRAM models, once clean and once
+each with one cell stuck in u_engine1's base (at 0), u_engine2's search A (at 1) and the result
+queue (at 1). A stuck run passes only when FAIL is 1 and FAIL_SRAM holds exactly the bit of that
+SRAM (10, 15 and 9), and every SRAM has taken 1,280 BIST writes and 1,280 reads. A wrong expected
+bit and an unexpected second stuck cell must both fail. Continuous integration runs it at each
+landing.
+
 12.3 Flow checks
 ----------------
 

@@ -67,3 +67,4 @@ release_engine_2,eba8784,xcorr_engine,12,"signoff run --release on the clean bui
 release_top_2,eba8784,xcorr_top,12,"signoff run --release on the clean build of bf6be01: SIGNOFF PASS, 31 checks, record within 2%",0.143,0.000,0.041,0,0,42834,875809,80.4
 long_run_coverage_1,6f4d700,xcorr_top,12,"make long-run-coverage: test=queue_full with line coverage of the RTL passes; read-buffer slots 1 and 2 of the result queue written once each, result_queue.sv line points 10 of 10 and branch points 22 of 22; not counted by sign-off's coverage",,,,,,,,
 route_repeat_1,6f4d700,xcorr_top,12,"global route and setup repair again at 4 threads from the clean builds' clock-stage database, with the eco.tcl of 8b3e059 and of bf6be01 and bf6be01's once more: guides identical in all three, database identical at equal eco.tcl, logs equal to each build's 8-thread route log; figures at the global route before repair",-0.882,-34.958,-0.173,,,40731,,
+bist_stuck_rtl_1,b302a48,xcorr_top,12,"make bist-stuck-rtl: the RTL memory test passes clean, and one stuck cell in u_engine1 base (0), u_engine2 search A (1) and the result queue (1) each sets FAIL and exactly FAIL_SRAM bit 10, 15 or 9 (10 s); survivor 5, pairing stuck in u_engine1, fails it on a scratch copy",,,,,,,,

@@ -44,6 +44,7 @@ step docs make docs
 # Function, both levels
 step function_top signoff_partial signoff/xcorr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step long_run make long-run
+step bist_stuck_rtl make bist-stuck-rtl
 step function_engine signoff_partial signoff/xcorr_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_engine
 
 # Flow through global placement of the engine

@@ -109,3 +109,32 @@ netsim-fault:
 	  bist_missing,FAIL: missing input)
 	$(call netsim_case,$(call NETSIM_FAULT_RUN,bist) --timeout 1,bist_timeout,FAIL: time-out after 1 s)
 	@echo "NETSIM fault PASS: each check failed on each bad input"
+
+# -----------------------------------------------------------------------------
+# Memory test on the RTL
+# -----------------------------------------------------------------------------
+
+# One stuck cell in each kind of macro, one run each: u_engine1's base read
+# as 0, u_engine2's search A read as 1 and the result queue read as 1. Each
+# run must end with FAIL set and FAIL_SRAM naming that SRAM alone. The
+# u_engine1 case is the one that finds the memory test with elements 1 to 4
+# skipped, which never writes a 1. A wrong expectation and a second, unexpected
+# stuck cell must both fail.
+BIST_RTL_DIR  := $(BUILD)/bist_rtl
+BIST_RTL       = $(NETSIM) bist --rtl --level xcorr_top --out $(BIST_RTL_DIR) --timeout 600
+BIST_RTL_BASE := --stuck u_engine1.base:45:31:0
+comma         := ,
+
+.PHONY: bist-stuck-rtl
+
+bist-stuck-rtl:
+	$(BIST_RTL) --tag _clean
+	$(BIST_RTL) --tag _base $(BIST_RTL_BASE) --expect-fail u_engine1.base
+	$(BIST_RTL) --tag _search --stuck u_engine2.search_a:210:40:1 --expect-fail u_engine2.search_a
+	$(BIST_RTL) --tag _queue --stuck result_queue:130:17:1 --expect-fail result_queue
+	$(call netsim_expect,$(BIST_RTL) --tag _wrong $(BIST_RTL_BASE) --expect-fail u_engine1.plane,\
+	  $(BIST_RTL_DIR)/wrong_expectation.log,FAIL: FAIL bits name u_engine1.base$(comma) not u_engine1.plane)
+	$(call netsim_expect,$(BIST_RTL) --tag _extra $(BIST_RTL_BASE) --stuck u_engine4.search_b:7:3:0 \
+	  --expect-fail u_engine1.base,$(BIST_RTL_DIR)/unexpected_cell.log,\
+	  FAIL: FAIL bits name u_engine1.base u_engine4.search_b$(comma) not u_engine1.base)
+	@echo "BIST stuck RTL PASS: clean run and three stuck cells as expected, both bad expectations failed"

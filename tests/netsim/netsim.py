@@ -528,13 +528,15 @@ def probe_include(target, chains):
 # Icarus
 # -----------------------------------------------------------------------------
 
-def compile_bench(out, bench, sources, defines, options, log, timeout):
+def compile_bench(out, bench, sources, defines, options, log, timeout, tolerated=None):
+    """Compiles a bench; any error or sorry fails, apart from lines that
+    match the tolerated pattern"""
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", out, "-s", os.path.basename(bench).split(".")[0]]
     command += [f"-D{define}" for define in defines] + options + [bench] + sources
     seconds = run(command, log, timeout)
     with open(log, errors="replace") as handle:
-        text = handle.read()
-    if re.search(r"\berror\b|sorry", text, re.I):
+        lines = [line for line in handle if not (tolerated and tolerated.search(line))]
+    if re.search(r"\berror\b|sorry", "".join(lines), re.I):
         raise Failure(f"compile messages in {log}")
     return seconds
 
@@ -1358,6 +1360,20 @@ MARCH_WRITES = 5 * 256
 MARCH_READS = 5 * 256
 BIST_MARGIN = {"xcorr_engine": 8, "xcorr_top": 64}
 
+# Macro below each SRAM's instance prefix in the RTL, inside the sram_1p
+# wrapper. The flattened netlists carry the same names, escaped.
+RTL_MACROS = {"base": "g_256x32.u_macro",
+              "search_a": "g_256x48.u_macro",
+              "search_b": "g_256x48.u_macro",
+              "plane": "g_256x32.u_macro",
+              "predictor": "g_256x32.u_macro",
+              "result_queue": "g_256x64.u_macro"}
+
+# Icarus makes an always_comb with a constant bit select sensitive to the
+# whole vector. That costs evaluations but changes no value, so this one
+# message is let through on the RTL; every other sorry still fails.
+RTL_TOLERATED = re.compile(r"sorry: constant selects in always_\* processes are not fully supported")
+
 STUCK_READ = "dr_r<=memory[ADDR_MUX];"
 STUCK_ANCHOR = "reg [P_DATA_WIDTH-1:0]    dr_r;"
 STUCK_FUNCTION = """
@@ -1454,24 +1470,25 @@ def bist_include(target, srams, stuck):
                          f"defparam {core}.NETSIM_STUCK_VALUE = 1'b{value};\n")
 
 
-def bist(arguments):
-    level = arguments.level
-    build = arguments.build
-    top = level == "xcorr_top"
-    need_tools("iverilog", "vvp")
-    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "bist" + arguments.tag)
-    os.makedirs(work, exist_ok=True)
-    bench = need(os.path.join(HERE, f"bist_{level.split('_')[1]}_tb.sv"))
-    netlists = [need(arguments.engine_netlist or os.path.join(build, "xcorr_engine", "6_final.v"))]
-    if top:
-        netlists.append(need(arguments.netlist or os.path.join(build, "xcorr_top", "6_final.v")))
-    program = os.path.join(work, "bench.vvp")
-    log = os.path.join(work, "run.log")
-    start_fresh(program, log)
+def rtl_sources():
+    """The RTL file list of design.json"""
+    with open(need(os.path.join(ROOT, "design.json"))) as handle:
+        design = json.load(handle)
+    return [need(os.path.join(ROOT, path)) for path in design["files"]]
 
-    # Netlists with plain names and flop delays only
+
+def rtl_srams(roles):
+    """The macro path and width of each SRAM of a level's RTL"""
+    srams = []
+    for label, prefix in roles:
+        width = re.match(r"g_\d+x(\d+)\.", RTL_MACROS[label])
+        srams.append((label, prefix + RTL_MACROS[label], int(width.group(1))))
+    return srams
+
+
+def bist_netlists(netlists, work, plusargs):
+    """Netlists with plain names and flop delays only, and their SRAMs"""
     sources = []
-    plusargs = [f"+wait_cycles={2 * MARCH_CYCLES}"]
     found = {}
     for name, netlist in zip(("xcorr_engine", "xcorr_top"), netlists):
         plain = os.path.join(work, f"{name}.v")
@@ -1486,8 +1503,40 @@ def bist(arguments):
             for engine in ENGINES:
                 if cells[0].get(engine) != "xcorr_engine":
                     raise Failure(f"{engine} is no xcorr_engine instance in {netlist}")
+    return sources, found
 
-    # SRAMs in FAIL bit order, the one engine netlist standing in all four instances
+
+def bist(arguments):
+    level = arguments.level
+    build = arguments.build
+    top = level == "xcorr_top"
+    need_tools("iverilog", "vvp")
+    folder = ("bist_rtl" if arguments.rtl else "bist") + arguments.tag
+    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, folder)
+    os.makedirs(work, exist_ok=True)
+    bench = need(os.path.join(HERE, f"bist_{level.split('_')[1]}_tb.sv"))
+    program = os.path.join(work, "bench.vvp")
+    log = os.path.join(work, "run.log")
+    start_fresh(program, log)
+    plusargs = [f"+wait_cycles={2 * MARCH_CYCLES}"]
+    tolerated = None
+
+    # RTL with the same SRAM models, without delays
+    if arguments.rtl:
+        if arguments.netlist or arguments.engine_netlist:
+            raise Failure("--rtl takes no netlist")
+        sources = rtl_sources()
+        found = {"xcorr_engine": rtl_srams(ENGINE_SRAMS), "xcorr_top": rtl_srams(TOP_SRAMS)}
+        design = f"RTL of design.json ({len(sources)} files)"
+        tolerated = RTL_TOLERATED
+    else:
+        netlists = [need(arguments.engine_netlist or os.path.join(build, "xcorr_engine", "6_final.v"))]
+        if top:
+            netlists.append(need(arguments.netlist or os.path.join(build, "xcorr_top", "6_final.v")))
+        sources, found = bist_netlists(netlists, work, plusargs)
+        design = f"netlists {' '.join(netlists)}"
+
+    # SRAMs in FAIL bit order, the one engine standing in all four instances
     if top:
         srams = [(label, f"dut.{instance}", width) for label, instance, width in found["xcorr_top"]]
         srams += [(f"{engine}.{label}", f"dut.{engine}.{instance}", width)
@@ -1495,8 +1544,13 @@ def bist(arguments):
     else:
         srams = [(label, f"dut.{instance}", width) for label, instance, width in found["xcorr_engine"]]
     stuck = [parse_stuck(text, srams) for text in arguments.stuck]
+    labels = [sram[0] for sram in srams]
+    unknown = [label for label in arguments.expect_fail if label not in labels]
+    if unknown:
+        raise Failure(f"--expect-fail {' '.join(unknown)} names no SRAM of {' '.join(labels)}")
+    expected = [label for label in labels if label in arguments.expect_fail]
     bist_include(os.path.join(work, "netsim_bist.svh"), srams, stuck)
-    print(f"netsim: netlists {' '.join(netlists)}, {len(srams)} SRAMs: {' '.join(sram[0] for sram in srams)}")
+    print(f"netsim: {design}, {len(srams)} SRAMs: {' '.join(labels)}")
 
     # The kit's SRAM models, or a patched copy for a stuck cell
     cells, removed = kit_cells(work)
@@ -1504,17 +1558,23 @@ def bist(arguments):
     if stuck:
         models[0] = stuck_model(os.path.join(work, "stuck_" + os.path.basename(SRAM_MODELS[0])))
         for label, word, bit, value in stuck:
-            print(f"netsim: {label} reads bit {bit} of word {word} as {value}")
+            print(f"netsim: {label} (FAIL bit {labels.index(label) + (8 if top else 0)}) reads bit {bit} "
+                  f"of word {word} as {value}")
     sources += cells + models
 
-    seconds = compile_bench(program, bench, sources, [], ["-gspecify", f"-I{work}"],
-                            os.path.join(work, "compile.log"), arguments.timeout)
+    compile_log = os.path.join(work, "compile.log")
+    seconds = compile_bench(program, bench, sources, [], ["-gspecify", f"-I{work}"], compile_log,
+                            arguments.timeout, tolerated)
     print(f"netsim: compiled in {seconds:.0f} s (kit models without {removed} ifnone paths)")
+    if tolerated:
+        with open(compile_log, errors="replace") as handle:
+            count = sum(1 for line in handle if tolerated.search(line))
+        print(f"netsim: {count} Icarus messages on constant selects in always_comb let through")
     seconds = run(["vvp", "-n", program, "-sdf-warn"] + plusargs, log, arguments.timeout)
     kinds, errors = annotation_messages(log)
     if kinds:
         raise Failure(f"{sum(kinds.values())} annotation messages, first: {next(iter(kinds))}")
-    keys = ("done", "cycles", "fail", "misses") + (() if top else ("held", "cleared"))
+    keys = ("done", "cycles", "fail", "misses") + (("status",) if top else ("held", "cleared"))
     result = result_line(log, "NETSIM bist result", keys)
 
     # Per SRAM: its FAIL bit and the operations that reached its BIST port
@@ -1543,7 +1603,9 @@ def bist(arguments):
         if int(writes) != MARCH_WRITES or int(reads) != MARCH_READS:
             problems.append(f"{label} took {writes} BIST writes and {reads} reads, not {MARCH_WRITES} and "
                             f"{MARCH_READS}")
-    if failing:
+    if arguments.expect_fail and failing != expected:
+        problems.append(f"FAIL bits name {' '.join(failing) or 'no SRAM'}, not {' '.join(expected)}")
+    elif failing and not arguments.expect_fail:
         problems.append(f"{len(failing)} of {len(srams)} SRAMs failing: {' '.join(failing)}")
 
     # Done and its time against March C-
@@ -1562,8 +1624,12 @@ def bist(arguments):
         problems.append(f"{result['misses']} misses")
     if problems:
         raise Failure("; ".join(problems))
-    return (f"done after {cycles} core_clk cycles (bound {MARCH_CYCLES} to {bound}), every FAIL bit clear, "
-            f"{len(srams)} SRAMs with {MARCH_WRITES} BIST writes and {MARCH_READS} reads each")
+    verdict = f"FAIL bits of exactly {' '.join(expected)}" if expected else "every FAIL bit clear"
+    if top:
+        verdict += f" (MBIST_STATUS 0x{result['status']}, FAIL {result['fail']})"
+    return (f"{'RTL, ' if arguments.rtl else ''}done after {cycles} core_clk cycles (bound {MARCH_CYCLES} "
+            f"to {bound}), {verdict}, {len(srams)} SRAMs with {MARCH_WRITES} BIST writes and {MARCH_READS} "
+            f"reads each")
 
 
 # -----------------------------------------------------------------------------
@@ -1615,6 +1681,8 @@ def main():
         command.add_argument("--engine-netlist")
     commands.choices["xstate"].add_argument("--cycles", type=int, default=600)
     commands.choices["bist"].add_argument("--stuck", action="append", default=[], metavar="SRAM:WORD:BIT:VALUE")
+    commands.choices["bist"].add_argument("--expect-fail", action="append", default=[], metavar="SRAM")
+    commands.choices["bist"].add_argument("--rtl", action="store_true")
     commands.choices["activity"].add_argument("--window", type=int, default=WINDOW_CYCLES)
     commands.choices["activity"].add_argument("--keep-net-vcd", action="store_true")
     for option in ("--engine-order", "--top-order"):

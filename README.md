@@ -127,11 +127,12 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make cases` | regenerates `tests/cases` from `model/make_cases.py` |
 | `make long-run` | the bench's long run `+test=queue_full` on the RTL in Verilator (about 2 minutes of simulation), then its fault run, which must fail |
 | `make long-run-coverage` | the long run once with Verilator's line and branch coverage of the RTL, annotated in `build/longrun_coverage/annotated/`; fails unless read-buffer slots 1 and 2 of the result queue are written (outside CI) |
+| `make bist-stuck-rtl` | the memory test on the top's RTL in Icarus, clean and with one stuck cell in each kind of SRAM, each naming exactly its FAIL_SRAM bit; a wrong expectation must fail (about 10 s) |
 | `make docs` | builds the documents and fails on any warning |
 | `signoff run signoff/xcorr_top.toml --only bench` | the bench on the RTL |
 
 `make ci` checks the lock, the generated cases and the documents, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs `make long-run`, places the engine and the top,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs `make long-run` and `make bist-stuck-rtl`, places the engine and the top,
 holds both to the floorplan checks (and shows the check failing on a damaged database), runs
 `signoff run --early` on both placed databases, and holds both placed levels to the scan enable
 check (with its fault cases). It ends with a line `N passed, N failed`.
