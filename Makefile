@@ -53,7 +53,7 @@ level_setup       = flow/$(1)/setup.tcl $(wildcard constraints/$(1)/*.sdc) \
 synth_inputs      = $(RTL) flow/synth.tcl flow/lib/kit.tcl
 floorplan_inputs  = $(BUILD)/$(1)/1_synth.v $(FLOW_CORE) flow/lib/run_floorplan.tcl \
                     $(call level_setup,$(1)) flow/$(1)/floorplan.tcl
-place_inputs      = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_CORE) flow/lib/run_place.tcl flow/lib/scan.tcl \
+place_inputs      = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_CORE) flow/lib/run_place.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
                     $(call level_setup,$(1))
 cts_inputs        = $(BUILD)/$(1)/3_place.odb $(FLOW_CORE) flow/lib/run_cts.tcl \
                     $(call level_setup,$(1)) flow/$(1)/clock.tcl
@@ -301,28 +301,77 @@ ci-flow: place-xcorr_engine check-floorplan-xcorr_engine
 
 # Every level from the synthesized netlist to GDS, the sign-off command on
 # each, then the project's own checks; every step runs, and the target fails
-# if any of them failed.
+# if any of them failed. The engine's sign-off runs beside the top's layout,
+# and the checks on the final databases run side by side. A step that fails
+# leaves its name in build/signoff/failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
-SIGNOFF_FLAGS ?=
-signoff: final-xcorr_engine abstract-xcorr_engine final-xcorr_top
-	status=0; \
-	$(SIGNOFF) run signoff/xcorr_engine.toml --out $(BUILD)/signoff/xcorr_engine $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-final-xcorr_engine || status=1; \
-	$(MAKE) check-final-fault || status=1; \
-	$(MAKE) check-final-xcorr_top || status=1; \
-	$(MAKE) check-scan-select || status=1; \
-	$(MAKE) flat-timing || status=1; \
-	$(MAKE) check-flat-fault || status=1; \
-	$(MAKE) ir-shift-xcorr_engine || status=1; \
-	$(MAKE) ir-shift-xcorr_top || status=1; \
-	$(MAKE) ir-shift-fault || status=1; \
-	$(MAKE) netsim || status=1; \
-	$(MAKE) netsim-fault || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) check-handoff || status=1; \
-	$(MAKE) check-handoff-fault || status=1; \
-	exit $$status
+SIGNOFF_FLAGS  ?=
+SIGNOFF_JOBS   ?= 6
+SIGNOFF_FAILED := $(BUILD)/signoff/failed
+signoff_step    = $(1) || echo "$(2)" >> $(SIGNOFF_FAILED)
+
+.PHONY: signoff-layout signoff-checks $(addprefix signoff-step-,engine top-layout top final flat ir netsim-xcorr_engine \
+        netsim-xcorr_top netsim-fault handoff)
+
+signoff:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) final-xcorr_engine abstract-xcorr_engine
+	$(MAKE) -j2 signoff-layout
+	$(MAKE) -j$(SIGNOFF_JOBS) signoff-checks
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "failed steps:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
+
+signoff-layout: signoff-step-engine signoff-step-top-layout
+
+signoff-step-engine:
+	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_engine.toml --out $(BUILD)/signoff/xcorr_engine $(SIGNOFF_FLAGS),signoff xcorr_engine)
+
+signoff-step-top-layout:
+	$(MAKE) final-xcorr_top
+
+signoff-checks: $(addprefix signoff-step-,top final flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff)
+
+signoff-step-top:
+	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS),signoff xcorr_top)
+
+signoff-step-final:
+	$(call signoff_step,$(MAKE) check-final-xcorr_engine,check-final-xcorr_engine)
+	$(call signoff_step,$(MAKE) check-final-fault,check-final-fault)
+	$(call signoff_step,$(MAKE) check-final-xcorr_top,check-final-xcorr_top)
+	$(call signoff_step,$(MAKE) check-scan-select,check-scan-select)
+
+signoff-step-flat:
+	$(call signoff_step,$(MAKE) flat-timing,flat-timing)
+	$(call signoff_step,$(MAKE) check-flat-fault,check-flat-fault)
+
+# The top's shift IR reads the engine's power report, so the engine goes first.
+signoff-step-ir:
+	$(call signoff_step,$(MAKE) ir-shift-xcorr_engine,ir-shift-xcorr_engine)
+	$(call signoff_step,$(MAKE) ir-shift-xcorr_top,ir-shift-xcorr_top)
+	$(call signoff_step,$(MAKE) ir-shift-fault,ir-shift-fault)
+
+signoff-step-netsim-%:
+	$(call signoff_step,$(MAKE) netsim-xstate-$*,netsim-xstate-$*)
+	$(call signoff_step,$(MAKE) netsim-shift-$*,netsim-shift-$*)
+	$(call signoff_step,$(MAKE) netsim-bist-$*,netsim-bist-$*)
+
+signoff-step-netsim-fault:
+	$(call signoff_step,$(MAKE) netsim-fault,netsim-fault)
+
+# The hand-off views take the IR tables from sign-off and the shift IR check.
+signoff-step-handoff: signoff-step-top signoff-step-ir
+	$(call signoff_step,$(MAKE) handoff,handoff)
+	$(call signoff_step,$(MAKE) check-handoff,check-handoff)
+	$(call signoff_step,$(MAKE) check-handoff-fault,check-handoff-fault)
+
+# A spare flop of the final database joined to the nearest clock leaf with
+# room, timed before and after on placement estimates
+.PHONY: $(addprefix spare-trial-,$(LEVELS))
+$(addprefix spare-trial-,$(LEVELS)): spare-trial-%: $(BUILD)/%/6_final.odb scripts/spare_clock_trial.tcl
+	cd $(CURDIR) && env LEVEL=$* BUILD_DIR=$(BUILD)/$* OUT=$(BUILD)/$*/spare_clock_trial.txt \
+	  $(OPENROAD) scripts/spare_clock_trial.tcl > $(BUILD)/$*/spare_clock_trial.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/spare_clock_trial.log; exit 1; }
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -28,22 +28,39 @@ proc buffer_far_clock_sinks {limit} {
   set dbu [$block getDbUnitsPerMicron]
   set index 0
   foreach name [dict keys $groups] {
-    set pins [dict get $groups $name]
-    set xs {}
-    set ys {}
-    foreach pin $pins {
+    # Far pins of one net can lie on both sides of an SRAM, so each group
+    # within 60 um of its first pin gets a buffer of its own.
+    set places {}
+    foreach pin [dict get $groups $name] {
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      lappend places [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
-    # Named here: the command crashes when it has to make the names itself.
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
-    incr index
+    while {[llength $places]} {
+      lassign [lindex $places 0] - first_x first_y
+      set pins {}
+      set rest {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach place $places {
+        lassign $place pin x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= 60.0} {
+          lappend pins $pin
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        } else {
+          lappend rest $place
+        }
+      }
+      set places $rest
+      set x [expr {$sum_x / [llength $pins]}]
+      set y [expr {$sum_y / [llength $pins]}]
+      # Named here: the command crashes when it has to make the names itself.
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+      incr index
+    }
   }
-  puts "buffer_far_clock_sinks: [dict size $groups] clock nets split"
+  puts "buffer_far_clock_sinks: [dict size $groups] clock nets split by $index buffers"
 }
 
 # Drivers of macro input pins over limit ns at the slow corner take a

@@ -25,6 +25,15 @@ if {$place_timing_driven} {
 }
 global_placement -density $place_density {*}$placement_modes
 
+# Spare cells
+source $::env(FLOW_DIR)/lib/spares.tcl
+set spare_registers [spare_registers]
+set spare_keepouts  [spare_keepouts $spare_macro_margin $spare_clock_margin $spare_clock_cells]
+set spare_centres   [spare_centres $spare_registers $spare_pitch $spare_reach $spare_half $spare_keepouts]
+insert_spares $spare_centres
+global_connect
+protect_spares
+
 # Electrical repair
 estimate_parasitics -placement
 buffer_ports
@@ -44,6 +53,8 @@ if {$remove_rebuffers && [llength $rebuffers]} {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_spares $spare_registers $spare_centres $spare_reach $spare_keepouts $build_dir/3_place_spares.txt
+fix_spares
 
 # Supplies of the repair buffers
 global_connect

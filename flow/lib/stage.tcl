@@ -215,7 +215,11 @@ proc check_macros {allowed_orientations} {
   }
 }
 
-# A port that carries a generated clock (a forwarded clock) is no endpoint.
+# A port that carries a generated clock (a forwarded clock) is no endpoint,
+# and a spare flop, whose clock pin is tied, has no clock until a fix
+# joins it.
+set spare_prefix spare_
+
 proc check_constrained {} {
   set clock_pins {}
   foreach clock [all_clocks] {
@@ -228,7 +232,8 @@ proc check_constrained {} {
   set text [sta::redirect_string_end]
   set misses {}
   foreach line [split $text \n] {
-    if {[regexp {^\s+(\S+)\s*$} $line -> name] && $name ni $clock_pins} {
+    if {[regexp {^\s+(\S+)\s*$} $line -> name] && $name ni $clock_pins &&
+        ![string match $::spare_prefix* $name]} {
       lappend misses $name
     }
   }

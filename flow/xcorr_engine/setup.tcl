@@ -39,6 +39,16 @@ set setup_margin          0.10
 set place_timing_driven   0
 set remove_rebuffers      0
 
+# Spare cells
+# A cluster of twenty gates and two flops stands within 150 um of every
+# register, centred on the registers of each tile.
+set spare_pitch           210.0
+set spare_reach           150.0
+set spare_half            {18.0 12.0}
+set spare_macro_margin    $macro_halo
+set spare_clock_margin    20.0
+set spare_clock_cells     {}
+
 # Clock tree and repair
 # Sign-off's extraction at slow and fast RC left 0.08 ns of setup and hold
 # below the flow's nominal figures on the first routed engine.

@@ -61,6 +61,16 @@ set setup_margin          0.10
 set place_timing_driven   1
 set remove_rebuffers      1
 
+# Spare cells
+# A cluster of twenty gates and two flops stands within 150 um of every
+# register, centred on the registers of each tile.
+set spare_pitch           210.0
+set spare_reach           150.0
+set spare_half            {18.0 16.0}
+set spare_macro_margin    $macro_halo
+set spare_clock_margin    20.0
+set spare_clock_cells     {u_clock_reset.*}
+
 # Clock tree and repair
 # The flow's corners carry sign-off's capacitance scaling (kit.tcl), which
 # the hold margin of 0.12 ns covered while the flow read the nominal values;
