@@ -96,3 +96,191 @@ proc buffer_sram_outputs {limit} {
   }
   puts "buffer_sram_outputs: $count outputs buffered"
 }
+
+# repair_timing -hold delays the first driver on the worst hold path whose
+# loads miss the margin, and a load there carries the worst slack behind it,
+# so a stem that branches further on takes the delay on every branch. In the
+# ECO stage of the build of commit bf6be01 a sg13g2_dlygate4sd3_1 between
+# m_axi_arready and its input buffer served the m_axi_arvalid register alone
+# and put 0.725 ns on sign-off's worst setup path (+0.143 ns, into the AR skid
+# buffer's clock gate). Each new cell whose stem reaches two or more
+# endpoints is taken out and put back in front of the branches that then miss
+# the margin, or where it was if any endpoint of the stem would lose hold or
+# setup by the move.
+proc move_hold_delay_to_branches {unrepaired margin} {
+  set known [dict create]
+  foreach name $unrepaired {
+    dict set known $name 1
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend cells [$inst getName]
+    }
+  }
+  set moved 0
+  set removed 0
+  set kept 0
+  foreach name $cells {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell] || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+    set master [get_property $cell ref_name]
+    set location [cell_location $cell]
+    set input_net [get_full_name [get_nets -of_objects [get_pins $name/A]]]
+    set output_net [get_full_name [get_nets -of_objects [get_pins $name/X]]]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+
+    # Endpoints behind the cell
+    set ::stem_ends [dict create]
+    set ::stem_through [dict create]
+    if {[catch {stem_endpoints $loads 0} ends] || [llength $ends] < 2} continue
+    set hold_before [endpoint_slacks $ends slack_min]
+    set setup_before [tcl::mathfunc::min {*}[dict values [endpoint_slacks $ends slack_max]]]
+
+    remove_buffers $name
+    if {[llength [get_cells -quiet $name]]} continue
+    set short {}
+    set bare [endpoint_slacks $ends slack_min]
+    dict for {end slack} $bare {
+      if {$slack < $margin} {
+        lappend short $end
+      }
+    }
+
+    # Delay in front of the first pins whose endpoints all miss
+    set groups [dict create]
+    set pending [lmap load $loads {get_full_name $load}]
+    if {[llength $short] == [llength $ends]} {
+      set pending {}
+    }
+    while {[llength $pending]} {
+      set pin [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set below [dict get $::stem_ends $pin]
+      set missing 0
+      foreach end $below {
+        if {$end in $short} {
+          incr missing
+        }
+      }
+      if {!$missing} continue
+      if {$missing == [llength $below]} {
+        dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+        continue
+      }
+      foreach output [dict get $::stem_through $pin] {
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $output]] -filter "direction == input"] {
+          lappend pending [get_full_name $load]
+        }
+      }
+    }
+    set added {}
+    set index 0
+    dict for {net pins} $groups {
+      set branch ${name}_branch_[incr index]
+      set buffer [insert_buffer -buffer_cell $master -net [get_nets -of_objects [get_pins [lindex $pins 0]]] \
+        -load_pins [get_pins $pins] -location [cell_location [get_cells -of_objects [get_pins [lindex $pins 0]]]] \
+        -buffer_name $branch -net_name ${branch}_net]
+      lappend added [get_full_name $buffer]
+    }
+
+    # Back onto the stem if any endpoint loses by the move
+    set worse [expr {[llength $short] == [llength $ends]}]
+    dict for {end slack} [endpoint_slacks $ends slack_min] {
+      if {$slack < min($margin, [dict get $hold_before $end])} {
+        set worse 1
+      }
+    }
+    if {[tcl::mathfunc::min {*}[dict values [endpoint_slacks $ends slack_max]]] < $setup_before} {
+      set worse 1
+    }
+    if {$worse} {
+      # remove_buffers with a name that matches nothing strips every buffer.
+      if {[llength $added]} {
+        if {[llength [get_cells -quiet $added]] != [llength $added]} {
+          error "move_hold_delay_to_branches: lost track of $added"
+        }
+        remove_buffers {*}$added
+      }
+      insert_buffer -buffer_cell $master -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -location $location -buffer_name $name -net_name $output_net
+      incr kept
+      continue
+    }
+    if {[llength $added]} {
+      incr moved
+    } else {
+      incr removed
+    }
+    puts [format "move_hold_delay_to_branches: %s on %s now serves %d of %d endpoints, worst hold %.3f ns without it" \
+      $name $input_net [llength $short] [llength $ends] [tcl::mathfunc::min {*}[dict values $bare]]]
+  }
+  puts "move_hold_delay_to_branches: $moved cells moved onto branches, $removed taken out, $kept kept on their stems"
+}
+
+# Endpoints behind load pins, through combinational arcs only. A stem that
+# runs deeper than six cells or reaches more than 32 endpoints, a clock
+# pin, an output port or a pin that is both checked and passed through (a
+# register's reset) is left alone.
+proc stem_endpoints {loads depth} {
+  set ends {}
+  foreach load $loads {
+    set name [get_full_name $load]
+    set cell [get_full_name [get_cells -of_objects $load]]
+    if {[get_property $load is_clock]} {
+      error "stem reaches clock pin $name"
+    }
+    set checked 0
+    foreach edge [get_timing_edges -to $load] {
+      if {[get_full_name [get_cells -of_objects [get_property $edge from_pin]]] eq $cell} {
+        set checked 1
+      }
+    }
+    set through {}
+    foreach output [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+      if {[llength [get_timing_edges -from $load -to $output]]} {
+        lappend through [get_full_name $output]
+      }
+    }
+    if {$checked && [llength $through]} {
+      error "stem passes through checked pin $name"
+    }
+    if {[llength $through] && $depth >= 6} {
+      error "stem deeper than $depth cells"
+    }
+    set below {}
+    if {$checked} {
+      set below [list $name]
+    }
+    foreach output $through {
+      set net [get_nets -of_objects [get_pins $output]]
+      if {[llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        error "stem reaches an output port"
+      }
+      lappend below {*}[stem_endpoints [get_pins -of_objects $net -filter "direction == input"] [expr {$depth + 1}]]
+    }
+    dict set ::stem_ends $name [lsort -unique $below]
+    dict set ::stem_through $name $through
+    lappend ends {*}$below
+  }
+  set ends [lsort -unique $ends]
+  if {[llength $ends] > 32} {
+    error "stem reaches [llength $ends] endpoints"
+  }
+  return $ends
+}
+
+proc endpoint_slacks {ends property} {
+  set slacks [dict create]
+  foreach end $ends {
+    set slack [get_property [get_pins $end] $property]
+    dict set slacks $end [expr {$slack eq "" ? 1.0e3 : $slack}]
+  }
+  return $slacks
+}
+
+proc cell_location {cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}

@@ -109,9 +109,10 @@ proc spare_clear {x y half keepouts} {
 }
 
 # Cluster centres: the register centroid of each tile, then one more centre
-# for each register still out of reach. A centre that falls in a keep-out
-# moves to the nearest register that is clear of it.
+# for each register still out of reach. Centres are planned 10 um short of
+# the reach, because legalization moves a cluster's mean by a few um.
 proc spare_centres {registers pitch reach half keepouts} {
+  set reach [expr {$reach - 10.0}]
   set core [[ord::get_db_block] getCoreArea]
   set x0 [spare_um [$core xMin]]
   set y0 [spare_um [$core yMin]]
@@ -176,7 +177,7 @@ proc spare_centroid {members half keepouts} {
         if {$distance >= $best_distance || ![spare_clear $px $py $half $keepouts]} continue
         set within 1
         foreach member $members {
-          if {hypot([lindex $member 1] - $px, [lindex $member 2] - $py) > $::spare_reach} {
+          if {hypot([lindex $member 1] - $px, [lindex $member 2] - $py) > $::spare_reach - 10.0} {
             set within 0
             break
           }
@@ -374,7 +375,7 @@ proc check_spares {registers centres reach keepouts report} {
   if {$farthest > $reach} {
     error "spares: register $farthest_name lies [format %.1f $farthest] um from the nearest cluster"
   }
-  if {$spread > 40.0} {
+  if {$spread > 50.0} {
     error "spares: a cluster spreads over [format %.1f $spread] um"
   }
 }

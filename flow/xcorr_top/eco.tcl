@@ -143,7 +143,9 @@ if {[remove_rebuffer_chains 6]} {
 }
 size_new_buffers
 delay_pix_scan_links
+set unrepaired [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $hold_margin
+move_hold_delay_to_branches $unrepaired $hold_margin
 repair_test_modes $test_mode_hold_margin $route_setup_margin [expr {[array exists ::before] ? 3 : 2}]
 
 # A hold buffer's input gate is small enough that some 170 um of Metal2
