@@ -224,7 +224,10 @@ check-final-%: $(BUILD)/%/6_final.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $* $(BUILD)/$*/6_final.odb --final \
 	  --order $(BUILD)/$*/6_final_scan_order.txt
 
-# The final check must fail on a routed engine with 3,000 more hold buffers.
+# The final check must fail on a routed engine with 3,000 more hold buffers,
+# and with exactly two misses on one in which spare_c00_inv_2_0 has lost
+# dont_touch and input A of spare_c01_nand2_2_0 has moved from its tie to a
+# functional flop's output net.
 check-final-fault: $(BUILD)/xcorr_engine/6_final.odb
 	mkdir -p $(FAULT_DIR)
 	printf '%s\n' \
@@ -237,6 +240,29 @@ check-final-fault: $(BUILD)/xcorr_engine/6_final.odb
 	  'write_db $(FAULT_DIR)/6_final.odb' > $(FAULT_DIR)/make_final_fault.tcl
 	$(OPENROAD) $(FAULT_DIR)/make_final_fault.tcl > $(FAULT_DIR)/make_final_fault.log 2>&1
 	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/6_final.odb --final
+	printf '%s\n' \
+	  'source flow/lib/kit.tcl' \
+	  'read_views [sram_lefs] {}' \
+	  'read_db $(BUILD)/xcorr_engine/6_final.odb' \
+	  'set block [ord::get_db_block]' \
+	  '[$$block findInst spare_c00_inv_2_0] setDoNotTouch 0' \
+	  'foreach inst [$$block getInsts] { if {[$$inst findITerm SCE] ne "NULL" && ![string match spare_* [$$inst getName]]} { set net [[$$inst findITerm Q] getNet]; break } }' \
+	  'set gate [$$block findInst spare_c01_nand2_2_0]' \
+	  'set pin [$$gate findITerm A]' \
+	  'set tie_net [$$pin getNet]' \
+	  '$$gate setDoNotTouch 0' \
+	  '$$tie_net setDoNotTouch 0' \
+	  '$$pin disconnect' \
+	  '$$pin connect $$net' \
+	  '$$gate setDoNotTouch 1' \
+	  '$$tie_net setDoNotTouch 1' \
+	  'write_db $(FAULT_DIR)/6_final_spare.odb' > $(FAULT_DIR)/make_spare_fault.tcl
+	$(OPENROAD) $(FAULT_DIR)/make_spare_fault.tcl > $(FAULT_DIR)/make_spare_fault.log 2>&1
+	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/6_final_spare.odb --final \
+	  > $(FAULT_DIR)/spare_fault.log 2>&1
+	grep '^FAIL  spare dont_touch: .*spare_c00_inv_2_0' $(FAULT_DIR)/spare_fault.log
+	grep '^FAIL  spare inputs: .*spare_c01_nand2_2_0/A on ' $(FAULT_DIR)/spare_fault.log
+	grep '^2 misses$$' $(FAULT_DIR)/spare_fault.log
 
 # What the exceptions on scan_in in functional mode and on the functional
 # inputs' D pins in shift mode rest on: every scan enable follows scan_en,
@@ -377,7 +403,8 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # The top's own cells by unit for the specification's size table: synthesis
-# with each unit kept whole, counted before the units are flattened
+# with each unit kept whole, counted before the units are flattened, and the
+# spares from the top's place stage
 UNIT_MODULES := clock_reset axil_registers window_sequencer predictor_table tile_fetch \
                 trajectory_fit result_queue memory_bist pixel_passthrough
 
@@ -388,8 +415,8 @@ $(BUILD)/units/synth_modules.json: $(RTL) flow/synth.tcl flow/lib/kit.tcl
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 
 .PHONY: unit-cells
-unit-cells: $(BUILD)/units/synth_modules.json
-	python3 scripts/unit_cells.py $<
+unit-cells: $(BUILD)/units/synth_modules.json $(BUILD)/xcorr_top/3_place.odb
+	python3 scripts/unit_cells.py $< $(BUILD)/xcorr_top/3_place_spares.txt
 
 # Static IR drop of the shift workload
 include scripts/ir_shift.mk

@@ -476,6 +476,10 @@ SDC                 ``<level>_func.sdc``,                 each mode's committed 
                                                           register
 Scan chain order    ``<level>_scan_order.txt``            traced on the final netlist, each flop with its
                                                           group and shift clock
+Spare cells         ``<level>_spares.csv``                the final database, one row per spare cell with
+                                                          its cell, origin in um, orientation, cluster and
+                                                          the tie net on each input (not in the views of
+                                                          commit bf6be01, which had no spares)
 IR results          ``<level>_ir.txt``,                   sign-off's ir check for the functional workload,
                     ``<level>_ir_<workload>_<rail>.csv``  and ``make ir-shift-<level>`` for the shift
                                                           workload (top: estimate)
@@ -484,11 +488,35 @@ IR results          ``<level>_ir.txt``,                   sign-off's ir check fo
 ``make check-handoff`` reads each view back once against its source: the LEF's outline, pins,
 layers and obstructions against the database, the netlist's instance count, each SDC read into STA
 without a warning, the Liberty views' corners and pins, the SPEF against the extraction, the scan
-order against the flow's, and the presence of every IR table and map. ``make check-handoff-fault``
-shows the check failing on a moved LEF pin and on a missing netlist.
+order against the flow's, the spare list against the database's spare cells, and the presence of
+every IR table and map. ``make check-handoff-fault`` shows the check failing on a moved LEF pin, on
+a missing netlist, and on a spare list with one row moved or left out.
 
-9 Open Items
-============
+9 Spare Cells
+=============
+
+Both levels hold clusters of spare cells for a fix in metal only (Sabarmati-XCORR Specification,
+Section 13). Every register of a level lies within 150 um of a cluster of 20 gates and 2 scan
+flops with reset. The spares of each level are listed in ``<level>_spares.csv`` of the hand-off
+views, with instance, cell, origin, orientation, cluster and the tie net of each input pin, read
+from the final database. Their names begin with ``spare_c``, followed by the cluster number.
+
+A spare is freed by cutting the wire from its tie cell and wired to the logic in metal and vias.
+A spare gate's output is open in the delivered database and must get exactly one net. Unused
+spares keep their ties. A metal-only fix must keep every cell, spare and fill cell in its place
+and orientation, and change no cell's master, since any of these changes the base layers. It
+must also keep the ports, pins and outline, and it must not move an SRAM or an engine. Sizing a
+spare up or down is therefore not possible in metal.
+
+A spare flop is clocked from a leaf net of the tree in its registers' group, from a leaf buffer
+with fewer than eight sinks, and its RESET_B goes to those registers' reset net. Its SCD, SCE and
+the next flop's SCD are joined only if the fix puts it into a chain. The fix must be timed flat at
+both corners in every mode, against the stagger rule of Section 3.2 and the specification's group
+skew limit of 0.6 ns, and the sign-off command's frozen check holds the base layers against this
+release's final database.
+
+10 Open Items
+=============
 
 Both levels are signed off. They read SIGNOFF PASS in one clean build of commit bf6be01 and in
 the release runs of versions 1.0 (commit fc7ff51) and 1.1 (commit eba8784) on that build, and

@@ -884,3 +884,95 @@ Every bench run passes on the RTL at both levels, run through ``signoff run --on
 engine level with u_engine1 as the design under test). Coverage and mutants pass their bars at both
 levels. The surviving mutants are listed in runs/ and get better tests. The results of the checks
 of Section 12.3 are kept in the run records and in the README's status table.
+
+13 Spare Cells
+==============
+
+Both levels carry spare cells, so that a late logic fix can be made in metal alone once the base
+layers are on masks. A typical fix changes the logic of a few registers. It is taken to need about
+20 gates and 2 flops, all within about 150 um of the registers that it touches, so that its new
+wires stay short against the timing that those registers already have. Each cluster holds that
+whole mix, and the clusters are spread so that every register of a level lies within 150 um of the
+centre of one.
+
+13.1 Cluster contents
+---------------------
+
+The mix of one cluster is given in the following table. Buffers and inverters come at drives of 2
+and 4, which carry a net across the 150 um reach at the slow corner, and the gates at drive 2 where
+the kit has one. XOR, XNOR and OAI cells exist in the kit at drive 1 only.
+
+================  =================================  =====  ==========
+Cell              Function                           Count  Area (um2)
+================  =================================  =====  ==========
+sg13g2_inv_2      inverter                           2      14.5
+sg13g2_inv_4      inverter                           1      10.9
+sg13g2_buf_2      buffer                             1      9.1
+sg13g2_buf_4      buffer                             1      14.5
+sg13g2_nand2_2    two-input NAND                     3      32.7
+sg13g2_nor2_2     two-input NOR                      2      21.8
+sg13g2_and2_2     two-input AND                      1      10.9
+sg13g2_or2_2      two-input OR                       1      10.9
+sg13g2_xor2_1     two-input XOR                      1      14.5
+sg13g2_xnor2_1    two-input XNOR                     1      14.5
+sg13g2_a21oi_2    AND-OR-invert, 2-1                 2      29.0
+sg13g2_o21ai_1    OR-AND-invert, 2-1                 2      18.1
+sg13g2_mux2_2     2:1 multiplexer                    2      39.9
+sg13g2_sdfrbpq_2  scan flop with asynchronous reset  2      130.6
+sg13g2_tielo      tie-low cell                       9      65.3
+All                                                  31     437.3
+================  =================================  =====  ==========
+
+Every input is tied low. A gate's inputs all go to one tie-low cell of its cluster, and a tie serves
+at most six pins. Each flop has a tie of its own for D, SCD, SCE, CLK and RESET_B, so it stays in
+reset with its clock off. The outputs are left open. Cutting one tie wire in metal therefore frees
+exactly one spare. Gates and their ties carry dont_touch, so that no repair step removes, resizes
+or rewires them. The flops are left without it, since the clock tree builder stops on a dont_touch
+register, and no tree reaches them because their clock pins are tied.
+
+13.2 Placement
+--------------
+
+The clusters are placed by a script step of the place stage, after global placement and ahead of
+electrical repair. The level's registers are grouped in square tiles of 210 um, whose corners lie
+148 um from their centres, and a cluster goes to the centroid of each tile's registers. A register
+still out of reach then gets a cluster at the centroid of its unserved neighbours. Centres are
+planned for 140 um, because legalization moves a cluster's mean by a few um. No centre may come
+within 18 um across, or 12 um (engine) and 16 um (top) up or down, of a keep-out: the SRAMs and
+engines with their 10 um halos, the blocked corridors beside the engine's search SRAMs, the top's
+pass-through corridor, and the clock spine, which is a strip 40 um wide and 100 um deep in front
+of each clock port plus a square of 40 um round each cell of the top's clock and reset unit. The
+channels between the engines hold no rows. A centroid that
+falls into a keep-out moves to the nearest clear point of a 5 um grid that keeps every member in
+reach. The cells of a cluster are set down in rows of 30 um round its centre, legalized with the
+rest of the placement and then fixed. The stage fails if a register lies beyond 150 um from every
+cluster, if a spare lies in a keep-out or if a cluster spreads over more than 50 um.
+
+The clusters of each level are given in the following table, from the place stage of the build
+of Section 13.4.
+
+=======  ========  =====  ==========  ==============  ==============  =================
+Level    Clusters  Cells  Area (um2)  Share of cells  Share of area   Farthest register
+=======  ========  =====  ==========  ==============  ==============  =================
+engine   27        837    11,806.3    3.96%           3.36%           132.9 um
+top      62        1,922  27,110.8    5.14%           3.57%           139.2 um
+=======  ========  =====  ==========  ==============  ==============  =================
+
+The shares count the level's own cells after placement, the engines and SRAMs left out. Each engine
+instance carries its own clusters, so the four engines add four times the engine's row to the
+chip.
+
+13.3 Use in a fix
+-----------------
+
+A fix frees a spare by cutting its tie wire and wires its inputs and output in metal. A spare flop
+takes its clock from a leaf net of the clock tree in the group of the registers it works with,
+behind the same clock gate where they have one, and from a leaf buffer that drives fewer than
+eight sinks, because the kit's fanout limit of eight binds the tree. Its RESET_B goes to the reset
+net of those registers. The flop's clock pin adds 2.7 fF and its wire up to 150 um to the leaf,
+which makes that leaf's sinks later by a few picoseconds and the new flop later by its wire's delay
+(Section 13.4). The group skew limit of 0.6 ns leaves room for that, since the groups measure 0.52
+ns at most in flat timing, but the fix must be timed flat at both corners like any change to the
+tree. A spare flop is outside every scan chain. A fix that needs it in a chain joins its SCD to the
+previous flop's Q, the next flop's SCD to its own Q and its SCE to scan_en, and the chain grows by
+one flop against the limit of 1,200. The scan-order hand-off view must then be written again.

@@ -13,9 +13,10 @@ written to FILE, the scan chain order hand-off.
 import os
 import re
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from level_db import ROOT, Report, load  # noqa: E402
+from level_db import ROOT, Report, load, spare_prefix  # noqa: E402
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # Targets
@@ -32,10 +33,26 @@ def settings(level):
     values = {}
     with open(os.path.join(ROOT, "flow", level, "setup.tcl")) as handle:
         for line in handle:
-            found = re.match(r"^set\s+(\w+)\s+(\S+)\s*$", line)
+            found = re.match(r"^set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*$", line)
             if found:
-                values[found.group(1)] = found.group(2)
+                values[found.group(1)] = found.group(2).strip("{}")
     return values
+
+
+def spare_settings():
+    """The spare cluster's mix and tie rules from the flow library."""
+    with open(os.path.join(ROOT, "flow", "lib", "spares.tcl")) as handle:
+        text = handle.read()
+    mix = re.search(r"^set\s+spare_mix\s+\{([^}]*)\}", text, re.M)
+    tie = re.search(r"^set\s+spare_tie\s+(\S+)\s*$", text, re.M)
+    fanout = re.search(r"^set\s+spare_tie_fanout\s+(\d+)\s*$", text, re.M)
+    if not (mix and tie and fanout):
+        raise SystemExit("FAIL cannot read the spare settings of flow/lib/spares.tcl")
+    fields = mix.group(1).split()
+    if len(fields) % 2 or not all(count.isdigit() for count in fields[1::2]):
+        raise SystemExit(f"FAIL unparsed spare_mix in flow/lib/spares.tcl: {fields}")
+    return {"prefix": spare_prefix(), "mix": {name: int(count) for name, count in zip(fields[::2], fields[1::2])},
+            "tie": tie.group(1), "fanout": int(fanout.group(1))}
 
 
 def microns(block, value):
@@ -58,21 +75,27 @@ def cells(block):
     return [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not inst.getMaster().isFiller()]
 
 
+def inside(instances, box):
+    return [inst.getName() for inst in instances if overlaps(inst.getBBox(), *box)]
+
+
 def check_keepouts(report, block, halo):
-    """No cell within the halo of an SRAM."""
+    """No cell within the halo of an SRAM; the halos as boxes."""
     margin = int(round(halo * block.getDbUnitsPerMicron()))
+    boxes = []
     for macro in macros(block):
         if not macro.getMaster().getName().startswith("RM_IHPSG13"):
             continue
         box = macro.getBBox()
-        x0, y0 = box.xMin() - margin, box.yMin() - margin
-        x1, y1 = box.xMax() + margin, box.yMax() + margin
-        inside = [cell.getName() for cell in cells(block) if overlaps(cell.getBBox(), x0, y0, x1, y1)]
-        report.check(not inside, f"keep-out {halo:g} um around {macro.getName()}: {len(inside)} cells inside")
+        boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+        found = inside(cells(block), boxes[-1])
+        report.check(not found, f"keep-out {halo:g} um around {macro.getName()}: {len(found)} cells inside")
+    return boxes
 
 
 def check_corridors(report, block, macro_names):
-    """Two blocked corridors beside the search SRAMs, with no cell in them."""
+    """Two blocked corridors beside the search SRAMs, with no cell in them;
+    the corridors as boxes."""
     dbu = block.getDbUnitsPerMicron()
     srams = [inst.getBBox() for inst in macros(block) if any(re.search(name, inst.getName()) for name in macro_names)]
     low = min(box.yMin() for box in srams)
@@ -80,12 +103,14 @@ def check_corridors(report, block, macro_names):
     corridors = [blockage.getBBox() for blockage in block.getBlockages()
                  if blockage.getBBox().yMin() <= low and blockage.getBBox().yMax() >= high]
     report.check(len(corridors) == 2, f"corridors beside the search SRAMs: {len(corridors)} of 2")
+    boxes = []
     for box in corridors:
-        inside = [cell.getName() for cell in cells(block)
-                  if overlaps(cell.getBBox(), box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        found = inside(cells(block), boxes[-1])
         width = (box.xMax() - box.xMin()) / dbu
-        report.check(not inside, f"corridor {width:.1f} um wide at x {box.xMin() / dbu:.1f}: "
-                                 f"{len(inside)} cells inside {inside[:3]}")
+        report.check(not found, f"corridor {width:.1f} um wide at x {box.xMin() / dbu:.1f}: "
+                                f"{len(found)} cells inside {found[:3]}")
+    return boxes
 
 
 def pin_side(block, bterm):
@@ -164,10 +189,11 @@ def chain_input(flop):
     return "?"
 
 
-def trace_chains(block):
+def trace_chains(block, spares):
     """The scan chains, followed from flop to flop through SCD, each as its
-    input and its flops in shift order."""
-    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
+    input and its flops in shift order. Spare flops are no chain's members
+    and are left out here; check_spares fails on one that is linked."""
+    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None and inst.getName() not in spares]
     following = {}
     starts = []
     for flop in flops:
@@ -196,11 +222,11 @@ def write_scan_order(path, chains):
                 handle.write(f"{chain[0]} {position} {flop}\n")
 
 
-def check_scan(report, block, chains, other_segments=0):
+def check_scan(report, block, spares, chains, other_segments=0):
     plain = [inst.getName() for inst in block.getInsts()
              if re.match(r"sg13g2_df", inst.getMaster().getName())]
     report.check(not plain, f"scan flops: {len(plain)} plain flops left {plain[:3]}")
-    flops, lengths, traced = trace_chains(block)
+    flops, lengths, traced = trace_chains(block, spares)
     check_scan.chains = traced
     unlinked = [flop.getName() for flop in flops
                 if flop.findITerm("SCD").getNet() is None or flop.findITerm("SCE").getNet() is None]
@@ -214,17 +240,229 @@ def check_scan(report, block, chains, other_segments=0):
     return lengths
 
 
-def engine(report, block, values):
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+class Spares(dict):
+    """Spare cells by name, each as (instance, cluster, kind), the kind being
+    gate, flop or tie."""
+
+    def __init__(self, block, rules):
+        super().__init__()
+        self.rules = rules
+        pattern = re.compile(rf"^{re.escape(rules['prefix'])}c(\d+)_")
+        for inst in block.getInsts():
+            found = pattern.match(inst.getName())
+            if not found:
+                continue
+            if inst.getMaster().getName() == rules["tie"]:
+                kind = "tie"
+            elif inst.findITerm("CLK") is not None:
+                kind = "flop"
+            else:
+                kind = "gate"
+            self[inst.getName()] = (inst, int(found.group(1)), kind)
+
+    def of(self, *kinds):
+        return [entry for entry in self.values() if entry[2] in kinds]
+
+    def area(self, *kinds):
+        return sum(area(inst.getMaster()) for inst, _, _ in self.of(*kinds))
+
+
+def signal_pins(inst, direction):
+    if direction == "input":
+        return [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
+    return [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
+
+
+def print_classes(block, spares, dbu):
+    """Cell count and area by class, fill and macros left out."""
+    everything = cells(block)
+    own = [inst for inst in everything if inst.getName() not in spares]
+    classes = [("logic", [inst for inst in own if not inst.getName().startswith("hold")]),
+               ("hold buffers", [inst for inst in own if inst.getName().startswith("hold")])]
+    classes += [(f"spare {kind}s", [inst for inst, _, _ in spares.of(kind)]) for kind in ("gate", "flop", "tie")]
+    total_count = len(everything)
+    total_area = sum(area(inst.getMaster()) for inst in everything)
+    print(f"      {'class':<14} {'cells':>7} {'area_um2':>11} {'cells_pct':>9} {'area_pct':>9}")
+    for name, members in classes + [("all", everything)]:
+        size = sum(area(inst.getMaster()) for inst in members)
+        print(f"      {name:<14} {len(members):7d} {size / dbu / dbu:11.1f} "
+              f"{100.0 * len(members) / max(total_count, 1):9.2f} {100.0 * size / max(total_area, 1):9.2f}")
+
+
+def cluster_centres(spares):
+    """Mean cell centre of each cluster, in database units."""
+    points = {}
+    for inst, cluster, _ in spares.values():
+        box = inst.getBBox()
+        points.setdefault(cluster, []).append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    return {cluster: (sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
+            for cluster, members in points.items()}
+
+
+def check_spares(report, block, spares, keepouts, keepout_label, values):
+    """The pool of spare clusters: mix, ties, open outputs, dont_touch and
+    placement. A level without spares fails every check, since the pool is
+    required."""
+    dbu = block.getDbUnitsPerMicron()
+    database = block.getDataBase()
+    rules = spares.rules
+    print_classes(block, spares, dbu)
+
+    # Mix of each cluster
+    flop_masters = {name for name in rules["mix"] if database.findMaster(name) is not None
+                    and database.findMaster(name).findMTerm("CLK") is not None}
+    gates = sum(count for name, count in rules["mix"].items() if name not in flop_masters)
+    flops = sum(count for name, count in rules["mix"].items() if name in flop_masters)
+    clusters = sorted({cluster for _, cluster, _ in spares.values()})
+    short = []
+    for cluster in clusters:
+        found = Counter(inst.getMaster().getName() for inst, number, kind in spares.values()
+                        if number == cluster and kind != "tie")
+        if found != Counter(rules["mix"]):
+            short.append(f"c{cluster:02d} {dict(Counter(rules['mix']) - found)} short, "
+                         f"{dict(found - Counter(rules['mix']))} over")
+    report.check(bool(clusters) and not short,
+                 f"spare clusters: {len(clusters)}, each with {gates} gates and {flops} flops "
+                 f"({len(short)} differ {short[:2]})")
+
+    # Ties: one per flop, one per group of gate pins
+    wrong = []
+    gate_ties = []
+    flop_ties = 0
+    for tie, cluster, _ in spares.of("tie"):
+        net = tie.findITerm("L_LO").getNet() if tie.findITerm("L_LO") is not None else None
+        if net is None:
+            wrong.append(f"{tie.getName()} open")
+            continue
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        owners = {iterm.getInst().getName() for iterm in loads}
+        kinds = {spares[name][2] for name in owners if name in spares}
+        foreign = [name for name in owners if name not in spares or spares[name][1] != cluster]
+        if not loads or foreign or net.getBTerms() or len(kinds) != 1:
+            wrong.append(f"{tie.getName()} net {net.getName()} with {len(loads)} loads {sorted(foreign)[:2]}")
+        elif kinds == {"flop"}:
+            flop_ties += 1
+            if len(owners) != 1:
+                wrong.append(f"{tie.getName()} ties {len(owners)} flops")
+        elif kinds == {"gate"}:
+            gate_ties.append(tie)
+            if len(loads) > rules["fanout"]:
+                wrong.append(f"{tie.getName()} ties {len(loads)} pins")
+    report.check(bool(spares.of("tie")) and not wrong,
+                 f"spare ties: {len(spares.of('tie'))}, {len(gate_ties)} on gate groups of at most "
+                 f"{rules['fanout']} pins and {flop_ties} on one flop each ({len(wrong)} wrong {wrong[:2]})")
+
+    # Inputs tied low, outputs open
+    pins = 0
+    untied = []
+    driven = []
+    for inst, cluster, _ in spares.of("gate", "flop"):
+        nets = set()
+        for iterm in signal_pins(inst, "input"):
+            pins += 1
+            net = iterm.getNet()
+            drivers = [] if net is None else [other.getInst().getName() for other in net.getITerms()
+                                              if other.isOutputSignal()]
+            tie = spares.get(drivers[0]) if len(drivers) == 1 else None
+            if net is None or net.getBTerms() or tie is None or tie[2] != "tie" or tie[1] != cluster:
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()} on "
+                              f"{net.getName() if net else 'no net'}")
+            nets.add(net.getName() if net else None)
+        if len(nets) > 1:
+            untied.append(f"{inst.getName()} on {len(nets)} nets")
+        driven += [f"{inst.getName()}/{iterm.getMTerm().getName()}" for iterm in signal_pins(inst, "output")
+                   if iterm.getNet() is not None]
+    report.check(pins > 0 and not untied,
+                 f"spare inputs: {pins} pins, each cell's on one tie of its own cluster "
+                 f"({len(untied)} not {untied[:2]})")
+    outputs = sum(len(signal_pins(inst, "output")) for inst, _, _ in spares.of("gate", "flop"))
+    report.check(outputs > 0 and not driven,
+                 f"spare outputs: {outputs} pins open ({len(driven)} with a net {driven[:2]})")
+
+    # Gates and their ties keep dont_touch; the flops and their ties go
+    # without, since the clock tree builder stops on a dont_touch register.
+    protected = [inst for inst, _, _ in spares.of("gate")] + gate_ties
+    bare = [inst.getName() for inst in protected if not inst.isDoNotTouch()]
+    bare += [f"net {tie.getName()}" for tie in gate_ties if not tie.findITerm("L_LO").getNet().isDoNotTouch()]
+    report.check(bool(protected) and not bare,
+                 f"spare dont_touch: {len(spares.of('gate'))} gates, {len(gate_ties)} ties and their nets "
+                 f"({len(bare)} without {bare[:3]})")
+
+    # Flops off the clock nets and out of the chains
+    clock_nets = {net.getName() for net in block.getNets() if net.getSigType() == "CLOCK"}
+    for inst in block.getInsts():
+        clock = inst.findITerm("CLK") or inst.findITerm("GATE")
+        if inst.getName() not in spares and clock is not None and clock.getNet() is not None:
+            clock_nets.add(clock.getNet().getName())
+    linked = []
+    for flop, _, _ in spares.of("flop"):
+        clock = flop.findITerm("CLK").getNet()
+        if clock is not None and (clock.getName() in clock_nets or clock.getBTerms()):
+            linked.append(f"{flop.getName()} on clock {clock.getName()}")
+        entry = flop.findITerm("SCD").getNet()
+        source = chain_input(flop) if entry is not None else "?"
+        if entry is not None and (scan_driver(entry) is not None or (source != "?" and "/" not in source)):
+            linked.append(f"{flop.getName()} after {source}")
+        output = flop.findITerm("Q").getNet()
+        if output is not None and any(iterm.getMTerm().getName() == "SCD" for iterm in output.getITerms()):
+            linked.append(f"{flop.getName()} ahead of a scan flop")
+    report.check(bool(spares.of("flop")) and not linked,
+                 f"spare flops: {len(spares.of('flop'))} off the clock nets and out of the chains "
+                 f"({len(linked)} not {linked[:2]})")
+
+    # Placement
+    loose = [name for name, (inst, _, _) in spares.items() if inst.getPlacementStatus() != "FIRM"]
+    report.check(bool(spares) and not loose,
+                 f"spare placement: {len(spares)} cells FIRM ({len(loose)} not {loose[:3]})")
+    members = [inst for inst, _, _ in spares.values()]
+    found = sorted({name for box in keepouts for name in inside(members, box)})
+    report.check(bool(spares) and not found,
+                 f"spares clear of {keepout_label}: {len(found)} inside {found[:3]}")
+
+    # Every register within reach of a cluster, of the listed units where
+    # the level's setup lists spare_units. The registers are the scan flops
+    # here, since the clock tree moves the clock gates that the place stage
+    # counted too.
+    units = values.get("spare_units", "").split()
+    reach = float(values.get("spare_reach", "0"))
+    centres = list(cluster_centres(spares).values())
+    farthest, farthest_name, registers = 0.0, None, 0
+    for inst in block.getInsts():
+        if inst.findITerm("SCD") is None or inst.getName() in spares:
+            continue
+        if units and inst.getName().split(".")[0] not in units:
+            continue
+        registers += 1
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        nearest = min((((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 / dbu for cx, cy in centres), default=float("inf"))
+        if nearest > farthest:
+            farthest, farthest_name = nearest, inst.getName()
+    distance = f"{farthest:.1f} um from a cluster ({farthest_name})" if centres else "with no cluster"
+    report.check(registers > 0 and reach > 0 and farthest <= reach,
+                 f"spare reach: {registers} registers of {' '.join(units) or 'the level'}, the farthest "
+                 f"{distance}, limit {reach:g} um")
+
+
+def engine(report, block, values, spares):
+    # Spares are neither the start nor repair, so they are left out of the
+    # utilization held to both and given beside it.
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
-    used = sum(area(inst.getMaster()) for inst in block.getInsts() if not inst.getMaster().isFiller())
+    spare_area = spares.area("gate", "flop", "tie")
+    used = sum(area(inst.getMaster()) for inst in block.getInsts() if not inst.getMaster().isFiller()) - spare_area
     utilization = 100.0 * used / core_area
     target = 100.0 * float(values["core_utilization"])
     report.check(target - 1.0 <= utilization <= target + REPAIR_POINTS,
-                 f"utilization {utilization:.1f}% against a start of {target:g}%")
+                 f"utilization {utilization:.1f}% against a start of {target:g}%, "
+                 f"spares {100.0 * spare_area / core_area:.1f} points more")
 
-    check_keepouts(report, block, float(values["macro_halo"]))
-    check_corridors(report, block, [r"g_bank\\?\[0\\?\]\.u_search\.", r"g_bank\\?\[1\\?\]\.u_search\."])
+    halos = check_keepouts(report, block, float(values["macro_halo"]))
+    corridors = check_corridors(report, block, [r"g_bank\\?\[0\\?\]\.u_search\.", r"g_bank\\?\[1\\?\]\.u_search\."])
 
     # The search SRAMs stand back to back, pins outward: A's north, B's south.
     expected = [(r"u_unload\.u_plane\.", "MX"), (r"g_bank\\?\[0\\?\]\.u_search\.", "MX"),
@@ -245,23 +483,24 @@ def engine(report, block, values):
     check_supply_pins(report, block, SUPPLY_LAYER["xcorr_engine"])
 
     chains = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")])
-    check_scan(report, block, chains)
+    check_scan(report, block, spares, chains)
+    check_spares(report, block, spares, halos + corridors, "the SRAM halos and corridors", values)
 
 
-def top(report, block, values):
+def top(report, block, values, spares):
     dbu = block.getDbUnitsPerMicron()
     engines = sorted((inst for inst in macros(block) if inst.getMaster().getName() == "xcorr_engine"),
                      key=lambda inst: inst.getBBox().xMin())
     names = [inst.getName() for inst in engines]
     report.check(names == ["u_engine1", "u_engine2", "u_engine3", "u_engine4"], f"engines west to east: {names}")
     report.check(all(inst.getOrient() == "R0" for inst in engines), "engines all R0")
+    channels = []
     for west, east in zip(engines, engines[1:]):
         gap = microns(block, east.getBBox().xMin() - west.getBBox().xMax())
         report.check(0 < gap <= MAX_CHANNEL_UM, f"channel {west.getName()} to {east.getName()}: {gap:.1f} um")
-        inside = [cell.getName() for cell in cells(block)
-                  if overlaps(cell.getBBox(), west.getBBox().xMax(), west.getBBox().yMin(),
-                              east.getBBox().xMin(), west.getBBox().yMax())]
-        report.check(not inside, f"channel {west.getName()} to {east.getName()} plain: {len(inside)} cells")
+        channels.append((west.getBBox().xMax(), west.getBBox().yMin(), east.getBBox().xMin(), west.getBBox().yMax()))
+        found = inside(cells(block), channels[-1])
+        report.check(not found, f"channel {west.getName()} to {east.getName()} plain: {len(found)} cells")
 
     srams = [inst for inst in macros(block) if inst.getMaster().getName().startswith("RM_IHPSG13")]
     report.check(all(inst.getOrient() == "R0" for inst in srams), "SRAMs R0, pins facing the band")
@@ -272,16 +511,19 @@ def top(report, block, values):
     ratio = die.dx() / die.dy()
     report.check(abs(ratio - 1.5) < 0.01, f"die {microns(block, die.dx()):.0f} x {microns(block, die.dy()):.0f} um, ratio {ratio:.3f}")
 
+    # Spares left out as at the engine
     core = block.getCoreArea()
     band_area = core.dx() * (core.yMax() - band_bottom)
+    spare_area = spares.area("gate", "flop", "tie")
     used = sum(area(inst.getMaster()) for inst in block.getInsts()
-               if not inst.getMaster().isFiller() and inst.getMaster().getName() != "xcorr_engine")
+               if not inst.getMaster().isFiller() and inst.getMaster().getName() != "xcorr_engine") - spare_area
     utilization = 100.0 * used / band_area
     target = 100.0 * float(values["band_utilization"])
     report.check(utilization <= target + REPAIR_POINTS,
-                 f"band utilization {utilization:.1f}% against a start of {target:g}%")
+                 f"band utilization {utilization:.1f}% against a start of {target:g}%, "
+                 f"spares {100.0 * spare_area / band_area:.1f} points more")
 
-    check_keepouts(report, block, float(values["macro_halo"]))
+    halos = check_keepouts(report, block, float(values["macro_halo"]))
 
     rules = [(r"^(m_axi_|m_axis_|s_axil_|core_clk$|core_rst_n$)", "north"),
              (r"^(pix_in_|pix_clk$|pix_rst_n$)", "west"), (r"^pix_out_", "east"),
@@ -301,15 +543,20 @@ def top(report, block, values):
     with open(engine_report) as handle:
         segment = max(int(line.split()[1]) for line in handle if line.split()[0].isdigit())
     chains = len([iterm for iterm in engines[-1].getITerms() if iterm.getMTerm().getName().startswith("scan_out")])
-    check_scan(report, block, chains, other_segments=4 * segment)
+    check_scan(report, block, spares, chains, other_segments=4 * segment)
+    check_spares(report, block, spares, halos + channels, "the SRAM halos and channels", values)
 
 
-def check_hold_share(report, block):
-    """Hold buffers, which the repair names hold*, against the cell area."""
+def check_hold_share(report, block, spares):
+    """Hold buffers, which the repair names hold*, against the cell area.
+    Spares are left out of the area, so that the pool never dilutes the
+    share."""
     total = 0
     hold = 0
     count = 0
     for inst in cells(block):
+        if inst.getName() in spares:
+            continue
         size = area(inst.getMaster())
         total += size
         if inst.getName().startswith("hold"):
@@ -329,11 +576,13 @@ def main():
     if len(arguments) != 2 or arguments[0] not in ("xcorr_engine", "xcorr_top"):
         raise SystemExit(__doc__)
     level, path = arguments
+    rules = spare_settings()
     block = load(path, level)
+    spares = Spares(block, rules)
     report = Report()
-    (engine if level == "xcorr_engine" else top)(report, block, settings(level))
+    (engine if level == "xcorr_engine" else top)(report, block, settings(level), spares)
     if "--final" in sys.argv:
-        check_hold_share(report, block)
+        check_hold_share(report, block, spares)
     if order_file:
         write_scan_order(order_file, check_scan.chains)
     print(f"{report.misses} misses")

@@ -5,10 +5,12 @@
 """Usage:
   check_handoff.py --handoff DIR [--source BUILD] [--levels LEVEL,...] [--only SECTION,...]
   check_handoff.py --move-pin PIN MICRONS LEF
+  check_handoff.py --move-spare INSTANCE MICRONS CSV
 
-Sections: gds lef netlist lib spef sdc scan ir. Exits 1 on any miss, and on
-any file, tool run or report line that can't be read. --move-pin shifts one
-pin of a LEF along its edge, for the fault target.
+Sections: gds lef netlist lib spef sdc scan spares ir. Exits 1 on any miss,
+and on any file, tool run or report line that can't be read. --move-pin
+shifts one pin of a LEF along its edge, and --move-spare one row of a spare
+list east, for the fault target.
 """
 
 import argparse
@@ -28,7 +30,8 @@ CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_125C", "1.12"),
            "typ": ("typ_1p20V_25C", "typ_1p20V_25C", "1"),
            "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C", "0.88")}
 MODES = ["func", "shift", "capture"]
-SECTIONS = ["gds", "lef", "netlist", "lib", "spef", "sdc", "scan", "ir"]
+SECTIONS = ["gds", "lef", "netlist", "lib", "spef", "sdc", "scan", "spares", "ir"]
+SPARE_HEADER = "instance,cell,x_um,y_um,orientation,cluster,pins"
 SRAMS = ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 SDC_CORNER = "slow"
 TIMEOUT_S = 1800
@@ -94,8 +97,16 @@ def run(command, log, env=None):
 # Database facts
 # -----------------------------------------------------------------------------
 
+def spare_prefix():
+    text = read_text(os.path.join(FLOW_DIR, "lib", "stage.tcl"))
+    found = re.search(r"^set\s+spare_prefix\s+(\S+)\s*$", text, re.M)
+    if not found:
+        raise Missing("flow/lib/stage.tcl sets no spare_prefix")
+    return found.group(1)
+
+
 def database_facts(level, source, work):
-    """Outline, instance counts and ports of the final database."""
+    """Outline, instance counts, spares and ports of the final database."""
     out = os.path.join(work, f"{level}_facts.txt")
     odb = os.path.join(source, level, "6_final.odb")
     if not os.path.isfile(odb):
@@ -104,10 +115,11 @@ def database_facts(level, source, work):
         os.remove(out)
     status, text = run(["openroad", "-no_splash", "-no_init", "-threads", "2", "-exit", "scripts/handoff_facts.tcl"],
                        os.path.join(work, f"{level}_facts.log"),
-                       {"LEVEL": level, "SOURCE_DB": odb, "OUT": out, "FLOW_DIR": FLOW_DIR})
+                       {"LEVEL": level, "SOURCE_DB": odb, "OUT": out, "FLOW_DIR": FLOW_DIR,
+                        "SPARE_PREFIX": spare_prefix()})
     if status != 0 or not os.path.isfile(out):
         raise Missing(f"reading {odb} failed: {text.strip().splitlines()[-1:]}")
-    facts = {"pins": {}, "boxes": {}, "instances": {}}
+    facts = {"pins": {}, "boxes": {}, "instances": {}, "spares": {}}
     for line in read_text(out).splitlines():
         fields = line.split()
         if fields[0] == "dbu":
@@ -120,6 +132,9 @@ def database_facts(level, source, work):
             facts["pins"][fields[3]] = (fields[1], fields[2])
         elif fields[0] == "box":
             facts["boxes"].setdefault(fields[6], set()).add((fields[1], *(int(value) for value in fields[2:6])))
+        elif fields[0] == "spare" and len(fields) >= 6:
+            name, cell, x, y, orientation = fields[1:6]
+            facts["spares"][name] = (cell, int(x), int(y), orientation, tuple(sorted(fields[6:])))
         else:
             raise Missing(f"{out}: unparsed line '{line}'")
     if "die" not in facts or not facts["pins"] or "all" not in facts["instances"]:
@@ -389,6 +404,53 @@ def check_scan(report, level, folder, source):
                           f"equal the flow's record ({sum(map(len, record.values()))} flops in {len(record)} chains)")
 
 
+def read_spares(path):
+    """Rows of a spare list by instance: cell, origin in um, orientation,
+    cluster and the connected pins."""
+    lines = read_text(path).splitlines()
+    if not lines or lines[0] != SPARE_HEADER:
+        raise Missing(f"{path} has no header {SPARE_HEADER}")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        try:
+            name, cell, x, y, orientation, cluster, pins = fields
+            origin = (float(x), float(y))
+        except ValueError:
+            raise Missing(f"{path}:{number}: unparsed line '{line}'")
+        if name in rows:
+            raise Missing(f"{path}:{number}: {name} listed twice")
+        rows[name] = (cell, *origin, orientation, cluster, tuple(sorted(pins.split())))
+    return rows
+
+
+def check_spares(report, level, folder, facts):
+    listed = read_spares(os.path.join(folder, f"{level}_spares.csv"))
+    placed = facts["spares"]
+    dbu = facts["dbu"]
+    missing = sorted(set(placed) - set(listed))
+    extra = sorted(set(listed) - set(placed))
+    report.check(placed and not missing and not extra,
+                 f"{level} spares: {len(listed)} rows against {len(placed)} spares in the database "
+                 f"(missing {missing[:3]}, extra {extra[:3]})")
+    pattern = re.compile(rf"^{re.escape(spare_prefix())}(c\d+)_")
+    moved, rewired = [], []
+    for name in sorted(set(placed) & set(listed)):
+        cell, x, y, orientation, pins = placed[name]
+        row = listed[name]
+        cluster = pattern.match(name)
+        if (row[0], round(row[1] * dbu), round(row[2] * dbu), row[3]) != (cell, x, y, orientation) or \
+                cluster is None or row[4] != cluster.group(1):
+            moved.append(f"{name} {row[:5]} against {(cell, x / dbu, y / dbu, orientation)}")
+        if row[5] != pins:
+            rewired.append(f"{name} {' '.join(row[5])} against {' '.join(pins)}")
+    report.check(placed and not moved,
+                 f"{level} spares: cells, origins, orientations and clusters equal the database's "
+                 f"({len(moved)} differ {moved[:2]})")
+    report.check(placed and not rewired,
+                 f"{level} spares: tied pins and tie nets equal the database's ({len(rewired)} differ {rewired[:2]})")
+
+
 def check_ir(report, level, folder):
     path = os.path.join(folder, f"{level}_ir.txt")
     incomplete = os.path.join(folder, f"{level}_ir.incomplete.txt")
@@ -445,6 +507,22 @@ def move_pin(name, microns, path):
         handle.writelines(lines)
 
 
+def move_spare(name, microns, path):
+    """Shift the origin of one row of a spare list along x."""
+    lines = read_text(path).splitlines(keepends=True)
+    moved = 0
+    for index, line in enumerate(lines):
+        fields = line.rstrip("\n").split(",")
+        if fields[0] == name and len(fields) == 7:
+            fields[2] = f"{float(fields[2]) + microns:.3f}"
+            lines[index] = ",".join(fields) + "\n"
+            moved += 1
+    if moved != 1:
+        raise SystemExit(f"move_spare: {path} has {moved} rows of {name}")
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--handoff")
@@ -452,10 +530,15 @@ def main():
     parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--only", default=",".join(SECTIONS))
     parser.add_argument("--move-pin", nargs=3)
+    parser.add_argument("--move-spare", nargs=3)
     options = parser.parse_args()
     if options.move_pin:
         name, microns, path = options.move_pin
         move_pin(name, float(microns), path)
+        return 0
+    if options.move_spare:
+        name, microns, path = options.move_spare
+        move_spare(name, float(microns), path)
         return 0
     if not options.handoff:
         parser.error("--handoff is needed")
@@ -472,7 +555,7 @@ def main():
         facts = None
         for section in sections:
             try:
-                if section in ("lef", "netlist", "lib") and facts is None:
+                if section in ("lef", "netlist", "lib", "spares") and facts is None:
                     facts = database_facts(level, options.source, work)
                 if section == "gds":
                     report.check(sha256(os.path.join(folder, f"{level}.gds")) ==
@@ -490,6 +573,8 @@ def main():
                     check_sdc(report, level, folder, work)
                 elif section == "scan":
                     check_scan(report, level, folder, options.source)
+                elif section == "spares":
+                    check_spares(report, level, folder, facts)
                 elif section == "ir":
                     check_ir(report, level, folder)
             except Missing as error:

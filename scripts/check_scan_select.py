@@ -25,7 +25,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from level_db import Report, load  # noqa: E402
+from level_db import Report, load, spare_prefix  # noqa: E402
 
 PASSING = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTING = re.compile(r"sg13g2_inv_\d+$")
@@ -187,8 +187,12 @@ def main():
     top = load(sys.argv[2], "xcorr_top")
     report = Report()
 
+    # Spare flops have SCE tied low and stand outside the chains, which
+    # check_floorplan.py holds them to.
+    spare = spare_prefix()
     for label, block in (("xcorr_engine", engine), ("xcorr_top", top)):
-        pins = [(f"{inst.getName()}/SCE", inst.findITerm("SCE")) for inst in block.getInsts() if is_scan_flop(inst)]
+        pins = [(f"{inst.getName()}/SCE", inst.findITerm("SCE")) for inst in block.getInsts()
+                if is_scan_flop(inst) and not inst.getName().startswith(spare)]
         check_enables(report, block, f"{label} scan flop SCE pins", pins)
         gates = [(f"{inst.getName()}/SCE", inst.findITerm("SCE")) for inst in block.getInsts()
                  if inst.getMaster().getName().startswith("sg13g2_slgcp")]

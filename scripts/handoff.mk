@@ -23,7 +23,7 @@ handoff_run = mkdir -p $(HANDOFF)/$(1)/logs && /usr/bin/time -f "%e s %M kB" -o 
 
 # Views of one level, the IR table last: it fails where a workload has no
 # result on the database, and the other views should stand by then.
-handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1), .gds .lef .v .pg.v _scan_order.txt \
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1), .gds .lef .v .pg.v _scan_order.txt _spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _ir.txt)
 
@@ -52,6 +52,11 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(HANDOFF_SOURCE)/$(1)/6_fin
     $(call handoff_setup,$(1))
 	$$(call handoff_run,$(1),netlist,env LEVEL=$(1) BUILD_DIR=$(HANDOFF)/$(1)/work SOURCE_DB=$$< \
 	  HANDOFF_DIR=$(HANDOFF)/$(1) VIEW=netlist $(HANDOFF_OPENROAD) scripts/handoff_views.tcl)
+
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(HANDOFF_SOURCE)/$(1)/6_final.odb scripts/handoff_views.tcl $(FLOW_CORE) \
+    $(call handoff_setup,$(1))
+	$$(call handoff_run,$(1),spares,env LEVEL=$(1) BUILD_DIR=$(HANDOFF)/$(1)/work SOURCE_DB=$$< \
+	  HANDOFF_DIR=$(HANDOFF)/$(1) VIEW=spares $(HANDOFF_OPENROAD) scripts/handoff_views.tcl)
 
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE)/$(1)/6_final.odb scripts/handoff_views.tcl $(FLOW_CORE) \
     $(call handoff_setup,$(1)) $(call handoff_engine_lib,$(1),%)
@@ -100,7 +105,9 @@ check-handoff:
 	$(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF) --source $(HANDOFF_SOURCE)
 
 # The check must fail on a copy of the engine's LEF with scan_in[0] moved
-# 2 um along its edge, and on a copy of the engine's views without its netlist.
+# 2 um along its edge, on a copy of the engine's views without its netlist,
+# on a spare list with spare_c00_nand2_2_0 moved 1 um east, and on one
+# without the row of spare_c00_tie0.
 HANDOFF_FAULT := $(HANDOFF)/fault
 HANDOFF_CHECK := $(PYTHON_EXE) scripts/check_handoff.py --source $(HANDOFF_SOURCE) --levels xcorr_engine
 
@@ -114,4 +121,14 @@ check-handoff-fault:
 	cp $(HANDOFF)/xcorr_engine/xcorr_engine.lef $(HANDOFF)/xcorr_engine/xcorr_engine.pg.v $(HANDOFF_FAULT)/missing/xcorr_engine/
 	! $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULT)/missing --only netlist > $(HANDOFF_FAULT)/missing.log 2>&1
 	grep '^FAIL  xcorr_engine netlist: .*xcorr_engine\.v is missing' $(HANDOFF_FAULT)/missing.log
-	@echo "check-handoff-fault: the moved pin and the missing netlist each failed the check"
+	mkdir -p $(HANDOFF_FAULT)/spare_moved/xcorr_engine $(HANDOFF_FAULT)/spare_missing/xcorr_engine
+	cp $(HANDOFF)/xcorr_engine/xcorr_engine_spares.csv $(HANDOFF_FAULT)/spare_moved/xcorr_engine/
+	$(PYTHON_EXE) scripts/check_handoff.py --move-spare spare_c00_nand2_2_0 1.0 \
+	  $(HANDOFF_FAULT)/spare_moved/xcorr_engine/xcorr_engine_spares.csv
+	! $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULT)/spare_moved --only spares > $(HANDOFF_FAULT)/spare_moved.log 2>&1
+	grep '^FAIL  xcorr_engine spares: cells, origins.*spare_c00_nand2_2_0' $(HANDOFF_FAULT)/spare_moved.log
+	grep -v '^spare_c00_tie0,' $(HANDOFF)/xcorr_engine/xcorr_engine_spares.csv \
+	  > $(HANDOFF_FAULT)/spare_missing/xcorr_engine/xcorr_engine_spares.csv
+	! $(HANDOFF_CHECK) --handoff $(HANDOFF_FAULT)/spare_missing --only spares > $(HANDOFF_FAULT)/spare_missing.log 2>&1
+	grep "^FAIL  xcorr_engine spares: .*missing \['spare_c00_tie0'\]" $(HANDOFF_FAULT)/spare_missing.log
+	@echo "check-handoff-fault: the moved pin, the missing netlist, the moved spare and the missing spare row each failed the check"

@@ -37,6 +37,20 @@ dict for {kind count} $counts {
   puts $handle "instances $kind $count"
 }
 
+# Spares, origins in database units
+foreach inst [$block getInsts] {
+  if {![string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName]=[$net getName]
+    }
+  }
+  lassign [$inst getLocation] x y
+  puts $handle "spare [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [join [lsort $pins] " "]"
+}
+
 # Ports and their shapes
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

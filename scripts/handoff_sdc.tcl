@@ -120,8 +120,15 @@ proc clock_names {pin} {
   return [join $names ,]
 }
 
-# Every chain element's successor, and each element's shift clock
-set flops   [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
+# Every chain element's successor, and each element's shift clock. Spare
+# flops (spare_c*) are left out, since they stand outside the chains with
+# their clock pins tied low.
+set flops {}
+foreach flop [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *] {
+  if {![string match spare_c* [get_full_name $flop]]} {
+    lappend flops $flop
+  }
+}
 set engines [get_cells -quiet -filter "ref_name == xcorr_engine" *]
 set links {}
 foreach flop $flops {

@@ -28,6 +28,35 @@ if {$view eq "netlist"} {
   exit
 }
 
+# Spare list, origins in um
+if {$view eq "spares"} {
+  read_views $macro_lefs {} {slow}
+  read_db $source_db
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![regexp "^${spare_prefix}(c\\d+)_" [$inst getName] -> cluster]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend pins [[$iterm getMTerm] getName]=[$net getName]
+    }
+    lassign [$inst getLocation] x y
+    lappend rows [format "%s,%s,%.3f,%.3f,%s,%s,%s" [$inst getName] [[$inst getMaster] getName] \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] $cluster [join [lsort $pins] " "]]
+  }
+  if {![llength $rows]} {
+    error "handoff_views: $source_db holds no spare cell"
+  }
+  set handle [open $out_dir/${design}_spares.csv w]
+  puts $handle "instance,cell,x_um,y_um,orientation,cluster,pins"
+  puts $handle [join [lsort -dictionary $rows] \n]
+  close $handle
+  exit
+}
+
 # Timing view, one corner to a session
 # With several corners loaded every view would get the slow clock-to-output.
 if {$view ni $corners} {

@@ -3,6 +3,7 @@
 # =============================================================================
 
 import os
+import re
 
 import odb
 
@@ -28,6 +29,15 @@ def load(path, level):
     if odb.read_db(database, path) is None or database.getChip() is None:
         raise SystemExit(f"FAIL cannot read {path}")
     return database.getChip().getBlock()
+
+
+def spare_prefix():
+    """The name prefix of every spare cell, as the flow sets it."""
+    with open(os.path.join(ROOT, "flow", "lib", "stage.tcl")) as handle:
+        found = re.search(r"^set\s+spare_prefix\s+(\S+)\s*$", handle.read(), re.M)
+    if not found:
+        raise SystemExit("FAIL flow/lib/stage.tcl sets no spare_prefix")
+    return found.group(1)
 
 
 class Report:

@@ -68,7 +68,7 @@ The figures below come from the clean run of bf6be01 unless the last column says
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | release at eba8784, `runs/mutants.rst` |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | clean run, `make netsim-bist-LEVEL` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output | clean run, `runs/netsim.rst` |
-| Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault cases fail as they must | clean run, `make handoff check-handoff` |
+| Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault cases fail as they must. The spare lists, which that run predates, add three checks a level, 72 in all | clean run, `make handoff check-handoff` |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release PASS at both levels | `runs/signoff.csv` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since have called
@@ -119,8 +119,8 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make check-final-xcorr_engine` | holds a routed level to the floorplan targets and the hold buffers' share |
 | `make ir-shift-xcorr_engine` | static IR drop of the shift workload against the level's limit (`ir-shift-fault` shows it failing) |
 | `make netsim` | netlist shift simulation with slow and fast SDF, the four-state simulation and the memory BIST on the final netlists, at both levels (`netsim-fault` shows them failing) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan order, IR tables); `check-handoff` reads each back against its source and `check-handoff-fault` shows that check failing |
-| `make unit-cells` | the top's logic cells by unit, for the specification's size table |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan order, spare list, IR tables); `check-handoff` reads each back against its source and `check-handoff-fault` shows that check failing |
+| `make unit-cells` | the top's logic cells by unit, for the specification's size table, and the spare cells of the top's place stage |
 | `make flat-timing` | both levels timed flat in every mode at both corners, with the stagger and skew limits |
 | `make check-scan-select` | the scan enable and engine reset structure that the mode exceptions rest on, at both levels (`check-scan-select-fault` shows it failing) |
 | `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan and scan targets |
