@@ -19,22 +19,21 @@ review table (`doc/design_review.rst`).
 
 ## Status
 
-Release 1.1 was signed off at commit eba8784; tag v1.1 is on the commit after it that records the
-release in this README, `doc/integration.rst` and `runs/`. Both levels read **SIGNOFF PASS** with `signoff run --release` at commit eba8784 (engine 30
-checks, top 31 checks, nothing open), on the databases of one clean
-`make signoff SIGNOFF_FLAGS=--record` of commit bf6be01 from a fresh clone (build/ a link to an
-empty folder, 4 h 34 min). In that run both levels read SIGNOFF PASS, every project check passed
-and the make target ended with status 0. Release 1.0 (tag v1.0) was signed off the same way at
-commit fc7ff51, which added the bench's collision and reset phases and that run's
-`runs/signoff.csv` to bf6be01. Commit eba8784 adds the bench's long run `+test=queue_full` (a test
-task that none of the twelve sign-off runs reaches, its case, `make long-run` and the documents);
+Release 1.2, which adds spare cells at both levels (specification, section 13), is being built:
+the flow places the spare clusters, the checks and hand-off views count and list them, and the
+clean `make signoff SIGNOFF_FLAGS=--record` of commit 95878b9 that is to sign it off has not
+finished. Until it does, the figures below are those of release 1.1, which carries no spares.
+
+Release 1.1 was signed off at commit eba8784. Both levels read **SIGNOFF PASS** with
+`signoff run --release` at commit eba8784 (engine 30 checks, top 31 checks, nothing open), on the
+databases of one clean `make signoff SIGNOFF_FLAGS=--record` of commit bf6be01 from a fresh clone
+(build/ a link to an empty folder, 4 h 34 min). In that run both levels read SIGNOFF PASS, every
+project check passed and the make target ended with status 0. Release 1.0 was signed off the same
+way at commit fc7ff51, which added the bench's collision and reset phases and that run's
+`runs/signoff.csv` to bf6be01. Commit eba8784 adds the bench's long run `+test=queue_full`;
 nothing that a database is built from changed, and every release figure equals that of 1.0. The
-commits after eba8784 up to 6f4d700 change only this README, `doc/integration.rst` and the records
-in `runs/`, none of which a sign-off check reads. The change after 6f4d700 adds
-`make long-run-coverage` to the long-run script and the Makefile, with its record and a paragraph
-in the specification and the interface document; nothing that a database or a sign-off bench run
-is built from changed. The runs and releases are recorded in `runs/route_top.rst`,
-sections 12 and 13, and `runs/long_run.rst`, with one line a run in `runs/runs.csv`.
+runs and releases are recorded in `runs/route_top.rst`, sections 12 to 14, and
+`runs/long_run.rst`, with one line a run in `runs/runs.csv`.
 
 The figures below come from the clean run of bf6be01 unless the last column says otherwise.
 
