@@ -271,7 +271,7 @@ SCAN_SELECT_FROM ?= 6_final
 check-scan-select: $(BUILD)/xcorr_engine/$(SCAN_SELECT_FROM).odb $(BUILD)/xcorr_top/$(SCAN_SELECT_FROM).odb
 	openroad -python -no_splash -exit scripts/check_scan_select.py $^
 
-# The check must fail on an engine with one scan flop's SCE pin on a data net,
+# The check must fail on an engine with one functional scan flop's SCE pin on a data net,
 # on one with a D pin on a chain entry, on one with a clock gate's SCE pin on
 # its enable, on one with a scan flop's RESET_B on the core_rst_n port, and
 # on a database it can't read.
@@ -283,7 +283,7 @@ check-scan-select-fault: $(BUILD)/xcorr_engine/3_place.odb $(BUILD)/xcorr_top/3_
 	    'read_views [sram_lefs] {}' \
 	    'read_db $(BUILD)/xcorr_engine/3_place.odb' \
 	    'set block [ord::get_db_block]' \
-	    'foreach inst [$$block getInsts] { if {[$$inst findITerm SCE] ne "NULL"} { set flop $$inst; break } }' \
+	    'foreach inst [$$block getInsts] { if {[$$inst findITerm SCE] ne "NULL" && ![string match spare_* [$$inst getName]]} { set flop $$inst; break } }' \
 	    'if {"'$$fault'" eq "enable"} { set pin SCE; set net [[$$flop findITerm D] getNet] }' \
 	    'if {"'$$fault'" eq "entry"} { set pin D; set net [[$$block findBTerm {scan_in[0]}] getNet] }' \
 	    'if {"'$$fault'" eq "gate"} { foreach inst [$$block getInsts] { if {[string match sg13g2_slgcp* [[$$inst getMaster] getName]]} { set flop $$inst; break } }; set pin SCE; set net [[$$flop findITerm GATE] getNet] }' \
@@ -398,6 +398,11 @@ $(addprefix spare-trial-,$(LEVELS)): spare-trial-%: $(BUILD)/%/6_final.odb scrip
 	cd $(CURDIR) && env LEVEL=$* BUILD_DIR=$(BUILD)/$* OUT=$(BUILD)/$*/spare_clock_trial.txt \
 	  $(OPENROAD) scripts/spare_clock_trial.tcl > $(BUILD)/$*/spare_clock_trial.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/spare_clock_trial.log; exit 1; }
+
+# Map of a level's spare clusters, copied to runs/ for the records
+.PHONY: $(addprefix spare-picture-,$(LEVELS))
+$(addprefix spare-picture-,$(LEVELS)): spare-picture-%: $(BUILD)/%/6_final.odb scripts/spare_picture.py
+	openroad -python -no_splash -exit scripts/spare_picture.py $* $(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final_spares.png
 
 clean-%:
 	rm -rf $(BUILD)/$*
