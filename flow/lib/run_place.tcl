@@ -19,20 +19,33 @@ write_scan_report $build_dir/3_place_scan.txt $chains
 read_constraints $scan_sdc
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_distance
+
+# Spare cells
+# The clusters are fixed on legal sites ahead of the second placement, which
+# then places the logic round them. Set after it on the build of commit
+# 95878b9, their legalization pushed the top's request logic aside, and the
+# route stage read -0.489 ns where the build without spares read -0.318.
+source $::env(FLOW_DIR)/lib/spares.tcl
+set spare_keepouts [spare_keepouts $spare_macro_margin $spare_clock_margin $spare_clock_cells]
+set spare_centres  [spare_centres [spare_registers] $spare_pitch $spare_reach $spare_half $spare_keepouts]
+insert_spares $spare_centres $spare_keepouts
+global_connect
+protect_spares
+
 set placement_modes {-routability_driven}
 if {$place_timing_driven} {
   lappend placement_modes -timing_driven
 }
 global_placement -density $place_density {*}$placement_modes
 
-# Spare cells
-source $::env(FLOW_DIR)/lib/spares.tcl
+# Registers that the second placement took out of reach get clusters of their own.
 set spare_registers [spare_registers]
-set spare_keepouts  [spare_keepouts $spare_macro_margin $spare_clock_margin $spare_clock_cells]
-set spare_centres   [spare_centres $spare_registers $spare_pitch $spare_reach $spare_half $spare_keepouts]
-insert_spares $spare_centres
+set spare_extra     [spare_extra_centres $spare_registers $spare_centres $spare_reach $spare_half $spare_keepouts]
+insert_spares $spare_extra $spare_keepouts
+lappend spare_centres {*}$spare_extra
 global_connect
 protect_spares
+puts "spares: [llength $spare_centres] clusters, [llength $spare_extra] after the second placement"
 
 # Electrical repair
 estimate_parasitics -placement

@@ -36,18 +36,25 @@ proc spare_registers {} {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential]} continue
+    if {[$master isBlock] || ![$master isSequential] || [string match $::spare_prefix* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend registers [list [$inst getName] [spare_um $x] [spare_um $y]]
   }
   return $registers
 }
 
-# Boxes that no cluster may touch, in um: blockages (the corridors), macros
-# with their halos and channels, and the clock spine
+# Boxes that no cluster may touch, in um: the edges outside the core,
+# blockages (the corridors), macros with their halos, and the clock spine
 proc spare_keepouts {halo clock_margin clock_cells} {
   set block [ord::get_db_block]
-  set boxes {}
+  set core [$block getCoreArea]
+  set x0 [spare_um [$core xMin]]
+  set y0 [spare_um [$core yMin]]
+  set x1 [spare_um [$core xMax]]
+  set y1 [spare_um [$core yMax]]
+  set far 1.0e6
+  set boxes [list [list -$far -$far $x0 $far] [list $x1 -$far $far $far] \
+                  [list -$far -$far $far $y0] [list -$far $y1 $far $far]]
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend boxes [list [spare_um [$box xMin]] [spare_um [$box yMin]] [spare_um [$box xMax]] [spare_um [$box yMax]]]
@@ -110,9 +117,8 @@ proc spare_clear {x y half keepouts} {
 
 # Cluster centres: the register centroid of each tile, then one more centre
 # for each register still out of reach. Centres are planned 10 um short of
-# the reach, because legalization moves a cluster's mean by a few um.
+# the reach, because the registers move a little in legalization.
 proc spare_centres {registers pitch reach half keepouts} {
-  set reach [expr {$reach - 10.0}]
   set core [[ord::get_db_block] getCoreArea]
   set x0 [spare_um [$core xMin]]
   set y0 [spare_um [$core yMin]]
@@ -129,14 +135,21 @@ proc spare_centres {registers pitch reach half keepouts} {
       lappend centres $centre
     }
   }
+  return [concat $centres [spare_extra_centres $registers $centres $reach $half $keepouts]]
+}
 
+# New centres for the registers beyond reach of the given ones, each at the
+# centroid of its unserved neighbours
+proc spare_extra_centres {registers centres reach half keepouts} {
+  set reach [expr {$reach - 10.0}]
+  set extra {}
   foreach register $registers {
     lassign $register name x y
-    if {[spare_nearest $centres $x $y] <= $reach} continue
+    if {[spare_nearest [concat $centres $extra] $x $y] <= $reach} continue
     set members {}
     foreach other $registers {
       lassign $other - ox oy
-      if {hypot($ox - $x, $oy - $y) <= $reach && [spare_nearest $centres $ox $oy] > $reach} {
+      if {hypot($ox - $x, $oy - $y) <= $reach && [spare_nearest [concat $centres $extra] $ox $oy] > $reach} {
         lappend members $other
       }
     }
@@ -147,9 +160,9 @@ proc spare_centres {registers pitch reach half keepouts} {
     if {$centre eq ""} {
       error "spares: no clear site within reach of register $name"
     }
-    lappend centres $centre
+    lappend extra $centre
   }
-  return $centres
+  return $extra
 }
 
 # A centroid in a keep-out moves to the nearest clear point of a 5 um
@@ -206,22 +219,21 @@ proc spare_nearest {centres x y} {
   return $nearest
 }
 
-# Cells of each cluster in a block about 30 um wide around its centre, left
-# for detailed placement to legalize. Every input is tied low through a tie
-# cell of its own cluster, at most six pins a tie and one tie for all pins
-# of a cell, so that cutting one wire frees one spare.
-proc insert_spares {centres} {
+# Cells of each cluster on legal sites in rows about 36 um wide round its
+# centre, fixed, so that the timing-driven placement that follows puts the
+# logic round them. Every input is tied low through a tie cell of its own
+# cluster, at most six pins a tie and one tie for all pins of a cell, so
+# that cutting one wire frees one spare.
+proc insert_spares {centres keepouts} {
+  set ::spare_keepouts $keepouts
   set block [ord::get_db_block]
   set db    [ord::get_db]
   set tie_master [$db findMaster $::spare_tie]
-  set row_height 3.78
-  set width      30.0
-  set cluster 0
   foreach centre $centres {
     lassign $centre cx cy
-    set tag [format "%sc%02d" $::spare_prefix $cluster]
-    set x [expr {$cx - $width / 2}]
-    set y [expr {$cy - 2 * $row_height}]
+    set tag [format "%sc%02d" $::spare_prefix $::spare_clusters]
+    set ::spare_cursor [list $cx $cy 0 ""]
+    set ::spare_row_list [spare_rows_near [spare_dbu $cy]]
     set tie ""
     set tie_pins 0
     set ties 0
@@ -245,7 +257,7 @@ proc insert_spares {centres} {
           set tie [odb::dbInst_create $block $tie_master $tie_name]
           set tie_net [odb::dbNet_create $block ${tie_name}_low]
           [$tie findITerm L_LO] connect $tie_net
-          spare_place $tie x y $cx $width $row_height
+          spare_place $tie
           if {!$flop} {
             lappend ::spare_ties $tie
           }
@@ -256,7 +268,7 @@ proc insert_spares {centres} {
           [$inst findITerm $pin] connect $tie_net
         }
         incr tie_pins [llength $inputs]
-        spare_place $inst x y $cx $width $row_height
+        spare_place $inst
         if {$flop} {
           lappend ::spare_flops $inst
           set tie ""
@@ -265,21 +277,86 @@ proc insert_spares {centres} {
         }
       }
     }
-    incr cluster
+    incr ::spare_clusters
   }
 }
 
-proc spare_place {inst x_name y_name cx width row_height} {
-  upvar 1 $x_name x
-  upvar 1 $y_name y
-  set cell_width [spare_um [[$inst getMaster] getWidth]]
-  if {$x + $cell_width > $cx + $width / 2} {
-    set x [expr {$cx - $width / 2}]
-    set y [expr {$y + $row_height}]
+# Next free sites of the cluster's rows clear of every keep-out, from the
+# row below its centre upward, each row filled for 36 um from the left end
+# of the cluster
+proc spare_place {inst} {
+  lassign $::spare_cursor cx cy row_index x
+  set width [[$inst getMaster] getWidth]
+  set left [spare_dbu [expr {$cx - 18.0}]]
+  set span [spare_dbu 36.0]
+  set rows $::spare_row_list
+  while {$row_index < [llength $rows]} {
+    lassign [lindex $rows $row_index] row_y row_x0 row_x1 orient site
+    if {$x eq ""} {
+      set x [expr {$row_x0 + max(0, ($left - $row_x0 + $site - 1) / $site) * $site}]
+    }
+    set height [[$inst getMaster] getHeight]
+    while {$x + $width <= min($row_x1, $left + $span + $site)} {
+      if {![spare_occupied $row_y $x [expr {$x + $width}]] &&
+          [spare_clear [spare_um [expr {$x + $width / 2}]] [spare_um [expr {$row_y + $height / 2}]] \
+             [list [spare_um [expr {$width / 2}]] [spare_um [expr {$height / 2}]]] $::spare_keepouts]} {
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lappend ::spare_sites($row_y) [list $x [expr {$x + $width}]]
+        set ::spare_cursor [list $cx $cy $row_index [expr {$x + $width}]]
+        return
+      }
+      incr x $site
+    }
+    incr row_index
+    set x ""
   }
-  $inst setLocation [spare_dbu $x] [spare_dbu $y]
-  $inst setPlacementStatus PLACED
-  set x [expr {$x + $cell_width}]
+  error "spares: no free site for [$inst getName] near ($cx, $cy)"
+}
+
+# Row segments that cover the cluster's span, nearest its centre first: one
+# row below it, then upward, then further down
+proc spare_rows_near {y} {
+  set found {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    lappend found [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] $site]
+  }
+  set below {}
+  set above {}
+  foreach row $found {
+    if {[lindex $row 0] < $y} {
+      lappend below $row
+    } else {
+      lappend above $row
+    }
+  }
+  set below [lsort -integer -decreasing -index 0 $below]
+  set above [lsort -integer -index 0 $above]
+  set cx [spare_dbu [lindex $::spare_cursor 0]]
+  set order {}
+  foreach row [concat [lrange $below 0 0] $above [lrange $below 1 end]] {
+    lassign $row row_y row_x0 row_x1
+    if {$row_x0 <= $cx && $row_x1 >= $cx} {
+      lappend order $row
+    }
+  }
+  return $order
+}
+
+proc spare_occupied {row_y x0 x1} {
+  if {![info exists ::spare_sites($row_y)]} {
+    return 0
+  }
+  foreach interval $::spare_sites($row_y) {
+    lassign $interval a b
+    if {$x0 < $b && $a < $x1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Legal spares: each cluster within reach of its centre, clear of every
@@ -400,6 +477,7 @@ proc fix_spares {} {
   }
 }
 
-set spare_gates {}
-set spare_flops {}
-set spare_ties  {}
+set spare_gates    {}
+set spare_flops    {}
+set spare_ties     {}
+set spare_clusters 0
