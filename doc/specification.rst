@@ -356,6 +356,8 @@ Memory BIST          122     20      0.5%   march controller of the top's two SR
 Clocking             19      7       0.1%   clock gate, group OR gates, reset synchronizers
 Top level            500     464     1.9%   tile and result registers between the units
 All                  26,543  7,698   100%
+Spare cells          1,364   124     5.1%   62 clusters added by the place stage, ties left out
+                                            (Section 13)
 ===================  ======  ======  =====  ====================================================
 
 Half of the top is the tile fetch. Its tile writers hold each engine's tile row words in wide
@@ -933,23 +935,25 @@ register, and no tree reaches them because their clock pins are tied.
 13.2 Placement
 --------------
 
-The clusters are placed by a script step of the place stage, after global placement and ahead of
-electrical repair. The level's registers are grouped in square tiles of 210 um, whose corners lie
-148 um from their centres, and a cluster goes to the centroid of each tile's registers. A register
-still out of reach then gets a cluster at the centroid of its unserved neighbours. Centres are
-planned for 140 um, because legalization moves a cluster's mean by a few um. No centre may come
-within 18 um across, or 12 um (engine) and 16 um (top) up or down, of a keep-out: the SRAMs and
-engines with their 10 um halos, the blocked corridors beside the engine's search SRAMs, the top's
-pass-through corridor, and the clock spine, which is a strip 40 um wide and 100 um deep in front
-of each clock port plus a square of 40 um round each cell of the top's clock and reset unit. The
-channels between the engines hold no rows. A centroid that
-falls into a keep-out moves to the nearest clear point of a 5 um grid that keeps every member in
-reach. The cells of a cluster are set down in rows of 30 um round its centre, legalized with the
-rest of the placement and then fixed. The stage fails if a register lies beyond 150 um from every
-cluster, if a spare lies in a keep-out or if a cluster spreads over more than 50 um.
+The clusters are placed by a script step of the place stage, between the first global placement,
+which orders the scan chains, and the second, timing-driven one. The level's registers are grouped
+in square tiles of 210 um, whose corners lie 148 um from their centres, and a cluster goes to the
+centroid of each tile's registers. A register still out of reach then gets a cluster at the
+centroid of its unserved neighbours. Centres are planned for 140 um, because the registers still
+move a little. No centre may come within 18 um across, or 12 um (engine) and 16 um (top) up or
+down, of a keep-out: the core's edges, the SRAMs and engines with their 10 um halos, the blocked
+corridors beside the engine's search SRAMs, the top's pass-through corridor, and the clock spine,
+which is a strip 40 um wide and 100 um deep in front of each clock port plus a square of 40 um
+round each cell of the top's clock and reset unit. The channels between the engines hold no rows.
+A centroid that falls into a keep-out moves to the nearest clear point of a 5 um grid that keeps
+every member in reach. The cells of a cluster are set on free sites in rows 36 um wide round its
+centre, clear of every keep-out, and fixed, so that the second placement puts the logic round
+them. Registers that this placement takes out of reach get clusters of their own in the same way.
+The stage fails if a register lies beyond 150 um from every cluster, if a spare lies in a keep-out
+or if a cluster spreads over more than 50 um.
 
-The clusters of each level are given in the following table, from the place stage of the build
-of Section 13.4.
+The clusters of each level are given in the following table, from the place stage of the clean
+build of commit 95878b9.
 
 =======  ========  =====  ==========  ==============  ==============  =================
 Level    Clusters  Cells  Area (um2)  Share of cells  Share of area   Farthest register
@@ -970,9 +974,30 @@ takes its clock from a leaf net of the clock tree in the group of the registers 
 behind the same clock gate where they have one, and from a leaf buffer that drives fewer than
 eight sinks, because the kit's fanout limit of eight binds the tree. Its RESET_B goes to the reset
 net of those registers. The flop's clock pin adds 2.7 fF and its wire up to 150 um to the leaf,
-which makes that leaf's sinks later by a few picoseconds and the new flop later by its wire's delay
-(Section 13.4). The group skew limit of 0.6 ns leaves room for that, since the groups measure 0.52
+which makes that leaf's sinks later by a few tens of picoseconds and the new flop later by its
+wire's delay (Section 13.4). The group skew limit of 0.6 ns leaves room for that, since the groups measure 0.52
 ns at most in flat timing, but the fix must be timed flat at both corners like any change to the
 tree. A spare flop is outside every scan chain. A fix that needs it in a chain joins its SCD to the
 previous flop's Q, the next flop's SCD to its own Q and its SCE to scan_en, and the chain grows by
 one flop against the limit of 1,200. The scan-order hand-off view must then be written again.
+
+13.4 Clock join trial
+---------------------
+
+``make spare-trial-<level>`` takes the spare flop of the final database that lies farthest from
+a clock leaf with room, joins its clock pin to that leaf and its RESET_B to the reset net of the
+leaf's first sink, and times the level before and after on placement estimates of the wires. The
+results are given in the following table. They are estimates, since the new wire is not routed.
+
+======  ========================  ========  ================  ===============================
+Level   Nearest leaf with room    Distance  Leaf sinks later  Register clock window, before
+                                                              and after
+======  ========================  ========  ================  ===============================
+engine  sg13g2_buf_8, 6 sinks     203.1 um  24.1 ps           1.844 to 2.440 ns, unchanged
+top     TRIAL_TOP_LEAF            TRIAL_TD  TRIAL_TL          TRIAL_TW
+======  ========================  ========  ================  ===============================
+
+The farthest spare flop of the engine lies 203.1 um from the nearest leaf with fewer than eight
+sinks, beyond the 150 um reach, so a fix there either takes a leaf farther off or moves one sink
+of a full leaf to a spare buffer of the cluster. The new flop arrives within the level's window,
+and the window itself does not move.

@@ -1,0 +1,48 @@
+=======================================
+Run record: spare cells and release 1.2
+=======================================
+
+Both levels gained clusters of spare cells for metal-only fixes (Sabarmati-XCORR Specification,
+Section 13). The pool, its placement step and the checks that count it were built on a
+development build that reused the floorplans of the clean build of bf6be01, and then signed off
+in one clean build from a fresh clone. This record gives the runs that decided the step, the
+clean build and the release runs.
+
+1 Development runs
+==================
+
+The first step inserted the clusters after the timing-driven global placement and left them for
+detailed placement to legalize. Three faults showed up on the way.
+
+- A tie net named like its tie cell broke two tools. Yosys would not flatten the final netlist
+  ("Cannot add cell spare_c00_tie0 because a signal with the same name was already created"), so
+  sign-off's gatesim and power stopped, and the SPEF named the pins ambiguously, so that 207 nets
+  had no parasitics at sign-off. The tie nets now end in ``_low``.
+- The engine's far clock sinks, which the ECO stage buffers, lay on both sides of the search SRAMs
+  on one net, and the one buffer at their centroid left u_tile_buffer's write-data flops at 164 ps
+  of clock slew at the typical corner (sign-off limit 150 ps). Each group of far sinks within 60
+  um now gets a buffer of its own. The next engine build passed the clocks check.
+- A cluster legalized across the band's lower edge put a tie cell into the engines' halo, which
+  the place stage's own check caught. The top's keep-out margin is now the macro halo, and the
+  clusters are planned 10 um short of the reach.
+
+The place stage then passed at both levels, and the engine signed off, but the top lost time. The
+legalization of 62 clusters, each spread over up to 35 um, pushed the tile fetch's request logic
+aside. The following table gives the top's flow figures against the clean build of bf6be01, which
+had no spares.
+
+===================================  ====================  ========================
+Stage (core_clk, slow)               bf6be01, no spares    spares legalized late
+===================================  ====================  ========================
+Placement                            +0.051 ns             +0.028 ns
+Clock tree                           -0.266 ns, 28 ends    -0.445 ns, 106 ends
+Global route, before repair          -0.882 ns, 141 ends   -1.043 ns, 427 ends
+Route stage, extracted               -0.318 ns, 7 ends     -0.489 ns, 54 ends
+ECO stage's last setup repair        +0.271 ns             -0.222 ns, 345 ends
+===================================  ====================  ========================
+
+The step now fixes the clusters on legal sites before the second, timing-driven placement, which
+places the logic round them, and adds clusters for registers that this placement takes out of
+reach. No cluster centre may lie outside the core. On the same floorplans the placed slack became
++0.124 ns at the engine (was -0.022 ns with late legalization) and +0.114 ns at the top, with a
+cluster spread of 18.4 um at both levels.
