@@ -138,7 +138,10 @@ repair_design -slew_margin 10 -cap_margin 10
 size_new_buffers
 upsize_clock_drivers 0.200
 repair_timing -setup -setup_margin $route_setup_margin
-if {[remove_rebuffer_chains 6]} {
+# Chains go in the ECO stage alone. In the route stage's incremental global
+# route, removing 72 chain cells stopped the router with GRT-0229 (an edge
+# usage of 65535) on the top of commit 9e990dc.
+if {[array exists ::before] && [remove_rebuffer_chains 6]} {
   repair_timing -setup -setup_margin $route_setup_margin -skip_buffering
 }
 size_new_buffers
