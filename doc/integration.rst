@@ -518,17 +518,23 @@ release's final database.
 10 Open Items
 =============
 
-Both levels are signed off. They read SIGNOFF PASS in one clean build of commit bf6be01 and in
-the release runs of versions 1.0 (commit fc7ff51) and 1.1 (commit eba8784) on that build, and
-every project check passes on that build, flat timing included. Every collision of the
-Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full result queue and a
-result meeting a queue read are shown by the long run test=queue_full, on the RTL only
-(Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in the following
-table.
+Release 1.1, signed off at commit eba8784 on the clean build of commit bf6be01, is the last release
+whose levels both read SIGNOFF PASS in a clean build and in release runs, and it carries no spare
+cells. Release 1.2 adds the spares. Its engine reads SIGNOFF PASS in the clean build of commit
+9e990dc, but that build's top stopped in its route stage, and the release runs have not been made.
+Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full
+result queue and a result meeting a queue read are shown by the long run test=queue_full, on the
+RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in the
+following table.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
+Release 1.2                     The top with spares has no sign-off result from a clean build, and
+                                no release run has been made at either level
+Spare flop clock reach          The farthest spare flop of the engine lies 203 um from a clock
+                                leaf with room for one more sink, beyond the 150 um reach
+                                (Sabarmati-XCORR Specification, Section 13.4)
 Top shift-workload power        An estimate, because each engine counts with its own level's
                                 power, and OpenSTA carries no simulated toggles across the SRAM
                                 and engine outputs (Section 7.2)

@@ -519,3 +519,40 @@ as at eight. The
 antenna repair, fill and detailed route of the top were not run again, so the top's detailed
 route at eight threads has not been shown to repeat from one database. The engine's result
 above is the only evidence for it.
+
+15 Hold delay on the m_axi_arready stem
+=======================================
+
+Sign-off's worst setup path of the clean build of bf6be01 (+0.143 ns, func, slow) ran from
+m_axi_arready into the enable of u_tile_fetch.u_request.u_skid_gate and carried hold27783, a
+sg13g2_dlygate4sd3_1 of 0.725 ns at the slow corner, between the port and its input buffer. The
+ECO stage's hold repair put it there (it is absent from 5_route.odb). OpenROAD's hold repair delays
+the first driver on the worst hold path whose loads miss the margin, and a load there carries the
+worst slack behind it, so the port's stem took the delay for all four branches. In the ECO stage's
+own view only m_axi_arvalid's D pin was under the 0.08 ns margin (+0.036 ns), and with sign-off's
+parasitics that pin reads +0.171 ns without the cell.
+
+After the top's hold repair, in the route and ECO stages, each new delay cell whose stem reaches
+two or more endpoints (up to 32, six cells deep, no clock pin, output port or reset on the way) is
+now taken out and put back in front of the branches that then miss the margin, or where it stood
+if any endpoint would lose hold below the margin, or the stem's worst setup would drop
+(``move_hold_delay_to_branches``, ``flow/lib/eco_buffers.tcl``). Applied to a copy of the final
+database of bf6be01 in the ECO stage's view and timed with sign-off's SPEF, as a what-if without
+routing the new nets, it gave the figures in the following table.
+
+===========================================  =========  =========
+Path                                         Before     After
+===========================================  =========  =========
+m_axi_arready to u_skid_gate, setup, slow    +0.143 ns  +0.850 ns
+m_axi_arready to m_axi_arvalid, hold, fast   +0.438 ns  +0.414 ns
+Worst setup, func, slow                      +0.143 ns  +0.145 ns
+Worst hold, func, fast                       +0.041 ns  +0.041 ns
+===========================================  =========  =========
+
+The level's worst setup then moves to drain_slot[2] into u_queue.count[3] (+0.145 ns). In the ECO
+stage of the development build with spares the step reported, among others::
+
+    move_hold_delay_to_branches: hold29184 on m_axi_arready now serves 2 of 4 endpoints, worst hold 0.037 ns without it
+
+Not checked: the step's effect on a routed and signed-off top, since no top with the step has been
+signed off yet.

@@ -68,3 +68,6 @@ release_top_2,eba8784,xcorr_top,12,"signoff run --release on the clean build of 
 long_run_coverage_1,6f4d700,xcorr_top,12,"make long-run-coverage: test=queue_full with line coverage of the RTL passes; read-buffer slots 1 and 2 of the result queue written once each, result_queue.sv line points 10 of 10 and branch points 22 of 22; not counted by sign-off's coverage",,,,,,,,
 route_repeat_1,6f4d700,xcorr_top,12,"global route and setup repair again at 4 threads from the clean builds' clock-stage database, with the eco.tcl of 8b3e059 and of bf6be01 and bf6be01's once more: guides identical in all three, database identical at equal eco.tcl, logs equal to each build's 8-thread route log; figures at the global route before repair",-0.882,-34.958,-0.173,,,40731,,
 bist_stuck_rtl_1,b302a48,xcorr_top,12,"make bist-stuck-rtl: the RTL memory test passes clean, and one stuck cell in u_engine1 base (0), u_engine2 search A (1) and the result queue (1) each sets FAIL and exactly FAIL_SRAM bit 10, 15 or 9 (10 s); survivor 5, pairing stuck in u_engine1, fails it on a scratch copy",,,,,,,,
+spares_top_late_1,95878b9,xcorr_top,12,"route stage of a development build with the spares legalized after the timing-driven placement (62 clusters): worse than the build without spares",-0.489,-10.983,-0.056,,,44182,900146,80.8
+spares_engine_clean_1,9e990dc,xcorr_engine,12,"clean make signoff from a fresh clone: SIGNOFF PASS, 28 checks, 27 spare clusters",0.414,0.000,0.083,0,0,23689,399564,58.8
+spares_top_clean_1,9e990dc,xcorr_top,12,"clean make signoff from a fresh clone: the route stage stopped with GRT-0229 after rebuffer chain removal; place +0.022 ns with 71 spare clusters, clock tree -0.885 ns",,,,,,,,

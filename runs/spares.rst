@@ -46,3 +46,36 @@ places the logic round them, and adds clusters for registers that this placement
 reach. No cluster centre may lie outside the core. On the same floorplans the placed slack became
 +0.124 ns at the engine (was -0.022 ns with late legalization) and +0.114 ns at the top, with a
 cluster spread of 18.4 um at both levels.
+
+2 Clean build of commit 9e990dc
+===============================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of 9e990dc with build/ a link to
+an empty folder. The engine went through every stage in 14 minutes and read SIGNOFF PASS (28
+checks), with the figures in the following table. The top's place and clock tree stages passed,
+but its route stage stopped during repair, after the removal of 72 cells in rebuffer chains::
+
+    remove_rebuffer_chains: 72 cells in chains of 6 and more
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (353, 256) usage=65535 limit=3100
+
+The removal ran inside the route stage's incremental global route, whose edge count wrapped below
+zero. A trial of the same step on a placement made with the previous engine views removed 66 cells
+without the error, but it took u_fit.product[34] from -0.403 to -2.360 ns, and no later repair
+of the stage brought it above -2.110 ns. The chains are therefore removed in the ECO stage alone
+(commit 2d48e89), where the global route is rebuilt whole. A per-chain check that restores a
+chain whose removal costs the worst path more than 50 ps was tried in the same trial and never
+fired, because the worst slack read right after the removal does not yet see the wire that the
+chain had carried. It was not kept.
+
+=========================  ===================  ===================
+Engine figure              Release 1.1          Commit 9e990dc
+=========================  ===================  ===================
+Setup slack, func slow     +0.314 ns            +0.414 ns
+Hold slack, fast           +0.099 ns            +0.083 ns
+IR drop, functional        0.098%               0.104%
+Power, functional          26.75 mW             26.42 mW
+Placed cells               22,872               23,689
+Cell area                  388,873 um2          399,564 um2
+Utilization                57.8%                58.8%
+Spare clusters             none                 27 (837 cells, 11,806 um2)
+=========================  ===================  ===================

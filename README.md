@@ -19,10 +19,15 @@ review table (`doc/design_review.rst`).
 
 ## Status
 
-Release 1.2, which adds spare cells at both levels (specification, section 13), is being built:
-the flow places the spare clusters, the checks and hand-off views count and list them, and the
-clean `make signoff SIGNOFF_FLAGS=--record` of commit 95878b9 that is to sign it off has not
-finished. Until it does, the figures below are those of release 1.1, which carries no spares.
+Release 1.2 adds spare cells at both levels (specification, section 13; `runs/spares.rst`) and
+is not signed off. The flow places the spare clusters, the checks count them as a class of their
+own and the hand-off views list them. In one clean `make signoff SIGNOFF_FLAGS=--record` of commit
+9e990dc from a fresh clone, the engine with its 27 clusters read **SIGNOFF PASS** (28 checks),
+but the top stopped in its route stage with a global router error after the removal of rebuffer
+chains. Commit 2d48e89 moves that removal to the ECO stage, and a build of it from the clean
+build's databases (engine and the top's clock tree stage unchanged) is running. No release run
+has been made. Until the top is signed off with spares, the figures below are those of release
+1.1, which carries no spares, except where the last column names commit 9e990dc.
 
 Release 1.1 was signed off at commit eba8784. Both levels read **SIGNOFF PASS** with
 `signoff run --release` at commit eba8784 (engine 30 checks, top 31 checks, nothing open), on the
@@ -42,6 +47,8 @@ The figures below come from the clean run of bf6be01 unless the last column says
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 22,872 placed) | `runs/sizing.rst` |
 | Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,509 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
+| Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells (3.96% of cells, 3.36% of cell area, farthest register 138.4 um); top 71 clusters, 2,201 cells (5.84%, 4.07%, 140.1 um), at placement | clean run of 9e990dc, `3_place_spares.txt` |
+| Engine sign-off with spares | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +0.414 ns, hold +0.083 ns, IR 0.104%, 26.42 mW | clean run of 9e990dc |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks; 30 at the release) | clean run; releases at fc7ff51 and eba8784 |
 | Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.314 ns (func, slow), hold +0.099 ns (fast) | clean run |
 | Engine clock | clock pins <= 150 ps at typical | 126.2 ps at most; latency 2.056 ns, skew 0.477 ns (slow) | clean run |
@@ -77,24 +84,31 @@ coverage at both levels (`runs/rtl_freeze.rst`).
 
 What is closed: the specification, interface and integration documents, the reference model and
 its cases, the full-size RTL of both levels, the self-checking bench with a run for every
-collision and reset case of the interface (the full result queue in its long run, on the RTL only), per-mode constraints with the scan mode
-exceptions and their proof, both levels from synthesis to GDS with their sign-off in one clean
-run, the flow at sign-off's parasitics at every corner, hold repair in the shift and capture
-modes, the top's group skew, flat timing with every net annotated, the shift-workload IR from
-simulated activity, the memory BIST on the final netlists, the hand-off views with their
-read-back check, and releases 1.0 and 1.1.
+collision and reset case of the interface (the full result queue in its long run, on the RTL
+only), per-mode constraints with the scan mode exceptions and their proof, both levels from
+synthesis to GDS with their sign-off in one clean run, the flow at sign-off's parasitics at every
+corner, hold repair in the shift and capture modes, the top's group skew, flat timing with every
+net annotated, the shift-workload IR from simulated activity, the memory BIST on the final
+netlists and, on the RTL, with a stuck cell in each kind of SRAM (`make bist-stuck-rtl`), the
+hand-off views with their read-back check, releases 1.0 and 1.1, and the spare-cell step with its
+checks, hand-off list and documents. A hold delay cell that the top's hold repair puts on a stem is
+moved onto the branch that needs it (`runs/route_top.rst`, section 15). The route stage's
+difference between two clean builds is traced to an input that changed, not to the router
+(`runs/route_top.rst`, section 14).
 
-What is open: no sign-off item and no project check. The long run that fills the result queue
-runs on the RTL only: the sign-off command's netlist runs, coverage and mutants count only the
-twelve runs of its bench. Sign-off's coverage leaves two branches of `rtl/result_queue.sv`
-unreached, the writes into read-buffer slots 1 and 2 (lines 153 and 158). The long run reaches
-them: `make long-run-coverage` counted one write into each slot on the RTL of commit 6f4d700
-(`runs/long_run.rst`, section 4), a run that sign-off's coverage does not count. The top's
-shift-workload IR figures are estimates, since each engine draws its own level's power through its
-abstract, and OpenSTA carries no simulated toggles across the SRAM and engine outputs. The top's routed databases of the two clean builds
-differ because the route stage's repair changed between them (Run record: top routing, ECO and
-sign-off, section 14), and the top's detailed route has not been run twice from one database.
-The top is about twice the requirements' cell estimate (specification, section 4.1).
+What is open: release 1.2. The top with spares has no sign-off result yet, no release run has been
+made at either level, and two route and ECO runs of one clock-stage database have not been run
+side by side. The farthest spare flop of the engine lies 203 um from a clock leaf with room for a
+sink (specification, section 13.4). The long run that fills the result queue runs on the RTL only,
+and the stuck-cell memory test too: the sign-off command's netlist runs, coverage and mutants count
+only the twelve runs of its bench, so its mutant draw still counts the memory test's
+element-pairing survivor, which the stuck-cell run catches (`runs/mutants.rst`). Sign-off's
+coverage leaves the result queue's read-buffer slots 1 and 2 unreached. The long run reaches them:
+`make long-run-coverage` counted one write into each slot on the RTL of commit 6f4d700
+(`runs/long_run.rst`, section 4). The top's shift-workload IR figures are estimates, since each
+engine draws its own level's power through its abstract, and OpenSTA carries no simulated toggles
+across the SRAM and engine outputs. The top is about twice the requirements' cell estimate
+(specification, section 4.1).
 
 ## Tools
 
