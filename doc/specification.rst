@@ -987,14 +987,16 @@ one flop against the limit of 1,200. The scan-order hand-off view must then be w
 ``make spare-trial-<level>`` takes the spare flop of the final database that lies farthest from
 a clock leaf with room, joins its clock pin to that leaf and its RESET_B to the reset net of the
 leaf's first sink, and times the level before and after on placement estimates of the wires. The
-results are given in the following table. They are estimates, since the new wire is not routed.
+results are given in the following table, for the engine of the clean build of commit 9e990dc.
+They are estimates, since the new wire is not routed. The top has no final database with spares
+yet, so its trial has not been run.
 
 ======  ========================  ========  ================  ===============================
 Level   Nearest leaf with room    Distance  Leaf sinks later  Register clock window, before
                                                               and after
 ======  ========================  ========  ================  ===============================
 engine  sg13g2_buf_8, 6 sinks     203.1 um  24.1 ps           1.844 to 2.440 ns, unchanged
-top     TRIAL_TOP_LEAF            TRIAL_TD  TRIAL_TL          TRIAL_TW
+top     not run                   -         -                 -
 ======  ========================  ========  ================  ===============================
 
 The farthest spare flop of the engine lies 203.1 um from the nearest leaf with fewer than eight

@@ -11,6 +11,8 @@ clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
 ![Routed engine: plane SRAM, the two search SRAMs back to back with their corridors, lanes, base SRAM](runs/xcorr_engine_route.png)
 
+![Spare clusters of the engine, clean build of 9e990dc: 27 clusters (red) among the logic cells (blue), SRAMs grey](runs/xcorr_engine_spares.png)
+
 ![Routed top, route stage of the clean build of bf6be01: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
@@ -141,6 +143,8 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make long-run` | the bench's long run `+test=queue_full` on the RTL in Verilator (about 2 minutes of simulation), then its fault run, which must fail |
 | `make long-run-coverage` | the long run once with Verilator's line and branch coverage of the RTL, annotated in `build/longrun_coverage/annotated/`; fails unless read-buffer slots 1 and 2 of the result queue are written (outside CI) |
 | `make bist-stuck-rtl` | the memory test on the top's RTL in Icarus, clean and with one stuck cell in each kind of SRAM, each naming exactly its FAIL_SRAM bit; a wrong expectation must fail (about 10 s) |
+| `make spare-trial-xcorr_engine` | joins the spare flop farthest from a clock leaf with room to that leaf and times the level before and after (placement estimates) |
+| `make spare-picture-xcorr_engine` | draws the level's spare clusters on its final database (`runs/xcorr_engine_spares.png`) |
 | `make docs` | builds the documents and fails on any warning |
 | `signoff run signoff/xcorr_top.toml --only bench` | the bench on the RTL |
 
