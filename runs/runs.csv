@@ -71,3 +71,4 @@ bist_stuck_rtl_1,b302a48,xcorr_top,12,"make bist-stuck-rtl: the RTL memory test 
 spares_top_late_1,95878b9,xcorr_top,12,"route stage of a development build with the spares legalized after the timing-driven placement (62 clusters): worse than the build without spares",-0.489,-10.983,-0.056,,,44182,900146,80.8
 spares_engine_clean_1,9e990dc,xcorr_engine,12,"clean make signoff from a fresh clone: SIGNOFF PASS, 28 checks, 27 spare clusters",0.414,0.000,0.083,0,0,23689,399564,58.8
 spares_top_clean_1,9e990dc,xcorr_top,12,"clean make signoff from a fresh clone: the route stage stopped with GRT-0229 after rebuffer chain removal; place +0.022 ns with 71 spare clusters, clock tree -0.885 ns",,,,,,,,
+spares_top_route_1,2d48e89,xcorr_top,12,"route stage on the clean build's clock-tree database, chains kept: worst paths into u_predictor.flags through a sg13g2_buf_1 tree at 1.2 ns transitions",-0.881,-76.840,-0.084,,,,,

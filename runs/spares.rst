@@ -79,3 +79,37 @@ Cell area                  388,873 um2          399,564 um2
 Utilization                57.8%                58.8%
 Spare clusters             none                 27 (837 cells, 11,806 um2)
 =========================  ===================  ===================
+
+3 Build of commit 2d48e89
+=========================
+
+Commit 2d48e89 changes only the top's eco.tcl, which the top's route and ECO stages read, so its
+build started from a copy of the clean build of 9e990dc: make kept the top's floorplan, placement
+and clock tree stages, whose inputs had not changed. The engine's ECO stage ran again, because the
+routed SPEF is rebuilt on a fresh checkout, and gave a database byte for byte equal to the clean
+build's. The top's route stage passed, without chain removal, with the figures below against the
+clean build of bf6be01.
+
+==================================  ====================  =====================
+Top, core_clk, slow                 bf6be01, no spares    2d48e89, 71 clusters
+==================================  ====================  =====================
+Placement                           +0.051 ns             +0.022 ns
+Clock tree                          -0.266 ns, 28 ends    -0.885 ns, 142 ends
+Global route, before repair         -0.882 ns, 141 ends   -0.954 ns, 672 ends
+Route stage, extracted              -0.318 ns, 7 ends     -0.881 ns, 181 ends
+Route stage, hold, fast             -0.081 ns, 4 ends     -0.084 ns, 7 ends
+==================================  ====================  =====================
+
+At the clock tree the worst endpoints were the engines' scan_en pins (-0.96 ns), which the flow
+times with the whole period although sign-off holds scan_en by case analysis. After routing, 59 of
+the 60 worst endpoints were u_predictor.flags registers (-0.88 ns). Their path runs from
+u_registers.mbist_drain through a NOR3 into a tree of sg13g2_buf_1 from the place stage's repair,
+whose buffers drive up to 200 fF with transitions of 1.2 ns::
+
+     2    0.06    1.26    1.10    7.55 ^ _33669_/Y (sg13g2_nor3_1)
+     4    0.19    1.19    0.98    8.95 ^ place17831/X (sg13g2_buf_1)
+     8    0.20    1.23    1.28   10.23 ^ place17827/X (sg13g2_buf_1)
+
+The ECO stage, which holds transitions to 1.0 ns and repairs setup on the extracted route, was
+running when the work stopped, so the top with spares has no final database and no sign-off
+result.
