@@ -110,6 +110,9 @@ whose buffers drive up to 200 fF with transitions of 1.2 ns::
      4    0.19    1.19    0.98    8.95 ^ place17831/X (sg13g2_buf_1)
      8    0.20    1.23    1.28   10.23 ^ place17827/X (sg13g2_buf_1)
 
-The ECO stage, which holds transitions to 1.0 ns and repairs setup on the extracted route, was
-running when the work stopped, so the top with spares has no final database and no sign-off
-result.
+In the ECO stage, which holds transitions to 1.0 ns and repairs setup on the extracted route,
+repair_design put in 535 buffers, and its setup repair then read -0.704 ns at the start and
+-0.615 ns at the end, with u_engine3's scan_en pin as the worst endpoint, which sign-off does not
+time. The removal of 72 chain cells there cost nothing the repair could see, and hold repair
+reached its margin (+0.080 ns). The stage was still in its detailed route when the work stopped,
+so the top with spares has no final database and no sign-off result.
