@@ -27,7 +27,7 @@ own and the hand-off views list them. In one clean `make signoff SIGNOFF_FLAGS=-
 9e990dc from a fresh clone, the engine with its 27 clusters read **SIGNOFF PASS** (28 checks),
 but the top stopped in its route stage with a global router error after the removal of rebuffer
 chains. Commit 2d48e89 moves that removal to the ECO stage. Its build from the clean build's databases
-passed the top's route stage at -0.881 ns (181 endpoints, mostly u_predictor.flags behind a weak
+completed the top's route stage at -0.881 ns (181 endpoints, mostly u_predictor.flags behind a weak
 buffer tree; `runs/spares.rst`, section 3), and its ECO stage was still running at the end of the
 session, so the top with spares has no sign-off result. No release run has been made. Until the top is signed off with spares, the figures below are those of release
 1.1, which carries no spares, except where the last column names commit 9e990dc.
