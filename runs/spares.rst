@@ -87,7 +87,7 @@ Commit 2d48e89 changes only the top's eco.tcl, which the top's route and ECO sta
 build started from a copy of the clean build of 9e990dc: make kept the top's floorplan, placement
 and clock tree stages, whose inputs had not changed. The engine's ECO stage ran again, because the
 routed SPEF is rebuilt on a fresh checkout, and gave a database byte for byte equal to the clean
-build's. The top's route stage passed, without chain removal, with the figures below against the
+build's. The top's route stage ran to its end without chain removal, with the figures below against the
 clean build of bf6be01.
 
 ==================================  ====================  =====================
