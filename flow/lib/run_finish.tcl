@@ -6,7 +6,9 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 
 # The port budgets follow the built tree, as in every stage after it.
 set ::clock_tree_built 1
-open_stage $build_dir/5_eco.odb
+# The stage that the final database comes from: the fix stage where the
+# level has one (Makefile, FIX_LEVELS), else the ECO stage.
+open_stage $build_dir/$::env(FINISH_FROM).odb
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.

@@ -84,6 +84,10 @@ set hold_margin           0.08
 # links stood within 0.08 ns in shift mode at the fast corner.
 set test_mode_hold_margin 0.05
 set route_setup_margin    0.25
+# The fix stage (run_fix.tcl) repairs on the wires that the level keeps, so
+# its margins cover only the nets that it routes again.
+set fix_setup_margin      0.10
+set fix_hold_margin       0.05
 
 # Routing
 set min_signal_layer      Metal2
