@@ -58,9 +58,9 @@ place_inputs      = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_CORE) flow/lib/run_plac
 cts_inputs        = $(BUILD)/$(1)/3_place.odb $(FLOW_CORE) flow/lib/run_cts.tcl \
                     $(call level_setup,$(1)) flow/$(1)/clock.tcl
 route_inputs      = $(BUILD)/$(1)/4_cts.odb $(FLOW_CORE) flow/lib/run_route.tcl flow/lib/antenna.tcl \
-                    $(call level_setup,$(1)) flow/$(1)/eco.tcl
-# eco_buffers.tcl acts only in the ECO stage, though the top's route stage
-# reads it with the top's eco.tcl.
+                    flow/lib/eco_buffers.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
+# The top's eco.tcl, which the route stage reads too, moves hold delay cells
+# with eco_buffers.tcl in both stages.
 eco_inputs        = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_CORE) flow/lib/run_eco.tcl flow/lib/antenna.tcl \
                     flow/lib/eco_buffers.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
 fix_inputs        = $(BUILD)/$(1)/5_eco.odb $(BUILD)/$(1)/5_eco.spef $(FLOW_CORE) flow/lib/run_fix.tcl flow/lib/antenna.tcl \

@@ -356,7 +356,7 @@ Memory BIST          122     20      0.5%   march controller of the top's two SR
 Clocking             19      7       0.1%   clock gate, group OR gates, reset synchronizers
 Top level            500     464     1.9%   tile and result registers between the units
 All                  26,543  7,698   100%
-Spare cells          1,364   124     5.1%   62 clusters added by the place stage, ties left out
+Spare cells          1,562   142     5.9%   71 clusters added by the place stage, ties left out
                                             (Section 13)
 ===================  ======  ======  =====  ====================================================
 
@@ -953,13 +953,13 @@ The stage fails if a register lies beyond 150 um from every cluster, if a spare 
 or if a cluster spreads over more than 50 um.
 
 The clusters of each level are given in the following table, from the place stage of the clean
-build of commit 95878b9.
+run of commit f1b4087, whose placements equal those of commit 9e990dc byte for byte.
 
 =======  ========  =====  ==========  ==============  ==============  =================
 Level    Clusters  Cells  Area (um2)  Share of cells  Share of area   Farthest register
 =======  ========  =====  ==========  ==============  ==============  =================
-engine   27        837    11,806.3    3.96%           3.36%           132.9 um
-top      62        1,922  27,110.8    5.14%           3.57%           139.2 um
+engine   27        837    11,806.3    3.96%           3.36%           138.4 um
+top      71        2,201  31,046.2    5.84%           4.07%           140.1 um
 =======  ========  =====  ==========  ==============  ==============  =================
 
 The shares count the level's own cells after placement, the engines and SRAMs left out. Each engine

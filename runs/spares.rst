@@ -116,3 +116,53 @@ repair_design put in 535 buffers, and its setup repair then read -0.704 ns at th
 time. The removal of 72 chain cells there cost nothing the repair could see, and hold repair
 reached its margin (+0.080 ns). The stage was still in its detailed route when the work stopped,
 so the top with spares has no final database and no sign-off result.
+
+4 Fix stage
+===========
+
+The ECO stage of the build of 2d48e89 ended with its detailed route, and the final stage, the
+GDS and ``signoff run signoff/xcorr_top.toml --only timing`` followed on that build's databases.
+Sign-off failed the slack check::
+
+    fail setup/func/slow_1p08V_125C: -0.45041 ns (at least 0), u_tile_fetch.u_request.credit[19]$_DFF_PN0_/Q
+      to u_tile_fetch.u_request.credit[26]$_DFF_PN0_/D; 21 of 15892 endpoints miss, by 3.28 ns in all
+
+The path ran through an sg13g2_nand4_1 that drove 77 fF at a 1.40 ns transition, and an
+OpenROAD session on the same final database with the flow's own extraction read the same -0.45
+ns. The top's ECO stage repairs on the route stage's extraction and then routes every net again
+(``flow/xcorr_top/eco.tcl``), so its repairs are not judged on the wires that the top keeps.
+
+A fix stage (``flow/lib/run_fix.tcl``, the top only) now follows the ECO stage. It reads the
+ECO database's own extraction, repairs slew and load, setup with a margin of 0.10 ns, hold with a
+margin of 0.05 ns and hold in the test modes, and routes again only the nets whose cells were
+added, moved or resized. Its first version, run on the ECO database of the build of 2d48e89,
+left sign-off at -0.021 ns on two endpoints (u_tile_fetch.u_request.setup_y[3], through the place
+stage's sg13g2_buf_1 and sg13g2_buf_2 trees). Its setup repair had resized 15 cells, because in
+the flow's view 275 endpoints stood under the margin and nearly all of them were paths from the
+static scan_en and test_mode pins into the engines, which sign-off holds by case analysis in
+every mode. The second version leaves setup from those two pins untimed in the fix session (the
+reason stands in the script), and first gives each cell on a path under the margin whose output
+transition exceeds 0.30 ns the kit's cell of the same function with at least twice its drive.
+Both versions ran on the same ECO database, and the following table gives sign-off's timing
+checks (``--only timing``) on each result.
+
+=======================================  ==============  ===============  ==============
+Top, build of 2d48e89 onward             ECO stage only  Fix stage, v1    Fix stage, v2
+=======================================  ==============  ===============  ==============
+Setup, func, slow (sign-off)             -0.450 ns       -0.021 ns        +0.086 ns
+Endpoints that miss                      21              2                0
+Hold, worst mode, fast (sign-off)        +0.004 ns       +0.039 ns        +0.047 ns
+Flow's endpoints under the setup margin  -               275 at the start 28 at the start
+Cells added, moved or resized            -               1,337            1,343
+Nets routed again                        -               2,438            2,437
+Antenna repair rounds                    -               5                2
+Stage time (8 threads, machine shared)   -               3,469 s          1,646 s
+=======================================  ==============  ===============  ==============
+
+The second version is the fix stage of commit f1b4087. In its log::
+
+    upsize_path_drivers: 5 cells on 32 paths under 0.10 ns sized up
+    [INFO RSZ-0094] Found 28 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 13 instances: 13 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    run_fix: 1343 cells added, moved or resized, 2437 nets routed again

@@ -158,20 +158,35 @@ foreach group [concat top $engines] {
   set late($group) {}
 }
 set masters {axil_clk core_clk}
+# Spare flops stand off the clock nets, with their clock pins tied, until a
+# fix joins one to a leaf (Sabarmati-XCORR Specification, Section 13). They
+# carry no clock and join no window; any other register without a clock stops
+# the run.
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
   set arrival_min [get_property $pin arrival_min_rise]
   set arrival_max [get_property $pin arrival_max_rise]
   if {$arrival_min eq "" || $arrival_max eq ""} continue
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    if {[regexp {(^|/)spare_[^/]*/CLK$} [get_full_name $pin]]} {
+      incr spare_flops
+      continue
+    }
+    error "flat_timing: register clock pin [get_full_name $pin] has no clock"
+  }
   set group [group_of $pin]
   lappend early($group) $arrival_min
   lappend late($group) $arrival_max
-  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  set clock [get_name [lindex $clocks 0]]
   if {[dict exists $masters $clock]} {
     set clock [dict get $masters $clock]
   }
   lappend domain_early($group,$clock) $arrival_min
   lappend domain_late($group,$clock) $arrival_max
 }
+
+puts "flat_timing: $spare_flops spare flops without a clock left out of the windows"
 
 proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]

@@ -106,7 +106,14 @@ proc buffer_sram_outputs {limit} {
 # buffer's clock gate). Each new cell whose stem reaches two or more
 # endpoints is taken out and put back in front of the branches that then miss
 # the margin, or where it was if any endpoint of the stem would lose hold or
-# setup by the move.
+# setup by the move. A stem that an input port or a macro drives, through
+# buffers and inverters, or that ends at a macro pin keeps its cell: this
+# session times such paths against the top's own budgets and the engines'
+# timing views, and flat timing differs there. On the trial build of commit
+# f1b4087 the cell that the step took off the m_axi_arready stem left
+# u_tile_fetch.u_request.ar_skid_valid at hold -0.225 ns (func, slow) in flat
+# timing, whose port budgets count from the mean clock arrival over the
+# engines' registers too, while sign-off read +0.047 ns at worst.
 proc move_hold_delay_to_branches {unrepaired margin} {
   set known [dict create]
   foreach name $unrepaired {
@@ -121,6 +128,7 @@ proc move_hold_delay_to_branches {unrepaired margin} {
   set moved 0
   set removed 0
   set kept 0
+  set boundary 0
   foreach name $cells {
     set cell [get_cells -quiet $name]
     if {![llength $cell] || ![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
@@ -134,6 +142,10 @@ proc move_hold_delay_to_branches {unrepaired margin} {
     set ::stem_ends [dict create]
     set ::stem_through [dict create]
     if {[catch {stem_endpoints $loads 0} ends] || [llength $ends] < 2} continue
+    if {[stem_at_boundary $name $ends]} {
+      incr boundary
+      continue
+    }
     set hold_before [endpoint_slacks $ends slack_min]
     set setup_before [tcl::mathfunc::min {*}[dict values [endpoint_slacks $ends slack_max]]]
 
@@ -215,7 +227,38 @@ proc move_hold_delay_to_branches {unrepaired margin} {
     puts [format "move_hold_delay_to_branches: %s on %s now serves %d of %d endpoints, worst hold %.3f ns without it" \
       $name $input_net [llength $short] [llength $ends] [tcl::mathfunc::min {*}[dict values $bare]]]
   }
-  puts "move_hold_delay_to_branches: $moved cells moved onto branches, $removed taken out, $kept kept on their stems"
+  puts "move_hold_delay_to_branches: $moved cells moved onto branches, $removed taken out, $kept kept on their stems, $boundary left on stems at a port or macro"
+}
+
+# Whether a delay cell's stem starts at an input port or a macro output,
+# through buffers and inverters, or ends at a macro pin
+proc stem_at_boundary {name ends} {
+  foreach end $ends {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $end]]] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  set pin [get_pins $name/A]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net -filter "direction == input"]]} {
+      return 1
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return 0
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      return 1
+    }
+    if {![get_property [get_lib_cells -of_objects $cell] is_buffer] && \
+        ![string match sg13g2_inv_* [get_property $cell ref_name]]} {
+      return 0
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return 0
 }
 
 # Endpoints behind load pins, through combinational arcs only. A stem that

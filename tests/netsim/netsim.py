@@ -53,6 +53,8 @@ SRAM_DIR = f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 SRAM_MODELS = [f"{SRAM_DIR}/RM_IHPSG13_1P_core_behavioral_bm_bist.v"] + [
     f"{SRAM_DIR}/RM_IHPSG13_1P_{size}_c2_bm_bist.v" for size in ("256x32", "256x48", "256x64")]
 CHAINS = 18
+# Instance names of the spare cells that the place stage adds
+SPARE_PREFIX = "spare_"
 ENGINES = ("u_engine1", "u_engine2", "u_engine3", "u_engine4")
 PERIOD_PS = 20000
 
@@ -496,7 +498,11 @@ def level_order(order_file, netlist, names, cells):
     """A level's segment of each chain as plain instance names. Every scan
     flop of the netlist must stand in the order exactly once."""
     order = scan_order(order_file)
-    flops = {name for name, cell in cells.items() if cell.startswith("sg13g2_sdf")}
+    # Spare flops stand out of the chains until a fix uses one (Sabarmati-XCORR
+    # Specification, Section 13), and the final check holds them there. A
+    # spare named in the order is no scan flop here, which fails below.
+    flops = {name for name, cell in cells.items()
+             if cell.startswith("sg13g2_sdf") and not name.startswith(SPARE_PREFIX)}
     placed = set()
     for chain in order:
         for position, raw in enumerate(chain):
