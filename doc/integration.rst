@@ -520,8 +520,10 @@ release's final database.
 
 Release 1.1, signed off at commit eba8784 on the clean build of commit bf6be01, is the last release
 whose levels both read SIGNOFF PASS in a clean build and in release runs, and it carries no spare
-cells. Release 1.2 adds the spares. Its engine reads SIGNOFF PASS in the clean build of commit
-9e990dc, but that build's top stopped in its route stage, and the release runs have not been made.
+cells. Release 1.2 adds the spares. Its engine reads SIGNOFF PASS in the clean builds of commits
+9e990dc and 891ce2d. Its top has passed every design check of sign-off only on a trial build, whose
+flat timing then missed hold at m_axi_arready, and the flow's answer to that (commit 19bf535) has
+not been built. The release runs have not been made.
 Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full
 result queue and a result meeting a queue read are shown by the long run test=queue_full, on the
 RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in the
@@ -532,6 +534,10 @@ Item                            State
 ==============================  ==================================================================
 Release 1.2                     The top with spares has no sign-off result from a clean build, and
                                 no release run has been made at either level
+Top spare flop clock reach      The farthest spare flop of the top lies 565.6 um from a clock
+                                leaf with room, since nearly every leaf drives eight sinks: a
+                                clock join there splits a full leaf with a spare buffer
+                                (Sabarmati-XCORR Specification, Section 13.4)
 Spare flop clock reach          The farthest spare flop of the engine lies 203 um from a clock
                                 leaf with room for one more sink, beyond the 150 um reach
                                 (Sabarmati-XCORR Specification, Section 13.4)

@@ -987,19 +987,23 @@ one flop against the limit of 1,200. The scan-order hand-off view must then be w
 ``make spare-trial-<level>`` takes the spare flop of the final database that lies farthest from
 a clock leaf with room, joins its clock pin to that leaf and its RESET_B to the reset net of the
 leaf's first sink, and times the level before and after on placement estimates of the wires. The
-results are given in the following table, for the engine of the clean build of commit 9e990dc.
-They are estimates, since the new wire is not routed. The top has no final database with spares
-yet, so its trial has not been run.
+results are given in the following table, for the engine of the clean build of commit 9e990dc
+and for the top of a trial build, whose fix stage of commit f1b4087 ran on the ECO database of the
+build of commit 2d48e89 (``runs/spares.rst``, section 4). They are estimates, since the new wire
+is not routed.
 
 ======  ========================  ========  ================  ===============================
 Level   Nearest leaf with room    Distance  Leaf sinks later  Register clock window, before
                                                               and after
 ======  ========================  ========  ================  ===============================
 engine  sg13g2_buf_8, 6 sinks     203.1 um  24.1 ps           1.844 to 2.440 ns, unchanged
-top     not run                   -         -                 -
+top     sg13g2_buf_8, 6 sinks     565.6 um  55.1 ps           2.384 to 5.605 ns, unchanged
 ======  ========================  ========  ================  ===============================
 
 The farthest spare flop of the engine lies 203.1 um from the nearest leaf with fewer than eight
 sinks, beyond the 150 um reach, so a fix there either takes a leaf farther off or moves one sink
 of a full leaf to a spare buffer of the cluster. The new flop arrives within the level's window,
-and the window itself does not move.
+and the window itself does not move. At the top nearly every leaf already drives eight sinks, the
+kit's fanout limit, and the farthest spare flop (spare_c54_sdfrbpq_2_0, at the east end of the
+band) lies 565.6 um from the nearest leaf with room, so a clock join there needs a spare buffer of
+its own cluster to split a full leaf nearby.

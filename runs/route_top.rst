@@ -556,3 +556,36 @@ stage of the development build with spares the step reported, among others::
 
 Not checked: the step's effect on a routed and signed-off top, since no top with the step has been
 signed off yet.
+
+16 Route and ECO runs of one clock-stage database
+=================================================
+
+The top's clock-stage database of commit 891ce2d (``4_cts.odb``, md5 56045c99) is byte for byte
+the one of the clean build of 9e990dc and of the build of 2d48e89, since no input of the stages
+up to the clock tree changed between them. Three route stages and two ECO stages ran from it, all
+at eight threads on this machine:
+
+- the build of 2d48e89, route stage 08:35 to 09:18 and, run again alone on its routed database,
+  ECO stage 10:31 to 11:33;
+- the clean run of 891ce2d from a fresh clone, whose route stage began at 12:33;
+- a copy of that clean build's databases up to the clock tree, whose route stage began at the
+  same second beside it and whose ECO stage followed (``make build/xcorr_top/5_eco.odb``).
+
+The clean run was stopped in its ECO stage once the fix stage had shown that its commit would not
+pass (``runs/spares.rst``, section 4). The results are listed in the following table.
+
+=================================  =================  ===============  ================
+Database                           Build of 2d48e89   Clean run        Copy beside it
+=================================  =================  ===============  ================
+``5_route.odb`` (md5)              087f2753           087f2753         087f2753
+Route stage time                   -                  2,948 s          2,920 s
+Route stage, extracted (slow)      -0.881 ns, 181     -0.881 ns, 181   -0.881 ns, 181
+``5_eco.odb`` (md5)                f9f616b3           stopped          f9f616b3
+ECO stage time                     3,616 s            -                4,095 s
+=================================  =================  ===============  ================
+
+The two route logs run side by side differ only in their time and memory lines. The route stage
+and the ECO stage of the top therefore repeat exactly from one database at eight threads, with
+the antenna rounds and detailed routes included, whether run alone or beside another run. The
+clock-stage database of commit 19bf535 is the same, but that commit changes ``eco_buffers.tcl``,
+which both stages read, and its route and ECO stages have not been run twice.

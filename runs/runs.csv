@@ -72,3 +72,7 @@ spares_top_late_1,95878b9,xcorr_top,12,"route stage of a development build with 
 spares_engine_clean_1,9e990dc,xcorr_engine,12,"clean make signoff from a fresh clone: SIGNOFF PASS, 28 checks, 27 spare clusters",0.414,0.000,0.083,0,0,23689,399564,58.8
 spares_top_clean_1,9e990dc,xcorr_top,12,"clean make signoff from a fresh clone: the route stage stopped with GRT-0229 after rebuffer chain removal; place +0.022 ns with 71 spare clusters, clock tree -0.885 ns",,,,,,,,
 spares_top_route_1,2d48e89,xcorr_top,12,"route stage on the clean build's clock-tree database, chains kept: worst paths into u_predictor.flags through a sg13g2_buf_1 tree at 1.2 ns transitions",-0.881,-76.840,-0.084,,,,,
+spares_top_eco_1,2d48e89,xcorr_top,12,"ECO stage on the route stage above, then signoff --only timing: slack fails at u_tile_fetch.u_request.credit[26], 21 endpoints",-0.450,-3.280,0.004,,,,,
+spares_top_fix_1,891ce2d,xcorr_top,12,"fix stage, first version, on the ECO database above, then signoff --only timing: 2 endpoints miss",-0.021,-0.031,0.039,,,,,
+spares_top_fix_2,f1b4087,xcorr_top,12,"fix stage, second version, on the same ECO database, then signoff run without --only: every design check passes; levels and record fail on the trial's setting; flat hold -0.225 ns at m_axi_arready",0.086,0.000,0.047,0,0,45254,912926,80.9
+route_repeat_1,891ce2d,xcorr_top,12,"route stage of one clock-stage database three times (two side by side) and ECO stage twice: identical databases",-0.881,-76.840,-0.084,,,,,

@@ -166,3 +166,62 @@ The second version is the fix stage of commit f1b4087. In its log::
     [INFO RSZ-0051] Resized 13 instances: 13 up, 0 up match, 0 down, 0 VT
     [INFO RSZ-0032] Inserted 5 hold buffers.
     run_fix: 1343 cells added, moved or resized, 2437 nets routed again
+
+Sign-off and the project's checks on the trial build
+----------------------------------------------------
+
+The databases of the second version (the engine of the clean build of 9e990dc, the top through
+the fix stage of f1b4087) were then judged whole: ``signoff run signoff/xcorr_top.toml`` without
+``--only``, and the project's checks by hand, since make would have rebuilt the stages whose keys
+the copied scripts had changed. This is a trial build, not the clean build that the release
+needs. Sign-off read::
+
+    SIGNOFF FAIL xcorr_top (not signed off): 28 passed; failed: levels, record; not applicable: lock, frozen, rebuilt, faults
+
+Every check of the design passed, DRC, LVS, antenna, IR, gatesim, equivalence and mutants
+included. The two that failed judge the trial's setting: ``levels`` read the engine's sign-off
+report of that build's folder, left as FAIL by a stopped run, and ``record`` compared with the
+figures of release 1.1 (cell area 912,926 against 875,810 um2, excepted endpoints 4,530 against
+4,528). The main figures are given in the following table.
+
+============================  ==================  =========================
+Top figure (sign-off)         Release 1.1         Trial build, 71 clusters
+============================  ==================  =========================
+Setup, func, slow             +0.143 ns           +0.086 ns
+Hold, worst mode, fast        +0.041 ns           +0.047 ns (shift)
+IR drop, functional           0.576%              0.569%
+Power, functional             151.75 mW           151.40 mW
+Placed cells                  -                   45,254
+Cell area                     875,810 um2         912,926 um2
+Utilization                   -                   80.9%
+Clock skew (sign-off figure)  0.494 ns            0.596 ns
+============================  ==================  =========================
+
+The project's checks on the same databases gave the following results.
+
+- ``check_floorplan.py --final`` passed at both levels. At the top the hold buffers are 4.60% of
+  cell area, the spares 3.41% (17,133 um2 of gates, 9,275 of flops, 4,638 of ties), and the
+  farthest register lies 145.8 um from a cluster.
+- The netlist four-state runs passed at both levels, and the memory test at the engine. The
+  engine's shift run stopped at once: ``54 scan flops of build/xcorr_engine/6_final.v are missing
+  from build/xcorr_engine/6_final_scan_order.txt``. The 54 are the spare flops, which stand out of
+  the chains by design. ``tests/netsim/netsim.py`` now leaves flops named ``spare_`` out of that
+  count (a spare named in the order still fails), and the engine's shift run then passed.
+- Flat timing stopped on each run at the spare flops, whose clock pins carry no clock
+  (``get_property  is not an object``). ``scripts/flat_timing.tcl`` now leaves spare flops out of
+  the clock windows and stops on any other register without a clock. The flat runs then read
+  hold -0.225 ns (func, slow) and -0.140 ns (func and capture, fast) from m_axi_arready into
+  ``u_tile_fetch.u_request.ar_skid_valid``. The route stage's ``move_hold_delay_to_branches`` had
+  taken the hold delay off the m_axi_arready stem, as it should in the top's own view, where
+  sign-off reads +0.047 ns at worst. Flat timing, with the engines' registers linked, sets the
+  port budgets from the mean clock arrival over every register, about 1.1 ns earlier than the
+  top's own, and that branch then needs the delay. The group skews were 0.502 ns (top) and 0.533
+  ns (engines) at the slow corner, under the 0.6 ns limit.
+
+Commit 19bf535 makes ``move_hold_delay_to_branches`` leave a delay cell on its stem where an input
+port or a macro drives the stem, through buffers and inverters, or where the stem ends at a macro
+pin. Finding 3's move of the m_axi_arready cell is therefore undone: that stem keeps its delay,
+and the m_axi_arready setup path keeps the margin it had. The route key now also reads
+``eco_buffers.tcl``, which the top's route stage runs. The top's shift and memory-test netlist
+runs, the IR of the shift workload and the hand-off views were not run on the trial build, and
+neither was flat timing with the change of commit 19bf535.

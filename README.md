@@ -13,6 +13,8 @@ clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
 ![Spare clusters of the engine, clean build of 9e990dc: 27 clusters (red) among the logic cells (blue), SRAMs grey](runs/xcorr_engine_spares.png)
 
+![Spare clusters of the top, trial build through the fix stage of f1b4087: 71 clusters (red) in the band above the four engines, engines and SRAMs grey](runs/xcorr_top_spares.png)
+
 ![Routed top, route stage of the clean build of bf6be01: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
@@ -24,13 +26,16 @@ review table (`doc/design_review.rst`).
 Release 1.2 adds spare cells at both levels (specification, section 13; `runs/spares.rst`) and
 is not signed off. The flow places the spare clusters, the checks count them as a class of their
 own and the hand-off views list them. In one clean `make signoff SIGNOFF_FLAGS=--record` of commit
-9e990dc from a fresh clone, the engine with its 27 clusters read **SIGNOFF PASS** (28 checks),
-but the top stopped in its route stage with a global router error after the removal of rebuffer
-chains. Commit 2d48e89 moves that removal to the ECO stage. Its build from the clean build's databases
-completed the top's route stage at -0.881 ns (181 endpoints, mostly u_predictor.flags behind a weak
-buffer tree; `runs/spares.rst`, section 3), and its ECO stage was still running at the end of the
-session, so the top with spares has no sign-off result. No release run has been made. Until the top is signed off with spares, the figures below are those of release
-1.1, which carries no spares, except where the last column names commit 9e990dc.
+9e990dc from a fresh clone, the engine with its 27 clusters read **SIGNOFF PASS** (28 checks), and
+it read the same again in a clean run of commit 891ce2d. The top with its 71 clusters missed setup
+by 0.450 ns after its ECO stage, which routes every net again after its repairs. A fix stage
+(`flow/lib/run_fix.tcl`, commit f1b4087) now repairs on the wires that the top keeps. On a trial
+build every design check of the top's sign-off passed (28 checks; setup +0.086 ns, hold +0.047
+ns, IR 0.569%, 151.40 mW), but flat timing then read hold -0.225 ns at m_axi_arready, where the
+route stage had moved a hold delay off a port's stem; commit 19bf535 keeps such delays
+(`runs/spares.rst`, section 4). No clean build of the current commit and no release run has been
+made. Until the top is signed off with spares, the figures below are those of release 1.1, which
+carries no spares, except where the last column names another commit.
 
 Release 1.1 was signed off at commit eba8784. Both levels read **SIGNOFF PASS** with
 `signoff run --release` at commit eba8784 (engine 30 checks, top 31 checks, nothing open), on the
@@ -78,6 +83,8 @@ The figures below come from the clean run of bf6be01 unless the last column says
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | clean run, `make netsim-bist-LEVEL` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output | clean run, `runs/netsim.rst` |
 | Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault cases fail as they must. The spare lists, which that run predates, add three checks a level, 72 in all | clean run, `make handoff check-handoff` |
+| Top sign-off with spares | SIGNOFF PASS | not signed off: on the trial build every design check passed (28; setup +0.086 ns, hold +0.047 ns, IR 0.569%, 151.40 mW, 45,254 cells, 912,926 um2, utilization 80.9%), and levels and record failed on the trial's setting; flat hold -0.225 ns at m_axi_arready, addressed by commit 19bf535, not yet built | trial build, `runs/spares.rst` section 4 |
+| Route and ECO repeatability | two runs of one clock-stage database agree | three top route stages and two ECO stages from one clock-stage database gave identical databases, two of the routes side by side | `runs/route_top.rst` section 16 |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release PASS at both levels | `runs/signoff.csv` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since have called
@@ -94,15 +101,18 @@ corner, hold repair in the shift and capture modes, the top's group skew, flat t
 net annotated, the shift-workload IR from simulated activity, the memory BIST on the final
 netlists and, on the RTL, with a stuck cell in each kind of SRAM (`make bist-stuck-rtl`), the
 hand-off views with their read-back check, releases 1.0 and 1.1, and the spare-cell step with its
-checks, hand-off list and documents. A hold delay cell that the top's hold repair puts on a stem is
-moved onto the branch that needs it (`runs/route_top.rst`, section 15). The route stage's
+checks, hand-off list and documents. A hold delay cell that the top's hold repair puts on a stem between
+registers is moved onto the branch that needs it (`runs/route_top.rst`, section 15); a stem at a
+port or macro keeps its cell, since flat timing needed it there. The route stage's
 difference between two clean builds is traced to an input that changed, not to the router
-(`runs/route_top.rst`, section 14).
+(`runs/route_top.rst`, section 14), and the top's route and ECO stages repeat exactly from one
+clock-stage database (section 16).
 
-What is open: release 1.2. The top with spares has no sign-off result yet, no release run has been
-made at either level, and two route and ECO runs of one clock-stage database have not been run
-side by side. The farthest spare flop of the engine lies 203 um from a clock leaf with room for a
-sink (specification, section 13.4). The long run that fills the result queue runs on the RTL only,
+What is open: release 1.2. The top with spares has no sign-off result from a clean build, no
+release run has been made at either level, and the flow change of commit 19bf535 (hold delay
+kept on stems at a port or macro) has not been built. The farthest spare flop lies 203 um from a
+clock leaf with room for a sink at the engine, and 565.6 um at the top, where nearly every leaf
+is full (specification, section 13.4). The long run that fills the result queue runs on the RTL only,
 and the stuck-cell memory test too: the sign-off command's netlist runs, coverage and mutants count
 only the twelve runs of its bench, so its mutant draw still counts the memory test's
 element-pairing survivor, which the stuck-cell run catches (`runs/mutants.rst`). Sign-off's
