@@ -146,18 +146,18 @@ transition exceeds 0.30 ns the kit's cell of the same function with at least twi
 Both versions ran on the same ECO database, and the following table gives sign-off's timing
 checks (``--only timing``) on each result.
 
-=======================================  ==============  ===============  ==============
-Top, build of 2d48e89 onward             ECO stage only  Fix stage, v1    Fix stage, v2
-=======================================  ==============  ===============  ==============
-Setup, func, slow (sign-off)             -0.450 ns       -0.021 ns        +0.086 ns
-Endpoints that miss                      21              2                0
-Hold, worst mode, fast (sign-off)        +0.004 ns       +0.039 ns        +0.047 ns
-Flow's endpoints under the setup margin  -               275 at the start 28 at the start
-Cells added, moved or resized            -               1,337            1,343
-Nets routed again                        -               2,438            2,437
-Antenna repair rounds                    -               5                2
-Stage time (8 threads, machine shared)   -               3,469 s          1,646 s
-=======================================  ==============  ===============  ==============
+=================================  ==============  ================  ===============
+Top, build of 2d48e89 onward       ECO stage only  Fix stage, v1     Fix stage, v2
+=================================  ==============  ================  ===============
+Setup, func, slow (sign-off)       -0.450 ns       -0.021 ns         +0.086 ns
+Endpoints that miss                21              2                 0
+Hold, worst mode, fast (sign-off)  +0.004 ns       +0.039 ns         +0.047 ns
+Flow's endpoints under the margin  -               275 at the start  28 at the start
+Cells added, moved or resized      -               1,337             1,343
+Nets routed again                  -               2,438             2,437
+Antenna repair rounds              -               5                 2
+Stage time (8 threads, shared)     -               3,469 s           1,646 s
+=================================  ==============  ================  ===============
 
 The second version is the fix stage of commit f1b4087. In its log::
 
