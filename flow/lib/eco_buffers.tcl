@@ -2,6 +2,71 @@
 # eco_buffers.tcl : buffers that the ECO stage adds and sizes
 # =============================================================================
 
+# A routed stage's database with its own extraction, which the test modes'
+# sessions read too (modes.tcl), for the repairs of the stage named next
+proc open_routed_stage {source next} {
+  open_stage $::build_dir/$source.odb
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_constraints [concat $::flow_sdc $::scan_sdc]
+  set_signal_layers $::min_signal_layer $::max_signal_layer
+  read_corner_spef $::build_dir/$source.spef $::build_dir/parasitics
+  set ::mode_spef $::build_dir/$source.spef
+  report_clock_slack $::build_dir/${next}_before_timing.txt
+}
+
+# Cells as they stand on the routed database, before the repairs of an ECO
+# or fix stage
+proc record_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set ::before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# Nets whose pins were added, moved or resized since record_cells are routed
+# again: their wires go, the global route takes them in, and fill, detailed
+# route and the antenna rounds follow before the stage is saved. A net that
+# still breaks the ratio after a round gets a wider margin.
+proc route_changes {stage} {
+  lassign [unroute_changed_nets] changed touched
+  puts "$stage: $changed cells added, moved or resized, $touched nets routed again"
+  global_route -end_incremental -congestion_report_file $::build_dir/${stage}_congestion.rpt
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::build_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+  repair_antenna_rounds $stage {30 45 60 75 80}
+  if {[catch {check_supplies 1; save_stage $stage} message]} {
+    puts $::errorInfo
+    error $message
+  }
+}
+
+# Nets whose pins were added, moved or resized since record_cells lose their
+# wires. Returns the number of such cells and of nets.
+proc unroute_changed_nets {} {
+  set touched {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[info exists ::before($name)] && $::before($name) eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [list $changed [dict size $touched]]
+}
+
 # On the routed database a net that repair makes has no parasitics, so a new
 # buffer is sized for its pins alone: a sg13g2_buf_1 so chosen drove 375 fF
 # at sign-off. In the ECO stage each new buffer is sized again for its net's

@@ -93,21 +93,11 @@ proc upsize_macro_pin_drivers {limit} {
 }
 
 
-open_stage $build_dir/5_route.odb
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_constraints [concat $flow_sdc $scan_sdc]
-set_signal_layers $min_signal_layer $max_signal_layer
-read_corner_spef $build_dir/5_route.spef $build_dir/parasitics
-# The test modes' sessions read the same extraction (modes.tcl).
-set mode_spef $build_dir/5_route.spef
-report_clock_slack $build_dir/5_eco_before_timing.txt
+source $::env(FLOW_DIR)/lib/eco_buffers.tcl
+open_routed_stage 5_route 5_eco
 
 # Cells as routed
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+record_cells
 
 remove_fillers
 global_route -start_incremental
@@ -134,7 +124,6 @@ upsize_macro_pin_drivers 0.400
 # SRAM outputs over their load limit get a buffer ahead of the repairs. On
 # the engine's build of commit 46110a0, the first with sign-off's scaled
 # capacitance in the flow, a search SRAM output drove 69 fF against 64.
-source $::env(FLOW_DIR)/lib/eco_buffers.tcl
 buffer_sram_outputs 0.040
 
 source $level_dir/eco.tcl
@@ -146,34 +135,6 @@ size_new_buffers
 detailed_placement
 global_connect
 
-# Nets whose pins were added, moved or resized lose their wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "run_eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-# A net that still breaks the ratio after a round gets a wider margin.
-repair_antenna_rounds 5_eco {30 45 60 75 80}
-if {[catch {check_supplies 1; save_stage 5_eco} message]} {
-  puts $::errorInfo
-  error $message
-}
+# Nets whose pins were added, moved or resized are routed again, then fill,
+# detailed route and antenna rounds (eco_buffers.tcl).
+route_changes 5_eco

@@ -77,21 +77,11 @@ proc upsize_path_drivers {margin slew_limit static_ports} {
   puts "upsize_path_drivers: [dict size $sized] cells on $paths paths under $margin ns sized up"
 }
 
-open_stage $build_dir/5_eco.odb
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-read_constraints [concat $flow_sdc $scan_sdc]
-set_signal_layers $min_signal_layer $max_signal_layer
-read_corner_spef $build_dir/5_eco.spef $build_dir/parasitics
-# The test modes' sessions read the same extraction (modes.tcl).
-set mode_spef $build_dir/5_eco.spef
-report_clock_slack $build_dir/5_fix_before_timing.txt
+open_routed_stage 5_eco 5_fix
 
 # Cells as routed
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+record_cells
 
 remove_fillers
 global_route -start_incremental
@@ -128,35 +118,6 @@ repair_test_modes $test_mode_hold_margin $fix_setup_margin 1
 detailed_placement
 global_connect
 
-# Nets whose pins were added, moved or resized lose their wires.
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "run_fix: $changed cells added, moved or resized, [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build_dir/5_fix_congestion.rpt
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $build_dir/5_fix_drc.rpt -droute_end_iter 64 -verbose 1
-repair_antenna_rounds 5_fix {30 45 60 75 80}
-if {[catch {check_supplies 1; save_stage 5_fix} message]} {
-  puts $::errorInfo
-  error $message
-}
+# Nets whose pins were added, moved or resized are routed again, then fill,
+# detailed route and antenna rounds (eco_buffers.tcl).
+route_changes 5_fix
