@@ -202,11 +202,12 @@ The project's checks on the same databases gave the following results.
 - ``check_floorplan.py --final`` passed at both levels. At the top the hold buffers are 4.60% of
   cell area, the spares 3.41% (17,133 um2 of gates, 9,275 of flops, 4,638 of ties), and the
   farthest register lies 145.8 um from a cluster.
-- The netlist four-state runs passed at both levels, and the memory test at the engine. The
-  engine's shift run stopped at once: ``54 scan flops of build/xcorr_engine/6_final.v are missing
+- The netlist four-state runs and memory tests passed at both levels (the top's memory test in
+  2,576 cycles over 18 SRAMs). The engine's shift run stopped at once: ``54 scan flops of build/xcorr_engine/6_final.v are missing
   from build/xcorr_engine/6_final_scan_order.txt``. The 54 are the spare flops, which stand out of
   the chains by design. ``tests/netsim/netsim.py`` now leaves flops named ``spare_`` out of that
-  count (a spare named in the order still fails), and the engine's shift run then passed.
+  count (a spare named in the order still fails). The shift runs then passed at both levels, at
+  the slow and fast corners (the top's 18 chains of 1,080 to 1,085 flops in 3,335 s).
 - Flat timing stopped on each run at the spare flops, whose clock pins carry no clock
   (``get_property  is not an object``). ``scripts/flat_timing.tcl`` now leaves spare flops out of
   the clock windows and stops on any other register without a clock. The flat runs then read
@@ -222,6 +223,15 @@ Commit 19bf535 makes ``move_hold_delay_to_branches`` leave a delay cell on its s
 port or a macro drives the stem, through buffers and inverters, or where the stem ends at a macro
 pin. Finding 3's move of the m_axi_arready cell is therefore undone: that stem keeps its delay,
 and the m_axi_arready setup path keeps the margin it had. The route key now also reads
-``eco_buffers.tcl``, which the top's route stage runs. The top's shift and memory-test netlist
-runs, the IR of the shift workload and the hand-off views were not run on the trial build, and
-neither was flat timing with the change of commit 19bf535.
+``eco_buffers.tcl``, which the top's route stage runs. The IR of the shift workload and the
+hand-off views were not run on the trial build, and neither was flat timing with the change of
+commit 19bf535.
+
+A second trial ran the top's route stage of commit 19bf535 from the same clock-stage database. The
+step reported::
+
+    move_hold_delay_to_branches: 0 cells moved onto branches, 14 taken out, 44 kept on their stems, 14 left on stems at a port or macro
+
+and the route stage read -0.785 ns (166 endpoints) at the slow corner and hold -0.075 ns, against
+-0.881 ns and -0.084 ns without the change. Its ECO and fix stages did not finish before the
+session's end, so the change has no sign-off or flat result yet.
