@@ -140,6 +140,7 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make place-xcorr_engine` | synthesis, floorplan with power grid and placement of the engine |
 | `make abstract-xcorr_engine` | the engine's LEF and one Liberty view per corner |
 | `make final-xcorr_engine` | the engine through clock tree, routing, ECO and fill to `6_final.gds` |
+| `make final-xcorr_top` | the top through clock tree, routing, ECO, the fix stage on its own extraction and fill to `6_final.gds` |
 | `make place-xcorr_top` | the top's synthesis, floorplan and placement, on the engine's views |
 | `make signoff` | every level to GDS, `signoff run` on each, the project's checks and the hand-off views (outside CI) |
 | `make check-final-xcorr_engine` | holds a routed level to the floorplan targets and the hold buffers' share |
