@@ -233,5 +233,9 @@ step reported::
     move_hold_delay_to_branches: 0 cells moved onto branches, 14 taken out, 44 kept on their stems, 14 left on stems at a port or macro
 
 and the route stage read -0.785 ns (166 endpoints) at the slow corner and hold -0.075 ns, against
--0.881 ns and -0.084 ns without the change. Its ECO and fix stages did not finish before the
-session's end, so the change has no sign-off or flat result yet.
+-0.881 ns and -0.084 ns without the change. Its ECO stage, with the shared procedures of commit
+b4792d9, ran to its end in 3,074 s (2 more cells left on port or macro stems, 9,006 nets routed
+again). Its fix stage sized 8 cells on 31 paths, and before its detailed route the flow's view read
+setup +0.097 ns and hold +0.050 ns (1,661 cells changed, 2,904 nets to route again). That detailed
+route was stopped unfinished at the end of the work, so the change has no sign-off or flat result
+yet.

@@ -83,7 +83,7 @@ The figures below come from the clean run of bf6be01 unless the last column says
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | clean run, `make netsim-bist-LEVEL` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output | clean run, `runs/netsim.rst` |
 | Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault cases fail as they must. The spare lists, which that run predates, add three checks a level, 72 in all | clean run, `make handoff check-handoff` |
-| Top sign-off with spares | SIGNOFF PASS | not signed off: on the trial build every design check passed (28; setup +0.086 ns, hold +0.047 ns, IR 0.569%, 151.40 mW, 45,254 cells, 912,926 um2, utilization 80.9%), and levels and record failed on the trial's setting; the final checks and the netlist four-state, shift and memory-test runs passed at both levels; flat hold -0.225 ns at m_axi_arready, addressed by commit 19bf535, whose route stage alone has run (-0.785 ns) | trial builds, `runs/spares.rst` section 4 |
+| Top sign-off with spares | SIGNOFF PASS | not signed off: on the trial build every design check passed (28; setup +0.086 ns, hold +0.047 ns, IR 0.569%, 151.40 mW, 45,254 cells, 912,926 um2, utilization 80.9%), and levels and record failed on the trial's setting; the final checks and the netlist four-state, shift and memory-test runs passed at both levels; flat hold -0.225 ns at m_axi_arready, addressed by commit 19bf535, whose route and ECO stages have run (route -0.785 ns) but whose fix stage did not finish | trial builds, `runs/spares.rst` section 4 |
 | Route and ECO repeatability | two runs of one clock-stage database agree | three top route stages and two ECO stages from one clock-stage database gave identical databases, two of the routes side by side | `runs/route_top.rst` section 16 |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release PASS at both levels | `runs/signoff.csv` |
 
