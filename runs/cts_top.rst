@@ -109,14 +109,14 @@ Flat timing of the build of commit 0e76af2 read the top's group skew at 0.719 ns
 in every mode, against 0.6 ns. Listed by the clock gate in front of each register, the late
 arrivals showed where the spread came from:
 
-=========================================  =========  ==================
-Branch                                      Registers  Late arrival (ns)
-=========================================  =========  ==================
-behind ``u_tile_fetch.u_held_gate``          548        4.243 to 4.468
-behind ``u_sequencer.u_adopt_gate``          373        4.340 to 4.543
-free tree (``top_core_clk_regs``)            1,874      4.637 to 4.945
-behind ``u_tile_fetch.u_request`` streams    24 each    up to 4.962
-=========================================  =========  ==================
+=========================================  =========  =================
+Branch                                     Registers  Late arrival (ns)
+=========================================  =========  =================
+behind ``u_tile_fetch.u_held_gate``        548        4.243 to 4.468
+behind ``u_sequencer.u_adopt_gate``        373        4.340 to 4.543
+free tree (``top_core_clk_regs``)          1,874      4.637 to 4.945
+behind ``u_tile_fetch.u_request`` streams  24 each    up to 4.962
+=========================================  =========  =================
 
 The builder balances a gate's branch against the free tree from an estimate of the branch's own
 depth, and it missed by up to 0.3 ns in both directions. Since the latest registers sit on the
@@ -142,13 +142,13 @@ report::
 After the stage's repairs the core registers spread as follows, both databases read in one
 session at the placement estimate with the flow constraints of commit 42f64d0.
 
-===========================================  ===========  ============
-Core registers after the clock stage          Build 0e76af2  With the step
-===========================================  ===========  ============
-Earliest and latest late arrival (ns)         4.493, 5.267   4.800, 5.268
-Spread (ns)                                   0.774          0.468
-Worst register-to-register setup (ns)         -0.505         -0.469
-===========================================  ===========  ============
+=====================================  =============  =============
+Core registers after the clock stage   Build 0e76af2  With the step
+=====================================  =============  =============
+Earliest and latest late arrival (ns)  4.493, 5.267   4.800, 5.268
+Spread (ns)                            0.774          0.468
+Worst register-to-register setup (ns)  -0.505         -0.469
+=====================================  =============  =============
 
 The same session showed the reset bound of the functional constraints acting in the flow, where
 test_mode is free: from test_mode's input delay the engines' core_rst_n pins stood 2.7 ns short,

@@ -36,16 +36,16 @@ cause was fixed where it arose:
 
 The following table gives the runs in order.
 
-=============================================  ========  =========  ========
-Run                                            WNS (ns)  TNS (ns)   failing
-=============================================  ========  =========  ========
-repair_design only                             -8.473    -2193.3    979
-with repair_timing (trial on the same netlist) -2.286    -32.9      70
-repair_timing, scan_in budget 3.0 ns           -2.520    -68.2      107
-SELECT state, rebuffer chains removed          -0.927    -21.9      50
-registered grid ends (placement moved)         -1.130    -42.3      102
-held k*d, stride shift, timing-driven          +0.047    0          0
-=============================================  ========  =========  ========
+==============================================  ========  ========  =======
+Run                                             WNS (ns)  TNS (ns)  failing
+==============================================  ========  ========  =======
+repair_design only                              -8.473    -2193.3   979
+with repair_timing (trial on the same netlist)  -2.286    -32.9     70
+repair_timing, scan_in budget 3.0 ns            -2.520    -68.2     107
+SELECT state, rebuffer chains removed           -0.927    -21.9     50
+registered grid ends (placement moved)          -1.130    -42.3     102
+held k*d, stride shift, timing-driven           +0.047    0         0
+==============================================  ========  ========  =======
 
 The last run has axil_clk +0.967 ns, pix_clk +1.296 ns and s_axil_aclk +6.645 ns, 33,667 placed
 cells and 77.7% utilization of the core with the engines counted as macros. Placement took 286 s
