@@ -17,6 +17,7 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 set stage 5_fix
 source $::env(FLOW_DIR)/lib/antenna.tcl
 source $::env(FLOW_DIR)/lib/eco_buffers.tcl
+source $::env(FLOW_DIR)/lib/diodes.tcl
 
 # On the routed database repair_timing cannot buffer a net that carries
 # extracted parasitics (RSZ-0075), and in the fix stage of the build of
@@ -114,6 +115,7 @@ set unrepaired [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $fix_hold_margin
 move_hold_delay_to_branches $unrepaired $fix_hold_margin
 repair_test_modes $test_mode_hold_margin $fix_setup_margin 1
+guard_new_buffers 100.0 5.0
 
 detailed_placement
 global_connect
