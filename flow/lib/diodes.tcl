@@ -1,23 +1,29 @@
 # =============================================================================
-# diodes.tcl : diodes beside the fix stage's new buffers, and antenna rounds
-# that route a violating net again whole
+# diodes.tcl : diodes beside the fix stage's new buffers and their far loads
 # =============================================================================
 
 # The engine's abstract carries no diffusion on its outputs, and an input
 # port none either, so such a net is protected only by what stands at its
-# loads. On the routed database the fix stage's repair_design put
-# sg13g2_buf_4 wire30957 on engine_scan_out[70], and the router's diode
-# repair, whose legalization set each diode away from that gate, left a
-# Metal2 ratio of 374.6 against 200 through five rounds. Every cell that the
-# stage adds (absent from record_cells) whose input net spans more than span
-# um gets a diode beside it ahead of legalization if it is a hold delay cell,
-# or a buffer on a net that an engine output or an input port drives. A
-# diode already on the net counts only within near um of the cell. The ECO
-# stage does the same in the top's eco.tcl for engine outputs.
+# loads; and a driver protects a far load only through wires on the layer in
+# question or below. On the routed database the fix stage's repair_design put
+# sg13g2_buf_4 wire30957 on engine_scan_out[70], sg13g2_buf_8 wire30979 on
+# scan_in[14], and a new buffer 100 um and more from the output port buffer
+# output23363. The router's diode repair on those routed nets left Metal2,
+# Metal4 and Metal3 ratios of 374.6, 409.8 and 502.9 against 200 through five
+# rounds, with the ratios unchanged from round to round: its diodes joined the
+# nets elsewhere. A diode placed before the nets are routed is a pin of their
+# trees instead. So each buffer or hold delay cell that the stage adds
+# (absent from record_cells) gets a diode beside it ahead of legalization if
+# its input net spans more than span um and is driven by an engine output or
+# an input port, or if it is a hold delay cell; and each load of its output
+# net that lies more than span um from it gets a diode beside the load. A
+# diode already on the net within near um counts. The ECO stage does the
+# first part for engine outputs in the top's eco.tcl.
 proc guard_new_buffers {span near} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_antennanp]
   set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span * $dbu}]
+  set near [expr {$near * $dbu}]
   set count 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -25,102 +31,88 @@ proc guard_new_buffers {span near} {
     set cell_name [[$inst getMaster] getName]
     set delay [string match sg13g2_dlygate* $cell_name]
     if {!$delay && ![string match sg13g2_buf_* $cell_name]} continue
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} continue
-    lassign [$inst getLocation] x0 y0
-    set undiffused 0
-    set guarded 0
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set other [$iterm getInst]
-      set other_master [[$other getMaster] getName]
-      lassign [$other getLocation] x y
-      if {$other_master eq "sg13g2_antennanp" && abs($x - $x0) + abs($y - $y0) <= $near * $dbu} {
-        set guarded 1
-      }
-      if {$other_master eq "xcorr_engine" && [$iterm isOutputSignal]} {
-        set undiffused 1
-      }
-      lappend xs $x
-      lappend ys $y
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && ($delay || [undiffused_driver $input])
+        && [net_extent $input] > $span && ![diode_near $input $inst $near]} {
+      incr count [add_diode $input $inst]
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set undiffused 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set output [$iterm getNet]
+      foreach load [$output getITerms] {
+        set other [$load getInst]
+        if {![$load isInputSignal] || [[$other getMaster] getType] ne "CORE"} continue
+        if {[[$other getMaster] getName] eq "sg13g2_antennanp"} continue
+        if {[distance $inst $other] <= $span || [diode_near $output $other $near]} continue
+        incr count [add_diode $output $other]
       }
     }
-    if {$guarded || !($delay || $undiffused)} continue
-    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent <= $span * $dbu} continue
-    set diode_name ${name}_diode
-    set serial 1
-    while {[$block findInst $diode_name] ne "NULL"} {
-      set diode_name ${name}_diode_[incr serial]
-    }
-    set diode [odb::dbInst_create $block $master $diode_name]
-    $diode setLocation $x0 $y0
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr count
   }
   puts "guard_new_buffers: $count diodes"
   return $count
 }
 
-# Nets named in an antenna report (check_antennas -report_file)
-proc antenna_report_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^Net: (\S+)} $line -> name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+# An engine output or an input port drives the net
+proc undiffused_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "xcorr_engine"} {
+      return 1
     }
-    if {$net eq "NULL"} {
-      close $file
-      error "antenna_report_nets: no net $name in the database"
-    }
-    lappend nets $net
   }
-  close $file
-  return $nets
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
 }
 
-# The router's diode repair on a routed net adds the diode where legalization
-# puts it, and the detailed route then joins it to the nearest part of the
-# old wires, often on a higher metal than the one that breaks the ratio: in
-# the fix stage of 19bf535 three nets (engine_scan_out[70], scan_in[14] and
-# an output port's net) kept their ratios through five rounds. Here each
-# round's violating nets lose their wires after the diodes are placed and are
-# routed again whole, so that their trees take in the diodes as pins. The
-# stage stops if any violation is left.
-proc repair_antenna_rounds_rerouted {stage margins} {
-  set report $::build_dir/${stage}_antenna.rpt
-  set round 0
-  foreach margin $margins {
-    if {[check_antennas -report_file $report] == 0} break
-    incr round
-    set nets [antenna_report_nets $report]
-    remove_fillers
-    global_route -start_incremental
-    repair_antennas -iterations 1 -ratio_margin $margin
-    check_placement -verbose
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+# Half-perimeter of the net's cells and ports, in database units
+proc net_extent {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] xa ya
+  lassign [$b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# A diode on the net within near database units of the cell
+proc diode_near {net inst near} {
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[[$other getMaster] getName] eq "sg13g2_antennanp" && [distance $other $inst] <= $near} {
+      return 1
     }
-    puts "repair_antenna_rounds_rerouted: round $round, [llength $nets] nets routed again"
-    global_route -end_incremental -congestion_report_file $::build_dir/${stage}_antenna_congestion.rpt
-    filler_placement $::fill_cells
-    global_connect
-    detailed_route -output_drc $::build_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
   }
-  if {[check_antennas -report_file $report] != 0} {
-    error "antenna violations left after $round rounds of repair"
+  return 0
+}
+
+# A diode on the net, placed on the cell for legalization to set beside it
+proc add_diode {net inst} {
+  set block [ord::get_db_block]
+  set name [$inst getName]_diode
+  set serial 1
+  while {[$block findInst $name] ne "NULL"} {
+    set name [$inst getName]_diode_[incr serial]
   }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  $diode setLocation {*}[$inst getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  return 1
 }

@@ -18,10 +18,6 @@ set stage 5_fix
 source $::env(FLOW_DIR)/lib/antenna.tcl
 source $::env(FLOW_DIR)/lib/eco_buffers.tcl
 source $::env(FLOW_DIR)/lib/diodes.tcl
-# The shared route_changes runs this stage's antenna rounds, which route a
-# violating net again whole (diodes.tcl).
-rename repair_antenna_rounds {}
-rename repair_antenna_rounds_rerouted repair_antenna_rounds
 
 # On the routed database repair_timing cannot buffer a net that carries
 # extracted parasitics (RSZ-0075), and in the fix stage of the build of
