@@ -64,7 +64,7 @@ route_inputs      = $(BUILD)/$(1)/4_cts.odb $(FLOW_CORE) flow/lib/run_route.tcl 
 eco_inputs        = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_CORE) flow/lib/run_eco.tcl flow/lib/antenna.tcl \
                     flow/lib/eco_buffers.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
 fix_inputs        = $(BUILD)/$(1)/5_eco.odb $(BUILD)/$(1)/5_eco.spef $(FLOW_CORE) flow/lib/run_fix.tcl flow/lib/antenna.tcl \
-                    flow/lib/eco_buffers.tcl flow/lib/diodes.tcl $(call level_setup,$(1))
+                    flow/lib/eco_buffers.tcl flow/lib/diodes.tcl flow/$(1)/fix.tcl $(call level_setup,$(1))
 finish_inputs     = $(BUILD)/$(1)/$(call finish_from,$(1)).odb $(FLOW_CORE) flow/lib/run_finish.tcl $(call level_setup,$(1))
 
 # The top's ECO stage routes every net again after its repairs, so a fix

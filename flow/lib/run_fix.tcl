@@ -18,6 +18,8 @@ set stage 5_fix
 source $::env(FLOW_DIR)/lib/antenna.tcl
 source $::env(FLOW_DIR)/lib/eco_buffers.tcl
 source $::env(FLOW_DIR)/lib/diodes.tcl
+# The level's own steps (flow/LEVEL/fix.tcl)
+source $level_dir/fix.tcl
 
 # On the routed database repair_timing cannot buffer a net that carries
 # extracted parasitics (RSZ-0075), and in the fix stage of the build of
@@ -109,6 +111,10 @@ repair_design -slew_margin 10 -cap_margin 10
 upsize_path_drivers $fix_setup_margin 0.30 $static_ports
 repair_timing -setup -setup_margin $fix_setup_margin -skip_buffer_removal -skip_gate_cloning
 size_new_buffers
+
+# The level's shift clock balance and its hold budgets at the ports (fix.tcl)
+balance_shift_core_branch
+hold_flat_port_budgets
 
 # Hold, functional modes, then the test modes in sessions of their own
 set unrepaired [lmap inst [$block getInsts] {$inst getName}]
