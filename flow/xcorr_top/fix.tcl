@@ -9,13 +9,18 @@
 # 2.03 ns, 3.96 against 4.85 ns), and flat timing read hold -0.113 ns (fast)
 # and -0.130 ns (slow) from m_axis_tready into m_axis_tvalid, a path with no
 # delay cell, which the top's own view passed. The fix stage therefore
-# repairs hold from the core_clk input ports as if their data came
-# flat_port_offset ns earlier: the fast corner's difference and a margin.
-# Only the repair sees this; sign-off keeps the specification's budgets.
+# repairs hold from m_axis_tready as if its data came flat_port_offset ns
+# earlier: the fast corner's difference and a margin. Only the repair sees
+# this; sign-off keeps the specification's budgets. The same offset on every
+# core_clk input (m_axi_* too) took 75 hold buffers onto 327 endpoints on
+# that trial, and sign-off setup fell from +0.077 to -0.234 ns, since the
+# delay cells in front of shared data pins slowed register paths too; the
+# m_axi_* inputs already passed flat hold with the delay cells that their
+# stems keep (commit 19bf535).
 set flat_port_offset 0.40
 proc hold_flat_port_budgets {} {
   set core [at_mean_arrival core_clk]
-  set ports [get_ports -filter {direction == input} {m_axi_* m_axis_tready}]
+  set ports [get_ports m_axis_tready]
   set_input_delay {*}$core -min [expr {-$::flat_port_offset}] $ports
   puts "hold_flat_port_budgets: [llength $ports] input ports held $::flat_port_offset ns early for hold repair"
 }
