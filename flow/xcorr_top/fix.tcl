@@ -8,19 +8,22 @@
 # 0.33 ns (fast) and 0.89 ns (slow) earlier than the top's own (1.70 against
 # 2.03 ns, 3.96 against 4.85 ns), and flat timing read hold -0.113 ns (fast)
 # and -0.130 ns (slow) from m_axis_tready into m_axis_tvalid, a path with no
-# delay cell, which the top's own view passed. The fix stage therefore
-# repairs hold from m_axis_tready as if its data came flat_port_offset ns
-# earlier: the fast corner's difference and a margin. Only the repair sees
-# this; sign-off keeps the specification's budgets. The same offset on every
-# core_clk input (m_axi_* too) took 75 hold buffers onto 327 endpoints on
-# that trial, and sign-off setup fell from +0.077 to -0.234 ns, since the
-# delay cells in front of shared data pins slowed register paths too; the
-# m_axi_* inputs already passed flat hold with the delay cells that their
-# stems keep (commit 19bf535).
+# delay cell, which the top's own view passed. Below 0.05 ns at the fast
+# corner there stood also ar_skid_valid (-0.09) and m_axi_arvalid (-0.07)
+# from m_axi_arready, u_result_queue.buffered[0] (-0.02) from m_axis_tready
+# and read_error (-0.01), which m_axi_rresp sets; the next, a data bit of
+# m_axis_tdata, read +0.01 ns and the tile data registers +0.03 ns. The fix
+# stage therefore repairs hold from m_axis_tready, m_axi_arready and
+# m_axi_rresp as if their data came flat_port_offset ns earlier: the fast
+# corner's difference and a margin. Only the repair sees this; sign-off
+# keeps the specification's budgets. The same offset on every core_clk input
+# (m_axi_rvalid and m_axi_rdata too) took 75 hold buffers onto 327 endpoints
+# on that trial, and sign-off setup fell from +0.077 to -0.234 ns, since the
+# delay cells in front of shared data pins slowed register paths too.
 set flat_port_offset 0.40
 proc hold_flat_port_budgets {} {
   set core [at_mean_arrival core_clk]
-  set ports [get_ports m_axis_tready]
+  set ports [get_ports {m_axis_tready m_axi_arready m_axi_rresp*}]
   set_input_delay {*}$core -min [expr {-$::flat_port_offset}] $ports
   puts "hold_flat_port_budgets: [llength $ports] input ports held $::flat_port_offset ns early for hold repair"
 }
