@@ -355,7 +355,7 @@ SIGNOFF_JOBS   ?= 6
 SIGNOFF_FAILED := $(BUILD)/signoff/failed
 signoff_step    = $(1) || echo "$(2)" >> $(SIGNOFF_FAILED)
 
-.PHONY: signoff-layout signoff-checks $(addprefix signoff-step-,engine top-layout top final flat ir netsim-xcorr_engine \
+.PHONY: signoff-layout signoff-checks $(addprefix signoff-step-,engine top-layout top final final-faults flat ir netsim-xcorr_engine \
         netsim-xcorr_top netsim-fault handoff)
 
 signoff:
@@ -375,33 +375,38 @@ signoff-step-engine:
 signoff-step-top-layout:
 	$(MAKE) final-xcorr_top
 
-signoff-checks: $(addprefix signoff-step-,top final flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff)
+signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff)
 
 signoff-step-top:
 	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS),signoff xcorr_top)
 
 signoff-step-final:
 	$(call signoff_step,$(MAKE) check-final-xcorr_engine,check-final-xcorr_engine)
-	$(call signoff_step,$(MAKE) check-final-fault,check-final-fault)
 	$(call signoff_step,$(MAKE) check-final-xcorr_top,check-final-xcorr_top)
+
+signoff-step-final-faults:
+	$(call signoff_step,$(MAKE) check-final-fault,check-final-fault)
 	$(call signoff_step,$(MAKE) check-scan-select,check-scan-select)
 
 signoff-step-flat:
 	$(call signoff_step,$(MAKE) flat-timing,flat-timing)
 	$(call signoff_step,$(MAKE) check-flat-fault,check-flat-fault)
 
+# The shift IR and netlist runs read each level's scan order, which the final
+# check writes: they wait for it (in the clean run of 3d70a31 the shift IR
+# started first and stopped on the missing file).
 # The top's shift IR reads the engine's power report, so the engine goes first.
-signoff-step-ir:
+signoff-step-ir: signoff-step-final
 	$(call signoff_step,$(MAKE) ir-shift-xcorr_engine,ir-shift-xcorr_engine)
 	$(call signoff_step,$(MAKE) ir-shift-xcorr_top,ir-shift-xcorr_top)
 	$(call signoff_step,$(MAKE) ir-shift-fault,ir-shift-fault)
 
-signoff-step-netsim-%:
+signoff-step-netsim-%: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-xstate-$*,netsim-xstate-$*)
 	$(call signoff_step,$(MAKE) netsim-shift-$*,netsim-shift-$*)
 	$(call signoff_step,$(MAKE) netsim-bist-$*,netsim-bist-$*)
 
-signoff-step-netsim-fault:
+signoff-step-netsim-fault: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-fault,netsim-fault)
 
 # The hand-off views take the IR tables from sign-off and the shift IR check.

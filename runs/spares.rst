@@ -216,8 +216,10 @@ The project's checks on the same databases gave the following results.
   taken the hold delay off the m_axi_arready stem, as it should in the top's own view, where
   sign-off reads +0.047 ns at worst. Flat timing, with the engines' registers linked, sets the
   port budgets from the mean clock arrival over every register, about 1.1 ns earlier than the
-  top's own, and that branch then needs the delay. The group skews were 0.502 ns (top) and 0.533
-  ns (engines) at the slow corner, under the 0.6 ns limit.
+  top's own, and that branch then needs the delay. The group skews at the slow corner were 0.502
+  ns (top) and 0.533 ns (engines) in the func mode; in the shift mode the top's was 0.628 ns,
+  over the 0.6 ns limit, and ``check_flat.py`` failed it too. That miss was left out of this
+  record when it was first written; section 5 takes it up.
 
 Commit 19bf535 makes ``move_hold_delay_to_branches`` leave a delay cell on its stem where an input
 port or a macro drives the stem, through buffers and inverters, or where the stem ends at a macro
@@ -239,3 +241,105 @@ again). Its fix stage sized 8 cells on 31 paths, and before its detailed route t
 setup +0.097 ns and hold +0.050 ns (1,661 cells changed, 2,904 nets to route again). That detailed
 route was stopped unfinished at the end of the work, so the change has no sign-off or flat result
 yet.
+
+5 Fix stage antennas, flat port hold and shift skew
+===================================================
+
+5.1 Antennas left by the fix stage
+----------------------------------
+
+A trial fix stage of commit 19bf535 (the flow files of d25f103) on the second trial's ECO database
+stopped after five antenna rounds::
+
+    Error: run_fix.tcl, 123 antenna violations left after 5 rounds of repair
+
+with one net left, ``engine_scan_out[70]`` into ``wire30957/A`` (sg13g2_buf_4), a buffer that the
+stage's ``repair_design`` had put on the net: Metal2 cumulative ratio 374.64 against 200. The
+engine's abstract has no diffusion on its outputs, and the router's diode, legalized away from the
+gate, joined the net elsewhere. The ECO stage meets the same case with a diode placed beside the
+new buffer before routing (``place_hold_buffer_diodes`` in ``flow/xcorr_top/eco.tcl``), which the
+fix stage lacked.
+
+================================  ===================================================================
+Commit                            Fix stage's antenna rounds on the same ECO database
+================================  ===================================================================
+19bf535 (files of d25f103)        58, 4, 1, 1, 1 nets; stopped on ``engine_scan_out[70]``
+cc3fc56: diodes beside new        38 diodes placed; 54, 3, 2 nets, then stopped by hand: ``scan_in[14]``
+buffers on engine nets            into ``wire30979/A`` (Metal4 409.84) and ``net30889`` into the port
+                                  buffer ``output23363/A`` (Metal3 502.85) kept their ratios
+be30d73: each violating net       54, 3, 2 nets, the two nets at 409.84 and 502.85 in every round:
+routed again whole                routing them again changed nothing, and the step was dropped
+3d70a31: input ports count, and   226 diodes placed; 41, 5, 1, 0 nets: passed
+far loads of new buffers get a
+diode too
+================================  ===================================================================
+
+``guard_new_buffers`` (``flow/lib/diodes.tcl``) runs after the stage's repairs: a new buffer or
+hold delay cell whose input net an engine output or an input port drives (or any new hold delay
+cell) gets a diode beside it if the net spans over 100 um, and so does each load more than 100 um
+from a new buffer. A diode within 5 um of the cell counts. The router's rounds still mend the rest:
+the round that left one net on the 3d70a31 trial took ``scan_in[17]`` into ``wire30410``, a buffer
+that the stage had not added but whose net it routed again. Such nets are left to the rounds, which
+stop the stage if any remain.
+
+5.2 Clean build of d25f103, and the trial of 3d70a31
+----------------------------------------------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit d25f103 from a fresh clone (build/ a link
+to an empty folder) gave the engine SIGNOFF PASS (28 checks) and the top's route and ECO databases
+byte for byte equal to the trial's (``5_route.odb`` md5 47af2d51, ``5_eco.odb`` md5 f1506bdd; the
+clock-stage database 56045c99 and the engine's ``6_final.odb`` 111c1071, as before). It was stopped
+as its fix stage began, since that stage was known to stop on the antenna above.
+
+The trial of 3d70a31 then ran the fix stage, the finish stage, ``signoff run --only timing`` and
+flat timing on the same ECO database. The fix stage took 2,089 s on 8 threads. Sign-off's timing
+group passed (setup +0.077 ns, hold +0.016 ns at shift, fast). Flat timing failed:
+
+====================  =========================================  =========
+Flat figure           Trial of 3d70a31                           Limit
+====================  =========================================  =========
+Setup, func slow      +0.077 ns                                  >= 0
+Hold, func slow       -0.130 ns, m_axis_tready to m_axis_tvalid  >= 0
+Hold, func fast       -0.113 ns, same path                       >= 0
+Top skew, shift slow  0.645 ns                                   <= 0.6 ns
+Top skew, func slow   0.522 ns                                   <= 0.6 ns
+Stagger gaps          2.173 to 4.178 ns                          >= 1.5 ns
+====================  =========================================  =========
+
+**Port hold.** The failing path has no delay cell: input buffer, nor2, inverter, nand2. Flat
+timing's port reference is the mean arrival over every core_clk register, the engines' included,
+and it stood 0.33 ns (fast, 1.70 against 2.03 ns) and 0.89 ns (slow, 3.96 against 4.85 ns) earlier
+than the top's own. A flat report of the input ports' hold endpoints at the fast corner listed
+``m_axis_tvalid`` -0.11, ``u_tile_fetch.u_request.ar_skid_valid`` -0.09, ``m_axi_arvalid`` -0.07,
+``u_result_queue.buffered[0]`` -0.02 and ``read_error`` -0.01 ns, then ``m_axis_tdata[28]`` +0.01
+and the tile data registers +0.03 ns.
+
+**Shift skew.** The top's late clock arrivals in shift mode at the slow corner, by functional
+clock (one sta session on the trial's final netlists):
+
+========  =========  ===============  ===============
+Clock     Registers  Late arrival     Early arrival
+========  =========  ===============  ===============
+core_clk  6,662      3.556 to 4.078   3.218 to 3.690
+axil_clk  470        4.052 to 4.202   3.666 to 3.801
+pix_clk   516        3.748 to 4.159   3.387 to 3.760
+========  =========  ===============  ===============
+
+The spread runs from the earliest core register to the latest axil register. The fix stage's own
+shift-branch report read the pix and axil branches 0.119 and 0.255 ns after the core branch, and
+the stage only delays a branch that comes early.
+
+5.3 Port hold budget, first form
+--------------------------------
+
+A trial fix stage held every core_clk input (``m_axi_*`` and ``m_axis_tready``) 0.40 ns early for
+hold repair (``set_input_delay -min -0.40`` against the mean arrival, in that session only). Hold
+repair then found 327 endpoints and put 75 buffers on them. Flat hold passed (func +0.173 ns slow,
++0.057 ns fast; capture fast +0.018 ns), but flat setup read -0.006 ns at
+``u_tile_fetch.u_request.setup_y[3]`` and sign-off's timing group failed at setup -0.234 ns: the
+delay cells in front of shared data pins slowed register paths too. The shift skew was 0.635 ns.
+Commit 3857d24 keeps the budget for the three inputs behind the failing endpoints
+(``m_axis_tready``, ``m_axi_arready``, ``m_axi_rresp``) and adds one sg13g2_buf_4 in front of the
+core OR gate's shift input (``flow/xcorr_top/fix.tcl``), which on the table above moves the core
+registers to 3.70 to 4.22 ns and the spread to about 0.52 ns (an estimate from that table, before
+the build).
