@@ -116,3 +116,106 @@ proc add_diode {net inst} {
   [$diode findITerm A] connect $net
   return 1
 }
+
+# Gate area of each input pin of the kit's cells, from the cell LEF:
+# a dict of MASTER/PIN to um2
+proc lef_gate_areas {} {
+  set areas {}
+  set file [open $::cell_lef]
+  set macro ""
+  set pin ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s+PIN (\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {ANTENNAGATEAREA ([0-9.]+)} $line -> area]} {
+      dict set areas $macro/$pin $area
+    }
+  }
+  close $file
+  return $areas
+}
+
+# Each gate that an antenna report still names takes the smallest cell of
+# its function and pin whose gate area brings the worst cumulative ratio
+# 10% under its limit: on the build of commit 3857d24 the new sg13g2_buf_4
+# wire30957 on engine_scan_out[70] kept a Metal2 ratio of 374.64 against
+# 200 through five rounds, since each round's diode was legalized away from
+# it, and sg13g2_buf_8 has 2.3 times its gate area. A gate with no such cell
+# stops the stage. Returns the number of cells sized.
+proc upsize_antenna_gates {report} {
+  set areas [lef_gate_areas]
+  set needs {}
+  set pin ""
+  set ratio 0.0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)\s+\((\S+)\)} $line -> inst term master]} {
+      set pin [list $inst $term $master]
+    } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {$pin ne "" && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\) \(VIOLATED\)} $line -> limit]} {
+      set need [expr {1.1 * $ratio / $limit}]
+      if {![dict exists $needs $pin] || [dict get $needs $pin] < $need} {
+        dict set needs $pin $need
+      }
+    }
+  }
+  close $file
+  set sized 0
+  dict for {pin need} $needs {
+    lassign $pin inst term master
+    if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> function size]} {
+      error "upsize_antenna_gates: $inst/$term ($master) has no larger cell"
+    }
+    set area [dict get $areas $master/$term]
+    set choice ""
+    foreach candidate [lsort -integer [lmap key [dict keys $areas ${function}_*/$term] {
+        regsub {^.*_(\d+)/.*$} $key {\1}}]] {
+      if {$candidate <= $size || "${function}_$candidate" in $::dont_use_cells} continue
+      if {[dict get $areas ${function}_$candidate/$term] >= $need * $area} {
+        set choice ${function}_$candidate
+        break
+      }
+    }
+    if {$choice eq ""} {
+      error "upsize_antenna_gates: no cell of $function gives $inst/$term [format %.2f $need] times its gate area"
+    }
+    set cell [get_cells -quiet [string map {\\ {}} $inst]]
+    if {![llength $cell]} {
+      set cell [get_cells $inst]
+    }
+    replace_cell $cell $choice
+    puts "upsize_antenna_gates: $inst $master -> $choice"
+    incr sized
+  }
+  return $sized
+}
+
+# The fix stage's antenna rounds: the router's rounds (antenna.tcl), then,
+# for what they leave, the gates are sized up, the cells that this moves or
+# resizes have their nets routed again, and the stage stops if any violation
+# is left.
+proc repair_antenna_rounds_sized {stage margins} {
+  if {![catch {router_antenna_rounds $stage $margins} message]} {
+    return
+  }
+  if {![string match "antenna violations left*" $message]} {
+    error $message
+  }
+  set report $::build_dir/${stage}_antenna.rpt
+  record_cells
+  remove_fillers
+  global_route -start_incremental
+  set sized [upsize_antenna_gates $report]
+  detailed_placement
+  lassign [unroute_changed_nets] changed touched
+  puts "repair_antenna_rounds_sized: $sized gates sized up, $changed cells changed, $touched nets routed again"
+  global_route -end_incremental -congestion_report_file $::build_dir/${stage}_antenna_congestion.rpt
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::build_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+  if {[check_antennas -report_file $report] != 0} {
+    error "antenna violations left after $sized gates were sized up"
+  }
+}

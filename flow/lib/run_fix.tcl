@@ -18,6 +18,10 @@ set stage 5_fix
 source $::env(FLOW_DIR)/lib/antenna.tcl
 source $::env(FLOW_DIR)/lib/eco_buffers.tcl
 source $::env(FLOW_DIR)/lib/diodes.tcl
+# The shared route_changes runs this stage's antenna rounds, which size up
+# the gates that the router's rounds leave (diodes.tcl).
+rename repair_antenna_rounds router_antenna_rounds
+rename repair_antenna_rounds_sized repair_antenna_rounds
 # The level's own steps (flow/LEVEL/fix.tcl)
 source $level_dir/fix.tcl
 
