@@ -401,7 +401,10 @@ signoff-step-ir: signoff-step-final
 	$(call signoff_step,$(MAKE) ir-shift-xcorr_top,ir-shift-xcorr_top)
 	$(call signoff_step,$(MAKE) ir-shift-fault,ir-shift-fault)
 
-signoff-step-netsim-%: signoff-step-final
+# A static pattern: make seeks no implicit rule for a phony target, so a plain
+# pattern rule here left both netlist steps out of make signoff, silently,
+# from commit 707b7d4 on.
+signoff-step-netsim-xcorr_engine signoff-step-netsim-xcorr_top: signoff-step-netsim-%: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-xstate-$*,netsim-xstate-$*)
 	$(call signoff_step,$(MAKE) netsim-shift-$*,netsim-shift-$*)
 	$(call signoff_step,$(MAKE) netsim-bist-$*,netsim-bist-$*)

@@ -521,9 +521,10 @@ release's final database.
 Release 1.1, signed off at commit eba8784 on the clean build of commit bf6be01, is the last release
 whose levels both read SIGNOFF PASS in a clean build and in release runs, and it carries no spare
 cells. Release 1.2 adds the spares. Its engine reads SIGNOFF PASS in the clean builds of commits
-9e990dc and 891ce2d. Its top has passed every design check of sign-off only on a trial build, whose
-flat timing then missed hold at m_axi_arready, and the flow's answer to that (commit 19bf535) has
-not been built. The release runs have not been made.
+9e990dc, 891ce2d and d25f103. Its top read SIGNOFF PASS (29 checks) on a build that began as a
+clean build of commit d25f103 and took its fix stage from commit 3d70a31, but flat timing of that
+build missed hold from m_axis_tready and the shift-mode skew of the top's registers, so the top
+is not yet fit for release. The release runs have not been made.
 Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full
 result queue and a result meeting a queue read are shown by the long run test=queue_full, on the
 RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in the
@@ -532,7 +533,8 @@ following table.
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-Release 1.2                     The top with spares has no sign-off result from a clean build, and
+Release 1.2                     Flat timing of the top with spares misses hold from m_axis_tready
+                                (-0.130 ns) and the top's shift-mode skew (0.645 against 0.6 ns);
                                 no release run has been made at either level
 Top spare flop clock reach      The farthest spare flop of the top lies 565.6 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a

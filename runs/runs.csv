@@ -76,3 +76,9 @@ spares_top_eco_1,2d48e89,xcorr_top,12,"ECO stage on the route stage above, then 
 spares_top_fix_1,891ce2d,xcorr_top,12,"fix stage, first version, on the ECO database above, then signoff --only timing: 2 endpoints miss",-0.021,-0.031,0.039,,,,,
 spares_top_fix_2,f1b4087,xcorr_top,12,"fix stage, second version, on the same ECO database, then signoff run without --only: every design check passes; levels and record fail on the trial's setting; flat hold -0.225 ns at m_axi_arready",0.086,0.000,0.047,0,0,45254,912926,80.9
 route_repeat_1,891ce2d,xcorr_top,12,"route stage of one clock-stage database three times (two side by side) and ECO stage twice: identical databases",-0.881,-76.840,-0.084,,,,,
+spares_clean_1,d25f103,both,12,"clean make signoff from a fresh clone: engine SIGNOFF PASS (28 checks); top route and ECO databases byte for byte equal to the second trial's (md5 47af2d51 and f1506bdd); stopped as the fix stage began, since that stage stops on an antenna (spares_top_fix_3)",-0.785,-64.163,-0.075,,,43901,892707,80.6
+spares_top_fix_3,19bf535,xcorr_top,12,"fix stage on the second trial's ECO database: stopped after five antenna rounds, engine_scan_out[70] into a new buffer at a Metal2 ratio of 374.64 against 200",,,,,,,,
+spares_top_fix_4,cc3fc56,xcorr_top,12,"fix stage with diodes beside new buffers on engine nets (38): scan_in[14] (Metal4 409.84) and an output port's net (Metal3 502.85) kept their ratios; stopped by hand",,,,,,,,
+spares_top_fix_5,be30d73,xcorr_top,12,"fix stage routing each violating net again whole: the two ratios unchanged round after round; stopped by hand",,,,,,,,
+spares_top_fix_6,3d70a31,xcorr_top,12,"fix stage passes its antenna rounds (226 diodes; 41, 5, 1, 0 nets); signoff --only timing passes; flat timing fails: hold -0.130 ns (slow) and -0.113 ns (fast) at m_axis_tready, shift top skew 0.645 ns",0.077,0.000,0.016,,,,,
+spares_top_fix_7,3d70a31 with every core_clk input held 0.40 ns early for hold repair,xcorr_top,12,"flat hold passes (+0.057 ns fast) but flat setup -0.006 ns, sign-off timing setup -0.234 ns and shift top skew 0.635 ns",-0.234,,0.035,,,,,

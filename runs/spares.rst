@@ -343,3 +343,60 @@ Commit 3857d24 keeps the budget for the three inputs behind the failing endpoint
 core OR gate's shift input (``flow/xcorr_top/fix.tcl``), which on the table above moves the core
 registers to 3.70 to 4.22 ns and the spread to about 0.52 ns (an estimate from that table, before
 the build).
+
+5.4 Clean build of d25f103, resumed at the fix stage of 3d70a31
+---------------------------------------------------------------
+
+The clone of section 5.2 was moved to commit 3d70a31 and ``make signoff SIGNOFF_FLAGS=--record``
+was run again in it. Make kept every stage whose inputs' content was unchanged, that is the whole
+engine and the top through its ECO stage, and ran the top's fix stage, finish stage and GDS, then
+both sign-off runs and the project's checks. The fix stage gave the same antenna rounds as the
+trial (41, 5, 1, 0 nets).
+
+======================  ===================  =====================================
+Figure (sign-off)       Release 1.1          Build of d25f103, fix stage of 3d70a31
+======================  ===================  =====================================
+Engine verdict          PASS (30 checks)     PASS (28 checks)
+Top verdict             PASS (31 checks)     PASS (29 checks)
+Top setup, func slow    +0.143 ns            +0.077 ns
+Top hold, worst         +0.041 ns            +0.016 ns (shift, fast)
+Top IR, functional      0.576%               0.569%
+Top power               151.75 mW            151.42 mW
+Top placed cells        -                    45,517
+Top cell area           875,810 um2          914,853 um2
+Top utilization         -                    81.0%
+Top clock skew          0.494 ns             0.614 ns
+Top route stage WNS     -0.318 ns            -0.785 ns
+======================  ===================  =====================================
+
+The release column counts the checks of a release run; a plain run has two fewer. The project's
+checks on that build:
+
+- passed: ``check-final`` at both levels and its fault case, ``check-scan-select``, and
+  ``netsim-fault`` (each netlist check failed on each bad input);
+- not run: the netlist four-state, shift and memory-test runs of both levels. ``make signoff``
+  named them through a pattern rule for a phony target, for which make seeks no rule, so both
+  steps did nothing and reported nothing, from commit 707b7d4 on. No clean build since has run
+  them; the trial builds' runs of section 4 were started by hand. The next commit makes that rule a
+  static pattern;
+- failed: ``flat-timing``, with the figures of section 5.2 (hold -0.130 ns, shift skew 0.645 ns);
+- failed without a result: ``ir-shift`` at both levels and its fault case, which started in
+  parallel with the final check and stopped on ``build/xcorr_engine/6_final_scan_order.txt``,
+  which that check writes (``NETSIM activity xcorr_engine FAIL: missing input``), and
+  ``handoff`` and ``check-handoff``, which need the shift IR tables. Commit 8fc8280 makes those
+  steps wait for the final checks.
+
+5.5 Build of 8ba9223
+--------------------
+
+A clone of commit 3857d24 took a copy of the clean build of d25f103 through the ECO stage (the
+copied routed and ECO extractions touched so that make would not extract them again for their
+dates alone, since each extraction carries its time in its header) and ran ``make signoff
+SIGNOFF_FLAGS=--record``; make ran the top from its fix stage. The stage put one buffer in front of
+the core OR gate's shift input, held the three inputs 0.40 ns early for hold repair (67 endpoints,
+14 hold buffers, against 327 and 75 with every core_clk input), placed 222 diodes, and stopped
+after five antenna rounds (39, 3, 1, 1, 1 nets) on ``engine_scan_out[70]`` into ``wire30957``,
+Metal2 374.64 against 200, the net of section 5.1: the diode placed beside that buffer had been
+legalized away from it. Commit 8ba9223 sizes up such a gate (sg13g2_buf_4 to sg13g2_buf_8, 2.3
+times the gate area) and routes its nets again. The clone was moved to 8ba9223 and make resumed
+at the fix stage.

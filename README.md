@@ -25,17 +25,25 @@ review table (`doc/design_review.rst`).
 
 Release 1.2 adds spare cells at both levels (specification, section 13; `runs/spares.rst`) and
 is not signed off. The flow places the spare clusters, the checks count them as a class of their
-own and the hand-off views list them. In one clean `make signoff SIGNOFF_FLAGS=--record` of commit
-9e990dc from a fresh clone, the engine with its 27 clusters read **SIGNOFF PASS** (28 checks), and
-it read the same again in a clean run of commit 891ce2d. The top with its 71 clusters missed setup
-by 0.450 ns after its ECO stage, which routes every net again after its repairs. A fix stage
-(`flow/lib/run_fix.tcl`, commit f1b4087) now repairs on the wires that the top keeps. On a trial
-build every design check of the top's sign-off passed (28 checks; setup +0.086 ns, hold +0.047
-ns, IR 0.569%, 151.40 mW), but flat timing then read hold -0.225 ns at m_axi_arready, where the
-route stage had moved a hold delay off a port's stem; commit 19bf535 keeps such delays
-(`runs/spares.rst`, section 4). No clean build of the current commit and no release run has been
-made. Until the top is signed off with spares, the figures below are those of release 1.1, which
-carries no spares, except where the last column names another commit.
+own and the hand-off views list them. A clean `make signoff SIGNOFF_FLAGS=--record` of commit
+d25f103 from a fresh clone (build/ a link to an empty folder) gave the engine with its 27 clusters
+**SIGNOFF PASS** (28 checks), as the clean runs of 9e990dc and 891ce2d had. That run was stopped as
+the top's fix stage began, since that stage stopped on an antenna (`runs/spares.rst`, section 5).
+The same clone was then moved to commit 3d70a31, which changes only the fix stage, and `make
+signoff` resumed: make kept every stage whose inputs were unchanged and ran the top from its fix
+stage. The top with its 71 clusters read **SIGNOFF PASS** (29 checks: setup +0.077 ns, hold +0.016
+ns, IR 0.569%, 151.42 mW), and the final checks passed at both levels. Flat timing failed: hold -0.130 ns from m_axis_tready into
+m_axis_tvalid, and the top's registers spread over 0.645 ns in shift mode against 0.6. The shift
+IR steps stopped on a scan order file that the final check had not yet written, and the hand-off
+steps, which read them, failed with them; commit 8fc8280 orders those steps. The netlist
+four-state, shift and memory-test steps did not run at all: since commit 707b7d4 `make signoff`
+named them through a pattern rule for a phony target, which make skips without a word, so no
+clean build since has run them (the trial builds' runs were started by hand); the commit after
+8ba9223 makes it a static pattern rule. Commits 3857d24 and
+8ba9223 answer the flat misses and a second antenna case in the top's fix stage
+(`flow/xcorr_top/fix.tcl`, `flow/lib/diodes.tcl`); they have not been through a full build. No
+release run has been made. Until the top is released with spares, the figures below are those
+of release 1.1, which carries no spares, except where the last column names another commit.
 
 Release 1.1 was signed off at commit eba8784. Both levels read **SIGNOFF PASS** with
 `signoff run --release` at commit eba8784 (engine 30 checks, top 31 checks, nothing open), on the
@@ -56,7 +64,7 @@ The figures below come from the clean run of bf6be01 unless the last column says
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 22,872 placed) | `runs/sizing.rst` |
 | Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,509 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
 | Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells (3.96% of cells, 3.36% of cell area, farthest register 138.4 um); top 71 clusters, 2,201 cells (5.84%, 4.07%, 140.1 um), at placement | clean run of 9e990dc, `3_place_spares.txt` |
-| Engine sign-off with spares | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +0.414 ns, hold +0.083 ns, IR 0.104%, 26.42 mW | clean run of 9e990dc |
+| Engine sign-off with spares | SIGNOFF PASS | SIGNOFF PASS (28 checks): setup +0.414 ns, hold +0.083 ns, IR 0.104%, 26.42 mW | clean runs of 9e990dc, 891ce2d and d25f103 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks; 30 at the release) | clean run; releases at fc7ff51 and eba8784 |
 | Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.314 ns (func, slow), hold +0.099 ns (fast) | clean run |
 | Engine clock | clock pins <= 150 ps at typical | 126.2 ps at most; latency 2.056 ns, skew 0.477 ns (slow) | clean run |
@@ -83,7 +91,7 @@ The figures below come from the clean run of bf6be01 unless the last column says
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | clean run, `make netsim-bist-LEVEL` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output | clean run, `runs/netsim.rst` |
 | Hand-off views | every view built and read back | both levels built from the final databases; `check-handoff` 66 of 66 pass, and its fault cases fail as they must. The spare lists, which that run predates, add three checks a level, 72 in all | clean run, `make handoff check-handoff` |
-| Top sign-off with spares | SIGNOFF PASS | not signed off: on the trial build every design check passed (28; setup +0.086 ns, hold +0.047 ns, IR 0.569%, 151.40 mW, 45,254 cells, 912,926 um2, utilization 80.9%), and levels and record failed on the trial's setting; the final checks and the netlist four-state, shift and memory-test runs passed at both levels; flat hold -0.225 ns at m_axi_arready, addressed by commit 19bf535, whose route and ECO stages have run (route -0.785 ns) but whose fix stage did not finish | trial builds, `runs/spares.rst` section 4 |
+| Top sign-off with spares | SIGNOFF PASS, and every project check | SIGNOFF PASS (29 checks): setup +0.077 ns (func, slow), hold +0.016 ns (shift, fast), IR 0.569%, 151.42 mW, 45,517 cells, 914,853 um2, utilization 81.0%; the final checks pass at both levels; the netlist runs did not run (a phony pattern rule, fixed after 8ba9223); flat timing fails (hold -0.130 ns from m_axis_tready, top skew 0.645 ns in shift mode); the shift IR and hand-off steps stopped on a missing scan order file (ordered by 8fc8280) | clean build of d25f103 resumed at the fix stage of 3d70a31, `runs/spares.rst` section 5 |
 | Route and ECO repeatability | two runs of one clock-stage database agree | three top route stages and two ECO stages from one clock-stage database gave identical databases, two of the routes side by side | `runs/route_top.rst` section 16 |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release PASS at both levels | `runs/signoff.csv` |
 
@@ -108,9 +116,10 @@ difference between two clean builds is traced to an input that changed, not to t
 (`runs/route_top.rst`, section 14), and the top's route and ECO stages repeat exactly from one
 clock-stage database (section 16).
 
-What is open: release 1.2. The top with spares has no sign-off result from a clean build, no
-release run has been made at either level, and the flow change of commit 19bf535 (hold delay
-kept on stems at a port or macro) has not been built. The farthest spare flop lies 203 um from a
+What is open: release 1.2. Flat timing of the top with spares misses hold from m_axis_tready and
+the top's shift-mode skew; the fix-stage answers to both (commits 3857d24 and 8ba9223) and the
+ordered shift IR and hand-off steps (8fc8280) have not been through a full build, and no release
+run has been made at either level. The farthest spare flop lies 203 um from a
 clock leaf with room for a sink at the engine, and 565.6 um at the top, where nearly every leaf
 is full (specification, section 13.4). The long run that fills the result queue runs on the RTL only,
 and the stuck-cell memory test too: the sign-off command's netlist runs, coverage and mutants count
