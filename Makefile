@@ -40,10 +40,12 @@ ABSTRACT_FROM := 6_final
 # a date alone. Make rewrites a key even for a database held with -o, as when
 # the ECO stage is run again on a kept routed database, so each run copies the
 # key it was built from beside its database (5_route.inputs, for example).
+# The temporary file is named by the shell's process id: the steps of make
+# signoff that run side by side each check the same keys.
 define write_key
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Inputs of each stage
