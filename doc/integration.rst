@@ -533,9 +533,11 @@ following table.
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-Release 1.2                     Flat timing of the top with spares misses hold from m_axis_tready
-                                (-0.130 ns) and the top's shift-mode skew (0.645 against 0.6 ns);
-                                no release run has been made at either level
+Release 1.2                     No build of the top with spares passes both its sign-off and
+                                flat timing yet: flat hold from m_axis_tready and the top's
+                                shift-mode skew were mended in the fix stage, at a setup cost of
+                                0.365 ns on m_axis_tready's paths at the top; no release run has
+                                been made at either level
 Top spare flop clock reach      The farthest spare flop of the top lies 565.6 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a
                                 clock join there splits a full leaf with a spare buffer

@@ -400,3 +400,43 @@ Metal2 374.64 against 200, the net of section 5.1: the diode placed beside that 
 legalized away from it. Commit 8ba9223 sizes up such a gate (sg13g2_buf_4 to sg13g2_buf_8, 2.3
 times the gate area) and routes its nets again. The clone was moved to 8ba9223 and make resumed
 at the fix stage.
+
+In the resumed fix stage the router's rounds left the same net, and the sizing step reported::
+
+    upsize_antenna_gates: wire30957 sg13g2_buf_4 -> sg13g2_buf_8
+    repair_antenna_rounds_sized: 1 gates sized up, 35 cells changed, 32 nets routed again
+
+after which the antenna check found no violation. The stage took 3,141 s on 8 threads. The engine
+read SIGNOFF PASS again (28 checks). Flat timing passed in every mode at both corners
+(``check_flat.py``: 0 misses):
+
+====================  ======================  ==========================
+Flat figure           Trial of 3d70a31        Build of 8ba9223
+====================  ======================  ==========================
+Setup, func slow      +0.077 ns               +0.046 ns
+Hold, worst           -0.130 ns (func slow)   +0.020 ns (capture fast)
+Top skew, shift slow  0.645 ns                0.527 ns
+Top skew, func slow   0.522 ns                0.516 ns
+Stagger gaps          2.173 to 4.178 ns       2.188 ns and up
+====================  ======================  ==========================
+
+The shift skew fell as the table of section 5.2 foretold (0.52 ns estimated). The top's own
+sign-off, however, failed one item of ``slack``: setup in func at the slow corner, -0.365 ns at
+``u_result_queue.buffer[109]/D`` from m_axis_tready (then buffer[111] -0.340, buffer[117] -0.335).
+The hold delay that the port budget asked for went onto the m_axis_tready stem, which
+``move_hold_delay_to_branches`` keeps at a port (commit 19bf535), and that stem also feeds the
+result queue's load enable. In flat timing the same paths pass, since there the port's data
+counts from a reference 0.89 ns earlier at the slow corner. The budget must therefore put its delay
+on the branches to m_axis_tvalid and u_result_queue.buffered[0] alone; that is not built.
+
+Four checks of this build's ``make signoff`` failed on the build itself: ``check-final`` at both
+levels, its fault case and ``check-scan-select`` each stopped at ``mv: cannot stat
+'build/xcorr_engine/synth.key.new'``, since the side-by-side steps wrote the same key's temporary
+file (commit 9e92e12 names it by the shell's id); the top's scan order file was therefore not
+written, and the top's netlist shift run and shift IR stopped on it. The netlist steps, which make
+ran once more after commit 15dc041, passed otherwise: the four-state runs at both levels (top:
+66,948 checks over 600 cycles, no unknown control output), the engine's shift run (18 chains of
+164 to 165 flops, slow and fast), and the memory tests at both levels (top: done after 2,576
+cycles, every FAIL bit clear). The failed checks were started again by hand on the same build
+after commit 9e92e12; they had not ended when this record was written.
+

@@ -41,8 +41,11 @@ named them through a pattern rule for a phony target, which make skips without a
 clean build since has run them (the trial builds' runs were started by hand); the commit after
 8ba9223 makes it a static pattern rule. Commits 3857d24 and
 8ba9223 answer the flat misses and a second antenna case in the top's fix stage
-(`flow/xcorr_top/fix.tcl`, `flow/lib/diodes.tcl`); they have not been through a full build. No
-release run has been made. Until the top is released with spares, the figures below are those
+(`flow/xcorr_top/fix.tcl`, `flow/lib/diodes.tcl`). A build of 8ba9223 from the clean build of
+d25f103 through its ECO stage passed flat timing in every mode (hold +0.020 ns, shift skew 0.527
+ns) and the engine's sign-off, but the top's sign-off failed setup by 0.365 ns from m_axis_tready
+into the result queue, since the hold delay that the port budget asked for stands on the port's
+stem (`runs/spares.rst`, section 5.5). No release run has been made. Until the top is released with spares, the figures below are those
 of release 1.1, which carries no spares, except where the last column names another commit.
 
 Release 1.1 was signed off at commit eba8784. Both levels read **SIGNOFF PASS** with
@@ -116,10 +119,13 @@ difference between two clean builds is traced to an input that changed, not to t
 (`runs/route_top.rst`, section 14), and the top's route and ECO stages repeat exactly from one
 clock-stage database (section 16).
 
-What is open: release 1.2. Flat timing of the top with spares misses hold from m_axis_tready and
-the top's shift-mode skew; the fix-stage answers to both (commits 3857d24 and 8ba9223) and the
-ordered shift IR and hand-off steps (8fc8280) have not been through a full build, and no release
-run has been made at either level. The farthest spare flop lies 203 um from a
+What is open: release 1.2. The top with spares has no build that passes both its own sign-off and
+flat timing: with the port hold budget of 8ba9223 flat timing passes and sign-off misses setup by
+0.365 ns from m_axis_tready, and without it sign-off passes and flat hold misses by 0.130 ns. The
+budget's delay belongs on the branches to m_axis_tvalid and u_result_queue.buffered[0], not on
+the port's stem; that is not built. The ordered shift IR, netlist and hand-off steps of make
+signoff (8fc8280, 15dc041, 9e92e12) have not been through a whole run, and no release run has been
+made at either level. The farthest spare flop lies 203 um from a
 clock leaf with room for a sink at the engine, and 565.6 um at the top, where nearly every leaf
 is full (specification, section 13.4). The long run that fills the result queue runs on the RTL only,
 and the stuck-cell memory test too: the sign-off command's netlist runs, coverage and mutants count
