@@ -13,7 +13,7 @@ clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
 ![Spare clusters of the engine, clean build of 9e990dc: 27 clusters (red) among the logic cells (blue), SRAMs grey](runs/xcorr_engine_spares.png)
 
-![Spare clusters of the top, trial build through the fix stage of f1b4087: 71 clusters (red) in the band above the four engines, engines and SRAMs grey](runs/xcorr_top_spares.png)
+![Spare clusters of the top, final database of the build of 8ba9223 (make spare-picture-xcorr_top): 71 clusters (red) in the band above the four engines, engines and SRAMs grey](runs/xcorr_top_spares.png)
 
 ![Routed top, route stage of the clean build of bf6be01: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
 
