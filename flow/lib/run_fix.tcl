@@ -116,14 +116,16 @@ upsize_path_drivers $fix_setup_margin 0.30 $static_ports
 repair_timing -setup -setup_margin $fix_setup_margin -skip_buffer_removal -skip_gate_cloning
 size_new_buffers
 
-# The level's shift clock balance and its hold budgets at the ports (fix.tcl)
+# The level's shift clock balance (fix.tcl)
 balance_shift_core_branch
-hold_flat_port_budgets
 
-# Hold, functional modes, then the test modes in sessions of their own
+# Hold, functional modes, then the level's delay at the endpoints that flat
+# timing's port reference asks for (fix.tcl), then the test modes in
+# sessions of their own
 set unrepaired [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $fix_hold_margin
 move_hold_delay_to_branches $unrepaired $fix_hold_margin
+delay_flat_port_endpoints $fix_hold_margin $fix_setup_margin
 repair_test_modes $test_mode_hold_margin $fix_setup_margin 1
 guard_new_buffers 100.0 5.0
 

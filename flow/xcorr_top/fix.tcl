@@ -12,20 +12,85 @@
 # corner there stood also ar_skid_valid (-0.09) and m_axi_arvalid (-0.07)
 # from m_axi_arready, u_result_queue.buffered[0] (-0.02) from m_axis_tready
 # and read_error (-0.01), which m_axi_rresp sets; the next, a data bit of
-# m_axis_tdata, read +0.01 ns and the tile data registers +0.03 ns. The fix
-# stage therefore repairs hold from m_axis_tready, m_axi_arready and
-# m_axi_rresp as if their data came flat_port_offset ns earlier: the fast
-# corner's difference and a margin. Only the repair sees this; sign-off
-# keeps the specification's budgets. The same offset on every core_clk input
-# (m_axi_rvalid and m_axi_rdata too) took 75 hold buffers onto 327 endpoints
-# on that trial, and sign-off setup fell from +0.077 to -0.234 ns, since the
-# delay cells in front of shared data pins slowed register paths too.
+# m_axis_tdata, read +0.01 ns and the tile data registers +0.03 ns.
+#
+# Two earlier answers failed. The same offset on every core_clk input, given
+# to repair_timing -hold, took 75 hold buffers onto 327 endpoints on that
+# trial, and sign-off setup fell from +0.077 to -0.234 ns, since the delay
+# cells in front of shared data pins slowed register paths too. On the three
+# ports alone (build of commit 8ba9223) flat timing passed, but repair put its
+# delay cell on the m_axis_tready stem, which also feeds the result queue's
+# load enable, and sign-off read setup -0.365 ns into u_result_queue.buffer
+# [109]. So after the stage's own hold repair, with the specification's
+# budgets, the three ports' data is taken flat_port_offset ns earlier (the
+# fast corner's difference and a margin), and each endpoint that then misses
+# the margin gets delay cells in front of its own data pin: no cell on a
+# stem, no other endpoint slowed. A cell stays only where the endpoint's
+# setup keeps the stage's setup margin (or, where it had less, loses
+# nothing); an endpoint that no cell serves so is listed in the log. The
+# budgets are then put back.
 set flat_port_offset 0.40
-proc hold_flat_port_budgets {} {
+set flat_port_delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc delay_flat_port_endpoints {margin setup_margin} {
   set core [at_mean_arrival core_clk]
   set ports [get_ports {m_axis_tready m_axi_arready m_axi_rresp*}]
   set_input_delay {*}$core -min [expr {-$::flat_port_offset}] $ports
-  puts "hold_flat_port_budgets: [llength $ports] input ports held $::flat_port_offset ns early for hold repair"
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -from $ports -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      puts [format "delay_flat_port_endpoints: port %s at %.3f ns left" [get_full_name $pin] [get_property $path slack]]
+      continue
+    }
+    lappend ends [get_full_name $pin]
+  }
+  set added 0
+  set served 0
+  set short {}
+  foreach end $ends {
+    set pin [get_pins $end]
+    set hold_before [get_property $pin slack_min]
+    set setup_before [get_property $pin slack_max]
+    set setup_floor [expr {min($setup_margin, $setup_before)}]
+    set location [cell_location [get_cells -of_objects $pin]]
+    set cells {}
+    # Cells go in one at a time: the smallest that brings hold to the margin,
+    # else the largest that setup allows, and again, four at most.
+    while {[llength $cells] < 4 && [get_property $pin slack_min] < $margin} {
+      set best ""
+      foreach master $::flat_port_delay_cells {
+        set name flat_port_delay_[incr ::flat_port_serial]
+        insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location $location -buffer_name $name -net_name ${name}_net
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        remove_buffers $name
+        if {[llength [get_cells -quiet $name]]} {
+          error "delay_flat_port_endpoints: $name stayed"
+        }
+        if {$setup < $setup_floor} break
+        set best $master
+        if {$hold >= $margin} break
+      }
+      if {$best eq ""} break
+      set name flat_port_delay_[incr ::flat_port_serial]
+      insert_buffer -buffer_cell $best -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name $name -net_name ${name}_net
+      lappend cells $best
+      incr added
+    }
+    set hold [get_property $pin slack_min]
+    if {$hold >= $margin} {
+      incr served
+    } else {
+      lappend short $end
+    }
+    puts [format "delay_flat_port_endpoints: %s hold %.3f to %.3f ns, setup %.3f to %.3f ns, cells %s" \
+      $end $hold_before $hold $setup_before [get_property $pin slack_max] [expr {[llength $cells] ? [join $cells] : "none"}]]
+  }
+  set_input_delay {*}$core -min 0.0 $ports
+  puts "delay_flat_port_endpoints: [llength $ends] endpoints under $margin ns with the ports $::flat_port_offset ns early, $served served by $added cells, [llength $short] short: $short"
 }
 
 # In shift mode scan_clk_top reaches the top's registers through the three
