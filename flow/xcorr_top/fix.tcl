@@ -60,9 +60,14 @@ proc delay_flat_port_endpoints {margin setup_margin} {
     while {[llength $cells] < 4 && [get_property $pin slack_min] < $margin} {
       set best ""
       foreach master $::flat_port_delay_cells {
+        # insert_buffer may name the cell otherwise, and remove_buffers with
+        # a name that matches nothing strips every buffer.
         set name flat_port_delay_[incr ::flat_port_serial]
-        insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
-          -location $location -buffer_name $name -net_name ${name}_net
+        set name [get_full_name [insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] \
+          -load_pins $pin -location $location -buffer_name $name -net_name ${name}_net]]
+        if {![llength [get_cells -quiet $name]]} {
+          error "delay_flat_port_endpoints: no cell $name"
+        }
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
         remove_buffers $name
