@@ -29,6 +29,12 @@
 #                       netlists use only to tie output ports to constants.
 #   antenna diodes      Wires into a diode, which has no output, find no path
 #                       in Icarus; the diode's load stays in its driver's delay.
+#                       The shift runs also leave the diode instances out of
+#                       the netlists that Icarus reads: Icarus seeks a port
+#                       bit's wire through the first part-select of that bit
+#                       that it meets, and where a diode's came first it found
+#                       no path to the cell (scan_in[3], [7], [11], [12], [14]
+#                       and [15] on the build of commit 607787c, 12 errors).
 # Every annotated delay is rounded to 1 ps. Icarus must report nothing about
 # the rewritten SDF; any message fails the run.
 
@@ -182,6 +188,22 @@ def plain_names(source, target):
     with open(target, "w") as handle:
         handle.write(ESCAPED.sub(lambda match: names[match.group(1)], text))
     return names
+
+
+def drop_diodes(netlist):
+    """Takes the antenna diode instances out of a plain netlist in place, and
+    returns how many there were. A diode has no function and no arc; its load
+    is in its driver's delay in the SDF, which is written from the database."""
+    with open(netlist) as handle:
+        text = handle.read()
+    pattern = re.compile(r"^\s*(?:" + "|".join(DIODE_TYPES) + r")\s+[A-Za-z_][A-Za-z0-9_$]*\s*\([^;]*\);[ \t]*\n", re.M)
+    kept, count = pattern.subn("", text)
+    left = re.findall(r"^\s*(?:" + "|".join(DIODE_TYPES) + r")\s", kept, re.M)
+    if left:
+        raise Failure(f"{netlist}: {len(left)} diode instances in a form that could not be taken out")
+    with open(netlist, "w") as handle:
+        handle.write(kept)
+    return count
 
 
 def instances(netlist):
@@ -744,6 +766,8 @@ def shift(arguments):
 
     # Inputs
     scan = scan_netlists(arguments, work, top)
+    dropped = sum(drop_diodes(path) for path in scan.sources)
+    print(f"netsim: {dropped} antenna diode instances left out of the netlists that Icarus reads")
     engine_dir = os.path.join(build, "xcorr_engine")
     top_dir = os.path.join(build, "xcorr_top")
     if corners:
