@@ -1,31 +1,31 @@
 name,figure,value
 xcorr_engine,bench_cycles_per_window,19459
 xcorr_engine,bench_lanes,12
-xcorr_engine,cell_area_um2,388873
+xcorr_engine,cell_area_um2,399564
 xcorr_engine,core_area_um2,1.08856e+06
 xcorr_engine,die_area_um2,1.10813e+06
 xcorr_engine,excepted_endpoints,0
 xcorr_engine,exceptions,4
-xcorr_engine,hold_slack_ns,0.098641
+xcorr_engine,hold_slack_ns,0.083428
 xcorr_engine,period_ns,7.518
-xcorr_engine,power_mw,26.7531
-xcorr_engine,setup_slack_ns,0.314261
+xcorr_engine,power_mw,26.421
+xcorr_engine,setup_slack_ns,0.413511
 xcorr_engine,synth_cells,16713
 xcorr_engine,timed_endpoints,21345
-xcorr_engine,wire_length_um,1.15895e+06
+xcorr_engine,wire_length_um,1.15237e+06
 xcorr_top,bench_cycles_per_window,19459
 xcorr_top,bench_lanes,12
-xcorr_top,cell_area_um2,875809
+xcorr_top,cell_area_um2,915466
 xcorr_top,core_area_um2,6.7802e+06
 xcorr_top,die_area_um2,7.01266e+06
-xcorr_top,excepted_endpoints,4528
+xcorr_top,excepted_endpoints,4532
 xcorr_top,exceptions,26
-xcorr_top,hold_slack_ns,0.041367
+xcorr_top,hold_slack_ns,0.055263
 xcorr_top,lane_cycles_per_window,233508
 xcorr_top,max_delays_ns,35.518
 xcorr_top,period_ns,7.518
-xcorr_top,power_mw,151.752
-xcorr_top,setup_slack_ns,0.142815
+xcorr_top,power_mw,151.4
+xcorr_top,setup_slack_ns,0.120175
 xcorr_top,synth_cells,27836
-xcorr_top,timed_endpoints,59186
-xcorr_top,wire_length_um,4.02425e+06
+xcorr_top,timed_endpoints,59188
+xcorr_top,wire_length_um,4.10573e+06
