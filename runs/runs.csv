@@ -84,3 +84,5 @@ spares_top_fix_6,3d70a31,xcorr_top,12,"fix stage passes its antenna rounds (226 
 spares_top_fix_7,3d70a31 with every core_clk input held 0.40 ns early for hold repair,xcorr_top,12,"flat hold passes (+0.057 ns fast) but flat setup -0.006 ns, sign-off timing setup -0.234 ns and shift top skew 0.635 ns",-0.234,,0.035,,,,,
 spares_clean_2,d25f103 resumed at the fix stage of 3d70a31,both,12,"the clean clone of d25f103 moved to 3d70a31, make kept every unchanged stage: engine and top SIGNOFF PASS (28 and 29 checks); flat timing fails (hold -0.130 ns, shift top skew 0.645 ns); shift IR and hand-off stopped on a missing scan order; netlist runs not run (phony pattern rule)",0.077,0.000,0.016,0,0,45517,914853,81.0
 spares_build_3,8ba9223 on the clean build of d25f103 through ECO,both,12,"fix stage with the shift buffer, the port hold budget and gate sizing for antennas: flat timing passes (hold +0.020 ns, shift top skew 0.527 ns), engine SIGNOFF PASS, top sign-off fails setup -0.365 ns from m_axis_tready (the budget's delay on the port stem)",-0.365,,,,0,,,
+spares_top_fix_8,33d041d on the clean build of d25f103 through ECO,xcorr_top,12,"fix stage with delay cells at the endpoints that flat timing's port reference fails: stopped on GRT-0703, since remove_buffers took a name that insert_buffer had not given and stripped every buffer",,,,,,,,
+spares_top_fix_9,607787c on the clean build of d25f103 through ECO,xcorr_top,12,"fix stage: 55 endpoints served by 59 delay cells at their data pins, none short; antenna rounds 37/4/1/1/1/1/0 nets; signoff --only timing PASS (setup +0.120 ns, hold +0.055 ns); flat timing 0 misses (hold +0.015 ns capture fast, shift top skew 0.526 ns)",0.120,,0.055,,,,,

@@ -427,7 +427,7 @@ The hold delay that the port budget asked for went onto the m_axis_tready stem, 
 ``move_hold_delay_to_branches`` keeps at a port (commit 19bf535), and that stem also feeds the
 result queue's load enable. In flat timing the same paths pass, since there the port's data
 counts from a reference 0.89 ns earlier at the slow corner. The budget must therefore put its delay
-on the branches to m_axis_tvalid and u_result_queue.buffered[0] alone; that is not built.
+on the branches to m_axis_tvalid and u_result_queue.buffered[0] alone (section 5.6).
 
 Four checks of this build's ``make signoff`` failed on the build itself: ``check-final`` at both
 levels, its fault case and ``check-scan-select`` each stopped at ``mv: cannot stat
@@ -440,3 +440,56 @@ ran once more after commit 15dc041, passed otherwise: the four-state runs at bot
 cycles, every FAIL bit clear). The failed checks were started again by hand on the same build
 after commit 9e92e12; they had not ended when this record was written.
 
+
+5.6 Delay in front of the endpoints
+-----------------------------------
+
+Commit 607787c (after 33d041d) drops the port budget that the fix stage gave to ``repair_timing
+-hold``. The stage repairs hold with the specification's budgets alone, as on the trial of 3d70a31,
+and then ``delay_flat_port_endpoints`` (``flow/xcorr_top/fix.tcl``) takes the data of
+m_axis_tready, m_axi_arready and m_axi_rresp 0.40 ns earlier, in that session only. Each endpoint
+that then misses the stage's hold margin (0.05 ns) gets delay cells in front of its own data pin:
+the smallest of sg13g2_buf_1, sg13g2_dlygate4sd2_1 and sg13g2_dlygate4sd3_1 that brings it to the
+margin, else the largest that setup allows, four at most. A cell is tried and kept only if the
+endpoint's setup stays at the stage's setup margin (0.10 ns), or loses nothing where it had less.
+The budgets are then put back. No cell stands on a stem, so no other endpoint is slowed.
+
+The first trial of 33d041d stopped at once: ``insert_buffer`` had named its cell otherwise, and
+``remove_buffers`` with the name that matched nothing took out every buffer of the design, after
+which the global router stopped on GRT-0703. Commit 607787c takes the name that ``insert_buffer``
+returns and stops if it finds no such cell.
+
+A clone of 607787c took the build of section 5.5 with the top's fix and finish stages removed, that
+is the clean build of d25f103 through the ECO stage, and ran ``make final-xcorr_top``. The step
+reported 55 endpoints under the margin with the ports early, all served by 59 cells, none short;
+the worst before were those of section 5.2 (in the flow's view, ports early)::
+
+    m_axis_tvalid$_DFFE_PN0P_/D hold -0.275 to 0.063 ns, setup 2.296 to 1.396 ns, cells sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    u_tile_fetch.u_request.ar_skid_valid$_DFFE_PN0P_/D hold -0.252 to 0.104 ns, setup 1.924 to 1.073 ns, cells sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    m_axi_arvalid$_DFFE_PN0P_/D hold -0.236 to 0.118 ns, setup 1.919 to 1.051 ns, cells sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    u_result_queue.buffered[0]$_DFF_PN0_/D hold -0.185 to 0.083 ns, setup 2.099 to 1.381 ns, cells sg13g2_dlygate4sd3_1 sg13g2_buf_1
+    read_error$_DFF_PN0_/D hold -0.177 to 0.056 ns, setup 1.533 to 0.962 ns, cells sg13g2_dlygate4sd3_1
+
+The other 50 are the result queue's ``buffer`` bits and m_axis_tdata bits, with one or two cells
+each; the least setup left at any of them was 0.252 ns (``u_result_queue.buffer[96]``). The stage
+placed 223 diodes, and its antenna rounds left 37, 4, 1, 1, 1, 1 and then 0 nets, the sizing step
+taking ``wire30957`` from sg13g2_buf_4 to sg13g2_buf_8 as in section 5.5. It took 2,703 s on 8
+threads. ``signoff run --only timing`` and ``make flat-timing`` on that build:
+
+======================  ======================  ======================  ======================
+Figure                  Trial of 3d70a31        Build of 8ba9223        Trial of 607787c
+======================  ======================  ======================  ======================
+Sign-off timing         PASS                    FAIL                    PASS
+Sign-off setup          +0.077 ns               -0.365 ns               +0.120 ns
+Sign-off hold           +0.016 ns               -                       +0.055 ns
+Flat setup, func slow   +0.077 ns               +0.046 ns               +0.120 ns
+Flat hold, worst        -0.130 ns (func slow)   +0.020 ns (capture      +0.015 ns (capture
+                                                fast)                   fast)
+Flat shift skew, top    0.645 ns                0.527 ns                0.526 ns
+Flat func skew, top     0.522 ns                0.516 ns                0.526 ns
+Flat misses             2                       0                       0
+======================  ======================  ======================  ======================
+
+Flat hold in func is +0.107 ns at the slow corner and +0.034 ns at the fast one; the shift gaps
+start at 2.165 ns (top to u_engine4, slow). This trial ran only those two checks; the clean build of
+section 6 runs them all.
