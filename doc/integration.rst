@@ -10,8 +10,9 @@ holds the top level's logic, its two SRAMs and the pass-through corridor, and th
 of the hardened partition xcorr_engine stand in a row below the band. Signals are routed on Metal2
 to TopMetal1 and the supply mesh on TopMetal2, and the LEF view blocks every layer that the block
 uses over its whole outline, so chip wiring goes around the block. The figures in these notes come
-from one clean build of both levels at commit bf6be01, the build of releases 1.0 and 1.1, unless a
-row names another source. Both levels are signed off (Section 9).
+from one clean build of both levels at commit 607787c, the build of release 1.2, where they name
+that build, and otherwise from the clean build of commit bf6be01, the build of releases 1.0 and
+1.1, on which the same figure has not been taken again. Both levels are signed off (Section 10).
 
 The main figures are listed in the following table.
 
@@ -410,24 +411,24 @@ feed count no toggles (384 pins at the engine, 2,342 at the top), which each rep
 ==========  ============  ===================  ===================  =====  ==========================
 Workload    Level         Power                Worst static drop    Limit  Run
 ==========  ============  ===================  ===================  =====  ==========================
-functional  xcorr_engine  26.75 mW             0.098% (1.17 mV)     0.6%   sign-off of the clean
-                                                                           build of bf6be01
-functional  xcorr_top     151.75 mW, of which  0.576% (6.9 mV)      1.0%   sign-off of the clean
-                                                                           build of bf6be01
-                          107.0 mW in the
+functional  xcorr_engine  26.42 mW             0.104% (1.24 mV)     0.6%   sign-off of the clean
+                                                                           build of 607787c
+functional  xcorr_top     151.40 mW, of which  0.569% (6.8 mV)      1.0%   sign-off of the clean
+                                                                           build of 607787c
+                          105.7 mW in the
                           four engines
-shift       xcorr_engine  31.0 mW              VDD 0.052%           0.6%   ``make
-                                               (0.62 mV)                   ir-shift-xcorr_engine``
+shift       xcorr_engine  30.9 mW              VDD 0.059%           0.6%   ``make
+                                               (0.71 mV)                   ir-shift-xcorr_engine``
                                                                            on the clean build of
-                                                                           bf6be01
-shift       xcorr_top     189.9 mW, of which   VSS 0.67% (8.0 mV),  1.0%   ``make ir-shift-xcorr_top``
-                          124.2 mW in the      VDD 0.64%                   on the clean build of
-                          four engines         (estimate)                  bf6be01
+                                                                           607787c
+shift       xcorr_top     190.0 mW, of which   VSS 0.668% (8.0      1.0%   ``make ir-shift-xcorr_top``
+                          123.8 mW in the      mV), VDD 0.641%             on the clean build of
+                          four engines         (estimate)                  607787c
                           (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
-At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.72%
-plus 0.12% (0.84%) in the functional workload and to 0.84% plus 0.06% (0.90%) in the shift
+At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.71%
+plus 0.13% (0.84%) in the functional workload and to 0.84% plus 0.07% (0.91%) in the shift
 workload, on the worse rail, against 2% per rail. The top's share alone at that power is 0.84% on
 VSS in the shift workload, within its 1.0%.
 
@@ -444,8 +445,8 @@ and the engine's in the Run records: engine sign-off, run 11.
 ================
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
-xcorr_top. The views of both levels come from the clean build of commit bf6be01, on which both
-levels read SIGNOFF PASS and releases 1.0 and 1.1 were signed off. The views are listed in the following
+xcorr_top. The views of both levels come from the clean build of commit 607787c, on which both
+levels read SIGNOFF PASS and release 1.2 was signed off (``check-handoff``: 72 of 72). The views are listed in the following
 table.
 
 ==================  ====================================  ==============================================
@@ -478,8 +479,7 @@ Scan chain order    ``<level>_scan_order.txt``            traced on the final ne
                                                           group and shift clock
 Spare cells         ``<level>_spares.csv``                the final database, one row per spare cell with
                                                           its cell, origin in um, orientation, cluster and
-                                                          the tie net on each input (not in the views of
-                                                          commit bf6be01, which had no spares)
+                                                          the tie net on each input
 IR results          ``<level>_ir.txt``,                   sign-off's ir check for the functional workload,
                     ``<level>_ir_<workload>_<rail>.csv``  and ``make ir-shift-<level>`` for the shift
                                                           workload (top: estimate)
@@ -518,13 +518,10 @@ release's final database.
 10 Open Items
 =============
 
-Release 1.1, signed off at commit eba8784 on the clean build of commit bf6be01, is the last release
-whose levels both read SIGNOFF PASS in a clean build and in release runs, and it carries no spare
-cells. Release 1.2 adds the spares. Its engine reads SIGNOFF PASS in the clean builds of commits
-9e990dc, 891ce2d and d25f103. Its top read SIGNOFF PASS (29 checks) on a build that began as a
-clean build of commit d25f103 and took its fix stage from commit 3d70a31, but flat timing of that
-build missed hold from m_axis_tready and the shift-mode skew of the top's registers, so the top
-is not yet fit for release. The release runs have not been made.
+Release 1.2, with the spare cells of Section 9, is signed off at commit 2425a5d: both levels read
+SIGNOFF PASS with ``signoff run --release`` (engine 29 checks, top 30 checks, nothing open) on the
+databases of one clean build of commit 607787c, in which both levels read SIGNOFF PASS and flat
+timing passed in every mode. Release 1.1 (commit eba8784) carries no spares.
 Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full
 result queue and a result meeting a queue read are shown by the long run test=queue_full, on the
 RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in the
@@ -533,11 +530,6 @@ following table.
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-Release 1.2                     No build of the top with spares passes both its sign-off and
-                                flat timing yet: flat hold from m_axis_tready and the top's
-                                shift-mode skew were mended in the fix stage, at a setup cost of
-                                0.365 ns on m_axis_tready's paths at the top; no release run has
-                                been made at either level
 Top spare flop clock reach      The farthest spare flop of the top lies 565.6 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a
                                 clock join there splits a full leaf with a spare buffer

@@ -86,3 +86,4 @@ spares_clean_2,d25f103 resumed at the fix stage of 3d70a31,both,12,"the clean cl
 spares_build_3,8ba9223 on the clean build of d25f103 through ECO,both,12,"fix stage with the shift buffer, the port hold budget and gate sizing for antennas: flat timing passes (hold +0.020 ns, shift top skew 0.527 ns), engine SIGNOFF PASS, top sign-off fails setup -0.365 ns from m_axis_tready (the budget's delay on the port stem)",-0.365,,,,0,,,
 spares_top_fix_8,33d041d on the clean build of d25f103 through ECO,xcorr_top,12,"fix stage with delay cells at the endpoints that flat timing's port reference fails: stopped on GRT-0703, since remove_buffers took a name that insert_buffer had not given and stripped every buffer",,,,,,,,
 spares_top_fix_9,607787c on the clean build of d25f103 through ECO,xcorr_top,12,"fix stage: 55 endpoints served by 59 delay cells at their data pins, none short; antenna rounds 37/4/1/1/1/1/0 nets; signoff --only timing PASS (setup +0.120 ns, hold +0.055 ns); flat timing 0 misses (hold +0.015 ns capture fast, shift top skew 0.526 ns)",0.120,,0.055,,,,,
+spares_clean_3,607787c,both,12,"one make signoff SIGNOFF_FLAGS=--record from a fresh clone (3 h 36 min): engine and top SIGNOFF PASS (28 and 29 checks); flat timing 0 misses (hold +0.015 ns, shift top skew 0.526 ns); check-final, scan-select, IR of both workloads, four-state, BIST, engine shift and hand-off (72 of 72) pass; top netlist shift run fails on 12 SDF annotation errors with every chain clean; make status 2",0.120,0.000,0.055,0,0,45571,915466,81.0

@@ -493,3 +493,131 @@ Flat misses             2                       0                       0
 Flat hold in func is +0.107 ns at the slow corner and +0.034 ns at the fast one; the shift gaps
 start at 2.165 ns (top to u_engine4, slow). This trial ran only those two checks; the clean build of
 section 6 runs them all.
+
+6 Clean build of 607787c and release 1.2
+========================================
+
+6.1 make signoff
+----------------
+
+A clean ``make signoff SIGNOFF_FLAGS=--record`` of commit 607787c ran from a fresh clone, with
+build/ a link to an empty folder, on 8 threads for the routing stages and 4 for the others. It
+took 3 h 36 min and ended with status 2, since one step failed (section 6.2). Every stage database
+equalled the runs before it: the top's clock-stage database md5 56045c99, route 47af2d51, ECO
+f1506bdd, the engine's final database 111c1071, and the top's fix-stage and final databases
+cda3de88, the same as the trial of section 5.6, whose fix-stage log lines
+``delay_flat_port_endpoints`` are equal line for line. The top's fix stage took 2,616 s.
+
+=========================================  ============================================================
+Step                                       Result
+=========================================  ============================================================
+Engine sign-off, recorded                  SIGNOFF PASS (28 checks): setup +0.414 ns, hold +0.083 ns,
+                                           IR 0.104%, 26.42 mW
+Top sign-off, recorded                     SIGNOFF PASS (29 checks): setup +0.120 ns (func, slow), hold
+                                           +0.055 ns (shift, fast), IR 0.569%, 151.40 mW
+``check-final``, both levels               pass; hold buffers 4.74% (engine) and 4.65% (top) of cell
+                                           area; farthest register from a spare cluster 142.8 um
+                                           (engine) and 145.8 um (top)
+Final and scan-select faults               ``check-final-fault`` and ``check-scan-select`` pass, and each
+                                           fault case failed as it must
+``flat-timing``                            0 misses: setup +0.120 ns (func, slow), hold +0.015 ns
+                                           (capture, fast); top skew 0.526 ns (shift and func, slow),
+                                           engines 0.533 ns; shift gaps 2.165 to 4.340 ns (slow)
+``ir-shift``, both levels                  engine VDD 0.059%, VSS 0.044% (30.94 mW); top VDD 0.641%,
+                                           VSS 0.668% (189.98 mW, an estimate: engine abstract)
+Netlist four-state runs                    pass at both levels (top: 66,948 checks over 600 cycles)
+Netlist memory tests                       pass at both levels (top: 18 SRAMs, done after 2,576
+                                           cycles, every FAIL bit clear)
+Netlist shift runs                         engine pass (18 chains of 164 to 165 flops, slow and
+                                           fast); top FAIL: 12 annotation errors (section 6.2)
+``netsim-fault``                           pass; each check failed on each bad input
+``handoff``, ``check-handoff``             72 of 72 pass; the fault cases (moved pin, missing netlist,
+                                           moved spare, missing spare row) each failed the check
+=========================================  ============================================================
+
+6.2 Netlist shift run of the top
+--------------------------------
+
+The top's shift run ended with::
+
+    NETSIM shift xcorr_top FAIL: slow: 12 annotation messages, 12 errors; fast: 12 annotation messages, 12 errors (3276 s)
+
+Icarus could not put the wire delay from ``scan_in[3]``, ``[7]``, ``[11]``, ``[12]``, ``[14]`` and
+``[15]`` onto the buffers that the fix stage's ``repair_design`` had put on those ports
+(``wire30976`` to ``wire30981``, sg13g2_buf_8), each with a diode beside it from
+``guard_new_buffers``. The chains themselves shifted clean in both runs (5,924 bits checked, no
+miss, no flop wrong after the load or in the response). A run of the same program whose top SDF
+held only the interconnects of ``scan_en``, ``scan_in[0]``, ``[1]``, ``[3]`` and ``[11]`` gave the
+errors for ``[3]`` and ``[11]`` alone, though ``scan_in[1]``'s buffer has a diode beside it too. In
+the compiled program each load of a port bit has a part-select of its own; for ``scan_in[11]`` the
+diode's comes after the buffer's, for ``scan_in[1]`` before it. Icarus then appears to seek the
+wire through the first part-select it meets, and to find no path to the buffer (an inference from
+these two cases; its source was not read). Commit 8e33446 leaves the antenna diode
+instances out of the netlists that the shift runs compile; a diode has no function and no arc, its
+interconnects were already left out, and its load stays in its driver's delay, since the SDF is
+written from the database.
+
+6.3 Shift runs again, and the release runs
+------------------------------------------
+
+The clone was moved to commit 2425a5d, which adds the shift runs' change of 8e33446 and the run's
+``runs/signoff.csv`` to 607787c and changes nothing that a database is built from, and the shift
+runs of both levels were started again on the same databases, with the command of ``make
+netsim-shift-LEVEL`` (the top's with three simulations at once in place of two)::
+
+    netsim: 1608 antenna diode instances left out of the netlists that Icarus reads
+    netsim: slow: 1341 load and 1149 unload cycles, 5924 shifted bits checked, 0 misses, 0 flops wrong after the load, 0 captured bits unloaded wrong, 144 unknown response bits, scan_out settles 5.212 to 6.304 ns after its edge, 2262 s
+    netsim: fast: 1341 load and 1149 unload cycles, 5924 shifted bits checked, 0 misses, 0 flops wrong after the load, 0 captured bits unloaded wrong, 144 unknown response bits, scan_out settles 2.152 to 2.545 ns after its edge, 2082 s
+    NETSIM shift xcorr_top PASS: 3 runs (reference, slow, fast), 18 chains of 1080 to 1085 flops shifted, loaded and unloaded, and the capture response matched (2370 s)
+    NETSIM shift xcorr_engine PASS: 3 runs (reference, slow, fast), 18 chains of 164 to 165 flops shifted, loaded and unloaded, and the capture response matched (241 s)
+
+Icarus reported nothing on either SDF. With that, every project check has passed on the databases
+of the clean run; the make target of that run itself ended with status 2 at the shift run.
+
+``signoff run --release`` in that clone at commit 2425a5d, each level with its own ``--out``::
+
+    SIGNOFF PASS xcorr_engine: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS xcorr_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The record check passed (16 and 18 figures within 2% of ``runs/signoff.csv``), and the kit's extra
+DRC rules were left out, as at every release of over 10,000 cells (590 rules, against 862 in the
+recorded run, which passed them). The lock check had nothing to compare in that clone.
+
+
+6.4 Release 1.2 against release 1.1
+-----------------------------------
+
+Both columns come from one clean ``make signoff`` each: release 1.1 from that of commit bf6be01,
+release 1.2 from that of commit 607787c. Slacks and IR are sign-off's; the hold-buffer share is
+``check-final``'s; the route-stage WNS is the top's route stage before its ECO and fix stages, in
+the flow's own view.
+
+==============================  ====================  ====================
+Figure                          Release 1.1           Release 1.2
+==============================  ====================  ====================
+Top setup, func slow            +0.143 ns             +0.120 ns
+Top hold, worst                 +0.041 ns (fast)      +0.055 ns (shift,
+                                                      fast)
+Engine setup, func slow         +0.314 ns             +0.414 ns
+Engine hold, worst              +0.099 ns (fast)      +0.083 ns (fast)
+Top IR, functional              0.576%                0.569%
+Engine IR, functional           0.098%                0.104%
+Top power, functional           151.75 mW             151.40 mW
+Engine power, functional        26.75 mW              26.42 mW
+Top utilization                 80.4%                 81.0%
+Engine utilization              57.8%                 58.8%
+Top placed cells, area          42,834, 875,809 um2   45,571, 915,466 um2
+Engine placed cells, area       22,872, 388,873 um2   23,689, 399,564 um2
+Spare cells, share of area      none                  top 2,201, 3.39%;
+                                                      engine 837, 2.95%
+Hold buffers, share of area     top 4.92%, engine     top 4.65%, engine
+                                5.25%                 4.74%
+Top route-stage WNS             -0.318 ns             -0.785 ns
+Flat hold, worst                +0.008 ns             +0.015 ns
+Flat top skew, slow             0.519 ns              0.526 ns
+Release run checks              engine 30, top 31     engine 29, top 30
+==============================  ====================  ====================
+
+The top's route stage reads 0.467 ns worse WNS with the spares in; which paths the clusters
+lengthen was not traced. The ECO and fix stages close it, and sign-off's setup ends 0.023 ns
+below release 1.1's.
