@@ -518,8 +518,8 @@ release's final database.
 10 Open Items
 =============
 
-Release 1.2, with the spare cells of Section 9, is signed off at commit 2425a5d: both levels read
-SIGNOFF PASS with ``signoff run --release`` (engine 29 checks, top 30 checks, nothing open) on the
+Release 1.2, with the spare cells of Section 9, is signed off at commit 10c2e23: both levels read
+SIGNOFF PASS with ``signoff run --release`` (engine 30 checks, top 31 checks, nothing open) on the
 databases of one clean build of commit 607787c, in which both levels read SIGNOFF PASS and flat
 timing passed in every mode. Release 1.1 (commit eba8784) carries no spares.
 Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full

@@ -87,3 +87,8 @@ spares_build_3,8ba9223 on the clean build of d25f103 through ECO,both,12,"fix st
 spares_top_fix_8,33d041d on the clean build of d25f103 through ECO,xcorr_top,12,"fix stage with delay cells at the endpoints that flat timing's port reference fails: stopped on GRT-0703, since remove_buffers took a name that insert_buffer had not given and stripped every buffer",,,,,,,,
 spares_top_fix_9,607787c on the clean build of d25f103 through ECO,xcorr_top,12,"fix stage: 55 endpoints served by 59 delay cells at their data pins, none short; antenna rounds 37/4/1/1/1/1/0 nets; signoff --only timing PASS (setup +0.120 ns, hold +0.055 ns); flat timing 0 misses (hold +0.015 ns capture fast, shift top skew 0.526 ns)",0.120,,0.055,,,,,
 spares_clean_3,607787c,both,12,"one make signoff SIGNOFF_FLAGS=--record from a fresh clone (3 h 36 min): engine and top SIGNOFF PASS (28 and 29 checks); flat timing 0 misses (hold +0.015 ns, shift top skew 0.526 ns); check-final, scan-select, IR of both workloads, four-state, BIST, engine shift and hand-off (72 of 72) pass; top netlist shift run fails on 12 SDF annotation errors with every chain clean; make status 2",0.120,0.000,0.055,0,0,45571,915466,81.0
+spares_netsim_shift,8e33446 (at 2425a5d) on the clean build of 607787c,both,12,"netlist shift runs again with the antenna diodes left out of the simulated netlists: top and engine PASS at both corners, no annotation message (top 5,924 bits checked, 0 misses)",,,,,,,,
+release_engine_3,2425a5d,xcorr_engine,12,"signoff run --release in the clean clone on the clean build of 607787c: SIGNOFF PASS, 29 checks (lock not applicable there)",0.414,0.000,0.083,0,0,23689,399564,58.8
+release_top_3,2425a5d,xcorr_top,12,"signoff run --release in the clean clone on the clean build of 607787c: SIGNOFF PASS, 30 checks (lock not applicable there), record within 2%",0.120,0.000,0.055,0,0,45571,915466,81.0
+release_engine_4,10c2e23,xcorr_engine,12,"signoff run --release in the project's checkout on the clean build of 607787c: SIGNOFF PASS, 30 checks, nothing open",0.414,0.000,0.083,0,0,23689,399564,58.8
+release_top_4,10c2e23,xcorr_top,12,"signoff run --release in the project's checkout on the clean build of 607787c: SIGNOFF PASS, 31 checks, record within 2%, nothing open",0.120,0.000,0.055,0,0,45571,915466,81.0

@@ -583,6 +583,15 @@ The record check passed (16 and 18 figures within 2% of ``runs/signoff.csv``), a
 DRC rules were left out, as at every release of over 10,000 cells (590 rules, against 862 in the
 recorded run, which passed them). The lock check had nothing to compare in that clone.
 
+The release runs were then made in the project's own checkout at commit 10c2e23, which adds the
+record of sections 6.1 to 6.3 to 2425a5d, with build/ a link to the clean run's build folder::
+
+    SIGNOFF PASS xcorr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xcorr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the lock check passed and the same figures (top setup +0.120 ns, hold +0.055 ns, 151.40 mW).
+Release 1.2 is signed off at commit 10c2e23.
+
 
 6.4 Release 1.2 against release 1.1
 -----------------------------------
@@ -615,7 +624,7 @@ Hold buffers, share of area     top 4.92%, engine     top 4.65%, engine
 Top route-stage WNS             -0.318 ns             -0.785 ns
 Flat hold, worst                +0.008 ns             +0.015 ns
 Flat top skew, slow             0.519 ns              0.526 ns
-Release run checks              engine 30, top 31     engine 29, top 30
+Release run checks              engine 30, top 31     engine 30, top 31
 ==============================  ====================  ====================
 
 The top's route stage reads 0.467 ns worse WNS with the spares in; which paths the clusters

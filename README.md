@@ -30,10 +30,11 @@ recorded in `runs/signoff.csv`. Every project check passed on that run's databas
 top's netlist shift run, where the simulator could not place 12 wire delays from scan inputs
 (every chain shifted clean); the make target therefore ended with status 2. Commit 8e33446 leaves
 the antenna diodes out of the netlists that the shift runs simulate, and the shift runs of both
-levels then passed on the same databases (`runs/spares.rst`, section 6). `signoff run --release` at commit 2425a5d, which adds that run's
-`runs/signoff.csv` and the shift runs' change to 607787c, read **SIGNOFF PASS** at both levels on
-that run's databases (engine 29 checks, top 30 checks, the record within 2%, nothing open):
-release 1.2 is signed off at commit 2425a5d.
+levels then passed on the same databases (`runs/spares.rst`, section 6). `signoff run --release` at commit 10c2e23, which adds that run's
+`runs/signoff.csv`, the shift runs' change and that run's record to 607787c and changes nothing that a
+database is built from, read **SIGNOFF PASS** at both levels on that run's databases (engine 30
+checks, top 31 checks, the lock and the record within 2% among them, nothing open): release 1.2
+is signed off at commit 10c2e23.
 
 Release 1.1 was signed off at commit eba8784, on the databases of one clean `make signoff` of
 commit bf6be01 (engine 30 checks, top 31 checks at the release); release 1.0 at commit fc7ff51.
@@ -49,13 +50,13 @@ The figures below come from the clean run of 607787c unless the last column says
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 23,689 placed) | `runs/sizing.rst` |
 | Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,509 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
 | Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells: 3.53% of placed cells, 2.95% of cell area, farthest register 142.8 um; top 71 clusters, 2,201 cells: 4.83% of placed cells, 3.39% of cell area, farthest register 145.8 um | `make check-final-LEVEL` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | clean run; release at 2425a5d (29 checks) |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | clean run; release at 10c2e23 (30 checks) |
 | Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.414 ns (func, slow), hold +0.083 ns (fast) | clean run |
 | Engine clock | clock pins <= 150 ps at typical | 83.8 ps at most; latency 2.144 ns, skew 0.510 ns (slow) | clean run |
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | clean run |
 | Engine IR drop, functional workload | <= 0.6% | 0.104% (1.24 mV), 26.42 mW | clean run |
 | Engine IR drop, shift workload | <= 0.6% | VDD 0.059%, VSS 0.044%, 30.9 mW (simulated activity) | clean run, `make ir-shift-xcorr_engine` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | clean run; release at 2425a5d (30 checks) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | clean run; release at 10c2e23 (31 checks) |
 | Top timing, sign-off extraction | slack >= 0 | setup +0.120 ns (func, slow), hold +0.055 ns (shift, fast), +0.057 ns (func, fast); port skew 0.267 ns | clean run |
 | Top clock | clock pins <= 150 ps at typical | 114.0 ps at most; latency 4.969 ns, skew 0.501 ns (slow) | clean run |
 | Top routing | no overflow, no router violation | routing check passes, 0 router violations; route stage WNS -0.785 ns before the ECO and fix stages | clean run |
@@ -76,7 +77,7 @@ The figures below come from the clean run of 607787c unless the last column says
 | Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output. The top's shift run first failed on 12 SDF annotation errors of the simulator; the runs of commit 8e33446 passed on the same databases | clean run, `runs/spares.rst` section 6 |
 | Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | clean run, `make handoff check-handoff` |
 | Route and ECO repeatability | two runs of one clock-stage database agree | the clean run's clock-stage, route and ECO databases equal those of the clean build of d25f103 and two trials byte for byte | `runs/spares.rst` sections 5.2 and 6.1; `runs/route_top.rst` section 16 |
-| SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release 1.2 PASS at both levels at 2425a5d | `runs/signoff.csv` |
+| SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release 1.2 PASS at both levels at 10c2e23 | `runs/signoff.csv` |
 
 RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since have called
 for no RTL change, and the outline in the specification is the die-area goal of both levels'
