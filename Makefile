@@ -195,9 +195,17 @@ $(BUILD)/xcorr_engine/abstract/xcorr_engine_%.lib: $(BUILD)/xcorr_engine/abstrac
 # Targets
 # -----------------------------------------------------------------------------
 
+# ECO variants, each in a folder of its own named after its level
+# (build/xcorr_top-row_last), with the list of the spares that it wired
+VARIANTS    := xcorr_top-row_last
+level_of     = $(firstword $(subst -, ,$(1)))
+spares_used  = $(if $(filter $(VARIANTS),$(1)),--spares-used $(BUILD)/$(1)/6_final_spares_used.txt)
+
 .PHONY: all signoff abstract-xcorr_engine ci-flow check-floorplan-fault check-final-fault check-flat-fault flat-timing clean-% \
         check-scan-select check-scan-select-fault \
-        $(foreach stage,synth floorplan place cts route final early,$(addprefix $(stage)-,$(LEVELS)))
+        $(foreach stage,synth floorplan place cts route final early,$(addprefix $(stage)-,$(LEVELS))) \
+        $(addprefix check-final-fault-,$(VARIANTS)) $(addprefix check-scan-select-,$(VARIANTS)) \
+        $(addprefix check-scan-select-fault-,$(VARIANTS)) flat-timing-row-last
 
 all: place-xcorr_top
 
@@ -240,10 +248,12 @@ check-floorplan-fault: $(BUILD)/xcorr_engine/3_place.odb
 	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/3_place.odb
 	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/missing.odb
 
-# Routed levels against the same targets, and the hold buffers' share
+# Routed levels against the same targets, and the hold buffers' share. On
+# an ECO variant the spares that it lists as used are exempt from the spare
+# rules, and its scan order is written again.
 check-final-%: $(BUILD)/%/6_final.odb
-	openroad -python -no_splash -exit scripts/check_floorplan.py $* $(BUILD)/$*/6_final.odb --final \
-	  --order $(BUILD)/$*/6_final_scan_order.txt
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(call level_of,$*) $(BUILD)/$*/6_final.odb --final \
+	  --order $(BUILD)/$*/6_final_scan_order.txt $(call spares_used,$*)
 
 # The final check must fail on a routed engine with 3,000 more hold buffers,
 # and with exactly two misses on one in which spare_c00_inv_2_0 has lost
@@ -285,12 +295,56 @@ check-final-fault: $(BUILD)/xcorr_engine/6_final.odb
 	grep '^FAIL  spare inputs: .*spare_c01_nand2_2_0/A on ' $(FAULT_DIR)/spare_fault.log
 	grep '^2 misses$$' $(FAULT_DIR)/spare_fault.log
 
+# On an ECO variant the final check must fail when its list of used spares
+# leaves out the last one, which must then show as a spare off its ties,
+# and when the list is missing.
+$(addprefix check-final-fault-,$(VARIANTS)): check-final-fault-%: $(BUILD)/%/6_final.odb
+	mkdir -p $(BUILD)/$*/fault
+	head -n -1 $(BUILD)/$*/6_final_spares_used.txt > $(BUILD)/$*/fault/spares_short.txt
+	! openroad -python -no_splash -exit scripts/check_floorplan.py $(call level_of,$*) $< --final \
+	  --spares-used $(BUILD)/$*/fault/spares_short.txt > $(BUILD)/$*/fault/spares_short.log 2>&1
+	grep "^FAIL  spare inputs: .*$$(tail -n 1 $(BUILD)/$*/6_final_spares_used.txt)/" $(BUILD)/$*/fault/spares_short.log
+	! openroad -python -no_splash -exit scripts/check_floorplan.py $(call level_of,$*) $< --final \
+	  --spares-used $(BUILD)/$*/fault/missing.txt > $(BUILD)/$*/fault/spares_missing.log 2>&1
+	grep '^FAIL cannot read .*missing.txt' $(BUILD)/$*/fault/spares_missing.log
+
 # What the exceptions on scan_in in functional mode and on the functional
 # inputs' D pins in shift mode rest on: every scan enable follows scan_en,
 # and scan_in reaches only SCD pins.
 SCAN_SELECT_FROM ?= 6_final
 check-scan-select: $(BUILD)/xcorr_engine/$(SCAN_SELECT_FROM).odb $(BUILD)/xcorr_top/$(SCAN_SELECT_FROM).odb
 	openroad -python -no_splash -exit scripts/check_scan_select.py $^
+
+# The engine with an ECO variant of the top, whose used spare flops are
+# held to the SCE rule
+$(addprefix check-scan-select-,$(VARIANTS)): check-scan-select-%: $(BUILD)/xcorr_engine/6_final.odb $(BUILD)/%/6_final.odb
+	openroad -python -no_splash -exit scripts/check_scan_select.py $^ $(call spares_used,$*)
+
+# On an ECO variant the check must fail when the first used spare flop has
+# its SCE pin on its own D net, and when the list of used spares is missing.
+$(addprefix check-scan-select-fault-,$(VARIANTS)): check-scan-select-fault-%: $(BUILD)/xcorr_engine/6_final.odb \
+    $(BUILD)/%/6_final.odb
+	mkdir -p $(BUILD)/$*/fault
+	printf '%s\n' \
+	  'source $$::env(FLOW_DIR)/lib/stage.tcl' \
+	  'read_views $$macro_lefs {}' \
+	  'read_db $(BUILD)/$*/6_final.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set handle [open $(BUILD)/$*/6_final_spares_used.txt]' \
+	  'foreach name [read $$handle] { set inst [$$block findInst $$name]; if {[$$inst findITerm SCE] ne "NULL"} { set flop $$inst; break } }' \
+	  'set pin [$$flop findITerm SCE]' \
+	  '$$flop setDoNotTouch 0' \
+	  '$$pin disconnect' \
+	  '$$pin connect [[$$flop findITerm D] getNet]' \
+	  'write_db $(BUILD)/$*/fault/scan_enable.odb' > $(BUILD)/$*/fault/make_scan_enable.tcl
+	env LEVEL=$(call level_of,$*) BUILD_DIR=$(BUILD)/$*/fault $(OPENROAD) $(BUILD)/$*/fault/make_scan_enable.tcl \
+	  > $(BUILD)/$*/fault/make_scan_enable.log 2>&1
+	! openroad -python -no_splash -exit scripts/check_scan_select.py $< $(BUILD)/$*/fault/scan_enable.odb \
+	  $(call spares_used,$*) > $(BUILD)/$*/fault/scan_enable.log 2>&1
+	grep '^FAIL  $(call level_of,$*) scan flop SCE pins: .*spare_c[0-9]*_sdf' $(BUILD)/$*/fault/scan_enable.log
+	! openroad -python -no_splash -exit scripts/check_scan_select.py $^ --spares-used $(BUILD)/$*/fault/missing.txt \
+	  > $(BUILD)/$*/fault/scan_missing.log 2>&1
+	grep '^FAIL cannot read .*missing.txt' $(BUILD)/$*/fault/scan_missing.log
 
 # The check must fail on an engine with one functional scan flop's SCE pin on a data net,
 # on one with a D pin on a chain entry, on one with a clock gate's SCE pin on
@@ -321,21 +375,32 @@ check-scan-select-fault: $(BUILD)/xcorr_engine/3_place.odb $(BUILD)/xcorr_top/3_
 
 # Flat timing of both levels in every mode at both corners, each run in a
 # session of its own, with the group windows, the skew within each group and
-# the stagger gaps, held to the specification's limits
+# the stagger gaps, held to the specification's limits. The ECO's top is
+# timed with the same engines in a folder of its own.
 FLAT_MODES   := func shift capture
 FLAT_CORNERS := slow fast
-FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/flat/$(mode)_$(corner).txt))
-FLAT_INPUTS  := $(BUILD)/xcorr_engine/6_final.odb $(BUILD)/xcorr_top/6_final.odb scripts/flat_timing.tcl \
-                $(wildcard constraints/xcorr_top/*.sdc)
+flat_reports  = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(BUILD)/$(1)/$(mode)_$(corner).txt))
+FLAT_REPORTS := $(call flat_reports,flat)
 
-$(BUILD)/flat/%.txt: $(FLAT_INPUTS)
-	mkdir -p $(@D)
-	env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT=$@.new \
-	  $(STA) scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 || { tail -20 $(BUILD)/flat/$*.log; exit 1; }
-	mv $@.new $@
+# Reports folder, top's build folder
+define flat_rules
+$(BUILD)/$(1)/%.txt: $(BUILD)/xcorr_engine/6_final.odb $(BUILD)/$(2)/6_final.odb scripts/flat_timing.tcl \
+    $(wildcard constraints/xcorr_top/*.sdc)
+	mkdir -p $$(@D)
+	env MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) OUT=$$@.new \
+	  ENGINE_DIR=$(BUILD)/xcorr_engine TOP_DIR=$(BUILD)/$(2) \
+	  $(STA) scripts/flat_timing.tcl > $(BUILD)/$(1)/$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/$$*.log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(eval $(call flat_rules,flat,xcorr_top))
+$(eval $(call flat_rules,flat_row_last,xcorr_top-row_last))
 
 flat-timing: $(FLAT_REPORTS)
 	python3 scripts/check_flat.py $(FLAT_REPORTS)
+
+flat-timing-row-last: $(call flat_reports,flat_row_last)
+	python3 scripts/check_flat.py $^
 
 # The check must fail on a report whose stagger gap and group skew miss.
 check-flat-fault:
@@ -349,8 +414,10 @@ ci-flow: place-xcorr_engine check-floorplan-xcorr_engine
 # Every level from the synthesized netlist to GDS, the sign-off command on
 # each, then the project's own checks; every step runs, and the target fails
 # if any of them failed. The engine's sign-off runs beside the top's layout,
-# and the checks on the final databases run side by side. A step that fails
-# leaves its name in build/signoff/failed.
+# and the checks on the final databases run side by side. The ECO of release
+# 1.3 (xcorr_top-row_last) is built after the top's layout and takes the
+# top's checks in steps of its own. A step that fails leaves its name in
+# build/signoff/failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= 6
@@ -358,7 +425,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed
 signoff_step    = $(1) || echo "$(2)" >> $(SIGNOFF_FAILED)
 
 .PHONY: signoff-layout signoff-checks $(addprefix signoff-step-,engine top-layout top final final-faults flat ir netsim-xcorr_engine \
-        netsim-xcorr_top netsim-fault handoff)
+        netsim-xcorr_top netsim-fault handoff row-last flat-row-last ir-row-last netsim-xcorr_top-row_last handoff-row-last)
 
 signoff:
 	mkdir -p $(BUILD)/signoff
@@ -376,23 +443,37 @@ signoff-step-engine:
 
 signoff-step-top-layout:
 	$(MAKE) final-xcorr_top
+	$(MAKE) row-last-final
 
-signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff)
+signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff \
+                  row-last flat-row-last ir-row-last netsim-xcorr_top-row_last handoff-row-last)
 
 signoff-step-top:
 	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS),signoff xcorr_top)
 
+signoff-step-row-last:
+	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top-row_last.toml --out $(BUILD)/signoff/xcorr_top-row_last \
+	  $(SIGNOFF_FLAGS),signoff xcorr_top-row_last)
+	$(call signoff_step,$(MAKE) row-last-record,row-last-record)
+
 signoff-step-final:
 	$(call signoff_step,$(MAKE) check-final-xcorr_engine,check-final-xcorr_engine)
 	$(call signoff_step,$(MAKE) check-final-xcorr_top,check-final-xcorr_top)
+	$(call signoff_step,$(MAKE) check-final-xcorr_top-row_last,check-final-xcorr_top-row_last)
 
 signoff-step-final-faults:
 	$(call signoff_step,$(MAKE) check-final-fault,check-final-fault)
+	$(call signoff_step,$(MAKE) check-final-fault-xcorr_top-row_last,check-final-fault-xcorr_top-row_last)
 	$(call signoff_step,$(MAKE) check-scan-select,check-scan-select)
+	$(call signoff_step,$(MAKE) check-scan-select-xcorr_top-row_last,check-scan-select-xcorr_top-row_last)
+	$(call signoff_step,$(MAKE) check-scan-select-fault-xcorr_top-row_last,check-scan-select-fault-xcorr_top-row_last)
 
 signoff-step-flat:
 	$(call signoff_step,$(MAKE) flat-timing,flat-timing)
 	$(call signoff_step,$(MAKE) check-flat-fault,check-flat-fault)
+
+signoff-step-flat-row-last:
+	$(call signoff_step,$(MAKE) flat-timing-row-last,flat-timing-row-last)
 
 # The shift IR and netlist runs read each level's scan order, which the final
 # check writes: they wait for it (in the clean run of 3d70a31 the shift IR
@@ -403,22 +484,33 @@ signoff-step-ir: signoff-step-final
 	$(call signoff_step,$(MAKE) ir-shift-xcorr_top,ir-shift-xcorr_top)
 	$(call signoff_step,$(MAKE) ir-shift-fault,ir-shift-fault)
 
+signoff-step-ir-row-last: signoff-step-ir
+	$(call signoff_step,$(MAKE) ir-shift-xcorr_top-row_last,ir-shift-xcorr_top-row_last)
+
 # A static pattern: make seeks no implicit rule for a phony target, so a plain
 # pattern rule here left both netlist steps out of make signoff, silently,
 # from commit 707b7d4 on.
-signoff-step-netsim-xcorr_engine signoff-step-netsim-xcorr_top: signoff-step-netsim-%: signoff-step-final
+signoff-step-netsim-xcorr_engine signoff-step-netsim-xcorr_top signoff-step-netsim-xcorr_top-row_last: \
+    signoff-step-netsim-%: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-xstate-$*,netsim-xstate-$*)
 	$(call signoff_step,$(MAKE) netsim-shift-$*,netsim-shift-$*)
 	$(call signoff_step,$(MAKE) netsim-bist-$*,netsim-bist-$*)
 
 signoff-step-netsim-fault: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-fault,netsim-fault)
+	$(call signoff_step,$(MAKE) netsim-fault-xcorr_top-row_last,netsim-fault-xcorr_top-row_last)
 
 # The hand-off views take the IR tables from sign-off and the shift IR check.
 signoff-step-handoff: signoff-step-top signoff-step-ir
 	$(call signoff_step,$(MAKE) handoff,handoff)
 	$(call signoff_step,$(MAKE) check-handoff,check-handoff)
 	$(call signoff_step,$(MAKE) check-handoff-fault,check-handoff-fault)
+
+# The ECO's views are built on the engine's, so they follow the base views.
+signoff-step-handoff-row-last: signoff-step-handoff signoff-step-row-last signoff-step-ir-row-last
+	$(call signoff_step,$(MAKE) handoff-xcorr_top-row_last,handoff-xcorr_top-row_last)
+	$(call signoff_step,$(MAKE) check-handoff-xcorr_top-row_last,check-handoff-xcorr_top-row_last)
+	$(call signoff_step,$(MAKE) check-handoff-fault-xcorr_top-row_last,check-handoff-fault-xcorr_top-row_last)
 
 # A spare flop of the final database joined to the nearest clock leaf with
 # room, timed before and after on placement estimates
@@ -460,6 +552,9 @@ include scripts/netsim.mk
 
 # Hand-off views
 include scripts/handoff.mk
+
+# Release 1.3: CTRL.ROW_LAST in metal alone
+include eco/row_last/row_last.mk
 
 # -----------------------------------------------------------------------------
 # Documents and landing checks

@@ -3,11 +3,13 @@
 # check_floorplan.py : placed level against its floorplan and scan targets
 # =============================================================================
 """Usage: openroad -python -no_splash -exit scripts/check_floorplan.py LEVEL DATABASE [--final] [--order FILE]
+         [--spares-used FILE]
 
 Reads the level's views from flow/LEVEL/setup.tcl and exits 1 on any miss.
 With --final the database is the routed one, and the hold buffers' share of
 the cell area is held to its limit too. With --order the chains' order is
-written to FILE, the scan chain order hand-off.
+written to FILE, the scan chain order hand-off. --spares-used names the
+spares that an ECO has wired, one a line (6_final_spares_used.txt).
 """
 
 import os
@@ -192,8 +194,10 @@ def chain_input(flop):
 def trace_chains(block, spares):
     """The scan chains, followed from flop to flop through SCD, each as its
     input and its flops in shift order. Spare flops are no chain's members
-    and are left out here; check_spares fails on one that is linked."""
-    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None and inst.getName() not in spares]
+    and are left out here, unless an ECO has used them; check_spares fails
+    on a free one that is linked."""
+    flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None
+             and (inst.getName() not in spares or inst.getName() in spares.used)]
     following = {}
     starts = []
     for flop in flops:
@@ -236,7 +240,14 @@ def check_scan(report, block, spares, chains, other_segments=0):
         longest = max(lengths) + other_segments
         report.check(longest <= MAX_CHAIN,
                      f"longest chain over all groups: {longest} flops (limit {MAX_CHAIN})")
-        report.check(max(lengths) - min(lengths) <= 1, f"chain balance: {min(lengths)} to {max(lengths)} flops")
+
+        # An ECO may add a spare flop to one chain, so the balance counts
+        # the flops that the place stage stitched.
+        stitched = [len([flop for flop in chain[1:] if flop not in spares.used]) for chain in traced]
+        added = sum(lengths) - sum(stitched)
+        report.check(max(stitched) - min(stitched) <= 1,
+                     f"chain balance: {min(stitched)} to {max(stitched)} flops"
+                     + (f", {added} used spare flop{'' if added == 1 else 's'} left out" if spares.used else ""))
     return lengths
 
 
@@ -246,11 +257,12 @@ def check_scan(report, block, spares, chains, other_segments=0):
 
 class Spares(dict):
     """Spare cells by name, each as (instance, cluster, kind), the kind being
-    gate, flop or tie."""
+    gate, flop or tie. The names in used are spares that an ECO has wired."""
 
-    def __init__(self, block, rules):
+    def __init__(self, block, rules, used=()):
         super().__init__()
         self.rules = rules
+        self.used = set(used)
         pattern = re.compile(rf"^{re.escape(rules['prefix'])}c(\d+)_")
         for inst in block.getInsts():
             found = pattern.match(inst.getName())
@@ -266,6 +278,9 @@ class Spares(dict):
 
     def of(self, *kinds):
         return [entry for entry in self.values() if entry[2] in kinds]
+
+    def free(self, *kinds):
+        return [entry for entry in self.of(*kinds) if entry[0].getName() not in self.used]
 
     def area(self, *kinds):
         return sum(area(inst.getMaster()) for inst, _, _ in self.of(*kinds))
@@ -303,10 +318,29 @@ def cluster_centres(spares):
             for cluster, members in points.items()}
 
 
+def check_used(report, spares):
+    """Spares that an ECO lists as used: each a spare cell of the level, none
+    of them left on its ties with its outputs open."""
+    unknown = sorted(name for name in spares.used if name not in spares or spares[name][2] == "tie")
+    idle = []
+    for name in sorted(spares.used - set(unknown)):
+        inst = spares[name][0]
+        inputs = [iterm.getNet() for iterm in signal_pins(inst, "input")]
+        tied = all(net is not None and any(other.isOutputSignal() and other.getInst().getName() in spares
+                                           and spares[other.getInst().getName()][2] == "tie"
+                                           for other in net.getITerms()) for net in inputs)
+        if tied and not any(iterm.getNet() is not None for iterm in signal_pins(inst, "output")):
+            idle.append(name)
+    report.check(not unknown and not idle,
+                 f"used spares: {len(spares.used)} listed, each a spare gate or flop wired by the ECO "
+                 f"({len(unknown)} no such spare {unknown[:3]}, {len(idle)} still on their ties {idle[:3]})")
+
+
 def check_spares(report, block, spares, keepouts, keepout_label, values):
     """The pool of spare clusters: mix, ties, open outputs, dont_touch and
     placement. A level without spares fails every check, since the pool is
-    required."""
+    required. Spares that an ECO has used keep the mix and the placement
+    checks and are exempt from the rest."""
     dbu = block.getDbUnitsPerMicron()
     database = block.getDataBase()
     rules = spares.rules
@@ -329,10 +363,13 @@ def check_spares(report, block, spares, keepouts, keepout_label, values):
                  f"spare clusters: {len(clusters)}, each with {gates} gates and {flops} flops "
                  f"({len(short)} differ {short[:2]})")
 
-    # Ties: one per flop, one per group of gate pins
+    # Ties: one per flop, one per group of gate pins. A used spare leaves at
+    # most one tie without loads, the one it was cut from.
     wrong = []
     gate_ties = []
     flop_ties = 0
+    cut = Counter(spares[name][1] for name in spares.used if name in spares)
+    freed = 0
     for tie, cluster, _ in spares.of("tie"):
         net = tie.findITerm("L_LO").getNet() if tie.findITerm("L_LO") is not None else None
         if net is None:
@@ -342,7 +379,10 @@ def check_spares(report, block, spares, keepouts, keepout_label, values):
         owners = {iterm.getInst().getName() for iterm in loads}
         kinds = {spares[name][2] for name in owners if name in spares}
         foreign = [name for name in owners if name not in spares or spares[name][1] != cluster]
-        if not loads or foreign or net.getBTerms() or len(kinds) != 1:
+        if not loads and not net.getBTerms() and cut[cluster] > 0:
+            cut[cluster] -= 1
+            freed += 1
+        elif not loads or foreign or net.getBTerms() or len(kinds) != 1:
             wrong.append(f"{tie.getName()} net {net.getName()} with {len(loads)} loads {sorted(foreign)[:2]}")
         elif kinds == {"flop"}:
             flop_ties += 1
@@ -354,13 +394,15 @@ def check_spares(report, block, spares, keepouts, keepout_label, values):
                 wrong.append(f"{tie.getName()} ties {len(loads)} pins")
     report.check(bool(spares.of("tie")) and not wrong,
                  f"spare ties: {len(spares.of('tie'))}, {len(gate_ties)} on gate groups of at most "
-                 f"{rules['fanout']} pins and {flop_ties} on one flop each ({len(wrong)} wrong {wrong[:2]})")
+                 f"{rules['fanout']} pins and {flop_ties} on one flop each"
+                 + (f", {freed} left without loads by the used spares" if spares.used else "")
+                 + f" ({len(wrong)} wrong {wrong[:2]})")
 
     # Inputs tied low, outputs open
     pins = 0
     untied = []
     driven = []
-    for inst, cluster, _ in spares.of("gate", "flop"):
+    for inst, cluster, _ in spares.free("gate", "flop"):
         nets = set()
         for iterm in signal_pins(inst, "input"):
             pins += 1
@@ -379,17 +421,17 @@ def check_spares(report, block, spares, keepouts, keepout_label, values):
     report.check(pins > 0 and not untied,
                  f"spare inputs: {pins} pins, each cell's on one tie of its own cluster "
                  f"({len(untied)} not {untied[:2]})")
-    outputs = sum(len(signal_pins(inst, "output")) for inst, _, _ in spares.of("gate", "flop"))
+    outputs = sum(len(signal_pins(inst, "output")) for inst, _, _ in spares.free("gate", "flop"))
     report.check(outputs > 0 and not driven,
                  f"spare outputs: {outputs} pins open ({len(driven)} with a net {driven[:2]})")
 
     # Gates and their ties keep dont_touch; the flops and their ties go
     # without, since the clock tree builder stops on a dont_touch register.
-    protected = [inst for inst, _, _ in spares.of("gate")] + gate_ties
+    protected = [inst for inst, _, _ in spares.free("gate")] + gate_ties
     bare = [inst.getName() for inst in protected if not inst.isDoNotTouch()]
     bare += [f"net {tie.getName()}" for tie in gate_ties if not tie.findITerm("L_LO").getNet().isDoNotTouch()]
     report.check(bool(protected) and not bare,
-                 f"spare dont_touch: {len(spares.of('gate'))} gates, {len(gate_ties)} ties and their nets "
+                 f"spare dont_touch: {len(spares.free('gate'))} gates, {len(gate_ties)} ties and their nets "
                  f"({len(bare)} without {bare[:3]})")
 
     # Flops off the clock nets and out of the chains
@@ -399,7 +441,7 @@ def check_spares(report, block, spares, keepouts, keepout_label, values):
         if inst.getName() not in spares and clock is not None and clock.getNet() is not None:
             clock_nets.add(clock.getNet().getName())
     linked = []
-    for flop, _, _ in spares.of("flop"):
+    for flop, _, _ in spares.free("flop"):
         clock = flop.findITerm("CLK").getNet()
         if clock is not None and (clock.getName() in clock_nets or clock.getBTerms()):
             linked.append(f"{flop.getName()} on clock {clock.getName()}")
@@ -410,8 +452,8 @@ def check_spares(report, block, spares, keepouts, keepout_label, values):
         output = flop.findITerm("Q").getNet()
         if output is not None and any(iterm.getMTerm().getName() == "SCD" for iterm in output.getITerms()):
             linked.append(f"{flop.getName()} ahead of a scan flop")
-    report.check(bool(spares.of("flop")) and not linked,
-                 f"spare flops: {len(spares.of('flop'))} off the clock nets and out of the chains "
+    report.check(bool(spares.free("flop")) and not linked,
+                 f"spare flops: {len(spares.free('flop'))} off the clock nets and out of the chains "
                  f"({len(linked)} not {linked[:2]})")
 
     # Placement
@@ -567,19 +609,42 @@ def check_hold_share(report, block, spares):
                  f"hold buffers: {count}, {share:.2f}% of cell area (limit {MAX_HOLD_SHARE:g}%)")
 
 
+def read_used(path):
+    """Instance names of an ECO's used spares, one a line."""
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL cannot read {path}")
+    with open(path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names or len(set(names)) != len(names) or any(len(name.split()) != 1 for name in names):
+        raise SystemExit(f"FAIL {path} is no list of distinct instance names")
+    return names
+
+
+def option(name):
+    """The value of an option, taken out of sys.argv"""
+    if name not in sys.argv:
+        return None
+    index = sys.argv.index(name)
+    if index + 1 >= len(sys.argv):
+        raise SystemExit(__doc__)
+    value = sys.argv[index + 1]
+    sys.argv[index:index + 2] = []
+    return value
+
+
 def main():
-    order_file = None
-    if "--order" in sys.argv:
-        order_file = sys.argv[sys.argv.index("--order") + 1]
-        sys.argv[sys.argv.index("--order"):sys.argv.index("--order") + 2] = []
+    order_file = option("--order")
+    used_file = option("--spares-used")
     arguments = [argument for argument in sys.argv[1:] if argument != "--final"]
     if len(arguments) != 2 or arguments[0] not in ("xcorr_engine", "xcorr_top"):
         raise SystemExit(__doc__)
     level, path = arguments
     rules = spare_settings()
     block = load(path, level)
-    spares = Spares(block, rules)
+    spares = Spares(block, rules, read_used(used_file) if used_file else ())
     report = Report()
+    if used_file:
+        check_used(report, spares)
     (engine if level == "xcorr_engine" else top)(report, block, settings(level), spares)
     if "--final" in sys.argv:
         check_hold_share(report, block, spares)

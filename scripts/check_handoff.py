@@ -8,9 +8,12 @@
   check_handoff.py --move-spare INSTANCE MICRONS CSV
 
 Sections: gds lef netlist lib spef sdc scan spares ir. Exits 1 on any miss,
-and on any file, tool run or report line that can't be read. --move-pin
-shifts one pin of a LEF along its edge, and --move-spare one row of a spare
-list east, for the fault target.
+and on any file, tool run or report line that can't be read. A LEVEL may
+name an ECO variant (xcorr_top-row_last): its views carry its level's name,
+its sources come from its own build folder, and its spare list must leave
+out the spares of its 6_final_spares_used.txt. --move-pin shifts one pin of
+a LEF along its edge, and --move-spare one row of a spare list east, for the
+fault target.
 """
 
 import argparse
@@ -52,6 +55,11 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+
+
+def design_of(level):
+    """The level that a variant (xcorr_top-row_last) changes"""
+    return level.split("-")[0]
 
 
 def read_text(path):
@@ -115,11 +123,15 @@ def database_facts(level, source, work):
         os.remove(out)
     status, text = run(["openroad", "-no_splash", "-no_init", "-threads", "2", "-exit", "scripts/handoff_facts.tcl"],
                        os.path.join(work, f"{level}_facts.log"),
-                       {"LEVEL": level, "SOURCE_DB": odb, "OUT": out, "FLOW_DIR": FLOW_DIR,
+                       {"LEVEL": design_of(level), "SOURCE_DB": odb, "OUT": out, "FLOW_DIR": FLOW_DIR,
                         "SPARE_PREFIX": spare_prefix()})
     if status != 0 or not os.path.isfile(out):
         raise Missing(f"reading {odb} failed: {text.strip().splitlines()[-1:]}")
-    facts = {"pins": {}, "boxes": {}, "instances": {}, "spares": {}}
+    facts = {"pins": {}, "boxes": {}, "instances": {}, "spares": {}, "used": set()}
+    if level != design_of(level):
+        facts["used"] = set(read_text(os.path.join(source, level, "6_final_spares_used.txt")).split())
+        if not facts["used"]:
+            raise Missing(f"{os.path.join(source, level, '6_final_spares_used.txt')} names no spare")
     for line in read_text(out).splitlines():
         fields = line.split()
         if fields[0] == "dbu":
@@ -186,7 +198,7 @@ def parse_lef(path):
 
 
 def check_lef(report, level, folder, facts):
-    scale, size, pins, obstructions = parse_lef(os.path.join(folder, f"{level}.lef"))
+    scale, size, pins, obstructions = parse_lef(os.path.join(folder, f"{design_of(level)}.lef"))
     x0, y0, x1, y1 = facts["die"]
     report.check(scale == facts["dbu"] and size == (x1 - x0, y1 - y0),
                  f"{level} lef: size {size[0] / scale:g} x {size[1] / scale:g} um against the die's "
@@ -234,8 +246,9 @@ def verilog_instances(path, level):
 def check_netlist(report, level, folder, facts):
     counts = facts["instances"]
     expected = counts["all"] - counts["fill"]
-    for name, with_supply in ((f"{level}.v", False), (f"{level}.pg.v", True)):
-        count, supply = verilog_instances(os.path.join(folder, name), level)
+    design = design_of(level)
+    for name, with_supply in ((f"{design}.v", False), (f"{design}.pg.v", True)):
+        count, supply = verilog_instances(os.path.join(folder, name), design)
         report.check(count == expected,
                      f"{level} netlist: {name} holds {count} instances against {expected} in the database "
                      f"({counts['all']} placed, {counts['fill']} fill left out, {counts['block']} macros counted)")
@@ -291,12 +304,12 @@ def check_lib(report, level, folder, facts):
              if sig_type not in ("POWER", "GROUND")}
     supplies = sorted(set(facts["pins"]) - set(ports))
     for corner, (suffix, _, _) in CORNERS.items():
-        path = os.path.join(folder, f"{level}_{corner}.lib")
+        path = os.path.join(folder, f"{design_of(level)}_{corner}.lib")
         header = liberty_header(path)
         kit = liberty_header(os.path.join(PLATFORM, "lib", f"sg13g2_stdcell_{suffix}.lib"))
         report.check(header == kit, f"{level} lib {corner}: {header['nom_voltage']:g} V, "
                                     f"{header['nom_temperature']:g} C as the kit's {suffix}")
-        pins = liberty_pins(path, level)
+        pins = liberty_pins(path, design_of(level))
         # write_timing_model gives the supply ports as plain inputs; each must carry no load and no arc.
         text = read_text(path)
         plain = [name for name in supplies
@@ -313,7 +326,7 @@ def check_spef(report, level, folder, source):
     nominal = os.path.join(source, level, "6_final.spef")
     body = sha256(nominal, unit)
     for corner, (_, _, scale) in CORNERS.items():
-        path = os.path.join(folder, f"{level}_{corner}.spef")
+        path = os.path.join(folder, f"{design_of(level)}_{corner}.spef")
         header = read_text(path)[:2000] if os.path.isfile(path) else ""
         found = re.search(r"^\*C_UNIT (\S+) PF$", header, re.M)
         if not found:
@@ -324,18 +337,19 @@ def check_spef(report, level, folder, source):
 
 
 def check_sdc(report, level, folder, work):
+    design = design_of(level)
     suffix, sram_suffix, _ = CORNERS[SDC_CORNER]
     libraries = [os.path.join(PLATFORM, "lib", f"sg13g2_stdcell_{suffix}.lib")]
     libraries += [os.path.join(SRAM_LIB, f"{name}_{sram_suffix}.lib") for name in SRAMS]
-    if level == "xcorr_top":
+    if design == "xcorr_top":
         libraries.append(os.path.join(os.path.dirname(folder), "xcorr_engine", f"xcorr_engine_{SDC_CORNER}.lib"))
-    netlist = os.path.join(folder, f"{level}.v")
-    spef = os.path.join(folder, f"{level}_{SDC_CORNER}.spef")
+    netlist = os.path.join(folder, f"{design}.v")
+    spef = os.path.join(folder, f"{design}_{SDC_CORNER}.spef")
     for path in libraries + [netlist, spef]:
         if not os.path.isfile(path):
             raise Missing(f"{path} is missing")
     for mode in MODES:
-        sdc = os.path.join(folder, f"{level}_{mode}.sdc")
+        sdc = os.path.join(folder, f"{design}_{mode}.sdc")
         text = read_text(sdc)
         outside = sorted(set(re.findall(r"^\s*source\b.*|\$::env|\b(?:constraints|build|flow|scripts|signoff)/\S*|/opt/\S*",
                                         text, re.M)))
@@ -344,7 +358,7 @@ def check_sdc(report, level, folder, work):
         with open(script, "w") as handle:
             for path in libraries:
                 handle.write(f"read_liberty {{{path}}}\n")
-            handle.write(f"read_verilog {{{netlist}}}\nlink_design {level}\nread_spef {{{spef}}}\n")
+            handle.write(f"read_verilog {{{netlist}}}\nlink_design {design}\nread_spef {{{spef}}}\n")
             handle.write(f"read_sdc {{{sdc}}}\n")
             handle.write('puts "clocks [llength [all_clocks]]"\n')
         status, output = run(["sta", "-no_init", "-threads", "2", "-exit", script],
@@ -386,10 +400,11 @@ def flow_order(path):
 
 
 def check_scan(report, level, folder, source):
-    chains, flops = read_order(os.path.join(folder, f"{level}_scan_order.txt"))
+    design = design_of(level)
+    chains, flops = read_order(os.path.join(folder, f"{design}_scan_order.txt"))
     record = flow_order(os.path.join(source, level, "6_final_scan_order.txt"))
-    groups = {"top", "u_engine1", "u_engine2", "u_engine3", "u_engine4"} if level == "xcorr_top" else {level}
-    own = "top" if level == "xcorr_top" else level
+    groups = {"top", "u_engine1", "u_engine2", "u_engine3", "u_engine4"} if design == "xcorr_top" else {design}
+    own = "top" if design == "xcorr_top" else design
     segments = {}
     for chain, position, group, clock, name in flops:
         if group == own:
@@ -425,8 +440,13 @@ def read_spares(path):
 
 
 def check_spares(report, level, folder, facts):
-    listed = read_spares(os.path.join(folder, f"{level}_spares.csv"))
-    placed = facts["spares"]
+    listed = read_spares(os.path.join(folder, f"{design_of(level)}_spares.csv"))
+    used = facts["used"]
+    unknown = sorted(used - set(facts["spares"]))
+    if used:
+        report.check(not unknown, f"{level} spares: {len(used)} used by the ECO, left out of the list "
+                                  f"({len(unknown)} no spare of the database {unknown[:3]})")
+    placed = {name: row for name, row in facts["spares"].items() if name not in used}
     dbu = facts["dbu"]
     missing = sorted(set(placed) - set(listed))
     extra = sorted(set(listed) - set(placed))
@@ -452,8 +472,8 @@ def check_spares(report, level, folder, facts):
 
 
 def check_ir(report, level, folder):
-    path = os.path.join(folder, f"{level}_ir.txt")
-    incomplete = os.path.join(folder, f"{level}_ir.incomplete.txt")
+    path = os.path.join(folder, f"{design_of(level)}_ir.txt")
+    incomplete = os.path.join(folder, f"{design_of(level)}_ir.incomplete.txt")
     if not os.path.isfile(path) and os.path.isfile(incomplete):
         report.check(False, f"{level} ir: {path} is missing, {incomplete} is left")
         path = incomplete
@@ -476,7 +496,7 @@ def check_ir(report, level, folder):
             if row is None:
                 report.check(False, f"{level} ir {workload} {rail}: no figure")
                 continue
-            voltage_map = os.path.join(folder, f"{level}_ir_{workload}_{rail}.csv")
+            voltage_map = os.path.join(folder, f"{design_of(level)}_ir_{workload}_{rail}.csv")
             lines = read_text(voltage_map).splitlines()
             report.check(lines[:1] and lines[0].endswith(",Voltage") and len(lines) > 1,
                          f"{level} ir {workload} {rail}: {row[1]:.3f} mV ({row[2]:.4f} %) at {row[0]:.3f} mW, "
@@ -558,7 +578,7 @@ def main():
                 if section in ("lef", "netlist", "lib", "spares") and facts is None:
                     facts = database_facts(level, options.source, work)
                 if section == "gds":
-                    report.check(sha256(os.path.join(folder, f"{level}.gds")) ==
+                    report.check(sha256(os.path.join(folder, f"{design_of(level)}.gds")) ==
                                  sha256(os.path.join(options.source, level, "6_final.gds")),
                                  f"{level} gds: equal to 6_final.gds")
                 elif section == "lef":

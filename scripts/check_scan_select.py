@@ -2,7 +2,7 @@
 # =============================================================================
 # check_scan_select.py : scan enable structure behind the mode exceptions
 # =============================================================================
-"""Usage: openroad -python -no_splash -exit scripts/check_scan_select.py ENGINE_DB TOP_DB
+"""Usage: openroad -python -no_splash -exit scripts/check_scan_select.py ENGINE_DB TOP_DB [--spares-used FILE]
 
 Holds the two netlists to what the exceptions on scan_in in functional mode
 and on the functional inputs' D pins in shift mode rest on, and exits 1 on
@@ -18,6 +18,9 @@ any miss or on a database it cannot read:
   pins of its reset synchronizer and the bypass multiplexer's A1 input,
   whose select follows the test_mode port, so that test_mode held low
   leaves the port nothing but the synchronizer's asynchronous clears.
+
+--spares-used lists the top's spares that an ECO has wired, one a line;
+the spare flops among them are held to the SCE rule like any scan flop.
 """
 
 import os
@@ -180,20 +183,43 @@ def scan_ports(block):
     return sorted(bterm.getName() for bterm in block.getBTerms() if re.match(r"scan_in\[\d+\]$", bterm.getName()))
 
 
+def read_used(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"FAIL cannot read {path}")
+    with open(path) as handle:
+        names = {line.strip() for line in handle if line.strip()}
+    if not names:
+        raise SystemExit(f"FAIL {path} names no spare")
+    return names
+
+
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    used = set()
+    if len(arguments) == 4 and arguments[2] == "--spares-used":
+        used = read_used(arguments[3])
+        arguments = arguments[:2]
+    if len(arguments) != 2:
         raise SystemExit(__doc__)
-    engine = load(sys.argv[1], "xcorr_engine")
-    top = load(sys.argv[2], "xcorr_top")
+    engine = load(arguments[0], "xcorr_engine")
+    top = load(arguments[1], "xcorr_top")
     report = Report()
 
     # Spare flops have SCE tied low and stand outside the chains, which
-    # check_floorplan.py holds them to.
+    # check_floorplan.py holds them to. A spare flop that an ECO has put
+    # into a chain is checked as a scan flop.
     spare = spare_prefix()
     for label, block in (("xcorr_engine", engine), ("xcorr_top", top)):
+        chosen = used if block is top else set()
         pins = [(f"{inst.getName()}/SCE", inst.findITerm("SCE")) for inst in block.getInsts()
-                if is_scan_flop(inst) and not inst.getName().startswith(spare)]
+                if is_scan_flop(inst) and (not inst.getName().startswith(spare) or inst.getName() in chosen)]
         check_enables(report, block, f"{label} scan flop SCE pins", pins)
+        if chosen:
+            flops = sorted(name for name in chosen if block.findInst(name) is not None
+                           and is_scan_flop(block.findInst(name)))
+            missing = sorted(name for name in chosen if block.findInst(name) is None)
+            report.check(not missing, f"{label}: {len(chosen)} used spares listed, {len(flops)} of them scan flops "
+                                      f"checked above {flops[:2]}" + (f"; not found {missing[:3]}" if missing else ""))
         gates = [(f"{inst.getName()}/SCE", inst.findITerm("SCE")) for inst in block.getInsts()
                  if inst.getMaster().getName().startswith("sg13g2_slgcp")]
         check_enables(report, block, f"{label} clock gate SCE pins", gates)

@@ -2,13 +2,15 @@
 # flat_timing.tcl : both levels timed flat, with the group clock windows
 # =============================================================================
 #
-# Usage: MODE=func|shift|capture CORNER=slow|fast OUT=FILE \
+# Usage: MODE=func|shift|capture CORNER=slow|fast OUT=FILE ENGINE_DIR=DIR TOP_DIR=DIR \
 #          sta -no_init -exit scripts/flat_timing.tcl
 #
-# Reads the final netlists of the top and of the engine, links the engines
-# as their own netlist under the top, annotates each level's extracted
-# parasitics (the engine's at each of its four places), reads the top's
-# sign-off constraints of the mode, and propagates the clocks at one corner.
+# Reads the final netlists of the top and of the engine from their build
+# folders (build/xcorr_top, or an ECO's build/xcorr_top-row_last), links
+# the engines as their own netlist under the top, annotates each level's
+# extracted parasitics (the engine's at each of its four places), reads the
+# top's sign-off constraints of the mode, and propagates the clocks at one
+# corner.
 # It writes to OUT:
 #   slack    the worst setup and hold slack over the whole hierarchy,
 #   window   for each clock group (top, u_engine1 to u_engine4), the earliest
@@ -24,18 +26,19 @@
 
 source $::env(FLOW_DIR)/lib/kit.tcl
 
-foreach name {MODE CORNER OUT} {
+foreach name {MODE CORNER OUT ENGINE_DIR TOP_DIR} {
   if {![info exists ::env($name)]} {
     error "flat_timing: $name is not set"
   }
 }
-set mode   $::env(MODE)
-set corner $::env(CORNER)
-set out    $::env(OUT)
-set build  build
+set mode       $::env(MODE)
+set corner     $::env(CORNER)
+set out        $::env(OUT)
+set engine_dir $::env(ENGINE_DIR)
+set top_dir    $::env(TOP_DIR)
 
-set inputs [list $build/xcorr_engine/6_final.v $build/xcorr_engine/6_final.spef \
-                 $build/xcorr_top/6_final.v $build/xcorr_top/6_final.spef \
+set inputs [list $engine_dir/6_final.v $engine_dir/6_final.spef \
+                 $top_dir/6_final.v $top_dir/6_final.spef \
                  constraints/xcorr_top/$mode.sdc constraints/xcorr_top/scan_links.sdc]
 foreach file $inputs {
   if {![file readable $file]} {
@@ -50,17 +53,17 @@ read_liberty [cell_lib $corner]
 foreach file [sram_libs $corner] {
   read_liberty $file
 }
-read_verilog $build/xcorr_engine/6_final.v
-read_verilog $build/xcorr_top/6_final.v
+read_verilog $engine_dir/6_final.v
+read_verilog $top_dir/6_final.v
 link_design xcorr_top
 
 # Each level's extraction is read at the corner's scale, as sign-off reads
 # it (kit.tcl).
 set spef_dir [file rootname $out]_parasitics
-read_corner_spef $build/xcorr_top/6_final.spef $spef_dir/xcorr_top [list $corner]
+read_corner_spef $top_dir/6_final.spef $spef_dir/xcorr_top [list $corner]
 set engines {u_engine1 u_engine2 u_engine3 u_engine4}
 foreach engine $engines {
-  read_corner_spef $build/xcorr_engine/6_final.spef $spef_dir/xcorr_engine [list $corner] -path $engine
+  read_corner_spef $engine_dir/6_final.spef $spef_dir/xcorr_engine [list $corner] -path $engine
 }
 
 set ::clock_tree_built 1

@@ -6,6 +6,9 @@
   handoff_files.py modes LEVEL MODE
   handoff_files.py spef NOMINAL CORNER OUT
   handoff_files.py ir LEVEL BUILD OUT_DIR
+
+LEVEL may name an ECO variant (xcorr_top-row_last), whose files are read
+from its own build and sign-off folders and written under its level's name.
 """
 
 import csv
@@ -98,6 +101,11 @@ def grid_log(path):
     return float(drop.group(1)), float(power.group(1))
 
 
+def same_file(first, second):
+    """Two paths, relative to the project's root or absolute, of one file"""
+    return os.path.realpath(os.path.join(ROOT, first)) == os.path.realpath(os.path.join(ROOT, second))
+
+
 def functional(level, build, odb):
     """Sign-off's drop of the functional workload, on this database only."""
     folder = os.path.join(build, "signoff", level)
@@ -139,9 +147,12 @@ def shift(level, build, odb):
     if not os.path.isfile(report_path):
         return None, f"{report_path} is missing"
     text = read_text(report_path)
+    # The report names its database as make gave it: build/LEVEL/6_final.odb,
+    # or its path under another BUILD.
     found = re.search(r"^database\s+(\S+)$", text, re.M)
-    if not found or os.path.normpath(found.group(1)) != f"build/{level}/6_final.odb":
-        return None, f"{report_path} names no database build/{level}/6_final.odb"
+    if not found or (os.path.normpath(found.group(1)) != f"build/{level}/6_final.odb"
+                     and not same_file(found.group(1), odb)):
+        return None, f"{report_path} names no database build/{level}/6_final.odb or {shown(odb)}"
     if os.path.getmtime(report_path) < os.path.getmtime(odb):
         return None, f"{report_path} is older than {odb}"
     power = re.search(r"^power_mw\s+([0-9.]+)$", text, re.M)
@@ -157,23 +168,24 @@ def shift(level, build, odb):
         rails[rail] = (float(power.group(1)), float(row.group(1)), voltage_map)
     basis = (f"make ir-shift-{level} ({result.group(1)}), set activity, so an estimate, "
              f"at the typ corner; supply at the level's own pins")
-    if level == "xcorr_top":
+    if level.split("-")[0] == "xcorr_top":
         basis += "; each engine drawn as one load at its TopMetal1 pins"
     return (rails, basis, shown(report_path)), None
 
 
 def ir(level, build, out_dir):
+    design = level.split("-")[0]
     odb = os.path.join(build, level, "6_final.odb")
     if not os.path.isfile(odb):
         fail(f"{odb} is missing")
-    limits = tomllib.loads(read_text(os.path.join(ROOT, "signoff", f"{level}.limits.toml")))
+    limits = tomllib.loads(read_text(os.path.join(ROOT, "signoff", f"{design}.limits.toml")))
     limit = limits.get("limits", {}).get("ir_drop_pct")
     if not isinstance(limit, (int, float)) or limit <= 0:
-        fail(f"signoff/{level}.limits.toml gives no ir_drop_pct")
+        fail(f"signoff/{design}.limits.toml gives no ir_drop_pct")
 
     os.makedirs(out_dir, exist_ok=True)
     for name in os.listdir(out_dir):
-        if re.match(rf"{level}_ir(_\w+\.csv|\.txt|\.incomplete\.txt)$", name):
+        if re.match(rf"{design}_ir(_\w+\.csv|\.txt|\.incomplete\.txt)$", name):
             os.remove(os.path.join(out_dir, name))
     rows, notes, missing = [], [], []
     for workload, reader in (("functional", functional), ("shift", shift)):
@@ -187,7 +199,7 @@ def ir(level, build, out_dir):
         for rail, (power_mw, drop_mv, voltage_map) in rails.items():
             drop_pct = 100.0 * drop_mv / 1e3 / SUPPLY_V
             rows.append((workload, rail, power_mw, drop_mv, drop_pct, POWER_FACTOR * drop_pct, limit))
-            target = os.path.join(out_dir, f"{level}_ir_{workload}_{rail}.csv")
+            target = os.path.join(out_dir, f"{design}_ir_{workload}_{rail}.csv")
             shutil.copyfile(voltage_map, target)
             with open(target) as handle:
                 header = next(csv.reader(handle), [])
@@ -195,7 +207,7 @@ def ir(level, build, out_dir):
                 fail(f"{voltage_map} is no voltage map")
 
     # An incomplete table is kept under its own name, so that make never takes it for the view.
-    table = os.path.join(out_dir, f"{level}_ir{'.incomplete' if missing else ''}.txt")
+    table = os.path.join(out_dir, f"{design}_ir{'.incomplete' if missing else ''}.txt")
     with open(table, "w") as handle:
         handle.write(f"# {level} static IR drop per rail at {SUPPLY_V:.2f} V\n")
         handle.write(f"# {'workload':<10} {'rail':<4} {'power_mw':>9} {'drop_mv':>8} {'drop_pct':>8} "

@@ -122,10 +122,16 @@ proc clock_names {pin} {
 
 # Every chain element's successor, and each element's shift clock. Spare
 # flops (spare_c*) are left out, since they stand outside the chains with
-# their clock pins tied low.
+# their clock pins tied low, except those that an ECO has used (SPARES_USED).
+set used {}
+if {[info exists ::env(SPARES_USED)]} {
+  set handle [open $::env(SPARES_USED)]
+  set used [regexp -all -inline {\S+} [read $handle]]
+  close $handle
+}
 set flops {}
 foreach flop [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *] {
-  if {![string match spare_c* [get_full_name $flop]]} {
+  if {![string match spare_c* [get_full_name $flop]] || [get_full_name $flop] in $used} {
     lappend flops $flop
   }
 }

@@ -28,15 +28,30 @@ if {$view eq "netlist"} {
   exit
 }
 
-# Spare list, origins in um
+# Spare list, origins in um, without the spares that an ECO has used
+# (SPARES_USED, one a line)
 if {$view eq "spares"} {
+  set used {}
+  if {[info exists ::env(SPARES_USED)]} {
+    set handle [open $::env(SPARES_USED)]
+    set used [regexp -all -inline {\S+} [read $handle]]
+    close $handle
+    if {![llength $used]} {
+      error "handoff_views: $::env(SPARES_USED) names no spare"
+    }
+  }
   read_views $macro_lefs {} {slow}
   read_db $source_db
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set rows {}
+  foreach name $used {
+    if {[$block findInst $name] eq "NULL"} {
+      error "handoff_views: used spare $name is not in $source_db"
+    }
+  }
   foreach inst [$block getInsts] {
-    if {![regexp "^${spare_prefix}(c\\d+)_" [$inst getName] -> cluster]} continue
+    if {![regexp "^${spare_prefix}(c\\d+)_" [$inst getName] -> cluster] || [$inst getName] in $used} continue
     set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

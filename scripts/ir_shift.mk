@@ -15,7 +15,11 @@ IR_SHIFT_TIMEOUT ?= 1800
 ir_shift = cd $(CURDIR) && env LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$(CURDIR)/flow IR_LIMITS=$(3) IR_REPORT=$(4) \
   IR_VCD=$(5) timeout -k 60 $(IR_SHIFT_TIMEOUT) $(OPENROAD) scripts/ir_shift.tcl > $(basename $(4)).log 2>&1
 
-.PHONY: ir-shift-xcorr_engine ir-shift-xcorr_top ir-shift-fault
+# An ECO variant of the top (xcorr_top-row_last) is checked as the top, on
+# its own database and activity, with its files named after it.
+IR_SHIFT_TARGETS := xcorr_engine xcorr_top $(VARIANTS)
+
+.PHONY: $(addprefix ir-shift-,$(IR_SHIFT_TARGETS)) ir-shift-fault
 
 # -----------------------------------------------------------------------------
 # Shift activity
@@ -30,11 +34,12 @@ ir_shift = cd $(CURDIR) && env LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$(CURDIR)/flow
 IR_ACTIVITY_DIR                  := $(BUILD)/netsim
 IR_ACTIVITY_TIMEOUT_xcorr_engine ?= 1200
 IR_ACTIVITY_TIMEOUT_xcorr_top    ?= 3600
-IR_VCD_xcorr_engine              := $(IR_ACTIVITY_DIR)/xcorr_engine/activity/xcorr_engine.vcd
-IR_VCD_xcorr_top                 := $(IR_ACTIVITY_DIR)/xcorr_top/activity/xcorr_top.vcd
+ir_vcd                            = $(IR_ACTIVITY_DIR)/$(1)/activity/$(call level_of,$(1)).vcd
+IR_VCD_xcorr_engine              := $(call ir_vcd,xcorr_engine)
 
-ir_activity = cd $(CURDIR) && timeout -k 60 $(IR_ACTIVITY_TIMEOUT_$(1)) python3 tests/netsim/netsim.py activity \
-  --level $(1) --build $(BUILD) --out $(IR_ACTIVITY_DIR) --timeout $(IR_ACTIVITY_TIMEOUT_$(1)) \
+ir_activity = cd $(CURDIR) && timeout -k 60 $(IR_ACTIVITY_TIMEOUT_$(call level_of,$(1))) python3 tests/netsim/netsim.py \
+  activity --level $(call level_of,$(1)) $(if $(filter $(VARIANTS),$(1)),--variant $(1)) --build $(BUILD) \
+  --out $(IR_ACTIVITY_DIR) --timeout $(IR_ACTIVITY_TIMEOUT_$(call level_of,$(1))) \
   || { status=$$?; [ $$status -ne 124 ] || echo "activity $(1): timed out"; exit 1; }
 
 # -----------------------------------------------------------------------------
@@ -43,10 +48,10 @@ ir_activity = cd $(CURDIR) && timeout -k 60 $(IR_ACTIVITY_TIMEOUT_$(1)) python3 
 
 # Each level reads its own final database and parasitics. The top reads the
 # engine's report for the engines' power, so the engine goes first.
-ir-shift-xcorr_engine ir-shift-xcorr_top: ir-shift-%:
+$(addprefix ir-shift-,$(IR_SHIFT_TARGETS)): ir-shift-%:
 	mkdir -p $(IR_SHIFT_DIR)
 	$(call ir_activity,$*)
-	$(call ir_shift,$*,$(BUILD)/$*,signoff/$*.limits.toml,$(IR_SHIFT_DIR)/$*.txt,$(IR_VCD_$*)) \
+	$(call ir_shift,$(call level_of,$*),$(BUILD)/$*,signoff/$(call level_of,$*).limits.toml,$(IR_SHIFT_DIR)/$*.txt,$(call ir_vcd,$*)) \
 	  || { status=$$?; tail -20 $(IR_SHIFT_DIR)/$*.log; [ $$status -ne 124 ] || echo "ir_shift $*: timed out"; exit 1; }
 	cat $(IR_SHIFT_DIR)/$*.txt
 

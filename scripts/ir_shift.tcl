@@ -4,11 +4,14 @@
 
 source $::env(FLOW_DIR)/lib/stage.tcl
 
+# The power report and drop maps are named after the report, so that an
+# ECO variant (xcorr_top-row_last.txt) keeps the base level's files.
 set report $::env(IR_REPORT)
 set report_dir [file dirname $report]
+set report_name [file rootname [file tail $report]]
 file mkdir $report_dir
-file delete -force $report $report_dir/$level.power.txt \
-  {*}[glob -nocomplain $report_dir/$level.V*.voltage.csv $report_dir/$level.V*.error.rpt]
+file delete -force $report $report_dir/$report_name.power.txt \
+  {*}[glob -nocomplain $report_dir/$report_name.V*.voltage.csv $report_dir/$report_name.V*.error.rpt]
 
 # -----------------------------------------------------------------------------
 # Limit
@@ -138,7 +141,7 @@ if {[llength $engines]} {
 # Power
 # -----------------------------------------------------------------------------
 
-set power_file $report_dir/$level.power.txt
+set power_file $report_dir/$report_name.power.txt
 report_power -scene $corner -digits 4 > $power_file
 if {[llength $engines]} {
   report_power -scene $corner -digits 4 -instances $engines >> $power_file
@@ -210,8 +213,8 @@ foreach net {VDD VSS} {
   utl::teeStringBegin
   set failed [catch {
     analyze_power_grid -net $net -corner $corner \
-      -voltage_file $report_dir/$level.$net.voltage.csv \
-      -error_file $report_dir/$level.$net.error.rpt
+      -voltage_file $report_dir/$report_name.$net.voltage.csv \
+      -error_file $report_dir/$report_name.$net.error.rpt
   } message options]
   set text [utl::teeStringEnd]
   if {$failed} {

@@ -18,23 +18,30 @@ NETSIM_SEED   ?= 1
 NETSIM_TIMEOUT_xcorr_engine ?= 1800
 NETSIM_TIMEOUT_xcorr_top    ?= 7200
 
-.PHONY: netsim netsim-fault $(addprefix netsim-xstate-,$(NETSIM_LEVELS)) \
-        $(addprefix netsim-shift-,$(NETSIM_LEVELS)) $(addprefix netsim-bist-,$(NETSIM_LEVELS))
+# An ECO variant of the top (xcorr_top-row_last) runs as the top on its own
+# netlist, database, scan order and list of used spares, in its own folder.
+NETSIM_TARGETS := $(NETSIM_LEVELS) $(VARIANTS)
+netsim_level    = --level $(call level_of,$(1)) $(if $(filter $(VARIANTS),$(1)),--variant $(1))
+
+.PHONY: netsim netsim-fault $(addprefix netsim-xstate-,$(NETSIM_TARGETS)) \
+        $(addprefix netsim-shift-,$(NETSIM_TARGETS)) $(addprefix netsim-bist-,$(NETSIM_TARGETS)) \
+        $(addprefix netsim-fault-,$(VARIANTS))
 
 # Four-state run of the final netlists from reset
-$(addprefix netsim-xstate-,$(NETSIM_LEVELS)): netsim-xstate-%:
-	$(NETSIM) xstate --level $* --build $(BUILD) --out $(NETSIM_DIR) --seed $(NETSIM_SEED) \
-	  --timeout $(NETSIM_TIMEOUT_$*)
+$(addprefix netsim-xstate-,$(NETSIM_TARGETS)): netsim-xstate-%:
+	$(NETSIM) xstate $(call netsim_level,$*) --build $(BUILD) --out $(NETSIM_DIR) --seed $(NETSIM_SEED) \
+	  --timeout $(NETSIM_TIMEOUT_$(call level_of,$*))
 
 # Load, capture and unload with flop delays only, then slow and fast delays
-$(addprefix netsim-shift-,$(NETSIM_LEVELS)): netsim-shift-%:
-	$(NETSIM) shift --level $* --build $(BUILD) --out $(NETSIM_DIR) --seed $(NETSIM_SEED) \
-	  --openroad "$(OPENROAD)" --jobs 2 --timeout $(NETSIM_TIMEOUT_$*)
+$(addprefix netsim-shift-,$(NETSIM_TARGETS)): netsim-shift-%:
+	$(NETSIM) shift $(call netsim_level,$*) --build $(BUILD) --out $(NETSIM_DIR) --seed $(NETSIM_SEED) \
+	  --openroad "$(OPENROAD)" --jobs 2 --timeout $(NETSIM_TIMEOUT_$(call level_of,$*))
 
 # March C- through every SRAM from the level's own start, flop delays only.
 # The top runs on the engine netlist in all four instances.
-$(addprefix netsim-bist-,$(NETSIM_LEVELS)): netsim-bist-%:
-	$(NETSIM) bist --level $* --build $(BUILD) --out $(NETSIM_DIR) --timeout $(NETSIM_TIMEOUT_$*)
+$(addprefix netsim-bist-,$(NETSIM_TARGETS)): netsim-bist-%:
+	$(NETSIM) bist $(call netsim_level,$*) --build $(BUILD) --out $(NETSIM_DIR) \
+	  --timeout $(NETSIM_TIMEOUT_$(call level_of,$*))
 
 # Run one after another, since each shift check runs two simulations at once.
 netsim:
@@ -109,6 +116,20 @@ netsim-fault:
 	  bist_missing,FAIL: missing input)
 	$(call netsim_case,$(call NETSIM_FAULT_RUN,bist) --timeout 1,bist_timeout,FAIL: time-out after 1 s)
 	@echo "NETSIM fault PASS: each check failed on each bad input"
+
+# On an ECO variant the shift check must fail when its list of used spares
+# leaves out the spare flops, whose names then stand in the scan order as no
+# scan flop, and when the list is missing.
+$(addprefix netsim-fault-,$(VARIANTS)): netsim-fault-%:
+	mkdir -p $(NETSIM_FAULT)/$*
+	grep -v '_sdf' $(BUILD)/$*/6_final_spares_used.txt > $(NETSIM_FAULT)/$*/spares_gates.txt
+	$(call netsim_expect,$(NETSIM) shift $(call netsim_level,$*) --build $(BUILD) --out $(NETSIM_FAULT) --tag _fault \
+	  --reference-only --spares-used $(NETSIM_FAULT)/$*/spares_gates.txt,$(NETSIM_FAULT)/$*/shift_spares_gates.log,\
+	  FAIL: spare_c[0-9]*_sdf[a-z0-9_]* of .* is no scan flop)
+	$(call netsim_expect,$(NETSIM) shift $(call netsim_level,$*) --build $(BUILD) --out $(NETSIM_FAULT) --tag _fault \
+	  --reference-only --spares-used $(NETSIM_FAULT)/$*/missing.txt,$(NETSIM_FAULT)/$*/shift_spares_missing.log,\
+	  FAIL: missing input)
+	@echo "NETSIM fault $* PASS: the shift check failed on both bad lists"
 
 # -----------------------------------------------------------------------------
 # Memory test on the RTL

@@ -516,15 +516,19 @@ def scan_order(path):
     return order
 
 
-def level_order(order_file, netlist, names, cells):
+def level_order(order_file, netlist, names, cells, used=()):
     """A level's segment of each chain as plain instance names. Every scan
     flop of the netlist must stand in the order exactly once."""
     order = scan_order(order_file)
     # Spare flops stand out of the chains until a fix uses one (Sabarmati-XCORR
     # Specification, Section 13), and the final check holds them there. A
-    # spare named in the order is no scan flop here, which fails below.
+    # spare named in the order is no scan flop here, which fails below,
+    # unless it is one of the used spares of an ECO.
+    absent = sorted(name for name in used if name not in cells)
+    if absent:
+        raise Failure(f"used spares {' '.join(absent[:3])} are not in {netlist}")
     flops = {name for name, cell in cells.items()
-             if cell.startswith("sg13g2_sdf") and not name.startswith(SPARE_PREFIX)}
+             if cell.startswith("sg13g2_sdf") and (not name.startswith(SPARE_PREFIX) or name in used)}
     placed = set()
     for chain in order:
         for position, raw in enumerate(chain):
@@ -537,7 +541,9 @@ def level_order(order_file, netlist, names, cells):
             chain[position] = plain
     if placed != flops:
         raise Failure(f"{len(flops - placed)} scan flops of {netlist} are missing from {order_file}")
-    print(f"netsim: chains of {os.path.basename(netlist)} from {order_file}, {len(flops)} flops")
+    joined = len([name for name in flops if name.startswith(SPARE_PREFIX)])
+    print(f"netsim: chains of {os.path.basename(netlist)} from {order_file}, {len(flops)} flops"
+          + (f", {joined} of them used spares" if joined else ""))
     return order
 
 
@@ -582,6 +588,33 @@ def result_line(log, prefix, keys):
     return result
 
 
+def level_dir(arguments, name):
+    """A level's build folder. An ECO variant (--variant xcorr_top-row_last)
+    stands in for the level that it changes."""
+    if name == arguments.level and arguments.variant:
+        return os.path.join(arguments.build, arguments.variant)
+    return os.path.join(arguments.build, name)
+
+
+def work_dir(arguments, kind):
+    out = arguments.out or os.path.join(arguments.build, "netsim")
+    return os.path.join(out, arguments.variant or arguments.level, kind + arguments.tag)
+
+
+def used_spares(arguments):
+    """Spares that the variant's ECO has wired, one a line"""
+    path = arguments.spares_used
+    if path is None and arguments.variant:
+        path = os.path.join(level_dir(arguments, arguments.level), "6_final_spares_used.txt")
+    if path is None:
+        return set()
+    with open(need(path)) as handle:
+        names = {line.strip() for line in handle if line.strip()}
+    if not names:
+        raise Failure(f"{path} names no spare")
+    return names
+
+
 def start_fresh(*paths):
     """Outputs of an earlier run are removed, so that none is read as new."""
     for path in paths:
@@ -595,15 +628,14 @@ def start_fresh(*paths):
 
 def xstate(arguments):
     level = arguments.level
-    build = arguments.build
     top = level == "xcorr_top"
     need_tools("iverilog", "vvp")
-    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "xstate" + arguments.tag)
+    work = work_dir(arguments, "xstate")
     os.makedirs(work, exist_ok=True)
     bench = need(os.path.join(HERE, f"xstate_{level.split('_')[1]}_tb.sv"))
-    netlists = [need(arguments.engine_netlist or os.path.join(build, "xcorr_engine", "6_final.v"))]
+    netlists = [need(arguments.engine_netlist or os.path.join(level_dir(arguments, "xcorr_engine"), "6_final.v"))]
     if top:
-        netlists.append(need(arguments.netlist or os.path.join(build, "xcorr_top", "6_final.v")))
+        netlists.append(need(arguments.netlist or os.path.join(level_dir(arguments, "xcorr_top"), "6_final.v")))
     program = os.path.join(work, "bench.vvp")
     log = os.path.join(work, "run.log")
     start_fresh(program, log)
@@ -715,16 +747,16 @@ def scan_netlists(arguments, work, top):
     """The level's netlists with plain names and the reference delays, and
     the whole chains in shift order: u_engine1 to u_engine4, then the top.
     Writes lengths.hex and netsim_probe.svh for the shift testbench."""
-    build = arguments.build
     scan = types.SimpleNamespace(netlists={}, names={}, cells={}, units={}, sources=[])
+    used = used_spares(arguments)
     levels = ("xcorr_engine", "xcorr_top") if top else ("xcorr_engine",)
     given = {"xcorr_engine": (arguments.engine_netlist, arguments.engine_order),
              "xcorr_top": (arguments.netlist, arguments.top_order)}
     level_chains = {}
     for name in levels:
         netlist_option, order_option = given[name]
-        netlist = need(netlist_option or os.path.join(build, name, "6_final.v"))
-        order = need(order_option or os.path.join(build, name, "6_final_scan_order.txt"))
+        netlist = need(netlist_option or os.path.join(level_dir(arguments, name), "6_final.v"))
+        order = need(order_option or os.path.join(level_dir(arguments, name), "6_final_scan_order.txt"))
         plain = os.path.join(work, f"{name}.v")
         names = plain_names(netlist, plain)
         cells = instances(plain)
@@ -732,7 +764,7 @@ def scan_netlists(arguments, work, top):
             for engine in ENGINES:
                 if cells[0].get(engine) != "xcorr_engine":
                     raise Failure(f"{engine} is no xcorr_engine instance in {netlist}")
-        level_chains[name] = level_order(order, netlist, names, cells[0])
+        level_chains[name] = level_order(order, netlist, names, cells[0], used if name == arguments.level else ())
         unit = os.path.join(work, f"{name}_unit.sdf")
         unit_sdf(unit, cells)
         scan.netlists[name] = netlist
@@ -756,11 +788,10 @@ def scan_netlists(arguments, work, top):
 
 def shift(arguments):
     level = arguments.level
-    build = arguments.build
     top = level == "xcorr_top"
     corners = [] if arguments.reference_only else ["slow", "fast"]
     need_tools("iverilog", "vvp", *(shlex.split(arguments.openroad)[:1] if corners else []))
-    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "shift" + arguments.tag)
+    work = work_dir(arguments, "shift")
     os.makedirs(work, exist_ok=True)
     bench = need(os.path.join(HERE, "shift_tb.sv"))
 
@@ -768,8 +799,8 @@ def shift(arguments):
     scan = scan_netlists(arguments, work, top)
     dropped = sum(drop_diodes(path) for path in scan.sources)
     print(f"netsim: {dropped} antenna diode instances left out of the netlists that Icarus reads")
-    engine_dir = os.path.join(build, "xcorr_engine")
-    top_dir = os.path.join(build, "xcorr_top")
+    engine_dir = level_dir(arguments, "xcorr_engine")
+    top_dir = level_dir(arguments, "xcorr_top")
     if corners:
         engine_db = need(arguments.engine_db or os.path.join(engine_dir, "6_final.odb"))
         engine_spef = need(arguments.engine_spef or os.path.join(engine_dir, "6_final.spef"))
@@ -1295,10 +1326,9 @@ def pin_vcd(raw_path, target, netlist, names, level, start_ps, end_ps, cycles):
 
 def activity(arguments):
     level = arguments.level
-    build = arguments.build
     top = level == "xcorr_top"
     need_tools("iverilog", "vvp")
-    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, "activity" + arguments.tag)
+    work = work_dir(arguments, "activity")
     os.makedirs(work, exist_ok=True)
     bench = need(os.path.join(HERE, "shift_tb.sv"))
     raw_vcd = os.path.join(work, "window.vcd")
@@ -1538,11 +1568,9 @@ def bist_netlists(netlists, work, plusargs):
 
 def bist(arguments):
     level = arguments.level
-    build = arguments.build
     top = level == "xcorr_top"
     need_tools("iverilog", "vvp")
-    folder = ("bist_rtl" if arguments.rtl else "bist") + arguments.tag
-    work = os.path.join(arguments.out or os.path.join(build, "netsim"), level, folder)
+    work = work_dir(arguments, "bist_rtl" if arguments.rtl else "bist")
     os.makedirs(work, exist_ok=True)
     bench = need(os.path.join(HERE, f"bist_{level.split('_')[1]}_tb.sv"))
     program = os.path.join(work, "bench.vvp")
@@ -1560,9 +1588,9 @@ def bist(arguments):
         design = f"RTL of design.json ({len(sources)} files)"
         tolerated = RTL_TOLERATED
     else:
-        netlists = [need(arguments.engine_netlist or os.path.join(build, "xcorr_engine", "6_final.v"))]
+        netlists = [need(arguments.engine_netlist or os.path.join(level_dir(arguments, "xcorr_engine"), "6_final.v"))]
         if top:
-            netlists.append(need(arguments.netlist or os.path.join(build, "xcorr_top", "6_final.v")))
+            netlists.append(need(arguments.netlist or os.path.join(level_dir(arguments, "xcorr_top"), "6_final.v")))
         sources, found = bist_netlists(netlists, work, plusargs)
         design = f"netlists {' '.join(netlists)}"
 
@@ -1709,6 +1737,8 @@ def main():
         command.add_argument("--timeout", type=int, default=3600)
         command.add_argument("--netlist")
         command.add_argument("--engine-netlist")
+        command.add_argument("--variant")
+        command.add_argument("--spares-used")
     commands.choices["xstate"].add_argument("--cycles", type=int, default=600)
     commands.choices["bist"].add_argument("--stuck", action="append", default=[], metavar="SRAM:WORD:BIT:VALUE")
     commands.choices["bist"].add_argument("--expect-fail", action="append", default=[], metavar="SRAM")
@@ -1734,7 +1764,11 @@ def main():
 
     check = {"xstate": "xstate", "shift": "shift", "bist": "bist", "activity": "activity",
              "damage": "damage"}[arguments.command]
-    label = f"NETSIM {check} {getattr(arguments, 'level', '')}".replace("  ", " ").strip()
+    name = getattr(arguments, "variant", None) or getattr(arguments, "level", "")
+    label = f"NETSIM {check} {name}".replace("  ", " ").strip()
+    if getattr(arguments, "variant", None) and not arguments.variant.startswith(arguments.level + "-"):
+        print(f"{label} FAIL: variant {arguments.variant} is no variant of {arguments.level}")
+        sys.exit(1)
     start = time.time()
     try:
         message = {"xstate": xstate, "shift": shift, "bist": bist, "activity": activity,
