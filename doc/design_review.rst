@@ -166,3 +166,63 @@ gives each failing case, its severity, the fix and the test or run that covers i
 |      | at 700 um, and 2,004 at 800 um,    |          | taps fall on the outer channels.   |                          |
 |      | over the SRAM bodies.              |          |                                    |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
+
+2 Release 1.3 Change
+====================
+
+Release 1.3 adds CTRL.ROW_LAST as a metal-only change of release 1.2's top (Sabarmati-XCORR
+Specification, Section 14). The change was reviewed in the same way before its layout script was
+written, with four cases worked through the RTL change and release 1.2's final netlist: a write
+during a frame, a grid of one column, each reset alone, and the new flop in shift and capture. The
+faults found are given in the following table, each with the case that shows it. The cases that
+showed no fault are listed after it.
+
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| Case | Failing case                       | Severity | Fix                                | Covered by               |
++======+====================================+==========+====================================+==========================+
+| E1   | A frame would end after its first  | serious  | The change leaves descriptor_last  | Equivalence of the final |
+|      | row. In release 1.2's netlist the  |          | as it is and moves the four        | netlist with the patched |
+|      | gate that forms descriptor_last    |          | entries' D pins to a net of their  | RTL, and bench run       |
+|      | (last_column and last_row) also    |          | own, last_column and (last_row or  | test=frames,row_last     |
+|      | feeds the sequencer's own end of   |          | ROW_LAST), built from two spares.  | (phase ROW_LAST row      |
+|      | frame, since synthesis shared it.  |          |                                    | widths), whose frames of |
+|      |                                    |          |                                    | two rows deliver every   |
+|      |                                    |          |                                    | word.                    |
+|      | ORing ROW_LAST into that net, as   |          |                                    |                          |
+|      | the RTL change reads, would send   |          |                                    |                          |
+|      | the sequencer to IDLE at the end   |          |                                    |                          |
+|      | of row 0, so a frame of 4 x 3      |          |                                    |                          |
+|      | windows would stop after 4.        |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| E2   | A write of 2 to CTRL, meant to set | minor    | The interface states that a write  | Bench run                |
+|      | ROW_LAST, also clears ENABLE, so   |          | of CTRL sets both bits, and that   | test=frames,row_last     |
+|      | no frame after the one in progress |          | software keeps ENABLE's value in   | (phase ROW_LAST reset    |
+|      | starts.                            |          | the same write (Section 5.4).      | value): a set committed  |
+|      |                                    |          |                                    | with ROW_LAST alone      |
+|      |                                    |          |                                    | starts no frame.         |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| E3   | The AXI4-Lite domain has no reset  | low      | The interface says so, and its     | Bench run                |
+|      | of its own, so the case of a reset |          | table gives core_rst_n and         | test=resets,row_last     |
+|      | of that domain alone during a      |          | pix_rst_n alone during a frame     | (phases ROW_LAST core    |
+|      |                                    |          |                                    | reset and ROW_LAST pix   |
+|      |                                    |          |                                    | resets).                 |
+|      | frame with ROW_LAST set cannot be  |          | with ROW_LAST at 1.                |                          |
+|      | driven from the ports.             |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+
+The other cases showed no fault:
+
+- A write during a frame reaches the windows that the sequencer issues after its accepting edge.
+  ROW_LAST is a register of the AXI4-Lite clock, whose edges fall on core_clk edges, and each
+  descriptor queue entry holds its window's last bit until the word leaves, so the packets change
+  once and no word is lost or moved.
+- With COLS = 1 the registered last_column flag stays 1, so every word carries TLAST while ROW_LAST
+  is 1. The flag settles at least eight cycles before the first issue of a frame, as in release
+  1.2.
+- core_rst_n clears ROW_LAST with the register file, and the descriptor entries, which have no
+  reset, are read only through the reset queue pointers. pix_rst_n does not reach ROW_LAST.
+- In shift mode the new flop joins chain 10 between two registers of the AXI4-Lite clock, whose
+  leaves lie within 0.15 ns of the new leaf, so its two new links see no more skew than the
+  links around them. The chain grows from 1,081 to 1,082 flops, within 1,200, and the scan
+  order view is written again. In capture mode the flop takes its next state from the same write
+  enable as ENABLE.

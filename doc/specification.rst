@@ -38,6 +38,19 @@ Scan chains        SCAN_CHAINS = 18 (Section 9)
 Outline            3,243.36 x 2,162.16 um (Section 10, fixed at RTL freeze)
 =================  ==================================================================
 
+The releases of the block are given in the following table. Release 1.3 changes the top in metal
+alone, and every statement of this specification holds for both releases unless a release is
+named.
+
+=======  ====================================================================================
+Release  Change
+=======  ====================================================================================
+1.2      Spare cells at both levels (Section 13)
+1.3      CTRL.ROW_LAST, TLAST at the end of each window row, as a metal-only change of release
+         1.2's top (Section 14). The engines, the base layers and the release 1.2 build are
+         unchanged.
+=======  ====================================================================================
+
 2 Function
 ==========
 
@@ -189,6 +202,11 @@ set, the predictor flags clear and the frame tag advances. Writes to the pending
 while COMMIT reads 1, so a frame never starts with a partly written set. Clearing ENABLE stops
 further frames from starting and lets a frame in progress finish. The register map and the outcome
 of colliding accesses are given in the Sabarmati-XCORR Interface, Section 5.
+
+Each frame's last window carries TLAST on the result stream. In release 1.3, CTRL.ROW_LAST set to 1
+also puts TLAST on the last window of every row, so that each row leaves as one packet. The
+sequencer samples ROW_LAST as it issues each window, and the window keeps that value through the
+fit and the result queue (Sabarmati-XCORR Interface, Section 5.4).
 
 3 Engine
 ========
@@ -981,29 +999,102 @@ tree. A spare flop is outside every scan chain. A fix that needs it in a chain j
 previous flop's Q, the next flop's SCD to its own Q and its SCE to scan_en, and the chain grows by
 one flop against the limit of 1,200. The scan-order hand-off view must then be written again.
 
-13.4 Clock join trial
----------------------
+13.4 Clock join
+---------------
 
-``make spare-trial-<level>`` takes the spare flop of the final database that lies farthest from
-a clock leaf with room, joins its clock pin to that leaf and its RESET_B to the reset net of the
-leaf's first sink, and times the level before and after on placement estimates of the wires. The
-results are given in the following table, for the engine of the clean build of commit 9e990dc
-and for the top of a trial build, whose fix stage of commit f1b4087 ran on the ECO database of the
-build of commit 2d48e89 (``runs/spares.rst``, section 4). They are estimates, since the new wire
-is not routed.
+``make spare-trial-<level>`` joins the spare flop of the final database that lies farthest from a
+clock leaf with room to that leaf, and times the level before and after on placement estimates of
+the wires. At the engine that flop lies 203.1 um from the nearest leaf with fewer than eight
+sinks, and at the top 565.6 um (spare_c54_sdfrbpq_2_0, at the east end of the band), where
+nearly every leaf already drives eight sinks.
 
-======  ========================  ========  ================  ===============================
-Level   Nearest leaf with room    Distance  Leaf sinks later  Register clock window, before
-                                                              and after
-======  ========================  ========  ================  ===============================
-engine  sg13g2_buf_8, 6 sinks     203.1 um  24.1 ps           1.844 to 2.440 ns, unchanged
-top     sg13g2_buf_8, 6 sinks     565.6 um  55.1 ps           2.384 to 5.605 ns, unchanged
-======  ========================  ========  ================  ===============================
+Release 1.3 joined a spare flop to a leaf in the routed top (Section 14), and the figures below
+are measured on its extracted wires against those of release 1.2. The flop lies 68.3 um from the
+leaf's buffer (sg13g2_buf_8, six sinks before the change). The AXI4-Lite clock's registers are
+its group.
 
-The farthest spare flop of the engine lies 203.1 um from the nearest leaf with fewer than eight
-sinks, beyond the 150 um reach, so a fix there either takes a leaf farther off or moves one sink
-of a full leaf to a spare buffer of the cluster. The new flop arrives within the level's window,
-and the window itself does not move. At the top nearly every leaf already drives eight sinks, the
-kit's fanout limit, and the farthest spare flop (spare_c54_sdfrbpq_2_0, at the east end of the
-band) lies 565.6 um from the nearest leaf with room, so a clock join there needs a spare buffer of
-its own cluster to split a full leaf nearby.
+============================  ====================  ====================
+Item                          Slow corner           Fast corner
+============================  ====================  ====================
+Leaf sinks, before            5.230 to 5.232 ns     2.180 to 2.182 ns
+Leaf sinks, after             5.242 to 5.244 ns     2.185 to 2.186 ns
+New sink                      5.244 ns              2.186 ns
+Leaf slew, before and after   0.049 and 0.058 ns    0.022 and 0.025 ns
+axil_clk window, before       5.096 to 5.245 ns     2.126 to 2.192 ns
+axil_clk window, after        5.100 to 5.249 ns     2.128 to 2.194 ns
+============================  ====================  ====================
+
+The 68 um join made its leaf 12 ps later at the slow corner and put the new sink at the leaf's
+own arrival, inside the group's window, whose spread of 0.149 ns did not change. The leaf's delay
+grows with the capacitance that the join adds, so a flop eight times as far out, as the farthest
+spare flop of the top is, would make its leaf later by about 0.1 ns (an estimate scaled from this
+join) and arrive later still by its own wire's delay. Such a flop must take a spare buffer of its
+cluster that splits a full leaf nearby, as Section 13.3 plans, rather than a long wire to a leaf
+with room.
+
+14 Release 1.3 Change
+=====================
+
+Release 1.3 adds CTRL.ROW_LAST, which puts TLAST on the last window of each row (Section 2.7;
+Sabarmati-XCORR Interface, Section 5.4), as a metal-only change of release 1.2's top. The engines
+and every base layer stay as release 1.2 built them.
+
+14.1 Logic
+----------
+
+The RTL change adds one register bit and two gates of logic to the top, given as a patch in
+eco/row_last/rtl.patch. The register is written with ENABLE, reads back in CTRL bit 1, and feeds
+the descriptor's last bit as follows.
+
+    descriptor_last = last_column && (last_row || row_last)
+
+In release 1.2's netlist the gate that forms last_column and last_row also drives the sequencer's
+own end-of-frame decision, so the change leaves that net alone and gives the four descriptor
+entries a net of their own (Sabarmati-XCORR Design Review, case E1). The spares that the layout
+script (eco/row_last/layout.tcl) uses, each found by query as the unused spare nearest the nets
+that it joins, are given in the following table.
+
+========================  ================  ==============================================
+Spare                     Cell              Function
+========================  ================  ==============================================
+spare_c29_sdfrbpq_2_0     sg13g2_sdfrbpq_2  the ROW_LAST register, in scan chain 10
+spare_c29_mux2_2_1        sg13g2_mux2_2     next state, from s_axil_wdata[1] on a CTRL write
+spare_c30_nand2_2_2       sg13g2_nand2_2    read address bits 3:0 at 0 and ROW_LAST
+spare_c30_or2_2_0         sg13g2_or2_2      with read address bits 7:4 not 0
+spare_c30_and2_2_0        sg13g2_and2_2     into the read image of bit 1, active low
+spare_c34_o21ai_1_1       sg13g2_o21ai_1    last_column and (last_row or ROW_LAST)
+spare_c34_inv_4_0         sg13g2_inv_4      drives the four descriptor entries
+========================  ================  ==============================================
+
+14.2 Clock, reset and scan
+--------------------------
+
+The register takes the clock of CTRL.ENABLE from the leaf of that clock nearest a spare flop with
+room for a sink (clknet_leaf_45_top_axil_clk, six sinks before the change), the synchronized
+AXI4-Lite reset from a buffer of ENABLE's reset tree with four loads, and scan_en from a buffer of
+ENABLE's scan enable tree with seven loads, so that no net exceeds the kit's fanout limit of
+eight. It joins chain 10 between pending_threshold_ratio[0] and pending_prev_base[12], two
+registers of the same clock that lie next to each other in the chain's placement order, with a
+detour of 28.3 um. Chain 10 grows from 1,081 to 1,082 flops. The scan order hand-off view of the
+top is written again from the changed database.
+
+14.3 Routing
+------------
+
+The change joins 26 nets: 7 new ones, 12 functional nets that gain or lose pins, and 7 tie nets
+whose spares were freed. Their wires are taken off and routed again, and the detailed router may
+move the wires of a neighbour to make room. The sign-off configuration of the change
+(signoff/xcorr_top-row_last.toml) therefore allows at most one neighbour for each net that the
+change joins: nets_rerouted is held to 52. It also holds cells_added, cells_removed, cells_moved
+and cells_resized to 0, and freezes the ports, pins, pin order, outline, placement, base layers
+and clock tree of release 1.2's top, with the ROW_LAST flop as the one exception to the clock
+tree. The measured figures are given in the run record of release 1.3.
+
+14.4 Verification
+-----------------
+
+The patched bench (eco/row_last/tb.patch) keeps the twelve runs of Section 12.2 and adds the
+ROW_LAST cases of the Sabarmati-XCORR Interface, Section 5.4, to two of them: +test=frames
++row_last and +test=resets +row_last. Release 1.3 is signed off by its own configuration, with
+the top's limits, on the patched RTL synthesised as files.synth, and every project check of the top
+also runs on the changed database (Section 12.3).
