@@ -500,15 +500,15 @@ signoff-step-netsim-fault: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-fault,netsim-fault)
 	$(call signoff_step,$(MAKE) netsim-fault-xcorr_top-row_last,netsim-fault-xcorr_top-row_last)
 
-# The hand-off views take the IR tables from sign-off and the shift IR check.
-signoff-step-handoff: signoff-step-top signoff-step-ir
+# The hand-off views take the IR tables from sign-off and the shift IR check,
+# the ECO's from its own.
+signoff-step-handoff: signoff-step-top signoff-step-ir signoff-step-row-last signoff-step-ir-row-last
 	$(call signoff_step,$(MAKE) handoff,handoff)
 	$(call signoff_step,$(MAKE) check-handoff,check-handoff)
 	$(call signoff_step,$(MAKE) check-handoff-fault,check-handoff-fault)
 
-# The ECO's views are built on the engine's, so they follow the base views.
-signoff-step-handoff-row-last: signoff-step-handoff signoff-step-row-last signoff-step-ir-row-last
-	$(call signoff_step,$(MAKE) handoff-xcorr_top-row_last,handoff-xcorr_top-row_last)
+# make handoff builds the ECO's views too, on the engine's.
+signoff-step-handoff-row-last: signoff-step-handoff
 	$(call signoff_step,$(MAKE) check-handoff-xcorr_top-row_last,check-handoff-xcorr_top-row_last)
 	$(call signoff_step,$(MAKE) check-handoff-fault-xcorr_top-row_last,check-handoff-fault-xcorr_top-row_last)
 

@@ -12,7 +12,7 @@ to TopMetal1 and the supply mesh on TopMetal2, and the LEF view blocks every lay
 uses over its whole outline, so chip wiring goes around the block. The figures in these notes come
 from one clean build of both levels at commit 607787c, the build of release 1.2, where they name
 that build, and otherwise from the clean build of commit bf6be01, the build of releases 1.0 and
-1.1, on which the same figure has not been taken again. Both levels are signed off (Section 10).
+1.1, on which the same figure has not been taken again. Both levels are signed off (Section 11), and release 1.3 changes the top in metal alone (Section 10).
 
 The main figures are listed in the following table.
 
@@ -515,7 +515,38 @@ both corners in every mode, against the stagger rule of Section 3.2 and the spec
 skew limit of 0.6 ns, and the sign-off command's frozen check holds the base layers against this
 release's final database.
 
-10 Open Items
+10 Release 1.3
+==============
+
+Release 1.3 adds CTRL.ROW_LAST (Sabarmati-XCORR Interface, Section 5.4) to the top in metal
+alone, with seven spare cells of Section 9 (Sabarmati-XCORR Specification, Section 14). The
+engines and their views are release 1.2's. The top's views of release 1.3 are written by ``make
+handoff`` to ``build/handoff/xcorr_top-row_last/`` under the top's file names, from the change's
+final database ``build/xcorr_top-row_last/6_final.odb``, and differ from release 1.2's as given in
+the following table.
+
+==================  =================================================================================
+View                Difference from release 1.2
+==================  =================================================================================
+GDS                 Metal and via shapes of the 32 nets that the change joined or the router moved;
+                    every base layer and fill cell as in release 1.2
+LEF                 none: pins, outline and obstructions are unchanged
+Liberty             the same arcs; the s_axil_rdata[1] and CTRL paths are internal and do not
+                    reach a new port
+Netlist             seven spares wired, 7 new nets, 19 nets with pins added or removed; no cell
+                    added, removed, moved or resized
+SPEF                the changed nets extracted again
+SDC                 none
+Scan chain order    chain 10 holds spare_c29_sdfrbpq_2_0 between pending_threshold_ratio[0] and
+                    pending_prev_base[12], 1,082 flops
+Spare cells         the seven used spares are left out of the list
+==================  =================================================================================
+
+Software must write CTRL with ENABLE's value in bit 0 whenever it writes ROW_LAST, and should
+change ROW_LAST only while STATUS.BUSY reads 0. A chip that integrates release 1.2 takes release
+1.3 by exchanging the metal and via masks alone.
+
+11 Open Items
 =============
 
 Release 1.2, with the spare cells of Section 9, is signed off at commit 10c2e23: both levels read

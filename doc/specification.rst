@@ -1019,6 +1019,7 @@ Item                          Slow corner           Fast corner
 Leaf sinks, before            5.230 to 5.232 ns     2.180 to 2.182 ns
 Leaf sinks, after             5.242 to 5.244 ns     2.185 to 2.186 ns
 New sink                      5.244 ns              2.186 ns
+Leaf load, before and after   38.0 and 49.9 fF      37.8 and 48.2 fF
 Leaf slew, before and after   0.049 and 0.058 ns    0.022 and 0.025 ns
 axil_clk window, before       5.096 to 5.245 ns     2.126 to 2.192 ns
 axil_clk window, after        5.100 to 5.249 ns     2.128 to 2.194 ns

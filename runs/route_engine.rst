@@ -106,3 +106,8 @@ Wire length by layer: Metal2 to Metal5 as in ``5_route.log``; no wire on TopMeta
 The layout picture ``xcorr_engine_route.png`` is saved from the final database of sign-off run 5,
 at 2.4 um a pixel. Sign-off's own figures of the later databases are in
 the sign-off record of the engine.
+
+.. figure:: xcorr_engine_route.png
+
+   Routed engine, route stage of the clean build of 607787c: plane SRAM, the two search SRAMs back
+   to back with their corridors, lanes, base SRAM.

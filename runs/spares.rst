@@ -8,6 +8,18 @@ development build that reused the floorplans of the clean build of bf6be01, and 
 in one clean build from a fresh clone. This record gives the runs that decided the step, the
 clean build and the release runs.
 
+The clusters of each level on its final database of the clean build of 607787c are shown in the
+following pictures (``make spare-picture-LEVEL``): clusters red, logic cells blue, SRAMs and
+engines grey.
+
+.. figure:: xcorr_engine_spares.png
+
+   Engine: 27 clusters among the logic cells.
+
+.. figure:: xcorr_top_spares.png
+
+   Top: 71 clusters in the band above the four engines.
+
 1 Development runs
 ==================
 

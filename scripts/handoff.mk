@@ -107,7 +107,7 @@ $(foreach level,$(LEVELS) $(VARIANTS),$(eval $(call handoff_rules,$(level),$(cal
 .PHONY: handoff check-handoff check-handoff-fault $(addprefix handoff-,$(VARIANTS)) \
         $(addprefix check-handoff-,$(VARIANTS)) $(addprefix check-handoff-fault-,$(VARIANTS))
 
-handoff: $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
+handoff: $(foreach level,$(LEVELS) $(VARIANTS),$(call handoff_views,$(level)))
 
 check-handoff:
 	$(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF) --source $(HANDOFF_SOURCE)

@@ -1,0 +1,112 @@
+=================================================
+Run record: release 1.3, ROW_LAST by a metal ECO
+=================================================
+
+Release 1.3 adds CTRL.ROW_LAST to the top of release 1.2 with seven of its spare cells, wired in
+metal on the top's final database (Sabarmati-XCORR Specification, Section 14). The layout script
+is eco/row_last/layout.tcl, run by ``make row-last-final`` on the top's final database of the clean
+build of commit 607787c, and the change's sign-off configuration is
+signoff/xcorr_top-row_last.toml. This record gives the trial runs, the spares and wires that the
+change used, its frozen figures, the clock join and the timing before and after.
+
+1 Trial runs
+============
+
+The first trial (eco1) routed clean, but its report showed two wrong choices, and its timing report
+read the flow's constraints without the built tree.
+
+- The chain walk stopped at the first hold delay cell on a link, since it followed a buffer only
+  when it was the net's sole load, so the script counted a chain of 2 flops and took a link
+  between two core_clk registers of the sequencer for the new flop, whose clock is the AXI4-Lite
+  clock. The walk now follows every buffer, the link must join two registers of the new flop's
+  own clock tree, and the chain is counted with the engine's four segments from the engine's
+  scan order view.
+- The scan enable tree's nearest net with room was the scan_en port net itself, three loads at
+  the die's edge. Flat timing of that trial on its database read u_engine2's shift window 0.19 ns
+  later at the slow corner, because the rerouted port net ran beside scan_clk_engine2 and added
+  0.11 pF of coupling to it. Port nets are no longer candidates, and the flop takes a buffer of
+  ENABLE's own scan enable tree.
+- Its report of the top's timing before the change read WNS -2.397 ns, because the script set
+  the built-tree flag after reading the constraints. It is now set before, as in the flow's final
+  stage, and the report reads the final stage's -0.702 ns (the flow's own SDC, whose scan inputs
+  are not held, as noted for release 1.2).
+
+The second trial (eco2) made the choices of Section 2 and routed with 0 violations after the
+router's fifth round. ``make row-last-final`` with the layout script of commit 02abe9f then built a
+database equal to eco2's byte for byte (md5 21099d64b1d2), on 8 threads.
+
+2 Spares and wires
+==================
+
+The script found the nets by query and printed what it used (6_final_row_last.txt):
+
+.. code-block:: text
+
+   CTRL.ENABLE register enable$_DFFE_PN0P_ on clknet_leaf_28_top_axil_clk; write enable (active low) _18723_
+   s_axil_rdata[1] register s_axil_rdata\[1\]$_DFFE_PN0P_; image (active low) _11851_, read strobe (active low) net18631
+   decodes: araddr[3:0] == 0 on _11854_, araddr[7:4] != 0 on _11054_
+   flop spare_c29_sdfrbpq_2_0 at 1598.4 1831.41; clock leaf clknet_leaf_45_top_axil_clk (6 loads) driven by clkbuf_leaf_45_top_axil_clk, 68.3 um
+   reset net18509 (4 loads), scan enable net21740 (7 loads)
+   scan link pending_threshold_ratio\[0\]$_DFFE_PN0P_ -> pending_prev_base\[12\]$_DFFE_PN0P_, detour 28.3 um; chain 10 grows from 1081 to 1082 flops (425 at the top)
+
+The spares lie in three clusters of the band: c29 (flop and mux, near x = 1,598 um, y = 1,831 um),
+c30 (the read-back gates, near 1,600 um, 1,990 um) and c34 (the descriptor gates, near 1,800 um,
+1,965 um). The seven new nets, with their routed length and layers from
+``make row-last-record`` (6_final_wires.txt), are given in the following table.
+
+=======================  ==========  ==================================================
+Net                      Length      Layers (um)
+=======================  ==========  ==================================================
+row_last                 456.2 um    Metal2 3.8, Metal3 264.2, Metal4 188.3
+row_last_next            8.7 um      Metal2 3.4, Metal3 5.3
+row_last_read_n          26.1 um     Metal2 5.9, Metal3 20.2
+row_last_read_keep       32.8 um     Metal2 1.3, Metal3 31.5
+row_last_image_n         100.6 um    Metal3 32.1, Metal4 68.5
+descriptor_last_row_n    23.2 um     Metal2 2.5, Metal3 20.6
+descriptor_last_row      742.4 um    Metal2 60.5, Metal3 681.9
+=======================  ==========  ==================================================
+
+descriptor_last_row is long because the descriptor entries lie 600 um east of the sequencer's
+flags, as descriptor_last's entries already did in release 1.2. No wire reaches Metal1, TopMetal1
+or TopMetal2.
+
+3 Frozen figures
+================
+
+Sign-off's frozen check compares the change's final database with release 1.2's. The figures are
+given in the following table.
+
+=================  ========  ======  ==================================================
+Figure             Goal      Value   Note
+=================  ========  ======  ==================================================
+cells_added        0         0
+cells_removed      0         0
+cells_moved        0         0
+cells_resized      0         0
+nets_rerouted      52        32      26 nets joined, and 6 neighbours moved by the router
+=================  ========  ======  ==================================================
+
+The router moved the wires of _06222_, _12009_, net17176, net27332, net28761 and
+pending_cols[2], which the change does not join, to make room for the new wires. Ports, pins, pin
+order, outline, placement and base layers are unchanged, and the clock tree differs only by
+spare_c29_sdfrbpq_2_0 on clknet_leaf_45_top_axil_clk, the exception that the configuration
+names.
+
+4 Clock join
+============
+
+``make row-last-record`` times the leaf at each corner, one session each, on release 1.2's
+database and extraction and on the change's. The new sink arrives with its leaf, inside the
+window of the AXI4-Lite clock's registers, which keeps its spread of 0.149 ns at the slow corner.
+
+=============================  ====================  ====================
+Item                           Slow corner           Fast corner
+=============================  ====================  ====================
+Leaf sinks, before             5.230 to 5.232 ns     2.180 to 2.182 ns
+Leaf sinks, after              5.242 to 5.244 ns     2.185 to 2.186 ns
+New sink                       5.244 ns              2.186 ns
+Leaf load, before and after    38.0 and 49.9 fF      37.8 and 48.2 fF
+Leaf slew, before and after    0.049 and 0.058 ns    0.022 and 0.025 ns
+axil_clk window, before        5.096 to 5.245 ns     2.126 to 2.192 ns
+axil_clk window, after         5.100 to 5.249 ns     2.128 to 2.194 ns
+=============================  ====================  ====================

@@ -9,40 +9,30 @@ instances of the hardened partition `xcorr_engine` (one per separation) sit unde
 AXI4-Stream port, holds the AXI4-Lite registers and carries a 256-bit pass-through on its own
 clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
-![Routed engine, route stage of the clean build of 607787c: plane SRAM, the two search SRAMs back to back with their corridors, lanes, base SRAM](runs/xcorr_engine_route.png)
-
-![Spare clusters of the engine, final database of the clean build of 607787c (make spare-picture-xcorr_engine): 27 clusters (red) among the logic cells (blue), SRAMs grey](runs/xcorr_engine_spares.png)
-
-![Spare clusters of the top, final database of the clean build of 607787c (make spare-picture-xcorr_top): 71 clusters (red) in the band above the four engines, engines and SRAMs grey](runs/xcorr_top_spares.png)
-
-![Routed top, route stage of the clean build of 607787c: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
+![Routed top of release 1.2, route stage of the clean build of 607787c: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the integration notes for the chip (`doc/integration.rst`) and the design
-review table (`doc/design_review.rst`).
+review table (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Release 1.2 adds spare cells at both levels (specification, section 13; `runs/spares.rst`). One
-clean `make signoff SIGNOFF_FLAGS=--record` of commit 607787c from a fresh clone (build/ a link to
-an empty folder, 3 h 36 min) gave both levels **SIGNOFF PASS** (engine 28 checks, top 29 checks),
-recorded in `runs/signoff.csv`. Every project check passed on that run's databases except the
-top's netlist shift run, where the simulator could not place 12 wire delays from scan inputs
-(every chain shifted clean); the make target therefore ended with status 2. Commit 8e33446 leaves
-the antenna diodes out of the netlists that the shift runs simulate, and the shift runs of both
-levels then passed on the same databases (`runs/spares.rst`, section 6). `signoff run --release` at commit 10c2e23, which adds that run's
-`runs/signoff.csv`, the shift runs' change and that run's record to 607787c and changes nothing that a
-database is built from, read **SIGNOFF PASS** at both levels on that run's databases (engine 30
-checks, top 31 checks, the lock and the record within 2% among them, nothing open): release 1.2
-is signed off at commit 10c2e23.
+Release 1.2, with spare cells at both levels, is signed off at commit 10c2e23 on the databases of
+one clean `make signoff` of commit 607787c (SIGNOFF PASS, engine 30 and top 31 checks at the
+release). Release 1.3 adds CTRL.ROW_LAST, TLAST at the end of each window row, as a metal-only
+change of that top with seven spare cells (specification, section 14; `runs/row_last.rst`). Its own
+sign-off configuration passes on the change's database built from release 1.2's, and a clean
+`make signoff` of commit fa422dc, which builds the base levels and the change, is running; until
+it ends, release 1.3 is not signed off.
 
-Release 1.1 was signed off at commit eba8784, on the databases of one clean `make signoff` of
-commit bf6be01 (engine 30 checks, top 31 checks at the release); release 1.0 at commit fc7ff51.
-Those runs are recorded in `runs/route_top.rst`, sections 12 to 14, and `runs/long_run.rst`, with
-one line a run in `runs/runs.csv`. The before-and-after table of release 1.2 against 1.1 is in
-`runs/spares.rst`, section 6.4.
+Open: the long run and the stuck-cell memory test run on the RTL only, and sign-off's coverage
+leaves the result queue's read-buffer slots 1 and 2 unreached (the long run reaches them). The top's
+shift-workload IR is an estimate, and the top is about twice the requirements' cell estimate. A
+spare flop far from a clock leaf with room needs a spare buffer to split a full leaf (specification,
+section 13.4).
 
-The figures below come from the clean run of 607787c unless the last column says otherwise.
+The figures below come from the clean run of 607787c (release 1.2) unless the last column says
+otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -79,43 +69,9 @@ The figures below come from the clean run of 607787c unless the last column says
 | Route and ECO repeatability | two runs of one clock-stage database agree | the clean run's clock-stage, route and ECO databases equal those of the clean build of d25f103 and two trials byte for byte | `runs/spares.rst` sections 5.2 and 6.1; `runs/route_top.rst` section 16 |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release 1.2 PASS at both levels at 10c2e23 | `runs/signoff.csv` |
 
-RTL freeze is declared at commit 83cc619, the last change to `rtl/`: the runs since have called
-for no RTL change, and the outline in the specification is the die-area goal of both levels'
-limits. A later RTL change needs a reason from a report, a review or a failing test, and CI runs
-coverage at both levels (`runs/rtl_freeze.rst`).
-
-What is closed: the specification, interface and integration documents, the reference model and
-its cases, the full-size RTL of both levels, the self-checking bench with a run for every
-collision and reset case of the interface (the full result queue in its long run, on the RTL
-only), per-mode constraints with the scan mode exceptions and their proof, both levels from
-synthesis to GDS with their sign-off in one clean run, the flow at sign-off's parasitics at every
-corner, hold repair in the shift and capture modes, the top's group skew, flat timing with every
-net annotated, the shift-workload IR from simulated activity, the memory BIST on the final
-netlists and, on the RTL, with a stuck cell in each kind of SRAM (`make bist-stuck-rtl`), the
-hand-off views with their read-back check and spare lists, releases 1.0 and 1.1, and the spare
-cells of release 1.2 with their checks and documents. A hold delay cell that the top's hold
-repair puts on a stem between registers is moved onto the branch that needs it
-(`runs/route_top.rst`, section 15). Where flat timing's port reference, which counts the engines'
-registers too, asks more hold than the top's own budgets, the fix stage puts delay cells in front
-of the data pins of the endpoints that need it, never on a port's stem (`runs/spares.rst`, section
-5.6). The route stage's difference between two clean builds is traced to an input that changed,
-not to the router (`runs/route_top.rst`, section 14), and the top's route and ECO stages repeat
-exactly from one clock-stage database (section 16; `runs/spares.rst`, section 6.1).
-
-What is open: the make target of the clean run of 607787c ended with status 2 on the
-top's netlist shift run; its passing result comes from the shift runs of commit 8e33446 on that
-run's databases, not from one whole make run. The farthest spare flop lies 203 um from a clock leaf
-with room for a sink at the engine, and 565.6 um at the top, where nearly every leaf is full
-(specification, section 13.4). The long run that fills the result queue runs on the RTL only, and
-the stuck-cell memory test too: the sign-off command's netlist runs, coverage and mutants count
-only the twelve runs of its bench, so its mutant draw still counts the memory test's
-element-pairing survivor, which the stuck-cell run catches (`runs/mutants.rst`). Sign-off's
-coverage leaves the result queue's read-buffer slots 1 and 2 unreached. The long run reaches them:
-`make long-run-coverage` counted one write into each slot on the RTL of commit 6f4d700
-(`runs/long_run.rst`, section 4). The top's shift-workload IR figures are estimates, since each
-engine draws its own level's power through its abstract, and OpenSTA carries no simulated toggles
-across the SRAM and engine outputs. The top is about twice the requirements' cell estimate
-(specification, section 4.1).
+RTL freeze is declared at commit 83cc619. Release 1.3 leaves `rtl/`, `tb/`, `model/` and the flow
+as release 1.2 built them, so `make` rebuilds release 1.2's databases byte for byte; its RTL, model
+and bench changes are patches in `eco/row_last/`.
 
 ## Tools
 
@@ -140,7 +96,7 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make check-final-xcorr_engine` | holds a routed level to the floorplan targets and the hold buffers' share |
 | `make ir-shift-xcorr_engine` | static IR drop of the shift workload against the level's limit (`ir-shift-fault` shows it failing) |
 | `make netsim` | netlist shift simulation with slow and fast SDF, the four-state simulation and the memory BIST on the final netlists, at both levels (`netsim-fault` shows them failing) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan order, spare list, IR tables); `check-handoff` reads each back against its source and `check-handoff-fault` shows that check failing |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan order, spare list, IR tables), and release 1.3's top in `build/handoff/xcorr_top-row_last/`; `check-handoff` reads each back against its source and `check-handoff-fault` shows that check failing |
 | `make unit-cells` | the top's logic cells by unit, for the specification's size table, and the spare cells of the top's place stage |
 | `make flat-timing` | both levels timed flat in every mode at both corners, with the stagger and skew limits |
 | `make check-scan-select` | the scan enable and engine reset structure that the mode exceptions rest on, at both levels (`check-scan-select-fault` shows it failing) |
@@ -151,11 +107,15 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make bist-stuck-rtl` | the memory test on the top's RTL in Icarus, clean and with one stuck cell in each kind of SRAM, each naming exactly its FAIL_SRAM bit; a wrong expectation must fail (about 10 s) |
 | `make spare-trial-xcorr_engine` | joins the spare flop farthest from a clock leaf with room to that leaf and times the level before and after (placement estimates) |
 | `make spare-picture-xcorr_engine` | draws the level's spare clusters on its final database (`runs/xcorr_engine_spares.png`) |
+| `make row-last-final` | release 1.3: the patched sources, their synthesis and the metal-only change on the top's final database, to `build/xcorr_top-row_last/6_final.gds` |
+| `make row-last-record` | the change's wires by layer and its clock leaf before and after at each corner |
+| `make flat-timing-row-last` | flat timing of the engines with the changed top; the top's other checks take the variant's name (`check-final-xcorr_top-row_last`, `netsim-shift-xcorr_top-row_last`, `ir-shift-xcorr_top-row_last`, `handoff-xcorr_top-row_last`) |
 | `make docs` | builds the documents and fails on any warning |
 | `signoff run signoff/xcorr_top.toml --only bench` | the bench on the RTL |
 
 `make ci` checks the lock, the generated cases and the documents, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs `make long-run` and `make bist-stuck-rtl`, places the engine and the top,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels and on release 1.3's
+patched bench and RTL (`signoff/xcorr_top-row_last.toml`), runs `make long-run` and `make bist-stuck-rtl`, places the engine and the top,
 holds both to the floorplan checks (and shows the check failing on a damaged database), runs
 `signoff run --early` on both placed databases, and holds both placed levels to the scan enable
 check (with its fault cases). It ends with a line `N passed, N failed`.
