@@ -451,7 +451,10 @@ signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-
 signoff-step-top:
 	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS),signoff xcorr_top)
 
-signoff-step-row-last:
+# After the top's own sign-off: two DRC runs of the top side by side need more
+# memory than the machine has (a trial's DRC was stopped by the kernel's
+# out-of-memory killer).
+signoff-step-row-last: signoff-step-top
 	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top-row_last.toml --out $(BUILD)/signoff/xcorr_top-row_last \
 	  $(SIGNOFF_FLAGS),signoff xcorr_top-row_last)
 	$(call signoff_step,$(MAKE) row-last-record,row-last-record)
