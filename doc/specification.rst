@@ -1026,7 +1026,9 @@ axil_clk window, after        5.100 to 5.249 ns     2.128 to 2.194 ns
 ============================  ====================  ====================
 
 The 68 um join made its leaf 12 ps later at the slow corner and put the new sink at the leaf's
-own arrival, inside the group's window, whose spread of 0.149 ns did not change. The leaf's delay
+own arrival, inside the group's window, whose spread of 0.149 ns did not change. In flat timing the
+top's group skew read 0.525 ns at the slow corner against 0.526 ns before, within the limit of
+0.6 ns. The leaf's delay
 grows with the capacitance that the join adds, so a flop eight times as far out, as the farthest
 spare flop of the top is, would make its leaf later by about 0.1 ns (an estimate scaled from this
 join) and arrive later still by its own wire's delay. Such a flop must take a spare buffer of its

@@ -98,6 +98,9 @@ names.
 ``make row-last-record`` times the leaf at each corner, one session each, on release 1.2's
 database and extraction and on the change's. The new sink arrives with its leaf, inside the
 window of the AXI4-Lite clock's registers, which keeps its spread of 0.149 ns at the slow corner.
+Flat timing of the engines with the changed top (``make flat-timing-row-last``) read the top
+group's skew as 0.525 ns at the slow corner and 0.228 ns at the fast one, against 0.526 and
+0.228 ns for release 1.2, and 7,649 registers in the group against 7,648.
 
 =============================  ====================  ====================
 Item                           Slow corner           Fast corner
@@ -110,3 +113,51 @@ Leaf slew, before and after    0.049 and 0.058 ns    0.022 and 0.025 ns
 axil_clk window, before        5.096 to 5.245 ns     2.126 to 2.192 ns
 axil_clk window, after         5.100 to 5.249 ns     2.128 to 2.194 ns
 =============================  ====================  ====================
+
+5 Timing before and after
+=========================
+
+Sign-off timed the change's database on a fresh extraction in every mode at the three corners. Its
+figures are given against release 1.2's top, from the clean run of 607787c, in the following table.
+The change moves no slack by more than 3 ps.
+
+==============================  ==================  ==================
+Sign-off figure                 Release 1.2         Release 1.3
+==============================  ==================  ==================
+Setup, func, slow               +0.120 ns           +0.120 ns
+Setup, capture, slow            +1.979 ns           +1.975 ns
+Setup, shift, slow              +4.221 ns           +4.221 ns
+Hold, func, fast                +0.057 ns           +0.057 ns
+Hold, shift, fast               +0.055 ns           +0.055 ns
+Hold, capture, slow             +0.165 ns           +0.162 ns
+Clock skew, slow                0.501 ns            0.500 ns
+Port skew                       0.267 ns            0.267 ns
+==============================  ==================  ==================
+
+The new paths have wide margins. On the flow's own extraction the worst setup path through the
+flop's output runs to u_fit.entries[70] through the o21ai and the inverter over the 742 um net,
+with 5.17 ns of slack at the slow corner, and the worst hold path into its D pin, from
+s_axil_awaddr[6] through the write enable and the mux, has 0.23 ns at the fast corner
+(6_final_row_last_paths.txt).
+
+6 Checks on the change's database
+=================================
+
+Before the clean run, sign-off of the change's configuration ran twice on the database of
+Section 1, in the developers' build of the clean run of 607787c:
+
+- ``--only logic,timing,layout,decks``: every check passed but macros, which stopped on a source
+  file that the bench's ``make row-last-src`` was writing at the same moment. DRC and LVS passed
+  here.
+- The whole configuration: 28 checks passed, among them bench (21 of 21), coverage, mutants,
+  gatesim (24 of 24), equivalence, rtl, frozen, goals, slack (57 of 57) and ir. DRC stopped
+  because the kernel's out-of-memory killer ended one of its KLayout decks (10 to 14 GB each) while
+  other runs shared the machine, so make signoff now runs the change's sign-off after the top's.
+  LVS and levels failed because the engine's GDS had been streamed again, by a make run started
+  in this checkout with newer script dates, after the engine's sign-off had judged it. The record
+  check had no row yet. The power figure read 45.72 mW, without the engines, since levels failed.
+
+The project's checks, run by their make targets in the same build, passed: check-final of the
+change (0 misses, 7 used spares) and its fault case, check-scan-select of the change (7,647 of
+7,647 SCE pins follow scan_en) and its fault case, and flat timing of the engines with the changed
+top (0 misses; capture hold +0.015 ns, top skew 0.228 ns at the fast corner).
