@@ -92,3 +92,8 @@ release_engine_3,2425a5d,xcorr_engine,12,"signoff run --release in the clean clo
 release_top_3,2425a5d,xcorr_top,12,"signoff run --release in the clean clone on the clean build of 607787c: SIGNOFF PASS, 30 checks (lock not applicable there), record within 2%",0.120,0.000,0.055,0,0,45571,915466,81.0
 release_engine_4,10c2e23,xcorr_engine,12,"signoff run --release in the project's checkout on the clean build of 607787c: SIGNOFF PASS, 30 checks, nothing open",0.414,0.000,0.083,0,0,23689,399564,58.8
 release_top_4,10c2e23,xcorr_top,12,"signoff run --release in the project's checkout on the clean build of 607787c: SIGNOFF PASS, 31 checks, record within 2%, nothing open",0.120,0.000,0.055,0,0,45571,915466,81.0
+row_last_eco1,before 02abe9f,xcorr_top-row_last,12,"first trial of eco/row_last/layout.tcl on the top's final database of the clean build of 607787c: routed, 0 router violations; wrong scan link (chain walk stopped at a hold buffer) and scan enable on the scan_en port net, which moved u_engine2's shift window 0.19 ns in flat timing; its timing report read the constraints before the built-tree flag",,,,0,not run,45571,915466,81.0
+row_last_eco2,02abe9f,xcorr_top-row_last,12,"second trial: 7 spares, 26 nets joined, 32 rerouted, 0 router violations; signoff --only logic,timing,layout,decks: every check passed but macros (a source file being rewritten); frozen 0 cells added, removed, moved or resized",0.120,0.000,0.055,0,0,45571,915466,81.0
+row_last_make,02abe9f,xcorr_top-row_last,12,"make row-last-final row-last-record in the developers' build: database equal to row_last_eco2 byte for byte (md5 21099d64b1d2); full sign-off 28 checks passed, drc stopped by the out-of-memory killer, lvs and levels on a re-streamed engine GDS, no record row; check-final, scan-select and their faults, flat timing 0 misses",0.120,0.000,0.055,0,stopped,45571,915466,81.0
+route_trace_11,eba8784,xcorr_top,12,"release 1.1 rebuilt through the top's route stage for the trace of runs/spares.rst section 7: route stage WNS -0.318 ns on 7 endpoints, as in release 1.1's clean build",-0.318,,,,,,,
+ci_row_last,72be151,both,12,"CI (.ci/run) on a fresh clone with an empty HOME, with the change's function step: 17 of 17 steps passed in 1,358 s beside other runs",,,,,,,,
