@@ -9,7 +9,7 @@ Revisions
 Release    Change at the interface
 =========  =====================================================================================
 1.2        As described below wherever no release is named.
-1.3        CTRL bit 1, ROW_LAST (Sections 3, 5.2, 5.4 and 6). With ROW_LAST at 0, its reset
+1.3        CTRL bit 1, ROW_LAST (Sections 3, 5.1, 5.2 and 5.4). With ROW_LAST at 0, its reset
            value, every port, register and stream word is that of release 1.2, bit for bit.
            Release 1.3 is a metal-only change of release 1.2's top level; the engines are
            those of release 1.2.

@@ -1098,6 +1098,6 @@ tree. The measured figures are given in the run record of release 1.3.
 
 The patched bench (eco/row_last/tb.patch) keeps the twelve runs of Section 12.2 and adds the
 ROW_LAST cases of the Sabarmati-XCORR Interface, Section 5.4, to two of them: +test=frames
-+row_last and +test=resets +row_last. Release 1.3 is signed off by its own configuration, with
++row_last and +test=resets +row_last. Release 1.3 is judged by its own sign-off configuration, with
 the top's limits, on the patched RTL synthesised as files.synth, and every project check of the top
 also runs on the changed database (Section 12.3).

@@ -21,9 +21,10 @@ Release 1.2, with spare cells at both levels, is signed off at commit 10c2e23 on
 one clean `make signoff` of commit 607787c (SIGNOFF PASS, engine 30 and top 31 checks at the
 release). Release 1.3 adds CTRL.ROW_LAST, TLAST at the end of each window row, as a metal-only
 change of that top with seven spare cells (specification, section 14; `runs/row_last.rst`). Its own
-sign-off configuration passes on the change's database built from release 1.2's, and a clean
-`make signoff` of commit fa422dc, which builds the base levels and the change, is running; until
-it ends, release 1.3 is not signed off.
+sign-off configuration passed every check on the change's database in the developers' build
+except three that the build itself upset (`runs/row_last.rst`, section 6). A clean `make signoff`
+from a fresh clone, which builds the base levels and the change, is running at commit d74a2f3;
+until it ends with status 0 and `signoff run --release` passes, release 1.3 is not signed off.
 
 Open: the long run and the stuck-cell memory test run on the RTL only, and sign-off's coverage
 leaves the result queue's read-buffer slots 1 and 2 unreached (the long run reaches them). The top's
