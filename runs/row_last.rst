@@ -161,3 +161,15 @@ The project's checks, run by their make targets in the same build, passed: check
 change (0 misses, 7 used spares) and its fault case, check-scan-select of the change (7,647 of
 7,647 SCE pins follow scan_en) and its fault case, and flat timing of the engines with the changed
 top (0 misses; capture hold +0.015 ns, top skew 0.228 ns at the fast corner).
+
+7 Clean run
+===========
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, with build/ a link to an empty
+folder under /var/cache, builds both levels, the change and every check. It was started at
+commit 991b4fb. While it routed the top, before its check phase began, the clone was moved to
+commit d74a2f3, which differs from 991b4fb only in the order of make signoff's steps (the
+change's sign-off after the top's), the spare record's section 7 and its trace script. Make reads
+the Makefile again for the check phase, so the run's checks follow d74a2f3, and every database
+that it had built by then comes from files that are equal in both commits. An earlier start at
+commit fa422dc was stopped after 30 minutes to add the change's views to ``make handoff``.
