@@ -530,13 +530,14 @@ View                Difference from release 1.2
 ==================  =================================================================================
 GDS                 Metal and via shapes of the 32 nets that the change joined or the router moved;
                     every base layer and fill cell as in release 1.2
-LEF                 none: pins, outline and obstructions are unchanged
-Liberty             the same arcs; the s_axil_rdata[1] and CTRL paths are internal and do not
-                    reach a new port
+LEF                 none: the file is identical
+Liberty             the same 904 pins and 1,354 arcs at each corner, since the change reaches
+                    no new port
 Netlist             seven spares wired, 7 new nets, 19 nets with pins added or removed; no cell
                     added, removed, moved or resized
 SPEF                the changed nets extracted again
-SDC                 none
+SDC                 the same constraints; one comment on the budgets' reference reads +0 ps
+                    for -0 ps
 Scan chain order    chain 10 holds spare_c29_sdfrbpq_2_0 between pending_threshold_ratio[0] and
                     pending_prev_base[12], 1,082 flops
 Spare cells         the seven used spares are left out of the list
