@@ -157,10 +157,23 @@ Section 1, in the developers' build of the clean run of 607787c:
   in this checkout with newer script dates, after the engine's sign-off had judged it. The record
   check had no row yet. The power figure read 45.72 mW, without the engines, since levels failed.
 
-The project's checks, run by their make targets in the same build, passed: check-final of the
-change (0 misses, 7 used spares) and its fault case, check-scan-select of the change (7,647 of
-7,647 SCE pins follow scan_en) and its fault case, and flat timing of the engines with the changed
-top (0 misses; capture hold +0.015 ns, top skew 0.228 ns at the fast corner).
+The project's checks, run by their make targets in the same build, passed. Their results are
+given in the following table.
+
+===============================  ====================================================================
+Check                            Result on the change's database
+===============================  ====================================================================
+check-final                      0 misses, 7 used spares; its fault case fails as it must
+check-scan-select                7,647 of 7,647 SCE pins follow scan_en; its fault case fails
+flat-timing-row-last             0 misses in every mode; capture hold +0.015 ns (fast)
+ir-shift                         VDD 0.641%, VSS 0.668% at 190.0 mW (estimate, as for release 1.2)
+netsim-xstate                    66,948 checks, no unknown control output
+netsim-shift                     18 chains of 1,080 to 1,085 flops at both corners, capture response
+                                 equal to the reference (3,930 s)
+netsim-bist                      all 18 SRAMs pass March C- in 2,576 core_clk cycles
+handoff and check-handoff        37 of 37 views read back; the fault case with the full spare list
+                                 fails as it must
+===============================  ====================================================================
 
 7 Clean run
 ===========
