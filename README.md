@@ -69,6 +69,12 @@ otherwise.
 | Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | clean run, `make handoff check-handoff` |
 | Route and ECO repeatability | two runs of one clock-stage database agree | the clean run's clock-stage, route and ECO databases equal those of the clean build of d25f103 and two trials byte for byte | `runs/spares.rst` sections 5.2 and 6.1; `runs/route_top.rst` section 16 |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release 1.2 PASS at both levels at 10c2e23 | `runs/signoff.csv` |
+| Release 1.3, metal only | cells added, removed, moved, resized 0; nets rerouted at most 52 | 0, 0, 0, 0; 32 nets rerouted (26 joined, 6 neighbours) | developers' build of the change, `runs/row_last.rst` |
+| Release 1.3 timing | slack >= 0 in every mode | setup +0.120 ns, hold +0.055 ns, each within 3 ps of release 1.2 | same |
+| Release 1.3 clock join | group skew <= 0.6 ns, fanout <= 8 | new sink at 5.244 ns in the AXI4-Lite window of 5.100 to 5.249 ns (slow); leaf 7 sinks; flat top skew 0.525 ns | same |
+| Release 1.3 bench | ROW_LAST cases of interface 5.4 | test=frames,row_last and test=resets,row_last pass, every base run too; coverage 98.8% / 97.6%, mutants 93.3%, 90% in control | `signoff run signoff/xcorr_top-row_last.toml --only lock,design,bench,coverage,mutants` |
+| Release 1.3 project checks | every check of the top | check-final, scan-select, flat timing, shift IR, netlist xstate, shift and BIST, hand-off (37 of 37), each fault case failing | developers' build, `runs/row_last.rst` section 6 |
+| Release 1.3 sign-off | SIGNOFF PASS | 28 checks passed in the developers' build; DRC, LVS and levels upset by that build; the clean run decides | `runs/row_last.rst` sections 6 and 7 |
 
 RTL freeze is declared at commit 83cc619. Release 1.3 leaves `rtl/`, `tb/`, `model/` and the flow
 as release 1.2 built them, so `make` rebuilds release 1.2's databases byte for byte; its RTL, model
