@@ -186,3 +186,30 @@ change's sign-off after the top's), the spare record's section 7 and its trace s
 the Makefile again for the check phase, so the run's checks follow d74a2f3, and every database
 that it had built by then comes from files that are equal in both commits. An earlier start at
 commit fa422dc was stopped after 30 minutes to add the change's views to ``make handoff``.
+
+The run ended with status 0 after 4 h 44 min, and make printed "signoff: every step passed".
+Every stage database equals the corresponding one of release 1.2's clean build byte for byte (the
+engine's final database 111c1071, the top's clock tree 56045c99, route 47af2d51, ECO f1506bdd and
+final cda3de88), and the change's final database equals the developers' build (21099d64b1d2). The
+sign-off verdicts and the project's checks are given in the following table.
+
+==================================  ====================================================================
+Step                                Result
+==================================  ====================================================================
+signoff xcorr_engine                SIGNOFF PASS, 28 checks
+signoff xcorr_top                   SIGNOFF PASS, 29 checks; setup +0.120 ns, hold +0.055 ns
+signoff xcorr_top-row_last          SIGNOFF PASS, 30 checks, frozen and goals among them; setup
+                                    +0.120 ns, hold +0.055 ns, 151.40 mW; cells 0 added, removed,
+                                    moved or resized, 32 nets rerouted
+check-final, both tops              0 misses; hold buffers 4.65% of the top's cell area
+check-scan-select, both tops        0 misses
+flat timing, both tops              0 misses; top group skew 0.526 and 0.525 ns (slow)
+shift IR, both tops                 pass (estimates, as for release 1.2)
+netlist xstate, shift, BIST         pass at every level and on the change; the top's and the change's
+                                    shift runs passed at both corners (3,674 and 3,440 s)
+hand-off                            72 of 72 (base levels) and 37 of 37 (the change)
+fault cases                         each failed as it must
+==================================  ====================================================================
+
+runs/signoff.csv gains the change's rows from this run, and the base levels' rows are unchanged.
+``signoff run --release`` has not yet been run on the three configurations.

@@ -97,3 +97,6 @@ row_last_eco2,02abe9f,xcorr_top-row_last,12,"second trial: 7 spares, 26 nets joi
 row_last_make,02abe9f,xcorr_top-row_last,12,"make row-last-final row-last-record in the developers' build: database equal to row_last_eco2 byte for byte (md5 21099d64b1d2); full sign-off 28 checks passed, drc stopped by the out-of-memory killer, lvs and levels on a re-streamed engine GDS, no record row; check-final, scan-select and their faults, flat timing 0 misses",0.120,0.000,0.055,0,stopped,45571,915466,81.0
 route_trace_11,eba8784,xcorr_top,12,"release 1.1 rebuilt through the top's route stage for the trace of runs/spares.rst section 7: route stage WNS -0.318 ns on 7 endpoints, as in release 1.1's clean build",-0.318,,,,,,,
 ci_row_last,72be151,both,12,"CI (.ci/run) on a fresh clone with an empty HOME, with the change's function step: 17 of 17 steps passed in 1,358 s beside other runs",,,,,,,,
+clean_engine_5,d74a2f3 (started at 991b4fb),xcorr_engine,12,"clean make signoff SIGNOFF_FLAGS=--record from a fresh clone, release 1.3 (4 h 44 min, status 0): SIGNOFF PASS, 28 checks; final database equal to release 1.2's (111c1071)",0.414,0.000,0.083,0,0,23689,399564,58.8
+clean_top_5,d74a2f3 (started at 991b4fb),xcorr_top,12,"same run: SIGNOFF PASS, 29 checks; every stage database equal to release 1.2's (final cda3de88); netlist shift run passed in the whole run",0.120,0.000,0.055,0,0,45571,915466,81.0
+clean_row_last,d74a2f3 (started at 991b4fb),xcorr_top-row_last,12,"same run: the change's SIGNOFF PASS, 30 checks (frozen, goals, equivalence, bench 21 of 21, mutants 28 of 30); 0 cells added, removed, moved or resized, 32 nets rerouted; check-final, scan-select, flat timing, shift IR, netlist xstate, shift and BIST, hand-off 37 of 37 all passed",0.120,0.000,0.055,0,0,45571,915466,81.0

@@ -29,3 +29,19 @@ xcorr_top,setup_slack_ns,0.120175
 xcorr_top,synth_cells,27836
 xcorr_top,timed_endpoints,59188
 xcorr_top,wire_length_um,4.10573e+06
+xcorr_top-row_last,bench_cycles_per_window,19459
+xcorr_top-row_last,bench_lanes,12
+xcorr_top-row_last,cell_area_um2,915466
+xcorr_top-row_last,core_area_um2,6.7802e+06
+xcorr_top-row_last,die_area_um2,7.01266e+06
+xcorr_top-row_last,excepted_endpoints,4534
+xcorr_top-row_last,exceptions,26
+xcorr_top-row_last,hold_slack_ns,0.055254
+xcorr_top-row_last,lane_cycles_per_window,233508
+xcorr_top-row_last,max_delays_ns,35.518
+xcorr_top-row_last,period_ns,7.518
+xcorr_top-row_last,power_mw,151.405
+xcorr_top-row_last,setup_slack_ns,0.120176
+xcorr_top-row_last,synth_cells,27944
+xcorr_top-row_last,timed_endpoints,59196
+xcorr_top-row_last,wire_length_um,4.10725e+06

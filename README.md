@@ -20,11 +20,12 @@ review table (`doc/design_review.rst`). The run records are in `runs/`.
 Release 1.2, with spare cells at both levels, is signed off at commit 10c2e23 on the databases of
 one clean `make signoff` of commit 607787c (SIGNOFF PASS, engine 30 and top 31 checks at the
 release). Release 1.3 adds CTRL.ROW_LAST, TLAST at the end of each window row, as a metal-only
-change of that top with seven spare cells (specification, section 14; `runs/row_last.rst`). Its own
-sign-off configuration passed every check on the change's database in the developers' build
-except three that the build itself upset (`runs/row_last.rst`, section 6). A clean `make signoff`
-from a fresh clone, which builds the base levels and the change, is running at commit d74a2f3;
-until it ends with status 0 and `signoff run --release` passes, release 1.3 is not signed off.
+change of that top with seven spare cells (specification, section 14; `runs/row_last.rst`). One
+clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone at commit d74a2f3 (4 h 44 min)
+ended with status 0: SIGNOFF PASS for the engine (28 checks), the base top (29) and the change
+(`signoff/xcorr_top-row_last.toml`, 30), every project check passed on that run's databases, and
+each stage database equals release 1.2's byte for byte. `signoff run --release` has not yet been
+run on the three configurations, so release 1.3 is not yet signed off.
 
 Open: the long run and the stuck-cell memory test run on the RTL only, and sign-off's coverage
 leaves the result queue's read-buffer slots 1 and 2 unreached (the long run reaches them). The top's
@@ -32,8 +33,8 @@ shift-workload IR is an estimate, and the top is about twice the requirements' c
 spare flop far from a clock leaf with room needs a spare buffer to split a full leaf (specification,
 section 13.4).
 
-The figures below come from the clean run of 607787c (release 1.2) unless the last column says
-otherwise.
+The figures below come from the clean run of 607787c (release 1.2), whose databases the clean run
+of d74a2f3 rebuilt byte for byte, unless the last column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -69,12 +70,12 @@ otherwise.
 | Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | clean run, `make handoff check-handoff` |
 | Route and ECO repeatability | two runs of one clock-stage database agree | the clean run's clock-stage, route and ECO databases equal those of the clean build of d25f103 and two trials byte for byte | `runs/spares.rst` sections 5.2 and 6.1; `runs/route_top.rst` section 16 |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release 1.2 PASS at both levels at 10c2e23 | `runs/signoff.csv` |
-| Release 1.3, metal only | cells added, removed, moved, resized 0; nets rerouted at most 52 | 0, 0, 0, 0; 32 nets rerouted (26 joined, 6 neighbours) | developers' build of the change, `runs/row_last.rst` |
-| Release 1.3 timing | slack >= 0 in every mode | setup +0.120 ns, hold +0.055 ns, each within 3 ps of release 1.2 | same |
-| Release 1.3 clock join | group skew <= 0.6 ns, fanout <= 8 | new sink at 5.244 ns in the AXI4-Lite window of 5.100 to 5.249 ns (slow); leaf 7 sinks; flat top skew 0.525 ns | same |
-| Release 1.3 bench | ROW_LAST cases of interface 5.4 | test=frames,row_last and test=resets,row_last pass, every base run too; coverage 98.8% / 97.6%, mutants 93.3%, 90% in control | `signoff run signoff/xcorr_top-row_last.toml --only lock,design,bench,coverage,mutants` |
-| Release 1.3 project checks | every check of the top | check-final, scan-select, flat timing, shift IR, netlist xstate, shift and BIST, hand-off (37 of 37), each fault case failing | developers' build, `runs/row_last.rst` section 6 |
-| Release 1.3 sign-off | SIGNOFF PASS | 28 checks passed in the developers' build; DRC, LVS and levels upset by that build; the clean run decides | `runs/row_last.rst` sections 6 and 7 |
+| Release 1.3, metal only | cells added, removed, moved, resized 0; nets rerouted at most 52 | 0, 0, 0, 0; 32 nets rerouted (26 joined, 6 neighbours) | clean run of d74a2f3, `runs/row_last.rst` |
+| Release 1.3 timing | slack >= 0 in every mode | setup +0.120 ns, hold +0.055 ns, each within 3 ps of release 1.2 | clean run of d74a2f3 |
+| Release 1.3 clock join | group skew <= 0.6 ns, fanout <= 8 | new sink at 5.244 ns in the AXI4-Lite window of 5.100 to 5.249 ns (slow); leaf 7 sinks; flat top skew 0.525 ns | clean run of d74a2f3, `make row-last-record` |
+| Release 1.3 bench | ROW_LAST cases of interface 5.4 | test=frames,row_last and test=resets,row_last pass, every base run too; coverage 98.8% / 97.6%, mutants 93.3%, 90% in control | clean run of d74a2f3 |
+| Release 1.3 project checks | every check of the top | check-final, scan-select, flat timing, shift IR, netlist xstate, shift and BIST, hand-off (37 of 37), each fault case failing | clean run of d74a2f3, `runs/row_last.rst` section 7 |
+| Release 1.3 sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks); release run not yet made | clean run of d74a2f3 |
 
 RTL freeze is declared at commit 83cc619. Release 1.3 leaves `rtl/`, `tb/`, `model/` and the flow
 as release 1.2 built them, so `make` rebuilds release 1.2's databases byte for byte; its RTL, model
