@@ -195,9 +195,10 @@ $(BUILD)/xcorr_engine/abstract/xcorr_engine_%.lib: $(BUILD)/xcorr_engine/abstrac
 # Targets
 # -----------------------------------------------------------------------------
 
-# ECO variants, each in a folder of its own named after its level
-# (build/xcorr_top-row_last), with the list of the spares that it wired
-VARIANTS    := xcorr_top-row_last
+# ECO variants of a routed level in metal alone, each in a folder of its own
+# named after its level (build/xcorr_top-NAME), with the list of the spares
+# that it wired. This release has none.
+VARIANTS    :=
 level_of     = $(firstword $(subst -, ,$(1)))
 spares_used  = $(if $(filter $(VARIANTS),$(1)),--spares-used $(BUILD)/$(1)/6_final_spares_used.txt)
 
@@ -205,7 +206,7 @@ spares_used  = $(if $(filter $(VARIANTS),$(1)),--spares-used $(BUILD)/$(1)/6_fin
         check-scan-select check-scan-select-fault \
         $(foreach stage,synth floorplan place cts route final early,$(addprefix $(stage)-,$(LEVELS))) \
         $(addprefix check-final-fault-,$(VARIANTS)) $(addprefix check-scan-select-,$(VARIANTS)) \
-        $(addprefix check-scan-select-fault-,$(VARIANTS)) flat-timing-row-last
+        $(addprefix check-scan-select-fault-,$(VARIANTS))
 
 all: place-xcorr_top
 
@@ -229,6 +230,8 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 
 # The check must fail on a placed engine whose search SRAM A faces south and
 # whose scan_in[0] pin sits on the north edge, and on a database it can't read.
+# With its Metal5 straps taken out, the engine's grid must miss on exactly
+# its three grid items.
 FAULT_DIR := $(BUILD)/xcorr_engine/fault
 check-floorplan-fault: $(BUILD)/xcorr_engine/3_place.odb
 	mkdir -p $(FAULT_DIR)
@@ -247,15 +250,27 @@ check-floorplan-fault: $(BUILD)/xcorr_engine/3_place.odb
 	$(OPENROAD) $(FAULT_DIR)/make_fault.tcl > $(FAULT_DIR)/make_fault.log 2>&1
 	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/3_place.odb
 	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/missing.odb
+	printf '%s\n' \
+	  'read_db $(BUILD)/xcorr_engine/3_place.odb' \
+	  'set block [ord::get_db_block]' \
+	  'foreach name {VDD VSS} { foreach swire [[$$block findNet $$name] getSWires] { set layers [lsort -unique [lmap box [$$swire getWires] { expr {[$$box isVia] ? "via" : [[$$box getTechLayer] getName]} }]]; if {$$layers eq {Metal5 via}} { odb::dbSWire_destroy $$swire } } }' \
+	  'write_db $(FAULT_DIR)/3_place_grid.odb' > $(FAULT_DIR)/make_grid_fault.tcl
+	$(OPENROAD) $(FAULT_DIR)/make_grid_fault.tcl > $(FAULT_DIR)/make_grid_fault.log 2>&1
+	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/3_place_grid.odb \
+	  > $(FAULT_DIR)/grid_fault.log 2>&1
+	grep '^FAIL  grid layers beside the SRAMs: \[.Metal1., .TopMetal1.\]' $(FAULT_DIR)/grid_fault.log
+	grep '^FAIL  Metal5 straps over the rows: 0 straps' $(FAULT_DIR)/grid_fault.log
+	grep -c '^FAIL' $(FAULT_DIR)/grid_fault.log | grep -x 3
 
-# Routed levels against the same targets, and the hold buffers' share. On
+# Routed levels against the same targets, and the hold cells' share. On
 # an ECO variant the spares that it lists as used are exempt from the spare
 # rules, and its scan order is written again.
 check-final-%: $(BUILD)/%/6_final.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(call level_of,$*) $(BUILD)/$*/6_final.odb --final \
 	  --order $(BUILD)/$*/6_final_scan_order.txt $(call spares_used,$*)
 
-# The final check must fail on a routed engine with 3,000 more hold buffers,
+# The final check must fail on a routed engine with 3,000 more delay cells
+# whose names lack the hold prefix, on both the hold share and their names,
 # and with exactly two misses on one in which spare_c00_inv_2_0 has lost
 # dont_touch and input A of spare_c01_nand2_2_0 has moved from its tie to a
 # functional flop's output net.
@@ -267,10 +282,13 @@ check-final-fault: $(BUILD)/xcorr_engine/6_final.odb
 	  'read_db $(BUILD)/xcorr_engine/6_final.odb' \
 	  'set block [ord::get_db_block]' \
 	  'set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]' \
-	  'for {set i 0} {$$i < 3000} {incr i} { odb::dbInst_create $$block $$master hold_fault_$$i }' \
+	  'for {set i 0} {$$i < 3000} {incr i} { odb::dbInst_create $$block $$master mode_hold_fault_$$i }' \
 	  'write_db $(FAULT_DIR)/6_final.odb' > $(FAULT_DIR)/make_final_fault.tcl
 	$(OPENROAD) $(FAULT_DIR)/make_final_fault.tcl > $(FAULT_DIR)/make_final_fault.log 2>&1
-	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/6_final.odb --final
+	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/6_final.odb --final \
+	  > $(FAULT_DIR)/hold_fault.log 2>&1
+	grep '^FAIL  hold cells: .*unnamed 3000' $(FAULT_DIR)/hold_fault.log
+	grep '^FAIL  delay cells outside the hold\* names: 3000 ' $(FAULT_DIR)/hold_fault.log
 	printf '%s\n' \
 	  'source flow/lib/kit.tcl' \
 	  'read_views [sram_lefs] {}' \
@@ -394,13 +412,9 @@ $(BUILD)/$(1)/%.txt: $(BUILD)/xcorr_engine/6_final.odb $(BUILD)/$(2)/6_final.odb
 endef
 
 $(eval $(call flat_rules,flat,xcorr_top))
-$(eval $(call flat_rules,flat_row_last,xcorr_top-row_last))
 
 flat-timing: $(FLAT_REPORTS)
 	python3 scripts/check_flat.py $(FLAT_REPORTS)
-
-flat-timing-row-last: $(call flat_reports,flat_row_last)
-	python3 scripts/check_flat.py $^
 
 # The check must fail on a report whose stagger gap and group skew miss.
 check-flat-fault:
@@ -414,10 +428,8 @@ ci-flow: place-xcorr_engine check-floorplan-xcorr_engine
 # Every level from the synthesized netlist to GDS, the sign-off command on
 # each, then the project's own checks; every step runs, and the target fails
 # if any of them failed. The engine's sign-off runs beside the top's layout,
-# and the checks on the final databases run side by side. The ECO of release
-# 1.3 (xcorr_top-row_last) is built after the top's layout and takes the
-# top's checks in steps of its own. A step that fails leaves its name in
-# build/signoff/failed.
+# and the checks on the final databases run side by side. A step that fails
+# leaves its name in build/signoff/failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS  ?=
 SIGNOFF_JOBS   ?= 6
@@ -425,7 +437,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed
 signoff_step    = $(1) || echo "$(2)" >> $(SIGNOFF_FAILED)
 
 .PHONY: signoff-layout signoff-checks $(addprefix signoff-step-,engine top-layout top final final-faults flat ir netsim-xcorr_engine \
-        netsim-xcorr_top netsim-fault handoff row-last flat-row-last ir-row-last netsim-xcorr_top-row_last handoff-row-last)
+        netsim-xcorr_top netsim-fault handoff)
 
 signoff:
 	mkdir -p $(BUILD)/signoff
@@ -443,40 +455,23 @@ signoff-step-engine:
 
 signoff-step-top-layout:
 	$(MAKE) final-xcorr_top
-	$(MAKE) row-last-final
 
-signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff \
-                  row-last flat-row-last ir-row-last netsim-xcorr_top-row_last handoff-row-last)
+signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff)
 
 signoff-step-top:
 	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS),signoff xcorr_top)
 
-# After the top's own sign-off: two DRC runs of the top side by side need more
-# memory than the machine has (a trial's DRC was stopped by the kernel's
-# out-of-memory killer).
-signoff-step-row-last: signoff-step-top
-	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top-row_last.toml --out $(BUILD)/signoff/xcorr_top-row_last \
-	  $(SIGNOFF_FLAGS),signoff xcorr_top-row_last)
-	$(call signoff_step,$(MAKE) row-last-record,row-last-record)
-
 signoff-step-final:
 	$(call signoff_step,$(MAKE) check-final-xcorr_engine,check-final-xcorr_engine)
 	$(call signoff_step,$(MAKE) check-final-xcorr_top,check-final-xcorr_top)
-	$(call signoff_step,$(MAKE) check-final-xcorr_top-row_last,check-final-xcorr_top-row_last)
 
 signoff-step-final-faults:
 	$(call signoff_step,$(MAKE) check-final-fault,check-final-fault)
-	$(call signoff_step,$(MAKE) check-final-fault-xcorr_top-row_last,check-final-fault-xcorr_top-row_last)
 	$(call signoff_step,$(MAKE) check-scan-select,check-scan-select)
-	$(call signoff_step,$(MAKE) check-scan-select-xcorr_top-row_last,check-scan-select-xcorr_top-row_last)
-	$(call signoff_step,$(MAKE) check-scan-select-fault-xcorr_top-row_last,check-scan-select-fault-xcorr_top-row_last)
 
 signoff-step-flat:
 	$(call signoff_step,$(MAKE) flat-timing,flat-timing)
 	$(call signoff_step,$(MAKE) check-flat-fault,check-flat-fault)
-
-signoff-step-flat-row-last:
-	$(call signoff_step,$(MAKE) flat-timing-row-last,flat-timing-row-last)
 
 # The shift IR and netlist runs read each level's scan order, which the final
 # check writes: they wait for it (in the clean run of 3d70a31 the shift IR
@@ -487,13 +482,10 @@ signoff-step-ir: signoff-step-final
 	$(call signoff_step,$(MAKE) ir-shift-xcorr_top,ir-shift-xcorr_top)
 	$(call signoff_step,$(MAKE) ir-shift-fault,ir-shift-fault)
 
-signoff-step-ir-row-last: signoff-step-ir
-	$(call signoff_step,$(MAKE) ir-shift-xcorr_top-row_last,ir-shift-xcorr_top-row_last)
-
 # A static pattern: make seeks no implicit rule for a phony target, so a plain
 # pattern rule here left both netlist steps out of make signoff, silently,
 # from commit 707b7d4 on.
-signoff-step-netsim-xcorr_engine signoff-step-netsim-xcorr_top signoff-step-netsim-xcorr_top-row_last: \
+signoff-step-netsim-xcorr_engine signoff-step-netsim-xcorr_top: \
     signoff-step-netsim-%: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-xstate-$*,netsim-xstate-$*)
 	$(call signoff_step,$(MAKE) netsim-shift-$*,netsim-shift-$*)
@@ -501,19 +493,12 @@ signoff-step-netsim-xcorr_engine signoff-step-netsim-xcorr_top signoff-step-nets
 
 signoff-step-netsim-fault: signoff-step-final
 	$(call signoff_step,$(MAKE) netsim-fault,netsim-fault)
-	$(call signoff_step,$(MAKE) netsim-fault-xcorr_top-row_last,netsim-fault-xcorr_top-row_last)
 
-# The hand-off views take the IR tables from sign-off and the shift IR check,
-# the ECO's from its own.
-signoff-step-handoff: signoff-step-top signoff-step-ir signoff-step-row-last signoff-step-ir-row-last
+# The hand-off views take the IR tables from sign-off and the shift IR check.
+signoff-step-handoff: signoff-step-top signoff-step-ir
 	$(call signoff_step,$(MAKE) handoff,handoff)
 	$(call signoff_step,$(MAKE) check-handoff,check-handoff)
 	$(call signoff_step,$(MAKE) check-handoff-fault,check-handoff-fault)
-
-# make handoff builds the ECO's views too, on the engine's.
-signoff-step-handoff-row-last: signoff-step-handoff
-	$(call signoff_step,$(MAKE) check-handoff-xcorr_top-row_last,check-handoff-xcorr_top-row_last)
-	$(call signoff_step,$(MAKE) check-handoff-fault-xcorr_top-row_last,check-handoff-fault-xcorr_top-row_last)
 
 # A spare flop of the final database joined to the nearest clock leaf with
 # room, timed before and after on placement estimates
@@ -555,9 +540,6 @@ include scripts/netsim.mk
 
 # Hand-off views
 include scripts/handoff.mk
-
-# Release 1.3: CTRL.ROW_LAST in metal alone
-include eco/row_last/row_last.mk
 
 # -----------------------------------------------------------------------------
 # Documents and landing checks

@@ -27,6 +27,7 @@ module axil_registers (
   input  logic                 s_axil_rready,
 
   output logic                 enable,
+  output logic                 row_last,
   output logic                 commit_valid,
   input  logic                 adopt,
   input  logic                 busy,
@@ -197,11 +198,14 @@ module axil_registers (
   end
 
   // Control registers
+  // ROW_LAST (CTRL bit 1) reaches each window as the sequencer issues its descriptor.
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
-      enable <= 1'b0;
+      enable   <= 1'b0;
+      row_last <= 1'b0;
     end else if (write_fire && write_address == ADDR_CTRL && s_axil_wstrb[0]) begin
-      enable <= s_axil_wdata[0];
+      enable   <= s_axil_wdata[0];
+      row_last <= s_axil_wdata[1];
     end
   end
 
@@ -278,7 +282,7 @@ module axil_registers (
   always_comb begin
     read_mapped = 1'b1;
     case (s_axil_araddr)
-      ADDR_CTRL:         read_value = {31'd0, enable};
+      ADDR_CTRL:         read_value = {30'd0, row_last, enable};
       ADDR_COMMIT:       read_value = {31'd0, commit_bit};
       ADDR_STATUS:       read_value = {frame_count, 12'd0, adopted_bit, read_error_bit, commit_bit, busy_sample};
       ADDR_LANES:        read_value = {24'd0, LANES_VALUE};

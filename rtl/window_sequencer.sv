@@ -8,6 +8,7 @@ module window_sequencer (
   input  logic                   scan_en,
 
   input  logic                   enable,
+  input  logic                   row_last,
   input  logic                   commit_valid,
   input  logic                   mbist_active,
   output logic                   frame_start,
@@ -146,7 +147,8 @@ module window_sequencer (
   assign descriptor_push            = issue;
   assign descriptor_column          = column;
   assign descriptor_row             = row;
-  assign descriptor_last            = last_column && last_row;
+  // With ROW_LAST the last window of every row closes a packet, not only the frame's last.
+  assign descriptor_last            = last_column && (last_row || row_last);
   assign descriptor_tag             = frame_tag;
   assign descriptor_vx              = vx;
   assign descriptor_vy              = vy;

@@ -98,6 +98,7 @@ module xcorr_top
   // ===========================================================================
 
   logic             enable;
+  logic             row_last;
   logic             commit_valid;
   logic             frame_start;
   logic             busy;
@@ -145,6 +146,7 @@ module xcorr_top
     .s_axil_rvalid           (s_axil_rvalid),
     .s_axil_rready           (s_axil_rready),
     .enable                  (enable),
+    .row_last                (row_last),
     .commit_valid            (commit_valid),
     .adopt                   (frame_start),
     .busy                    (busy),
@@ -214,6 +216,7 @@ module xcorr_top
     .rst_n                      (core_rst_n_sync),
     .scan_en                    (scan_en),
     .enable                     (enable),
+    .row_last                   (row_last),
     .commit_valid               (commit_valid),
     .mbist_active               (mbist_active),
     .frame_start                (frame_start),

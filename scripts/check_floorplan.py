@@ -6,7 +6,7 @@
          [--spares-used FILE]
 
 Reads the level's views from flow/LEVEL/setup.tcl and exits 1 on any miss.
-With --final the database is the routed one, and the hold buffers' share of
+With --final the database is the routed one, and the hold cells' share of
 the cell area is held to its limit too. With --order the chains' order is
 written to FILE, the scan chain order hand-off. --spares-used names the
 spares that an ECO has wired, one a line (6_final_spares_used.txt).
@@ -28,6 +28,10 @@ MAX_CHANNEL_UM = 50.0
 MAX_HOLD_SHARE = 8.0      # percent of cell area, fill left out
 TOP_LAYER = {"xcorr_engine": "Metal5", "xcorr_top": "TopMetal1"}
 SUPPLY_LAYER = {"xcorr_engine": "TopMetal1", "xcorr_top": "TopMetal2"}
+ENGINE_GRID = {"Metal1", "Metal5", "TopMetal1"}
+HOLD_KINDS = [("hold_mode_", "mode repair"), ("hold_flat_port_", "port delays"), ("hold_pix_scan_", "link delays"),
+              ("hold_reset_removal", "reset removal"), ("hold", "timing repair")]
+SUPPLIES = ("VDD", "VSS")
 
 
 def settings(level):
@@ -158,6 +162,76 @@ def check_supply_pins(report, block, layer):
             for pin in bterm.getBPins():
                 layers.update(box.getTechLayer().getName() for box in pin.getBoxes())
         report.check(layers == {layer}, f"supply pins of {name} on {layer}: {sorted(layers) or 'none'}")
+
+
+def via_layers(box):
+    """Bottom and top metal of a special via."""
+    via = box.getTechVia() or box.getBlockVia()
+    return via.getBottomLayer().getName(), via.getTopLayer().getName()
+
+
+def check_grid(report, block, values):
+    """The engine's grid outside the SRAMs and their halos: the layers of its
+    rails and straps, Metal5 straps over every row within their pitch for each
+    net, and each strap joined to its rails and to the TopMetal1 straps."""
+    dbu = block.getDbUnitsPerMicron()
+    halo = round(float(values["macro_halo"]) * dbu)
+    reach = round(float(values["metal5_strap_rows"]) * 3.78 * dbu)
+    blocked = [(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+               for box in (inst.getBBox() for inst in macros(block))]
+
+    def outside(x0, y0, x1, y1):
+        return not any(bx0 < x1 and x0 < bx1 and by0 < y1 and y0 < by1 for bx0, by0, bx1, by1 in blocked)
+
+    layers = set()
+    straps = {name: [] for name in SUPPLIES}
+    vias = {name: [] for name in SUPPLIES}
+    for name in SUPPLIES:
+        net = block.findNet(name)
+        if net is None:
+            report.check(False, f"grid: no net {name}")
+            return
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                shape = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                if box.isVia():
+                    vias[name].append((via_layers(box), shape))
+                    continue
+                # The via stacks' own patches are not straps.
+                if not outside(*shape) or max(box.getDX(), box.getDY()) < 10 * dbu:
+                    continue
+                layer = box.getTechLayer().getName()
+                layers.add(layer)
+                if layer == "Metal5":
+                    straps[name].append(shape)
+    report.check(layers == ENGINE_GRID, f"grid layers beside the SRAMs: {sorted(layers) or 'none'}, "
+                                        f"want {sorted(ENGINE_GRID)}")
+
+    # Every row within one strap pitch of a Metal5 strap of each net
+    step = 10 * dbu
+    bare = []
+    for row in block.getRows():
+        box = row.getBBox()
+        y = (box.yMin() + box.yMax()) // 2
+        for name in SUPPLIES:
+            for x in range(box.xMin() + step // 2, box.xMax() - step // 2 + 1, step):
+                if not any(x0 <= x <= x1 and abs((y0 + y1) // 2 - y) <= reach for x0, y0, x1, y1 in straps[name]):
+                    bare.append(f"{name} at ({x / dbu:.1f}, {y / dbu:.2f})")
+    count = sum(len(found) for found in straps.values())
+    report.check(count > 0 and not bare,
+                 f"Metal5 straps over the rows: {count} straps, {len(bare)} row points with no strap of a net "
+                 f"within {reach / dbu:.2f} um {bare[:3]}")
+
+    # Each strap joined to its rails (Metal4 to Metal5) and to TopMetal1
+    loose = []
+    for name in SUPPLIES:
+        for x0, y0, x1, y1 in straps[name]:
+            cuts = Counter(layers for layers, (vx0, vy0, vx1, vy1) in vias[name]
+                           if vx0 < x1 and vx1 > x0 and vy0 < y1 and vy1 > y0)
+            if not cuts[("Metal4", "Metal5")] or not cuts[("Metal5", "TopMetal1")]:
+                loose.append(f"{name} ({x0 / dbu:.1f}, {y0 / dbu:.2f}) to {x1 / dbu:.1f}")
+    report.check(count > 0 and not loose,
+                 f"Metal5 straps joined to their rails and to TopMetal1: {len(loose)} not {loose[:3]}")
 
 
 def scan_driver(net):
@@ -296,8 +370,8 @@ def print_classes(block, spares, dbu):
     """Cell count and area by class, fill and macros left out."""
     everything = cells(block)
     own = [inst for inst in everything if inst.getName() not in spares]
-    classes = [("logic", [inst for inst in own if not inst.getName().startswith("hold")]),
-               ("hold buffers", [inst for inst in own if inst.getName().startswith("hold")])]
+    classes = [("logic", [inst for inst in own if not is_hold_cell(inst)]),
+               ("hold cells", [inst for inst in own if is_hold_cell(inst)])]
     classes += [(f"spare {kind}s", [inst for inst, _, _ in spares.of(kind)]) for kind in ("gate", "flop", "tie")]
     total_count = len(everything)
     total_area = sum(area(inst.getMaster()) for inst in everything)
@@ -523,6 +597,7 @@ def engine(report, block, values, spares):
     report.check(values["max_signal_layer"] == TOP_LAYER["xcorr_engine"],
                  f"routing layers up to {values['max_signal_layer']}")
     check_supply_pins(report, block, SUPPLY_LAYER["xcorr_engine"])
+    check_grid(report, block, values)
 
     chains = len([bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")])
     check_scan(report, block, spares, chains)
@@ -589,24 +664,36 @@ def top(report, block, values, spares):
     check_spares(report, block, spares, halos + channels, "the SRAM halos and channels", values)
 
 
+def is_hold_cell(inst):
+    """A cell of a hold step: every such step names its cells hold*, and a
+    delay cell counts whatever its name."""
+    return inst.getName().startswith("hold") or inst.getMaster().getName().startswith("sg13g2_dlygate")
+
+
 def check_hold_share(report, block, spares):
-    """Hold buffers, which the repair names hold*, against the cell area.
-    Spares are left out of the area, so that the pool never dilutes the
-    share."""
+    """Hold cells against the cell area. Spares are left out of the area, so
+    that the pool never dilutes the share."""
     total = 0
     hold = 0
-    count = 0
+    kinds = Counter()
+    unnamed = []
     for inst in cells(block):
         if inst.getName() in spares:
             continue
         size = area(inst.getMaster())
         total += size
-        if inst.getName().startswith("hold"):
+        if is_hold_cell(inst):
             hold += size
-            count += 1
+            name = inst.getName()
+            kind = next((kind for prefix, kind in HOLD_KINDS if name.startswith(prefix)), "unnamed")
+            kinds[kind] += 1
+            if kind == "unnamed":
+                unnamed.append(name)
     share = 100.0 * hold / total if total else 100.0
     report.check(share < MAX_HOLD_SHARE,
-                 f"hold buffers: {count}, {share:.2f}% of cell area (limit {MAX_HOLD_SHARE:g}%)")
+                 f"hold cells: {sum(kinds.values())}, {share:.2f}% of cell area (limit {MAX_HOLD_SHARE:g}%); "
+                 + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    report.check(not unnamed, f"delay cells outside the hold* names: {len(unnamed)} {unnamed[:3]}")
 
 
 def read_used(path):

@@ -9,7 +9,7 @@
 
 Sections: gds lef netlist lib spef sdc scan spares ir. Exits 1 on any miss,
 and on any file, tool run or report line that can't be read. A LEVEL may
-name an ECO variant (xcorr_top-row_last): its views carry its level's name,
+name an ECO variant (xcorr_top-NAME): its views carry its level's name,
 its sources come from its own build folder, and its spare list must leave
 out the spares of its 6_final_spares_used.txt. --move-pin shifts one pin of
 a LEF along its edge, and --move-spare one row of a spare list east, for the
@@ -58,7 +58,7 @@ class Report:
 
 
 def design_of(level):
-    """The level that a variant (xcorr_top-row_last) changes"""
+    """The level that a variant (xcorr_top-NAME) changes"""
     return level.split("-")[0]
 
 

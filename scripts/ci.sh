@@ -45,8 +45,6 @@ step docs make docs
 step function_top signoff_partial signoff/xcorr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step long_run make long-run
 step bist_stuck_rtl make bist-stuck-rtl
-step row_last_src make row-last-src
-step function_row_last signoff_partial signoff/xcorr_top-row_last.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_row_last
 step function_engine signoff_partial signoff/xcorr_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_engine
 
 # Flow through global placement of the engine

@@ -6,7 +6,7 @@
 #          sta -no_init -exit scripts/flat_timing.tcl
 #
 # Reads the final netlists of the top and of the engine from their build
-# folders (build/xcorr_top, or an ECO's build/xcorr_top-row_last), links
+# folders (build/xcorr_top, or an ECO's build/xcorr_top-NAME), links
 # the engines as their own netlist under the top, annotates each level's
 # extracted parasitics (the engine's at each of its four places), reads the
 # top's sign-off constraints of the mode, and propagates the clocks at one

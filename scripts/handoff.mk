@@ -23,7 +23,7 @@ handoff_run = mkdir -p $(HANDOFF)/$(1)/logs && /usr/bin/time -f "%e s %M kB" -o 
 
 # Views of one level, the IR table last: it fails where a workload has no
 # result on the database, and the other views should stand by then. An ECO
-# variant's views (handoff/xcorr_top-row_last/xcorr_top.lef) carry the name
+# variant's views (handoff/xcorr_top-NAME/xcorr_top.lef) carry the name
 # of the level that it changes.
 handoff_views = $(addprefix $(HANDOFF)/$(1)/$(call level_of,$(1)), .gds .lef .v .pg.v _scan_order.txt _spares.csv \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
@@ -45,7 +45,7 @@ handoff_engine_env = $(if $(filter xcorr_top,$(1)),ENGINE_LIB=$(HANDOFF)/xcorr_e
 handoff_used     = $(if $(filter $(VARIANTS),$(1)),$(HANDOFF_SOURCE)/$(1)/6_final_spares_used.txt)
 handoff_used_env = $(if $(filter $(VARIANTS),$(1)),SPARES_USED=$(HANDOFF_SOURCE)/$(1)/6_final_spares_used.txt)
 
-# Arguments: the build folder (xcorr_top or xcorr_top-row_last) and its level
+# Arguments: the build folder (xcorr_top or xcorr_top-NAME) and its level
 define handoff_rules
 $(HANDOFF)/$(1)/$(2).gds: $(HANDOFF_SOURCE)/$(1)/6_final.gds
 	mkdir -p $$(@D)

@@ -7,7 +7,7 @@
   handoff_files.py spef NOMINAL CORNER OUT
   handoff_files.py ir LEVEL BUILD OUT_DIR
 
-LEVEL may name an ECO variant (xcorr_top-row_last), whose files are read
+LEVEL may name an ECO variant (xcorr_top-NAME), whose files are read
 from its own build and sign-off folders and written under its level's name.
 """
 

@@ -15,7 +15,7 @@ IR_SHIFT_TIMEOUT ?= 1800
 ir_shift = cd $(CURDIR) && env LEVEL=$(1) BUILD_DIR=$(2) FLOW_DIR=$(CURDIR)/flow IR_LIMITS=$(3) IR_REPORT=$(4) \
   IR_VCD=$(5) timeout -k 60 $(IR_SHIFT_TIMEOUT) $(OPENROAD) scripts/ir_shift.tcl > $(basename $(4)).log 2>&1
 
-# An ECO variant of the top (xcorr_top-row_last) is checked as the top, on
+# An ECO variant of the top (xcorr_top-NAME) is checked as the top, on
 # its own database and activity, with its files named after it.
 IR_SHIFT_TARGETS := xcorr_engine xcorr_top $(VARIANTS)
 

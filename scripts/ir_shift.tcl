@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 
 # The power report and drop maps are named after the report, so that an
-# ECO variant (xcorr_top-row_last.txt) keeps the base level's files.
+# ECO variant (xcorr_top-NAME.txt) keeps the base level's files.
 set report $::env(IR_REPORT)
 set report_dir [file dirname $report]
 set report_name [file rootname [file tail $report]]

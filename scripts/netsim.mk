@@ -18,7 +18,7 @@ NETSIM_SEED   ?= 1
 NETSIM_TIMEOUT_xcorr_engine ?= 1800
 NETSIM_TIMEOUT_xcorr_top    ?= 7200
 
-# An ECO variant of the top (xcorr_top-row_last) runs as the top on its own
+# An ECO variant of the top (xcorr_top-NAME) runs as the top on its own
 # netlist, database, scan order and list of used spares, in its own folder.
 NETSIM_TARGETS := $(NETSIM_LEVELS) $(VARIANTS)
 netsim_level    = --level $(call level_of,$(1)) $(if $(filter $(VARIANTS),$(1)),--variant $(1))

@@ -141,7 +141,7 @@ proc repair_test_modes {hold_margin {setup_margin 0.0} {rounds 3}} {
           continue
         }
       }
-      insert_delay_cells $pin $count mode_hold_${::stage}
+      insert_delay_cells $pin $count hold_mode_${::stage}
       incr fixed
     }
     puts $report [format "# round %d: %d endpoints given delay cells, %d left: %s" $round $fixed \

@@ -163,7 +163,8 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Cell rows and TopMetal1 straps, which are the block's supply pins
+# Cell rows and TopMetal1 straps, which are the block's supply pins, with
+# via stacks at every crossing
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 2}]
@@ -178,3 +179,76 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Metal5 straps
+# Metal5 runs along the rails, which pdngen cannot join to a parallel layer,
+# so the straps are laid here. Each one covers a rail of its own net, every
+# tenth row boundary for each net, and meets pdngen's stacks to the TopMetal1
+# straps of that net. A stack of its own at each crossing of the other net's
+# TopMetal1 straps joins it to its rail there too. Near an SRAM the strap
+# stops short of the SRAM grid's Metal5.
+set tech       [[$block getDataBase] getTech]
+set metal5     [$tech findLayer Metal5]
+set rail_pitch [expr {round($row_height * $dbu)}]
+set core_y     [expr {round($core_margin_y * $dbu)}]
+set strap_half [expr {round($metal5_strap_width * $dbu / 2)}]
+set clearance  [expr {round($metal5_clearance * $dbu)}]
+set pad_half   [expr {round(1.2 * $dbu)}]
+set stack_vias [lmap name {via1_2_2200_440_1_5_410_410 via2_3_2200_440_1_5_410_410
+                           via3_4_2200_440_1_5_410_410 via4_5_2200_440_1_5_410_410} {
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    error "via $name of the rail stacks not found"
+  }
+  set via
+}]
+
+proc special_boxes {net layer_name} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set nets  [list [$block findNet VDD] [$block findNet VSS]]
+set laid  0
+set joins 0
+foreach net $nets other [lreverse $nets] first {1 6} {
+  set swire      [odb::dbSWire_create $net ROUTED]
+  set obstacles  [special_boxes $other Metal5]
+  set crossings  [lmap box [special_boxes $other TopMetal1] {expr {([lindex $box 0] + [lindex $box 2]) / 2}}]
+  foreach rail [special_boxes $net Metal1] {
+    lassign $rail x0 y0 x1 y1
+    set centre [expr {($y0 + $y1) / 2}]
+    set index  [expr {round(double($centre - $core_y) / $rail_pitch)}]
+    if {$index % $metal5_strap_rows != $first} continue
+
+    foreach box $obstacles {
+      lassign $box bx0 by0 bx1 by1
+      if {$by1 + $clearance <= $centre - $strap_half || $by0 - $clearance >= $centre + $strap_half} continue
+      if {$bx1 + $clearance <= $x0 || $bx0 - $clearance >= $x1} continue
+      if {$bx0 + $bx1 < $x0 + $x1} {
+        set x0 [expr {max($x0, $bx1 + $clearance)}]
+      } else {
+        set x1 [expr {min($x1, $bx0 - $clearance)}]
+      }
+    }
+    if {$x1 - $x0 < 2 * $pad_half} continue
+
+    odb::dbSBox_create $swire $metal5 $x0 [expr {$centre - $strap_half}] $x1 [expr {$centre + $strap_half}] STRIPE
+    incr laid
+    foreach x $crossings {
+      if {$x - $pad_half < $x0 || $x + $pad_half > $x1} continue
+      foreach via $stack_vias {
+        odb::dbSBox_create $swire $via $x $centre STRIPE
+      }
+      incr joins
+    }
+  }
+}
+puts "Metal5 straps: $laid laid, $joins stacks to their rails at the other net's crossings"

@@ -27,6 +27,9 @@ set strap_width           2.20
 set strap_pitch           37.80
 set sram_strap_width      1.80
 set sram_strap_pitch      9.00
+set metal5_strap_width    1.80
+set metal5_strap_rows     10
+set metal5_clearance      1.00
 
 # Pins
 set pin_layers_vertical   Metal4

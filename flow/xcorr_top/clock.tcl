@@ -162,7 +162,7 @@ lassign [[sta::sta_to_db_inst [get_cells -of_objects $port_loads]] getLocation] 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $reset_net -load_pins $reset_loads \
   -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-  -buffer_name reset_removal_delay -net_name reset_removal_net
+  -buffer_name hold_reset_removal -net_name hold_reset_removal_net
 
 # -----------------------------------------------------------------------------
 # Antenna diodes at the engines' edges

@@ -78,7 +78,7 @@ proc delay_pix_scan_links {} {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name pix_scan_delay_$count -net_name pix_scan_delay_net_$count
+      -buffer_name hold_pix_scan_$count -net_name hold_pix_scan_net_$count
     incr count
   }
   puts "delay_pix_scan_links: $count links delayed"

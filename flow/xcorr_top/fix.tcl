@@ -62,7 +62,7 @@ proc delay_flat_port_endpoints {margin setup_margin} {
       foreach master $::flat_port_delay_cells {
         # insert_buffer may name the cell otherwise, and remove_buffers with
         # a name that matches nothing strips every buffer.
-        set name flat_port_delay_[incr ::flat_port_serial]
+        set name hold_flat_port_[incr ::flat_port_serial]
         set name [get_full_name [insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] \
           -load_pins $pin -location $location -buffer_name $name -net_name ${name}_net]]
         if {![llength [get_cells -quiet $name]]} {
@@ -79,7 +79,7 @@ proc delay_flat_port_endpoints {margin setup_margin} {
         if {$hold >= $margin} break
       }
       if {$best eq ""} break
-      set name flat_port_delay_[incr ::flat_port_serial]
+      set name hold_flat_port_[incr ::flat_port_serial]
       insert_buffer -buffer_cell $best -net [get_nets -of_objects $pin] -load_pins $pin \
         -location $location -buffer_name $name -net_name ${name}_net
       lappend cells $best
