@@ -19,10 +19,11 @@ gives each failing case, its severity, the fix and the test or run that covers i
 |      | The last pass holds search rows 14 |          | finish with them, and the next     | FIGURE cycles_per_window |
 |      | to 45, the base SRAM takes one     |          | window is written behind them      | against 272,000 / LANES  |
 |      | word per cycle and only 4 bursts   |          | under credits into a ring of       | and the memory model at  |
-|      | were outstanding, so 16 lanes      |          | search slots. At least 16 bursts   | 32 cycles.               |
-|      | needed 17,010 cycles against       |          | are outstanding against an assumed |                          |
-|      | 17,000 and 24 lanes 11,850 against |          | latency of up to 32 cycles. The    |                          |
-|      | 11,333.                            |          | budget, redone at 12, 16 and 24    |                          |
+|      | were outstanding, so 16 lanes      |          | search slots. The fetch queues up  | 32 cycles.               |
+|      | needed 17,010 cycles against       |          | to 16 rows ahead of the byte       |                          |
+|      | 17,000 and 24 lanes 11,850 against |          | aligner, against an assumed        |                          |
+|      | 11,333.                            |          | latency of up to 32 cycles. The    |                          |
+|      |                                    |          | budget, redone at 12, 16 and 24    |                          |
 |      |                                    |          | lanes, has no refill tail left.    |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | R2   | A row burst crossed a 4 KB         | serious  | A row that crosses a 4 KB boundary | Bench run straddle. The  |

@@ -242,10 +242,12 @@ Inside the block the core reset needs core_clk running while asserted only for t
 s_axil_aclk, whose latch takes the low enable in the next low phase of core_clk. After the release
 the block needs about 8 core_clk cycles. The top's core domain leaves reset at the second core_clk
 edge, the engines two edges later, and the AXI4-Lite domain at the second s_axil_aclk edge after
-that clock restarts. The 16 cycles are set by the frame store side, as below. The release sequence
-and what each reset does alone are given in the Sabarmati-XCORR Specification, Section 8. The two
-resets are independent and can overlap in any order. Because s_axil_aclk stays low during the core
-reset, the AXI4-Lite master sees no clock edge until the reset ends.
+that clock restarts. The AXI4-Lite ready signals are first high after the third s_axil_aclk edge,
+and a read or write presented earlier is accepted at the fourth. The 16 cycles are set by the frame
+store side, as below. The release sequence and what each reset does alone are given in the
+Sabarmati-XCORR Specification, Section 8. The two resets are independent and can overlap in any
+order. Because s_axil_aclk stays low during the core reset, the AXI4-Lite master sees no clock edge
+until the reset ends.
 
 core_rst_n must also reset the frame store's read port and the interconnect between it and the
 m_axi pins. The tile fetch takes read beats by count alone. It uses one ID, counts the beats of
@@ -352,14 +354,13 @@ The test is run in the following steps.
 4. Read MBIST_STATUS. DONE is 1, and FAIL at 0 means that every SRAM passed. Otherwise FAIL_SRAM
    names each SRAM that failed.
 
-One controller in the top and one in each engine run the six March elements on all SRAMs
-together, 10 operations per word, which is 2,560 core_clk cycles plus the last compares. The bench
-run bist measures about 2,586 core_clk cycles from the START write until START reads 0, and
-sign-off's gate-level runs of the final netlists measure 2,576 to 2,590, which is about 19.5 us at
-133 MHz. The test destroys
-the SRAM contents. It runs only while no frame is busy, a set committed during the test waits for
-its end, and the bench starts a frame right after the test without a reset. core_rst_n stops a
-running test and clears both registers.
+One controller in the top and one in each engine run the six March elements on all SRAMs together,
+10 operations per word, which is 2,560 core_clk cycles plus the last compares. With the engines' pin
+flops and the report through the AXI4-Lite domain, START reads 0 from the 1,286th s_axil_aclk edge
+after the START write's accepting edge, 2,572 core_clk cycles or 19.34 us later (Sabarmati-XCORR
+Interface, Section 5.2). The test destroys the SRAM contents. It runs only while no frame is busy, a
+set committed during the test waits for its end, and the bench starts a frame right after the test
+without a reset. core_rst_n stops a running test and clears both registers.
 
 7 Power
 =======

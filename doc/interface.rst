@@ -126,8 +126,9 @@ most 4. Rows are clipped to the frame, so only bytes inside the frame are read, 
 byte inside is not read at all. A row that crosses a 4 KB boundary is split into two bursts, and no
 burst ever crosses one. All reads use one ID, so responses return in order.
 
-The master keeps at least 16 bursts outstanding when credits allow and the frame store accepts them,
-and the frame store may limit the count by holding ARREADY low. The throughput of the
+The number of bursts outstanding is set inside the block, by the fetch's queue of 16 rows and by the
+engines' credits (Sabarmati-XCORR Specification, Sections 3.5 and 4), and is not a rule of the port.
+The frame store may limit it by holding ARREADY low. The throughput of the
 Sabarmati-XCORR Specification, Section 5, assumes that the first beat of a burst arrives within 32
 core_clk cycles of the address handshake and the following beats one per cycle. The master counts
 the beats of each burst from its ARLEN, and RLAST must mark the last. A beat with RRESP other than
@@ -302,6 +303,29 @@ THRESHOLD_PR  7:0    PR           RW      least peak ratio of a valid separation
 THRESHOLD_DR  26:0   DR           RW      least dynamic range M - m of a valid separation
 ============  =====  ===========  ======  ========================================================
 
+BUSY and READ_ERROR reach STATUS through flops of both clocks, and the end of a memory test reaches
+MBIST_CTRL and MBIST_STATUS through the engines' pin flops and the AXI4-Lite domain. A read therefore
+sees these changes some edges after the core_clk edge of the event, as given in the following table.
+s_axil_aclk edges are counted after that core_clk edge as in Section 5.3.
+
+=====================  ======================================  ==========================================
+Change                 Event at a core_clk edge                Reads that show it
+=====================  ======================================  ==========================================
+BUSY to 0              the last result word accepted on the    every read accepted at the third
+                       stream, with no further frame started   s_axil_aclk edge after the event or later,
+                                                               until a frame starts
+READ_ERROR to 1        a read beat with RRESP other than OKAY  the first read accepted at the third
+                       taken                                   s_axil_aclk edge after the event or later,
+                                                               unless a read at the second edge has
+                                                               returned it
+START to 0, DONE to 1  the write of 1 to START accepted        every read accepted at the 1,286th
+                                                               s_axil_aclk edge after the event or later,
+                                                               2,572 core_clk cycles (19.34 us) after it
+=====================  ======================================  ==========================================
+
+A read accepted at the first s_axil_aclk edge after the event returns the old value. START reads 1
+and DONE 0 in every read accepted from the first edge after the START write up to the 1,285th.
+
 The bits of MBIST_STATUS.FAIL_SRAM are assigned as in the following table.
 
 ========  =========================================
@@ -320,18 +344,22 @@ Bit       SRAM
 
 The slave serves one write and one read at a time, on independent channels. AWREADY and WREADY are
 one signal. It is high for one cycle after an s_axil_aclk edge at which AWVALID and WVALID are both
-high and no write response waits, so the address and data are accepted together at the following
-edge. ARREADY is high while no read is in progress, so a read is accepted at the first edge at which
-ARVALID is high. A read and a write raised in the same cycle are therefore accepted one edge apart,
-the read first. BVALID or RVALID is raised at the accepting edge and holds until the response is
-taken.
+high, AWREADY is low and no write response waits, so the address and data are accepted together at
+the following edge. A response still waits at the edge that takes it, so with BREADY high the next
+write is accepted at the second edge after the edge that takes the response, three edges after the
+previous write. ARREADY is high while no read is in progress, so a read is accepted at the first
+edge at which ARVALID is high. A read and a write raised in the same cycle are therefore accepted
+one edge apart, the read first. BVALID or RVALID is raised at the accepting edge and holds until the
+response is taken.
 
 A write takes effect at its accepting edge, and an event at the edge that reports it. A read returns
 the value that the register held before its accepting edge, so it does not see an update made at
 that edge.
 
 The outcome wherever two requests meet on one register or on the pending set is given in the
-following table. An edge is a rising edge of s_axil_aclk unless core_clk is named. The last column
+following table. An edge is a rising edge of s_axil_aclk unless core_clk is named. Every s_axil_aclk
+edge is made from a core_clk edge through the clock gate and counts as at that core_clk edge, so the
+next s_axil_aclk edge after a core_clk edge is one made from a later core_clk edge. The last column
 names the testbench run that exercises the case (Sabarmati-XCORR Specification, Section 12.2) as
 test=NAME after its plusarg, with the phase that the run reports. None marks a case that no run
 exercises, which is a gap in verification.
@@ -373,10 +401,10 @@ exercises, which is a gap in verification.
 | Write of 1 to COMMIT while   | COMMIT reads 1 from the accepting edge. The    | test=registers (phases adoption      |
 | COMMIT reads 0, with ENABLE  | frame starts at the second core_clk edge after | sweep at even offsets and adoption   |
 | at 1, no test running and no | it, where the pending set is copied to the     | edge) and every run on a model case. |
-| frame being issued           | active set. The following s_axil_aclk edge     | Phase adoption edge checks the edge  |
-|                              | reports the adoption, which clears COMMIT,     | that reports the adoption, and the   |
-|                              | sets ADOPTED and increments FRAME_COUNT.       | others check the adoption and its    |
-|                              |                                                | status.                              |
+| frame being issued           | active set. The next s_axil_aclk edge after    | Phase adoption edge checks the edge  |
+|                              | the start reports the adoption, which clears   | that reports the adoption, and the   |
+|                              | COMMIT, sets ADOPTED and increments            | others check the adoption and its    |
+|                              | FRAME_COUNT.                                   | status.                              |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Write of 1 to CTRL.ENABLE    | The frame starts at the first core_clk edge    | test=registers (phase adoption, and  |
 | while a committed set waits  | after the accepting edge, and the next         | phase adoption sweep at odd          |
@@ -472,11 +500,15 @@ at a later core_clk edge the new value. The window keeps that value until its wo
 stream, whatever is written afterwards. The word of a window of column COLS-1 carries m_axis_tlast
 = 1 if the window carries ROW_LAST = 1, or if it is the frame's last window.
 
-The sequencer issues a window a few cycles before tile fetch offers its first read, and keeps at
-most four windows in flight in the fit, so a write during a frame reaches a window at a point that
-software cannot choose. Every window whose first tile read was offered on m_axi before the
-accepting edge keeps the old value, and so may the window after it. Every later window of the
-frame takes the new one, so that the packets change once, at a row boundary or within a row.
+The sequencer issues a window when tile fetch takes it into its intake register (Sabarmati-XCORR
+Specification, Section 4), which can be a whole window run before the first tile read of the window.
+A write during a frame therefore reaches the windows from a point that software cannot choose. Every
+window whose first tile read was offered on m_axi before the accepting edge keeps the old value, and
+so does every window before it. A window is issued only after the engines have released every base
+row of the window three places before it, so every window that comes three or more places after a
+window with a read beat accepted after the accepting edge takes the new value. Which window between
+these first takes the new value is not specified, and windows without tile reads can lie between
+them. The packets change once, at a row boundary or within a row.
 To change ROW_LAST for whole frames, write it only while STATUS.BUSY reads 0, that is before the
 first frame is committed with ENABLE at 1 or after the last word of a frame has been accepted and
 before the next frame starts. A write with ENABLE at 0 stops no frame in progress (Section 5.2), so
@@ -510,16 +542,16 @@ The outcome wherever a ROW_LAST write meets a frame or a reset is given in the f
 |                              |                                                | reset after writes).                 |
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Write of ROW_LAST during a   | The windows issued after the accepting edge    | test=frames,row_last (phase ROW_LAST |
-| frame                        | carry the new value and those issued before    | write during a frame) sets ROW_LAST  |
-|                              | it the old one. The packets change once in the | within the run of window (0, 0) of a |
-|                              | frame; no word is lost, added or reordered,    | 1 x 3 frame, after that window's     |
-|                              | and the frame's last word carries              | reads. A window counts as issued     |
-|                              | m_axis_tlast as always.                        | before the accepting edge when one   |
-|                              |                                                | of its reads or its word came at or  |
-|                              |                                                | before that edge, and after it when  |
-|                              |                                                | the fit of the window above came     |
-|                              |                                                | later. A fit comes after the last    |
-|                              |                                                | read of its window and at least one  |
+| frame                        | carry the new value and those issued at or     | write during a frame) sets ROW_LAST  |
+|                              | before it the old one. A window whose first    | within the run of window (0, 0) of a |
+|                              | tile read was offered before the accepting     | 1 x 3 frame, after that window's     |
+|                              | edge keeps the old value, and one three or     | reads. A window counts as issued     |
+|                              | more places after a window with a read beat    | before the accepting edge when one   |
+|                              | accepted after that edge takes the new value.  | of its reads or its word came at or  |
+|                              | Which window first takes it is not specified.  | before that edge, and after it when  |
+|                              | The packets change once in the frame, no word  | the fit of the window above came     |
+|                              | is lost, added or reordered, and the frame's   | later. A fit comes after the last    |
+|                              | last word carries m_axis_tlast as always.      | read of its window and at least one  |
 |                              |                                                | run of PASSES x 1,024 + 1 cycles     |
 |                              |                                                | after the first. The run requires    |
 |                              |                                                | the first window with the new value  |
@@ -560,8 +592,8 @@ low, s_axil_aclk is low, and s_axil_awready, s_axil_wready, s_axil_arready, s_ax
 s_axil_rvalid are low. While pix_rst_n holds the pass-through in reset, pix_out_valid is low. The
 minimum lengths, the effect of each reset alone and the release sequence are given in the
 Sabarmati-XCORR Specification, Section 8. A transfer that the master starts in the first s_axil_aclk
-cycle after the reset waits on its ready signal until the AXI4-Lite domain leaves reset and is then
-served normally.
+cycle after the reset waits on its ready signal. The ready signals are first high after the third
+s_axil_aclk edge, and a read or write presented earlier is accepted at the fourth.
 
 The outcome of a reset that meets a transfer is given in the following table. The bench run is named
 as in Section 5.3.

@@ -177,9 +177,10 @@ valid or not, and then uses entry c if flag c is set and SEED otherwise. The off
 separations are latched from that predictor once, before the first tile request of the window.
 
 A fit with a non-zero mask writes its velocity to entry c and sets flag c, and only then counts as
-completed. A fit with a zero mask completes without a write, and the window below takes the seed.
-The window below therefore never waits for an entry that will not come, which would hang a
-one-column grid whose top window has no valid separation.
+completed. A fit with a zero mask completes without a write, so the window below takes entry c as an
+earlier row of the frame left it, or the seed if no row has written it. The window below therefore
+never waits for an entry that will not come, which would hang a one-column grid whose top window has
+no valid separation.
 
 Flags are cleared by reset and at each frame start. The frame tag is a 3-bit frame counter that
 advances at each frame start, and every window carries the value current when it was started. A
@@ -338,8 +339,13 @@ For each window and each engine the fetch requests base rows 0 to 31 and search 
 stream in order, as credits allow. The engines take turns row by row. Within an engine the row that
 the engine will consume first goes ahead, search row j going with base rows j-1 and j, and rows of
 an older window always go first. A row with no pixel inside the frame is zero-filled without a read,
-in its place in the order. The fetch accepts a new window while it holds fewer than two unfinished
-ones. The bursts are described in the Sabarmati-XCORR Interface, Section 2.
+in its place in the order. Every requested or zero-filled row takes an entry of a 16-entry queue
+until the byte aligner starts on it, and no burst of a further row is issued while the queue is
+full. The fetch holds at most two unfinished windows (windows with rows not yet requested or
+zero-filled). A new window is accepted into an intake register while the register is empty, and
+leaves it when every row stream has finished the window before it and has been set up for the new
+one, so a window can be accepted a whole window run before its first tile read. The bursts are
+described in the Sabarmati-XCORR Interface, Section 2.
 
 Results leave in window order through the 256-word result queue. While the stream is held off the
 queue fills, then the fit waits and the engines stall, and no result is lost.
@@ -399,8 +405,9 @@ run therefore starts directly after the last pass.
 
 In the last pass the four engines ask for 28 beats every 32 cycles, with 3 beats per unaligned base
 row and 4 per search row, and the 128-bit port carries 32. At 32 cycles of latency and about 3.5
-beats per burst this needs about nine bursts in flight, and the fetch keeps at least 16. Over a
-whole window the four engines read at most 1,120 beats, about 7% of the port.
+beats per burst this needs about nine bursts in flight, against the 16 rows that the fetch's queue
+holds (Section 4). Over a whole window the four engines read at most 1,120 beats, about 7% of the
+port.
 
 The budget at the three lane counts is given in the following table.
 
@@ -579,17 +586,18 @@ ends.
 The release sequence of each domain is given in the following table. Edges are counted from the
 release of the pin, with recovery met.
 
-============  ====================================  =======================================
+============  ====================================  ==========================================
 Domain        Leaves reset                          First transfer
-============  ====================================  =======================================
+============  ====================================  ==========================================
 top core      second core_clk rising edge           m_axi and m_axis from the third edge
 engines       two core_clk edges after the top      internal only
               core domain
-AXI4-Lite     second s_axil_aclk rising edge, the   ready signals rise after that edge, and
-              clock starting after the core domain  an access presented earlier waits
-              leaves reset
+AXI4-Lite     second s_axil_aclk rising edge, the   ready signals first high after the third
+              clock starting after the core domain  s_axil_aclk edge, and a read or write
+              leaves reset, at the fourth core_clk  presented earlier accepted at the fourth
+              edge
 pass-through  second pix_clk rising edge            the word sampled at the third edge
-============  ====================================  =======================================
+============  ====================================  ==========================================
 
 9 Scan
 ======
