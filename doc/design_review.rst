@@ -184,7 +184,7 @@ showed no fault are listed after it.
 | E1   | A frame would end after its first  | serious  | The change leaves descriptor_last  | Equivalence of the final |
 |      | row. In release 1.2's netlist the  |          | as it is and moves the four        | netlist with the patched |
 |      | gate that forms descriptor_last    |          | entries' D pins to a net of their  | RTL, and bench run       |
-|      | (last_column and last_row) also    |          | own, last_column and (last_row or  | test=frames,row_last     |
+|      | (last_column and last_row) also    |          | own, last_column and (last_row or  | test=frames              |
 |      | feeds the sequencer's own end of   |          | ROW_LAST), built from two spares.  | (phase ROW_LAST row      |
 |      | frame, since synthesis shared it.  |          |                                    | widths), whose frames of |
 |      |                                    |          |                                    | two rows deliver every   |
@@ -196,14 +196,14 @@ showed no fault are listed after it.
 |      | windows would stop after 4.        |          |                                    |                          |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | E2   | A write of 2 to CTRL, meant to set | minor    | The interface states that a write  | Bench run                |
-|      | ROW_LAST, also clears ENABLE, so   |          | of CTRL sets both bits, and that   | test=frames,row_last     |
+|      | ROW_LAST, also clears ENABLE, so   |          | of CTRL sets both bits, and that   | test=frames              |
 |      | no frame after the one in progress |          | software keeps ENABLE's value in   | (phase ROW_LAST reset    |
 |      | starts.                            |          | the same write (Section 5.4).      | value): a set committed  |
 |      |                                    |          |                                    | with ROW_LAST alone      |
 |      |                                    |          |                                    | starts no frame.         |
 +------+------------------------------------+----------+------------------------------------+--------------------------+
 | E3   | The AXI4-Lite domain has no reset  | low      | The interface says so, and its     | Bench run                |
-|      | of its own, so the case of a reset |          | table gives core_rst_n and         | test=resets,row_last     |
+|      | of its own, so the case of a reset |          | table gives core_rst_n and         | test=resets              |
 |      | of that domain alone during a      |          | pix_rst_n alone during a frame     | (phases ROW_LAST core    |
 |      |                                    |          |                                    | reset and ROW_LAST pix   |
 |      |                                    |          |                                    | resets).                 |

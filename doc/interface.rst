@@ -8,14 +8,13 @@ Revisions
 =========  =====================================================================================
 Release    Change at the interface
 =========  =====================================================================================
-1.2        As described below wherever no release is named.
+1.2        As described below, but CTRL bit 1 is reserved: it reads 0 and ignores writes.
 1.3        CTRL bit 1, ROW_LAST (Sections 3, 5.1, 5.2 and 5.4). With ROW_LAST at 0, its reset
            value, every port, register and stream word is that of release 1.2, bit for bit.
            Release 1.3 is a metal-only change of release 1.2's top level; the engines are
            those of release 1.2.
+1.4        No change at the interface. Both levels are laid out again, ROW_LAST included.
 =========  =====================================================================================
-
-In release 1.2, CTRL bit 1 is reserved: it reads 0 and ignores writes.
 
 1 Top-Level Ports
 =================
@@ -160,7 +159,7 @@ Bits   Field    Meaning
 =====  =======  ===============================================================
 
 An invalid window carries the predictor velocity that was used for its tiles. m_axis_tlast is 1 on
-the word of window (COLS-1, ROWS-1) of each frame and 0 otherwise. In release 1.3 it is also 1 on
+the word of window (COLS-1, ROWS-1) of each frame and 0 otherwise. From release 1.3 it is also 1 on
 the word of every window (COLS-1, r) that carries ROW_LAST = 1 (Section 5.4), so that each window
 row forms one packet. With COLS = 1 every word then carries m_axis_tlast.
 
@@ -232,7 +231,7 @@ pending values.
 ============  ==============  ==========  ==========  ===================================
 Address       Register        Access      Reset       Purpose
 ============  ==============  ==========  ==========  ===================================
-0x00          CTRL            RW          0x00000000  enable; row packets (release 1.3)
+0x00          CTRL            RW          0x00000000  enable; row packets (from release 1.3)
 0x04          COMMIT          RW          0x00000000  commit of the pending set
 0x08          STATUS          RO, RC      0x00000000  state, errors and frame count
 0x0C          LANES           RO          0x0000000C  lanes per engine
@@ -267,7 +266,7 @@ Register      Bits   Field        Access  Meaning
 ============  =====  ===========  ======  ========================================================
 CTRL          0      ENABLE       RW      frames may start while 1, and clearing it lets a frame
                                           in progress finish
-CTRL          1      ROW_LAST     RW      release 1.3: while 1, m_axis_tlast also marks the last
+CTRL          1      ROW_LAST     RW      from release 1.3: while 1, m_axis_tlast also marks the last
                                           window of each row (Section 5.4); reserved in 1.2
 COMMIT        0      COMMIT       W1, RO  writing 1 commits the pending set, and the bit reads 1
                                           from then until the set is adopted at a frame start
@@ -486,8 +485,8 @@ exercises, which is a gap in verification.
 | address                      |                                                | reset values).                       |
 +------------------------------+------------------------------------------------+--------------------------------------+
 
-5.4 ROW_LAST (release 1.3)
---------------------------
+5.4 ROW_LAST (from release 1.3)
+-------------------------------
 
 ROW_LAST is written with ENABLE by any write of CTRL whose WSTRB bit 0 is 1, and takes effect at
 the write's accepting edge like every register (Section 5.3). A write of CTRL therefore sets both
@@ -520,63 +519,63 @@ The outcome wherever a ROW_LAST write meets a frame or a reset is given in the f
 +------------------------------+------------------------------------------------+--------------------------------------+
 | Situation                    | Outcome                                        | Bench run                            |
 +==============================+================================================+======================================+
-| Write of ROW_LAST while      | Every frame that starts after the write has    | test=frames,row_last (phases         |
-| STATUS.BUSY reads 0          | m_axis_tlast on the last window of each row    | ROW_LAST reset value, ROW_LAST row   |
-|                              | while the bit is 1, and on the frame's last    | widths and ROW_LAST between frames), |
-|                              | window alone while it is 0.                    | whose plusargs +test=frames          |
-|                              |                                                | +row_last add these phases after     |
-|                              |                                                | those of test=frames. After a core   |
-|                              |                                                | reset CTRL reads 0, and bit 1 reads  |
-|                              |                                                | back alone with bits 31:2 at 0. A    |
-|                              |                                                | set committed with ROW_LAST at 1 and |
-|                              |                                                | ENABLE at 0 must not start until     |
-|                              |                                                | both are written. Frames of 3 x 2    |
-|                              |                                                | and 1 x 2 windows with ROW_LAST at 1 |
-|                              |                                                | give 4 packets of 8 words. The bit   |
-|                              |                                                | is then cleared while STATUS.BUSY    |
-|                              |                                                | reads 0, and window (0, 0) of the    |
-|                              |                                                | next frame must come without         |
-|                              |                                                | m_axis_tlast. test=registers checks  |
-|                              |                                                | bit 1 with the other fields (phases  |
-|                              |                                                | read and write, register bits and    |
-|                              |                                                | reset after writes).                 |
+| Write of ROW_LAST while      | Every frame that starts after the write has    | test=frames (phases ROW_LAST reset   |
+| STATUS.BUSY reads 0          | m_axis_tlast on the last window of each row    | value, ROW_LAST row widths and       |
+|                              | while the bit is 1, and on the frame's last    | ROW_LAST between frames), which runs |
+|                              | window alone while it is 0.                    | these phases after its model cases.  |
+|                              |                                                | After a core reset CTRL reads 0, and |
+|                              |                                                | bit 1 reads back alone with bits     |
+|                              |                                                | 31:2 at 0. A set committed with      |
+|                              |                                                | ROW_LAST at 1 and ENABLE at 0 must   |
+|                              |                                                | not start until both are written.    |
+|                              |                                                | Frames of 3 x 2 and 1 x 2 windows    |
+|                              |                                                | with ROW_LAST at 1 give 4 packets of |
+|                              |                                                | 8 words. The bit is then cleared     |
+|                              |                                                | while STATUS.BUSY reads 0, and       |
+|                              |                                                | window (0, 0) of the next frame must |
+|                              |                                                | come without m_axis_tlast.           |
+|                              |                                                | test=registers checks bit 1 with the |
+|                              |                                                | other fields (phases read and write, |
+|                              |                                                | register bits and reset after        |
+|                              |                                                | writes).                             |
+|                              |                                                |                                      |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| Write of ROW_LAST during a   | The windows issued after the accepting edge    | test=frames,row_last (phase ROW_LAST |
-| frame                        | carry the new value and those issued at or     | write during a frame) sets ROW_LAST  |
-|                              | before it the old one. A window whose first    | within the run of window (0, 0) of a |
-|                              | tile read was offered before the accepting     | 1 x 3 frame, after that window's     |
-|                              | edge keeps the old value, and one three or     | reads. A window counts as issued     |
-|                              | more places after a window with a read beat    | before the accepting edge when one   |
-|                              | accepted after that edge takes the new value.  | of its reads or its word came at or  |
-|                              | Which window first takes it is not specified.  | before that edge, and after it when  |
-|                              | The packets change once in the frame, no word  | the fit of the window above came     |
-|                              | is lost, added or reordered, and the frame's   | later. A fit comes after the last    |
-|                              | last word carries m_axis_tlast as always.      | read of its window and at least one  |
-|                              |                                                | run of PASSES x 1,024 + 1 cycles     |
-|                              |                                                | after the first. The run requires    |
-|                              |                                                | the first window with the new value  |
-|                              |                                                | within these bounds, one change,     |
-|                              |                                                | every word in order and m_axis_tlast |
-|                              |                                                | on the last, and reports the bounds, |
-|                              |                                                | 1 to 1.                              |
+| Write of ROW_LAST during a   | The windows issued after the accepting edge    | test=frames (phase ROW_LAST write    |
+| frame                        | carry the new value and those issued at or     | during a frame) sets ROW_LAST within |
+|                              | before it the old one. A window whose first    | the run of window (0, 0) of a 1 x 3  |
+|                              | tile read was offered before the accepting     | frame, after that window's reads. A  |
+|                              | edge keeps the old value, and one three or     | window counts as issued before the   |
+|                              | more places after a window with a read beat    | accepting edge when one of its reads |
+|                              | accepted after that edge takes the new value.  | or its word came at or before that   |
+|                              | Which window first takes it is not specified.  | edge, and after it when the fit of   |
+|                              | The packets change once in the frame, no word  | the window above came later. A fit   |
+|                              | is lost, added or reordered, and the frame's   | comes after the last read of its     |
+|                              | last word carries m_axis_tlast as always.      | window and at least one run of       |
+|                              |                                                | PASSES x 1,024 + 1 cycles after the  |
+|                              |                                                | first. The run requires the first    |
+|                              |                                                | window with the new value within     |
+|                              |                                                | these bounds, one change, every word |
+|                              |                                                | in order and m_axis_tlast on the     |
+|                              |                                                | last, and reports the bounds, 1 to   |
+|                              |                                                | 1.                                   |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| core_rst_n during a frame    | ROW_LAST returns to 0 with the register file,  | test=resets,row_last (phase ROW_LAST |
-| with ROW_LAST at 1           | and the frame ends without its last word as    | core reset), with plusargs           |
-|                              | in Section 6. The next frame, committed after  | +test=resets +row_last, resets the   |
-|                              | the reset, has m_axis_tlast on its last window | core during window (0, 1) of a 1 x 3 |
-|                              | alone unless ROW_LAST is written to 1 again.   | frame with ROW_LAST at 1, whose      |
-|                              |                                                | first word must carry m_axis_tlast.  |
-|                              |                                                | CTRL must read 0 in the first        |
-|                              |                                                | access, no word may follow, and a 1  |
-|                              |                                                | x 2 frame with ENABLE alone gives 1  |
-|                              |                                                | packet. It reports 1 of 3 words      |
-|                              |                                                | before the reset.                    |
+| core_rst_n during a frame    | ROW_LAST returns to 0 with the register file,  | test=resets (phase ROW_LAST core     |
+| with ROW_LAST at 1           | and the frame ends without its last word as    | reset) resets the core during window |
+|                              | in Section 6. The next frame, committed after  | (0, 1) of a 1 x 3 frame with         |
+|                              | the reset, has m_axis_tlast on its last window | ROW_LAST at 1, whose first word must |
+|                              | alone unless ROW_LAST is written to 1 again.   | carry m_axis_tlast. CTRL must read 0 |
+|                              |                                                | in the first access, no word may     |
+|                              |                                                | follow, and a 1 x 2 frame with       |
+|                              |                                                | ENABLE alone gives 1 packet. It      |
+|                              |                                                | reports 1 of 3 words before the      |
+|                              |                                                | reset.                               |
+|                              |                                                |                                      |
 +------------------------------+------------------------------------------------+--------------------------------------+
-| pix_rst_n during a frame     | ROW_LAST and the frame are not affected: the   | test=resets,row_last (phase ROW_LAST |
-| with ROW_LAST at 1           | packets are those of a frame without the       | pix resets) applies 3 pix resets     |
-|                              | reset.                                         | during a 1 x 2 frame with ROW_LAST   |
-|                              |                                                | at 1 and reads CTRL after each. The  |
-|                              |                                                | frame must give 2 packets, and       |
+| pix_rst_n during a frame     | ROW_LAST and the frame are not affected: the   | test=resets (phase ROW_LAST pix      |
+| with ROW_LAST at 1           | packets are those of a frame without the       | resets) applies 3 pix resets during  |
+|                              | reset.                                         | a 1 x 2 frame with ROW_LAST at 1 and |
+|                              |                                                | reads CTRL after each. The frame     |
+|                              |                                                | must give 2 packets, and             |
 |                              |                                                | pix_out_valid is checked at every    |
 |                              |                                                | pix_clk edge.                        |
 +------------------------------+------------------------------------------------+--------------------------------------+

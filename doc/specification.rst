@@ -38,9 +38,8 @@ Scan chains        SCAN_CHAINS = 18 (Section 9)
 Outline            3,243.36 x 2,162.16 um (Section 10, fixed at RTL freeze)
 =================  ==================================================================
 
-The releases of the block are given in the following table. Release 1.3 changes the top in metal
-alone, and every statement of this specification holds for both releases unless a release is
-named.
+The releases of the block are given in the following table. This specification describes release
+1.4, and a statement that names an earlier release holds for that release alone.
 
 =======  ====================================================================================
 Release  Change
@@ -49,6 +48,9 @@ Release  Change
 1.3      CTRL.ROW_LAST, TLAST at the end of each window row, as a metal-only change of release
          1.2's top (Section 14). The engines, the base layers and the release 1.2 build are
          unchanged.
+1.4      ROW_LAST built from the RTL with the rest of the top (Section 14), Metal5 straps in the
+         engine's grid (Section 11), and one name prefix for the cells of every hold step
+         (Section 12.3). Both levels are laid out again.
 =======  ====================================================================================
 
 2 Function
@@ -204,8 +206,8 @@ while COMMIT reads 1, so a frame never starts with a partly written set. Clearin
 further frames from starting and lets a frame in progress finish. The register map and the outcome
 of colliding accesses are given in the Sabarmati-XCORR Interface, Section 5.
 
-Each frame's last window carries TLAST on the result stream. In release 1.3, CTRL.ROW_LAST set to 1
-also puts TLAST on the last window of every row, so that each row leaves as one packet. The
+Each frame's last window carries TLAST on the result stream. CTRL.ROW_LAST set to 1 (from release
+1.3) also puts TLAST on the last window of every row, so that each row leaves as one packet. The
 sequencer samples ROW_LAST as it issues each window, and the window keeps that value through the
 fit and the result queue (Sabarmati-XCORR Interface, Section 5.4).
 
@@ -659,8 +661,11 @@ The tester applies a pattern in the following steps.
 6. To leave test, with every clock low, scan_en and test_mode go to 0 and both resets are applied at
    their minimum length, because the state after a test is arbitrary.
 
-Hold buffers must stay under 8% of the cell area at each level. The links between groups need none,
-as shown above. The chain entries at the scan inputs of the top and of each engine are timed against
+Hold cells must stay under 8% of the cell area at each level. They are the buffers and delay cells
+that every hold step of the flow inserts: the timing repair's, the test-mode repair's, the top's
+port and pass-through link delays and its reset removal delay. Each step names its cells with the
+prefix hold, and the final check counts every cell so named and every delay cell, whatever its
+name (Section 12.3). The links between groups need none, as shown above. The chain entries at the scan inputs of the top and of each engine are timed against
 their pins with a minimum input delay of 0 and need a delay per chain, sized to the group's
 insertion delay at both corners. At the top the flow sizes them against core_clk's pin edge, 0.5 ns
 early, whose path to u_engine1 is longer than scan_clk_engine1's, so the delay is larger than shift
@@ -749,7 +754,33 @@ scan_clk_top in the third.
 =============
 
 The engine routes signals on Metal1 to Metal5 and builds its grid on Metal5 and TopMetal1, with its
-supply pins on TopMetal1. The top routes signals up to TopMetal1 and puts its power straps on
+supply pins on TopMetal1. Its grid is given in the following table.
+
+==================  ========================================================================
+Part                Engine grid
+==================  ========================================================================
+Rails               Metal1, 0.44 um, on every row boundary, VDD and VSS in turn
+TopMetal1 straps    2.2 um at a pitch of 37.8 um for each net, VDD and VSS 18.9 um apart,
+                    the supply pins
+Metal5 straps       1.8 um over every tenth rail of each net, a pitch of 37.8 um, VDD and
+                    VSS 18.9 um apart, stopped 1 um short of the SRAM grid
+Rail stacks         Metal1 to TopMetal1 where a rail crosses a TopMetal1 strap of its net,
+                    and Metal1 to Metal5 where a strapped rail crosses the other net's strap
+SRAM grid           Metal5, 1.8 um at 9.0 um, across each SRAM's Metal4 supply pins and
+                    joined to TopMetal1
+==================  ========================================================================
+
+Metal5 runs along the rails, so it cannot cross them, and each Metal5 strap lies on a rail of its
+own net. Rows are 3.78 um high and the rails alternate, so a pitch of ten rows, 37.8 um, keeps every
+strap of one net on that net's rails and gives a square mesh with the TopMetal1 straps. A strapped
+rail is joined to the grid every 18.9 um rather than every 37.8 um, and the Metal5 mesh carries
+current across between the TopMetal1 straps. With the spacing of 0.24 um that a wide wire needs,
+each strap takes about 5.4 of the 0.42 um Metal5 tracks, so the two nets take 11 of every 90 tracks
+over the logic, about 12% of Metal5. The straps are laid by the floorplan script after pdngen, which
+joins only layers that cross. A row next to an SRAM can lie up to one pitch from a strap of a net,
+because the straps stop at the SRAM's halo.
+
+The top routes signals up to TopMetal1 and puts its power straps on
 TopMetal2, which cross the engines and connect to their TopMetal1 pins. The straps are 14 um wide in
 pairs at a pitch of about 60 um. Each channel carries a TopMetal1 trunk 14 um wide for each rail
 from edge to edge, 4 um apart, and the band's 2.2 um TopMetal1 straps are left out where they would
@@ -905,6 +936,12 @@ their gaps at both corners with the sign-off derates and parasitics. A four-stat
 that no control output is unknown after reset. The memory BIST runs March C- on all 18 SRAMs of the
 final netlists, the engine's four on its own netlist, which serves all four instances.
 
+The floorplan check holds each placed level to its outline, macros, pins, keep-outs, scan chains and
+spare clusters, and at the engine to the grid of Section 11: rails, Metal5 and TopMetal1 beside the
+SRAMs, a Metal5 strap of each net within one strap pitch of every row, and each strap joined to its
+rails and to TopMetal1. On the final database it also holds the hold cells to their share of
+Section 9, and fails on a delay cell without the hold prefix.
+
 12.4 Results
 ------------
 
@@ -1043,69 +1080,23 @@ join) and arrive later still by its own wire's delay. Such a flop must take a sp
 cluster that splits a full leaf nearby, as Section 13.3 plans, rather than a long wire to a leaf
 with room.
 
-14 Release 1.3 Change
-=====================
+14 ROW_LAST
+===========
 
-Release 1.3 adds CTRL.ROW_LAST, which puts TLAST on the last window of each row (Section 2.7;
-Sabarmati-XCORR Interface, Section 5.4), as a metal-only change of release 1.2's top. The engines
-and every base layer stay as release 1.2 built them.
-
-14.1 Logic
-----------
-
-The RTL change adds one register bit and two gates of logic to the top, given as a patch in
-eco/row_last/rtl.patch. The register is written with ENABLE, reads back in CTRL bit 1, and feeds
-the descriptor's last bit as follows.
+CTRL.ROW_LAST puts TLAST on the last window of each row (Section 2.7; Sabarmati-XCORR Interface,
+Section 5.4). The register is written with ENABLE, reads back in CTRL bit 1, and feeds the
+descriptor's last bit as follows.
 
     descriptor_last = last_column && (last_row || row_last)
 
-In release 1.2's netlist the gate that forms last_column and last_row also drives the sequencer's
-own end-of-frame decision, so the change leaves that net alone and gives the four descriptor
-entries a net of their own (Sabarmati-XCORR Design Review, case E1). The spares that the layout
-script (eco/row_last/layout.tcl) uses, each found by query as the unused spare nearest the nets
-that it joins, are given in the following table.
+The descriptor entries take this bit from a gate of their own, apart from the sequencer's
+end-of-frame decision, which keeps last_column and last_row alone (Sabarmati-XCORR Design Review,
+case E1). The bench exercises the bit in the ROW_LAST phases of test=frames and test=resets
+(Section 12.2).
 
-========================  ================  ==============================================
-Spare                     Cell              Function
-========================  ================  ==============================================
-spare_c29_sdfrbpq_2_0     sg13g2_sdfrbpq_2  the ROW_LAST register, in scan chain 10
-spare_c29_mux2_2_1        sg13g2_mux2_2     next state, from s_axil_wdata[1] on a CTRL write
-spare_c30_nand2_2_2       sg13g2_nand2_2    read address bits 3:0 at 0 and ROW_LAST
-spare_c30_or2_2_0         sg13g2_or2_2      with read address bits 7:4 not 0
-spare_c30_and2_2_0        sg13g2_and2_2     into the read image of bit 1, active low
-spare_c34_o21ai_1_1       sg13g2_o21ai_1    last_column and (last_row or ROW_LAST)
-spare_c34_inv_4_0         sg13g2_inv_4      drives the four descriptor entries
-========================  ================  ==============================================
-
-14.2 Clock, reset and scan
---------------------------
-
-The register takes the clock of CTRL.ENABLE from the leaf of that clock nearest a spare flop with
-room for a sink (clknet_leaf_45_top_axil_clk, six sinks before the change), the synchronized
-AXI4-Lite reset from a buffer of ENABLE's reset tree with four loads, and scan_en from a buffer of
-ENABLE's scan enable tree with seven loads, so that no net exceeds the kit's fanout limit of
-eight. It joins chain 10 between pending_threshold_ratio[0] and pending_prev_base[12], two
-registers of the same clock that lie next to each other in the chain's placement order, with a
-detour of 28.3 um. Chain 10 grows from 1,081 to 1,082 flops. The scan order hand-off view of the
-top is written again from the changed database.
-
-14.3 Routing
-------------
-
-The change joins 26 nets: 7 new ones, 12 functional nets that gain or lose pins, and 7 tie nets
-whose spares were freed. Their wires are taken off and routed again, and the detailed router may
-move the wires of a neighbour to make room. The sign-off configuration of the change
-(signoff/xcorr_top-row_last.toml) therefore allows at most one neighbour for each net that the
-change joins: nets_rerouted is held to 52. It also holds cells_added, cells_removed, cells_moved
-and cells_resized to 0, and freezes the ports, pins, pin order, outline, placement, base layers
-and clock tree of release 1.2's top, with the ROW_LAST flop as the one exception to the clock
-tree. The measured figures are given in the run record of release 1.3.
-
-14.4 Verification
------------------
-
-The patched bench (eco/row_last/tb.patch) keeps the twelve runs of Section 12.2 and adds the
-ROW_LAST cases of the Sabarmati-XCORR Interface, Section 5.4, to two of them: +test=frames
-+row_last and +test=resets +row_last. Release 1.3 is judged by its own sign-off configuration, with
-the top's limits, on the patched RTL synthesised as files.synth, and every project check of the top
-also runs on the changed database (Section 12.3).
+Release 1.3 added ROW_LAST as a metal-only change of release 1.2's top. Seven spare cells were
+wired on the top's routed database (a spare flop as the register, joined to a leaf of the AXI4-Lite
+clock and to scan chain 10, and six spare gates), with no cell added, moved or resized and 32 nets
+routed again. The patches, the layout script and the sign-off configuration of that change are kept
+in eco/row_last and run at commit 94c34c2, whose make builds release 1.3. From release 1.4 the same
+logic is synthesized, placed and routed with the rest of the top.

@@ -231,7 +231,7 @@ def check_grid(report, block, values):
             if not cuts[("Metal4", "Metal5")] or not cuts[("Metal5", "TopMetal1")]:
                 loose.append(f"{name} ({x0 / dbu:.1f}, {y0 / dbu:.2f}) to {x1 / dbu:.1f}")
     report.check(count > 0 and not loose,
-                 f"Metal5 straps joined to their rails and to TopMetal1: {len(loose)} not {loose[:3]}")
+                 f"Metal5 straps joined to their rails and to TopMetal1: {len(loose)} of {count} not {loose[:3]}")
 
 
 def scan_driver(net):
