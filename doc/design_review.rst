@@ -227,3 +227,41 @@ The other cases showed no fault:
   links around them. The chain grows from 1,081 to 1,082 flops, within 1,200, and the scan
   order view is written again. In capture mode the flop takes its next state from the same write
   enable as ENABLE.
+
+3 Release 1.4 Engine Grid
+=========================
+
+Release 1.4 adds Metal5 straps to the engine's grid over its logic (Sabarmati-XCORR Specification,
+Section 11). The grid plan was worked through on the engine's floorplan before the layout was run
+again, with the cases of a strap over a rail, a strap between rails, the end of a strap at an SRAM,
+the nets of the rails, and the Metal5 tracks that the straps take. The faults found are given in the
+following table.
+
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| Case | Failing case                       | Severity | Fix                                | Covered by               |
++======+====================================+==========+====================================+==========================+
+| G1   | The floorplan stopped. With Metal5 | serious  | pdngen builds the rails, the       | Floorplan check, grid    |
+|      | straps over the rails in pdngen's  |          | TopMetal1 straps and their stacks, | items, in CI, with its   |
+|      | core grid, its channel repair      |          | and the floorplan script then lays | fault case on a database |
+|      | found 106 channels on Metal1       |          | each Metal5 strap over a rail of   | without the straps;      |
+|      | beside the SRAMs that it could not |          | its net and a Metal1 to Metal5     | sign-off's grid, DRC and |
+|      | repair (PDN-0179), because it      |          | stack at each crossing of the      | LVS checks.              |
+|      | joins only layers that cross.      |          | other net's TopMetal1 straps.      |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+| G2   | Straps that pdngen can build,      | serious  | As G1: every strap lies on a rail  | Floorplan check, item    |
+|      | halfway between two rails, reach   |          | of its net and joins it at every   | joined to the rails and  |
+|      | the rails only through the         |          | TopMetal1 crossing of either net.  | to TopMetal1.            |
+|      | TopMetal1 straps. Every rail would |          |                                    |                          |
+|      | still take its current through one |          |                                    |                          |
+|      | stack every 37.8 um.               |          |                                    |                          |
++------+------------------------------------+----------+------------------------------------+--------------------------+
+
+The other cases showed no fault:
+
+- A strap that ran to the end of its rail would meet a Metal5 strap of the SRAM grid, which covers
+  the SRAM's halo, end to end. Where the other net's SRAM strap lies within 1 um of its line the
+  strap stops 1 um short.
+- Rails alternate between VDD and VSS from row to row, so a strap is laid only on a rail shape of
+  its own net, every tenth row boundary for each net.
+- The straps take about 12% of Metal5's tracks over the logic. The routed engine had no overflow
+  and no router violation, with Metal2 to Metal5 as before.
