@@ -16,13 +16,13 @@ ways of adding the straps were tried on the engine's floorplan database, each in
 =====================================  =========================================================
 Trial                                  Result
 =====================================  =========================================================
-pdngen, Metal5 1.8 um at 37.8 um over  stopped: ``[ERROR PDN-0179] Unable to repair all
-rails of each net, in the core grid    channels``, after 106 ``PDN-0178`` channels on Metal1
-                                       beside the SRAMs (x 603 to 765 um)
+pdngen, Metal5 1.8 um at 37.8 um over  stopped with PDN-0179 (unable to repair all channels)
+rails of each net, in the core grid    after 106 PDN-0178 channels on Metal1 beside the SRAMs
+                                       (x 603 to 765 um)
 pdngen, the same straps halfway        built, but the straps join only the TopMetal1 straps, so
 between rails                          each rail keeps one stack every 37.8 um (design review G2)
-pdngen, a second grid with             stopped: ``[ERROR PDN-0188] Existing grid does not support
-``-existing`` and a Metal5 stripe      adding Strap``
+pdngen, a second grid with -existing   stopped with PDN-0188 (existing grid does not support
+and a Metal5 stripe                    adding a strap)
 =====================================  =========================================================
 
 pdngen joins two layers only where their shapes cross, so a strap on a rail gets no stack of its

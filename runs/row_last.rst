@@ -212,4 +212,14 @@ fault cases                         each failed as it must
 ==================================  ====================================================================
 
 runs/signoff.csv gains the change's rows from this run, and the base levels' rows are unchanged.
-``signoff run --release`` has not yet been run on the three configurations.
+``signoff run --release`` was not run on the three configurations, so release 1.3 is not signed
+off.
+
+8 Status
+========
+
+Release 1.4 builds ROW_LAST from the RTL with the rest of the top and lays out both levels again
+(run record of release 1.4). The patches, the layout script and the change's sign-off
+configuration stay in eco/row_last, outside make and CI, and run at commit 94c34c2, whose make
+builds release 1.3. The configuration is now eco/row_last/xcorr_top-row_last.toml; at commit
+94c34c2 it is signoff/xcorr_top-row_last.toml.

@@ -100,3 +100,8 @@ ci_row_last,72be151,both,12,"CI (.ci/run) on a fresh clone with an empty HOME, w
 clean_engine_5,d74a2f3 (started at 991b4fb),xcorr_engine,12,"clean make signoff SIGNOFF_FLAGS=--record from a fresh clone, release 1.3 (4 h 44 min, status 0): SIGNOFF PASS, 28 checks; final database equal to release 1.2's (111c1071)",0.414,0.000,0.083,0,0,23689,399564,58.8
 clean_top_5,d74a2f3 (started at 991b4fb),xcorr_top,12,"same run: SIGNOFF PASS, 29 checks; every stage database equal to release 1.2's (final cda3de88); netlist shift run passed in the whole run",0.120,0.000,0.055,0,0,45571,915466,81.0
 clean_row_last,d74a2f3 (started at 991b4fb),xcorr_top-row_last,12,"same run: the change's SIGNOFF PASS, 30 checks (frozen, goals, equivalence, bench 21 of 21, mutants 28 of 30); 0 cells added, removed, moved or resized, 32 nets rerouted; check-final, scan-select, flat timing, shift IR, netlist xstate, shift and BIST, hand-off 37 of 37 all passed",0.120,0.000,0.055,0,0,45571,915466,81.0
+grid_trial_pdngen,before 9bec71e,xcorr_engine,12,"floorplan trials of Metal5 straps in pdngen: over the rails in the core grid stopped with PDN-0179 after 106 channels beside the SRAMs; halfway between rails built but joined only to TopMetal1; a second grid with -existing stopped with PDN-0188",,,,,,,,
+grid_check_old,94c34c2 scripts,xcorr_engine,12,"new floorplan check on the engine floorplan of the old grid: grid layers, straps over the rows and straps joined all fail",,,,,,,,
+engine_14,9bec71e,xcorr_engine,12,"release 1.4 developers' build, Metal5 straps laid by the floorplan script (105 straps, 1110 stacks): route 809 s, ECO 600 s, 0 router violations; check-final 0 misses, hold cells 1,142 (4.80%)",0.382,0.000,0.068,0,0,23664,399502,57.7
+signoff_engine_14,fdb5d16,xcorr_engine,12,"signoff run --record on engine_14: SIGNOFF PASS, 29 checks; IR VDD 0.067% (0.806 mV), VSS 0.065%; then signoff run --release: SIGNOFF PASS, 30 checks; netsim xstate, shift and BIST, shift IR (VDD 0.037%, VSS 0.044%) and check-final-fault pass",0.382,0.000,0.068,0,0,23664,399502,57.7
+ci_14,a0ca701,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 15 steps passed, beside the layout runs",,,,,,,,

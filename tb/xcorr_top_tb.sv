@@ -2735,6 +2735,15 @@ module xcorr_top_tb;
     end
   endtask
 
+  // A core reset ahead of a ROW_LAST phase
+  task automatic begin_row_last_phase(input string name);
+    phase = name;
+    core_reset_at(random_offset());
+    tlast_by_phase = 1'b1;
+    expected_count = 0;
+    check_zero_store();
+  endtask
+
   task automatic run_row_last_packets();
     int          first;
     int          lower;
@@ -2744,11 +2753,7 @@ module xcorr_top_tb;
     int          packets;
     longint      write_cycle;
 
-    phase = "ROW_LAST reset value";
-    core_reset_at(random_offset());
-    tlast_by_phase = 1'b1;
-    expected_count = 0;
-    check_zero_store();
+    begin_row_last_phase("ROW_LAST reset value");
     expect_register(CTRL, 32'h0, "CTRL after reset");
     reg_write(CTRL, CTRL_ROW_LAST, 4'hF, OKAY, "ROW_LAST alone");
     expect_register(CTRL, CTRL_ROW_LAST, "ROW_LAST alone");
@@ -2806,11 +2811,7 @@ module xcorr_top_tb;
     int words;
 
     // core reset within window (0, 1) of a one-column frame
-    phase = "ROW_LAST core reset";
-    core_reset_at(random_offset());
-    tlast_by_phase = 1'b1;
-    expected_count = 0;
-    check_zero_store();
+    begin_row_last_phase("ROW_LAST core reset");
     zero_frame(1, 3, small_seed(), first);
     reg_write(CTRL, CTRL_ENABLE | CTRL_ROW_LAST, 4'hF, OKAY, "ENABLE with ROW_LAST");
     commit_zero_frame();
