@@ -65,16 +65,20 @@ route_inputs      = $(BUILD)/$(1)/4_cts.odb $(FLOW_CORE) flow/lib/run_route.tcl 
 # with eco_buffers.tcl in both stages.
 eco_inputs        = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_CORE) flow/lib/run_eco.tcl flow/lib/antenna.tcl \
                     flow/lib/eco_buffers.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
-fix_inputs        = $(BUILD)/$(1)/5_eco.odb $(BUILD)/$(1)/5_eco.spef $(FLOW_CORE) flow/lib/run_fix.tcl flow/lib/antenna.tcl \
+fix_inputs        = $(BUILD)/$(1)/5_eco.odb $(BUILD)/$(1)/5_eco.spef $(FLOW_CORE) flow/lib/run_fix.tcl flow/lib/upsize.tcl flow/lib/antenna.tcl \
                     flow/lib/eco_buffers.tcl flow/lib/diodes.tcl flow/$(1)/fix.tcl $(call level_setup,$(1))
+close_inputs      = $(BUILD)/$(1)/5_fix.odb $(BUILD)/$(1)/5_fix.spef $(FLOW_CORE) flow/lib/run_close.tcl flow/lib/upsize.tcl flow/lib/antenna.tcl \
+                    flow/lib/eco_buffers.tcl flow/lib/diodes.tcl $(call level_setup,$(1))
 finish_inputs     = $(BUILD)/$(1)/$(call finish_from,$(1)).odb $(FLOW_CORE) flow/lib/run_finish.tcl $(call level_setup,$(1))
 
 # The top's ECO stage routes every net again after its repairs, so a fix
-# stage repairs what is left on the wires that the top keeps (run_fix.tcl).
+# stage repairs what is left on the wires that the top keeps (run_fix.tcl),
+# and a closing stage resizes on the fix stage's own extraction
+# (run_close.tcl).
 # The engine's ECO stage routes only the nets that it touched, and its final
 # stage reads the ECO's database.
 FIX_LEVELS  := xcorr_top
-finish_from  = $(if $(filter $(1),$(FIX_LEVELS)),5_fix,5_eco)
+finish_from  = $(if $(filter $(1),$(FIX_LEVELS)),5_close,5_eco)
 
 ENGINE_VIEWS := $(BUILD)/xcorr_engine/abstract/xcorr_engine.lef \
                 $(foreach corner,slow fast typ,$(BUILD)/xcorr_engine/abstract/xcorr_engine_$(corner).lib)
@@ -100,6 +104,9 @@ $(BUILD)/%/eco.key:       $$(call eco_inputs,$$*) FORCE
 	$(write_key)
 
 $(BUILD)/%/fix.key:       $$(call fix_inputs,$$*) FORCE
+	$(write_key)
+
+$(BUILD)/%/close.key:     $$(call close_inputs,$$*) FORCE
 	$(write_key)
 
 $(BUILD)/%/finish.key:    $$(call finish_inputs,$$*) FORCE
@@ -155,6 +162,13 @@ $(BUILD)/%/5_eco.spef: $(BUILD)/%/5_eco.odb flow/lib/run_extract.tcl
 
 $(BUILD)/%/5_fix.odb: $(BUILD)/%/fix.key
 	$(call run_openroad,$*,5_fix,fix,$(OPENROAD_ROUTE))
+
+$(BUILD)/%/5_fix.spef: $(BUILD)/%/5_fix.odb flow/lib/run_extract.tcl
+	cd $(CURDIR) && env LEVEL=$* BUILD_DIR=$(BUILD)/$* STAGE=5_fix $(OPENROAD) flow/lib/run_extract.tcl \
+	  > $(BUILD)/$*/5_fix_extract.log 2>&1 || { tail -20 $(BUILD)/$*/5_fix_extract.log; exit 1; }
+
+$(BUILD)/%/5_close.odb: $(BUILD)/%/close.key
+	$(call run_openroad,$*,5_close,close,$(OPENROAD_ROUTE))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/finish.key
 	export FINISH_FROM=$(call finish_from,$*); $(call run_openroad,$*,6_final,finish)
