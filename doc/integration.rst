@@ -44,7 +44,7 @@ on each layer of the east and west edges, where Metal3 and Metal5 pins share pos
 The bits of a bus are not in index order along the edge, because each pin is placed near its
 register, and the LEF view gives the position of every bit. The constant outputs
 (m_axi_araddr[3:0], m_axi_arlen[7:2], s_axil_bresp[0] and s_axil_rresp[0]) stand together at
-121.34 to 137.38 um on the north edge, which widens the spans of their buses.
+118.46 to 134.50 um on the north edge, which widens the spans of their buses.
 
 Sign-off drives every input with sg13g2_buf_4 and loads every output with 20 fF. The external
 delays are given in the Sabarmati-XCORR Interface, Section 8. The AXI4-Lite budgets count from the
@@ -62,39 +62,39 @@ the AXI4-Lite slave, as listed in the following table.
 ==================  ===  ======  ====================
 Port                Dir  Layer   Span (um)
 ==================  ===  ======  ====================
-core_clk            in   Metal4  3,119.52
-core_rst_n          in   Metal4  1,388.64
-m_axi_araddr[31:0]  out  Metal4  121.34 to 3,213.22
-m_axi_arlen[7:0]    out  Metal4  122.78 to 2,367.94
-m_axi_arvalid       out  Metal4  2,313.12
-m_axi_arready       in   Metal4  2,314.56
-m_axi_rdata[127:0]  in   Metal4  155.90 to 1,113.70
-m_axi_rresp[1:0]    in   Metal4  1,104.86 to 1,106.50
+core_clk            in   Metal4  3,120.96
+core_rst_n          in   Metal4  1,512.48
+m_axi_araddr[31:0]  out  Metal4  118.46 to 2,486.02
+m_axi_arlen[7:0]    out  Metal4  122.78 to 2,115.94
+m_axi_arvalid       out  Metal4  2,079.84
+m_axi_arready       in   Metal4  2,078.40
+m_axi_rdata[127:0]  in   Metal4  135.74 to 1,174.18
+m_axi_rresp[1:0]    in   Metal4  1,117.82 to 1,119.46
 m_axi_rlast         in   Metal4  3,240.48
-m_axi_rvalid        in   Metal4  1,102.08
-m_axi_rready        out  Metal4  1,100.64
-m_axis_tdata[63:0]  out  Metal4  2,228.06 to 3,214.66
-m_axis_tvalid       out  Metal4  2,202.24
-m_axis_tready       in   Metal4  2,199.36
-m_axis_tlast        out  Metal4  2,655.84
-s_axil_aclk         out  Metal4  1,693.92
-s_axil_awaddr[7:0]  in   Metal4  1,513.82 to 1,526.98
-s_axil_awvalid      in   Metal4  1,495.20
-s_axil_awready      out  Metal4  1,512.48
-s_axil_wdata[31:0]  in   Metal4  1,142.30 to 1,810.66
-s_axil_wstrb[3:0]   in   Metal4  1,476.38 to 1,771.78
-s_axil_wvalid       in   Metal4  1,496.64
-s_axil_wready       out  Metal4  1,511.04
-s_axil_bresp[1:0]   out  Metal4  135.74 to 1,503.94
-s_axil_bvalid       out  Metal4  1,502.40
-s_axil_bready       in   Metal4  1,493.76
-s_axil_araddr[7:0]  in   Metal4  1,557.02 to 1,568.74
-s_axil_arvalid      in   Metal4  1,175.52
-s_axil_arready      out  Metal4  1,182.72
-s_axil_rdata[31:0]  out  Metal4  1,172.54 to 1,807.78
-s_axil_rresp[1:0]   out  Metal4  132.86 to 1,587.46
-s_axil_rvalid       out  Metal4  1,185.60
-s_axil_rready       in   Metal4  1,176.96
+m_axi_rvalid        in   Metal4  1,441.92
+m_axi_rready        out  Metal4  1,444.80
+m_axis_tdata[63:0]  out  Metal4  2,258.30 to 3,214.66
+m_axis_tvalid       out  Metal4  2,317.44
+m_axis_tready       in   Metal4  2,297.28
+m_axis_tlast        out  Metal4  2,697.60
+s_axil_aclk         out  Metal4  1,619.04
+s_axil_awaddr[7:0]  in   Metal4  1,554.14 to 1,571.62
+s_axil_awvalid      in   Metal4  1,547.04
+s_axil_awready      out  Metal4  1,572.96
+s_axil_wdata[31:0]  in   Metal4  1,136.54 to 1,755.94
+s_axil_wstrb[3:0]   in   Metal4  1,438.94 to 1,747.30
+s_axil_wvalid       in   Metal4  1,548.48
+s_axil_wready       out  Metal4  1,578.72
+s_axil_bresp[1:0]   out  Metal4  124.22 to 1,551.46
+s_axil_bvalid       out  Metal4  1,552.80
+s_axil_bready       in   Metal4  1,544.16
+s_axil_araddr[7:0]  in   Metal4  1,607.42 to 1,617.70
+s_axil_arvalid      in   Metal4  1,153.92
+s_axil_arready      out  Metal4  1,158.24
+s_axil_rdata[31:0]  out  Metal4  1,162.46 to 1,783.30
+s_axil_rresp[1:0]   out  Metal4  132.86 to 1,627.78
+s_axil_rvalid       out  Metal4  1,161.12
+s_axil_rready       in   Metal4  1,155.36
 ==================  ===  ======  ====================
 
 2.2 South edge
@@ -129,7 +129,7 @@ following table. The layer column gives the number of bits on each layer.
 Port                 Dir  Layer                       Span (um)
 ===================  ===  ==========================  ====================
 pix_out_data[255:0]  out  Metal3 (143), Metal5 (113)  1,662.26 to 1,841.38
-pix_out_valid        out  Metal5                      1,664.88
+pix_out_valid        out  Metal5                      1,683.78
 ===================  ===  ==========================  ====================
 
 2.4 West edge
@@ -141,10 +141,10 @@ table.
 ==================  ===  ==========================  ====================
 Port                Dir  Layer                       Span (um)
 ==================  ===  ==========================  ====================
-pix_clk             in   Metal3                      1,702.68
-pix_rst_n           in   Metal5                      1,687.56
+pix_clk             in   Metal3                      1,688.82
+pix_rst_n           in   Metal5                      1,690.08
 pix_in_data[255:0]  in   Metal3 (142), Metal5 (114)  1,662.26 to 1,841.38
-pix_in_valid        in   Metal5                      1,683.78
+pix_in_valid        in   Metal5                      1,688.82
 ==================  ===  ==========================  ====================
 
 3 Clocks
@@ -446,8 +446,8 @@ and the engine's in the Run records: engine sign-off, run 11.
 ================
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
-xcorr_top. The views of both levels come from the clean build of commit 607787c, on which both
-levels read SIGNOFF PASS and release 1.2 was signed off (``check-handoff``: 72 of 72). The views are listed in the following
+xcorr_top. The views of release 1.4 come from the developers' build of commits 9bec71e to 85988ac,
+@HANDOFF@. The views are listed in the following
 table.
 
 ==================  ====================================  ==============================================
@@ -516,58 +516,49 @@ both corners in every mode, against the stagger rule of Section 3.2 and the spec
 skew limit of 0.6 ns, and the sign-off command's frozen check holds the base layers against this
 release's final database.
 
-10 Release 1.3
-==============
+10 Releases 1.3 and 1.4
+=======================
 
-Release 1.3 adds CTRL.ROW_LAST (Sabarmati-XCORR Interface, Section 5.4) to the top in metal
-alone, with seven spare cells of Section 9 (Sabarmati-XCORR Specification, Section 14). The
-engines and their views are release 1.2's. The top's views of release 1.3 are written by ``make
-handoff`` to ``build/handoff/xcorr_top-row_last/`` under the top's file names, from the change's
-final database ``build/xcorr_top-row_last/6_final.odb``, and differ from release 1.2's as given in
-the following table.
+Release 1.3 added CTRL.ROW_LAST (Sabarmati-XCORR Interface, Section 5.4) to release 1.2's top in
+metal alone, with seven spare cells of Section 9 (Sabarmati-XCORR Specification, Section 14). Its
+views are built by ``make handoff`` at commit 94c34c2, in ``build/handoff/xcorr_top-row_last/``.
+That release was not signed off.
 
-==================  =================================================================================
-View                Difference from release 1.2
-==================  =================================================================================
-GDS                 Metal and via shapes of the 32 nets that the change joined or the router moved;
-                    every base layer and fill cell as in release 1.2
-LEF                 none: the file is identical
-Liberty             the same 904 pins and 1,354 arcs at each corner, since the change reaches
-                    no new port
-Netlist             seven spares wired, 7 new nets, 19 nets with pins added or removed; no cell
-                    added, removed, moved or resized
-SPEF                the changed nets extracted again
-SDC                 the same constraints; one comment on the budgets' reference reads +0 ps
-                    for -0 ps
-Scan chain order    chain 10 holds spare_c29_sdfrbpq_2_0 between pending_threshold_ratio[0] and
-                    pending_prev_base[12], 1,082 flops
-Spare cells         the seven used spares are left out of the list
-==================  =================================================================================
-
-Software must write CTRL with ENABLE's value in bit 0 whenever it writes ROW_LAST, and should
-change ROW_LAST only while STATUS.BUSY reads 0. A chip that integrates release 1.2 takes release
-1.3 by exchanging the metal and via masks alone.
+Release 1.4 builds the same logic from the RTL and lays out both levels again. The engine's grid
+gains Metal5 straps over its logic (Sabarmati-XCORR Specification, Section 11), and every view of
+both levels is new: a chip that integrated release 1.2 or 1.3 takes release 1.4 as new layouts on
+every mask. The ports, the outline and the registers are those of release 1.3, and software sees
+no difference. Software must write CTRL with ENABLE's value in bit 0 whenever it writes ROW_LAST,
+and should change ROW_LAST only while STATUS.BUSY reads 0.
 
 11 Open Items
 =============
 
-Release 1.2, with the spare cells of Section 9, is signed off at commit 10c2e23: both levels read
-SIGNOFF PASS with ``signoff run --release`` (engine 30 checks, top 31 checks, nothing open) on the
-databases of one clean build of commit 607787c, in which both levels read SIGNOFF PASS and flat
-timing passed in every mode. Release 1.1 (commit eba8784) carries no spares.
-Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run; the full
-result queue and a result meeting a queue read are shown by the long run test=queue_full, on the
-RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in the
-following table.
+Release 1.4 is not signed off. Both levels read SIGNOFF PASS with ``signoff run --release`` on the
+developers' build, @TOPREL@, but flat timing across the hierarchy misses the group skew limit of
+0.6 ns in each engine (0.639 ns at the slow corner) and reads hold -0.115 ns (slow) and -0.043 ns
+(fast) from m_axi_rdata into the tile aligner. Release 1.2 (commit 10c2e23) remains the signed-off
+release. Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run;
+the full result queue and a result meeting a queue read are shown by the long run test=queue_full,
+on the RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in
+the following table.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-Top spare flop clock reach      The farthest spare flop of the top lies 565.6 um from a clock
+Engine group skew               Each engine's registers arrive over 0.639 ns at the slow corner,
+                                from its result port registers to search A's write data, against
+                                0.6 ns. A balance step in the engine's clock tree must close it,
+                                with a new layout of the top on the changed engine views
+Flat port hold                  m_axi_rdata reaches the aligner's beat registers 0.115 ns (slow)
+                                short of hold in flat timing, whose port budgets count from the
+                                engines' mean arrival too. The fix stage's flat port delays cover
+                                m_axis_tready, m_axi_arready and m_axi_rresp only
+Top spare flop clock reach      The farthest spare flop of the top lies 559.4 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a
                                 clock join there splits a full leaf with a spare buffer
                                 (Sabarmati-XCORR Specification, Section 13.4)
-Spare flop clock reach          The farthest spare flop of the engine lies 203 um from a clock
+Spare flop clock reach          The farthest spare flop of the engine lies 177 um from a clock
                                 leaf with room for one more sink, beyond the 150 um reach
                                 (Sabarmati-XCORR Specification, Section 13.4)
 Top shift-workload power        An estimate, because each engine counts with its own level's

@@ -1049,12 +1049,12 @@ one flop against the limit of 1,200. The scan-order hand-off view must then be w
 
 ``make spare-trial-<level>`` joins the spare flop of the final database that lies farthest from a
 clock leaf with room to that leaf, and times the level before and after on placement estimates of
-the wires. At the engine that flop lies 203.1 um from the nearest leaf with fewer than eight
-sinks, and at the top 565.6 um (spare_c54_sdfrbpq_2_0, at the east end of the band), where
-nearly every leaf already drives eight sinks.
+the wires. On the final databases of release 1.4 that flop lies 176.6 um from the nearest leaf with
+fewer than eight sinks at the engine, and 559.4 um at the top (spare_c53_sdfrbpq_2_0), where nearly
+every leaf already drives eight sinks.
 
-Release 1.3 joined a spare flop to a leaf in the routed top (Section 14), and the figures below
-are measured on its extracted wires against those of release 1.2. The flop lies 68.3 um from the
+Release 1.3 joined a spare flop to a leaf in release 1.2's routed top (Section 14), and the figures
+below are measured on its extracted wires against those of release 1.2. The flop lies 68.3 um from the
 leaf's buffer (sg13g2_buf_8, six sinks before the change). The AXI4-Lite clock's registers are
 its group.
 

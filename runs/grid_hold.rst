@@ -82,3 +82,83 @@ DRC, LVS, antennas                    clean                   clean
 The worst functional drop fell by about a third, and both worst nodes now lie on the clock spine
 (delaybuf_18_core_clk and delaybuf_5_core_clk). The engine has no test-mode hold cell, so both
 counts agree there.
+
+4 Top
+=====
+
+The top was laid out on the new engine's views and the RTL with ROW_LAST, from synthesis to GDS in
+about 2 h 10 min (route 1,947 s and ECO 2,087 s on eight threads). The route stage read WNS -0.125
+ns against -0.785 ns in release 1.2. After the fix stage the flow's final report read setup -0.109
+ns, of which the two worst paths ran from scan_en into the engines, which sign-off holds by case
+analysis, and one was functional. Sign-off's timing (``--only`` with every figure's check, to
+renew the record) then read::
+
+    FAIL  slack        56 of 57 items passed
+    setup/func/slow_1p08V_125C -0.046416 ns (at least 0), u_tile_fetch.u_request.setup_y[1]$_DFF_PN0_/Q
+      to u_tile_fetch.u_request.end_row[15]$_DFF_PN0_/D; 3 of 15892 endpoints miss, by 0.09988 ns in all
+
+The path runs through 23 gates of an adder and compare, with sg13g2_nand3_1 driving 45 fF at a
+0.64 ns transition. The fix stage had judged it on the ECO stage's extraction and then routed its
+changes again. A closing stage (flow/lib/run_close.tcl) now reads the fix stage's own extraction,
+gives the slow cells of the paths under the fix margin twice their drive, lets repair_timing resize
+and swap pins, and routes again the nets of the changed cells and of the swapped pins. Its first
+run, with repair_timing alone, swapped three pins and left the nets of the swapped pins with their
+old wires, because the stage routes again only the nets of moved or resized cells. That run was
+stopped and its database discarded, and the stage now takes those nets' wires off too. The second
+run sized 2 cells on 8 paths, swapped pins on 2 nets and routed 67 nets again.
+
+==========================  ====================  ====================
+Item                        After the fix stage   After closing
+==========================  ====================  ====================
+Setup, func, slow           -0.046 ns             +0.056 ns
+Hold, func, fast            +0.044 ns             +0.044 ns
+Failing setup endpoints     3                     0
+==========================  ====================  ====================
+
+5 Hold cells
+============
+
+Every hold step of the flow now names its cells with the prefix hold: the timing repair (hold*),
+the test-mode repair (hold_mode_STAGE_N, formerly mode_hold_*), the fix stage's flat port delays
+(hold_flat_port_N, formerly flat_port_delay_N), the pass-through link delays (hold_pix_scan_N,
+formerly pix_scan_delay_N) and the reset removal delay (hold_reset_removal, formerly
+reset_removal_delay). The final check counts every cell so named and every delay cell whatever its
+name, and fails on a delay cell without the prefix. ``make check-final-fault`` adds 3,000 delay
+cells named mode_hold_fault_N to the routed engine and must see both items fail::
+
+    FAIL  hold cells: 4142, 15.48% of cell area (limit 8%); timing repair 1142, unnamed 3000
+    FAIL  delay cells outside the hold* names: 3000 ['mode_hold_fault_22', ...]
+
+On the final databases of release 1.4 the check reads::
+
+    pass  hold cells: 1142, 4.80% of cell area (limit 8%); timing repair 1142                (engine)
+    pass  hold cells: 2371, 4.15% of cell area (limit 8%); link delays 89, mode repair 42,
+          port delays 31, reset removal 1, timing repair 2208                              (top)
+
+The top's 163 cells outside the timing repair, which the old count left out, are 0.24 points of
+its cell area: the timing repair's cells alone come to 3.91%.
+
+6 Flat timing
+=============
+
+``make flat-timing`` on the final databases misses in two ways::
+
+    func slow: setup 0.056, hold -0.115, skew top 0.469, skew u_engine1 0.639, ...
+    func fast: setup 2.995, hold -0.043, skew top 0.220, skew u_engine1 0.306, ...
+    shift slow: ..., gap top-u_engine4 2.216, gap u_engine4-u_engine3 3.167, ...
+    16 misses
+
+Group skew. Timed alone at the slow corner, the engine's registers arrive at 1.917 ns (the 64
+result port registers, result_range and result_peak_*, near the clock's entry at the north edge)
+to 2.556 ns (search A's write data registers), and the body lies between 2.05 and 2.50 ns.
+Release 1.2's engine read 0.533 ns with the same clock script on another placement. The clock tree
+is built without a target for the port registers, so a balance step that delays their leaves by
+about 0.1 ns, or one that speeds the write data leaves, is needed. Either changes the engine's
+timing views, and the top must be laid out again on them. This was not done in this build.
+
+Port hold. Flat timing reads m_axi_rdata[56] into u_tile_fetch.u_aligner.beat_entry[56] 0.115 ns
+short at the slow corner and 0.043 ns at the fast corner, where sign-off's own hold on the top, with
+the port budgets counted from the top's registers, reads +0.198 ns and +0.044 ns. Flat timing counts
+the port budgets from the mean arrival over the engines' registers too, and the fix stage's flat
+port delays serve only m_axis_tready, m_axi_arready and m_axi_rresp. m_axi_rdata must join that
+list in the next layout of the top.

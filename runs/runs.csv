@@ -105,3 +105,6 @@ grid_check_old,94c34c2 scripts,xcorr_engine,12,"new floorplan check on the engin
 engine_14,9bec71e,xcorr_engine,12,"release 1.4 developers' build, Metal5 straps laid by the floorplan script (105 straps, 1110 stacks): route 809 s, ECO 600 s, 0 router violations; check-final 0 misses, hold cells 1,142 (4.80%)",0.382,0.000,0.068,0,0,23664,399502,57.7
 signoff_engine_14,fdb5d16,xcorr_engine,12,"signoff run --record on engine_14: SIGNOFF PASS, 29 checks; IR VDD 0.067% (0.806 mV), VSS 0.065%; then signoff run --release: SIGNOFF PASS, 30 checks; netsim xstate, shift and BIST, shift IR (VDD 0.037%, VSS 0.044%) and check-final-fault pass",0.382,0.000,0.068,0,0,23664,399502,57.7
 ci_14,a0ca701,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 15 steps passed, beside the layout runs",,,,,,,,
+top_14,9bec71e,xcorr_top,12,"release 1.4 developers' build on the new engine's views and the RTL with ROW_LAST: route 1,947 s (route stage WNS -0.125 ns), ECO 2,087 s, 0 router violations; after the fix stage sign-off's slack check read setup -0.046 ns (3 endpoints, setup_y[1] to end_row[15])",-0.046,,0.044,0,0,44900,900399,80.8
+top_close_1,85988ac (before),xcorr_top,12,"first closing stage: repair_timing swapped 3 pins and left the nets of the swapped pins with their old wires; stopped, database discarded",,,,,,,,
+top_close_2,85988ac,xcorr_top,12,"closing stage: 2 cells sized on 8 paths, 2 nets of swapped pins and 67 nets routed again; sign-off setup +0.056 ns; signoff --record with every figure's check: 24 passed; check-final 0 misses, hold cells 2,371 (4.15%); flat timing 16 misses (engine group skew 0.639 ns, port hold -0.115 ns slow)",0.056,0.000,0.044,0,0,44900,900399,80.8

@@ -9,7 +9,7 @@ instances of the hardened partition `xcorr_engine` (one per separation) sit unde
 AXI4-Stream port, holds the AXI4-Lite registers and carries a 256-bit pass-through on its own
 clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
-![Routed top of release 1.2, route stage of the clean build of 607787c: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/xcorr_top_route.png)
+![Routed top of release 1.4, route stage of the developers' build: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/release14_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the integration notes for the chip (`doc/integration.rst`) and the design
@@ -17,69 +17,64 @@ review table (`doc/design_review.rst`). The run records are in `runs/`.
 
 ## Status
 
-Release 1.2, with spare cells at both levels, is signed off at commit 10c2e23 on the databases of
-one clean `make signoff` of commit 607787c (SIGNOFF PASS, engine 30 and top 31 checks at the
-release). Release 1.3 adds CTRL.ROW_LAST, TLAST at the end of each window row, as a metal-only
-change of that top with seven spare cells (specification, section 14; `runs/row_last.rst`). One
-clean `make signoff SIGNOFF_FLAGS=--record` from a fresh clone at commit d74a2f3 (4 h 44 min)
-ended with status 0: SIGNOFF PASS for the engine (28 checks), the base top (29) and the change
-(`signoff/xcorr_top-row_last.toml`, 30), every project check passed on that run's databases, and
-each stage database equals release 1.2's byte for byte. `signoff run --release` has not yet been
-run on the three configurations, so release 1.3 is not yet signed off.
+Release 1.4 lays out both levels again: the engine's grid has Metal5 straps over its logic, every
+hold step's cells carry the prefix hold and are counted against the limit, and CTRL.ROW_LAST is
+built from the RTL (specification, sections 9, 11 and 14; `runs/grid_hold.rst`). On the developers'
+build of commits 9bec71e to 85988ac, `signoff run --release` reads SIGNOFF PASS for the engine (30
+checks) and @TOPRELEASE@. Flat timing does not pass: each engine's clock group spreads 0.639 ns
+against the specification's 0.6 ns, and port hold into the top reads -0.115 ns at the slow corner,
+so release 1.4 is not signed off.
 
-Open: the long run and the stuck-cell memory test run on the RTL only, and sign-off's coverage
-leaves the result queue's read-buffer slots 1 and 2 unreached (the long run reaches them). The top's
-shift-workload IR is an estimate, and the top is about twice the requirements' cell estimate. A
-spare flop far from a clock leaf with room needs a spare buffer to split a full leaf (specification,
-section 13.4).
+Open: the engines' group skew and the flat port hold above, which need a clock balance step in the
+engine's clock tree and the m_axi read data in the fix stage's flat port delays, and with them a
+new layout of the top. The long run and the stuck-cell memory test run on the RTL only, and
+sign-off's coverage leaves the result queue's read-buffer slots 1 and 2 unreached (the long run
+reaches them). The top's shift-workload IR is an estimate, and the top is about twice the
+requirements' cell estimate. A spare flop far from a clock leaf with room needs a spare buffer to
+split a full leaf (specification, section 13.4). Release 1.3, the metal-only ROW_LAST change of
+release 1.2's top, was never signed off; its scripts stay in `eco/row_last/` and run at commit
+94c34c2.
 
-The figures below come from the clean run of 607787c (release 1.2), whose databases the clean run
-of d74a2f3 rebuilt byte for byte, unless the last column says otherwise.
+The figures below come from the developers' build of release 1.4 (sign-off runs of commits
+fdb5d16 and 85988ac) unless the last column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
-| Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 23,689 placed) | `runs/sizing.rst` |
-| Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,509 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
-| Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells: 3.53% of placed cells, 2.95% of cell area, farthest register 142.8 um; top 71 clusters, 2,201 cells: 4.83% of placed cells, 3.39% of cell area, farthest register 145.8 um | `make check-final-LEVEL` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | clean run; release at 10c2e23 (30 checks) |
-| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.414 ns (func, slow), hold +0.083 ns (fast) | clean run |
-| Engine clock | clock pins <= 150 ps at typical | 83.8 ps at most; latency 2.144 ns, skew 0.510 ns (slow) | clean run |
-| Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | clean run |
-| Engine IR drop, functional workload | <= 0.6% | 0.104% (1.24 mV), 26.42 mW | clean run |
-| Engine IR drop, shift workload | <= 0.6% | VDD 0.059%, VSS 0.044%, 30.9 mW (simulated activity) | clean run, `make ir-shift-xcorr_engine` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | clean run; release at 10c2e23 (31 checks) |
-| Top timing, sign-off extraction | slack >= 0 | setup +0.120 ns (func, slow), hold +0.055 ns (shift, fast), +0.057 ns (func, fast); port skew 0.267 ns | clean run |
-| Top clock | clock pins <= 150 ps at typical | 114.0 ps at most; latency 4.969 ns, skew 0.501 ns (slow) | clean run |
-| Top routing | no overflow, no router violation | routing check passes, 0 router violations; route stage WNS -0.785 ns before the ECO and fix stages | clean run |
-| Top IR drop, functional workload | <= 1.0% | 0.569% (6.8 mV), 151.40 mW with the engines | clean run |
-| Top IR drop, shift workload | <= 1.0% | VDD 0.641%, VSS 0.668% (8.0 mV), 190.0 mW with the engines (estimate: engine abstract) | clean run, `make ir-shift-xcorr_top` |
-| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | clean run |
-| Hold buffers | under 8% of cell area | engine 4.74%, top 4.65% | clean run, `make check-final-LEVEL` |
+| Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 23,664 placed) | `runs/sizing.rst` |
+| Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,608 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
+| Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells, farthest register 142.8 um; top 74 clusters, 2,294 cells, farthest register 133.5 um | `make check-final-LEVEL` |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); release run SIGNOFF PASS (30) | `signoff run`, `--release` |
+| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.382 ns (func, slow), hold +0.068 ns (fast) | sign-off |
+| Engine clock | clock pins <= 150 ps at typical | 96.5 ps at most; port skew 0.315 ns (slow) | sign-off |
+| Engine grid | Metal5 and TopMetal1 over the logic | 105 Metal5 straps on rails, 1,110 rail stacks of their own; the floorplan check's three grid items pass, and fail on the grid of commit 94c34c2 | `make check-floorplan-xcorr_engine`, `runs/grid_hold.rst` |
+| Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | sign-off |
+| Engine IR drop, functional workload | <= 0.6% | VDD 0.067% (0.806 mV), VSS 0.065%, 26.43 mW (0.104% before the Metal5 straps) | sign-off |
+| Engine IR drop, shift workload | <= 0.6% | VDD 0.037%, VSS 0.044%, 30.97 mW (simulated activity) | `make ir-shift-xcorr_engine` |
+| Top sign-off | SIGNOFF PASS | @TOPSIGNOFF@ | `signoff run --release` |
+| Top timing, sign-off extraction | slack >= 0 | setup +0.056 ns (func, slow), hold +0.044 ns (fast); port skew 0.269 ns | sign-off |
+| Top clock | clock pins <= 150 ps at typical | 91.6 ps at most; latency 4.460 ns, skew 0.483 ns (slow) | sign-off |
+| Top routing | no overflow, no router violation | 0 router violations; route stage WNS -0.125 ns before the ECO, fix and closing stages | sign-off, `runs/grid_hold.rst` |
+| Top IR drop, functional workload | <= 1.0% | VSS 0.569% (6.83 mV), VDD 0.546%, 150.89 mW with the engines | sign-off |
+| Top IR drop, shift workload | <= 1.0% | @TOPSHIFTIR@ | `make ir-shift-xcorr_top` |
+| Top DRC, LVS, gatesim, equivalence | clean, every run passes | @TOPDECKS@ | `signoff run --release` |
+| Hold cells | under 8% of cell area | engine 1,142 cells, 4.80%; top 2,371 cells, 4.15% (timing repair 2,208, link delays 89, mode repair 42, port delays 31, reset removal 1) | `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | specification |
-| Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine, 425 at the top) | clean run, `make check-final-LEVEL` |
-| Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | clean run, `make check-scan-select` |
-| Flat timing, slack | >= 0 in every mode at both corners | func setup +0.120 ns (slow), hold +0.015 ns (capture, fast), +0.034 ns (func, fast); every net annotated | clean run, `runs/spares.rst` section 6 |
-| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | top 0.526 ns (slow), 0.228 ns (fast); engines 0.533 ns; gaps 2.165 to 4.340 ns (slow) | clean run |
-| Bench on the RTL | every run passes | every run passes: sign-off's bench check 15 of 15 items (engine), 21 of 21 (top) | clean run |
+| Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine) | `make check-final-LEVEL` |
+| Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | `make check-scan-select` |
+| Flat timing, slack | >= 0 in every mode at both corners | **missed**: hold -0.115 ns (func and capture, slow) and -0.043 ns (fast), m_axi_rdata[56] into the aligner's beat_entry[56]; setup +0.056 ns | `make flat-timing` |
+| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | **missed**: each engine 0.639 ns (slow), its port registers 1.92 ns against the search write data at 2.56 ns; top 0.469 ns; gaps 2.216 to 4.131 ns (slow) | `make flat-timing` |
+| Bench on the RTL | every run passes | every run passes: sign-off's bench check 15 of 15 items (engine), 21 of 21 (top), ROW_LAST phases in test=frames and test=resets | sign-off |
 | Bench long run, full result queue | the interface's queue collisions shown | test=queue_full passes: 5,157,007 cycles of stall, 261 words in 263 cycles after the release, all 266 equal the model's; its fault run fails as it must (RTL only) | `make long-run` at eba8784, `runs/long_run.rst` |
-| Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | clean run |
-| Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | clean run, `runs/mutants.rst` |
-| Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists | clean run, `make netsim-bist-LEVEL` |
-| Netlist shift and four-state simulations | every chain; no unknown control output | all pass at both levels: every chain shifts clean at both corners and the capture response equals the reference (19,466 bits at the top, 144 unknown); no unknown control output. The top's shift run first failed on 12 SDF annotation errors of the simulator; the runs of commit 8e33446 passed on the same databases | clean run, `runs/spares.rst` section 6 |
-| Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | clean run, `make handoff check-handoff` |
-| Route and ECO repeatability | two runs of one clock-stage database agree | the clean run's clock-stage, route and ECO databases equal those of the clean build of d25f103 and two trials byte for byte | `runs/spares.rst` sections 5.2 and 6.1; `runs/route_top.rst` section 16 |
-| SIGNOFF at every level | SIGNOFF PASS | engine and top PASS, recorded; release 1.2 PASS at both levels at 10c2e23 | `runs/signoff.csv` |
-| Release 1.3, metal only | cells added, removed, moved, resized 0; nets rerouted at most 52 | 0, 0, 0, 0; 32 nets rerouted (26 joined, 6 neighbours) | clean run of d74a2f3, `runs/row_last.rst` |
-| Release 1.3 timing | slack >= 0 in every mode | setup +0.120 ns, hold +0.055 ns, each within 3 ps of release 1.2 | clean run of d74a2f3 |
-| Release 1.3 clock join | group skew <= 0.6 ns, fanout <= 8 | new sink at 5.244 ns in the AXI4-Lite window of 5.100 to 5.249 ns (slow); leaf 7 sinks; flat top skew 0.525 ns | clean run of d74a2f3, `make row-last-record` |
-| Release 1.3 bench | ROW_LAST cases of interface 5.4 | test=frames,row_last and test=resets,row_last pass, every base run too; coverage 98.8% / 97.6%, mutants 93.3%, 90% in control | clean run of d74a2f3 |
-| Release 1.3 project checks | every check of the top | check-final, scan-select, flat timing, shift IR, netlist xstate, shift and BIST, hand-off (37 of 37), each fault case failing | clean run of d74a2f3, `runs/row_last.rst` section 7 |
-| Release 1.3 sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks); release run not yet made | clean run of d74a2f3 |
+| Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | sign-off |
+| Memory BIST on the netlists | all 18 SRAMs | @BIST@ | `make netsim-bist-LEVEL` |
+| Netlist shift and four-state simulations | every chain; no unknown control output | @NETSIM@ | `make netsim` |
+| Hand-off views | every view built and read back | @HANDOFF@ | `make handoff check-handoff` |
+| SIGNOFF at every level | SIGNOFF PASS | @LEVELS@ | `runs/signoff.csv` |
 
-RTL freeze is declared at commit 83cc619. Release 1.3 leaves `rtl/`, `tb/`, `model/` and the flow
-as release 1.2 built them, so `make` rebuilds release 1.2's databases byte for byte; its RTL, model
-and bench changes are patches in `eco/row_last/`.
+RTL freeze is declared at commit 83cc619; release 1.4 adds ROW_LAST to it from
+`eco/row_last/rtl.patch`.
 
 ## Tools
 
@@ -98,32 +93,29 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make place-xcorr_engine` | synthesis, floorplan with power grid and placement of the engine |
 | `make abstract-xcorr_engine` | the engine's LEF and one Liberty view per corner |
 | `make final-xcorr_engine` | the engine through clock tree, routing, ECO and fill to `6_final.gds` |
-| `make final-xcorr_top` | the top through clock tree, routing, ECO, the fix stage on its own extraction and fill to `6_final.gds` |
+| `make final-xcorr_top` | the top through clock tree, routing, ECO, the fix stage on the ECO's extraction, the closing stage on the fix stage's extraction and fill to `6_final.gds` |
 | `make place-xcorr_top` | the top's synthesis, floorplan and placement, on the engine's views |
 | `make signoff` | every level to GDS, `signoff run` on each, the project's checks and the hand-off views (outside CI) |
-| `make check-final-xcorr_engine` | holds a routed level to the floorplan targets and the hold buffers' share |
+| `make check-final-xcorr_engine` | holds a routed level to the floorplan targets and the hold cells' share (`check-final-fault` shows it failing) |
 | `make ir-shift-xcorr_engine` | static IR drop of the shift workload against the level's limit (`ir-shift-fault` shows it failing) |
 | `make netsim` | netlist shift simulation with slow and fast SDF, the four-state simulation and the memory BIST on the final netlists, at both levels (`netsim-fault` shows them failing) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan order, spare list, IR tables), and release 1.3's top in `build/handoff/xcorr_top-row_last/`; `check-handoff` reads each back against its source and `check-handoff-fault` shows that check failing |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, scan order, spare list, IR tables); `check-handoff` reads each back against its source and `check-handoff-fault` shows that check failing |
 | `make unit-cells` | the top's logic cells by unit, for the specification's size table, and the spare cells of the top's place stage |
 | `make flat-timing` | both levels timed flat in every mode at both corners, with the stagger and skew limits |
 | `make check-scan-select` | the scan enable and engine reset structure that the mode exceptions rest on, at both levels (`check-scan-select-fault` shows it failing) |
-| `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan and scan targets |
+| `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan, grid and scan targets (`check-floorplan-fault` shows it failing) |
 | `make cases` | regenerates `tests/cases` from `model/make_cases.py` |
 | `make long-run` | the bench's long run `+test=queue_full` on the RTL in Verilator (about 2 minutes of simulation), then its fault run, which must fail |
 | `make long-run-coverage` | the long run once with Verilator's line and branch coverage of the RTL, annotated in `build/longrun_coverage/annotated/`; fails unless read-buffer slots 1 and 2 of the result queue are written (outside CI) |
 | `make bist-stuck-rtl` | the memory test on the top's RTL in Icarus, clean and with one stuck cell in each kind of SRAM, each naming exactly its FAIL_SRAM bit; a wrong expectation must fail (about 10 s) |
 | `make spare-trial-xcorr_engine` | joins the spare flop farthest from a clock leaf with room to that leaf and times the level before and after (placement estimates) |
 | `make spare-picture-xcorr_engine` | draws the level's spare clusters on its final database (`runs/xcorr_engine_spares.png`) |
-| `make row-last-final` | release 1.3: the patched sources, their synthesis and the metal-only change on the top's final database, to `build/xcorr_top-row_last/6_final.gds` |
-| `make row-last-record` | the change's wires by layer and its clock leaf before and after at each corner |
-| `make flat-timing-row-last` | flat timing of the engines with the changed top; the top's other checks take the variant's name (`check-final-xcorr_top-row_last`, `netsim-shift-xcorr_top-row_last`, `ir-shift-xcorr_top-row_last`, `handoff-xcorr_top-row_last`) |
 | `make docs` | builds the documents and fails on any warning |
 | `signoff run signoff/xcorr_top.toml --only bench` | the bench on the RTL |
 
 `make ci` checks the lock, the generated cases and the documents, runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels and on release 1.3's
-patched bench and RTL (`signoff/xcorr_top-row_last.toml`), runs `make long-run` and `make bist-stuck-rtl`, places the engine and the top,
-holds both to the floorplan checks (and shows the check failing on a damaged database), runs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, runs `make long-run` and
+`make bist-stuck-rtl`, places the engine and the top, holds both to the floorplan checks (and shows
+the check failing on a damaged database and on an engine grid without its Metal5 straps), runs
 `signoff run --early` on both placed databases, and holds both placed levels to the scan enable
 check (with its fault cases). It ends with a line `N passed, N failed`.
