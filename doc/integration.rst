@@ -412,43 +412,36 @@ feed count no toggles (384 pins at the engine, 2,342 at the top), which each rep
 ==========  ============  ===================  ===================  =====  ==========================
 Workload    Level         Power                Worst static drop    Limit  Run
 ==========  ============  ===================  ===================  =====  ==========================
-functional  xcorr_engine  26.42 mW             0.104% (1.24 mV)     0.6%   sign-off of the clean
-                                                                           build of 607787c
-functional  xcorr_top     151.40 mW, of which  0.569% (6.8 mV)      1.0%   sign-off of the clean
-                                                                           build of 607787c
-                          105.7 mW in the
+functional  xcorr_engine  26.43 mW             VDD 0.067% (0.81     0.6%   sign-off of release 1.4
+                                               mV), VSS 0.065%
+functional  xcorr_top     150.89 mW, of which  VSS 0.569% (6.83     1.0%   sign-off of release 1.4
+                          105.7 mW in the      mV), VDD 0.546%
                           four engines
-shift       xcorr_engine  30.9 mW              VDD 0.059%           0.6%   ``make
-                                               (0.71 mV)                   ir-shift-xcorr_engine``
-                                                                           on the clean build of
-                                                                           607787c
-shift       xcorr_top     190.0 mW, of which   VSS 0.668% (8.0      1.0%   ``make ir-shift-xcorr_top``
-                          123.8 mW in the      mV), VDD 0.641%             on the clean build of
-                          four engines         (estimate)                  607787c
-                          (estimate)
+shift       xcorr_engine  30.97 mW             VSS 0.044%           0.6%   ``make
+                                               (0.53 mV), VDD              ir-shift-xcorr_engine``
+                                               0.037%                      on release 1.4
+shift       xcorr_top     189.7 mW (estimate)  VSS 0.668% (8.02     1.0%   ``make ir-shift-xcorr_top``
+                                               mV), VDD 0.641%             on release 1.4
+                                               (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
 At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.71%
-plus 0.13% (0.84%) in the functional workload and to 0.84% plus 0.07% (0.91%) in the shift
+plus 0.08% (0.79%) in the functional workload and to 0.84% plus 0.05% (0.89%) in the shift
 workload, on the worse rail, against 2% per rail. The top's share alone at that power is 0.84% on
 VSS in the shift workload, within its 1.0%.
 
 The shift workload draws about 1.25 times the functional power, about 158 mA at 1.20 V (estimate).
-Set activities gave 40.0 mW at the engine and 232 mW at the top. The simulated figures are lower
-mainly in the combinational logic (engine 11.5 to 5.0 mW, top 16.2 to 11.0 mW), because the
-propagated densities add up through the xor and adder trees. Near the base-window SRAM, where the
-engine's old VSS worst node lay (0.83 mV), 136 such cells were priced at 0.30 mW with set
-activities and draw 0.030 mW as simulated, so the engine's worst node moves to the clock spine.
-The top's figures are recorded in the Run record: top routing, ECO and sign-off, section 10,
-and the engine's in the Run records: engine sign-off, run 11.
+Set activities gave 40.0 mW at the engine and 232 mW at the top in release 1.2. The simulated
+figures are lower mainly in the combinational logic, because the propagated densities add up
+through the xor and adder trees. The engine's worst nodes lie on its clock spine.
 
 8 Hand-off Views
 ================
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
 xcorr_top. The views of release 1.4 come from the developers' build of commits 9bec71e to 85988ac,
-@HANDOFF@. The views are listed in the following
-table.
+on which both levels read SIGNOFF PASS with ``signoff run --release`` (``check-handoff``: 72 of
+72). The views are listed in the following table.
 
 ==================  ====================================  ==============================================
 View                File                                  Made from
@@ -535,7 +528,7 @@ and should change ROW_LAST only while STATUS.BUSY reads 0.
 =============
 
 Release 1.4 is not signed off. Both levels read SIGNOFF PASS with ``signoff run --release`` on the
-developers' build, @TOPREL@, but flat timing across the hierarchy misses the group skew limit of
+developers' build (engine 30 checks, top 31), but flat timing across the hierarchy misses the group skew limit of
 0.6 ns in each engine (0.639 ns at the slow corner) and reads hold -0.115 ns (slow) and -0.043 ns
 (fast) from m_axi_rdata into the tile aligner. Release 1.2 (commit 10c2e23) remains the signed-off
 release. Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run;

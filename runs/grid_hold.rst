@@ -162,3 +162,32 @@ the port budgets counted from the top's registers, reads +0.198 ns and +0.044 ns
 the port budgets from the mean arrival over the engines' registers too, and the fix stage's flat
 port delays serve only m_axis_tready, m_axi_arready and m_axi_rresp. m_axi_rdata must join that
 list in the next layout of the top.
+
+7 Sign-off and checks
+=====================
+
+The sign-off verdicts and the project's checks on the final databases of release 1.4 are given in
+the following table. Each ran once on the developers' build; none was repeated from a clean clone.
+
+==================================  ====================================================================
+Step                                Result
+==================================  ====================================================================
+signoff xcorr_engine --record       SIGNOFF PASS, 29 checks (commit fdb5d16)
+signoff xcorr_engine --release      SIGNOFF PASS, 30 checks
+signoff xcorr_top --record          every check that writes a figure: 24 passed (commit 85988ac)
+signoff xcorr_top --release         SIGNOFF PASS, 31 checks: setup +0.056 ns, hold +0.044 ns,
+                                    150.89 mW, IR 0.569%, DRC 0 markers, LVS clean, gatesim 24 of 24
+check-floorplan, both levels        0 misses; the grid fault case fails on exactly its three items
+check-final, both levels            0 misses; hold cells 4.80% (engine) and 4.15% (top)
+check-final-fault                   fails as it must, on the hold items and on the spare items
+check-scan-select and its faults    0 misses; each fault case fails
+flat timing                         16 misses: engine group skew 0.639 ns, port hold -0.115 ns
+shift IR                            engine VDD 0.037%, VSS 0.044%; top VSS 0.668%, VDD 0.641%
+                                    (estimate); the fault cases fail
+netlist xstate, shift, BIST         @NETSIMROW@
+hand-off                            72 of 72; the fault cases fail
+CI (.ci/run), empty HOME            @CIROW@
+==================================  ====================================================================
+
+runs/signoff.csv holds both levels' rows from the record runs. The top's second closing-stage
+database is the one signed off; the first was discarded as section 4 says.

@@ -21,7 +21,7 @@ Release 1.4 lays out both levels again: the engine's grid has Metal5 straps over
 hold step's cells carry the prefix hold and are counted against the limit, and CTRL.ROW_LAST is
 built from the RTL (specification, sections 9, 11 and 14; `runs/grid_hold.rst`). On the developers'
 build of commits 9bec71e to 85988ac, `signoff run --release` reads SIGNOFF PASS for the engine (30
-checks) and @TOPRELEASE@. Flat timing does not pass: each engine's clock group spreads 0.639 ns
+checks) and the top (31 checks). Flat timing does not pass: each engine's clock group spreads 0.639 ns
 against the specification's 0.6 ns, and port hold into the top reads -0.115 ns at the slow corner,
 so release 1.4 is not signed off.
 
@@ -51,13 +51,13 @@ fdb5d16 and 85988ac) unless the last column says otherwise.
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | sign-off |
 | Engine IR drop, functional workload | <= 0.6% | VDD 0.067% (0.806 mV), VSS 0.065%, 26.43 mW (0.104% before the Metal5 straps) | sign-off |
 | Engine IR drop, shift workload | <= 0.6% | VDD 0.037%, VSS 0.044%, 30.97 mW (simulated activity) | `make ir-shift-xcorr_engine` |
-| Top sign-off | SIGNOFF PASS | @TOPSIGNOFF@ | `signoff run --release` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run (31 checks); the record run with every figure's check, 24 passed | `signoff run --release` |
 | Top timing, sign-off extraction | slack >= 0 | setup +0.056 ns (func, slow), hold +0.044 ns (fast); port skew 0.269 ns | sign-off |
 | Top clock | clock pins <= 150 ps at typical | 91.6 ps at most; latency 4.460 ns, skew 0.483 ns (slow) | sign-off |
 | Top routing | no overflow, no router violation | 0 router violations; route stage WNS -0.125 ns before the ECO, fix and closing stages | sign-off, `runs/grid_hold.rst` |
 | Top IR drop, functional workload | <= 1.0% | VSS 0.569% (6.83 mV), VDD 0.546%, 150.89 mW with the engines | sign-off |
-| Top IR drop, shift workload | <= 1.0% | @TOPSHIFTIR@ | `make ir-shift-xcorr_top` |
-| Top DRC, LVS, gatesim, equivalence | clean, every run passes | @TOPDECKS@ | `signoff run --release` |
+| Top IR drop, shift workload | <= 1.0% | VSS 0.668% (8.02 mV), VDD 0.641%, 189.7 mW with the engines (estimate: engine abstract) | `make ir-shift-xcorr_top` |
+| Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | `signoff run --release` |
 | Hold cells | under 8% of cell area | engine 1,142 cells, 4.80%; top 2,371 cells, 4.15% (timing repair 2,208, link delays 89, mode repair 42, port delays 31, reset removal 1) | `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | specification |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine) | `make check-final-LEVEL` |
@@ -68,10 +68,10 @@ fdb5d16 and 85988ac) unless the last column says otherwise.
 | Bench long run, full result queue | the interface's queue collisions shown | test=queue_full passes: 5,157,007 cycles of stall, 261 words in 263 cycles after the release, all 266 equal the model's; its fault run fails as it must (RTL only) | `make long-run` at eba8784, `runs/long_run.rst` |
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | sign-off |
-| Memory BIST on the netlists | all 18 SRAMs | @BIST@ | `make netsim-bist-LEVEL` |
+| Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists (done after 2,576 cycles); the engine alone after 2,564 | `make netsim-bist-LEVEL` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | @NETSIM@ | `make netsim` |
-| Hand-off views | every view built and read back | @HANDOFF@ | `make handoff check-handoff` |
-| SIGNOFF at every level | SIGNOFF PASS | @LEVELS@ | `runs/signoff.csv` |
+| Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | `make handoff check-handoff` |
+| SIGNOFF at every level | SIGNOFF PASS | engine and top SIGNOFF PASS with `--release`; the engine's rows recorded by a whole run, the top's by a run of every check that writes a figure | `runs/signoff.csv` |
 
 RTL freeze is declared at commit 83cc619; release 1.4 adds ROW_LAST to it from
 `eco/row_last/rtl.patch`.
