@@ -105,7 +105,10 @@ and swap pins, and routes again the nets of the changed cells and of the swapped
 run, with repair_timing alone, swapped three pins and left the nets of the swapped pins with their
 old wires, because the stage routes again only the nets of moved or resized cells. That run was
 stopped and its database discarded, and the stage now takes those nets' wires off too. The second
-run sized 2 cells on 8 paths, swapped pins on 2 nets and routed 67 nets again.
+run sized 2 cells on 8 paths, swapped pins on 2 nets and routed 67 nets again. Before it,
+upsize_path_drivers moved from run_fix.tcl into flow/lib/upsize.tcl, which both stages read. The
+move changes no command that the fix stage runs, so in this build the fix stage's key was written
+again and its database kept rather than made again; a clean make runs the stage anew.
 
 ==========================  ====================  ====================
 Item                        After the fix stage   After closing
@@ -186,7 +189,7 @@ shift IR                            engine VDD 0.037%, VSS 0.044%; top VSS 0.668
                                     (estimate); the fault cases fail
 netlist xstate, shift, BIST         @NETSIMROW@
 hand-off                            72 of 72; the fault cases fail
-CI (.ci/run), empty HOME            @CIROW@
+CI (.ci/run), empty HOME            15 of 15 steps passed in 1,896 s of steps, on a fresh clone of 0a6ee05 beside the sign-off runs
 ==================================  ====================================================================
 
 runs/signoff.csv holds both levels' rows from the record runs. The top's second closing-stage

@@ -108,3 +108,5 @@ ci_14,a0ca701,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 1
 top_14,9bec71e,xcorr_top,12,"release 1.4 developers' build on the new engine's views and the RTL with ROW_LAST: route 1,947 s (route stage WNS -0.125 ns), ECO 2,087 s, 0 router violations; after the fix stage sign-off's slack check read setup -0.046 ns (3 endpoints, setup_y[1] to end_row[15])",-0.046,,0.044,0,0,44900,900399,80.8
 top_close_1,85988ac (before),xcorr_top,12,"first closing stage: repair_timing swapped 3 pins and left the nets of the swapped pins with their old wires; stopped, database discarded",,,,,,,,
 top_close_2,85988ac,xcorr_top,12,"closing stage: 2 cells sized on 8 paths, 2 nets of swapped pins and 67 nets routed again; sign-off setup +0.056 ns; signoff --record with every figure's check: 24 passed; check-final 0 misses, hold cells 2,371 (4.15%); flat timing 16 misses (engine group skew 0.639 ns, port hold -0.115 ns slow)",0.056,0.000,0.044,0,0,44900,900399,80.8
+signoff_top_14,85988ac,xcorr_top,12,"signoff run --release on top_close_2: SIGNOFF PASS, 31 checks (DRC 0 markers, LVS clean, gatesim 24 of 24, mutants 28 of 30, coverage 98.8% / 97.6%); shift IR VSS 0.668% (estimate); netsim xstate and BIST pass; hand-off 72 of 72",0.056,0.000,0.044,0,0,44900,900399,80.8
+ci_14b,0a6ee05,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 15 steps passed (1,896 s of steps) beside the sign-off runs",,,,,,,,
