@@ -23,7 +23,7 @@ built from the RTL (specification, sections 9, 11 and 14; `runs/grid_hold.rst`).
 build of commits 9bec71e to 85988ac, `signoff run --release` reads SIGNOFF PASS for the engine (30
 checks) and the top (31 checks). Flat timing does not pass: each engine's clock group spreads 0.639 ns
 against the specification's 0.6 ns, and port hold into the top reads -0.115 ns at the slow corner,
-so release 1.4 is not signed off.
+so release 1.4 is not signed off. Release 1.2 (commit 10c2e23) remains the signed-off release.
 
 Open: the engines' group skew and the flat port hold above, which need a clock balance step in the
 engine's clock tree and the m_axi read data in the fix stage's flat port delays, and with them a
@@ -63,7 +63,7 @@ fdb5d16 and 85988ac) unless the last column says otherwise.
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine) | `make check-final-LEVEL` |
 | Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | `make check-scan-select` |
 | Flat timing, slack | >= 0 in every mode at both corners | **missed**: hold -0.115 ns (func and capture, slow) and -0.043 ns (fast), m_axi_rdata[56] into the aligner's beat_entry[56]; setup +0.056 ns | `make flat-timing` |
-| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | **missed**: each engine 0.639 ns (slow), its port registers 1.92 ns against the search write data at 2.56 ns; top 0.469 ns; gaps 2.216 to 4.131 ns (slow) | `make flat-timing` |
+| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | **missed**: each engine 0.639 ns (slow); timed alone, its result port registers arrive at 1.92 ns and search A's write data at 2.56 ns; top 0.469 ns; gaps 2.216 to 4.131 ns (slow) | `make flat-timing` |
 | Bench on the RTL | every run passes | every run passes: sign-off's bench check 15 of 15 items (engine), 21 of 21 (top), ROW_LAST phases in test=frames and test=resets | sign-off |
 | Bench long run, full result queue | the interface's queue collisions shown | test=queue_full passes: 5,157,007 cycles of stall, 261 words in 263 cycles after the release, all 266 equal the model's; its fault run fails as it must (RTL only) | `make long-run` at eba8784, `runs/long_run.rst` |
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
