@@ -530,7 +530,8 @@ and should change ROW_LAST only while STATUS.BUSY reads 0.
 Release 1.4 is not signed off. Both levels read SIGNOFF PASS with ``signoff run --release`` on the
 developers' build (engine 30 checks, top 31), but flat timing across the hierarchy misses the group skew limit of
 0.6 ns in each engine (0.639 ns at the slow corner) and reads hold -0.115 ns (slow) and -0.043 ns
-(fast) from m_axi_rdata into the tile aligner. Release 1.2 (commit 10c2e23) remains the signed-off
+(fast) from m_axi_rdata into the tile aligner, and the top's netlist shift simulation differs from
+its reference in one capture bit at the slow corner. Release 1.2 (commit 10c2e23) remains the signed-off
 release. Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run;
 the full result queue and a result meeting a queue read are shown by the long run test=queue_full,
 on the RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in

@@ -187,7 +187,11 @@ check-scan-select and its faults    0 misses; each fault case fails
 flat timing                         16 misses: engine group skew 0.639 ns, port hold -0.115 ns
 shift IR                            engine VDD 0.037%, VSS 0.044%; top VSS 0.668%, VDD 0.641%
                                     (estimate); the fault cases fail
-netlist xstate, shift, BIST         @NETSIMROW@
+netlist xstate, shift, BIST         engine: all pass; top: xstate and BIST pass, shift fails:
+                                    "slow: 2 annotation messages, 2 errors; fast: 2 annotation
+                                    messages, 2 errors; slow: capture response differs from the
+                                    reference in 1 bits, first at chain, column (1, 184)"; every
+                                    chain shifts with 0 misses at both corners; not traced
 hand-off                            72 of 72; the fault cases fail
 CI (.ci/run), empty HOME            15 of 15 steps passed in 1,896 s of steps, on a fresh clone of 0a6ee05 beside the sign-off runs
 ==================================  ====================================================================

@@ -110,3 +110,4 @@ top_close_1,85988ac (before),xcorr_top,12,"first closing stage: repair_timing sw
 top_close_2,85988ac,xcorr_top,12,"closing stage: 2 cells sized on 8 paths, 2 nets of swapped pins and 67 nets routed again; sign-off setup +0.056 ns; signoff --record with every figure's check: 24 passed; check-final 0 misses, hold cells 2,371 (4.15%); flat timing 16 misses (engine group skew 0.639 ns, port hold -0.115 ns slow)",0.056,0.000,0.044,0,0,44900,900399,80.8
 signoff_top_14,85988ac,xcorr_top,12,"signoff run --release on top_close_2: SIGNOFF PASS, 31 checks (DRC 0 markers, LVS clean, gatesim 24 of 24, mutants 28 of 30, coverage 98.8% / 97.6%); shift IR VSS 0.668% (estimate); netsim xstate and BIST pass; hand-off 72 of 72",0.056,0.000,0.044,0,0,44900,900399,80.8
 ci_14b,0a6ee05,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 15 steps passed (1,896 s of steps) beside the sign-off runs",,,,,,,,
+netsim_top_14,85988ac,xcorr_top,12,"make netsim-shift-xcorr_top on the release 1.4 top: fails; 2 SDF annotation errors at each corner (interconnect from s_axil_wstrb[2]), and at the slow corner one capture bit differs from the reference (chain 1, column 184); every chain shifts with 0 misses at both corners; 6,682 s; not traced",,,,,,,,

@@ -22,10 +22,12 @@ hold step's cells carry the prefix hold and are counted against the limit, and C
 built from the RTL (specification, sections 9, 11 and 14; `runs/grid_hold.rst`). On the developers'
 build of commits 9bec71e to 85988ac, `signoff run --release` reads SIGNOFF PASS for the engine (30
 checks) and the top (31 checks). Flat timing does not pass: each engine's clock group spreads 0.639 ns
-against the specification's 0.6 ns, and port hold into the top reads -0.115 ns at the slow corner,
-so release 1.4 is not signed off. Release 1.2 (commit 10c2e23) remains the signed-off release.
+against the specification's 0.6 ns, port hold into the top reads -0.115 ns at the slow corner,
+and the top's netlist shift run fails (one capture bit at the slow corner and two SDF annotation
+errors), so release 1.4 is not signed off. Release 1.2 (commit 10c2e23) remains the signed-off release.
 
-Open: the engines' group skew and the flat port hold above, which need a clock balance step in the
+Open: the top's netlist shift run, not yet traced, and the engines' group skew and the flat port
+hold above, which need a clock balance step in the
 engine's clock tree and the m_axi read data in the fix stage's flat port delays, and with them a
 new layout of the top. The long run and the stuck-cell memory test run on the RTL only, and
 sign-off's coverage leaves the result queue's read-buffer slots 1 and 2 unreached (the long run
@@ -69,7 +71,7 @@ fdb5d16 and 85988ac) unless the last column says otherwise.
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | sign-off |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists (done after 2,576 cycles); the engine alone after 2,564 | `make netsim-bist-LEVEL` |
-| Netlist shift and four-state simulations | every chain; no unknown control output | @NETSIM@ | `make netsim` |
+| Netlist shift and four-state simulations | every chain; no unknown control output | **missed at the top**: the engine passes (every chain at both corners, capture response equal), and the four-state runs pass at both levels; the top's shift run fails on 2 SDF annotation errors of the simulator at each corner (an interconnect from s_axil_wstrb[2]) and, at the slow corner, one capture bit that differs from the reference (chain 1, column 184); every chain shifts with 0 misses at both corners | `make netsim` |
 | Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | `make handoff check-handoff` |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top SIGNOFF PASS with `--release`; the engine's rows recorded by a whole run, the top's by a run of every check that writes a figure | `runs/signoff.csv` |
 
