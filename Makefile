@@ -49,9 +49,9 @@ define write_key
 endef
 
 # Inputs of each stage
-FLOW_CORE        := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/modes.tcl flow/lib/run_mode_check.tcl
+FLOW_CORE        := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/modes.tcl flow/lib/run_mode_check.tcl flow/lib/clocks.tcl
 level_setup       = flow/$(1)/setup.tcl $(wildcard constraints/$(1)/*.sdc) \
-                    $(if $(filter xcorr_top,$(1)),$(ENGINE_VIEWS) flow/lib/clocks.tcl)
+                    $(if $(filter xcorr_top,$(1)),$(ENGINE_VIEWS))
 synth_inputs      = $(RTL) flow/synth.tcl flow/lib/kit.tcl
 floorplan_inputs  = $(BUILD)/$(1)/1_synth.v $(FLOW_CORE) flow/lib/run_floorplan.tcl \
                     $(call level_setup,$(1)) flow/$(1)/floorplan.tcl

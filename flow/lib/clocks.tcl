@@ -348,3 +348,135 @@ proc balance_gated_branches {sinks window cell tag report} {
     [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
   close $handle
 }
+
+# -----------------------------------------------------------------------------
+# Early registers
+# -----------------------------------------------------------------------------
+
+# The clock tree builder balances on placement estimates, and the routed
+# wires move single branches by up to 0.2 ns. Every register more than
+# window ns before the group's latest is delayed by a chain of clock
+# buffers: a clock gate whose registers all stand early takes the chain in
+# front of its clock pin (unless it stands behind another gate), a clock
+# buffer whose loads are all early registers in front of its input, and any
+# other early register in front of its own clock pin. No chain takes a register past the group's latest.
+proc clock_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+proc balance_early_registers {sinks window cell tag report} {
+  set handle [open $report w]
+  puts $handle "# Early registers of the tree at the slow corner: group, registers, earliest and latest late arrival (ns)"
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set arrival {}
+    foreach pin $sinks {
+      set value [get_property $pin arrival_max_rise]
+      if {[finite_time $value]} {
+        dict set arrival [get_full_name $pin] $value
+      }
+    }
+    set all [dict values $arrival]
+    set latest [tcl::mathfunc::max {*}$all]
+    set floor [expr {$latest - $window}]
+    puts $handle [format "pass %d: %d registers from %.3f to %.3f ns, aiming at %.3f ns and later" \
+      $pass [llength $all] [tcl::mathfunc::min {*}$all] $latest $floor]
+    set early {}
+    dict for {pin value} $arrival {
+      if {$value < $floor - 0.02} {
+        dict set early $pin $value
+      }
+    }
+    if {![dict size $early]} {
+      break
+    }
+
+    # Whole gated branches
+    set by_gate {}
+    dict for {pin value} $arrival {
+      dict lappend by_gate [nearest_gate [get_pins $pin]] $pin
+    }
+    set groups {}
+    set placed {}
+    dict for {gate pins} $by_gate {
+      if {$gate eq ""} continue
+      set whole 1
+      foreach pin $pins {
+        if {![dict exists $early $pin]} {
+          set whole 0
+          break
+        }
+      }
+      if {!$whole} continue
+      if {[nearest_gate [get_pins $gate/CLK]] ne ""} continue
+      dict set groups $gate/CLK $pins
+      foreach pin $pins {
+        dict set placed $pin 1
+      }
+    }
+
+    # Leaf buffers and single registers
+    dict for {pin value} $early {
+      if {[dict exists $placed $pin]} continue
+      set driver [clock_driver [get_pins $pin]]
+      set target $pin
+      if {$driver ne "" && [string match sg13g2_buf_* [get_property $driver ref_name]]} {
+        set loads {}
+        set all_early 1
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"] {
+          set name [get_full_name $load]
+          if {[string match clkload* [get_name [get_cells -of_objects $load]]]} continue
+          if {![dict exists $early $name] || [dict exists $placed $name]} {
+            set all_early 0
+            break
+          }
+          lappend loads $name
+        }
+        if {$all_early} {
+          set target [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+          set pins $loads
+        } else {
+          set pins [list $pin]
+        }
+      } else {
+        set pins [list $pin]
+      }
+      dict set groups $target $pins
+      foreach member $pins {
+        dict set placed $member 1
+      }
+    }
+
+    # Chains, each measured by its first stage
+    dict for {target pins} $groups {
+      set values [lmap pin $pins {dict get $arrival $pin}]
+      set first [tcl::mathfunc::min {*}$values]
+      set last  [tcl::mathfunc::max {*}$values]
+      set short [expr {$floor - $first}]
+      set room  [expr {$latest - $last}]
+      set before [origin_arrival $target]
+      insert_clock_chain $target $cell 1 $tag
+      set stage [expr {[origin_arrival $target] - $before}]
+      if {$stage <= 0.01} {
+        error "balance_early_registers: a $cell stage adds [format %.3f $stage] ns in front of $target"
+      }
+      set count [expr {max(1, int(ceil($short / $stage - 0.25)))}]
+      while {$count > 1 && $count * $stage > $room} {
+        incr count -1
+      }
+      if {$count > 1} {
+        insert_clock_chain $target $cell [expr {$count - 1}] $tag
+      }
+      puts $handle [format "  %-60s %4d %.3f %.3f: %d stages of %.3f ns" $target [llength $pins] $first $last $count $stage]
+    }
+    puts "balance_early_registers: pass $pass, [dict size $early] early registers, [dict size $groups] chains"
+  }
+  set all [late_arrivals $sinks]
+  puts $handle [format "result: %d registers from %.3f to %.3f ns, a spread of %.3f ns" \
+    [llength $all] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  close $handle
+}

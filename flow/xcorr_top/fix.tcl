@@ -22,18 +22,21 @@
 # delay cell on the m_axis_tready stem, which also feeds the result queue's
 # load enable, and sign-off read setup -0.365 ns into u_result_queue.buffer
 # [109]. So after the stage's own hold repair, with the specification's
-# budgets, the three ports' data is taken flat_port_offset ns earlier (the
+# budgets, these ports' data is taken flat_port_offset ns earlier (the
 # fast corner's difference and a margin), and each endpoint that then misses
 # the margin gets delay cells in front of its own data pin: no cell on a
 # stem, no other endpoint slowed. A cell stays only where the endpoint's
 # setup keeps the stage's setup margin (or, where it had less, loses
 # nothing); an endpoint that no cell serves so is listed in the log. The
-# budgets are then put back.
+# budgets are then put back. m_axi_rdata joined the list after the build of
+# commit 12ed3b8, where flat timing read m_axi_rdata[56] into
+# u_tile_fetch.u_aligner.beat_entry[56] at -0.115 ns (slow) and -0.043 ns
+# (fast) while the top's own hold there read +0.198 ns.
 set flat_port_offset 0.40
 set flat_port_delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 proc delay_flat_port_endpoints {margin setup_margin} {
   set core [at_mean_arrival core_clk]
-  set ports [get_ports {m_axis_tready m_axi_arready m_axi_rresp*}]
+  set ports [get_ports {m_axis_tready m_axi_arready m_axi_rresp* m_axi_rdata*}]
   set_input_delay {*}$core -min [expr {-$::flat_port_offset}] $ports
   set ends {}
   foreach path [find_timing_paths -path_delay min -from $ports -group_path_count 2000 -endpoint_path_count 1 \
