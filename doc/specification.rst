@@ -50,7 +50,8 @@ Release  Change
          unchanged.
 1.4      ROW_LAST built from the RTL with the rest of the top (Section 14), Metal5 straps in the
          engine's grid (Section 11), and one name prefix for the cells of every hold step
-         (Section 12.3). Both levels are laid out again.
+         (Section 12.3), and a clock balance step for the engine's early registers
+         (Section 7). Both levels are laid out again.
 =======  ====================================================================================
 
 2 Function
@@ -535,6 +536,13 @@ corners. The setup uncertainty is 3% of each period (0.226 ns for core_clk, 0.45
 within a group stays within 0.6 ns in every mode. Paths between the core and AXI4-Lite domains are
 synchronous, because every rising edge of axil_clk follows a rising edge of core_clk through the
 gate. The pass-through has no path to the other domains.
+
+The engine's clock tree is built on placement estimates of its wires, which the routed wires move
+by up to 0.2 ns in single branches. After routing, every engine register that clocks more than
+0.48 ns before the engine's latest register at the slow corner is therefore delayed by a chain of
+clock buffers, placed in front of its clock gate when the whole gated branch is early, in front of
+its leaf buffer when every load of that buffer is early, and in front of its own clock pin
+otherwise.
 
 8 Resets
 ========
