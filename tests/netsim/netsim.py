@@ -35,6 +35,10 @@
 #                       that it meets, and where a diode's came first it found
 #                       no path to the cell (scan_in[3], [7], [11], [12], [14]
 #                       and [15] on the build of commit 607787c, 12 errors).
+#   shared port bits    For the same reason an input port bit that feeds two
+#                       cells annotated only one of them (s_axil_wstrb[2] on
+#                       the build of commit 12ed3b8, 2 errors). Such a bit is
+#                       joined onto one wire by an assign.
 # Every annotated delay is rounded to 1 ps. Icarus must report nothing about
 # the rewritten SDF; any message fails the run.
 
@@ -123,12 +127,13 @@ def run(command, log, timeout):
 # -----------------------------------------------------------------------------
 
 def kit_cells(out_dir):
-    """The kit's cell models without their ifnone edge-sensitive paths, which
-    Icarus refuses ("sorry: ifnone with an edge-sensitive path is not
-    supported"). The conditional paths that they complete stay, and the SDF
-    annotates them all alike, so no delay is lost. The models' 10 ps precision
-    becomes 1 ps, because Icarus rounds every annotated delay to it and most
-    wire delays are a few ps."""
+    """The kit's cell models with their ifnone edge-sensitive paths made
+    unconditional, because Icarus refuses ifnone there ("sorry: ifnone with
+    an edge-sensitive path is not supported"). Dropping them is wrong: Icarus
+    honours the if conditions of the other paths, and where none holds (SCE
+    low in sg13g2_sdfrbp_1, A2 high with B1 low in sg13g2_a22oi_1) the output
+    moved with no delay. The models' 10 ps precision becomes 1 ps, because
+    Icarus rounds every annotated delay to it and most wire delays are a few ps."""
     os.makedirs(out_dir, exist_ok=True)
     out = os.path.join(out_dir, "sg13g2_stdcell.v")
     with open(need(CELL_MODEL)) as handle:
@@ -146,7 +151,6 @@ def kit_cells(out_dir):
                 raise Failure(f"unexpected line after ifnone in {CELL_MODEL}: {line.strip()}")
             skip = False
             removed += 1
-            continue
         if line.strip() == "ifnone":
             skip = True
             continue
@@ -204,6 +208,32 @@ def drop_diodes(netlist):
     with open(netlist, "w") as handle:
         handle.write(kept)
     return count
+
+
+def join_port_bits(netlist):
+    """Puts every input port bit that reaches more than one pin onto one
+    scalar wire of a plain netlist in place, and returns those bits. Icarus
+    builds one part-select per pin and seeks the bit's wire through the first
+    that it meets, so the wire delays to the other pins would find no path."""
+    with open(netlist) as handle:
+        text = handle.read()
+    buses = set()
+    for match in re.finditer(r"^\s*input\s*\[\d+:\d+\]\s*([^;]+);", text, re.M):
+        buses.update(name.strip() for name in match.group(1).split(","))
+    pins = collections.Counter(re.findall(r"\.\w+\(\s*([A-Za-z_][A-Za-z0-9_$]*)\[(\d+)\]\s*\)", text))
+    shared = sorted((port, int(bit)) for (port, bit), count in pins.items() if port in buses and count > 1)
+    for port, bit in shared:
+        wire = f"{port}_{bit}_pins"
+        if re.search(rf"\b{re.escape(wire)}\b", text):
+            raise Failure(f"{netlist}: {wire} is taken")
+        text = re.sub(rf"\.(\w+)\(\s*{re.escape(port)}\[{bit}\]\s*\)", rf".\1({wire})", text)
+        text, count = re.subn(rf"^(\s*input\s*\[\d+:\d+\]\s*{re.escape(port)}\s*;[^\n]*\n)",
+                              rf"\1 wire {wire};\n assign {wire} = {port}[{bit}];\n", text, count=1, flags=re.M)
+        if count != 1:
+            raise Failure(f"{netlist}: no declaration of {port} on a line of its own")
+    with open(netlist, "w") as handle:
+        handle.write(text)
+    return [f"{port}[{bit}]" for port, bit in shared]
 
 
 def instances(netlist):
@@ -652,7 +682,7 @@ def xstate(arguments):
         plusargs.append(f"+sdf_{name.split('_')[1]}={unit}")
     cells, removed = kit_cells(work)
     sources += cells + [need(model) for model in SRAM_MODELS]
-    print(f"netsim: netlists {' '.join(netlists)}, kit cell models without {removed} ifnone paths")
+    print(f"netsim: netlists {' '.join(netlists)}, kit cell models with {removed} ifnone paths unconditional")
 
     seconds = compile_bench(program, bench, sources, [], ["-gspecify"], os.path.join(work, "compile.log"),
                             arguments.timeout)
@@ -799,6 +829,9 @@ def shift(arguments):
     scan = scan_netlists(arguments, work, top)
     dropped = sum(drop_diodes(path) for path in scan.sources)
     print(f"netsim: {dropped} antenna diode instances left out of the netlists that Icarus reads")
+    joined = [bit for path in scan.sources for bit in join_port_bits(path)]
+    print(f"netsim: {len(joined)} input port bits with several loads joined onto one wire"
+          + (f" ({' '.join(joined)})" if joined else ""))
     engine_dir = level_dir(arguments, "xcorr_engine")
     top_dir = level_dir(arguments, "xcorr_top")
     if corners:
@@ -848,7 +881,7 @@ def shift(arguments):
     defines = ["LEVEL_TOP"] if top else []
     seconds = compile_bench(program, bench, sources, defines, ["-gspecify", "-ginterconnect", f"-I{work}"],
                             os.path.join(work, "compile.log"), arguments.timeout)
-    print(f"netsim: compiled in {seconds:.0f} s (kit models without {removed} ifnone paths)")
+    print(f"netsim: compiled in {seconds:.0f} s (kit models with {removed} ifnone paths unconditional)")
 
     # Runs: the reference, and each corner with scan_in launched at one end of
     # the port's window, the late end at the slow corner and the early end at
@@ -1344,7 +1377,7 @@ def activity(arguments):
     defines = ["LEVEL_TOP"] if top else []
     seconds = compile_bench(program, bench, sources, defines, ["-gspecify", f"-I{work}"],
                             os.path.join(work, "compile.log"), arguments.timeout)
-    print(f"netsim: compiled in {seconds:.0f} s (kit models without {removed} ifnone paths)")
+    print(f"netsim: compiled in {seconds:.0f} s (kit models with {removed} ifnone paths unconditional)")
 
     # Reference delays and port timing, a load that just fills the longest
     # chain, then the window
@@ -1623,7 +1656,7 @@ def bist(arguments):
     compile_log = os.path.join(work, "compile.log")
     seconds = compile_bench(program, bench, sources, [], ["-gspecify", f"-I{work}"], compile_log,
                             arguments.timeout, tolerated)
-    print(f"netsim: compiled in {seconds:.0f} s (kit models without {removed} ifnone paths)")
+    print(f"netsim: compiled in {seconds:.0f} s (kit models with {removed} ifnone paths unconditional)")
     if tolerated:
         with open(compile_log, errors="replace") as handle:
             count = sum(1 for line in handle if tolerated.search(line))
