@@ -522,6 +522,11 @@ $(addprefix spare-trial-,$(LEVELS)): spare-trial-%: $(BUILD)/%/6_final.odb scrip
 	  $(OPENROAD) scripts/spare_clock_trial.tcl > $(BUILD)/$*/spare_clock_trial.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/spare_clock_trial.log; exit 1; }
 
+# Pin tables of the integration notes, section 2
+.PHONY: pin-tables
+pin-tables: $(BUILD)/xcorr_top/6_final.odb scripts/pin_tables.py
+	openroad -python -no_splash -exit scripts/pin_tables.py $<
+
 # Map of a level's spare clusters, copied to runs/ for the records
 .PHONY: $(addprefix spare-picture-,$(LEVELS))
 $(addprefix spare-picture-,$(LEVELS)): spare-picture-%: $(BUILD)/%/6_final.odb scripts/spare_picture.py

@@ -34,10 +34,10 @@ Scan         18 chains of 1,080 to 1,085 flops, 19,466 flops in all
 ======
 
 The pins stand on the edges that the Sabarmati-XCORR Specification, Section 10, assigns. Their
-positions were read with OpenROAD from the top's final database. Positions are in um from the
-die's lower left corner, along x on the north and south edges and along y on the east and west
-edges. A bus row gives the span from its lowest to its highest pin edge, and a single pin gives
-its centre. Metal4 pins are 0.20 um wide and 0.72 um deep, and Metal3 and Metal5 pins 0.72 um deep
+positions were read from the top's final database by ``scripts/pin_tables.py``, which writes the
+tables below. Positions are in um from the die's lower left corner, along x on the north and south
+edges and along y on the east and west edges. A bus row gives the span from its lowest to its
+highest pin edge, and a single pin gives its centre. Metal4 pins are 0.20 um wide and 0.72 um deep, and Metal3 and Metal5 pins 0.72 um deep
 and 0.20 um high. Pins stand at least 1.44 um apart on the north and south edges, and 1.26 um apart
 on each layer of the east and west edges, where Metal3 and Metal5 pins share positions.
 

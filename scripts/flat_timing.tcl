@@ -94,10 +94,32 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed] ||
   error "flat_timing: no annotation counts in '$annotation'"
 }
 set unannotated {}
+set partly {}
 set unloaded 0
+set section ""
 foreach line [split $annotation \n] {
   set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
+  if {[regexp {^Found \d+ partially unannotated drivers} $name]} {
+    set section partial
+    continue
+  }
+  if {[regexp {^Found \d+ unannotated drivers} $name]} {
+    set section unannotated
+    continue
+  }
+  if {$name eq ""} continue
+  if {$section eq ""} {
+    error "flat_timing: unparsed annotation line '$name'"
+  }
+  # A partial driver stands one space in, its unreached loads two.
+  if {$section eq "partial"} {
+    if {[regexp {^ \S} $line]} {
+      lappend partly $name
+    } elseif {![regexp {^  \S} $line]} {
+      error "flat_timing: unparsed annotation line '$line'"
+    }
+    continue
+  }
   if {[llength [get_pins -quiet $name]]} {
     set net [get_nets -quiet -of_objects [get_pins $name]]
   } elseif {[llength [get_ports -quiet $name]]} {
@@ -120,8 +142,11 @@ foreach line [split $annotation \n] {
 if {$unloaded + [llength $unannotated] != $listed} {
   error "flat_timing: $listed unannotated drivers reported, [expr {$unloaded + [llength $unannotated]}] read"
 }
+if {[llength $partly] != $partial} {
+  error "flat_timing: $partial partially unannotated drivers reported, [llength $partly] read: $partly"
+}
 puts $handle [format "annotation unannotated %d partial %d unloaded %d %s" [llength $unannotated] $partial \
-  $unloaded [join [lrange $unannotated 0 4] ,]]
+  $unloaded [join [concat [lrange $unannotated 0 4] [lrange $partly 0 4]] ,]]
 
 # Worst slack over the hierarchy
 foreach {kind delay} {setup max hold min} {

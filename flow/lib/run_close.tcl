@@ -43,6 +43,40 @@ proc input_nets {} {
 }
 set pins_before [input_nets]
 
+# Nets whose extraction leaves some load unreached from the driver, read
+# from the annotation report, where such a driver stands one space in and
+# its unreached loads two
+proc partly_extracted_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> count]} {
+    error "partly_extracted_nets: no count in the annotation report"
+  }
+  set drivers {}
+  set section 0
+  foreach line [split $annotation \n] {
+    if {[string match "Found *" $line]} {
+      set section [string match "Found * partially unannotated drivers*" $line]
+      continue
+    }
+    if {$section && [regexp {^ (\S+)$} $line -> driver]} {
+      lappend drivers $driver
+    }
+  }
+  if {[llength $drivers] != $count} {
+    error "partly_extracted_nets: $count drivers reported, [llength $drivers] read"
+  }
+  return [lsort -unique [lmap driver $drivers {get_full_name [get_nets -of_objects [get_pins $driver]]}]]
+}
+
+# Nets that the fix stage's extraction leaves open
+# On the build of commit d608779 the fix stage routed net17588 to every pin,
+# as its DEF shows, but extraction reached two of its loads from no driver,
+# and sign-off's parasitics check failed on the net. Such nets are routed
+# again with the stage's changes.
+set open_nets [partly_extracted_nets]
+
 remove_fillers
 global_route -start_incremental
 
@@ -81,5 +115,22 @@ foreach name [dict keys $swapped] {
   }
 }
 puts "5_close: [dict size $swapped] nets of swapped pins routed again"
+
+# Each open net loses its wire, and one load is joined again, so that the
+# incremental global route takes the net in as changed.
+foreach name $open_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+puts "5_close: [llength $open_nets] nets left partly extracted by the fix stage routed again: $open_nets"
 
 route_changes 5_close
