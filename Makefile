@@ -68,7 +68,7 @@ eco_inputs        = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_
 fix_inputs        = $(BUILD)/$(1)/5_eco.odb $(BUILD)/$(1)/5_eco.spef $(FLOW_CORE) flow/lib/run_fix.tcl flow/lib/upsize.tcl flow/lib/antenna.tcl \
                     flow/lib/eco_buffers.tcl flow/lib/diodes.tcl flow/$(1)/fix.tcl $(call level_setup,$(1))
 close_inputs      = $(BUILD)/$(1)/5_fix.odb $(BUILD)/$(1)/5_fix.spef $(FLOW_CORE) flow/lib/run_close.tcl flow/lib/upsize.tcl flow/lib/antenna.tcl \
-                    flow/lib/eco_buffers.tcl flow/lib/diodes.tcl $(call level_setup,$(1))
+                    flow/lib/eco_buffers.tcl flow/lib/diodes.tcl $(wildcard flow/$(1)/close.tcl) $(call level_setup,$(1))
 finish_inputs     = $(BUILD)/$(1)/$(call finish_from,$(1)).odb $(FLOW_CORE) flow/lib/run_finish.tcl $(call level_setup,$(1))
 
 # The top's ECO stage routes every net again after its repairs, so a fix

@@ -83,6 +83,11 @@ global_route -start_incremental
 set_max_capacitance 0.250 [current_design]
 set_max_transition 1.0 [current_design]
 
+# The level's own steps, ahead of the repairs
+if {[file exists $level_dir/close.tcl]} {
+  source $level_dir/close.tcl
+}
+
 # Setup by sizing and pin swaps
 # scan_en and test_mode are held by case analysis in every sign-off mode, as
 # in the fix stage, and no buffer goes in, because the routed nets carry
