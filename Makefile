@@ -285,6 +285,8 @@ check-final-%: $(BUILD)/%/6_final.odb
 
 # The final check must fail on a routed engine with 3,000 more delay cells
 # whose names lack the hold prefix, on both the hold share and their names,
+# and count none of 100 antenna diodes named like the top's reset removal
+# cell (the engine has none, so any reset removal count is the diodes),
 # and with exactly two misses on one in which spare_c00_inv_2_0 has lost
 # dont_touch and input A of spare_c01_nand2_2_0 has moved from its tie to a
 # functional flop's output net.
@@ -297,12 +299,15 @@ check-final-fault: $(BUILD)/xcorr_engine/6_final.odb
 	  'set block [ord::get_db_block]' \
 	  'set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]' \
 	  'for {set i 0} {$$i < 3000} {incr i} { odb::dbInst_create $$block $$master mode_hold_fault_$$i }' \
+	  'set diode [[ord::get_db] findMaster sg13g2_antennanp]' \
+	  'for {set i 0} {$$i < 100} {incr i} { odb::dbInst_create $$block $$diode hold_reset_removal_fault_$${i}_diode }' \
 	  'write_db $(FAULT_DIR)/6_final.odb' > $(FAULT_DIR)/make_final_fault.tcl
 	$(OPENROAD) $(FAULT_DIR)/make_final_fault.tcl > $(FAULT_DIR)/make_final_fault.log 2>&1
 	! openroad -python -no_splash -exit scripts/check_floorplan.py xcorr_engine $(FAULT_DIR)/6_final.odb --final \
 	  > $(FAULT_DIR)/hold_fault.log 2>&1
 	grep '^FAIL  hold cells: .*unnamed 3000' $(FAULT_DIR)/hold_fault.log
 	grep '^FAIL  delay cells outside the hold\* names: 3000 ' $(FAULT_DIR)/hold_fault.log
+	! grep 'reset removal' $(FAULT_DIR)/hold_fault.log
 	printf '%s\n' \
 	  'source flow/lib/kit.tcl' \
 	  'read_views [sram_lefs] {}' \

@@ -666,8 +666,14 @@ def top(report, block, values, spares):
 
 def is_hold_cell(inst):
     """A cell of a hold step: every such step names its cells hold*, and a
-    delay cell counts whatever its name."""
-    return inst.getName().startswith("hold") or inst.getMaster().getName().startswith("sg13g2_dlygate")
+    delay cell counts whatever its name. Antenna diodes are not: the diode
+    step names each after the net that it guards, so a diode on a hold
+    cell's net is named hold* too (454 of them in the top's final database
+    of commit 02a512e)."""
+    master = inst.getMaster()
+    if master.getType() == "CORE_ANTENNACELL":
+        return False
+    return inst.getName().startswith("hold") or master.getName().startswith("sg13g2_dlygate")
 
 
 def check_hold_share(report, block, spares):
