@@ -412,22 +412,22 @@ feed count no toggles (384 pins at the engine, 2,342 at the top), which each rep
 ==========  ============  ===================  ===================  =====  ==========================
 Workload    Level         Power                Worst static drop    Limit  Run
 ==========  ============  ===================  ===================  =====  ==========================
-functional  xcorr_engine  26.43 mW             VDD 0.067% (0.81     0.6%   sign-off of release 1.4
+functional  xcorr_engine  26.44 mW             VDD 0.068% (0.81     0.6%   sign-off of release 1.4
                                                mV), VSS 0.065%
-functional  xcorr_top     150.89 mW, of which  VSS 0.569% (6.83     1.0%   sign-off of release 1.4
-                          105.7 mW in the      mV), VDD 0.546%
+functional  xcorr_top     150.98 mW, of which  VSS 0.570% (6.84     1.0%   sign-off of release 1.4
+                          105.8 mW in the      mV), VDD 0.546%
                           four engines
-shift       xcorr_engine  30.97 mW             VSS 0.044%           0.6%   ``make
-                                               (0.53 mV), VDD              ir-shift-xcorr_engine``
-                                               0.037%                      on release 1.4
-shift       xcorr_top     189.7 mW (estimate)  VSS 0.668% (8.02     1.0%   ``make ir-shift-xcorr_top``
+shift       xcorr_engine  30.96 mW             VSS 0.044%           0.6%   ``make
+                                               (0.52 mV), VDD              ir-shift-xcorr_engine``
+                                               0.036%                      on release 1.4
+shift       xcorr_top     189.1 mW (estimate)  VSS 0.668% (8.02     1.0%   ``make ir-shift-xcorr_top``
                                                mV), VDD 0.641%             on release 1.4
                                                (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
-At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.71%
-plus 0.08% (0.79%) in the functional workload and to 0.84% plus 0.05% (0.89%) in the shift
-workload, on the worse rail, against 2% per rail. The top's share alone at that power is 0.84% on
+At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.712%
+plus 0.085% (0.797%) in the functional workload and to 0.835% plus 0.054% (0.889%) in the shift
+workload, on the worse rail, against 2% per rail. The top's share alone at that power is 0.835% on
 VSS in the shift workload, within its 1.0%.
 
 The shift workload draws about 1.25 times the functional power, about 158 mA at 1.20 V (estimate).
@@ -439,9 +439,9 @@ through the xor and adder trees. The engine's worst nodes lie on its clock spine
 ================
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
-xcorr_top. The views of release 1.4 come from the developers' build of commits 9bec71e to 85988ac,
-on which both levels read SIGNOFF PASS with ``signoff run --release`` (``check-handoff``: 72 of
-72). The views are listed in the following table.
+xcorr_top. The views of release 1.4 come from the developers' build of commit 02a512e, its second
+layout, on which both levels read SIGNOFF PASS with ``signoff run --release`` (``check-handoff``:
+72 of 72). The views are listed in the following table.
 
 ==================  ====================================  ==============================================
 View                File                                  Made from
@@ -527,34 +527,28 @@ and should change ROW_LAST only while STATUS.BUSY reads 0.
 11 Open Items
 =============
 
-Release 1.4 is not signed off. Both levels read SIGNOFF PASS with ``signoff run --release`` on the
-developers' build (engine 30 checks, top 31), but flat timing across the hierarchy misses the group skew limit of
-0.6 ns in each engine (0.639 ns at the slow corner) and reads hold -0.115 ns (slow) and -0.043 ns
-(fast) from m_axi_rdata into the tile aligner, and the top's netlist shift simulation differs from
-its reference in one capture bit at the slow corner. Release 1.2 (commit 10c2e23) remains the signed-off
-release. Every collision of the Sabarmati-XCORR Interface, Sections 3, 5.3 and 6, has a bench run;
-the full result queue and a result meeting a queue read are shown by the long run test=queue_full,
-on the RTL only (Sabarmati-XCORR Specification, Section 12.2). The items that remain are listed in
-the following table.
+Release 1.4 is not yet signed off: both levels read SIGNOFF PASS with ``signoff run --release`` on
+the developers' build of commit 02a512e (engine 30 checks, top 31) and flat timing across the
+hierarchy passes, but the top's netlist shift simulation on that build has not finished. Release 1.2
+(commit 10c2e23) remains the signed-off release. Every collision of the Sabarmati-XCORR Interface,
+Sections 3, 5.3 and 6, has a bench run; the full result queue and a result meeting a queue read are
+shown by the long run test=queue_full, on the RTL only (Sabarmati-XCORR Specification, Section
+12.2). The items that remain are listed in the following table.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-Engine group skew               Each engine's registers arrive over 0.639 ns at the slow corner,
-                                from its result port registers to search A's write data, against
-                                0.6 ns. A balance step in the engine's clock tree must close it,
-                                with a new layout of the top on the changed engine views
-Flat port hold                  m_axi_rdata reaches the aligner's beat registers 0.115 ns (slow)
-                                short of hold in flat timing, whose port budgets count from the
-                                engines' mean arrival too. The fix stage's flat port delays cover
-                                m_axis_tready, m_axi_arready and m_axi_rresp only
-Top spare flop clock reach      The farthest spare flop of the top lies 559.4 um from a clock
+Top spare flop clock reach      The farthest spare flop of the top lies 557.0 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a
                                 clock join there splits a full leaf with a spare buffer
                                 (Sabarmati-XCORR Specification, Section 13.4)
-Spare flop clock reach          The farthest spare flop of the engine lies 177 um from a clock
+Spare flop clock reach          The farthest spare flop of the engine lies 176.6 um from a clock
                                 leaf with room for one more sink, beyond the 150 um reach
                                 (Sabarmati-XCORR Specification, Section 13.4)
+Group skew room                 In flat timing the top's group spreads 0.581 ns in shift mode at
+                                the slow corner and each engine 0.553 ns at most, against 0.6 ns,
+                                so a clock join at a late leaf of the top's group can miss
+                                (Sabarmati-XCORR Specification, Section 13.3)
 Top shift-workload power        An estimate, because each engine counts with its own level's
                                 power, and OpenSTA carries no simulated toggles across the SRAM
                                 and engine outputs (Section 7.2)

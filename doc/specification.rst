@@ -542,7 +542,9 @@ by up to 0.2 ns in single branches. After routing, every engine register that cl
 0.48 ns before the engine's latest register at the slow corner is therefore delayed by a chain of
 clock buffers, placed in front of its clock gate when the whole gated branch is early, in front of
 its leaf buffer when every load of that buffer is early, and in front of its own clock pin
-otherwise.
+otherwise. The top's core and AXI4-Lite registers take the same step in the top's closing stage,
+on the fix stage's extraction, against the latest of them by 0.50 ns; the SRAMs and engines keep
+their own insertion delay and are left out.
 
 8 Resets
 ========
@@ -1046,9 +1048,11 @@ behind the same clock gate where they have one, and from a leaf buffer that driv
 eight sinks, because the kit's fanout limit of eight binds the tree. Its RESET_B goes to the reset
 net of those registers. The flop's clock pin adds 2.7 fF and its wire up to 150 um to the leaf,
 which makes that leaf's sinks later by a few tens of picoseconds and the new flop later by its
-wire's delay (Section 13.4). The group skew limit of 0.6 ns leaves room for that, since the groups measure 0.52
-ns at most in flat timing, but the fix must be timed flat at both corners like any change to the
-tree. A spare flop is outside every scan chain. A fix that needs it in a chain joins its SCD to the
+wire's delay (Section 13.4). In flat timing of release 1.4 the groups measure 0.553 ns at most
+in each engine and 0.581 ns in the top's group in shift mode at the slow corner, so a join leaves
+each engine about 47 ps of the 0.6 ns limit and the top's group about 19 ps. A fix that joins a
+flop to an early leaf of its group uses little of that, one at a late leaf may miss, and every fix
+must be timed flat at both corners like any change to the tree. A spare flop is outside every scan chain. A fix that needs it in a chain joins its SCD to the
 previous flop's Q, the next flop's SCD to its own Q and its SCE to scan_en, and the chain grows by
 one flop against the limit of 1,200. The scan-order hand-off view must then be written again.
 
@@ -1058,8 +1062,10 @@ one flop against the limit of 1,200. The scan-order hand-off view must then be w
 ``make spare-trial-<level>`` joins the spare flop of the final database that lies farthest from a
 clock leaf with room to that leaf, and times the level before and after on placement estimates of
 the wires. On the final databases of release 1.4 that flop lies 176.6 um from the nearest leaf with
-fewer than eight sinks at the engine, and 559.4 um at the top (spare_c53_sdfrbpq_2_0), where nearly
-every leaf already drives eight sinks.
+fewer than eight sinks at the engine, and 557.0 um at the top (spare_c53_sdfrbpq_2_0), where nearly
+every leaf already drives eight sinks. Joined so, the top's flop made its leaf's sinks later by
+52.7 ps at most and itself arrived at 4.724 ns at the slow corner, and the engine's made its
+leaf's sinks later by 17.7 ps (estimates on placement wires).
 
 Release 1.3 joined a spare flop to a leaf in release 1.2's routed top (Section 14), and the figures
 below are measured on its extracted wires against those of release 1.2. The flop lies 68.3 um from the

@@ -198,3 +198,147 @@ CI (.ci/run), empty HOME            15 of 15 steps passed in 1,896 s of steps, o
 
 runs/signoff.csv holds both levels' rows from the record runs. The top's second closing-stage
 database is the one signed off; the first was discarded as section 4 says.
+
+8 Second layout
+===============
+
+The misses of sections 6 and 7 were taken up in a second layout of both levels, on the developers'
+build of commit 02a512e, laid again from synthesis on this machine. The RTL, the floorplans and the
+grids are those of sections 1 to 5.
+
+Engine. The ECO stage now evens the tree on the routed parasitics before its repairs
+(``balance_early_registers`` in flow/lib/clocks.tcl, called by flow/xcorr_engine/eco.tcl;
+Sabarmati-XCORR Specification, Section 7). Each register that clocks more than 0.48 ns before the
+latest at the slow corner gets a chain of sg13g2_buf_2: in front of its clock gate when the whole
+gated branch is early, in front of its leaf buffer when every load of the leaf is early, and in
+front of its own clock pin otherwise. Its report, ``5_eco_early.txt``, reads::
+
+    pass 1: 2959 registers from 1.961 to 2.527 ns, aiming at 2.047 ns and later
+      u_result_gate.u_cell/CLK                                       62 1.966 1.976: 1 stages of 0.108 ns
+      (and one stage each in front of four lane sum registers)
+    pass 2: 2959 registers from 2.009 to 2.527 ns, aiming at 2.047 ns and later
+      u_result_gate.u_cell/CLK                                       62 2.009 2.019: 1 stages of 0.101 ns
+    result: 2959 registers from 2.042 to 2.527 ns, a spread of 0.485 ns
+
+Route took 740 s and the ECO stage 877 s on eight threads; the ECO stage added, moved or resized
+1,323 cells and routed 2,231 nets again. Sign-off and the project's checks on the engine read:
+
+====================================  ======================  ======================
+Item                                  First layout            Second layout
+====================================  ======================  ======================
+Setup, sign-off extraction (slow)     +0.382 ns               +0.462 ns
+Hold, sign-off extraction (fast)      +0.068 ns               +0.094 ns
+Clock skew, port skew (slow)          not recorded, 0.315 ns  0.515 ns, 0.230 ns
+Clock pins, slew at typical           96.5 ps at most         95.2 ps at most
+Power, functional workload            26.43 mW                26.44 mW
+Worst static drop, functional         VDD 0.067%, VSS 0.065%  VDD 0.068% (0.814 mV),
+                                                              VSS 0.065% (0.782 mV)
+Worst static drop, shift              VDD 0.037%, VSS 0.044%  VDD 0.036% (0.435 mV),
+                                                              VSS 0.044% (0.522 mV), 30.96 mW
+Hold cells                            1,142, 4.80%            1,143, 4.81%
+Spare flop farthest from a leaf       176.6 um                176.6 um (spare_c25_sdfrbpq_2_1)
+signoff --record, --release           PASS 29, PASS 30        PASS 29, PASS 30
+Netlist xstate, shift, BIST           pass                    pass (shift 556 s)
+====================================  ======================  ======================
+
+Top. The top was laid out on the engine's new views, with three changes to its later stages:
+
+- The fix stage's flat port delays take m_axi_rdata too (flow/xcorr_top/fix.tcl). With the ports
+  0.40 ns early, 296 endpoints stood under the 0.05 ns margin, and all 296 were served by 298
+  cells; the stage added, moved or resized 2,816 cells and routed 4,141 nets again.
+- The closing stage reads flow/xcorr_top/close.tcl before its repairs. It evens the top's core
+  and AXI4-Lite registers at 0.50 ns with the engine's step, on the fix stage's extraction. The
+  SRAMs and engines, whose pins stand for their own insertion delay, are left out. Its report,
+  ``5_close_early.txt``, reads::
+
+      pass 1: 7131 registers from 4.228 to 4.871 ns, aiming at 4.371 ns and later
+      pass 2: 7131 registers from 4.326 to 4.871 ns, aiming at 4.371 ns and later
+      pass 3: 7131 registers from 4.348 to 4.871 ns, aiming at 4.371 ns and later
+      result: 7131 registers from 4.351 to 4.871 ns, a spread of 0.520 ns
+
+  20 chains of 22 sg13g2_buf_2 in all, on descriptor, sequencer and tile fetch registers and on
+  five leaf buffers of the tile fetch. On the layout before this step (fix stage of the same
+  build) flat timing had read the top's group at 0.643 ns at the slow corner.
+- net17588. The fix stage routed it with four Metal2 segments, a Via1 and a Via2 on one point, the
+  B1 pin of _37365_. Extraction, the flow's and sign-off's alike, then left the pins of _37342_ and
+  _37348_ unreached from the driver, and sign-off's parasitics check failed on the net. Routed again
+  on the same placement, the net came out the same. close.tcl moves _37365_ two sites west, and
+  the closing stage routes again every net that the fix stage's extraction left partly reached
+  (flow/lib/run_close.tcl). A one-off count of the pieces of each net's resistor network in the
+  SPEF, a script that is not kept in the tree, finds net17588's 8 pins in more than one piece in
+  ``5_fix.spef`` and every net of ``6_final.spef`` in one piece. Sign-off's parasitics check reads 0 of 42,543 loaded nets with
+  no or partial parasitics at each corner.
+
+The route stage took 2,946 s (WNS -0.261 ns, hold -0.02 ns, 0 violations), the ECO stage 2,981 s
+(4,217 cells, 7,180 nets), the fix stage 1,638 s and the closing stage 1,041 s (34 nets of swapped
+pins, net17588 and 55 cells, 85 nets routed again), all on eight threads. The flow's final report
+reads setup +0.041 ns and hold +0.053 ns on core_clk.
+
+Hold count. On this layout the final check counted 2,657 hold cells (4.40%), of which 454 were
+antenna diodes: the diode step names each diode after the net that it guards, so diodes on the
+nets of hold cells carried hold* names. The check now leaves antenna cells out (commit d2bbdb7),
+and ``check-final-fault`` adds 100 diodes named hold_reset_removal_N_diode to its engine and must
+count none of them. The check of commit 02a512e counts them (``reset removal 100``).
+
+====================================  ======================  ======================
+Item (top)                            First layout            Second layout
+====================================  ======================  ======================
+Setup, sign-off extraction (slow)     +0.056 ns               +0.149 ns
+Hold, sign-off extraction (fast)      +0.044 ns               +0.044 ns
+Clock pins, slew at typical           91.6 ps at most         103.1 ps at most
+Clock latency, skew (slow)            4.460 ns, 0.483 ns      4.306 ns, 0.557 ns
+Port skew (slow)                      0.269 ns                0.228 ns
+Power, functional workload            150.89 mW               150.98 mW
+Worst static drop, functional         VSS 0.569%, VDD 0.546%  VSS 0.570% (6.84 mV),
+                                                              VDD 0.546% (6.55 mV)
+Hold cells                            2,371, 4.15%            2,203, 4.12% (diodes out)
+Farthest register from a spare        133.5 um                136.0 um
+====================================  ======================  ======================
+
+Flat timing. ``make flat-timing`` on the final databases reads 0 misses, and every loaded net is
+annotated (0 unannotated, 0 partial)::
+
+    func slow: setup 0.149, hold 0.132, skew top 0.515, skew u_engine1 0.553, skew u_engine2 0.553,
+               skew u_engine3 0.545, skew u_engine4 0.553
+    func fast: setup 2.995, hold 0.044, skew top 0.207, skew u_engine1 0.282, ...
+    shift slow: setup 4.695, hold 0.183, skew top 0.581, ..., gap top-u_engine4 2.418,
+               gap u_engine4-u_engine3 3.144, gap u_engine3-u_engine2 3.252,
+               gap u_engine2-u_engine1 3.030, gap u_engine1-top 3.998
+    shift fast: setup 8.690, hold 0.049, skew top 0.221, ..., gaps 3.407 to 3.907
+    capture slow: setup 1.854, hold 0.132, skew top 0.515, ...
+    capture fast: setup 7.914, hold 0.044, skew top 0.207, ...
+    0 misses
+
+The group with least room is the top's in shift mode at the slow corner, 0.581 ns against 0.6 ns.
+The worst port hold, m_axi_rdata into the aligner, which read -0.115 ns on the first layout, is no
+longer the worst path at either corner.
+
+Sign-off and checks. Each ran once on the developers' build of commit 02a512e, the final check
+and its fault case as of commit d2bbdb7; none was repeated from a clean clone.
+
+==================================  ====================================================================
+Step                                Result
+==================================  ====================================================================
+signoff xcorr_engine --record       SIGNOFF PASS, 29 checks
+signoff xcorr_engine --release      SIGNOFF PASS, 30 checks
+signoff xcorr_top --record          every check that writes a figure: 25 passed, among them
+                                    parasitics (0 of 42,543 loaded nets partial at each corner)
+signoff xcorr_top --release         SIGNOFF PASS, 31 checks: setup +0.149 ns, hold +0.044 ns,
+                                    150.98 mW, IR 0.570%, DRC 0 markers, LVS clean, gatesim 24 of 24,
+                                    coverage 98.8% / 97.6%, mutants 28 of 30
+check-final, both levels            0 misses; hold cells 4.81% (engine) and 4.12% (top)
+check-final-fault                   fails as it must, on the hold items and on the spare items, and
+                                    counts none of its 100 diodes
+check-scan-select                   0 misses
+flat timing                         0 misses; check-flat-fault fails as it must
+shift IR                            engine VDD 0.036%, VSS 0.044%; top VSS 0.668%, VDD 0.641%
+                                    (estimate); ir-shift-fault fails as it must
+netlist xstate, BIST                both levels pass (top: 66,948 checks; BIST done after 2,576
+                                    cycles, 18 SRAMs)
+netlist shift                       engine passes (556 s); top: not finished when this was written
+netsim-fault                        each check fails on each bad input
+spare trials                        engine 176.6 um, top 557.0 um (spare_c53_sdfrbpq_2_0)
+hand-off                            72 of 72; the fault cases fail
+pin tables                          ``make pin-tables`` on the final top: the same pins, layers and
+                                    positions as the integration notes, section 2
+==================================  ====================================================================

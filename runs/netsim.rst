@@ -271,3 +271,26 @@ BIST, xcorr_top          done after 2,576 cycles, 18 SRAMs with the engines as  
 
 The fault cases of ``make netsim-fault`` failed as they must, among them a truncated engine
 database and stuck SRAM cells at both levels.
+
+11 Release 1.4
+==============
+
+On the first layout of release 1.4 (build of commits 9bec71e to 85988ac) the top's shift run
+failed: Icarus gave two SDF annotation errors at each corner, and at the slow corner the capture
+response differed from the reference in one bit (chain 1, column 184), while every chain shifted
+with 0 misses. Both causes lay in the check's own harness, not in the netlist, and both were
+mended in tests/netsim/netsim.py (commit d608779):
+
+- The kit's cell models were read without their ``ifnone`` edge-sensitive paths, which Icarus
+  refuses. Icarus honours the ``if`` conditions of the other paths, so where none held (SCE low
+  in sg13g2_sdfrbp_1, A2 high with B1 low in sg13g2_a22oi_1) an output moved with no delay. That
+  let the capture bit at chain 1, column 184 (u_clock_reset.u_pix_reset.u_stage2) race at the
+  slow corner. The ``ifnone`` paths are now kept as unconditional paths.
+- An input port bit that feeds more than one pin was annotated at one of them only, since Icarus
+  seeks the bit's wire through the first part-select that it meets (s_axil_wstrb[2], which fed a
+  fanout buffer and a hold cell: the two errors). Such bits are now joined onto one wire by an
+  assign.
+
+With both mends the engine's xstate, shift and BIST runs pass on the second layout of release
+1.4 (shift 556 s, 18 chains of 164 to 165 flops at both corners, capture response equal), and the
+fault cases of ``make netsim-fault`` fail as they must.

@@ -111,3 +111,8 @@ top_close_2,85988ac,xcorr_top,12,"closing stage: 2 cells sized on 8 paths, 2 net
 signoff_top_14,85988ac,xcorr_top,12,"signoff run --release on top_close_2: SIGNOFF PASS, 31 checks (DRC 0 markers, LVS clean, gatesim 24 of 24, mutants 28 of 30, coverage 98.8% / 97.6%); shift IR VSS 0.668% (estimate); netsim xstate and BIST pass; hand-off 72 of 72",0.056,0.000,0.044,0,0,44900,900399,80.8
 ci_14b,0a6ee05,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 15 steps passed (1,896 s of steps) beside the sign-off runs",,,,,,,,
 netsim_top_14,85988ac,xcorr_top,12,"make netsim-shift-xcorr_top on the release 1.4 top: fails; 2 SDF annotation errors at each corner (interconnect from s_axil_wstrb[2]), and at the slow corner one capture bit differs from the reference (chain 1, column 184); every chain shifts with 0 misses at both corners; 6,682 s; not traced",,,,,,,,
+engine_15,02a512e,xcorr_engine,12,"release 1.4 second layout, developers' build: ECO stage evens the tree at 0.48 ns (6 buffers; 2.042 to 2.527 ns in the stage's own timing); route 740 s, ECO 877 s (1,323 cells, 2,231 nets), 0 router violations; check-final 0 misses, hold cells 1,143 (4.81%)",0.462,0.000,0.094,0,0,23680,399600,
+signoff_engine_15,02a512e,xcorr_engine,12,"signoff run --record on engine_15: SIGNOFF PASS, 29 checks; IR VDD 0.068% (0.814 mV), VSS 0.065%; signoff run --release: SIGNOFF PASS, 30 checks; netsim xstate, shift (556 s) and BIST pass; shift IR VDD 0.036%, VSS 0.044%; spare trial 176.6 um",0.462,0.000,0.094,0,0,23680,399600,
+top_15,02a512e,xcorr_top,12,"release 1.4 second layout on engine_15's views: route 2,946 s (WNS -0.261 ns), ECO 2,981 s (4,217 cells, 7,180 nets), fix 1,638 s (flat port delays with m_axi_rdata: 296 endpoints, 298 cells), close 1,041 s (top registers evened at 0.50 ns: 4.351 to 4.871 ns; net17588 routed again), 0 router violations; check-final 0 misses, hold cells 2,203 (4.12%, diodes out)",0.149,0.000,0.044,0,0,45173,899200,
+signoff_top_15,02a512e,xcorr_top,12,"signoff run --record with every figure's check: 25 passed (parasitics 0 of 42,543 nets partial); signoff run --release: SIGNOFF PASS, 31 checks (DRC 0 markers, LVS clean, gatesim 24 of 24, coverage 98.8% / 97.6%, mutants 28 of 30); shift IR VSS 0.668% (estimate); netsim xstate and BIST pass",0.149,0.000,0.044,0,0,45173,899200,
+flat_15,02a512e,both,12,"make flat-timing on engine_15 and top_15: 0 misses; func slow setup +0.149 hold +0.132, fast hold +0.044; group skew engines 0.545 to 0.553 ns, top 0.515 (func) and 0.581 ns (shift, slow); gaps 2.418 to 3.998 ns (slow); check-flat-fault fails as it must",0.149,,0.044,,,,,

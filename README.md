@@ -9,7 +9,7 @@ instances of the hardened partition `xcorr_engine` (one per separation) sit unde
 AXI4-Stream port, holds the AXI4-Lite registers and carries a 256-bit pass-through on its own
 clock. core_clk is 133 MHz; the design holds 18 SRAMs.
 
-![Routed top of release 1.4, route stage of the developers' build: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/release14_top_route.png)
+![Routed top of release 1.4, route stage of the developers' build of commit 02a512e: the band with its two SRAMs and the pass-through corridor above the row of four engines](runs/release14_top_route.png)
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the ports and registers
 (`doc/interface.rst`), the integration notes for the chip (`doc/integration.rst`) and the design
@@ -19,59 +19,59 @@ review table (`doc/design_review.rst`). The run records are in `runs/`.
 
 Release 1.4 lays out both levels again: the engine's grid has Metal5 straps over its logic, every
 hold step's cells carry the prefix hold and are counted against the limit, and CTRL.ROW_LAST is
-built from the RTL (specification, sections 9, 11 and 14; `runs/grid_hold.rst`). On the developers'
-build of commits 9bec71e to 85988ac, `signoff run --release` reads SIGNOFF PASS for the engine (30
-checks) and the top (31 checks). Flat timing does not pass: each engine's clock group spreads 0.639 ns
-against the specification's 0.6 ns, port hold into the top reads -0.115 ns at the slow corner,
-and the top's netlist shift run fails (one capture bit at the slow corner and two SDF annotation
-errors), so release 1.4 is not signed off. Release 1.2 (commit 10c2e23) remains the signed-off release.
+built from the RTL (specification, sections 9, 11 and 14; `runs/grid_hold.rst`). Its second layout,
+the developers' build of commit 02a512e, evens the clock trees after routing (specification, section
+7), delays the top's m_axi_rdata endpoints for flat port hold, and routes again the one net that
+extraction could not follow. On that build `signoff run --release` reads SIGNOFF PASS for the engine
+(30 checks) and the top (31 checks); flat timing passes in every mode at both corners (0 misses),
+and the netlist xstate and BIST runs pass at both levels and the shift run at the engine. The top's
+netlist shift run on this build had not finished when this was written, so release 1.4 is not yet
+signed off; release 1.2 (commit 10c2e23) remains the signed-off release.
 
-Open: the top's netlist shift run, not yet traced, and the engines' group skew and the flat port
-hold above, which need a clock balance step in the
-engine's clock tree and the m_axi read data in the fix stage's flat port delays, and with them a
-new layout of the top. The long run and the stuck-cell memory test run on the RTL only, and
-sign-off's coverage leaves the result queue's read-buffer slots 1 and 2 unreached (the long run
-reaches them). The top's shift-workload IR is an estimate, and the top is about twice the
-requirements' cell estimate. A spare flop far from a clock leaf with room needs a spare buffer to
-split a full leaf (specification, section 13.4). Release 1.3, the metal-only ROW_LAST change of
-release 1.2's top, was never signed off; its scripts stay in `eco/row_last/` and run at commit
-94c34c2.
+Open: the top's netlist shift run on this build. The long run and the stuck-cell memory test run on
+the RTL only, and sign-off's coverage leaves the result queue's read-buffer slots 1 and 2 unreached
+(the long run reaches them). The top's shift-workload IR is an estimate, and the top is about twice
+the requirements' cell estimate. A spare flop far from a clock leaf with room needs a spare buffer
+to split a full leaf (specification, section 13.4), and a clock join at a late leaf of the top's
+group has about 19 ps of the group skew limit left (section 13.3). Release 1.3, the metal-only
+ROW_LAST change of release 1.2's top, was never signed off; its scripts stay in `eco/row_last/` and
+run at commit 94c34c2.
 
-The figures below come from the developers' build of release 1.4 (sign-off runs of commits
-fdb5d16 and 85988ac) unless the last column says otherwise.
+The figures below come from the developers' build of commit 02a512e, its sign-off runs and the
+project's checks as of commit d2bbdb7, unless the last column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 23,664 placed) | `runs/sizing.rst` |
 | Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,608 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
-| Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells, farthest register 142.8 um; top 74 clusters, 2,294 cells, farthest register 133.5 um | `make check-final-LEVEL` |
+| Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells, farthest register 142.8 um; top 74 clusters, 2,294 cells, farthest register 136.0 um | `make check-final-LEVEL` |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); release run SIGNOFF PASS (30) | `signoff run`, `--release` |
-| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.382 ns (func, slow), hold +0.068 ns (fast) | sign-off |
-| Engine clock | clock pins <= 150 ps at typical | 96.5 ps at most; port skew 0.315 ns (slow) | sign-off |
+| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.462 ns (func, slow), hold +0.094 ns (fast) | sign-off |
+| Engine clock | clock pins <= 150 ps at typical | 95.2 ps at most; clock skew 0.515 ns, port skew 0.230 ns (slow) | sign-off |
 | Engine grid | Metal5 and TopMetal1 over the logic | 105 Metal5 straps on rails, 1,110 rail stacks of their own; the floorplan check's three grid items pass, and fail on the grid of commit 94c34c2 | `make check-floorplan-xcorr_engine`, `runs/grid_hold.rst` |
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | sign-off |
-| Engine IR drop, functional workload | <= 0.6% | VDD 0.067% (0.806 mV), VSS 0.065%, 26.43 mW (0.104% before the Metal5 straps) | sign-off |
-| Engine IR drop, shift workload | <= 0.6% | VDD 0.037%, VSS 0.044%, 30.97 mW (simulated activity) | `make ir-shift-xcorr_engine` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run (31 checks); the record run with every figure's check, 24 passed | `signoff run --release` |
-| Top timing, sign-off extraction | slack >= 0 | setup +0.056 ns (func, slow), hold +0.044 ns (fast); port skew 0.269 ns | sign-off |
-| Top clock | clock pins <= 150 ps at typical | 91.6 ps at most; latency 4.460 ns, skew 0.483 ns (slow) | sign-off |
-| Top routing | no overflow, no router violation | 0 router violations; route stage WNS -0.125 ns before the ECO, fix and closing stages | sign-off, `runs/grid_hold.rst` |
-| Top IR drop, functional workload | <= 1.0% | VSS 0.569% (6.83 mV), VDD 0.546%, 150.89 mW with the engines | sign-off |
-| Top IR drop, shift workload | <= 1.0% | VSS 0.668% (8.02 mV), VDD 0.641%, 189.7 mW with the engines (estimate: engine abstract) | `make ir-shift-xcorr_top` |
+| Engine IR drop, functional workload | <= 0.6% | VDD 0.068% (0.814 mV), VSS 0.065%, 26.44 mW (0.104% before the Metal5 straps) | sign-off |
+| Engine IR drop, shift workload | <= 0.6% | VDD 0.036%, VSS 0.044%, 30.96 mW (simulated activity) | `make ir-shift-xcorr_engine` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run (31 checks); the record run of every check that writes a figure, 25 passed | `signoff run --release` |
+| Top timing, sign-off extraction | slack >= 0 | setup +0.149 ns (func, slow), hold +0.044 ns (fast); port skew 0.228 ns | sign-off |
+| Top clock | clock pins <= 150 ps at typical | 103.1 ps at most; latency 4.306 ns, skew 0.557 ns (slow) | sign-off |
+| Top routing | no overflow, no router violation | 0 router violations; route stage WNS -0.261 ns before the ECO, fix and closing stages; every loaded net fully extracted | sign-off, `runs/grid_hold.rst` |
+| Top IR drop, functional workload | <= 1.0% | VSS 0.570% (6.84 mV), VDD 0.546%, 150.98 mW with the engines | sign-off |
+| Top IR drop, shift workload | <= 1.0% | VSS 0.668% (8.02 mV), VDD 0.641%, 189.1 mW with the engines (estimate: engine abstract) | `make ir-shift-xcorr_top` |
 | Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | `signoff run --release` |
-| Hold cells | under 8% of cell area | engine 1,142 cells, 4.80%; top 2,371 cells, 4.15% (timing repair 2,208, link delays 89, mode repair 42, port delays 31, reset removal 1) | `make check-final-LEVEL` |
+| Hold cells | under 8% of cell area | engine 1,143 cells, 4.81%; top 2,203 cells, 4.12% (timing repair 1,821, port delays 298, link delays 42, mode repair 41, reset removal 1); antenna diodes on hold nets, which carry hold* names, are not counted | `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | specification |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine) | `make check-final-LEVEL` |
 | Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | `make check-scan-select` |
-| Flat timing, slack | >= 0 in every mode at both corners | **missed**: hold -0.115 ns (func and capture, slow) and -0.043 ns (fast), m_axi_rdata[56] into the aligner's beat_entry[56]; setup +0.056 ns | `make flat-timing` |
-| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | **missed**: each engine 0.639 ns (slow); timed alone, its result port registers arrive at 1.92 ns and search A's write data at 2.56 ns; top 0.469 ns; gaps 2.216 to 4.131 ns (slow) | `make flat-timing` |
+| Flat timing, slack | >= 0 in every mode at both corners | setup +0.149 ns (func, slow), hold +0.044 ns (func and capture, fast), 0 misses | `make flat-timing` |
+| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | each engine 0.545 to 0.553 ns, top 0.515 ns (func, slow) and 0.581 ns (shift, slow); gaps 2.418 to 3.998 ns (slow) | `make flat-timing` |
 | Bench on the RTL | every run passes | every run passes: sign-off's bench check 15 of 15 items (engine), 21 of 21 (top), ROW_LAST phases in test=frames and test=resets | sign-off |
 | Bench long run, full result queue | the interface's queue collisions shown | test=queue_full passes: 5,157,007 cycles of stall, 261 words in 263 cycles after the release, all 266 equal the model's; its fault run fails as it must (RTL only) | `make long-run` at eba8784, `runs/long_run.rst` |
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | sign-off |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists (done after 2,576 cycles); the engine alone after 2,564 | `make netsim-bist-LEVEL` |
-| Netlist shift and four-state simulations | every chain; no unknown control output | **missed at the top**: the engine passes (every chain at both corners, capture response equal), and the four-state runs pass at both levels; the top's shift run fails on 2 SDF annotation errors of the simulator at each corner (an interconnect from s_axil_wstrb[2]) and, at the slow corner, one capture bit that differs from the reference (chain 1, column 184); every chain shifts with 0 misses at both corners | `make netsim` |
+| Netlist shift and four-state simulations | every chain; no unknown control output | the engine passes (every chain at both corners, capture response equal) and the four-state runs pass at both levels; **the top's shift run on this build has not finished** | `make netsim` |
 | Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | `make handoff check-handoff` |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top SIGNOFF PASS with `--release`; the engine's rows recorded by a whole run, the top's by a run of every check that writes a figure | `runs/signoff.csv` |
 
