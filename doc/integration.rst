@@ -527,13 +527,10 @@ and should change ROW_LAST only while STATUS.BUSY reads 0.
 11 Open Items
 =============
 
-Release 1.4 is not yet signed off: both levels read SIGNOFF PASS with ``signoff run --release`` on
-the developers' build of commit 02a512e (engine 30 checks, top 31) and flat timing across the
-hierarchy passes, but the top's netlist shift simulation on that build has not finished. Release 1.2
-(commit 10c2e23) remains the signed-off release. Every collision of the Sabarmati-XCORR Interface,
-Sections 3, 5.3 and 6, has a bench run; the full result queue and a result meeting a queue read are
-shown by the long run test=queue_full, on the RTL only (Sabarmati-XCORR Specification, Section
-12.2). The items that remain are listed in the following table.
+Release 1.4 is signed off on the developers' build of commit 02a512e: both levels read SIGNOFF PASS
+with ``signoff run --release`` (engine 30 checks, top 31), flat timing across the hierarchy passes
+in every mode at both corners, and the netlist shift, four-state and memory BIST simulations pass at
+both levels. No sign-off run was repeated from a clean clone.
 
 ==============================  ==================================================================
 Item                            State

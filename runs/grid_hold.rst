@@ -335,7 +335,9 @@ shift IR                            engine VDD 0.036%, VSS 0.044%; top VSS 0.668
                                     (estimate); ir-shift-fault fails as it must
 netlist xstate, BIST                both levels pass (top: 66,948 checks; BIST done after 2,576
                                     cycles, 18 SRAMs)
-netlist shift                       engine passes (556 s); top: not finished when this was written
+netlist shift                       engine passes (556 s); top passes: 0 misses, capture response equal
+                                    to the reference; 2,192 s reference, 4,727 s slow,
+                                    4,785 s fast
 netsim-fault                        each check fails on each bad input
 spare trials                        engine 176.6 um, top 557.0 um (spare_c53_sdfrbpq_2_0)
 hand-off                            72 of 72; the fault cases fail

@@ -294,3 +294,12 @@ mended in tests/netsim/netsim.py (commit d608779):
 With both mends the engine's xstate, shift and BIST runs pass on the second layout of release
 1.4 (shift 556 s, 18 chains of 164 to 165 flops at both corners, capture response equal), and the
 fault cases of ``make netsim-fault`` fail as they must.
+
+On the top of the same build ``make netsim-shift-xcorr_top`` passes: Icarus reports nothing on
+the rewritten SDF at either corner, every chain shifts with 0 misses of 5,922 checked bits, no
+flop is wrong after the load, and the capture response equals the reference (144 bits unknown in
+each run). The runs went two at a time, the fast one starting when the reference ended: 2,192 s
+(reference), 4,727 s (slow) and 4,785 s (fast), 7,149 s in all, each under the per-run time-out of
+7,200 s. scan_out settles 5.441 to 6.328 ns after its clock edge at the slow
+corner and 2.248 to 2.490 ns at the fast one. The xstate run (66,948 checks) and the BIST run
+(done after 2,576 cycles, 18 SRAMs) pass too.

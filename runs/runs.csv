@@ -116,3 +116,5 @@ signoff_engine_15,02a512e,xcorr_engine,12,"signoff run --record on engine_15: SI
 top_15,02a512e,xcorr_top,12,"release 1.4 second layout on engine_15's views: route 2,946 s (WNS -0.261 ns), ECO 2,981 s (4,217 cells, 7,180 nets), fix 1,638 s (flat port delays with m_axi_rdata: 296 endpoints, 298 cells), close 1,041 s (top registers evened at 0.50 ns: 4.351 to 4.871 ns; net17588 routed again), 0 router violations; check-final 0 misses, hold cells 2,203 (4.12%, diodes out)",0.149,0.000,0.044,0,0,45173,899200,
 signoff_top_15,02a512e,xcorr_top,12,"signoff run --record with every figure's check: 25 passed (parasitics 0 of 42,543 nets partial); signoff run --release: SIGNOFF PASS, 31 checks (DRC 0 markers, LVS clean, gatesim 24 of 24, coverage 98.8% / 97.6%, mutants 28 of 30); shift IR VSS 0.668% (estimate); netsim xstate and BIST pass",0.149,0.000,0.044,0,0,45173,899200,
 flat_15,02a512e,both,12,"make flat-timing on engine_15 and top_15: 0 misses; func slow setup +0.149 hold +0.132, fast hold +0.044; group skew engines 0.545 to 0.553 ns, top 0.515 (func) and 0.581 ns (shift, slow); gaps 2.418 to 3.998 ns (slow); check-flat-fault fails as it must",0.149,,0.044,,,,,
+netsim_top_15,02a512e,xcorr_top,12,"make netsim-shift-xcorr_top on top_15 with the harness of d608779: passes; no SDF message at either corner, 5,922 shifted bits checked with 0 misses at both corners, capture response equal to the reference (19,467 bits, 144 unknown); 2,192 s reference, 4,727 s slow, 4,785 s fast (7,149 s); xstate and BIST pass",,,,,,,,
+ci_15,d2bbdb7,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 15 steps passed (1,694 s of steps), beside the netlist runs",,,,,,,,

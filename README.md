@@ -24,18 +24,16 @@ the developers' build of commit 02a512e, evens the clock trees after routing (sp
 7), delays the top's m_axi_rdata endpoints for flat port hold, and routes again the one net that
 extraction could not follow. On that build `signoff run --release` reads SIGNOFF PASS for the engine
 (30 checks) and the top (31 checks); flat timing passes in every mode at both corners (0 misses),
-and the netlist xstate and BIST runs pass at both levels and the shift run at the engine. The top's
-netlist shift run on this build had not finished when this was written, so release 1.4 is not yet
-signed off; release 1.2 (commit 10c2e23) remains the signed-off release.
+and every netlist run passes at both levels (shift at both corners, four-state, memory BIST).
+Release 1.4 is signed off on the developers' build; no run was repeated from a clean clone.
 
-Open: the top's netlist shift run on this build. The long run and the stuck-cell memory test run on
-the RTL only, and sign-off's coverage leaves the result queue's read-buffer slots 1 and 2 unreached
-(the long run reaches them). The top's shift-workload IR is an estimate, and the top is about twice
-the requirements' cell estimate. A spare flop far from a clock leaf with room needs a spare buffer
-to split a full leaf (specification, section 13.4), and a clock join at a late leaf of the top's
-group has about 19 ps of the group skew limit left (section 13.3). Release 1.3, the metal-only
-ROW_LAST change of release 1.2's top, was never signed off; its scripts stay in `eco/row_last/` and
-run at commit 94c34c2.
+Open: the long run and the stuck-cell memory test run on the RTL only, and sign-off's coverage
+leaves the result queue's read-buffer slots 1 and 2 unreached (the long run reaches them). The top's
+shift-workload IR is an estimate, and the top is about twice the requirements' cell estimate. A
+spare flop far from a clock leaf with room needs a spare buffer to split a full leaf (specification,
+section 13.4), and a clock join at a late leaf of the top's group has about 19 ps of the group skew
+limit left (section 13.3). Release 1.3, the metal-only ROW_LAST change of release 1.2's top, was
+never signed off; its scripts stay in `eco/row_last/` and run at commit 94c34c2.
 
 The figures below come from the developers' build of commit 02a512e, its sign-off runs and the
 project's checks as of commit d2bbdb7, unless the last column says otherwise.
@@ -71,7 +69,7 @@ project's checks as of commit d2bbdb7, unless the last column says otherwise.
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | sign-off |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top with the engines as netlists (done after 2,576 cycles); the engine alone after 2,564 | `make netsim-bist-LEVEL` |
-| Netlist shift and four-state simulations | every chain; no unknown control output | the engine passes (every chain at both corners, capture response equal) and the four-state runs pass at both levels; **the top's shift run on this build has not finished** | `make netsim` |
+| Netlist shift and four-state simulations | every chain; no unknown control output | both levels pass: every chain shifts with 0 misses at both corners and the capture response equals the reference (top: 5,922 bits checked, 144 unknown; scan_out settles 5.44 to 6.33 ns slow); the four-state runs pass (66,948 checks at the top, 4,928 at the engine) | `make netsim` |
 | Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | `make handoff check-handoff` |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top SIGNOFF PASS with `--release`; the engine's rows recorded by a whole run, the top's by a run of every check that writes a figure | `runs/signoff.csv` |
 
