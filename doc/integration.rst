@@ -53,6 +53,10 @@ from the mean clock arrival at the block's port registers. The Liberty views car
 clock insertion delay in their arcs, so the chip's clock tree must be balanced against those
 views.
 
+The block's input pins carry no antenna diode, and the LEF view gives no antenna areas. The chip's
+wire that joins an input pin must therefore be protected on the chip's side, by a diode or a driver
+joined on the layer of that wire or below it.
+
 2.1 North edge
 --------------
 

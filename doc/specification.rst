@@ -760,6 +760,16 @@ mouths of the channels: scan_in and scan_clk_engine1 in the first, scan_en, test
 scan_clk_engine2 and scan_clk_engine3 in the second, and scan_out, scan_clk_engine4 and
 scan_clk_top in the third.
 
+Neither the SRAMs' LEF views nor the engine's layout view show the router's antenna check the metal
+and gates inside them, so a net that crosses a macro's edge can break the kit's antenna ratio in the
+GDS while that check passes. Every such net therefore gets diodes (sg13g2_antennanp) before global
+routing, one for each pin that it joins: beside every SRAM input at both levels, beside every input
+port inside the engine, and beside every gate of the top that an engine output drives. The engine's
+north inputs also get one beside the pin on the top's side. Its scan_in pins on the west edge face
+a channel or the side strip, which have no rows, and rely on the diodes inside the engine. Each later stage
+places a diode again for a pin whose net a repair has separated from its diode. The top's own input
+ports carry no diode (Sabarmati-XCORR Integration Notes, Section 2).
+
 11 Power Grid
 =============
 
@@ -792,7 +802,9 @@ because the straps stop at the SRAM's halo.
 
 The top routes signals up to TopMetal1 and puts its power straps on
 TopMetal2, which cross the engines and connect to their TopMetal1 pins. The straps are 14 um wide in
-pairs at a pitch of about 60 um. Each channel carries a TopMetal1 trunk 14 um wide for each rail
+pairs at a pitch of about 60 um, with 5.0 um between the two straps of a pair, as the kit's
+recommended rule TM2.bR asks of TopMetal2 lines wider than 5 um that run side by side for more than
+50 um. Each channel carries a TopMetal1 trunk 14 um wide for each rail
 from edge to edge, 4 um apart, and the band's 2.2 um TopMetal1 straps are left out where they would
 crowd a trunk. Supply enters at six taps per rail on TopMetal2, three on the north edge and three on
 the south edge at the quarter points of the width. With the engine row filling the width, each

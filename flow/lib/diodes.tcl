@@ -219,3 +219,141 @@ proc repair_antenna_rounds_sized {stage margins} {
     error "antenna violations left after $sized gates were sized up"
   }
 }
+
+# Diodes at the edges of hardened blocks
+# Neither the SRAMs' LEFs nor OpenROAD's abstract of the engine show the
+# router's antenna check the metal and gates inside them, and a diode or
+# driver protects a gate only through the layers that join them, so a net
+# that crosses such an edge can break the kit's ratio in the GDS while
+# check_antennas passes. An SRAM's own wire takes up to 41% of the limit.
+# So every input pin of an SRAM gets a diode of its own; in a level that is
+# hardened itself (ports 1) so does every input port, from the inside; and
+# in the top so does every gate that an engine drives. The engine's inputs
+# carry the engine's own port diodes. A diode is named after its pin and is
+# placed 1 um outside the block's nearest edge, at the gate, or inside the
+# core at the port, for the stage's detailed_placement to set beside it. A
+# pin keeps its diode while the two share a net, so the check can follow
+# each repair that adds cells: a new buffer can take a pin's net from its
+# diode. Returns the number added.
+proc guard_pin_diodes {ports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set engine [expr {[$master getName] eq "xcorr_engine"}]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$iterm getIoType] eq "INPUT" && !$engine} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "guard_pin_diodes: no shape for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr count [pin_diode $net [outside_point $box $x $y $dbu] [$inst getName]/[[$iterm getMTerm] getName]]
+      } elseif {[$iterm getIoType] eq "OUTPUT" && $engine} {
+        foreach load [$net getITerms] {
+          set other [$load getInst]
+          if {[$load getIoType] ne "INPUT" || [[$other getMaster] getType] ne "CORE"} continue
+          if {[[$other getMaster] getName] eq "sg13g2_antennanp"} continue
+          incr count [pin_diode $net [$other getLocation] [$other getName]/[[$load getMTerm] getName]]
+        }
+      }
+    }
+  }
+  if {$ports} {
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set pin_box [$bterm getBBox]
+      set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+      set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 4 * $dbu)}]
+      incr count [pin_diode $net [list $x $y] port/[$bterm getName]]
+    }
+  }
+  puts "guard_pin_diodes: $count diodes"
+  return $count
+}
+
+# The point 1 um outside the box's edge nearest to x y
+proc outside_point {box x y dbu} {
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                 [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  switch [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { return [list [expr {[$box xMin] - 3 * $dbu}] $y] }
+    1 { return [list [expr {[$box xMax] + $dbu}] $y] }
+    2 { return [list $x [expr {[$box yMin] - 5 * $dbu}]] }
+    3 { return [list $x [expr {[$box yMax] + $dbu}]] }
+  }
+}
+
+# The pin's diode on its net, placed at the point if it has none there.
+# Returns 1 for a new diode.
+proc pin_diode {net place pin} {
+  set block [ord::get_db_block]
+  regsub -all {[^A-Za-z0-9_]} $pin _ base
+  set name ${base}_pin_diode
+  set serial 1
+  while {[set diode [$block findInst $name]] ne "NULL"} {
+    if {[[$diode findITerm A] getNet] eq $net} {
+      return 0
+    }
+    set name ${base}_pin_diode_[incr serial]
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  $diode setLocation {*}$place
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  return 1
+}
+
+# Pin diodes as placed: how many, and how far each lies from its port, or
+# from the nearest gate or block edge that it guards
+proc report_pin_diodes {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set distances {}
+  foreach diode [$block getInsts] {
+    if {![string match *_pin_diode* [$diode getName]]} continue
+    lassign [$diode getLocation] x y
+    set net [[$diode findITerm A] getNet]
+    set boxes [lmap bterm [$net getBTerms] {$bterm getBBox}]
+    if {![string match port_* [$diode getName]]} {
+      set boxes {}
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other ne $diode && [$iterm getIoType] eq "INPUT"} {
+          lappend boxes [$other getBBox]
+        }
+      }
+    }
+    set best ""
+    foreach box $boxes {
+      set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+      set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      set distance [expr {($dx + $dy) / double($dbu)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+    if {$best eq ""} {
+      error "report_pin_diodes: [$diode getName] guards nothing"
+    }
+    lappend distances $best
+  }
+  set distances [lsort -real $distances]
+  set count [llength $distances]
+  set handle [open $file w]
+  puts $handle [format "%-34s %10s" item value]
+  puts $handle [format "%-34s %10d" "pin diodes" $count]
+  if {$count} {
+    puts $handle [format "%-34s %10.1f" "median distance (um)" [lindex $distances [expr {$count / 2}]]]
+    puts $handle [format "%-34s %10.1f" "largest distance (um)" [lindex $distances end]]
+    set far [llength [lmap distance $distances {expr {$distance > 25.0 ? 1 : [continue]}}]]
+    puts $handle [format "%-34s %10d" "farther than 25 um" $far]
+  }
+  close $handle
+}

@@ -101,6 +101,8 @@ repair_timing -setup -setup_margin $fix_setup_margin -skip_buffering -skip_buffe
 set unrepaired [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $fix_hold_margin
 move_hold_delay_to_branches $unrepaired $fix_hold_margin
+# Diodes at the edges of hardened blocks, for nets that the repairs changed
+guard_pin_diodes $guard_input_ports
 
 detailed_placement
 global_connect

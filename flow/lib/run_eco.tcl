@@ -10,6 +10,7 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 set stage 5_eco
 source $::env(FLOW_DIR)/lib/antenna.tcl
+source $::env(FLOW_DIR)/lib/diodes.tcl
 
 # Register clock pins over limit ns at the slow corner whose net comes a long
 # way (round an SRAM, say) get a buffer of their own beside them.
@@ -132,6 +133,8 @@ source $level_dir/eco.tcl
 # on the same build a sg13g2_buf_1 on the engine's mbist_run input drove
 # 255 fF with a 1.6 ns transition once routed, and the path read -0.001 ns.
 size_new_buffers
+# Diodes at the edges of hardened blocks, for nets that the repairs changed
+guard_pin_diodes $guard_input_ports
 detailed_placement
 global_connect
 

@@ -71,6 +71,7 @@ move_hold_delay_to_branches $unrepaired $fix_hold_margin
 delay_flat_port_endpoints $fix_hold_margin $fix_setup_margin
 repair_test_modes $test_mode_hold_margin $fix_setup_margin 1
 guard_new_buffers 100.0 5.0
+guard_pin_diodes $guard_input_ports
 
 detailed_placement
 global_connect

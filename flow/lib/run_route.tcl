@@ -5,12 +5,22 @@
 source $::env(FLOW_DIR)/lib/stage.tcl
 set stage 5_route
 source $::env(FLOW_DIR)/lib/antenna.tcl
+source $::env(FLOW_DIR)/lib/diodes.tcl
 
 open_stage $build_dir/4_cts.odb
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_constraints [concat $flow_sdc $scan_sdc]
 set_signal_layers $min_signal_layer $max_signal_layer
+
+# Diodes at the edges of hardened blocks (diodes.tcl), ahead of global
+# routing, so that each is a pin of its net's tree
+guard_pin_diodes $guard_input_ports
+detailed_placement
+global_connect
+check_placement -verbose
+report_pin_diodes $build_dir/5_route_pin_diodes.txt
+estimate_parasitics -placement
 
 # Global route
 # Metal2 carries most pin access, so it keeps the least of its capacity.
@@ -25,6 +35,10 @@ report_clock_slack $build_dir/5_route_global_timing.txt
 # moved or added cell
 global_route -start_incremental
 source $level_dir/eco.tcl
+if {[guard_pin_diodes $guard_input_ports]} {
+  detailed_placement
+  global_connect
+}
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_eco.rpt
 
 # Antennas: diodes on the nets that break the ratio, then the same update

@@ -63,6 +63,9 @@ set route_setup_margin    0.15
 # Routing
 set min_signal_layer      Metal2
 set max_signal_layer      Metal5
+# Input ports get diodes of their own (diodes.tcl), since the top's wires
+# join them.
+set guard_input_ports     1
 
 # Scan
 # Chain i runs from port scan_in[i] to port scan_out[i].

@@ -169,12 +169,12 @@ insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $reset_net -load_pins $rese
 # -----------------------------------------------------------------------------
 
 # The engine's abstract carries no antenna areas, so a top net that ends on
-# an engine input, or starts at an engine output and ends on a gate here, can
-# break the ratio in the GDS while the router's check passes. Each engine
-# input gets a diode beside its pin, and each gate that an engine drives one
-# beside the gate, before global routing; the repairs' legalization places
-# them. The scan links between engines on the west and east edges cross
-# only the 40.32 um channel and get none.
+# an engine input can break the ratio in the GDS while the router's check
+# passes. Each engine input on the north edge gets a diode beside its pin
+# before global routing, and the repairs' legalization places them. Pins on
+# the west and east edges stand in the rowless channels and get none here,
+# since every engine input port carries a diode inside the engine; the gates
+# that an engine drives get theirs in the route stage (diodes.tcl).
 proc place_edge_diodes {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -182,34 +182,20 @@ proc place_edge_diodes {} {
   set count 0
   foreach engine [$block getInsts] {
     if {[[$engine getMaster] getName] ne "xcorr_engine"} continue
+    set box [$engine getBBox]
     foreach iterm [$engine getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$iterm getIoType] eq "INPUT"} {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-          error "place_edge_diodes: no shape for [$engine getName]/[[$iterm getMTerm] getName]"
-        }
-        # Scan links on the west and east edges cross only the channel,
-        # which has no rows, so they get none.
-        set box [$engine getBBox]
-        if {$x - [$box xMin] < $dbu || [$box xMax] - $x < $dbu} continue
-        set places [list [list $x [expr {$y + 2 * $dbu}]]]
-      } else {
-        set places {}
-        foreach load [$net getITerms] {
-          if {[$load getIoType] ne "INPUT" || [$load getInst] eq $engine} continue
-          if {[[[$load getInst] getMaster] getName] eq "xcorr_engine"} continue
-          lappend places [[$load getInst] getLocation]
-        }
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$iterm getIoType] ne "INPUT"} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "place_edge_diodes: no shape for [$engine getName]/[[$iterm getMTerm] getName]"
       }
-      foreach place $places {
-        set diode [odb::dbInst_create $block $master edge_diode_$count]
-        $diode setLocation {*}$place
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
-        incr count
-      }
+      if {$x - [$box xMin] < $dbu || [$box xMax] - $x < $dbu} continue
+      set diode [odb::dbInst_create $block $master edge_diode_$count]
+      $diode setLocation $x [expr {$y + 2 * $dbu}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr count
     }
   }
   puts "place_edge_diodes: $count diodes"

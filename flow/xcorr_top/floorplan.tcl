@@ -132,7 +132,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rows, channel trunks and straps on TopMetal1, and the TopMetal2 mesh,
 # whose first and last pairs lie along the north and south edges
 set core_height [expr {$die_height - 2 * $core_margin_y}]
-set pair_height [expr {2 * $mesh_width + $trunk_spacing}]
+set pair_height [expr {2 * $mesh_width + $mesh_spacing}]
 set mesh_pairs  [expr {int(($core_height - $pair_height) / $mesh_pitch)}]
 set mesh_step   [expr {floor(($core_height - $pair_height - 2.0) / $mesh_pairs * 100.0) / 100.0}]
 
@@ -154,7 +154,7 @@ foreach channel {1 2 3} {
 }
 
 add_pdn_stripe -grid core -layer TopMetal1 -width $rail_strap_width -pitch $rail_strap_pitch -offset 13.6
-add_pdn_stripe -grid core -layer TopMetal2 -width $mesh_width -spacing $trunk_spacing \
+add_pdn_stripe -grid core -layer TopMetal2 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_step -offset 1.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

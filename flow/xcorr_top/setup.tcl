@@ -46,6 +46,9 @@ set mesh_width            14.00
 set mesh_pitch            60.00
 set trunk_width           14.00
 set trunk_spacing         4.00
+# The mesh's straps are wider than 5 um and run side by side for more than
+# 50 um, so the kit's rule TM2.bR asks 5.0 um between them.
+set mesh_spacing          5.00
 set tap_width             10.00
 
 # Pins
@@ -92,6 +95,9 @@ set fix_hold_margin       0.05
 # Routing
 set min_signal_layer      Metal2
 set max_signal_layer      TopMetal1
+# Input ports get no diodes of their own (diodes.tcl): the integration
+# joins them.
+set guard_input_ports     0
 
 # Scan
 # The top's own segment of chain i is stitched between u_engine4's scan_out[i]
