@@ -60,11 +60,11 @@ place_inputs      = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_CORE) flow/lib/run_plac
 cts_inputs        = $(BUILD)/$(1)/3_place.odb $(FLOW_CORE) flow/lib/run_cts.tcl \
                     $(call level_setup,$(1)) flow/$(1)/clock.tcl
 route_inputs      = $(BUILD)/$(1)/4_cts.odb $(FLOW_CORE) flow/lib/run_route.tcl flow/lib/antenna.tcl \
-                    flow/lib/eco_buffers.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
+                    flow/lib/eco_buffers.tcl flow/lib/diodes.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
 # The top's eco.tcl, which the route stage reads too, moves hold delay cells
 # with eco_buffers.tcl in both stages.
 eco_inputs        = $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(FLOW_CORE) flow/lib/run_eco.tcl flow/lib/antenna.tcl \
-                    flow/lib/eco_buffers.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
+                    flow/lib/eco_buffers.tcl flow/lib/diodes.tcl $(call level_setup,$(1)) flow/$(1)/eco.tcl
 fix_inputs        = $(BUILD)/$(1)/5_eco.odb $(BUILD)/$(1)/5_eco.spef $(FLOW_CORE) flow/lib/run_fix.tcl flow/lib/upsize.tcl flow/lib/antenna.tcl \
                     flow/lib/eco_buffers.tcl flow/lib/diodes.tcl flow/$(1)/fix.tcl $(call level_setup,$(1))
 close_inputs      = $(BUILD)/$(1)/5_fix.odb $(BUILD)/$(1)/5_fix.spef $(FLOW_CORE) flow/lib/run_close.tcl flow/lib/upsize.tcl flow/lib/antenna.tcl \
@@ -456,7 +456,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed
 signoff_step    = $(1) || echo "$(2)" >> $(SIGNOFF_FAILED)
 
 .PHONY: signoff-layout signoff-checks $(addprefix signoff-step-,engine top-layout top final final-faults flat ir netsim-xcorr_engine \
-        netsim-xcorr_top netsim-fault handoff)
+        netsim-xcorr_top netsim-fault handoff gds)
 
 signoff:
 	mkdir -p $(BUILD)/signoff
@@ -475,7 +475,7 @@ signoff-step-engine:
 signoff-step-top-layout:
 	$(MAKE) final-xcorr_top
 
-signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff)
+signoff-checks: $(addprefix signoff-step-,top final final-faults flat ir netsim-xcorr_engine netsim-xcorr_top netsim-fault handoff gds)
 
 signoff-step-top:
 	$(call signoff_step,$(SIGNOFF) run signoff/xcorr_top.toml --out $(BUILD)/signoff/xcorr_top $(SIGNOFF_FLAGS),signoff xcorr_top)
@@ -487,6 +487,13 @@ signoff-step-final:
 signoff-step-final-faults:
 	$(call signoff_step,$(MAKE) check-final-fault,check-final-fault)
 	$(call signoff_step,$(MAKE) check-scan-select,check-scan-select)
+
+signoff-step-gds:
+	$(call signoff_step,$(MAKE) check-antenna-xcorr_engine,check-antenna-xcorr_engine)
+	$(call signoff_step,$(MAKE) check-antenna-xcorr_top,check-antenna-xcorr_top)
+	$(call signoff_step,$(MAKE) check-recommended-xcorr_engine,check-recommended-xcorr_engine)
+	$(call signoff_step,$(MAKE) check-recommended-xcorr_top,check-recommended-xcorr_top)
+	$(call signoff_step,$(MAKE) check-gds-fault,check-gds-fault)
 
 signoff-step-flat:
 	$(call signoff_step,$(MAKE) flat-timing,flat-timing)
@@ -564,6 +571,129 @@ include scripts/netsim.mk
 
 # Hand-off views
 include scripts/handoff.mk
+
+# -----------------------------------------------------------------------------
+# GDS checks
+# -----------------------------------------------------------------------------
+
+# Both checks run the kit's own decks, edited by sed at run time into
+# build/gds_checks. Report paths are given in full, because the decks resolve
+# a relative one from the GDS file's folder. KLayout can exit 0 after a deck
+# error, so each checker reads the run's log as well.
+KIT_DRC    := $(abspath $(PDK_ROOT))/ihp-sg13g2/libs.tech/klayout/tech/drc
+GDS_CHECKS := $(BUILD)/gds_checks
+GDS_CASES  := $(GDS_CHECKS)/cases
+KLAYOUT    := klayout -b -rd threads=4
+
+# Strict antenna deck. The kit's deck sets a net's diode flag from a diode
+# anywhere on the net, even where only a higher metal joins it. Here the flag
+# stays 0, so every gate is held to Ant.b, and a layer's ratio counts as 0
+# once a diode is joined at or below that layer. The report items carry
+# every ratio as a value, so the report needs no edit. script_dir points back
+# at the kit's rule values.
+$(GDS_CHECKS)/strict_antenna.drc: $(KIT_DRC)/rule_decks/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" $< > $@
+	grep -qF "put('has_diode', 0)" $@
+	grep -qF '{ "d" => diode, var =>' $@
+	grep -qF 'area(d) > 0.16 ? 0 : area(#{var}) / area' $@
+
+# Recommended TopMetal2 deck: the kit's full deck with its includes given in
+# full and TM2.bR made transparent. As the kit writes it, TM2.bR reports
+# nothing between two lines that are both wider than 5 um, because each wide
+# line's own edge on the first layer shields the pair.
+$(GDS_CHECKS)/recommended_topmetal2.drc: $(KIT_DRC)/rule_decks/beol/5_25_topmetal2.drc
+	mkdir -p $(@D)
+	sed -e 's/\(projection_limits(tm2_br_length.um + 0.001.um, nil)\))/\1, transparent)/' $< > $@
+	grep -qF 'nil), transparent)' $@
+
+$(GDS_CHECKS)/recommended.drc: $(KIT_DRC)/ihp-sg13g2.drc $(GDS_CHECKS)/recommended_topmetal2.drc
+	sed -e 's|^# %include rule_decks/beol/5_25_topmetal2.drc$$|# %include $(CURDIR)/$(GDS_CHECKS)/recommended_topmetal2.drc|' \
+	  -e 's|^# %include rule_decks/|# %include $(KIT_DRC)/rule_decks/|' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $< > $@
+	grep -qF '# %include $(CURDIR)/$(GDS_CHECKS)/recommended_topmetal2.drc' $@
+
+# Deck, checker, rules that must run, and switches of each kind of run. The
+# recommended run takes the topmetal2 table alone, with recommended rules on.
+GDS_DECK.kit             := $(KIT_DRC)/rule_decks/antenna.drc
+GDS_DECK.strict          := $(GDS_CHECKS)/strict_antenna.drc
+GDS_DECK.recommended     := $(GDS_CHECKS)/recommended.drc
+GDS_CHECK.kit            := scripts/check_antenna.py
+GDS_CHECK.strict         := scripts/check_antenna.py
+GDS_CHECK.recommended    := scripts/check_lyrdb.py
+GDS_RULES.recommended    := TM2.bR
+GDS_SWITCHES.recommended := -rd tables=topmetal2 -rd no_feol=true -rd no_beol=true -rd no_pin=true -rd no_forbidden=true
+
+# Kind of run, GDS, top cell, report folder, report name
+define gds_check
+	mkdir -p $(4)
+	rm -f $(4)/$(5).lyrdb
+	/usr/bin/time -f "%e s %M kB" -o $(4)/$(5).time \
+	  $(KLAYOUT) -r $(GDS_DECK.$(1)) -rd input=$(CURDIR)/$(2) -rd topcell=$(3) \
+	  -rd report=$(CURDIR)/$(4)/$(5).lyrdb $(GDS_SWITCHES.$(1)) > $(4)/$(5).log 2>&1 \
+	  || { tail -20 $(4)/$(5).log; exit 1; }
+	python3 $(GDS_CHECK.$(1)) $(4)/$(5).lyrdb $(4)/$(5).log $(GDS_RULES.$(1)) | tee $(4)/$(5).txt
+endef
+
+.PHONY: check-gds-fault $(addprefix check-antenna-,$(LEVELS)) $(addprefix check-recommended-,$(LEVELS))
+
+# The top's antenna run takes more than half an hour.
+$(addprefix check-antenna-,$(LEVELS)): check-antenna-%: $(BUILD)/%/6_final.gds $(GDS_CHECKS)/strict_antenna.drc
+	$(call gds_check,strict,$<,$*,$(GDS_CHECKS)/$*,antenna)
+
+$(addprefix check-recommended-,$(LEVELS)): check-recommended-%: $(BUILD)/%/6_final.gds $(GDS_CHECKS)/recommended.drc
+	$(call gds_check,recommended,$<,$*,$(GDS_CHECKS)/$*,recommended)
+
+# Checker's exit status against the expected one (0 passes, 1 fails on
+# items, 2 when the report can't be trusted): kind of run, run name, status
+gds_verdict = python3 $(GDS_CHECK.$(1)) $(GDS_CASES)/$(2).lyrdb $(GDS_CASES)/$(2).log $(GDS_RULES.$(1)) \
+  > $(GDS_CASES)/$(2).txt; status=$$?; echo "$(2): exit $$status, expected $(3)"; \
+  [ $$status -eq $(3) ] || { cat $(GDS_CASES)/$(2).txt; echo "check-gds-fault: $(2) exits $$status, must exit $(3)"; exit 1; }
+
+# A deck's run on a fault case and its verdict: case, kind of run, status,
+# run name, extra switches, top cell. A run that fails leaves no report, and
+# its checker must then exit 2.
+gds_case = $(KLAYOUT) -r $(GDS_DECK.$(2)) -rd input=$(CURDIR)/$(GDS_CASES)/$(1).gds -rd topcell=$(or $(6),$(1)) \
+  -rd report=$(CURDIR)/$(GDS_CASES)/$(or $(4),$(1).$(2)).lyrdb $(GDS_SWITCHES.$(2)) $(5) \
+  > $(GDS_CASES)/$(or $(4),$(1).$(2)).log 2>&1; \
+  $(call gds_verdict,$(2),$(or $(4),$(1).$(2)),$(3))
+
+# The kit's deck must flag the long wire and pass the diode joined on
+# Metal3; the strict deck must flag both. At ratio 210 the wire stands, with
+# its six cumulative items listed. A wrong top cell, a run without the
+# recommended rules, and reports that are cut short, lack a ratio, hold an
+# unknown category or are missing must each exit 2.
+check-gds-fault: $(GDS_CHECKS)/strict_antenna.drc $(GDS_CHECKS)/recommended.drc
+	rm -rf $(GDS_CASES)
+	$(PYTHON_EXE) tests/cases/gds_checks/make_layouts.py $(GDS_CASES)
+
+	@$(call gds_case,antenna_long_wire,kit,1)
+	@$(call gds_case,antenna_long_wire,strict,1)
+	@$(call gds_case,antenna_standing,strict,0)
+	grep -c '^STAND Ant.b_.* ratio 210.10 ' $(GDS_CASES)/antenna_standing.strict.txt | grep -qx 6 \
+	  || { echo "check-gds-fault: antenna_standing must list six standing items"; exit 1; }
+	@$(call gds_case,antenna_high_diode,kit,0)
+	@$(call gds_case,antenna_high_diode,strict,1)
+	@$(call gds_case,antenna_low_diode,kit,0)
+	@$(call gds_case,antenna_low_diode,strict,0)
+	@$(call gds_case,tm2_close,recommended,1)
+	@$(call gds_case,tm2_apart,recommended,0)
+
+	@$(call gds_case,antenna_long_wire,strict,2,wrong_cell,,no_such_cell)
+	@$(call gds_case,tm2_close,recommended,2,no_recommended,-rd no_recommended=true)
+	report=$(GDS_CASES)/antenna_long_wire.strict.lyrdb; head -c $$(($$(stat -c %s $$report) / 2)) $$report > $(GDS_CASES)/cut.lyrdb
+	sed '/\[#sum_m1_m2\]/d' $(GDS_CASES)/antenna_long_wire.strict.lyrdb > $(GDS_CASES)/no_ratio.lyrdb
+	sed 's/Ant\.b_Metal2/Ant.x_Metal2/' $(GDS_CASES)/antenna_long_wire.strict.lyrdb > $(GDS_CASES)/unknown_category.lyrdb
+	for name in cut no_ratio unknown_category missing; do \
+	  cp $(GDS_CASES)/antenna_long_wire.strict.log $(GDS_CASES)/$$name.log; done
+	cp $(GDS_CASES)/tm2_close.recommended.log $(GDS_CASES)/missing_recommended.log
+	@$(call gds_verdict,strict,cut,2)
+	@$(call gds_verdict,strict,no_ratio,2)
+	@$(call gds_verdict,strict,unknown_category,2)
+	@$(call gds_verdict,strict,missing,2)
+	@$(call gds_verdict,recommended,missing_recommended,2)
+	@echo "check-gds-fault: every case gave its verdict"
 
 # -----------------------------------------------------------------------------
 # Documents and landing checks

@@ -370,7 +370,7 @@ def generate(out, quiet=False):
 
 # Folders of tests/cases that hold written test inputs of the project's own
 # checks, not bench cases; the generator leaves them alone.
-WRITTEN = {"flat"}
+WRITTEN = {"flat", "gds_checks"}
 
 
 def compare(reference, fresh):

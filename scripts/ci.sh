@@ -51,6 +51,7 @@ step function_engine signoff_partial signoff/xcorr_engine.toml --only lock,desig
 step flow_engine make ci-flow
 step floorplan_check_fault make check-floorplan-fault
 step flat_check_fault make check-flat-fault
+step gds_check_fault make check-gds-fault
 step early_engine signoff_partial signoff/xcorr_engine.toml --early build/xcorr_engine/3_place.odb --out build/ci/early_engine
 
 # Top placed on the engine's abstract
