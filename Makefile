@@ -55,7 +55,7 @@ level_setup       = flow/$(1)/setup.tcl $(wildcard constraints/$(1)/*.sdc) \
 synth_inputs      = $(RTL) flow/synth.tcl flow/lib/kit.tcl
 floorplan_inputs  = $(BUILD)/$(1)/1_synth.v $(FLOW_CORE) flow/lib/run_floorplan.tcl \
                     $(call level_setup,$(1)) flow/$(1)/floorplan.tcl
-place_inputs      = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_CORE) flow/lib/run_place.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
+place_inputs      = $(BUILD)/$(1)/2_floorplan.odb $(FLOW_CORE) flow/lib/run_place.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/diodes.tcl \
                     $(call level_setup,$(1))
 cts_inputs        = $(BUILD)/$(1)/3_place.odb $(FLOW_CORE) flow/lib/run_cts.tcl \
                     $(call level_setup,$(1)) flow/$(1)/clock.tcl

@@ -513,8 +513,8 @@ both corners in every mode, against the stagger rule of Section 3.2 and the spec
 skew limit of 0.6 ns, and the sign-off command's frozen check holds the base layers against this
 release's final database.
 
-10 Releases 1.3 and 1.4
-=======================
+10 Releases 1.3 to 1.5
+======================
 
 Release 1.3 added CTRL.ROW_LAST (Sabarmati-XCORR Interface, Section 5.4) to release 1.2's top in
 metal alone, with seven spare cells of Section 9 (Sabarmati-XCORR Specification, Section 14). Its
@@ -527,6 +527,12 @@ both levels is new: a chip that integrated release 1.2 or 1.3 takes release 1.4 
 every mask. The ports, the outline and the registers are those of release 1.3, and software sees
 no difference. Software must write CTRL with ENABLE's value in bit 0 whenever it writes ROW_LAST,
 and should change ROW_LAST only while STATUS.BUSY reads 0.
+
+Release 1.5 lays out both levels again from the same RTL. Every net that crosses an SRAM's or an
+engine's edge carries antenna diodes of its own (Sabarmati-XCORR Specification, Section 10), and
+the two TopMetal2 straps of each supply pair stand 5.0 um apart, so the inner rail's taps lie 1 um
+further in (Section 7.1). The ports, the outline and the registers are those of release 1.4, and
+every mask is new.
 
 11 Open Items
 =============

@@ -39,7 +39,7 @@ Outline            3,243.36 x 2,162.16 um (Section 10, fixed at RTL freeze)
 =================  ==================================================================
 
 The releases of the block are given in the following table. This specification describes release
-1.4, and a statement that names an earlier release holds for that release alone.
+1.5, and a statement that names an earlier release holds for that release alone.
 
 =======  ====================================================================================
 Release  Change
@@ -52,6 +52,8 @@ Release  Change
          engine's grid (Section 11), and one name prefix for the cells of every hold step
          (Section 12.3), and a clock balance step for the engine's early registers
          (Section 7). Both levels are laid out again.
+1.5      Antenna diodes at every macro edge (Section 10) and 5.0 um between the top's TopMetal2
+         strap pairs (Section 11). Both levels are laid out again.
 =======  ====================================================================================
 
 2 Function
@@ -762,10 +764,12 @@ scan_clk_top in the third.
 
 Neither the SRAMs' LEF views nor the engine's layout view show the router's antenna check the metal
 and gates inside them, so a net that crosses a macro's edge can break the kit's antenna ratio in the
-GDS while that check passes. Every such net therefore gets diodes (sg13g2_antennanp) before global
-routing, one for each pin that it joins: beside every SRAM input at both levels, beside every input
-port inside the engine, and beside every gate of the top that an engine output drives. The engine's
-north inputs also get one beside the pin on the top's side. Its scan_in pins on the west edge face
+GDS while that check passes. Every such net therefore gets diodes (sg13g2_antennanp), one for each
+pin that it joins: beside every SRAM input at both levels, beside every input port inside the
+engine, and beside every gate of the top that an engine output drives. The SRAMs' diodes are fixed
+on the nearest free sites ahead of the second placement, and the port diodes after the port
+buffers, so that the logic is placed round them. The diodes at the top's gates are placed before
+global routing, and the engine's north inputs also get one beside the pin on the top's side. Its scan_in pins on the west edge face
 a channel or the side strip, which have no rows, and rely on the diodes inside the engine. Each later stage
 places a diode again for a pin whose net a repair has separated from its diode. The top's own input
 ports carry no diode (Sabarmati-XCORR Integration Notes, Section 2).
@@ -957,6 +961,14 @@ shift sequence. Flat timing across the hierarchy measures the arrival windows of
 their gaps at both corners with the sign-off derates and parasitics. A four-state simulation checks
 that no control output is unknown after reset. The memory BIST runs March C- on all 18 SRAMs of the
 final netlists, the engine's four on its own netlist, which serves all four instances.
+
+Two checks run on each level's GDS, where the metal and gates inside the SRAMs and the engine are
+drawn. The antenna check runs the kit's antenna deck with each diode and driver counted only on the
+layers that join it to the gate, and fails on a cumulative ratio above 220 (the kit's limit is 200,
+and ratios up to 220 may stand, listed by the check). The TopMetal2 check runs the kit's TopMetal2
+rules with the recommended rule TM2.bR, which sign-off's DRC leaves out. As the kit writes TM2.bR,
+two lines that are both wider than 5 um give no marker, so the check runs it with the shielding
+off. Both checks are shown failing on small layouts.
 
 The floorplan check holds each placed level to its outline, macros, pins, keep-outs, scan chains and
 spare clusters, and at the engine to the grid of Section 11: rails, Metal5 and TopMetal1 beside the

@@ -229,17 +229,16 @@ proc repair_antenna_rounds_sized {stage margins} {
 # So every input pin of an SRAM gets a diode of its own; in a level that is
 # hardened itself (ports 1) so does every input port, from the inside; and
 # in the top so does every gate that an engine drives. The engine's inputs
-# carry the engine's own port diodes. A diode is named after its pin and is
-# placed 1 um outside the block's nearest edge, at the gate, or inside the
-# core at the port, for the stage's detailed_placement to set beside it. A
-# pin keeps its diode while the two share a net, so the check can follow
-# each repair that adds cells: a new buffer can take a pin's net from its
-# diode. Returns the number added.
-proc guard_pin_diodes {ports} {
+# carry the engine's own port diodes. A diode is named after its pin, and a
+# pin keeps its diode while the two share a net.
+
+# Pins that need a diode, as {net x y pin}: the point lies 1 um outside the
+# SRAM's nearest edge, at the gate, or inside the core at the port
+proc pin_diode_targets {srams ports loads} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set count 0
+  set targets {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -248,18 +247,19 @@ proc guard_pin_diodes {ports} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$iterm getIoType] eq "INPUT" && !$engine} {
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      if {$srams && !$engine && [$iterm getIoType] eq "INPUT"} {
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
-          error "guard_pin_diodes: no shape for [$inst getName]/[[$iterm getMTerm] getName]"
+          error "pin_diode_targets: no shape for $pin"
         }
-        incr count [pin_diode $net [outside_point $box $x $y $dbu] [$inst getName]/[[$iterm getMTerm] getName]]
-      } elseif {[$iterm getIoType] eq "OUTPUT" && $engine} {
+        lappend targets [list $net {*}[outside_point $box $x $y $dbu] $pin]
+      } elseif {$loads && $engine && [$iterm getIoType] eq "OUTPUT"} {
         foreach load [$net getITerms] {
           set other [$load getInst]
           if {[$load getIoType] ne "INPUT" || [[$other getMaster] getType] ne "CORE"} continue
           if {[[$other getMaster] getName] eq "sg13g2_antennanp"} continue
-          incr count [pin_diode $net [$other getLocation] [$other getName]/[[$load getMTerm] getName]]
+          lappend targets [list $net {*}[$other getLocation] [$other getName]/[[$load getMTerm] getName]]
         }
       }
     }
@@ -271,11 +271,29 @@ proc guard_pin_diodes {ports} {
       set pin_box [$bterm getBBox]
       set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
       set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 4 * $dbu)}]
-      incr count [pin_diode $net [list $x $y] port/[$bterm getName]]
+      lappend targets [list $net $x $y port/[$bterm getName]]
     }
   }
-  puts "guard_pin_diodes: $count diodes"
-  return $count
+  return $targets
+}
+
+# Diodes for the pins that have none, placed at the target point for the
+# stage's detailed_placement to set beside it. The check follows each repair
+# that adds cells, since a new buffer can take a pin's net from its diode.
+# Returns the number of diodes added or joined again.
+proc guard_pin_diodes {ports} {
+  set count 0
+  set ::pin_diodes_rejoined 0
+  foreach target [pin_diode_targets 1 $ports 1] {
+    lassign $target net x y pin
+    set diode [pin_diode $net $pin]
+    if {$diode eq ""} continue
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr count
+  }
+  puts "guard_pin_diodes: $count diodes, $::pin_diodes_rejoined joined to their pins' nets again"
+  return [expr {$count + $::pin_diodes_rejoined}]
 }
 
 # The point 1 um outside the box's edge nearest to x y
@@ -290,23 +308,128 @@ proc outside_point {box x y dbu} {
   }
 }
 
-# The pin's diode on its net, placed at the point if it has none there.
-# Returns 1 for a new diode.
-proc pin_diode {net place pin} {
+# A new diode on the net for the pin, or "" if the pin has one. A pin's
+# diode that a repair left on the driver's side of a new buffer joins the
+# pin's net again where it stands, and both nets lose their wires: the
+# driver's side then holds only cells that the router's check sees whole.
+proc pin_diode {net pin} {
   set block [ord::get_db_block]
   regsub -all {[^A-Za-z0-9_]} $pin _ base
-  set name ${base}_pin_diode
-  set serial 1
-  while {[set diode [$block findInst $name]] ne "NULL"} {
-    if {[[$diode findITerm A] getNet] eq $net} {
+  set diode [$block findInst ${base}_pin_diode]
+  if {$diode eq "NULL"} {
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] ${base}_pin_diode]
+    [$diode findITerm A] connect $net
+    return $diode
+  }
+  set old [[$diode findITerm A] getNet]
+  if {$old ne $net} {
+    foreach changed [list $old $net] {
+      if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed getWire]
+      }
+    }
+    [$diode findITerm A] disconnect
+    [$diode findITerm A] connect $net
+    incr ::pin_diodes_rejoined
+  }
+  return ""
+}
+
+# Diodes fixed on free sites nearest their target points, clear of fixed
+# cells and hard blockages, so that the placement that follows sets the
+# logic round them. Legalized among placed logic, diodes of an SRAM's dense
+# pin edge spread up to 70 um from it. Each diode's site joins the spare
+# cells' record, which later clusters keep clear of.
+proc fix_pin_diodes {srams ports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$master getWidth]
+
+  # Rows, fixed cells and hard blockages
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0.0} continue
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # Clock nets wait for the route stage, since a diode on one stops the tree
+  # builder (a crash in its latency balancing).
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports port/[get_full_name $source]
+    }
+  }
+
+  set count 0
+  set farthest 0
+  foreach target [pin_diode_targets $srams $ports 0] {
+    lassign $target net x y pin
+    if {[string match *CLK $pin] || $pin in $clock_ports} continue
+    set ::pin_diodes_rejoined 0
+    set diode [pin_diode $net $pin]
+    if {$diode eq ""} continue
+    set best ""
+    foreach row [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $y)}] {*}$row}]] {
+      lassign $row dy row_y row_x0 row_x1 orient site
+      if {$best ne "" && $dy >= [lindex $best 0]} break
+      set start [expr {$row_x0 + round(double(min(max($x, $row_x0), $row_x1 - $width) - $row_x0) / $site) * $site}]
+      for {set step 0} {$start - $step >= $row_x0 || $start + $step + $width <= $row_x1} {incr step $site} {
+        if {$best ne "" && $dy + $step >= [lindex $best 0]} break
+        foreach left [list [expr {$start - $step}] [expr {$start + $step}]] {
+          if {$left < $row_x0 || $left + $width > $row_x1} continue
+          if {![site_free $taken $blocked $row_y $left [expr {$left + $width}] [expr {$row_y + [$master getHeight]}]]} continue
+          set distance [expr {$dy + abs($left - $x)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row_y $left $orient]
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "fix_pin_diodes: no free site for the diode of $pin"
+    }
+    lassign $best distance row_y left orient
+    $diode setOrient $orient
+    $diode setLocation $left $row_y
+    $diode setPlacementStatus FIRM
+    dict lappend taken $row_y [list $left [expr {$left + $width}]]
+    lappend ::spare_sites($row_y) [list $left [expr {$left + $width}]]
+    set farthest [expr {max($farthest, $distance)}]
+    incr count
+  }
+  puts "fix_pin_diodes: $count diodes, farthest [format %.1f [expr {$farthest / double($dbu)}]] um from its point"
+  return $count
+}
+
+proc site_free {taken blocked row_y x0 x1 y1} {
+  if {[dict exists $taken $row_y]} {
+    foreach interval [dict get $taken $row_y] {
+      lassign $interval a b
+      if {$x0 < $b && $a < $x1} {
+        return 0
+      }
+    }
+  }
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $row_y < $by1 && $by0 < $y1} {
       return 0
     }
-    set name ${base}_pin_diode_[incr serial]
   }
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] $name]
-  $diode setLocation {*}$place
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
   return 1
 }
 

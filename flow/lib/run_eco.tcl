@@ -94,6 +94,42 @@ proc upsize_macro_pin_drivers {limit} {
 }
 
 
+# Whole-level global route of an ECO stage
+# An incremental global route of a few thousand touched nets stops on
+# congestion (GRT-0232) at both levels where the route stage's full global
+# route has no overflow. So the incremental mode is ended before the
+# repairs, and its closing call instead takes every net's wires off and
+# routes the whole level globally again, with the route stage's layer
+# adjustments; detailed routing then rebuilds every net. Overflow that the
+# global router leaves goes to the detailed router, whose violations the
+# routing and drc checks read.
+proc route_whole_level_in_eco {} {
+  if {[catch {global_route -end_incremental} message]} {
+    puts "eco global route: the incremental route of the first changes stopped ($message)"
+  }
+  rename ::global_route ::eco_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" ni $args} {
+      return [::eco_global_route {*}$args]
+    }
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    puts "eco global route: the wires of $count nets taken off for a full global route"
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4-$::max_signal_layer 0.15
+    if {[catch {::eco_global_route -congestion_report_file $::build_dir/5_eco_congestion.rpt} message]} {
+      puts "eco global route: $message; routed again with the congestion allowed"
+      ::eco_global_route -allow_congestion -congestion_report_file $::build_dir/5_eco_congestion.rpt
+    }
+  }
+}
+
 source $::env(FLOW_DIR)/lib/eco_buffers.tcl
 open_routed_stage 5_route 5_eco
 
@@ -102,6 +138,7 @@ record_cells
 
 remove_fillers
 global_route -start_incremental
+route_whole_level_in_eco
 
 # The repair holds output loads to 250 fF against the kit's 300 fF, for the
 # nets that it routes again, whose wires it sees only as estimates.

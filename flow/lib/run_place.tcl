@@ -32,6 +32,11 @@ insert_spares $spare_centres $spare_keepouts
 global_connect
 protect_spares
 
+# Diodes beside the SRAMs' inputs (diodes.tcl)
+source $::env(FLOW_DIR)/lib/diodes.tcl
+fix_pin_diodes 1 0
+global_connect
+
 set placement_modes {-routability_driven}
 if {$place_timing_driven} {
   lappend placement_modes -timing_driven
@@ -61,6 +66,10 @@ if {$remove_rebuffers && [llength $rebuffers]} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
 }
+
+# Diodes beside the input ports, on the nets that the port buffers left them
+fix_pin_diodes 0 $guard_input_ports
+global_connect
 
 # Legal placement
 detailed_placement

@@ -15,44 +15,6 @@ set_max_transition 1.0 [current_design]
 
 source $::env(FLOW_DIR)/lib/eco_buffers.tcl
 
-# ECO global route
-# On the build of commit e89f673 the ECO's incremental global route of the
-# 7,779 nets it had touched stopped on congestion after 25 minutes
-# (GRT-0232), where the route stage's full global route of the same band had
-# no overflow. In the ECO stage the incremental mode is ended before the
-# repairs, and its closing call instead takes every net's wires off and
-# routes the whole level globally again, with the route stage's layer
-# adjustments; detailed routing then rebuilds every net (about 12 minutes on
-# 8 threads).
-if {[array exists ::before]} {
-  if {[catch {global_route -end_incremental} message]} {
-    puts "eco global route: the incremental route of the first changes stopped ($message)"
-  }
-  rename ::global_route ::eco_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" ni $args} {
-      return [::eco_global_route {*}$args]
-    }
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-    puts "eco global route: the wires of $count nets taken off for a full global route"
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4-$::max_signal_layer 0.15
-    # Overflow that the global router leaves is left to the detailed router,
-    # whose violations the routing and drc checks read.
-    if {[catch {::eco_global_route -congestion_report_file $::build_dir/5_eco_congestion.rpt} message]} {
-      puts "eco global route: $message; routed again with the congestion allowed"
-      ::eco_global_route -allow_congestion -congestion_report_file $::build_dir/5_eco_congestion.rpt
-    }
-  }
-}
-
 # In shift mode scan_clk_top clocks the pass-through's registers and the
 # core ones alike, but the functional constraints keep pix_clk and core_clk
 # apart, so no repair sees hold on the chain links from a pass-through

@@ -81,7 +81,9 @@ RTL freeze is declared at commit 83cc619; release 1.4 adds ROW_LAST to it from
 The project needs the installed sign-off command `signoff` (version 1.6d), which judges every
 level; only SIGNOFF PASS counts as signed off. It also uses Yosys with its built-in read_slang,
 OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP SG13G2 PDK at
-`$PDK_ROOT/ihp-sg13g2`.
+`$PDK_ROOT/ihp-sg13g2`. Sign-off's antenna check does not see the metal and gates inside the SRAMs
+and the engine, and its DRC leaves out the kit's recommended rules, so `make check-antenna-LEVEL`
+and `make check-recommended-LEVEL` run those on the GDS (specification, section 12.3).
 
 ## Use
 
@@ -104,6 +106,8 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 | `make flat-timing` | both levels timed flat in every mode at both corners, with the stagger and skew limits |
 | `make check-scan-select` | the scan enable and engine reset structure that the mode exceptions rest on, at both levels (`check-scan-select-fault` shows it failing) |
 | `make check-floorplan-xcorr_engine` | holds a placed level to the floorplan, grid and scan targets (`check-floorplan-fault` shows it failing) |
+| `make check-antenna-xcorr_top` | the kit's antenna deck on the level's GDS with each diode and driver counted only from the layers that join it; fails on a cumulative ratio over 220 and lists those from 200 to 220 (`check-gds-fault` shows it failing; over half an hour at the top) |
+| `make check-recommended-xcorr_top` | the kit's TopMetal2 rules on the level's GDS with the recommended rule TM2.bR, which sign-off's DRC leaves out (`check-gds-fault` shows it failing) |
 | `make cases` | regenerates `tests/cases` from `model/make_cases.py` |
 | `make long-run` | the bench's long run `+test=queue_full` on the RTL in Verilator (about 2 minutes of simulation), then its fault run, which must fail |
 | `make long-run-coverage` | the long run once with Verilator's line and branch coverage of the RTL, annotated in `build/longrun_coverage/annotated/`; fails unless read-buffer slots 1 and 2 of the result queue are written (outside CI) |
@@ -118,4 +122,5 @@ OpenROAD, Verilator, KLayout and Python 3 with numpy and docutils, and the IHP S
 `make bist-stuck-rtl`, places the engine and the top, holds both to the floorplan checks (and shows
 the check failing on a damaged database and on an engine grid without its Metal5 straps), runs
 `signoff run --early` on both placed databases, and holds both placed levels to the scan enable
-check (with its fault cases). It ends with a line `N passed, N failed`.
+check (with its fault cases), and shows the two GDS checks failing on small layouts. It ends with a
+line `N passed, N failed`.
