@@ -1,18 +1,18 @@
 name,figure,value
 xcorr_engine,bench_cycles_per_window,19459
 xcorr_engine,bench_lanes,12
-xcorr_engine,cell_area_um2,399600
+xcorr_engine,cell_area_um2,405615
 xcorr_engine,core_area_um2,1.08856e+06
 xcorr_engine,die_area_um2,1.10813e+06
 xcorr_engine,excepted_endpoints,0
 xcorr_engine,exceptions,4
-xcorr_engine,hold_slack_ns,0.094125
+xcorr_engine,hold_slack_ns,0.049254
 xcorr_engine,period_ns,7.518
-xcorr_engine,power_mw,26.44
-xcorr_engine,setup_slack_ns,0.462419
+xcorr_engine,power_mw,26.5524
+xcorr_engine,setup_slack_ns,0.270436
 xcorr_engine,synth_cells,16713
 xcorr_engine,timed_endpoints,21345
-xcorr_engine,wire_length_um,1.15295e+06
+xcorr_engine,wire_length_um,1.16201e+06
 xcorr_top,bench_cycles_per_window,19459
 xcorr_top,bench_lanes,12
 xcorr_top,cell_area_um2,899202

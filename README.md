@@ -44,13 +44,13 @@ project's checks as of commit d2bbdb7, unless the last column says otherwise.
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 23,664 placed) | `runs/sizing.rst` |
 | Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,608 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
 | Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 27 clusters, 837 cells, farthest register 142.8 um; top 74 clusters, 2,294 cells, farthest register 136.0 um | `make check-final-LEVEL` |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); release run SIGNOFF PASS (30) | `signoff run`, `--release` |
-| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.462 ns (func, slow), hold +0.094 ns (fast) | sign-off |
-| Engine clock | clock pins <= 150 ps at typical | 95.2 ps at most; clock skew 0.515 ns, port skew 0.230 ns (slow) | sign-off |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); release run SIGNOFF PASS (30) | `signoff run --record`, `--release` |
+| Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.270 ns (func, slow), hold +0.049 ns (fast) | sign-off |
+| Engine clock | clock pins <= 150 ps at typical | 78.8 ps at most; port skew 0.248 ns (func, slow) | sign-off |
 | Engine grid | Metal5 and TopMetal1 over the logic | 105 Metal5 straps on rails, 1,110 rail stacks of their own; the floorplan check's three grid items pass, and fail on the grid of commit 94c34c2 | `make check-floorplan-xcorr_engine`, `runs/grid_hold.rst` |
 | Engine DRC, LVS, antenna, grid | no marker | DRC 0 markers, LVS clean, antenna and grid pass | sign-off |
-| Engine IR drop, functional workload | <= 0.6% | VDD 0.068% (0.814 mV), VSS 0.065%, 26.44 mW (0.104% before the Metal5 straps) | sign-off |
-| Engine IR drop, shift workload | <= 0.6% | VDD 0.036%, VSS 0.044%, 30.96 mW (simulated activity) | `make ir-shift-xcorr_engine` |
+| Engine IR drop, functional workload | <= 0.6% | VSS 0.074% (0.885 mV), VDD 0.061%, 26.55 mW | sign-off |
+| Engine IR drop, shift workload | <= 0.6% | VDD 0.032%, VSS 0.043%, 31.02 mW (simulated activity) | `make ir-shift-xcorr_engine` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run (31 checks); the record run of every check that writes a figure, 25 passed | `signoff run --release` |
 | Top timing, sign-off extraction | slack >= 0 | setup +0.149 ns (func, slow), hold +0.044 ns (fast); port skew 0.228 ns | sign-off |
 | Top clock | clock pins <= 150 ps at typical | 103.1 ps at most; latency 4.306 ns, skew 0.557 ns (slow) | sign-off |
