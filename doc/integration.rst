@@ -373,16 +373,17 @@ without a reset. core_rst_n stops a running test and clears both registers.
 ---------------
 
 Supply enters at six taps per rail on TopMetal2, at the quarter points of the width on the mesh
-pair nearest the north edge and the one nearest the south edge. The tap positions were read from
-the final database and are given in the following table. Each tap is 10 um wide and as high as its
+pair nearest the north edge and the one nearest the south edge. The tap positions of release 1.5
+were read from the floorplan database, whose grid the later stages keep, and are given in the
+following table. Each tap is 10 um wide and as high as its
 14 um strap.
 
 ====  =====  ===============================  =====================
 Rail  Edge   Tap centres, x (um)              Tap span, y (um)
 ====  =====  ===============================  =====================
-VDD   north  810.84, 1,621.68, 2,432.52       2,117.18 to 2,131.18
-VSS   north  810.84, 1,621.68, 2,432.52       2,099.18 to 2,113.18
-VDD   south  810.84, 1,621.68, 2,432.52       34.68 to 48.68
+VDD   north  810.84, 1,621.68, 2,432.52       2,117.16 to 2,131.16
+VSS   north  810.84, 1,621.68, 2,432.52       2,098.16 to 2,112.16
+VDD   south  810.84, 1,621.68, 2,432.52       35.68 to 49.68
 VSS   south  810.84, 1,621.68, 2,432.52       16.68 to 30.68
 ====  =====  ===============================  =====================
 
@@ -530,8 +531,8 @@ and should change ROW_LAST only while STATUS.BUSY reads 0.
 
 Release 1.5 lays out both levels again from the same RTL. Every net that crosses an SRAM's or an
 engine's edge carries antenna diodes of its own (Sabarmati-XCORR Specification, Section 10), and
-the two TopMetal2 straps of each supply pair stand 5.0 um apart, so the inner rail's taps lie 1 um
-further in (Section 7.1). The ports, the outline and the registers are those of release 1.4, and
+the two TopMetal2 straps of each supply pair stand 5.0 um apart, so the taps move by up to 1 um in y
+(Section 7.1). The ports, the outline and the registers are those of release 1.4, and
 every mask is new.
 
 11 Open Items
@@ -540,11 +541,22 @@ every mask is new.
 Release 1.4 is signed off on the developers' build of commit 02a512e: both levels read SIGNOFF PASS
 with ``signoff run --release`` (engine 30 checks, top 31), flat timing across the hierarchy passes
 in every mode at both corners, and the netlist shift, four-state and memory BIST simulations pass at
-both levels. No sign-off run was repeated from a clean clone.
+both levels. No sign-off run was repeated from a clean clone. Its top's GDS breaks two rules that
+sign-off does not show, which release 1.5 mends (Section 10). In release 1.5 the engine reads
+SIGNOFF PASS with ``signoff run --release`` (30 checks) on the developers' build of commit 5b75505,
+and the top is not yet signed off.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
+Release 1.5 top                 Not signed off: on the developers' build of commit 5b75505 its
+                                layout stopped in the fix stage, so it has no GDS, no sign-off
+                                run and no GDS check yet
+Release 1.4 known issues        xcorr_top:drc:rule/TM2.bR, 35 markers where the TopMetal2 straps
+                                of a pair stand 4.0 um apart; the antenna ratio, with each diode
+                                counted only from the metal that joins it, of
+                                u_engine1/scan_in[8] (1,400 on Metal4 against 200) and
+                                u_predictor.u_sram.g_256x32.u_macro/A_ADDR[1] (227 on Metal3)
 Top spare flop clock reach      The farthest spare flop of the top lies 557.0 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a
                                 clock join there splits a full leaf with a spare buffer

@@ -74,3 +74,33 @@ TopMetal2 check                          not run                 0 items (engine
                                                                  TopMetal2)
 Netlist xstate, shift, BIST              pass                    pass (shift 719 s)
 =======================================  ======================  ============================
+
+4 Top
+=====
+
+The top's route stage took 3,942 s and read WNS -0.573 ns at the slow corner, 49 endpoints, nearly
+all u_tile_fetch.u_request.credit bits behind an sg13g2_nand4_1 (``_24345_``, 1.274 ns at a 1.566
+ns transition). The route stage placed 304 diodes at the gates that the engines drive and joined
+174 SRAM diodes again to their pins' nets, which the tree's hold buffers had split. The ECO stage
+took 2,907 s (4,888 cells, 8,187 nets) and left WNS -0.389 ns and hold -0.018 ns on its own
+extraction. The fix stage sized 12 path drivers and repaired setup to +0.069 ns and hold in the
+flow's timing, and it was in detailed routing (33 nets over the antenna ratio after its first
+route) when the figures of this record were taken.
+
+======================================  ==========================  ==========================
+Stage                                   Release 1.4 (02a512e)       Release 1.5 (5b75505)
+======================================  ==========================  ==========================
+Route stage, WNS                        -0.261 ns (2,946 s)         -0.573 ns (3,942 s)
+ECO stage                               2,981 s, 4,217 cells        2,907 s, 4,888 cells
+Pin diodes at the route stage           none                        736, farthest 36.2 um
+TopMetal2 check on the top              not run                     0 items on the floorplan's
+                                                                    TopMetal2
+======================================  ==========================  ==========================
+
+5 Not run
+=========
+
+The top of release 1.5 has no closing stage, GDS, sign-off run, strict antenna check, flat timing,
+netlist runs or hand-off views yet. Its TopMetal2 shapes were checked only as laid by the
+floorplan, which the later stages keep. Release 1.4's antenna and TopMetal2 figures were measured
+on its GDS outside this build and were not run again here.

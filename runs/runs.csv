@@ -118,3 +118,7 @@ signoff_top_15,02a512e,xcorr_top,12,"signoff run --record with every figure's ch
 flat_15,02a512e,both,12,"make flat-timing on engine_15 and top_15: 0 misses; func slow setup +0.149 hold +0.132, fast hold +0.044; group skew engines 0.545 to 0.553 ns, top 0.515 (func) and 0.581 ns (shift, slow); gaps 2.418 to 3.998 ns (slow); check-flat-fault fails as it must",0.149,,0.044,,,,,
 netsim_top_15,02a512e,xcorr_top,12,"make netsim-shift-xcorr_top on top_15 with the harness of d608779: passes; no SDF message at either corner, 5,922 shifted bits checked with 0 misses at both corners, capture response equal to the reference (19,467 bits, 144 unknown); 2,192 s reference, 4,727 s slow, 4,785 s fast (7,149 s); xstate and BIST pass",,,,,,,,
 ci_15,d2bbdb7,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 15 of 15 steps passed (1,694 s of steps), beside the netlist runs",,,,,,,,
+engine_16,5b75505,xcorr_engine,12,"release 1.5, developers' build: pin diodes fixed during placement (736 at the SRAMs, 73 at the ports), route 518 s (818 pin diodes, 46 beyond 25 um, farthest 136.0 um), ECO 1,208 s with the whole level routed again (1,572 cells, 2,655 nets), 0 router violations; flow final setup +0.270 ns, hold +0.064 ns; check-final passes (hold cells 1,191, 4.93%)",0.270,0.000,0.064,0,0,,,
+signoff_engine_16,5b75505,xcorr_engine,12,"signoff run --record on engine_16: SIGNOFF PASS, 29 checks (setup +0.270, hold +0.049, IR VSS 0.074%); --release: SIGNOFF PASS, 30 checks; make check-antenna-xcorr_engine: 0 failing, 0 standing (458 s); netsim xstate, shift (719 s) and BIST pass; shift IR VDD 0.032%",0.270,0.000,0.049,,0,,,
+top_16,5b75505,xcorr_top,12,"release 1.5 on engine_16's views: place 734 s (432 SRAM pin diodes), route 3,942 s (WNS -0.573 ns, 736 pin diodes), ECO 2,907 s (4,888 cells, 8,187 nets; WNS -0.389, hold -0.018 on its extraction); fix stage still in detailed routing when the records were taken; no GDS, no sign-off",-0.389,-4.416,-0.018,,,,,
+ci_16,9ad1d37,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 16 of 16 steps passed, gds_check_fault among them (44 s)",,,,,,,,
