@@ -84,8 +84,9 @@ ns transition). The route stage placed 304 diodes at the gates that the engines 
 174 SRAM diodes again to their pins' nets, which the tree's hold buffers had split. The ECO stage
 took 2,907 s (4,888 cells, 8,187 nets) and left WNS -0.389 ns and hold -0.018 ns on its own
 extraction. The fix stage sized 12 path drivers and repaired setup to +0.069 ns and hold in the
-flow's timing, and it was in detailed routing (33 nets over the antenna ratio after its first
-route) when the figures of this record were taken.
+flow's timing. Its first detailed route left 33 nets over the router's antenna ratio, and the
+detailed route of the antenna round that followed stood at 80% of an iteration, on one thread, from
+04:22 until at least 04:41 of the build's clock, when the figures of this record were taken.
 
 ======================================  ==========================  ==========================
 Stage                                   Release 1.4 (02a512e)       Release 1.5 (5b75505)
