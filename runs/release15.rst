@@ -86,7 +86,8 @@ took 2,907 s (4,888 cells, 8,187 nets) and left WNS -0.389 ns and hold -0.018 ns
 extraction. The fix stage sized 12 path drivers and repaired setup to +0.069 ns and hold in the
 flow's timing. Its first detailed route left 33 nets over the router's antenna ratio, and the
 detailed route of the antenna round that followed stood at 80% of an iteration, on one thread, from
-04:22 until at least 04:41 of the build's clock, when the figures of this record were taken.
+04:22 to 04:52 of the build's clock. It then went on to the next antenna round, which was running
+when the figures of this record were taken.
 
 ======================================  ==========================  ==========================
 Stage                                   Release 1.4 (02a512e)       Release 1.5 (5b75505)
