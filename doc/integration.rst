@@ -417,21 +417,21 @@ feed count no toggles (384 pins at the engine, 2,342 at the top), which each rep
 ==========  ============  ===================  ===================  =====  ==========================
 Workload    Level         Power                Worst static drop    Limit  Run
 ==========  ============  ===================  ===================  =====  ==========================
-functional  xcorr_engine  26.44 mW             VDD 0.068% (0.81     0.6%   sign-off of release 1.4
-                                               mV), VSS 0.065%
-functional  xcorr_top     150.98 mW, of which  VSS 0.570% (6.84     1.0%   sign-off of release 1.4
-                          105.8 mW in the      mV), VDD 0.546%
+functional  xcorr_engine  26.55 mW             VSS 0.074% (0.89     0.6%   sign-off of release 1.5
+                                               mV), VDD 0.061%
+functional  xcorr_top     151.88 mW, of which  VSS 0.571% (6.86     1.0%   sign-off of release 1.5
+                          106.2 mW in the      mV), VDD 0.548%
                           four engines
-shift       xcorr_engine  30.96 mW             VSS 0.044%           0.6%   ``make
-                                               (0.52 mV), VDD              ir-shift-xcorr_engine``
-                                               0.036%                      on release 1.4
-shift       xcorr_top     189.1 mW (estimate)  VSS 0.668% (8.02     1.0%   ``make ir-shift-xcorr_top``
-                                               mV), VDD 0.641%             on release 1.4
+shift       xcorr_engine  31.02 mW             VSS 0.043%           0.6%   ``make
+                                               (0.51 mV), VDD              ir-shift-xcorr_engine``
+                                               0.032%                      on release 1.5
+shift       xcorr_top     190.2 mW (estimate)  VSS 0.668% (8.02     1.0%   ``make ir-shift-xcorr_top``
+                                               mV), VDD 0.642%             on release 1.5
                                                (estimate)
 ==========  ============  ===================  ===================  =====  ==========================
 
-At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.712%
-plus 0.085% (0.797%) in the functional workload and to 0.835% plus 0.054% (0.889%) in the shift
+At 1.25 times each workload's power, the drop of the top and that of an engine add up to 0.714%
+plus 0.093% (0.807%) in the functional workload and to 0.835% plus 0.054% (0.889%) in the shift
 workload, on the worse rail, against 2% per rail. The top's share alone at that power is 0.835% on
 VSS in the shift workload, within its 1.0%.
 
@@ -444,9 +444,9 @@ through the xor and adder trees. The engine's worst nodes lie on its clock spine
 ================
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
-xcorr_top. The views of release 1.4 come from the developers' build of commit 02a512e, its second
-layout, on which both levels read SIGNOFF PASS with ``signoff run --release`` (``check-handoff``:
-72 of 72). The views are listed in the following table.
+xcorr_top. The views of release 1.5 come from the developers' build of commit 5b75505, on which
+both levels read SIGNOFF PASS with ``signoff run --release``; the top's views were still being
+built when these figures were taken. The views are listed in the following table.
 
 ==================  ====================================  ==============================================
 View                File                                  Made from
@@ -538,25 +538,23 @@ every mask is new.
 11 Open Items
 =============
 
-Release 1.4 is signed off on the developers' build of commit 02a512e: both levels read SIGNOFF PASS
+Release 1.5 is signed off on the developers' build of commit 5b75505: both levels read SIGNOFF PASS
 with ``signoff run --release`` (engine 30 checks, top 31), flat timing across the hierarchy passes
-in every mode at both corners, and the netlist shift, four-state and memory BIST simulations pass at
-both levels. No sign-off run was repeated from a clean clone. Its top's GDS breaks two rules that
-sign-off does not show, which release 1.5 mends (Section 10). In release 1.5 the engine reads
-SIGNOFF PASS with ``signoff run --release`` (30 checks) on the developers' build of commit 5b75505,
-and the top is not yet signed off.
+in every mode at both corners, and the netlist four-state and memory BIST simulations pass at both
+levels. The top's netlist shift run was still running when these figures
+were taken. On the GDS of both levels the strict antenna check finds 0 failing nets
+(30 standing items at the top, ratio 202.79 at most, where up to 220 may stand) and the top's
+TopMetal2 check finds 0 items (Section 10). No sign-off run was repeated from a clean clone.
 
 ==============================  ==================================================================
 Item                            State
 ==============================  ==================================================================
-Release 1.5 top                 Not signed off: on the developers' build of commit 5b75505 its
-                                layout stopped in the fix stage, so it has no GDS, no sign-off
-                                run and no GDS check yet
 Release 1.4 known issues        xcorr_top:drc:rule/TM2.bR, 35 markers where the TopMetal2 straps
                                 of a pair stand 4.0 um apart; the antenna ratio, with each diode
                                 counted only from the metal that joins it, of
                                 u_engine1/scan_in[8] (1,400 on Metal4 against 200) and
-                                u_predictor.u_sram.g_256x32.u_macro/A_ADDR[1] (227 on Metal3)
+                                u_predictor.u_sram.g_256x32.u_macro/A_ADDR[1] (227 on Metal3).
+                                Release 1.5 replaces that top.
 Top spare flop clock reach      The farthest spare flop of the top lies 557.0 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a
                                 clock join there splits a full leaf with a spare buffer
@@ -564,9 +562,9 @@ Top spare flop clock reach      The farthest spare flop of the top lies 557.0 um
 Spare flop clock reach          The farthest spare flop of the engine lies 176.6 um from a clock
                                 leaf with room for one more sink, beyond the 150 um reach
                                 (Sabarmati-XCORR Specification, Section 13.4)
-Group skew room                 In flat timing the top's group spreads 0.581 ns in shift mode at
-                                the slow corner and each engine 0.553 ns at most, against 0.6 ns,
-                                so a clock join at a late leaf of the top's group can miss
+Group skew room                 In flat timing the top's group spreads 0.532 ns in shift mode at
+                                the slow corner and each engine 0.507 ns at most, against 0.6 ns,
+                                so a clock join at a late leaf of the top's group has about 68 ps
                                 (Sabarmati-XCORR Specification, Section 13.3)
 Top shift-workload power        An estimate, because each engine counts with its own level's
                                 power, and OpenSTA carries no simulated toggles across the SRAM

@@ -1072,9 +1072,9 @@ behind the same clock gate where they have one, and from a leaf buffer that driv
 eight sinks, because the kit's fanout limit of eight binds the tree. Its RESET_B goes to the reset
 net of those registers. The flop's clock pin adds 2.7 fF and its wire up to 150 um to the leaf,
 which makes that leaf's sinks later by a few tens of picoseconds and the new flop later by its
-wire's delay (Section 13.4). In flat timing of release 1.4 the groups measure 0.553 ns at most
-in each engine and 0.581 ns in the top's group in shift mode at the slow corner, so a join leaves
-each engine about 47 ps of the 0.6 ns limit and the top's group about 19 ps. A fix that joins a
+wire's delay (Section 13.4). In flat timing of release 1.5 the groups measure 0.507 ns at most
+in each engine and 0.532 ns in the top's group in shift mode at the slow corner, so a join leaves
+each engine about 93 ps of the 0.6 ns limit and the top's group about 68 ps. A fix that joins a
 flop to an early leaf of its group uses little of that, one at a late leaf may miss, and every fix
 must be timed flat at both corners like any change to the tree. A spare flop is outside every scan chain. A fix that needs it in a chain joins its SCD to the
 previous flop's Q, the next flop's SCD to its own Q and its SCE to scan_en, and the chain grows by

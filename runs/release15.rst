@@ -83,26 +83,77 @@ all u_tile_fetch.u_request.credit bits behind an sg13g2_nand4_1 (``_24345_``, 1.
 ns transition). The route stage placed 304 diodes at the gates that the engines drive and joined
 174 SRAM diodes again to their pins' nets, which the tree's hold buffers had split. The ECO stage
 took 2,907 s (4,888 cells, 8,187 nets) and left WNS -0.389 ns and hold -0.018 ns on its own
-extraction. The fix stage sized 12 path drivers and repaired setup to +0.069 ns and hold in the
-flow's timing. Its first detailed route left 33 nets over the router's antenna ratio, and the
-detailed route of the antenna round that followed stood at 80% of an iteration, on one thread, from
-04:22 to 04:52 of the build's clock. It then went on to the next antenna round, which was running
-when the figures of this record were taken.
+extraction. The fix stage took 3,826 s. It sized 12 path drivers, repaired setup and hold in the
+flow's timing, and joined 10 of 20 pin diodes again to their pins' nets. Its first detailed route
+left 33 nets over the router's antenna ratio. The antenna rounds that followed inserted 49 and 2
+diodes, and the third found none. The detailed route of the first of those rounds stood at 80% of
+an iteration, on one thread, from 04:22 to 04:52 of the build's clock, then went on and ended with
+0 violations. The closing stage took 849 s: it sized 5 path drivers, and one antenna round
+inserted 1 diode.
+
+The flow's own report on the final database reads WNS -0.484 ns at the slow corner (13
+endpoints). Its worst paths run from the scan_en port to the engines' scan_en pins, whose setup in
+the engine's Liberty view is 3.24 ns. The flow's constraints leave scan_en free so that the repairs
+see its hold paths, while every sign-off mode holds it constant (0 in func and capture, 1 in shift),
+so sign-off times no such path. Sign-off reads setup +0.038 ns.
 
 ======================================  ==========================  ==========================
-Stage                                   Release 1.4 (02a512e)       Release 1.5 (5b75505)
+Item                                    Release 1.4 (02a512e)       Release 1.5 (5b75505)
 ======================================  ==========================  ==========================
 Route stage, WNS                        -0.261 ns (2,946 s)         -0.573 ns (3,942 s)
 ECO stage                               2,981 s, 4,217 cells        2,907 s, 4,888 cells
+Fix stage                               1,638 s                     3,826 s
+Closing stage                           1,041 s                     849 s
 Pin diodes at the route stage           none                        736, farthest 36.2 um
-TopMetal2 check on the top              not run                     0 items on the floorplan's
-                                                                    TopMetal2
+Sign-off, setup / hold                  +0.149 / +0.044 ns          +0.038 / +0.057 ns
+Sign-off, functional power and IR       150.98 mW, VSS 0.570%       151.88 mW, VSS 0.571%
+                                                                    (6.86 mV), VDD 0.548%
+Clock slew at typical, port skew        103.1 ps, 0.228 ns          105.4 ps, 0.302 ns (shift,
+                                                                    slow)
+Wire length                             4.053 m                     4.087 m
+Hold cells                              2,203, 4.12%                2,593, 4.77%
+Spare reach, farthest register          136.0 um                    138.3 um
+Shift IR drop (estimate)                VSS 0.668%, 189.1 mW        VSS 0.668% (8.02 mV), VDD
+                                                                    0.642%, 190.2 mW
+Strict antenna check                    2 nets over (1,400 and      0 failing, 30 standing up to
+                                        227), outside this build    202.79 (1,258 s)
+TopMetal2 check                         35 markers (TM2.bR)         0 items on the GDS
 ======================================  ==========================  ==========================
 
-5 Not run
+The 30 standing antenna items lie in three groups: ratio 202.79 at x = 51.085 um (y 1,683.1 and
+1,685.1 um; Metal3 to TopMetal2), 200.52 at x = 970.030 um (y 1,686.9 and 1,688.5 um) and 200.23 at
+x = 1,614.98 to 1,615.49 um (y 1,532.2 um), the last two from Metal4 to TopMetal2. Each is the same
+gate area counted again on every higher layer. The kit's limit is 200, and the check lets a ratio up
+to 220 stand. The nets behind them were not traced.
+
+5 Sign-off and checks
+=====================
+
+Each step ran once on the developers' build of commit 5b75505, whose flow files are those of the
+commits up to b1f358a; none was repeated from a clean clone.
+
+==================================  ====================================================================
+Step                                Result
+==================================  ====================================================================
+signoff xcorr_top --record          every check that writes a figure: 25 passed, among them
+                                    parasitics (0 of 43,254 loaded nets partial at each corner)
+signoff xcorr_top --release         SIGNOFF PASS, 31 checks: setup +0.038 ns, hold +0.057 ns,
+                                    151.88 mW, IR 0.571%, DRC 0 markers, LVS clean, gatesim 24 of 24,
+                                    coverage 98.8% / 97.6%, mutants 28 of 30
+make check-antenna-xcorr_top        0 failing, 30 standing (1,258 s)
+make check-recommended-xcorr_top    TM2.a, TM2.b and TM2.bR: 0 items
+check-final-xcorr_top               0 misses; hold cells 4.77%; 18 chains, 1,085 flops at most
+check-scan-select                   0 misses
+flat-timing                         0 misses: func slow setup +0.038 ns, hold +0.057 ns (fast); group
+                                    skew engines 0.499 to 0.507 ns, top 0.437 ns (func) and 0.532 ns
+                                    (shift, slow); gaps 2.503 to 3.976 ns (shift, slow)
+ir-shift-xcorr_top                  VSS 0.668% (8.02 mV), VDD 0.642%, 190.2 mW (estimate)
+netsim-xstate-xcorr_top             66,948 checks over 600 core_clk cycles, no unknown control output
+==================================  ====================================================================
+
+6 Not run
 =========
 
-The top of release 1.5 has no closing stage, GDS, sign-off run, strict antenna check, flat timing,
-netlist runs or hand-off views yet. Its TopMetal2 shapes were checked only as laid by the
-floorplan, which the later stages keep. Release 1.4's antenna and TopMetal2 figures were measured
-on its GDS outside this build and were not run again here.
+When these figures were taken the top's netlist shift run and its hand-off views were still
+running, and the spare clock trials had not been run on release 1.5. Release 1.4's antenna and
+TopMetal2 figures were measured on its GDS outside this build and were not run again here.

@@ -15,20 +15,20 @@ xcorr_engine,timed_endpoints,21345
 xcorr_engine,wire_length_um,1.16201e+06
 xcorr_top,bench_cycles_per_window,19459
 xcorr_top,bench_lanes,12
-xcorr_top,cell_area_um2,899202
+xcorr_top,cell_area_um2,915935
 xcorr_top,core_area_um2,6.7802e+06
 xcorr_top,die_area_um2,7.01266e+06
-xcorr_top,excepted_endpoints,4434
+xcorr_top,excepted_endpoints,4432
 xcorr_top,exceptions,26
-xcorr_top,hold_slack_ns,0.043835
+xcorr_top,hold_slack_ns,0.056617
 xcorr_top,lane_cycles_per_window,233508
 xcorr_top,max_delays_ns,35.518
 xcorr_top,period_ns,7.518
-xcorr_top,power_mw,150.981
-xcorr_top,setup_slack_ns,0.148767
+xcorr_top,power_mw,151.883
+xcorr_top,setup_slack_ns,0.0378
 xcorr_top,synth_cells,27944
-xcorr_top,timed_endpoints,59194
-xcorr_top,wire_length_um,4.05321e+06
+xcorr_top,timed_endpoints,59193
+xcorr_top,wire_length_um,4.08674e+06
 xcorr_top-row_last,bench_cycles_per_window,19459
 xcorr_top-row_last,bench_lanes,12
 xcorr_top-row_last,cell_area_um2,915466

@@ -22,38 +22,36 @@ SRAM's or an engine's edge carries antenna diodes of its own (specification, sec
 top's TopMetal2 strap pairs stand 5.0 um apart, as the kit's recommended rule TM2.bR asks (section
 11). Release 1.4's top broke both rules in its GDS while sign-off passed, so two project checks now
 run on each level's GDS (`make check-antenna-LEVEL`, `make check-recommended-LEVEL`;
-`runs/release15.rst`). On the developers' build of commit 5b75505 the engine of release 1.5 reads
-SIGNOFF PASS with `--release` (30 checks) and passes the strict antenna check with 0 failing nets.
-The top of release 1.5 was built on the same build through its route and ECO stages (ECO stage
-WNS -0.389 ns on its own extraction), and its fix stage, which repaired setup to +0.069 ns in the
-flow's timing, was still in detailed routing when these figures were taken. That top therefore has
-no GDS, no sign-off run and no GDS check yet, and release 1.5 is not signed off.
+`runs/release15.rst`). On the developers' build of commit 5b75505 both levels of release 1.5 read
+SIGNOFF PASS with `signoff run --release` (engine 30 checks, top 31). On their GDS the strict
+antenna check finds 0 failing nets at both levels, with 30 standing items at the top (ratios 200.23
+to 202.79, where up to 220 may stand), and the TopMetal2 check finds 0 items at the top. Flat
+timing across the hierarchy passes in every mode at both corners. No sign-off run was repeated
+from a clean clone. The netlist four-state and memory BIST runs pass at both levels; the top's netlist shift run and its hand-off views were still running when these figures were taken.
 
-Open: the top of release 1.5 must finish its fix and closing stages, read SIGNOFF PASS with
-`signoff run --release`, and pass `make check-antenna-xcorr_top` and `make check-recommended-xcorr_top`,
-with flat timing, the netlist runs and the hand-off views after it. The known issues of release 1.4's top, which stays the last top signed off, are
-xcorr_top:drc:rule/TM2.bR (35 markers, straps 4.0 um apart) and the antenna ratio of two nets with
-each diode counted only from the metal that joins it: u_engine1/scan_in[8] (1,400 on Metal4 against
-200) and u_predictor.u_sram.g_256x32.u_macro/A_ADDR[1] (227 on Metal3). The long run and the
-stuck-cell memory test run on the RTL only, and sign-off's coverage leaves the result queue's
-read-buffer slots 1 and 2 unreached (the long run reaches them). The top's shift-workload IR is an
-estimate, and the top is about twice the requirements' cell estimate. A spare flop far from a clock
-leaf with room needs a spare buffer to split a full leaf (specification, section 13.4), and a clock
-join at a late leaf of release 1.4's top group has about 19 ps of the group skew limit left
-(section 13.3). Release 1.3, the metal-only ROW_LAST change of release 1.2's top, was never signed
-off; its scripts stay in `eco/row_last/` and run at commit 94c34c2.
+Open: the long run and the stuck-cell memory test run on the RTL only, and sign-off's coverage
+leaves the result queue's read-buffer slots 1 and 2 unreached (the long run reaches them). The
+top's shift-workload IR is an estimate, and the top is about twice the requirements' cell estimate.
+A spare flop far from a clock leaf with room needs a spare buffer to split a full leaf
+(specification, section 13.4), and a clock join at a late leaf of the top's group has about 68 ps
+of the group skew limit left (section 13.3). Release 1.4's top, which release 1.5 replaces, has these known
+issues in its GDS: xcorr_top:drc:rule/TM2.bR (35 markers, straps 4.0 um apart) and the antenna
+ratio of two nets with each diode counted only from the metal that joins it,
+u_engine1/scan_in[8] (1,400 on Metal4 against 200) and
+u_predictor.u_sram.g_256x32.u_macro/A_ADDR[1] (227 on Metal3). Release 1.3, the metal-only
+ROW_LAST change of release 1.2's top, was never signed off; its scripts stay in `eco/row_last/` and
+run at commit 94c34c2.
 
-The engine's rows below come from the developers' build of commit 5b75505 (release 1.5) and its
-sign-off runs. The top's rows, flat timing, the hand-off views and the top's netlist runs come from
-release 1.4, the developers' build of commit 02a512e and the project's checks as of commit d2bbdb7,
-unless the row or its last column says otherwise.
+The rows below come from release 1.5, the developers' build of commit 5b75505 (whose flow files
+are unchanged up to the commit that records these figures), its sign-off runs and the project's
+checks on it, unless the row or its last column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | cycles per window x LANES <= 272,000 | 19,459 x 12 = 233,508 | bench workload run |
 | Lanes per engine | 12 to 24, nearest 18,000 placed cells | 12 (15,727 logic cells, 23,664 placed) | `runs/sizing.rst` |
 | Planned size | against the requirements' estimate | engine 0.9 times (15,727 of 18,000); top twice (25,608 of 12,000, tile fetch half of it) | specification, section 4.1; `make unit-cells` |
-| Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 26 clusters, 806 cells, farthest register 145.0 um; top 74 clusters, 2,294 cells, farthest register 136.0 um (release 1.4) | `make check-final-LEVEL` |
+| Spare cells | about 20 gates and 2 flops within 150 um of every register | engine 26 clusters, 806 cells, farthest register 145.0 um; top 73 clusters, 2,263 cells, farthest register 138.3 um | `make check-final-LEVEL` |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks); release run SIGNOFF PASS (30) | `signoff run --record`, `--release` |
 | Engine timing, sign-off extraction | slack >= 0 in func, shift, capture at three corners | setup +0.270 ns (func, slow), hold +0.049 ns (fast) | sign-off |
 | Engine clock | clock pins <= 150 ps at typical | 78.8 ps at most; port skew 0.248 ns (func, slow) | sign-off |
@@ -62,27 +60,27 @@ unless the row or its last column says otherwise.
 | Engine IR drop, functional workload | <= 0.6% | VSS 0.074% (0.885 mV), VDD 0.061%, 26.55 mW | sign-off |
 | Engine IR drop, shift workload | <= 0.6% | VDD 0.032%, VSS 0.043%, 31.02 mW (simulated activity) | `make ir-shift-xcorr_engine` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run (31 checks); the record run of every check that writes a figure, 25 passed | `signoff run --release` |
-| Top timing, sign-off extraction | slack >= 0 | setup +0.149 ns (func, slow), hold +0.044 ns (fast); port skew 0.228 ns | sign-off |
-| Top clock | clock pins <= 150 ps at typical | 103.1 ps at most; latency 4.306 ns, skew 0.557 ns (slow) | sign-off |
-| Top routing | no overflow, no router violation | 0 router violations; route stage WNS -0.261 ns before the ECO, fix and closing stages; every loaded net fully extracted | sign-off, `runs/grid_hold.rst` |
-| Top IR drop, functional workload | <= 1.0% | VSS 0.570% (6.84 mV), VDD 0.546%, 150.98 mW with the engines | sign-off |
-| Top IR drop, shift workload | <= 1.0% | VSS 0.668% (8.02 mV), VDD 0.641%, 189.1 mW with the engines (estimate: engine abstract) | `make ir-shift-xcorr_top` |
+| Top timing, sign-off extraction | slack >= 0 | setup +0.038 ns (func, slow), hold +0.057 ns (fast); port skew 0.302 ns (shift, slow) | sign-off |
+| Top clock | clock pins <= 150 ps at typical | 105.4 ps at most; latency 4.364 ns, skew 0.509 ns (slow) | sign-off |
+| Top routing | no overflow, no router violation | 0 router violations; route stage WNS -0.573 ns before the ECO, fix and closing stages; 0 of 43,254 loaded nets without full parasitics | sign-off, `runs/release15.rst` |
+| Top IR drop, functional workload | <= 1.0% | VSS 0.571% (6.86 mV), VDD 0.548%, 151.88 mW with the engines | sign-off |
+| Top IR drop, shift workload | <= 1.0% | VSS 0.668% (8.02 mV), VDD 0.642%, 190.2 mW with the engines (estimate: engine abstract) | `make ir-shift-xcorr_top` |
 | Top DRC, LVS, gatesim, equivalence | clean, every run passes | DRC 0 markers, LVS clean, gatesim 24 of 24, equivalence passes | `signoff run --release` |
-| GDS antenna ratio, each diode and driver counted from the metal that joins it | ratio <= 200 (up to 220 may stand) | engine 0 failing, 0 standing; top of release 1.4: 2 nets over (1,400 on Metal4, 227 on Metal3), not run here | `make check-antenna-LEVEL` |
-| TopMetal2 spacing beside wide lines (TM2.bR) | 5.0 um beside lines wider than 5 um over 50 um | top of release 1.5: pairs 5.0 um apart, 0 items on the floorplan's TopMetal2; release 1.4: 35 markers | `make check-recommended-xcorr_top` |
-| Hold cells | under 8% of cell area | engine 1,191 cells, 4.93%; top of release 1.4 2,203 cells, 4.12% (timing repair 1,821, port delays 298, link delays 42, mode repair 41, reset removal 1); antenna diodes are not counted | `make check-final-LEVEL` |
+| GDS antenna ratio, each diode and driver counted from the metal that joins it | ratio <= 200 (up to 220 may stand) | engine 0 failing, 0 standing; top 0 failing, 30 standing (ratio 202.79 at most); release 1.4's top: 2 nets over (1,400 on Metal4, 227 on Metal3), measured outside this build | `make check-antenna-LEVEL` |
+| TopMetal2 spacing beside wide lines (TM2.bR) | 5.0 um beside lines wider than 5 um over 50 um | top: pairs 5.0 um apart, TM2.a, TM2.b and TM2.bR 0 items on the GDS; release 1.4: 35 markers | `make check-recommended-xcorr_top` |
+| Hold cells | under 8% of cell area | engine 1,191 cells, 4.93%; top 2,593 cells, 4.77% (timing repair 2,216, port delays 280, link delays 56, mode repair 40, reset removal 1); antenna diodes are not counted | `make check-final-LEVEL` |
 | Outline | 1.5 times as wide as tall | 3,243.36 x 2,162.16 um (1.500), fixed at RTL freeze | specification |
 | Scan chain length | at most 1,200 flops | 18 chains of 1,085 at most (165 in each engine) | `make check-final-LEVEL` |
 | Scan mode exceptions | each with its proof | every SCE pin follows scan_en and scan_in reaches only SCD pins, at both levels | `make check-scan-select` |
-| Flat timing, slack | >= 0 in every mode at both corners | setup +0.149 ns (func, slow), hold +0.044 ns (func and capture, fast), 0 misses | `make flat-timing` |
-| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | each engine 0.545 to 0.553 ns, top 0.515 ns (func, slow) and 0.581 ns (shift, slow); gaps 2.418 to 3.998 ns (slow) | `make flat-timing` |
+| Flat timing, slack | >= 0 in every mode at both corners | setup +0.038 ns (func, slow), hold +0.057 ns (fast), 0 misses | `make flat-timing` |
+| Flat timing, stagger and group skew | gaps >= 1.5 ns, skew <= 0.6 ns | each engine 0.499 to 0.507 ns, top 0.437 ns (func) and 0.532 ns (shift), slow; gaps 2.503 to 3.976 ns (shift, slow) | `make flat-timing` |
 | Bench on the RTL | every run passes | every run passes: sign-off's bench check 15 of 15 items (engine), 21 of 21 (top), ROW_LAST phases in test=frames and test=resets | sign-off |
 | Bench long run, full result queue | the interface's queue collisions shown | test=queue_full passes: 5,157,007 cycles of stall, 261 words in 263 cycles after the release, all 266 equal the model's; its fault run fails as it must (RTL only) | `make long-run` at eba8784, `runs/long_run.rst` |
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | sign-off |
-| Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists, the top of release 1.4 with the engines as netlists (done after 2,576 cycles); the engine of release 1.5 alone after 2,564 | `make netsim-bist-LEVEL` |
+| Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists: the top with the engines as netlists (done after 2,576 cycles), the engine alone after 2,564 | `make netsim-bist-LEVEL` |
 | Netlist shift and four-state simulations | every chain; no unknown control output | the engine of release 1.5 and the top of release 1.4 pass: every chain shifts with 0 misses at both corners and the capture response equals the reference (top: 5,922 bits checked, 144 unknown; scan_out settles 5.44 to 6.33 ns slow); the four-state runs pass (66,948 checks at the top, 4,928 at the engine) | `make netsim` |
-| Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | `make handoff check-handoff` |
+| Hand-off views | every view built and read back | release 1.4: both levels built from the final databases with their spare lists, `check-handoff` 72 of 72 pass, and its fault cases fail as they must; release 1.5: being built when these figures were taken | `make handoff check-handoff` |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top SIGNOFF PASS with `--release`; the engine's rows recorded by a whole run, the top's by a run of every check that writes a figure | `runs/signoff.csv` |
 
 RTL freeze is declared at commit 83cc619; release 1.4 adds ROW_LAST to it from
