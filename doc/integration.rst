@@ -445,8 +445,8 @@ through the xor and adder trees. The engine's worst nodes lie on its clock spine
 
 Every view is written to ``build/handoff/<level>/`` by ``make handoff``, for xcorr_engine and for
 xcorr_top. The views of release 1.5 come from the developers' build of commit 5b75505, on which
-both levels read SIGNOFF PASS with ``signoff run --release``; the top's views were still being
-built when these figures were taken. The views are listed in the following table.
+both levels read SIGNOFF PASS with ``signoff run --release`` (``check-handoff``: 72 of 72). The
+views are listed in the following table.
 
 ==================  ====================================  ==============================================
 View                File                                  Made from
@@ -541,8 +541,8 @@ every mask is new.
 Release 1.5 is signed off on the developers' build of commit 5b75505: both levels read SIGNOFF PASS
 with ``signoff run --release`` (engine 30 checks, top 31), flat timing across the hierarchy passes
 in every mode at both corners, and the netlist four-state and memory BIST simulations pass at both
-levels. The top's netlist shift run was still running when these figures
-were taken. On the GDS of both levels the strict antenna check finds 0 failing nets
+levels, and the hand-off views of both levels are read back by ``check-handoff`` (72 of 72). The
+top's netlist shift run was still running when these figures were taken. On the GDS of both levels the strict antenna check finds 0 failing nets
 (30 standing items at the top, ratio 202.79 at most, where up to 220 may stand) and the top's
 TopMetal2 check finds 0 items (Section 10). No sign-off run was repeated from a clean clone.
 
@@ -555,11 +555,11 @@ Release 1.4 known issues        xcorr_top:drc:rule/TM2.bR, 35 markers where the 
                                 u_engine1/scan_in[8] (1,400 on Metal4 against 200) and
                                 u_predictor.u_sram.g_256x32.u_macro/A_ADDR[1] (227 on Metal3).
                                 Release 1.5 replaces that top.
-Top spare flop clock reach      The farthest spare flop of the top lies 557.0 um from a clock
+Top spare flop clock reach      The farthest spare flop of the top lies 553.1 um from a clock
                                 leaf with room, since nearly every leaf drives eight sinks: a
                                 clock join there splits a full leaf with a spare buffer
                                 (Sabarmati-XCORR Specification, Section 13.4)
-Spare flop clock reach          The farthest spare flop of the engine lies 176.6 um from a clock
+Spare flop clock reach          The farthest spare flop of the engine lies 188.8 um from a clock
                                 leaf with room for one more sink, beyond the 150 um reach
                                 (Sabarmati-XCORR Specification, Section 13.4)
 Group skew room                 In flat timing the top's group spreads 0.532 ns in shift mode at

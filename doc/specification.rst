@@ -1085,11 +1085,11 @@ one flop against the limit of 1,200. The scan-order hand-off view must then be w
 
 ``make spare-trial-<level>`` joins the spare flop of the final database that lies farthest from a
 clock leaf with room to that leaf, and times the level before and after on placement estimates of
-the wires. On the final databases of release 1.4 that flop lies 176.6 um from the nearest leaf with
-fewer than eight sinks at the engine, and 557.0 um at the top (spare_c53_sdfrbpq_2_0), where nearly
-every leaf already drives eight sinks. Joined so, the top's flop made its leaf's sinks later by
-52.7 ps at most and itself arrived at 4.724 ns at the slow corner, and the engine's made its
-leaf's sinks later by 17.7 ps (estimates on placement wires).
+the wires. On the final databases of release 1.5 that flop lies 188.8 um from the nearest leaf with
+fewer than eight sinks at the engine (spare_c21_sdfrbpq_2_0), and 553.1 um at the top
+(spare_c53_sdfrbpq_2_0), where nearly every leaf already drives eight sinks. Joined so, the top's
+flop made its leaf's sinks later by 51.4 ps at most and itself arrived at 4.656 ns at the slow
+corner, and the engine's made its leaf's sinks later by 22.9 ps (estimates on placement wires).
 
 Release 1.3 joined a spare flop to a leaf in release 1.2's routed top (Section 14), and the figures
 below are measured on its extracted wires against those of release 1.2. The flop lies 68.3 um from the

@@ -149,11 +149,15 @@ flat-timing                         0 misses: func slow setup +0.038 ns, hold +0
                                     (shift, slow); gaps 2.503 to 3.976 ns (shift, slow)
 ir-shift-xcorr_top                  VSS 0.668% (8.02 mV), VDD 0.642%, 190.2 mW (estimate)
 netsim-xstate-xcorr_top             66,948 checks over 600 core_clk cycles, no unknown control output
+netsim-bist-xcorr_top               every SRAM passes March C-, done after 2,576 core_clk cycles
+handoff, check-handoff              72 of 72 pass; check-handoff-fault fails as it must
+spare-trial-LEVEL                   farthest spare flop 188.8 um (engine, leaf sinks 22.9 ps later) and
+                                    553.1 um (top, 51.4 ps; arrival 4.656 ns), placement estimates
+pin-tables                          every position that it prints is found in the integration notes
 ==================================  ====================================================================
 
 6 Not run
 =========
 
-When these figures were taken the top's netlist shift run and its hand-off views were still
-running, and the spare clock trials had not been run on release 1.5. Release 1.4's antenna and
-TopMetal2 figures were measured on its GDS outside this build and were not run again here.
+When these figures were taken the top's netlist shift run was still running. Release 1.4's antenna
+and TopMetal2 figures were measured on its GDS outside this build and were not run again here.
