@@ -540,11 +540,11 @@ every mask is new.
 
 Release 1.5 is signed off on the developers' build of commit 5b75505: both levels read SIGNOFF PASS
 with ``signoff run --release`` (engine 30 checks, top 31), flat timing across the hierarchy passes
-in every mode at both corners, and the netlist four-state and memory BIST simulations pass at both
-levels, and the hand-off views of both levels are read back by ``check-handoff`` (72 of 72). The
-top's netlist shift run was still running when these figures were taken. On the GDS of both levels the strict antenna check finds 0 failing nets
-(30 standing items at the top, ratio 202.79 at most, where up to 220 may stand) and the top's
-TopMetal2 check finds 0 items (Section 10). No sign-off run was repeated from a clean clone.
+in every mode at both corners, the netlist shift, four-state and memory BIST simulations pass at
+both levels, and ``check-handoff`` reads the hand-off views of both levels back (72 of 72). On the
+GDS of both levels the strict antenna check finds 0 failing nets (30 standing items at the top,
+ratio 202.79 at most, where up to 220 may stand), and the top's TopMetal2 check finds 0 items
+(Section 10). No sign-off run was repeated from a clean clone.
 
 ==============================  ==================================================================
 Item                            State

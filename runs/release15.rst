@@ -149,6 +149,9 @@ flat-timing                         0 misses: func slow setup +0.038 ns, hold +0
                                     (shift, slow); gaps 2.503 to 3.976 ns (shift, slow)
 ir-shift-xcorr_top                  VSS 0.668% (8.02 mV), VDD 0.642%, 190.2 mW (estimate)
 netsim-xstate-xcorr_top             66,948 checks over 600 core_clk cycles, no unknown control output
+netsim-shift-xcorr_top              every chain shifts with 0 misses at both corners (5,922 bits
+                                    checked, 144 unknown), capture response equal to the reference
+                                    (19,467 bits); scan_out settles 5.575 to 6.200 ns slow; 5,531 s
 netsim-bist-xcorr_top               every SRAM passes March C-, done after 2,576 core_clk cycles
 handoff, check-handoff              72 of 72 pass; check-handoff-fault fails as it must
 spare-trial-LEVEL                   farthest spare flop 188.8 um (engine, leaf sinks 22.9 ps later) and
@@ -159,5 +162,5 @@ pin-tables                          every position that it prints is found in th
 6 Not run
 =========
 
-When these figures were taken the top's netlist shift run was still running. Release 1.4's antenna
-and TopMetal2 figures were measured on its GDS outside this build and were not run again here.
+Every step above ran once, on the developers' build; none ran from a clean clone. Release 1.4's
+antenna and TopMetal2 figures were measured on its GDS outside this build and were not run again here.

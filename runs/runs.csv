@@ -126,3 +126,4 @@ top_17,5b75505,xcorr_top,12,"release 1.5 top finished on the same build: fix 3,8
 signoff_top_16,5b75505,xcorr_top,12,"signoff run --record with every figure's check on top_17: 25 passed (parasitics 0 of 43,254 nets partial); signoff run --release: SIGNOFF PASS, 31 checks (setup +0.038, hold +0.057, 151.88 mW, IR VSS 0.571%, DRC 0 markers, LVS clean, gatesim 24 of 24, coverage 98.8% / 97.6%, mutants 28 of 30); shift IR VSS 0.668% (estimate); netsim xstate and BIST pass",0.038,0.000,0.057,0,0,46472,915935,
 flat_16,5b75505,both,12,"make flat-timing on engine_16 and top_17: 0 misses; func slow setup +0.038, fast hold +0.057; group skew engines 0.499 to 0.507 ns, top 0.437 (func) and 0.532 ns (shift, slow); gaps 2.503 to 3.976 ns (shift, slow); check-scan-select 0 misses",0.038,,0.057,,,,,
 handoff_16,5b75505,both,12,"make handoff and check-handoff on engine_16 and top_17: 72 of 72 pass, check-handoff-fault fails as it must; spare trials: engine 188.8 um (leaf sinks 22.9 ps later), top 553.1 um (51.4 ps, arrival 4.656 ns), placement estimates",,,,,,,,
+netsim_top_16,5b75505,xcorr_top,12,"make netsim-shift-xcorr_top on top_17: passes; 5,922 shifted bits checked with 0 misses at both corners, capture response equal to the reference (19,467 bits, 144 unknown); scan_out settles 5.575 to 6.200 ns slow; 1,649 s reference, 4,039 s slow, 3,714 s fast (5,531 s)",,,,,,,,

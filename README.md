@@ -27,9 +27,8 @@ SIGNOFF PASS with `signoff run --release` (engine 30 checks, top 31). On their G
 antenna check finds 0 failing nets at both levels, with 30 standing items at the top (ratios 200.23
 to 202.79, where up to 220 may stand), and the TopMetal2 check finds 0 items at the top. Flat
 timing across the hierarchy passes in every mode at both corners. No sign-off run was repeated
-from a clean clone. The netlist four-state and memory BIST runs
-pass at both levels and the hand-off views read back (72 of 72); the top's netlist shift run was
-still running when these figures were taken.
+from a clean clone. The netlist shift, four-state and memory BIST runs pass at both levels, and the
+hand-off views read back (72 of 72).
 
 Open: the long run and the stuck-cell memory test run on the RTL only, and sign-off's coverage
 leaves the result queue's read-buffer slots 1 and 2 unreached (the long run reaches them). The
@@ -81,7 +80,7 @@ checks on it, unless the row or its last column says otherwise.
 | Coverage | 90% lines and branches | engine 100% / 100%; top 98.8% / 97.6% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | engine 86.7%, 90% in control; top 93.3%, 90% in control | sign-off |
 | Memory BIST on the netlists | all 18 SRAMs | every SRAM passes March C- on the final netlists: the top with the engines as netlists (done after 2,576 cycles), the engine alone after 2,564 | `make netsim-bist-LEVEL` |
-| Netlist shift and four-state simulations | every chain; no unknown control output | the engine of release 1.5 and the top of release 1.4 pass: every chain shifts with 0 misses at both corners and the capture response equals the reference (top: 5,922 bits checked, 144 unknown; scan_out settles 5.44 to 6.33 ns slow); the four-state runs pass (66,948 checks at the top, 4,928 at the engine) | `make netsim` |
+| Netlist shift and four-state simulations | every chain; no unknown control output | both levels pass: every chain shifts with 0 misses at both corners and the capture response equals the reference (top: 5,922 bits checked, 144 unknown; scan_out settles 5.58 to 6.20 ns slow; 5,531 s); the four-state runs pass (66,948 checks at the top, 4,928 at the engine) | `make netsim` |
 | Hand-off views | every view built and read back | both levels built from the final databases with their spare lists; `check-handoff` 72 of 72 pass, and its fault cases fail as they must | `make handoff check-handoff` |
 | SIGNOFF at every level | SIGNOFF PASS | engine and top SIGNOFF PASS with `--release`; the engine's rows recorded by a whole run, the top's by a run of every check that writes a figure | `runs/signoff.csv` |
 
