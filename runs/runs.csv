@@ -127,3 +127,4 @@ signoff_top_16,5b75505,xcorr_top,12,"signoff run --record with every figure's ch
 flat_16,5b75505,both,12,"make flat-timing on engine_16 and top_17: 0 misses; func slow setup +0.038, fast hold +0.057; group skew engines 0.499 to 0.507 ns, top 0.437 (func) and 0.532 ns (shift, slow); gaps 2.503 to 3.976 ns (shift, slow); check-scan-select 0 misses",0.038,,0.057,,,,,
 handoff_16,5b75505,both,12,"make handoff and check-handoff on engine_16 and top_17: 72 of 72 pass, check-handoff-fault fails as it must; spare trials: engine 188.8 um (leaf sinks 22.9 ps later), top 553.1 um (51.4 ps, arrival 4.656 ns), placement estimates",,,,,,,,
 netsim_top_16,5b75505,xcorr_top,12,"make netsim-shift-xcorr_top on top_17: passes; 5,922 shifted bits checked with 0 misses at both corners, capture response equal to the reference (19,467 bits, 144 unknown); scan_out settles 5.575 to 6.200 ns slow; 1,649 s reference, 4,039 s slow, 3,714 s fast (5,531 s)",,,,,,,,
+ci_17,74fe7a9,both,12,"CI (.ci/run) on a fresh clone with an empty HOME: 16 of 16 steps passed (about 1,520 s)",,,,,,,,
